@@ -1,0 +1,143 @@
+=============================
+Sussexite-PME design review
+=============================
+
+1. Method
+=========
+
+The plan was read against the requirements in independent readings, each one
+hunting a single class of fault (ordinary operation, limits and mode changes,
+budgets). A fault was reported only when it could be shown with a failing case.
+A second reading of the plan, after the first fixes, found DR-15.
+
+2. Findings
+===========
+
+The findings, their fixes and the tests or runs that cover them are listed
+below. Every fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-1
+     - At 2 lanes one lane always has two active banks. Forming one weight per
+       cycle, a deposit particle needed 6 cycles where 4 are required.
+     - serious
+     - A per-bank former makes the mass, x and y product once per bank, and the
+       lane applies the three z weights in one cycle.
+     - ``make bench-lanes2`` (deposit and gather rates at 2 lanes),
+       "+test=workload" at 4 lanes
+   * - DR-2
+     - A gated register saw no clock edge in a synchronous reset. From an
+       all-ones start the gradient counters stayed at 15, so the first
+       potential beat was taken as the last.
+     - serious
+     - The level's reset holds every clock gate open.
+     - ``make reset-start`` (random and all-ones starts), ``make fourstate``,
+       "+test=reset"
+   * - DR-3
+     - A register-port flop near the clock root, 55 ps early, met the 100 ps
+       skew budget but failed the sign-off window of 5% of the period around
+       its level's mean.
+     - serious
+     - Every port-path register arrives within 30 ps of its level's mean at
+       every corner.
+     - the clocks check of sign-off at each level, the project's insertion and
+       skew script (comes with the clock tree)
+   * - DR-4
+     - Four lanes of three 32 x 16 multipliers and a former came to about
+       26,000 cells alone, putting a slice near 34,000 cells against 23,000.
+     - serious
+     - The slice is first synthesized at 4 lanes, and the lane count whose size
+       comes nearer 23,000 cells is kept. The outlines follow the measured area.
+     - the first-synthesis cell counts recorded in runs/, with the lane count
+   * - DR-5
+     - The far sinks of a slice lie about 300 um from its clock pin and need
+       about 255 ps at the slow corner, more than the 220 ps first given to a
+       partition.
+     - serious
+     - Insertion is split as 230 ps in the top's trunk, 320 ps in a partition
+       and 50 ps held back.
+     - the project's insertion and skew script on the routed levels and flat
+       timing, the clocks check of sign-off
+   * - DR-6
+     - Outlines estimated one by one gave a top of 480 x 240 um that needed
+       17 um channels, and only 6 um above and below the front end for the
+       density mux and the register port.
+     - serious
+     - The outlines are sized together by one relation, and the density mux and
+       register port sit at the ends of the west channel.
+     - the floorplan check in CI (2:1 outline, channels of at most 12 um,
+       utilization)
+   * - DR-7
+     - With 3 lanes on a fixed map, particles with i_y mod 4 of 2 or 3 took 6
+       cycles, and the mean of 4.5 cycles times 3 lanes exceeded 12.
+     - minor
+     - The lane count is 2 or 4.
+     - ``make bench-lanes2``, "+test=workload"
+   * - DR-8
+     - With reads in slots 0 and 1 and writes in slots 2 and 3, each write
+       reached the array before the next particle read, so the forwarding path
+       could never be used or tested.
+     - minor
+     - The read is registered, the upper word is written in the next frame's
+       free cycle, and the pending sum is forwarded.
+     - ``make model`` (Murphi model of the bank pipeline), "+test=cluster",
+       "+test=random +seed=3"
+   * - DR-9
+     - Reading the z neighbours directly took three reads of one row per beat,
+       giving one potential beat per 3 cycles.
+     - minor
+     - A window of three words, so only the leading word is read.
+     - "+test=workload" (potential rate)
+   * - DR-10
+     - Total cycles over the particle count include the pipeline fill and gave
+       4.02 and 3.02 cycles per particle. A credit loop of about 22 cycles with
+       fewer than 8 FIFO entries also slowed gather.
+     - minor
+     - Rates are measured between the first and the last acceptance with every
+       ready high, and the output FIFO holds 10 results.
+     - sign-off's bench figures, "+test=workload", "+test=backpressure"
+   * - DR-11
+     - The top left reset one or two edges before the partitions, so a command
+       in the first cycle after reset reached logic still in reset.
+     - minor
+     - The top's own logic takes its reset through the same register stage as
+       the partitions.
+     - "+test=reset", "+test=regport"
+   * - DR-12
+     - The stencil wrapped at the faces while the gradient clamped, so a
+       particle at x = 15.9 took 40.5% of its x weight from plane 0.
+     - minor
+     - The tile is not periodic. Stencil cells outside it get weight zero, and
+       the particle is counted.
+     - "+test=faces"
+   * - DR-13
+     - The locked cell limit is twice each level's estimate, so the size check
+       trips only at three times the plan.
+     - minor
+     - None. The limit is a ceiling that allows for synthesis settings, and the
+       project holds its own counts to the estimates.
+     - the first-synthesis cell counts recorded in runs/
+   * - DR-14
+     - At 0.11 um2 per cell the outlines were too small for scan flops of
+       0.36 um2, and the front end came to 53.2%.
+     - minor
+     - The first outlines use 0.16 um2 per cell and are recomputed from the
+       first synthesis.
+     - the floorplan check in CI, the first-synthesis cell counts in runs/
+   * - DR-15
+     - A particle one cell beyond an upper face (x = 16.25, y = 8.5, z = 8.5)
+       had two results. Clipping cell by cell kept weight 0.28125 on x = 15,
+       yet a particle outside the tile must contribute nothing.
+     - serious
+     - All weights are zero when any base index lies outside the tile. Clipping
+       cell by cell applies only when the base cell is inside, in deposit and
+       in gather.
+     - "+test=faces"

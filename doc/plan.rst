@@ -1,0 +1,640 @@
+=============================
+Sussexite-PME specification
+=============================
+
+1. Design
+=========
+
+Sussexite-PME is the particle-mesh engine of one HBM3E controller in an N-body
+accelerator. It assigns particle mass to a mesh tile of 16 x 16 x 32 cells with
+triangular-shaped-cloud (TSC) weights, streams the density to the solver, turns
+the potential that comes back into per-cell forces, and interpolates those forces
+back to particles. The engine runs on one clock (``clk``, 1.2 GHz, 833 ps) and is
+built in ASAP7.
+
+The engine is a top level (``pme_top``) holding four bank slices (``pme_slice``,
+instances ``u_slice0`` to ``u_slice3``) and one front end (``pme_front``, instance
+``u_front``). Slice s owns the mesh columns with x mod 4 = s. The front end turns
+particles into cell indices and weights and runs the gradient pass. The slices
+hold the density and force arrays and do the weighted arithmetic. The top
+broadcasts each particle to the slices, adds their partial forces, and holds the
+streams and the register port. Its ports, handshakes and registers are specified
+in the Sussexite-PME interface document.
+
+The levels and their contents are listed below. Cell counts are placed cells and
+are estimates until the first synthesis.
+
+==================  ===========================================  ==========================  ======
+Level               Units                                        Macros                      Cells
+==================  ===========================================  ==========================  ======
+``pme_slice``, x4   four banks (y mod 4), each with a density    per bank one                23,000
+                    read-modify-write loop and a force read,     ``fakeram_256x64`` and
+                    ``WEIGHTING_LANES`` weighting lanes, the     one ``fakeram_256x128``
+                    slice sum of partial forces
+``pme_front``       unpack, cell index, TSC weights, clipping,   three ``fakeram_256x64``    18,000
+                    gather credits, gradient unit                row buffers
+``pme_top``         reset synchronizer, register port and        none                        11,000
+                    phases, weight broadcast, force-write
+                    distribution, density read sequencer,
+                    partial-force adder tree, output FIFO
+==================  ===========================================  ==========================  ======
+
+The SRAMs are used through the wrappers ``pme_sram_256x64`` and
+``pme_sram_256x128``, clock gates through ``pme_clock_gate`` and the reset
+synchronizer through ``pme_reset_sync``. Sizes, phase codes and register
+addresses are held in the package ``pme_pkg``.
+
+2. Data formats
+===============
+
+All arithmetic below is bit exact. Every right shift of an unsigned value
+truncates, and every right shift of a signed value (written ``>>>``) is
+arithmetic and rounds toward minus infinity.
+
+2.1 Particle record
+-------------------
+
+A particle arrives as one 128-bit record. Its fields are given in the table
+below.
+
+=============  ===========  ====================================================
+Bits           Field        Format
+=============  ===========  ====================================================
+[31:0]         x            unsigned Q8.24, cell units from the tile origin
+[63:32]        y            unsigned Q8.24
+[95:64]        z            unsigned Q8.24
+[127:96]       mass         unsigned 32-bit, deposit only
+[111:96]       tag          16 bits, gather only (bits [127:112] are ignored)
+=============  ===========  ====================================================
+
+For each axis a the base index is the integer part ``i_a = pos[31:24]`` (0 to
+255), and the fraction is ``F_a = pos[23:8]`` as Q0.16. Bits [7:0] of a position
+are ignored.
+
+2.2 TSC weights
+---------------
+
+Each axis has three weights in unsigned Q0.16, for the cells i - 1, i and i + 1.
+They are formed from the fraction F as follows::
+
+    wp = (F * F) >> 17          weight of cell i+1
+    g  = 65536 - F              17 bits
+    wm = (g * g) >> 17          weight of cell i-1
+    w0 = 65536 - wm - wp        weight of cell i
+
+The weight w0 is always below 65536, so every weight fits in 16 bits. As an
+example, F = 0x4000 (a fraction of 0.25) gives wm = 18432 (0.28125), w0 = 45056
+and wp = 2048. On the broadcast the three weights of an axis are packed as
+w[15:0] for cell i - 1, w[31:16] for cell i and w[47:32] for cell i + 1.
+
+2.3 Tile faces and clipping
+---------------------------
+
+The tile covers x and y from 0 to 15 and z from 0 to 31, halo included, and it
+is not periodic. Two rules apply, in this order.
+
+1. If any base index lies outside the tile (i_x >= 16, i_y >= 16 or i_z >= 32),
+   all nine per-axis weights are forced to zero. The particle still passes
+   through the pipeline. In deposit it adds nothing, and in gather it returns a
+   zero force with its tag. It is counted in OUTSIDE.
+2. Otherwise, on each axis, the weight of a stencil cell beyond a face is forced
+   to zero (wm at i_a = 0, wp at i_a = 15 for x and y or 31 for z). A particle
+   with at least one weight forced to zero this way is counted once in CLIPPED.
+
+Every accepted particle is counted in PARTICLES. Rule 1 takes precedence over
+rule 2 in deposit and in gather alike. A particle at x = 16.25, y = 8.5,
+z = 8.5 therefore contributes nothing, although its cell i - 1 (x = 15) lies
+inside the tile and would keep weight 0.28125 under rule 2 alone.
+
+Addresses are formed from the indices modulo the tile size (x and y modulo 16,
+z modulo 32). A clipped stencil cell thus still gets an address, and it is read
+or updated with weight zero.
+
+2.4 Deposit
+-----------
+
+A particle adds to each of its 27 stencil cells (i + a, j + b, k + c), with a, b
+and c in {-1, 0, 1}. The contribution is built in three truncating steps::
+
+    wxy = (wx_a * wy_b) >> 16        16 bits
+    mxy = (mass * wxy) >> 16         32 bits
+    add = (mxy * wz_c) >> 16         32 bits
+
+Density is a 32-bit unsigned value per cell and wraps modulo 2^32. The final
+density does not depend on the order in which particles are accepted.
+
+2.5 Gradient
+------------
+
+The potential phi is a 32-bit signed value per cell. With the shift
+s = SHIFT[4:0], the three force components of cell (x, y, z) are::
+
+    Fx = sat21((phi(x-1,y,z) - phi(x+1,y,z)) >>> s)
+    Fy = sat21((phi(x,y-1,z) - phi(x,y+1,z)) >>> s)
+    Fz = sat21((phi(x,y,z-1) - phi(x,y,z+1)) >>> s)
+
+A neighbour outside the tile is replaced by phi(x, y, z) itself. The difference
+is formed in 33 bits signed, shifted arithmetically, and saturated to the range
+-2^20 to 2^20 - 1 of a 21-bit signed value.
+
+2.6 Gather
+----------
+
+For each component c in {x, y, z} a particle sums 27 terms, one per stencil
+cell::
+
+    wxy   = (wx_a * wy_b) >> 16      16 bits
+    wcell = (wxy * wz_c) >> 16       16 bits unsigned
+    term  = (F_c(cell) * wcell) >>> 8
+
+The product of the 21-bit force and the 16-bit weight has 37 bits, and the term
+keeps 29 bits signed. The force of the particle is the sum of the 27 terms in 32
+bits signed. Because the 27 cell weights add up to at most 1.0, the magnitude of
+the sum stays below 2^28, and the sum cannot overflow.
+
+3. Phases and rates
+===================
+
+The engine runs one phase at a time, started by a command written to CONTROL.
+The phases, how each ends and its design rate are listed below.
+
+=============  ======================================  ==============================
+Phase          Ends                                    Rate
+=============  ======================================  ==============================
+CLEAR          by itself, after zeroing 256 addresses  one address per cycle in all
+                                                       16 density arrays at once
+DEPOSIT        on a write of IDLE, after the drain     one particle per 4 cycles
+DENSITY_OUT    by itself, after 4096 beats             one beat per cycle
+POTENTIAL_IN   by itself, after the last plane is      one beat per 2 cycles
+               differenced and written
+GATHER         on a write of IDLE, after the drain     one particle per 3 cycles at 4
+                                                       lanes, per 6 cycles at 2 lanes
+=============  ======================================  ==============================
+
+A rate is measured as (last acceptance - first acceptance) / (N - 1) over a
+sustained run with every ready held high. The particle rates hold for clustered
+particles as well, because no particle ever stalls in the banks. The phase rules
+and the commands are given in the interface document.
+
+4. Memory layouts
+=================
+
+4.1 Bank word address
+---------------------
+
+Slice s owns the columns with x mod 4 = s, and bank b (0 to 3) of a slice owns
+the rows with y mod 4 = b. Each bank holds one density array
+(``fakeram_256x64``) and one force array (``fakeram_256x128``). A word holds the
+z pair (2zw, 2zw + 1) of one (x, y) column at the 8-bit address
+{x[3:2], y[3:2], zw[3:0]}, with zw = z >> 1.
+
+A particle's three z cells (i_z - 1, i_z and i_z + 1, modulo 32) always span two
+words. The lower word is zlo = ((i_z - 1) mod 32) >> 1, and the upper word is
+zup = (zlo + 1) mod 16. Stencil cell k (k = 0, 1, 2, at z = (i_z - 1 + k) mod 32)
+lies in word z >> 1, which is zlo or zup, in the half given by z & 1.
+
+4.2 Density and force words
+---------------------------
+
+The two word layouts are given below. Every force component is stored as 21 bits
+signed.
+
+==================  ==========  ===================================================
+Array               Bits        Contents
+==================  ==========  ===================================================
+density (64 bits)   [31:0]      cell 2zw
+density             [63:32]     cell 2zw + 1
+force (128 bits)    [62:0]      cell 2zw as {Fz[62:42], Fy[41:21], Fx[20:0]}
+force               [125:63]    cell 2zw + 1 as {Fz[125:105], Fy[104:84], Fx[83:63]}
+force               [127:126]   always written 0
+==================  ==========  ===================================================
+
+4.3 Row buffers
+---------------
+
+The front end holds three ``fakeram_256x64`` row buffers for the gradient pass.
+Plane row (x, y) is kept in buffer (x + y) mod 3 at address {y[3:0], zw[3:0]},
+with the word layout of a potential beat (cell 2zw in [31:0], cell 2zw + 1 in
+[63:32]).
+
+5. Bank schedule and forwarding
+===============================
+
+5.1 Frames
+----------
+
+In deposit each particle occupies a frame of four cycles, F0 to F3, at every
+active bank. Frames of one bank start at least 4 cycles apart, and no particle
+ever stalls. The array operations of a frame are listed below.
+
+=====  ===========================  ===========================================
+Cycle  Array                        Accumulate loop
+=====  ===========================  ===========================================
+F0     read word zlo
+F1     read word zup
+F2     free (earlier pending word)  sum of word zlo registered
+F3     write word zlo               sum of word zup registered into pending
+=====  ===========================  ===========================================
+
+The density read is registered at the macro. The array output, valid in the
+cycle after the read, is captured in a register at the end of that cycle. In the
+next cycle the accumulate loop selects either this registered word or the
+forwarded pending sum, adds the two 32-bit contributions (one per half, and 0
+for a half outside the particle's three cells), and registers the sum. This loop
+is one cycle long and is placed beside the density macro. The frame is placed
+after the lane so that the particle's z contributions are ready at F2.
+
+The sum of word zup is held in the pending register from the end of F3. It is
+written to the array in the first later cycle in which the array is free, that
+is, not in F0, F1 or F3 of any frame. With frames back to back this is F2 of the
+next frame. When the next frame starts later, it is the cycle right after F3.
+
+A read in F0 or F1 whose address equals the pending word, while that word is
+still unwritten, takes the value of the pending register in place of the array
+data. Clustered particles (same column, overlapping words, back to back) take
+this path, and each sees the sum left by the one before it. Two back-to-back
+frames on one column are shown below, with B reading the word that A left
+pending.
+
+=====  =====  =====  ==================================  ======================
+Cycle  A      B      Array                               Accumulate loop
+=====  =====  =====  ==================================  ======================
+0      F0            read A.zlo
+1      F1            read A.zup
+2      F2            free                                A.zlo sum
+3      F3            write A.zlo                         A.zup sum to pending
+4             F0     read B.zlo, forwarded if pending
+5             F1     read B.zup, forwarded if pending
+6             F2     write pending A.zup                 B.zlo sum
+7             F3     write B.zlo                         B.zup sum to pending
+=====  =====  =====  ==================================  ======================
+
+A bank whose weight is zero for a particle may skip its array accesses. The
+accumulate loop must keep at least 60 ps of setup slack at sign-off. This
+reserve is held for the later change to saturating accumulation, which adds to
+the same loop.
+
+5.2 Bank pipeline model
+-----------------------
+
+The bank pipeline was modelled in Murphi, cycle by cycle, before its RTL was
+written. The model is in ``model/bank_pipeline.m`` and is run by ``make model``
+(outside CI). It holds one bank of four words and four particles, each with a
+free choice of lower word, the upper word following it, and frames that start at
+any cycle from four cycles after the previous one. Each word counts the deposits
+of every particle, so a lost update shows as 0 and a repeated one as 2.
+
+The model checks that every deposit is applied exactly once when the bank is
+idle, that every read at F2 or F3 holds exactly the older deposits on its word,
+that no array write drops a deposit already written, that F3 never loads the
+pending register while it still holds an unwritten word, and that the bank always
+drains. Coverage points fail the run when forwarding into the lower or the upper
+word, or the pending write in F2 or in an idle cycle, is never reached. The model
+passes with 2,709 states in under a second. ``make model-no-forwarding`` runs a
+copy without forwarding and passes only when that copy fails.
+
+The model fixed the following rules, which the RTL must keep.
+
+* The forwarding compare (pending word valid and at the same address) is made in
+  the read cycle, F0 for the lower word and F1 for the upper word. The forwarded
+  value is taken from the pending register at F2 or F3.
+* The pending register is separate from the lower-word sum register. It keeps its
+  value after its array write until the next F3 loads it.
+* The pending write has the lowest priority at the array port. With frames back
+  to back it lands at F2 of the next frame, at most two cycles after loading.
+* A write at F3 is visible to a read in the next cycle, so no second bypass is
+  needed.
+* A bank whose x-y weight is zero either runs its whole frame adding zero or skips
+  the whole frame, including the pending load.
+
+The counterexamples of the model without forwarding are directed cases of the
+testbench run ``+test=cluster``. All particles lie in one (x, y) column and are
+accepted four cycles apart.
+
+.. table:: Counterexamples of the bank model
+
+   ======  ==========================================  ======================================
+   Case    Particle sequence (z base index)            Failure without forwarding
+   ======  ==========================================  ======================================
+   CE1     1, then 3 (words 0 and 1, then 1 and 2)     second lower read of word 1 is stale
+   CE2     1, then 1                                   second upper read of word 1 is stale
+   CE3     0, then 1 (words 15 and 0, then 0 and 1)    wrap of the upper word from 15 to 0
+   ======  ==========================================  ======================================
+
+The model leaves out the 32-bit values and the two halves of a word, the timing
+of the former and the lane (contributions are taken as ready at F2), the other
+banks and slices, CLEAR, DENSITY_OUT, the force array, a reset in mid-frame, the
+drain handshake and saturating accumulation.
+
+6. Weighting lanes
+==================
+
+A weighting lane has three multipliers. ``WEIGHTING_LANES`` takes the values 2
+and 4.
+
+In deposit each bank first forms its own products
+``wxy = (bc_wx * wy_b) >> 16`` and ``mxy = (bc_mass * wxy) >> 16`` in a per-bank
+former. The lane then applies the three z weights in one lane cycle. In gather a
+lane forms one cell weight per lane cycle and multiplies it into that cell's three
+force components, accumulating over the bank's three z cells. The force words
+zlo and zup are read early, from the z index, so the data is ready for the first
+lane cycle.
+
+At 4 lanes each bank has its own lane, and a gather particle needs 3 lane cycles.
+At 2 lanes, lane l serves banks 2l and 2l + 1. A particle activates the three
+banks of rows y - 1, y and y + 1, so one lane always serves two active banks. A
+gather particle then takes 6 cycles, while a deposit particle still fits in 4
+because the lane needs one cycle per bank.
+
+Three lanes are not supported. With a fixed map, one lane would serve two banks,
+and particles with i_y mod 4 of 2 or 3 would take 6 cycles. The mean of 4.5
+cycles per particle times 3 lanes gives 13.5 lane cycles, above the limit of 12.
+The first synthesis of the slice is made at 4 lanes, and the count (2 or 4)
+whose slice comes nearer 23,000 cells is kept.
+
+7. Gradient unit
+================
+
+The gradient unit in the front end turns the 4096 potential beats into 4096 force
+words. The beats arrive plane by plane (x outermost, z innermost), and the unit
+keeps the planes x - 1, x and x + 1 in its three row buffers. When beat
+(x + 1, y, zw) arrives, it is written to its buffer, and the force word of cell
+pair (x, y, zw) is formed.
+
+The z neighbours come from a window of three words of row (x, y). Only the
+leading word zw + 1 is read from that row for each beat, and words 0 and 1 are
+both read at zw = 0. The x + 1 neighbour is the arriving beat itself. The
+accesses that one beat needs are listed below, by buffer.
+
+===================  ===================================================  ========
+Buffer               Accesses                                             Count
+===================  ===================================================  ========
+(x + y - 1) mod 3    read row (x - 1, y) word zw, read row (x, y - 1)     2
+                     word zw
+(x + y) mod 3        read row (x, y) word zw + 1 (words 0 and 1 at zw=0)  1 or 2
+(x + y + 1) mod 3    read row (x, y + 1) word zw, write beat (x + 1, y)   2
+                     at word zw
+===================  ===================================================  ========
+
+No buffer needs more than two accesses per beat, which sets the rate of one beat
+per 2 cycles. A neighbour beyond a face is not read and is replaced by the cell
+itself. After the last beat the unit runs plane 15 once more with the x + 1
+neighbour replaced by the cell itself. This trailing plane produces the last 256
+force words at the same rate.
+
+Each force word leaves the front end on ``fw_x``, ``fw_y``, ``fw_zp`` and
+``fw_data``, at most one per cycle. The top passes it through one register
+stage to slice x[1:0], bank y[1:0], address {x[3:2], y[3:2], zw}. POTENTIAL_IN
+ends after the 4096th force word is written.
+
+8. Gather latency
+=================
+
+The gather latency counts from the cycle in which a particle is accepted to the
+cycle in which its result is first offered on ``force_valid``, with the output
+FIFO empty and no backpressure. It must not exceed 25 cycles. The planned
+segments are listed below.
+
+==============================================================  ======
+Segment                                                         Cycles
+==============================================================  ======
+Front end (input register, index, weights, broadcast register)  5
+Top broadcast (central channel register, x select)              2
+Slice (weight products, force read, lane cycles, slice sum)     10
+Top return (return register, adder tree, output FIFO)           4
+Total                                                           21
+==============================================================  ======
+
+At 2 lanes the slice segment grows to at most 13 cycles, and the total to 24.
+The slice latency is the same for every particle, and the four slices return
+their partial forces in the same cycle. The tag travels through a tag FIFO in
+the top, pushed at broadcast and popped at return, so results leave in the order
+of acceptance.
+
+The front end accepts a gather particle only when it holds a credit for a free
+entry of the output FIFO. The credit counter starts at ``FORCE_FIFO_DEPTH`` (10)
+and is returned by one ``force_credit`` pulse per result taken at the port. The
+credit loop is about 22 cycles long, which needs 8 credits at one particle per 3
+cycles, so 10 entries sustain the full rate and ``force_ready`` never stalls the
+pipeline.
+
+9. Reset
+========
+
+The engine has one clock domain and one reset, ``rst_n``, so a reset of that
+domain is the reset of the whole engine. ``rst_n`` is active low and
+asynchronous at the top. It passes through ``pme_reset_sync``, which asserts at
+once and releases after three rising edges, and then through one register stage
+in the top. The output of that stage is the synchronous reset of ``u_front``,
+of the four slices and of the top's own logic alike, so every level enters and
+leaves reset on the same edge.
+
+During reset every clock gate is held open by its level's reset, so gated
+registers also see clock edges. All control and valid state is cleared.
+Datapath registers and the SRAMs are not reset. The arrays keep what was written
+before the reset, but a deposit or gradient pass that was cut short leaves them
+partly updated.
+
+The minimum reset is ``rst_n`` low for 16 rising edges of a running clock. The
+internal reset is asserted at the first of them, and every control register
+is cleared at the second, so 16 edges leave a wide margin. No pipeline has to
+drain during reset, because every valid bit is cleared at once.
+
+The handshake outputs of the top (``particle_ready``, ``potential_ready``,
+``force_valid``, ``density_valid`` and ``reg_ack``) are forced to 0 by the
+internal reset itself. Cleared through their registers alone, they would fall
+one edge after the internal reset is asserted, and a transfer could still
+complete at that edge. The behaviour at the ports during and after reset is
+given in the interface document.
+
+10. Clock gating and scan
+=========================
+
+Every register group that idles in some phase is clocked through
+``pme_clock_gate``. Its enable is the group's activity, its reset input is the
+level's reset (active high), and ``scan_en`` drives its test enable. Examples are
+the bank deposit datapath, the lane pipelines, the gather accumulators, the
+gradient unit, the output FIFO storage and the density read path. The control
+and valid state machines are not gated.
+
+Scan is full. Each partition has four chains and the top's own logic has two,
+22 in all, and every chain stays inside its own level. Flops are swapped for scan
+flops after the floorplan, and the chains are stitched by location after the
+first global placement. The mapping of the chains to the top's scan ports is
+given in the interface document. The ``shift`` mode clocks ``clk`` at 10 ns with
+``scan_en`` = 1, and the ``func`` mode at 833 ps with ``scan_en`` = 0.
+
+11. Partitions and boundaries
+=============================
+
+Every partition port is driven by a flop or lands in a flop placed next to its
+pin, with no logic in between. The exceptions are ``rst_n``, which feeds a
+synchronous reset tree, and ``scan_en``, which feeds a buffer tree.
+
+Each partition's SDC leaves the top 500 ps of the 833 ps cycle for its wires and
+repeaters. The partition's own part of a boundary path, from its pin to the first
+flop or from the last flop to its pin, therefore gets 333 ps, from which the
+setup time and the clock uncertainty are taken. The top adds one register stage
+in the central channel on the broadcast, the force-write and the return paths.
+
+The boundary paths and their latencies are listed below. Cycle 0 is the cycle in
+which the producer's output flop holds the value.
+
+=============================  ========================================  ===========
+Path                           Contents                                  Latency
+=============================  ========================================  ===========
+particle accepted to ``pt_*``  index, nine clipped weights, mass or tag  <= 5
+``pt_*`` to ``bc_*``           register stage, x select per slice        <= 2
+``bc_valid`` to ``part_*``     slice gather at 4 lanes (2 lanes)         <= 10 (13)
+``part_*`` to ``force_valid``  return register, adder tree, FIFO         <= 4
+``dr_valid`` to ``dr_rvalid``  density read, pipelined one per cycle     <= 4
+=============================  ========================================  ===========
+
+In the x select, slice s looks for the k in {-1, 0, 1} whose column
+(ix + k) mod 16 has x mod 4 = s. It gets ``bc_wx`` = wx[k] and ``bc_xhi`` =
+column bits [3:2]. The one slice without such a k gets ``bc_wx`` = 0 and
+``bc_xhi`` = 0. The y and z indices and weights and the mass pass unchanged. A
+bank chooses its row and y weight from ``bc_iy`` and ``bc_wy`` in the same way,
+and a bank without a row has weight zero.
+
+A slice's ``busy`` is registered and stays 1 while any work accepted in an
+earlier cycle is unfinished, including an unwritten pending word. The top waits
+at least 3 cycles after its last command to a slice before it trusts
+``busy`` = 0.
+
+12. Clocking
+============
+
+The clock enters at the south-west corner. The top's trunk runs north through
+the west channel to the central channel and east along it to the point where the
+corners of the four slices meet. With the first outlines this point lies at
+x = 272 um, 26 um east of the die centre. There it branches to the four slice
+clock pins, with one branch to the front end's clock pin on its east edge. The
+SRAM clock pins are on the register tree, with no separate macro tree.
+
+The clock budgets are given below.
+
+===========================================  ============================
+Item                                         Budget
+===========================================  ============================
+Insertion, ``clk`` to any flop or macro pin  600 ps max
+Share in the top's trunk                     230 ps
+Share in a partition                         320 ps
+Held back                                    50 ps
+Skew across both levels                      100 ps max
+Skew inside a partition                      50 ps max
+Port-path register to its level's mean       within 30 ps, at every corner
+===========================================  ============================
+
+The 30 ps window applies to every register on a port path, at the top and in
+each partition. Sign-off allows 5% of the period (41.6 ps), and a register close
+to the root can fail it while the skew stays within 100 ps.
+
+13. Power
+=========
+
+Each partition has M1 and M2 rails under the standard-cell rows and presents its
+supply on M5 straps. The top carries power on an M8 and M9 mesh that drops onto
+the partition straps. The static IR drop limit of 2.5% is shared as 1.5% at the
+top and 1.0% in each partition, because the drops of the two levels add.
+
+The SRAM power used for the IR analysis is 1.5 mW per ``fakeram_256x64`` and
+2.5 mW per ``fakeram_256x128``. These figures are estimates, since the macro
+models are abstract.
+
+At most 28% of the cells of each level may be SLVT. The flow maps to LVT first
+and uses SLVT only where timing needs it.
+
+14. Floorplan
+=============
+
+14.1 Arrangement
+----------------
+
+The front end is a tall column on the west edge, next to the particle and force
+pins. The four slices form a 2 x 2 array east of it, split by one horizontal
+central channel. A 12 um channel runs between the front end and the slices (the
+west channel), and another between the two slice columns. Edge channels are
+6 um wide and inner channels 12 um. The top is a 2:1 rectangle.
+
+The slices are placed with the orientations below, so that every slice has its
+pin edge on the central channel and the four clock pins meet in the middle.
+
+==========  ===========
+Position    Orientation
+==========  ===========
+south-west  R0
+south-east  MY
+north-west  MX
+north-east  R180
+==========  ===========
+
+In a slice the macros stand along the edge away from the channel, each with a pin
+channel on its left edge, and the lanes lie between the macros and the pin edge.
+In the front end the row buffers lie at the north end, where the potential
+enters. The density mux sits at the north end of the west channel, under the
+solver pins, and the register port at its south end, beside the clock. The
+broadcast runs east along the central channel, and the partial forces return
+along it to the adder tree.
+
+14.2 Outline derivation
+-----------------------
+
+The outlines are sized together, because every micron added to a slice also
+widens the top's 2:1 outline. With edge channels of 6 um and inner channels of
+12 um, the outlines satisfy::
+
+    W(top) = W(front) + 2 W(slice) + 36
+    H(top) = 2 H(slice) + 24
+    W(top) = 2 H(top)
+    H(front) = 2 H(slice) + 12
+
+Together they give W(front) + 2 W(slice) + 36 = 2 (2 H(slice) + 24).
+The first outlines take 0.16 um2 per placed cell, scan flops included. The area
+of each partition is its macro area plus its cell area, divided by its
+utilization.
+
+=============  ==========  =================================  ===========  ==========
+Level          Macro area  Cell area                          Utilization  Area
+=============  ==========  =================================  ===========  ==========
+``pme_slice``  8,427 um2   23,000 x 0.16 = 3,680 um2          52%          23,283 um2
+``pme_front``  2,107 um2   18,000 x 0.16 = 2,880 um2          54%          9,235 um2
+=============  ==========  =================================  ===========  ==========
+
+With W(slice) = 23,283 / H(slice) and W(front) = 9,235 / (2 H(slice) + 12), the
+relation leaves one equation in H(slice), which is solved numerically::
+
+    slice_area = (8427 + 23000 * 0.16) / 0.52
+    front_area = (2107 + 18000 * 0.16) / 0.54
+
+    def excess(h):
+        return front_area / (2 * h + 12) + 2 * slice_area / h + 36 - (4 * h + 48)
+
+    low, high = 50.0, 300.0
+    for step in range(60):
+        middle = (low + high) / 2
+        if excess(middle) > 0:
+            low = middle
+        else:
+            high = middle
+    print(low, slice_area / low, front_area / (2 * low + 12), 2 * low + 12)
+
+The first outlines that result are given below.
+
+=============  ========  ========
+Level          Width     Height
+=============  ========  ========
+``pme_slice``  209.1 um  111.4 um
+``pme_front``  39.3 um   234.7 um
+``pme_top``    493.5 um  246.7 um
+=============  ========  ========
+
+The top's own 1,760 um2 of cells (11,000 x 0.16) lie in about 19,400 um2 of
+channels. The outlines are fixed from the measured cell area of the first
+synthesis by the same relation.
+
+15. Routing layers
+==================
+
+The partitions route on M1 to M5. The top routes its signals up to M7, above the
+partitions where needed, and uses M8 and M9 for power only.
