@@ -1,0 +1,74 @@
+# ============================================================================
+# pme_top.toml : sign-off of the top level
+# ============================================================================
+
+include = "signoff/pme_top.limits.toml"
+design  = "designs/pme_top.json"
+
+[files]
+synth = "build/pme_top/synth.v"
+def   = "build/pme_top/final.def"
+gds   = "build/pme_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pme_top.sdc"]
+vars = { PME_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pme_top.sdc"]
+vars = { PME_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros and hardened blocks
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "pme_slice"
+lef  = "build/pme_slice/pme_slice.lef"
+gds  = "build/pme_slice/final.gds"
+lib  = { slow = "build/pme_slice/pme_slice_slow.lib", fast = "build/pme_slice/pme_slice_fast.lib", typical = "build/pme_slice/pme_slice_typical.lib" }
+
+[[macro]]
+name = "pme_front"
+lef  = "build/pme_front/pme_front.lef"
+gds  = "build/pme_front/final.gds"
+lib  = { slow = "build/pme_front/pme_front_slow.lib", fast = "build/pme_front/pme_front_fast.lib", typical = "build/pme_front/pme_front_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+stages = 3
+reason = "rst_n is asynchronous at the pin and enters only the three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "the tester holds rst_n high through scan shift, and the synchronizer, whose flops have an asynchronous reset, stays off the chains"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after the floorplan, and scan_out stays tied low in the RTL until then"
