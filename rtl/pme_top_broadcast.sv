@@ -84,14 +84,22 @@ module pme_top_broadcast
     .gated_clk (data_clk)
   );
 
+  logic [46:0] wy_q;
+  logic [46:0] wz_q;
+
   always_ff @(posedge data_clk) begin
     bc_mass <= pt_mass;
     bc_xhi  <= xhi_next;
     bc_wx   <= wx_next;
     bc_iy   <= pt_iy;
-    bc_wy   <= pt_wy;
+    wy_q    <= pt_wy[46:0];
     bc_iz   <= pt_iz;
-    bc_wz   <= pt_wz;
+    wz_q    <= pt_wz[46:0];
   end
+
+  // The i+1 weight is (F * F) >> 17, always below 2^15, so the front end ties
+  // its top bit low. Registering that constant would leave an untimed endpoint.
+  assign bc_wy = {1'b0, wy_q};
+  assign bc_wz = {1'b0, wz_q};
 
 endmodule
