@@ -4,7 +4,7 @@
 package pme_pkg;
 
   // Sizing
-  parameter int WEIGHTING_LANES   = 4;
+  parameter int WEIGHTING_LANES   = 2;
   parameter int FORCE_FIFO_DEPTH  = 10;
 
   // Mesh tile
