@@ -31,8 +31,8 @@ below. Every fix is part of the specification.
      - serious
      - A per-bank former makes the mass, x and y product once per bank, and the
        lane applies the three z weights in one cycle.
-     - ``make bench-lanes2`` (deposit and gather rates at 2 lanes),
-       "+test=workload" at 4 lanes
+     - "+test=workload" at 2 lanes, the kept count (deposit and gather
+       rates), and ``make bench-lanes4`` at 4 lanes
    * - DR-2
      - A gated register saw no clock edge in a synchronous reset. From an
        all-ones start the gradient counters stayed at 15, so the first
@@ -80,7 +80,7 @@ below. Every fix is part of the specification.
        cycles, and the mean of 4.5 cycles times 3 lanes exceeded 12.
      - minor
      - The lane count is 2 or 4.
-     - ``make bench-lanes2``, "+test=workload"
+     - ``make bench-lanes4``, "+test=workload"
    * - DR-8
      - With reads in slots 0 and 1 and writes in slots 2 and 3, each write
        reached the array before the next particle read, so the forwarding path

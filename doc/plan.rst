@@ -176,6 +176,12 @@ sustained run with every ready held high. The particle rates hold for clustered
 particles as well, because no particle ever stalls in the banks. The phase rules
 and the commands are given in the interface document.
 
+CLEAR ends about 267 cycles after its command, once the 256 writes have left the
+slices. POTENTIAL_IN ends about 526 cycles after its last beat, because plane 15
+is differenced once more at one word per 2 cycles (512 cycles) before the last
+force words are written. A stopping or self-ending phase ends after four
+consecutive cycles in which no pipeline of any level holds work.
+
 4. Memory layouts
 =================
 
@@ -332,9 +338,9 @@ drain handshake and saturating accumulation.
 A weighting lane has three multipliers. ``WEIGHTING_LANES`` takes the values 2
 and 4.
 
-In deposit each bank first forms its own products
-``wxy = (bc_wx * wy_b) >> 16`` and ``mxy = (bc_mass * wxy) >> 16`` in a per-bank
-former. The lane then applies the three z weights in one lane cycle. In gather a
+In deposit the slice first forms ``wxy = (bc_wx * wy[k]) >> 16`` once for each
+of the three stencil rows, and each bank then forms
+``mxy = (bc_mass * wxy) >> 16`` for its own row in a per-bank former. The lane then applies the three z weights in one lane cycle. In gather a
 lane forms one cell weight per lane cycle and multiplies it into that cell's three
 force components, accumulating over the bank's three z cells. The force words
 zlo and zup are read early, from the z index, so the data is ready for the first
@@ -350,7 +356,9 @@ Three lanes are not supported. With a fixed map, one lane would serve two banks,
 and particles with i_y mod 4 of 2 or 3 would take 6 cycles. The mean of 4.5
 cycles per particle times 3 lanes gives 13.5 lane cycles, above the limit of 12.
 The first synthesis of the slice is made at 4 lanes, and the count (2 or 4)
-whose slice comes nearer 23,000 cells is kept.
+whose slice comes nearer 23,000 cells is kept. The first synthesis gave 39,537
+cells at 4 lanes and 28,367 at 2, so the package holds ``WEIGHTING_LANES`` = 2.
+Gather then takes 6 cycles a particle, or 12 lane cycles.
 
 7. Gradient unit
 ================
@@ -392,20 +400,22 @@ ends after the 4096th force word is written.
 
 The gather latency counts from the cycle in which a particle is accepted to the
 cycle in which its result is first offered on ``force_valid``, with the output
-FIFO empty and no backpressure. It must not exceed 25 cycles. The planned
-segments are listed below.
+FIFO empty and no backpressure. It must not exceed 25 cycles. The implemented
+segments at the kept count of 2 lanes are listed below, with the plan's budget
+beside them.
 
-==============================================================  ======
-Segment                                                         Cycles
-==============================================================  ======
-Front end (input register, index, weights, broadcast register)  5
-Top broadcast (central channel register, x select)              2
-Slice (weight products, force read, lane cycles, slice sum)     10
-Top return (return register, adder tree, output FIFO)           4
-Total                                                           21
-==============================================================  ======
+==============================================================  ======  ===========
+Segment                                                         Cycles  Plan budget
+==============================================================  ======  ===========
+Front end (input register, index, weights, output register)     3       5
+Top broadcast (central channel register, x select)              1       2
+Slice (weight products, force read, lane cycles, slice sum)     13      10 (13)
+Top return (return register, adder tree, output FIFO)           4       4
+Total                                                           21      21 (24)
+==============================================================  ======  ===========
 
-At 2 lanes the slice segment grows to at most 13 cycles, and the total to 24.
+The testbench measures the same 21 cycles (``gather_latency_cycles`` of the
+workload run). At 4 lanes the slice segment is 10 cycles and the total 18.
 The slice latency is the same for every particle, and the four slices return
 their partial forces in the same cycle. The tag travels through a tag FIFO in
 the top, pushed at broadcast and popped at return, so results leave in the order
@@ -469,7 +479,10 @@ given in the interface document. The ``shift`` mode clocks ``clk`` at 10 ns with
 
 Every partition port is driven by a flop or lands in a flop placed next to its
 pin, with no logic in between. The exceptions are ``rst_n``, which feeds a
-synchronous reset tree, and ``scan_en``, which feeds a buffer tree.
+synchronous reset tree, ``scan_en``, which feeds a buffer tree, and the front
+end's ``ctl_mode``, which passes two gates of decode into the ``particle_ready``
+flop. That path is short against its 333 ps, and it lets acceptance stop in the
+cycle after the acknowledge of an IDLE write.
 
 Each partition's SDC leaves the top 500 ps of the 833 ps cycle for its wires and
 repeaters. The partition's own part of a boundary path, from its pin to the first
