@@ -1,0 +1,180 @@
+# ============================================================================
+# flow.mk : synthesis, placement and equivalence recipes
+# ============================================================================
+# Included by the root Makefile. Paths count from the repository root.
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+SYNTHESIS      ?= gatesyn
+ROUTER         ?= /usr/local/bin/laypnr
+EQUIVALENCE    ?= eqcheck
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+SYNTH_THREADS  ?= 4
+NUM_CORES      ?= 4
+EQUIV_THREADS  ?= 8
+EQUIV_WALL_S   ?= 600
+SLVT_LIMIT_PCT ?= 28
+
+export PLATFORM_DIR SIGNOFF_SDC_DIR SYNTHESIS EQUIVALENCE
+
+# ----------------------------------------------------------------------------
+# Sources and constraints by level
+# ----------------------------------------------------------------------------
+BUILD    := build
+HARDENED := pme_slice pme_front
+
+SOURCES_pme_slice := rtl/pme_pkg.sv $(sort $(wildcard rtl/pme_slice*.sv)) \
+                     rtl/pme_sram_256x64.sv rtl/pme_sram_256x128.sv rtl/pme_clock_gate.sv
+SOURCES_pme_front := rtl/pme_pkg.sv $(sort $(wildcard rtl/pme_front*.sv)) \
+                     rtl/pme_sram_256x64.sv rtl/pme_clock_gate.sv
+SOURCES_pme_top   := rtl/pme_pkg.sv $(sort $(wildcard rtl/pme_top*.sv)) rtl/pme_slice.sv \
+                     rtl/pme_front.sv rtl/pme_clock_gate.sv rtl/pme_reset_sync.sv
+
+# The top is counted alone, its partitions are built as levels of their own
+BLACKBOXES_pme_top := pme_slice pme_front
+
+# Trial constraints stand in until a level has its own. SDC_<level> on the
+# command line names other constraints for the layout of that level.
+sdc_of  = $(abspath $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/scratch/partition.sdc))
+sdc_for = $(if $(SDC_$(1)),$(abspath $(SDC_$(1))),$(call sdc_of,$(1)))
+
+# Two weighting lanes, from a copy of the package under build/
+LANES2_DIR := $(BUILD)/pme_slice_lanes2
+SOURCES_pme_slice_lanes2 := $(LANES2_DIR)/pme_pkg.sv $(filter-out rtl/pme_pkg.sv,$(SOURCES_pme_slice))
+
+$(LANES2_DIR)/pme_pkg.sv: rtl/pme_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(WEIGHTING_LANES *= *)4;/\12;/' $< > $@
+	grep -q 'WEIGHTING_LANES *= *2;' $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# A stamp holds the digest of every input, so synthesis reruns on a change of
+# content, not of time. Each run's netlist and reports are kept in history/.
+level_of = $(patsubst %_lanes2,%,$(1))
+
+.PRECIOUS: $(BUILD)/%/synth.inputs
+.PHONY: FORCE
+FORCE:
+
+$(BUILD)/%/synth.inputs: FORCE
+	mkdir -p $(@D)
+	sha1sum $(SOURCES_$*) $(call sdc_of,$(call level_of,$*)) tools/synth.tcl > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LANES2_DIR)/synth.inputs: $(LANES2_DIR)/pme_pkg.sv
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
+	rm -rf $(@D)/stages
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" $(SYNTHESIS) tools/synth.tcl \
+	  $(call level_of,$*) $(call sdc_of,$(call level_of,$*)) $(@D) $(SYNTH_THREADS) $(SOURCES_$*) \
+	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	grep -E 'FLOW-040|^cells|^area' $(@D)/synth.log
+	tools/vt_share.sh $(@D)/synth_cells.txt $(SLVT_LIMIT_PCT)
+	stamp=$$(date -u +%Y%m%dT%H%M%SZ); mkdir -p $(@D)/history/$$stamp; \
+	  cp $(@D)/synth.v $(@D)/synth.log $(@D)/synth_cells.txt $(@D)/synth_results.txt $(@D)/history/$$stamp/
+
+.PHONY: synth-pme_slice synth-pme_front synth-pme_top synth-lanes2
+synth-pme_slice synth-pme_front synth-pme_top: synth-%: $(BUILD)/%/synth.v
+synth-lanes2: $(LANES2_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Layout through the ORFS make flow
+# ----------------------------------------------------------------------------
+# The netlist and constraints go straight into the results folder, and make
+# gets -o on both, so the flow never runs a synthesis of its own. The layout
+# settings keep content stamps, so a stage reruns when its inputs change.
+results_in = $(1)/results/asap7/$(2)/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(CURDIR)
+
+# $(1) level, $(2) work folder, $(3) netlist
+orfs_for = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(2) \
+             FLOW_SDC=$(call sdc_for,$(1)) SYNTH_NETLIST_FILES=$(3)
+
+# $(1) level, $(2) work folder, $(3) netlist, $(4) targets
+define orfs_run
+	mkdir -p $(call results_in,$(2),$(1))
+	cmp -s $(3) $(call results_in,$(2),$(1))/1_2_yosys.v || cp $(3) $(call results_in,$(2),$(1))/1_2_yosys.v
+	cmp -s $(call sdc_for,$(1)) $(call results_in,$(2),$(1))/1_2_yosys.sdc || \
+	  cp $(call sdc_for,$(1)) $(call results_in,$(2),$(1))/1_2_yosys.sdc
+	$(call orfs_for,$(1),$(2),$(3)) \
+	  -o $(call results_in,$(2),$(1))/1_2_yosys.v -o $(call results_in,$(2),$(1))/1_2_yosys.sdc $(4)
+endef
+
+# Floorplan checks (grid, macros, supply pins) and placement checks
+# (constraints, macros, supply pins, and legality where asked), which also
+# write the placed netlist and, where named, a DEF.
+# $(1) level, $(2) work folder, $(3) netlist, $(4) placed stage, $(5) checks, $(6) log, $(7) DEF
+define check_run
+	$(call orfs_for,$(1),$(2),$(3)) CHECK_ODB=2_floorplan.odb CHECKS="grid" \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=2_checks run > $(6) 2>&1 || true
+	$(call orfs_for,$(1),$(2),$(3)) CHECK_ODB=$(4) CHECKS="$(5)" NETLIST_OUT=$(dir $(6))placed.v DEF_OUT=$(7) \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=$(basename $(4))_checks run >> $(6) 2>&1 || true
+	grep -E '^(check|FAIL|PASS)' $(6)
+	! grep -q '^FAIL' $(6) && test $$(grep -c '^PASS' $(6)) -eq 2
+endef
+
+# Timer messages of constraints that name nothing
+UNMATCHED := WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# ----------------------------------------------------------------------------
+# Hardened levels through placement
+# ----------------------------------------------------------------------------
+flow_work    = $(abspath $(BUILD)/$(1)/flow)
+placed_stage = $(call results_in,$(call flow_work,$(1)),$(1))/3_place
+
+.PHONY: place-pme_slice place-pme_front
+place-pme_slice place-pme_front: place-%: $(BUILD)/%/synth.v
+	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call placed_stage,$*).odb $(call placed_stage,$*).sdc)
+	grep -E -H '$(UNMATCHED)' $(call flow_work,$*)/logs/asap7/$*/base/*.log; test $$? -eq 1
+	$(call orfs_for,$*,$(call flow_work,$*),$(abspath $<)) PLACED_DEF=$(abspath $(BUILD)/$*/3_place.def) \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed run \
+	  > $(BUILD)/$*/placed_report.txt 2>&1 || (tail -20 $(BUILD)/$*/placed_report.txt; exit 1)
+	grep -E '^(wns_ps|tns_ps|cells|slvt_pct|scan_flops|scan_flops_not_lvt|scan_en_sinks|scan_en_repeaters|clock_gates|cell_area_um2|util_pct) ' \
+	  $(BUILD)/$*/placed_report.txt
+	$(call check_run,$*,$(call flow_work,$*),$(abspath $<),3_place.odb,constraints legal,$(abspath $(BUILD)/$*/checks.log))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) image-$*
+
+# The viewer's save_image wrote no file offscreen (GUI-0078), so the picture
+# is drawn from the DEF with the layout viewer's Python module.
+IMAGE_WIDTH_pme_slice := 900
+IMAGE_WIDTH_pme_front := 240
+
+.PHONY: image-pme_slice image-pme_front
+image-pme_slice image-pme_front: image-%:
+	mkdir -p doc/images
+	python3 scripts/layout_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/3_place.def doc/images/$*_placed.png
+
+# ----------------------------------------------------------------------------
+# CI: the slice from a clean folder through global placement, then equivalence
+# ----------------------------------------------------------------------------
+CI_LEVEL := pme_slice
+CI_WORK  := $(abspath $(BUILD)/ci/$(CI_LEVEL))
+CI_STAGE  = $(call results_in,$(CI_WORK)/flow,$(CI_LEVEL))/3_3_place_gp.odb
+
+.PHONY: ci-place ci-equiv
+# The sources are copied first, so that equivalence reads the RTL that was
+# synthesized, whatever changes in rtl/ meanwhile.
+CI_SOURCES = $(addprefix $(CI_WORK)/rtl/,$(notdir $(SOURCES_$(CI_LEVEL))))
+
+ci-place:
+	rm -rf $(CI_WORK)
+	mkdir -p $(CI_WORK)/rtl
+	cp $(SOURCES_$(CI_LEVEL)) $(CI_WORK)/rtl/
+	$(SYNTHESIS) tools/synth.tcl $(CI_LEVEL) $(call sdc_for,$(CI_LEVEL)) $(CI_WORK) $(SYNTH_THREADS) \
+	  $(CI_SOURCES) > $(CI_WORK)/synth.log 2>&1 || (tail -30 $(CI_WORK)/synth.log; exit 1)
+	tools/vt_share.sh $(CI_WORK)/synth_cells.txt $(SLVT_LIMIT_PCT)
+	$(call orfs_run,$(CI_LEVEL),$(CI_WORK)/flow,$(CI_WORK)/synth.v,$(CI_STAGE)) \
+	  > $(CI_WORK)/flow.log 2>&1 || (tail -30 $(CI_WORK)/flow.log; exit 1)
+	grep -E -H '$(UNMATCHED)' $(CI_WORK)/flow/logs/asap7/$(CI_LEVEL)/base/*.log; test $$? -eq 1
+	$(call check_run,$(CI_LEVEL),$(CI_WORK)/flow,$(CI_WORK)/synth.v,3_3_place_gp.odb,constraints,$(CI_WORK)/checks.log,$(CI_WORK)/placed_gp.def)
+
+ci-equiv:
+	tools/equivalence.sh $(CI_LEVEL) $(CI_WORK) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(CI_SOURCES)
