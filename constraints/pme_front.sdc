@@ -82,8 +82,8 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # A port delay of 500 ps leaves that much of the cycle to the top's wires
-# and repeaters. Synthesis may refuse to read the helper, and then times the
-# ports from the ideal clock given here.
+# and repeaters. Synthesis may refuse to read the sign-off SDC procedures,
+# and then times the ports from the ideal clock given here.
 set outside [list -clock clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

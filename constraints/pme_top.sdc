@@ -73,8 +73,8 @@ set_load 10 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Synthesis may refuse to read the helper, and then times the ports from
-# the ideal clock given here.
+# Synthesis may refuse to read the sign-off SDC procedures, and then times
+# the ports from the ideal clock given here.
 set outside [list -clock clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
