@@ -1,0 +1,23 @@
+# ============================================================================
+# config.mk : layout settings of the front end
+# ============================================================================
+
+export DESIGN_NAME     = pme_front
+export DESIGN_NICKNAME = pme_front
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline from scripts/outlines.py on the placed cell area at 54%
+# utilization. The die outlines keep the top at 2:1 with its 6 and 12 um
+# channels. The 1.08 um margin (4 rows) keeps the M5 straps, which end at
+# the core, clear of the M5 pins at the die edge.
+export CORE_AREA      = 1.08 1.08 26.568 240.840
+export DIE_AREA       = 0 0 27.660 242.040
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY  = 0.60

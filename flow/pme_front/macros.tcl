@@ -1,0 +1,29 @@
+# ============================================================================
+# macros.tcl : row buffers stacked at the front end's north end
+# ============================================================================
+
+# The three row buffers stand flush with the north and west core edges,
+# buffer 0 on top. They are mirrored, so their pins face east into the
+# gradient unit, and the column beside them is too narrow for rows.
+
+source $::env(FLOW_ROOT)/pin_edges.tcl
+
+lassign [core_bounds] core_left core_bottom core_right core_top
+
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
+
+# place_macro moves a macro onto the M4 tracks, which could lift the top one
+# past the core, so the stack is aimed one track lower.
+set pitch  [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set top    [expr {$core_top - $pitch}]
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {g_buffer\\?\[(\d)\\?\]\.u_row_buffer\.} [$inst getName] -> index]} {
+    set y [expr {$top - ($index + 1) * $height}]
+    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  }
+}

@@ -1,0 +1,51 @@
+# ============================================================================
+# abstract.tcl : LEF and one corner's Liberty of a partition
+# ============================================================================
+
+# Run once a corner. With several corners loaded the fast view takes the
+# slow clock-to-output, which hides hold misses at the top.
+set level  $::env(LEVEL)
+set corner $::env(VIEW_CORNER)
+set out    $::env(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set tag     [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Partition database
+# ----------------------------------------------------------------------------
+read_db $::env(LEVEL_DB)
+read_sdc $::env(LEVEL_SDC)
+source $::env(PROJECT_ROOT)/flow/parasitics.tcl
+
+# A floorplan has no wires to estimate yet, only pin loads
+set placed_cells 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[$instance isPlaced] && ![[$instance getMaster] isBlock]} {
+    incr placed_cells
+  }
+}
+if {$placed_cells > 0} {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_${corner} $out/${level}_${corner}.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/${level}.lef
+}

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ============================================================================
+# outlines.py : partition outlines from measured cell areas
+# ============================================================================
+"""Size the slice and front-end outlines together from measured areas.
+
+The die outlines, which the top places, satisfy
+    W(front) + 2 W(slice) + 36 = 2 (2 H(slice) + 24)
+    H(front) = 2 H(slice) + 12
+so that the top is a 2:1 rectangle with 6 um edge and 12 um inner
+channels, and each core is its die less the margin on every side, at 52%
+utilization in the slice and 54% in the front end.
+"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+HEIGHT_STEP = 2 * ROW_HEIGHT
+DIE_MARGIN = 1.08
+
+SLICE_UTILIZATION = 0.52
+FRONT_UTILIZATION = 0.54
+
+MACRO_PATTERN = re.compile(r"^fakeram")
+CELL_PATTERN = re.compile(r"^\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$")
+PLACED_PATTERN = re.compile(r"^(cells|cell_area_um2|macro_area_um2) ([\d.]+)$")
+
+# Area a scan swap adds to each flop (SDFHxN against DFFHQNxN)
+SCAN_DELTA = 0.3645 - 0.2916
+
+
+def macro_areas():
+    """Macro areas from their LEF outlines, as sign-off counts them."""
+    areas = {}
+    platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    for path in glob.glob(f"{platform}/lef/fakeram*.lef"):
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    areas[name] = float(words[1]) * float(words[3])
+                    name = None
+    return areas
+
+
+def read_placed(path):
+    """Figures of a placed level: cells with taps and repair, macros."""
+    figures = {}
+    with open(path) as report:
+        for line in report:
+            match = PLACED_PATTERN.match(line.strip())
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+    return {"cells": int(figures["cells"]), "cell_area": figures["cell_area_um2"],
+            "macro_area": figures["macro_area_um2"], "flops": 0}
+
+
+def read_usage(path):
+    """Figures of a synthesized level, with scan added to each flop."""
+    if not path.endswith("synth_cells.txt"):
+        return read_placed(path)
+    lef_areas = macro_areas()
+    cells = 0
+    cell_area = 0.0
+    macro_area = 0.0
+    flops = 0
+    with open(path) as usage:
+        for line in usage:
+            match = CELL_PATTERN.match(line)
+            if not match:
+                continue
+            count, area, name = int(match.group(1)), float(match.group(2)), match.group(3)
+            if MACRO_PATTERN.match(name):
+                macro_area += count * lef_areas[name]
+                continue
+            if "_ASAP7_" not in name:
+                continue
+            cells += count
+            cell_area += area
+            if name.startswith("DFF"):
+                flops += count
+    return {"cells": cells, "cell_area": cell_area, "macro_area": macro_area, "flops": flops}
+
+
+def placed_area(usage):
+    return usage["cell_area"] + usage["flops"] * SCAN_DELTA + usage["macro_area"]
+
+
+def solve(slice_area, front_area):
+    """Exact core sizes, before snapping."""
+    slice_core = slice_area / SLICE_UTILIZATION
+    front_core = front_area / FRONT_UTILIZATION
+    margin = 2 * DIE_MARGIN
+
+    def mismatch(height):
+        front_height = 2 * (height + margin) + 12 - margin
+        front_width = front_core / front_height
+        slice_width = slice_core / height
+        left = (front_width + margin) + 2 * (slice_width + margin) + 36
+        return left - 2 * (2 * (height + margin) + 24)
+
+    low, high = 10.0, 1000.0
+    for _ in range(200):
+        middle = 0.5 * (low + high)
+        if mismatch(middle) > 0:
+            low = middle
+        else:
+            high = middle
+    height = 0.5 * (low + high)
+    front_height = 2 * (height + margin) + 12 - margin
+    return {
+        "slice": (slice_core / height, height),
+        "front": (front_core / front_height, front_height),
+    }
+
+
+def snapped(cores, slice_area, front_area):
+    """Slice core on the site and row-pair grid; the front die from the relation.
+
+    The front's die follows exactly, and its core is the largest on the grid
+    inside the die less the margin, so its far margins grow by under a site
+    and a row pair. Of the grid points round the exact slice core, the one
+    whose worse utilization lies nearest its target is taken.
+    """
+    margin = 2 * DIE_MARGIN
+    width, height = cores["slice"]
+    best = None
+    for slice_width in (math.floor(width / SITE_WIDTH), math.ceil(width / SITE_WIDTH)):
+        for slice_height in (math.floor(height / HEIGHT_STEP), math.ceil(height / HEIGHT_STEP)):
+            slice_core = (slice_width * SITE_WIDTH, slice_height * HEIGHT_STEP)
+            slice_die = (slice_core[0] + margin, slice_core[1] + margin)
+            front_die = (2 * (2 * slice_die[1] + 24) - 36 - 2 * slice_die[0], 2 * slice_die[1] + 12)
+            front_core = (math.floor((front_die[0] - margin) / SITE_WIDTH + 1e-9) * SITE_WIDTH,
+                          math.floor((front_die[1] - margin) / HEIGHT_STEP + 1e-9) * HEIGHT_STEP)
+            error = max(abs(slice_area / (slice_core[0] * slice_core[1]) - SLICE_UTILIZATION),
+                        abs(front_area / (front_core[0] * front_core[1]) - FRONT_UTILIZATION))
+            if best is None or error < best[0]:
+                best = (error, {"slice": (slice_core, slice_die), "front": (front_core, front_die)})
+    return best[1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("slice_usage", help="synth_cells.txt or placed_report.txt of pme_slice")
+    parser.add_argument("front_usage", help="synth_cells.txt or placed_report.txt of pme_front")
+    parser.add_argument("--make", action="store_true", help="print make variables")
+    arguments = parser.parse_args()
+
+    usages = {
+        "slice": read_usage(arguments.slice_usage),
+        "front": read_usage(arguments.front_usage),
+    }
+    areas = (placed_area(usages["slice"]), placed_area(usages["front"]))
+    exact = solve(*areas)
+    outlines = snapped(exact, *areas)
+
+    if arguments.make:
+        for level in ("slice", "front"):
+            (core_width, core_height), (die_width, die_height) = outlines[level]
+            name = level.upper()
+            print(f"{name}_CORE_AREA = {DIE_MARGIN} {DIE_MARGIN} "
+                  f"{DIE_MARGIN + core_width:.3f} {DIE_MARGIN + core_height:.3f}")
+            print(f"{name}_DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
+        return 0
+
+    print(f"{'level':<6} {'cells':>7} {'flops':>6} {'cells um2':>10} {'macros um2':>11} "
+          f"{'exact core':>16} {'core um':>18} {'die um':>18} {'util':>6}")
+    for level in ("slice", "front"):
+        usage = usages[level]
+        width, height = exact[level]
+        (core_width, core_height), (die_width, die_height) = outlines[level]
+        achieved = placed_area(usage) / (core_width * core_height)
+        print(f"{level:<6} {usage['cells']:>7} {usage['flops']:>6} {usage['cell_area']:>10.1f} "
+              f"{usage['macro_area']:>11.1f} {width:>7.2f} x {height:>6.2f} "
+              f"{core_width:>8.3f} x {core_height:>7.3f} {die_width:>8.3f} x {die_height:>7.3f} "
+              f"{100 * achieved:>5.1f}%")
+    slice_die = outlines["slice"][1]
+    front_die = outlines["front"][1]
+    print(f"top: W(front) + 2 W(slice) + 36 = {front_die[0] + 2 * slice_die[0] + 36:.3f} um, "
+          f"2 (2 H(slice) + 24) = {2 * (2 * slice_die[1] + 24):.3f} um, "
+          f"H(front) = {front_die[1]:.3f} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
