@@ -317,7 +317,10 @@ or resource.
      - Not taken, ``potential_ready`` stays 0. The same holds after the 4096th
        beat.
    * - Particles offered outside DEPOSIT and GATHER, or while draining
-     - Not taken, ``particle_ready`` stays 0.
+     - Not taken, ``particle_ready`` stays 0. The one exception is the cycle
+       in which the IDLE write is acknowledged: a particle may still be taken
+       there, and it is processed and counted like any other. From the next
+       cycle on none is taken.
    * - Results left in the FIFO when GATHER ends
      - Offered on the force port until taken, during IDLE and later phases
        alike.

@@ -773,6 +773,40 @@ module pme_tb;
     end while (!ended);
   endtask
 
+  // The particle is offered in the cycle that requests IDLE. The front end
+  // reads the mode from a register, so it may still take the particle in the
+  // acknowledge cycle. A particle taken then must be finished before STATUS
+  // shows the end of the drain, and none may be taken later.
+  task automatic close_on_offer(input int index, input int offset);
+    logic [31:0] status;
+    int polls;
+    gathering = 1'b1;
+    particles_allowed = 1'b1;
+    reg_write(ADDR_CONTROL, 32'(CMD_GATHER));
+    idle_cycles(offset);
+    offered_index = index;
+    particle_data = particles[index];
+    particle_valid = 1'b1;
+    reg_write(ADDR_CONTROL, 32'(CMD_IDLE));
+    particles_allowed = 1'b0;
+
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > WAIT_LIMIT / 2) begin
+        fail($sformatf("GATHER never ended, STATUS %h", status));
+        finish_run();
+      end
+    end while (status[2:0] == CMD_GATHER);
+    expect_equal("STATUS after the drain", status, 0);
+    expect_equal("results outstanding when GATHER has ended", gather_queue.size(), 0);
+    particle_valid = 1'b0;
+    particle_data = {$urandom, $urandom, $urandom, $urandom};
+    idle_cycles(4);
+    gathering = 1'b0;
+  endtask
+
   task automatic test_regport();
     logic [31:0] data;
     int start;
@@ -950,6 +984,11 @@ module pme_tb;
     gathering = 1'b0;
     for (int c = 8; c < 11; c++)
       reg_expect(step_field(c, 40), script[c][31:0]);
+    reg_write(ADDR_STATUS, STATUS_ERROR);
+
+    // GATHER closed while a particle is offered
+    for (int offset = 0; offset < 4; offset++)
+      close_on_offer(int'(script[7][39:24]), offset);
 
     // one ack per request over the run
     idle_cycles(4);
