@@ -104,3 +104,45 @@ bench-lanes4:
 	grep -Eq 'WEIGHTING_LANES[[:space:]]*=[[:space:]]*4;' $(SIM_DIR)/lanes4/rtl/pme_pkg.sv
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) SIM_DIR=$(SIM_DIR)/lanes4 SIM_RTL_DIR=$(SIM_DIR)/lanes4/rtl \
 	  SIM_RUNS=workload bench
+
+# ----------------------------------------------------------------------------
+# Scan shift of every level
+# ----------------------------------------------------------------------------
+# The routed DEF is used where it exists, else the placed database. The router
+# writes the netlist, because the open tools cannot read its databases.
+SCAN_DIR     ?= build/verify/scan
+SCAN_LEVELS  ?= pme_slice pme_front pme_top
+SCAN_THREADS ?= 2
+SCAN_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                $(foreach level,$(HARDENED),$(firstword $(wildcard build/$(level)/$(level).lef \
+                  build/pme_top/views/$(level)/$(level).lef)))
+
+scan_source = $(firstword $(wildcard build/$(1)/final.def build/$(1)/flow/results/asap7/$(1)/base/3_place.odb))
+scan_blocks = $(if $(filter pme_top,$(1)),$(foreach level,$(HARDENED),--block $(SCAN_DIR)/$(level)/netlist.v))
+
+# The reset synchronizer resets asynchronously, and no scan flop of the kit
+# does, so it stays off the chains.
+SCAN_UNSCANNED_pme_top := 'u_reset_sync.*'
+
+.PHONY: scan-shift
+scan-shift:
+	@failed=0; \
+	$(foreach level,$(SCAN_LEVELS), \
+	  source="$(call scan_source,$(level))"; netlist=$(SCAN_DIR)/$(level)/netlist.v; rm -f $$netlist; \
+	  mkdir -p $(SCAN_DIR)/$(level); \
+	  if [ -z "$$source" ]; then \
+	    echo "FAIL $(level): no final.def or placed database, so no netlist"; failed=1; \
+	  elif ! SOURCE=$$source NETLIST=$$netlist LEF_FILES="$(SCAN_LEFS)" \
+	      $(ROUTER) -no_init -exit scripts/write_netlist.tcl > $(SCAN_DIR)/$(level)/netlist.log 2>&1 \
+	      || [ ! -s $$netlist ]; then \
+	    echo "FAIL $(level): no netlist written from $$source (see $(SCAN_DIR)/$(level)/netlist.log)"; failed=1; \
+	  else \
+	    echo "$(level): $$source"; \
+	    scripts/scan_shift $$netlist $(call scan_blocks,$(level)) $(addprefix --unscanned ,$(SCAN_UNSCANNED_$(level))) \
+	      --out $(SCAN_DIR)/$(level) \
+	      --threads $(SCAN_THREADS) > $(SCAN_DIR)/$(level)/scan_shift.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|NOTE)' $(SCAN_DIR)/$(level)/scan_shift.log; \
+	  fi; ) \
+	exit $$failed
