@@ -77,6 +77,21 @@ def clustered_particles(rng, count, word3):
     return records[:count]
 
 
+def model_counterexamples():
+    """The bank model's counterexamples, each in a column of its own and
+    accepted back to back: z base 1 then 3, 1 then 1, and 0 then 1, where
+    the second particle reads the first one's pending upper word."""
+    sequences = [((3, 5), [1, 3]), ((6, 9), [1, 1]), ((12, 2), [0, 1])]
+    records = []
+    for (x, y), bases in sequences:
+        for z in bases:
+            records.append(model.pack_particle((x << 24) | 0x400000,
+                                               (y << 24) | 0xC00000,
+                                               (z << 24) | 0x800000,
+                                               0x01234567))
+    return records
+
+
 def face_particles(rng, word3):
     """Every face of the tile, at and beyond it, inside and outside corners."""
     values = {
@@ -237,7 +252,7 @@ def case_faces(rng):
 def case_cluster(rng):
     case = Case("cluster")
     case.clear()
-    case.deposit(clustered_particles(rng, 160, mass_word), PACE_HELD)
+    case.deposit(model_counterexamples() + clustered_particles(rng, 160, mass_word), PACE_HELD)
     case.deposit(clustered_particles(rng, 120, mass_word), PACE_STEPPED)
     case.density_out()
     return case
