@@ -95,8 +95,16 @@ set particle_budget 600
 # Reset and control
 # ----------------------------------------------------------------------------
 
-# rst_n comes from a register stage at the top, so it is timed as data
-set control_inputs [get_ports {rst_n ctl_mode[*] ctl_start ctl_shift[*] force_credit}]
+# rst_n comes from a copy of the top's reset register placed beside this
+# pin, so the top needs far less than 500 ps of it. The reset also reaches
+# the clock gates' enables, which the tree clocks well ahead of the
+# registers, and that path needs the larger inside share.
+set reset_budget 300
+set reset_input [get_ports rst_n]
+set_input_delay {*}$outside -max $reset_budget $reset_input
+set_input_delay {*}$outside -min 0             $reset_input
+
+set control_inputs [get_ports {ctl_mode[*] ctl_start ctl_shift[*] force_credit}]
 set_input_delay {*}$outside -max $port_budget $control_inputs
 set_input_delay {*}$outside -min 0            $control_inputs
 

@@ -28,6 +28,12 @@ vars = { PME_MODE = "shift" }
 # Port budgets
 # ----------------------------------------------------------------------------
 
+# The reset comes from a copy of the top's reset register placed beside
+# the pin, so the top keeps 300 ps of the cycle for it
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.3]
+
 # Every port delay leaves at least 500 ps of the 833 ps cycle to the top
 [[timing.port]]
 name      = ["*"]
