@@ -96,7 +96,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # $(1) level, $(2) work folder, $(3) netlist
 orfs_for = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(2) \
-             FLOW_SDC=$(call sdc_for,$(1)) SYNTH_NETLIST_FILES=$(3)
+             FLOW_SDC=$(call sdc_for,$(1)) SYNTH_NETLIST_FILES=$(3) TOOL_SETTINGS=$(CURDIR)/tools/layout.mk
 
 # $(1) level, $(2) work folder, $(3) netlist, $(4) targets
 define orfs_run
@@ -153,11 +153,75 @@ image-pme_slice image-pme_front: image-%:
 	python3 scripts/layout_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/3_place.def doc/images/$*_placed.png
 
 # ----------------------------------------------------------------------------
-# CI: the slice from a clean folder through global placement, then equivalence
+# Hardened levels through clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# grt-NAME stops at global routing, to judge overflow and timing before the
+# detailed router runs. route-NAME goes on to the filled, routed database and
+# its GDS, and copies the final DEF and GDS to build/NAME/.
+stage_of = $(call results_in,$(call flow_work,$(1)),$(1))/$(2)
+
+# $(1) level, $(2) stage, $(3) parasitics, $(4) report
+define stage_report
+	$(call orfs_for,$(1),$(call flow_work,$(1)),$(abspath $(BUILD)/$(1)/synth.v)) \
+	  REPORT_STAGE=$(2) REPORT_PARASITICS=$(3) REPORT_DIR=$(abspath $(BUILD)/$(1)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_report_stage run \
+	  > $(4) 2>&1 || (tail -20 $(4); exit 1)
+	grep -E '^[a-z_]+ -?[0-9.]+$$' $(4)
+endef
+
+.PHONY: grt-pme_slice grt-pme_front route-pme_slice route-pme_front
+grt-pme_slice grt-pme_front: grt-%: $(BUILD)/%/synth.v
+	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call stage_of,$*,5_1_grt.odb))
+	grep -E -H '$(UNMATCHED)' $(call flow_work,$*)/logs/asap7/$*/base/*.log; test $$? -eq 1
+	$(call stage_report,$*,5_1_grt,global_routing,$(BUILD)/$*/grt_report.txt)
+
+route-pme_slice route-pme_front: route-%: $(BUILD)/%/synth.v
+	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call stage_of,$*,6_final.def) $(call stage_of,$*,6_final.gds))
+	grep -E -H '$(UNMATCHED)' $(call flow_work,$*)/logs/asap7/$*/base/*.log; test $$? -eq 1
+	cmp -s $(call stage_of,$*,6_final.def) $(BUILD)/$*/final.def || cp $(call stage_of,$*,6_final.def) $(BUILD)/$*/final.def
+	cmp -s $(call stage_of,$*,6_final.gds) $(BUILD)/$*/final.gds || cp $(call stage_of,$*,6_final.gds) $(BUILD)/$*/final.gds
+	$(call stage_report,$*,6_final,extracted,$(BUILD)/$*/routed_report.txt)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) routed-image-$*
+
+.PHONY: gds
+gds: route-pme_slice route-pme_front
+
+.PHONY: routed-image-pme_slice routed-image-pme_front
+routed-image-pme_slice routed-image-pme_front: routed-image-%:
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/routed_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/final.gds doc/images/$*_routed.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed levels
+# ----------------------------------------------------------------------------
+# One session for each corner, from the SDC without driving cells, since a
+# session with several corners would give every view the slow clock-to-output.
+VIEW_CORNERS := slow fast typical
+
+.PHONY: views views-pme_slice views-pme_front
+views: views-pme_slice views-pme_front
+views-pme_slice: $(BUILD)/pme_slice/pme_slice.lef
+views-pme_front: $(BUILD)/pme_front/pme_front.lef
+
+define views_rule
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.def flow/views.tcl constraints/$(1).sdc
+	for corner in $(VIEW_CORNERS); do \
+	  PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) VIEW_CORNER=$$$$corner \
+	  LEVEL_DB=$(call stage_of,$(1),6_final.odb) VIEW_DIR=$(abspath $(BUILD)/$(1)) \
+	  LEVEL_SDC=$(abspath constraints/$(1).sdc) PME_MODE=func PME_TIMING_VIEW=1 \
+	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
+	    > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 < /dev/null || (tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1); \
+	done
+	ls -l $$@ $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+endef
+$(foreach level,$(HARDENED),$(eval $(call views_rule,$(level))))
+
+# ----------------------------------------------------------------------------
+# CI: the slice from a clean folder through placement, then equivalence
 # ----------------------------------------------------------------------------
 CI_LEVEL := pme_slice
 CI_WORK  := $(abspath $(BUILD)/ci/$(CI_LEVEL))
-CI_STAGE  = $(call results_in,$(CI_WORK)/flow,$(CI_LEVEL))/3_3_place_gp.odb
+CI_STAGE  = $(call results_in,$(CI_WORK)/flow,$(CI_LEVEL))/3_5_place_dp.odb
 
 .PHONY: ci-place ci-equiv
 # The sources are copied first, so that equivalence reads the RTL that was
@@ -174,7 +238,7 @@ ci-place:
 	$(call orfs_run,$(CI_LEVEL),$(CI_WORK)/flow,$(CI_WORK)/synth.v,$(CI_STAGE)) \
 	  > $(CI_WORK)/flow.log 2>&1 || (tail -30 $(CI_WORK)/flow.log; exit 1)
 	grep -E -H '$(UNMATCHED)' $(CI_WORK)/flow/logs/asap7/$(CI_LEVEL)/base/*.log; test $$? -eq 1
-	$(call check_run,$(CI_LEVEL),$(CI_WORK)/flow,$(CI_WORK)/synth.v,3_3_place_gp.odb,constraints,$(CI_WORK)/checks.log,$(CI_WORK)/placed_gp.def)
+	$(call check_run,$(CI_LEVEL),$(CI_WORK)/flow,$(CI_WORK)/synth.v,3_5_place_dp.odb,constraints legal,$(CI_WORK)/checks.log,$(CI_WORK)/placed.def)
 
 ci-equiv:
 	tools/equivalence.sh $(CI_LEVEL) $(CI_WORK) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(CI_SOURCES)
