@@ -48,10 +48,10 @@ ci-function:
 	$(SIGNOFF) run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/function
 
 ci-early: synth-pme_front synth-pme_top
-	test -f $(CI_WORK)/placed_gp.def
-	$(SIGNOFF) run signoff/pme_slice.toml --early $(CI_WORK)/placed_gp.def --out $(CI_OUT)/early_pme_slice
+	test -f $(CI_WORK)/placed.def
+	$(SIGNOFF) run signoff/pme_slice.toml --early $(CI_WORK)/placed.def --out $(CI_OUT)/early_pme_slice
 	$(SIGNOFF) run signoff/pme_front.toml --early build/pme_front/synth.v --out $(CI_OUT)/early_pme_front
 	$(SIGNOFF) run signoff/pme_top.toml --early build/pme_top/synth.v --out $(CI_OUT)/early_pme_top
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py pme_slice --def pme_slice=$(CI_WORK)/placed_gp.def
+	python3 scripts/check_floorplan.py pme_slice --def pme_slice=$(CI_WORK)/placed.def

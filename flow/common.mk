@@ -76,6 +76,34 @@ export SCAN_CHAINS           = 4
 export TNS_END_PERCENT       = 100
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in the post-tree hook, after the SDC is read again with
+# the tree marked built, so that the port delays follow the tree.
+export PRE_CTS_TCL            := $(call staged,$(FLOW_ROOT)/cts_prepare.tcl)
+export POST_CTS_TCL           := $(call staged,$(FLOW_ROOT)/cts_finish.tcl)
+export SKIP_CTS_REPAIR_TIMING  = 1
+export LEVEL_SDC               = $(FLOW_SDC)
+export SRAM_CLOCK_LEVELS       = 3
+export SRAM_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_SL
+
+# The margin covers the few ps by which flat timing at the top reads worse
+# than the partition alone.
+export HOLD_SLACK_MARGIN       = 8
+
+# Settings of the router's own, such as the tree's bounds, come from the
+# tools' include, named on the make command line
+ifneq ($(TOOL_SETTINGS),)
+include $(TOOL_SETTINGS)
+TOOL_SETTINGS_STAGED := $(call staged,$(TOOL_SETTINGS))
+endif
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS     = 1
+
+# ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 # The flow lists some hooks as inputs of their stages, and the others are
@@ -96,4 +124,7 @@ $(STAGE_DIR)/2_1_floorplan.odb: $(LEVEL_SETTINGS) $(PRE_FLOORPLAN_TCL) $(POST_FL
 $(STAGE_DIR)/2_2_floorplan_macro.odb: $(PIN_EDGES_TCL)
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TOOL_SETTINGS_STAGED)
+$(STAGE_DIR)/5_1_grt.odb: $(TOOL_SETTINGS_STAGED)
+$(STAGE_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 endif

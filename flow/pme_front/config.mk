@@ -17,6 +17,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export CORE_AREA      = 1.08 1.08 26.568 240.840
 export DIE_AREA       = 0 0 27.660 242.040
 
+# Rows between the row buffers, 56 rows of 0.27 um
+export ROW_BUFFER_GAP = 15.12
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -2,9 +2,11 @@
 # macros.tcl : row buffers stacked at the front end's north end
 # ============================================================================
 
-# The three row buffers stand flush with the north and west core edges,
-# buffer 0 on top. They are mirrored, so their pins face east into the
-# gradient unit, and the column beside them is too narrow for rows.
+# The three row buffers stand flush with the west core edge, buffer 0 on
+# top at the north edge. They are mirrored, so their pins face east. The
+# column beside them is too narrow for rows, so full rows are left between
+# the buffers (ROW_BUFFER_GAP). Stacked without them, every buffer's data
+# had to pass that column, and global routing overflowed at its foot.
 
 source $::env(FLOW_ROOT)/pin_edges.tcl
 
@@ -12,6 +14,7 @@ lassign [core_bounds] core_left core_bottom core_right core_top
 
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
+set gap    $::env(ROW_BUFFER_GAP)
 
 # place_macro moves a macro onto the M4 tracks, which could lift the top one
 # past the core, so the stack is aimed one track lower.
@@ -23,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if {[regexp {g_buffer\\?\[(\d)\\?\]\.u_row_buffer\.} [$inst getName] -> index]} {
-    set y [expr {$top - ($index + 1) * $height}]
+    set y [expr {$top - ($index + 1) * $height - $index * $gap}]
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   }
 }

@@ -14,7 +14,7 @@ lassign [core_bounds] core_left core_bottom core_right core_top
 set dbu          [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer       [[ord::get_db] findMaster fakeram_256x64]
 set buffer_width [expr {[$buffer getWidth] / double($dbu)}]
-set stack_bottom [expr {$core_top - 3 * [$buffer getHeight] / double($dbu)}]
+set stack_bottom [expr {$core_top - 3 * [$buffer getHeight] / double($dbu) - 2 * $::env(ROW_BUFFER_GAP)}]
 set gap          2.0
 
 place_pin_groups west M4 $core_bottom [expr {$stack_bottom - $gap}] {

@@ -17,7 +17,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export CORE_AREA      = 1.08 1.08 221.130 113.940
 export DIE_AREA       = 0 0 222.210 115.020
 
+# Rows under the SRAMs, 24 rows of 0.27 um
+export SRAM_CORRIDOR  = 6.48
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY  = 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Setup slack in ps that the banks' accumulate loop keeps at sign-off
+export ACCUMULATE_RESERVE = 60

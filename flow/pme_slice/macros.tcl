@@ -8,6 +8,12 @@
 # west). Banks abut back to back, where neither macro has pins, so the only
 # rows left beside the macros are the four channels, each wide enough for
 # taps.
+#
+# The row stands SRAM_CORRIDOR um above the core edge. M1 to M4 are blocked
+# over the macros and M5 runs north-south only, so without rows below them
+# each channel was a pocket open to the north alone. Clock branches and the
+# density read mux that joined two channels then ran some 80 um round the
+# macros, which global routing showed as 150 ps of clock skew.
 
 source $::env(FLOW_ROOT)/pin_edges.tcl
 
@@ -32,11 +38,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+set y [expr {$core_bottom + $::env(SRAM_CORRIDOR)}]
 set x $core_left
 for {set bank 0} {$bank < 4} {incr bank} {
-  place_macro -macro_name $macro(force,$bank) -location [list $x $core_bottom] -orientation MY
+  place_macro -macro_name $macro(force,$bank) -location [list $x $y] -orientation MY
   set x [expr {$x + $force_width + $channel}]
 
-  place_macro -macro_name $macro(density,$bank) -location [list $x $core_bottom] -orientation R0
+  place_macro -macro_name $macro(density,$bank) -location [list $x $y] -orientation R0
   set x [expr {$x + $density_width}]
 }
