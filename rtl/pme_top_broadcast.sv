@@ -54,7 +54,7 @@ module pme_top_broadcast
           xhi_next[2*s +: 2]   = pt_ix[3:2];
         end
         2'd1: begin
-          wx_next[16*s +: 16]  = pt_wx[47:32];
+          wx_next[16*s +: 16]  = {1'b0, pt_wx[46:32]};
           xhi_next[2*s +: 2]   = pt_ix[3:2] + 2'((pt_ix[1:0] == 2'd3));
         end
         default: begin
@@ -98,7 +98,8 @@ module pme_top_broadcast
   end
 
   // The i+1 weight is (F * F) >> 17, always below 2^15, so the front end ties
-  // its top bit low. Registering that constant would leave an untimed endpoint.
+  // its top bit low. Here and in the x select that bit is taken as 0, since
+  // a path from the constant would leave an untimed endpoint.
   assign bc_wy = {1'b0, wy_q};
   assign bc_wz = {1'b0, wz_q};
 
