@@ -1,37 +1,37 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-synth-1,none,pme_slice,synthesis,-37,,,,,13786.0,39537
-synth-1,none,pme_slice_lanes2,synthesis,-20,,,,,12308.1,28367
-synth-1,none,pme_front,synthesis,-15,,,,,3001.7,6459
-synth-1,none,pme_top,synthesis,-13,,,,,1341.1,7219
-place-1,none,pme_slice,3_place,21.5,0.0,,,,14284.5,41469
-place-1,none,pme_front,3_place,41.0,0.0,,,,3249.1,7381
-place-2,none,pme_slice,3_place,-15.0,-24.9,,,,14548.9,41807
-place-2,none,pme_front,3_place,34.9,0.0,,,,3255.1,7409
-place-3,none,pme_slice,3_place,2.6,0.0,,,,12899.6,29146
-place-3,none,pme_front,3_place,36.9,0.0,,,,3258.3,7453
-place-4,none,pme_slice,3_place,15.0,0.0,,,,12907.7,29125
-place-4,none,pme_front,3_place,31.4,0.0,,,,3259.7,7417
-place-5,none,pme_slice,3_place,-2.7,-3.1,,,,,29228
-grt-1,uncommitted,pme_slice,5_1_grt,-363.3,,,0,,,
-grt-1,uncommitted,pme_front,5_1_grt,,,,2891,,,
-grt-2,uncommitted,pme_slice,5_1_grt,-321.9,-13018.5,7.9,0,,,
-grt-2,uncommitted,pme_front,5_1_grt,,,,,,,
-grt-3,uncommitted,pme_front,5_1_grt,10.3,0.0,1.8,0,,,8771
-grt-3,uncommitted,pme_slice,5_1_grt,-268.8,-12138.3,1.3,0,,,33688
-grt-4,uncommitted,pme_slice,5_1_grt,-289.7,-22725.6,-50.2,0,,,34333
-grt-4,uncommitted,pme_front,5_1_grt,9.8,0.0,3.7,0,,1231.8,8606
-grt-5,uncommitted,pme_slice,5_1_grt,-52.5,-1876.8,8.9,0,,,34654
-grt-6,uncommitted,pme_slice,5_1_grt,-95.8,-4623.7,8.3,0,,4717.8,33046
-route-1,uncommitted,pme_front,6_final,14.8,0.0,-3.1,0,0,,8606
-route-2,uncommitted,pme_front,6_final,23.5,0.0,8.5,0,0,1218.1,8436
-route-1,uncommitted,pme_slice,6_final,-22.6,-162.8,10.5,0,0,4784.1,33279
-route-2,uncommitted,pme_slice,6_final,-22.6,-162.8,10.5,0,0,4784.1,33279
-route-3,uncommitted,pme_slice,6_final,-16.4,-73.0,8.2,0,0,,32922
-route-4,uncommitted,pme_slice,6_final,-15.8,-29.5,10.0,0,0,4751.4,33095
-route-5,uncommitted,pme_slice,6_final,-32.6,-77.0,9.8,0,0,,
-route-6,uncommitted,pme_slice,6_final,15.2,0.0,8.8,0,0,4793.3,33026
-route-7,uncommitted,pme_slice,6_final,12.2,0.0,9.0,0,0,4795.7,32976
-route-8,uncommitted,pme_slice,6_final,17.0,0.0,5.2,0,0,4800.8,33020
-route-3,uncommitted,pme_front,6_final,20.4,0.0,3.3,0,0,,8374
-route-9,uncommitted,pme_slice,6_final,14.1,0.0,8.9,0,0,4722.0,32700
-route-4,uncommitted,pme_front,6_final,26.0,0.0,7.8,0,0,1217.3,8367
+synth-1,before-7891f9a,pme_slice,synthesis,-37,,,,,13786.0,39537
+synth-1,before-7891f9a,pme_slice_lanes2,synthesis,-20,,,,,12308.1,28367
+synth-1,before-7891f9a,pme_front,synthesis,-15,,,,,3001.7,6459
+synth-1,before-7891f9a,pme_top,synthesis,-13,,,,,1341.1,7219
+place-1,before-7891f9a,pme_slice,3_place,21.5,0.0,,,,14284.5,41469
+place-1,before-7891f9a,pme_front,3_place,41.0,0.0,,,,3249.1,7381
+place-2,before-7891f9a,pme_slice,3_place,-15.0,-24.9,,,,14548.9,41807
+place-2,before-7891f9a,pme_front,3_place,34.9,0.0,,,,3255.1,7409
+place-3,before-7891f9a,pme_slice,3_place,2.6,0.0,,,,12899.6,29146
+place-3,before-7891f9a,pme_front,3_place,36.9,0.0,,,,3258.3,7453
+place-4,7891f9a,pme_slice,3_place,15.0,0.0,,,,12907.7,29125
+place-4,7891f9a,pme_front,3_place,31.4,0.0,,,,3259.7,7417
+place-5,before-7891f9a,pme_slice,3_place,-2.7,-3.1,,,,,29228
+grt-1,before-75b406f,pme_slice,5_1_grt,-363.3,,,0,,,
+grt-1,before-75b406f,pme_front,5_1_grt,,,,2891,,,
+grt-2,before-75b406f,pme_slice,5_1_grt,-321.9,-13018.5,7.9,0,,,
+grt-2,before-75b406f,pme_front,5_1_grt,,,,,,,
+grt-3,before-75b406f,pme_front,5_1_grt,10.3,0.0,1.8,0,,,8771
+grt-3,before-75b406f,pme_slice,5_1_grt,-268.8,-12138.3,1.3,0,,,33688
+grt-4,before-75b406f,pme_slice,5_1_grt,-289.7,-22725.6,-50.2,0,,,34333
+grt-4,before-75b406f,pme_front,5_1_grt,9.8,0.0,3.7,0,,1231.8,8606
+grt-5,before-75b406f,pme_slice,5_1_grt,-52.5,-1876.8,8.9,0,,,34654
+grt-6,before-75b406f,pme_slice,5_1_grt,-95.8,-4623.7,8.3,0,,4717.8,33046
+route-1,before-75b406f,pme_front,6_final,14.8,0.0,-3.1,0,0,,8606
+route-2,before-75b406f,pme_front,6_final,23.5,0.0,8.5,0,0,1218.1,8436
+route-1,before-75b406f,pme_slice,6_final,-22.6,-162.8,10.5,0,0,4784.1,33279
+route-2,before-75b406f,pme_slice,6_final,-22.6,-162.8,10.5,0,0,4784.1,33279
+route-3,before-75b406f,pme_slice,6_final,-16.4,-73.0,8.2,0,0,,32922
+route-4,before-75b406f,pme_slice,6_final,-15.8,-29.5,10.0,0,0,4751.4,33095
+route-5,before-75b406f,pme_slice,6_final,-32.6,-77.0,9.8,0,0,,
+route-6,before-75b406f,pme_slice,6_final,15.2,0.0,8.8,0,0,4793.3,33026
+route-7,before-75b406f,pme_slice,6_final,12.2,0.0,9.0,0,0,4795.7,32976
+route-8,before-75b406f,pme_slice,6_final,17.0,0.0,5.2,0,0,4800.8,33020
+route-3,before-75b406f,pme_front,6_final,20.4,0.0,3.3,0,0,,8374
+route-9,75b406f,pme_slice,6_final,14.1,0.0,8.9,0,0,4722.0,32700
+route-4,75b406f,pme_front,6_final,26.0,0.0,7.8,0,0,1217.3,8367
