@@ -30,6 +30,31 @@ $(VIEW_DIR)/$(1)/$(1).lef: $(call results_in,$(call flow_work,$(1)),$(1))/$(VIEW
 endef
 $(foreach level,$(HARDENED),$(eval $(call view_rule,$(level))))
 
+# TOP_VIEWS names the partition views of the layout: the final views of the
+# partitions once they exist, else those written from their placement.
+FINAL_VIEW_FILES = $(foreach level,$(HARDENED),$(BUILD)/$(level)/$(level).lef \
+                     $(BUILD)/$(level)/$(level)_slow.lib $(BUILD)/$(level)/$(level)_fast.lib)
+TOP_VIEWS ?= $(if $(filter-out $(wildcard $(FINAL_VIEW_FILES)),$(FINAL_VIEW_FILES)),$(VIEW_DIR),$(abspath $(BUILD)))
+TOP_GDS     = $(foreach level,$(HARDENED),$(wildcard $(abspath $(BUILD)/$(level)/final.gds)))
+TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
+              TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR)
+
+# The top's tree is built without regard to the data paths. Built for
+# timing, it clocked the density FIFO 33 ps before the mean of the top's
+# registers, outside the 30 ps window of the port registers, and setup at
+# the tree was 29 ps worse.
+TOP_CTS_OPTIONS := -no_timing
+
+# Repair on the extracted routes, as the partitions do, but without moving
+# register clocks, which would take port registers out of their window. The
+# barred cells are named again, since the routing step does not apply them
+# and an HB1xp67 hold buffer on a 63 um wire broke the slew limit.
+TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
+$(TOP_ROUTE_REPAIR): tools/top.mk
+	mkdir -p $(@D)
+	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
+	echo 'repair_routed_timing -hold_margin 4 -more_rounds -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+
 # ----------------------------------------------------------------------------
 # Placement of the top
 # ----------------------------------------------------------------------------
@@ -40,10 +65,10 @@ TOP_RESULTS = $(call results_in,$(TOP_WORK),pme_top)
 TOP_NETLIST = $(abspath $(BUILD)/pme_top/synth.v)
 
 .PHONY: place-pme_top image-pme_top
-place-pme_top: $(BUILD)/pme_top/synth.v views-pme_top
-	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),PARTITION_VIEWS=$(VIEW_DIR) $(TOP_RESULTS)/3_place.odb)
+place-pme_top: $(BUILD)/pme_top/synth.v $(if $(filter $(VIEW_DIR),$(TOP_VIEWS)),views-pme_top)
+	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb)
 	grep -E -H '$(UNMATCHED)' $(TOP_WORK)/logs/asap7/pme_top/base/*.log; test $$? -eq 1
-	RESULTS_DIR=$(TOP_RESULTS) PARTITION_VIEWS=$(VIEW_DIR) PROJECT_ROOT=$(CURDIR) \
+	RESULTS_DIR=$(TOP_RESULTS) PARTITION_VIEWS=$(TOP_VIEWS) PROJECT_ROOT=$(CURDIR) \
 	  TOP_SDC=$(call sdc_of,pme_top) PME_MODE=func PLACED_DEF=$(abspath $(BUILD)/pme_top/3_place.def) \
 	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/pme_top/report_placed.tcl \
 	  > $(BUILD)/pme_top/placed_report.txt 2>&1 < /dev/null || (tail -20 $(BUILD)/pme_top/placed_report.txt; exit 1)
@@ -54,14 +79,109 @@ place-pme_top: $(BUILD)/pme_top/synth.v views-pme_top
 # Python module draws the picture
 image-pme_top:
 	mkdir -p doc/images
-	PARTITION_VIEWS=$(VIEW_DIR) DESIGN_DEF=$(abspath $(BUILD)/pme_top/3_place.def) \
+	PARTITION_VIEWS=$(TOP_VIEWS) DESIGN_DEF=$(abspath $(BUILD)/pme_top/3_place.def) \
 	  IMAGE=$(abspath doc/images/pme_top_placed.png) \
 	  klayout -zz -r flow/pme_top/image.py > $(BUILD)/pme_top/image.log 2>&1 < /dev/null \
 	  || (tail -20 $(BUILD)/pme_top/image.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing of the top
+# ----------------------------------------------------------------------------
+.PHONY: cts-pme_top grt-pme_top route-pme_top finish-pme_top final-pme_top
+cts-pme_top: $(BUILD)/pme_top/synth.v $(TOP_ROUTE_REPAIR)
+	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/4_cts.odb)
+	grep -E -H '$(UNMATCHED)' $(TOP_WORK)/logs/asap7/pme_top/base/*.log; test $$? -eq 1
+	$(call top_report,4_cts,placement,cts)
+
+# Overflow and timing are judged here, before the detailed router runs
+grt-pme_top: cts-pme_top
+	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb)
+	grep -E 'GRT-9010|GRT-0018|Total  ' $(TOP_WORK)/logs/asap7/pme_top/base/5_1_grt.log
+	$(call top_report,5_1_grt,global_routing,grt)
+
+route-pme_top: grt-pme_top
+	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/5_route.odb)
+	grep -E 'DRT-0199' $(TOP_WORK)/logs/asap7/pme_top/base/5_2_route.log | tail -1
+
+finish-pme_top: route-pme_top
+	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_WORK)/logs/asap7/pme_top/base/6_report.log)
+	cp $(TOP_RESULTS)/6_final.def $(BUILD)/pme_top/final.def
+	cp $(TOP_RESULTS)/6_final.v $(BUILD)/pme_top/final.v
+	echo "$(TOP_VIEWS)" > $(BUILD)/pme_top/final_views.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) routed-image-pme_top
+
+# The GDS merge needs every partition's GDS. Without them the flow would
+# write a top with empty partition cells, so it stops instead.
+final-pme_top: finish-pme_top
+	test $(words $(TOP_GDS)) -eq $(words $(HARDENED)) || (echo "partition GDS missing: $(TOP_GDS)"; exit 1)
+	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds)
+	python3 scripts/gds_unique.py $(TOP_RESULTS)/6_final.gds $(BUILD)/pme_top/final.gds
+
+# $(1) stage, $(2) parasitics, $(3) report name; slow setup and fast hold
+define top_report
+	for corner in slow fast; do \
+	  STAGE_DB=$(TOP_RESULTS)/$(1).odb REPORT_PARASITICS=$(2) REPORT_CORNER=$$corner \
+	  PARTITION_VIEWS=$(TOP_VIEWS) TOP_SDC=$(call sdc_of,pme_top) PME_MODE=func PROJECT_ROOT=$(CURDIR) \
+	  STAGE_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/pme_top/report_stage.tcl \
+	  > $(BUILD)/pme_top/$(3)_$$corner.txt 2>&1 < /dev/null || (tail -20 $(BUILD)/pme_top/$(3)_$$corner.txt; exit 1); \
+	  grep -E '^(slow|fast)_[a-z_0-9]+ ' $(BUILD)/pme_top/$(3)_$$corner.txt; \
+	done
+endef
+
+.PHONY: routed-image-pme_top
+routed-image-pme_top:
+	mkdir -p doc/images
+	python3 scripts/routed_image.py --width 900 $(foreach level,$(HARDENED),--lef $(TOP_VIEWS)/$(level)/$(level).lef) \
+	  $(BUILD)/pme_top/final.def doc/images/pme_top_routed.png > $(BUILD)/pme_top/routed_image.log 2>&1 \
+	  || (tail -5 $(BUILD)/pme_top/routed_image.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+# Each level's netlist and parasitics come from its own routed database.
+# Every mode and corner runs, and the target fails after the last one if
+# any of them missed.
+FLAT_DIR   := $(abspath $(BUILD)/pme_top/flat)
+FLAT_LEVELS = pme_slice pme_front pme_top
+routed_db   = $(call results_in,$(call flow_work,$(1)),$(1))/6_final.odb
+
+.PHONY: flat-extract flat-timing clock-tree-check targets-check
+flat-extract:
+	mkdir -p $(FLAT_DIR)
+	for level in $(FLAT_LEVELS); do \
+	  LEVEL=$$level LEVEL_DB=$(call routed_db,$$level) FLAT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) scripts/flat_extract.tcl \
+	    > $(FLAT_DIR)/extract_$$level.log 2>&1 < /dev/null || (tail -5 $(FLAT_DIR)/extract_$$level.log; exit 1); \
+	done
+
+flat-timing:
+	failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$$corner PME_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TOP_SDC=$(call sdc_of,pme_top) \
+	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/timing_$${mode}_$$corner.txt 2>&1 < /dev/null || failed=1; \
+	  echo "$$mode $$corner"; \
+	  grep -E '^(setup|hold)_(wns|tns)_ps|^(PASS|FAIL) ' $(FLAT_DIR)/timing_$${mode}_$$corner.txt \
+	    || tail -5 $(FLAT_DIR)/timing_$${mode}_$$corner.txt; \
+	done; done; \
+	test $$failed -eq 0
+
+clock-tree-check:
+	python3 scripts/clock_tree_check.py $(FLAT_DIR)
+
+# The sign-off command judges neither these targets nor flat timing
+targets-check:
+	failed=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing || failed=1; \
+	python3 scripts/clock_tree_check.py $(FLAT_DIR) || failed=1; \
+	python3 scripts/check_targets.py || failed=1; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Floorplan check of every level
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan
 check-floorplan:
-	PARTITION_VIEWS=$(VIEW_DIR) python3 scripts/check_floorplan.py
+	PARTITION_VIEWS=$(TOP_VIEWS) python3 scripts/check_floorplan.py
