@@ -35,3 +35,8 @@ route-8,before-75b406f,pme_slice,6_final,17.0,0.0,5.2,0,0,4800.8,33020
 route-3,before-75b406f,pme_front,6_final,20.4,0.0,3.3,0,0,,8374
 route-9,75b406f,pme_slice,6_final,14.1,0.0,8.9,0,0,4722.0,32700
 route-4,75b406f,pme_front,6_final,26.0,0.0,7.8,0,0,1217.3,8367
+top-cts-1,before-d197704,pme_top,4_cts,-55.3,-4037.7,12.1,,,,13936
+top-grt-1,before-d197704,pme_top,5_1_grt,-92.8,-17089.7,-15.5,374,,,13936
+top-route-1,before-d197704,pme_top,6_final,-47.7,-4842.3,4.5,374,0,2179.4,13946
+top-signoff-1,before-d197704,pme_top,signoff,-38.3,-2567,1.1,604,578,2249.5,
+top-flat-1,before-d197704,pme_top,flat,-38.9,-712.7,4.5,,,,

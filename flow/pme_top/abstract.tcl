@@ -30,6 +30,19 @@ read_db $::env(LEVEL_DB)
 read_sdc $::env(LEVEL_SDC)
 source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 
+# A database with its clock tree gives the view the tree's latency
+set tree_cells 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$instance getName]]} {
+    incr tree_cells
+  }
+}
+if {$tree_cells > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # A floorplan has no wires to estimate yet, only pin loads
 set placed_cells 0
 foreach instance [[ord::get_db_block] getInsts] {

@@ -51,6 +51,9 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 
+# Scan flops go in after the floorplan. The reset synchronizer stays plain.
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -62,10 +65,48 @@ export IO_PLACER_V          = M5
 # Placement
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.50
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_placed.tcl
 export TNS_END_PERCENT       = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk is placed by script and held, and the tree builder works below
+# its tap. Repair follows in the post hook, once the port budgets can count
+# from the built tree.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export TOP_SDC                = $(FLOW_SDC)
+
+# The tree builder's bounds and the repair after detailed routing come
+# from the router's own settings, named on the make command line. The top
+# reads its hooks in place.
+staged = $(1)
+unexport staged
+ifneq ($(TOOL_SETTINGS),)
+include $(TOOL_SETTINGS)
+endif
+export CTS_ARGS += $(TOP_CTS_OPTIONS)
+ifneq ($(TOP_ROUTE_REPAIR),)
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTE_REPAIR)
+endif
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Repair after global routing is left out. A single slew miss there made it
+# buffer every long net over the partitions (6,500 buffers), and the hold
+# repair that followed added 6,000 more, which cost 90 ps of setup. Timing
+# and a hold repair there alone added 6,800 buffers, since the estimate of
+# the global routes reads hold on the scan links far worse than extraction
+# does. Setup and hold are repaired after the tree, with a hold margin that
+# covers what routing takes.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -89,17 +130,24 @@ export SKIP_REPORT_METRICS  = 1
 TOP_STAMPS = $(WORK_HOME)/stamps/pme_top
 TOP_STAGES = $(WORK_HOME)/results/$(PLATFORM)/pme_top/base
 
-top_stamp = $(shell mkdir -p $(TOP_STAMPS) && \
+# The flow expands every variable once without arguments, hence the guard
+top_stamp = $(if $(1),$(shell mkdir -p $(TOP_STAMPS) && \
   sha1sum $(2) /dev/null > $(TOP_STAMPS)/$(1).new 2>/dev/null; \
   cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1) && rm -f $(TOP_STAMPS)/$(1).new || \
-  mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1); echo $(TOP_STAMPS)/$(1))
+  mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1); echo $(TOP_STAMPS)/$(1)))
 
 ifneq ($(WORK_HOME),)
 $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,floorplan,$(DESIGN_CONFIG) \
   $(TOP_FLOW_DIR)/geometry.tcl $(PRE_FLOORPLAN_TCL))
 $(TOP_STAGES)/2_2_floorplan_macro.odb: $(call top_stamp,macro,$(MACRO_PLACEMENT_TCL))
 $(TOP_STAGES)/2_4_floorplan_pdn.odb: $(call top_stamp,pdn,$(PDN_TCL))
+$(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,scan_swap,$(POST_FLOORPLAN_TCL))
+$(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,views,$(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,regions,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL))
+$(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,scan_stitch,$(POST_GLOBAL_PLACE_TCL))
+$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(TOOL_SETTINGS))
+$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts_options,$(PROJECT_ROOT)/tools/top.mk)
+$(TOP_STAGES)/5_2_route.odb: $(call top_stamp,route,$(POST_DETAIL_ROUTE_TCL))
 $(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,pins,$(PRE_IO_PLACEMENT_TCL))
 $(TOP_STAGES)/3_5_place_dp.odb: $(call top_stamp,detail_place,$(POST_DETAIL_PLACE_TCL) \
   $(LAYER_PARASITICS_FILE))

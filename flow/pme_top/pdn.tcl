@@ -43,10 +43,12 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch 21.6 -offset 5.4
 
-# Default cut pitches on V6 and V8 break the deck's cut spacing
+# Default cut pitches on V6 and V8 break the deck's cut spacing. A full
+# array from M5 to the 1.6 um M8 straps leaves M6 pads taller than the
+# 640 nm that M6 allows, so the stacks are held to two cuts each way.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -55,4 +57,4 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each partition shows its supply as M5 straps, which M8 crosses.
 define_pdn_grid -name partitions -macro -cells {pme_slice pme_front} \
   -voltage_domains {CORE} -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
