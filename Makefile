@@ -21,6 +21,8 @@ help:
 	@echo "make model         model check of the bank pipeline"
 	@echo "make place         synthesis and placement of every level"
 	@echo "make signoff       every level from a clean build through sign-off"
+	@echo "make scan-shift    patterns through every scan chain of every level"
+	@echo "make fourstate     four-state run, no unknown control output after reset"
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -28,6 +30,30 @@ help:
 
 .PHONY: place
 place: place-pme_slice place-pme_front place-pme_top
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Every level is rebuilt to GDS, the partitions first, and the sign-off
+# command then runs on each level in turn, followed by the project's own
+# checks. Every step runs, and the target fails at the end if any failed.
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory route-pme_slice route-pme_front NUM_CORES=8
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory final-pme_top NUM_CORES=8
+	failed=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-extract || failed=1; \
+	$(MAKE) --no-print-directory targets-check || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	$(MAKE) --no-print-directory fourstate || failed=1; \
+	$(MAKE) --no-print-directory reset-start || failed=1; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Checks on every landing

@@ -582,10 +582,15 @@ north-west  MX
 north-east  R180
 ==========  ===========
 
-In a slice the macros stand along the edge away from the channel, each with a pin
-channel on its left edge, and the lanes lie between the macros and the pin edge.
-In the front end the row buffers lie at the north end, where the potential
-enters. The density mux sits at the north end of the west channel, under the
+In a slice the macros stand along the edge away from the channel, and the lanes
+lie between the macros and the pin edge. Every macro has its pins on one side,
+so each bank's force macro is mirrored to face its density macro, and the two
+share one pin channel 20.4 um wide. Channels of that width get well taps, which
+channels under 14 um would not. The macro row stands 6.48 um off the core edge,
+so the channels between macros are open at both ends for routing and for the
+clock tree. In the front end the row buffers lie at the north end, where the
+potential enters, mirrored so that their pins face the logic, with 15.12 um of
+rows between them, since stacked without gaps they overflowed global routing. The density mux sits at the north end of the west channel, under the
 solver pins, and the register port at its south end, beside the clock. The
 broadcast runs east along the central channel, and the partial forces return
 along it to the adder tree.
@@ -643,8 +648,30 @@ Level          Width     Height
 =============  ========  ========
 
 The top's own 1,760 um2 of cells (11,000 x 0.16) lie in about 19,400 um2 of
-channels. The outlines are fixed from the measured cell area of the first
-synthesis by the same relation.
+channels.
+
+14.3 Frozen outlines
+--------------------
+
+The outlines were fixed at RTL freeze by the same relation, applied to the die
+outlines that the top places, with each core 1.08 um inside its die on every
+side so that the partitions' M5 straps stay clear of their M5 pins. The areas
+come from the first placement of the two-lane RTL rather than from synthesis,
+because scan flops, taps and port buffers added 10 to 20% to the synthesized
+cell area and the synthesized sizes placed at 53.7% and 55.5%.
+``scripts/outlines.py`` computes them from the measured areas.
+
+=============  ======================  ======================  ===========  ===========
+Level          Die                     Core                    Die area     Utilization
+=============  ======================  ======================  ===========  ===========
+``pme_slice``  222.210 x 115.020 um    220.050 x 112.860 um    25,559 um2   52.0%
+``pme_front``  27.660 x 242.040 um     25.488 x 239.760 um     6,695 um2    53.3%
+``pme_top``    508.080 x 254.040 um    508.080 x 254.040 um    129,073 um2  partitions
+=============  ======================  ======================  ===========  ===========
+
+The utilization is that of the first placement. The front end came out near a
+third of its estimate of 18,000 cells (6,459 at synthesis), so its column is
+narrower than the first estimate and the slices wider.
 
 15. Routing layers
 ==================
