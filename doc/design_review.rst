@@ -48,8 +48,8 @@ below. Every fix is part of the specification.
      - serious
      - Every port-path register arrives within 30 ps of its level's mean at
        every corner.
-     - the clocks check of sign-off at each level, the project's insertion and
-       skew script (comes with the clock tree)
+     - the clocks check of sign-off at each level, and ``make clock-tree-check``
+       (``scripts/clock_tree_check.py``) across both levels
    * - DR-4
      - Four lanes of three 32 x 16 multipliers and a former came to about
        26,000 cells alone, putting a slice near 34,000 cells against 23,000.
@@ -64,8 +64,8 @@ below. Every fix is part of the specification.
      - serious
      - Insertion is split as 230 ps in the top's trunk, 320 ps in a partition
        and 50 ps held back.
-     - the project's insertion and skew script on the routed levels and flat
-       timing, the clocks check of sign-off
+     - ``make clock-tree-check`` on the routed levels from flat timing, and
+       the clocks check of sign-off
    * - DR-6
      - Outlines estimated one by one gave a top of 480 x 240 um that needed
        17 um channels, and only 6 um above and below the front end for the
