@@ -54,11 +54,55 @@ output shows them.
 The partition runs drew other mutants. Their survivors are clock-gate enables
 stuck at 1, lost resets of registers that the top's reset stage clears one
 cycle later, the slice's ``busy`` stuck at 0, and bit 0 of the front end's
-rate counter ``gap_q`` stuck at 1. The last two have not been studied yet and
-stand as open weaknesses of the testbench.
+rate counter ``gap_q`` stuck at 1. The last two were studied on hand-made
+copies of the RTL. Both change what the ports show, and the regport run now
+catches them.
+
+* The slice's ``busy`` stuck at 0. The top still sees the broadcast, so a
+  drained DEPOSIT ends 10 cycles after the last acceptance instead of 21 or 22.
+  At two lanes the odd banks write their pending words 13 cycles after the
+  acceptance, so the phase ends 3 cycles before its last density update. No
+  data port shows this, because the first array access of the next phase comes
+  5 cycles after its start command, 2 cycles after that last write. The
+  regport run now requires the drain to show in every STATUS read taken up to
+  13 cycles after the last acceptance.
+* ``gap_q[0]`` stuck at 1 at the hold input of the decrement. A counter
+  resting at 0 is reloaded with 1, so it toggles between 0 and 1 outside a
+  phase and while the gather credits are used up. ``particle_ready`` can only
+  rise when the counter is 0, so after every other start cycle, or credit
+  return, the first ready comes one cycle late. The spacing of acceptances does
+  not change, because the counter is reloaded at each acceptance and differs
+  from the unchanged RTL only in cycles in which ready is already 1. The
+  regport run now starts DEPOSIT and GATHER four times, 0 to 3 cycles apart,
+  and requires the same delay from the acknowledge to the first
+  ``particle_ready`` at every start.
+
+The Verilator runs on the copies are listed below. The regport run in the
+simulator fails on both copies with the same messages.
+
+=========================  ===========  ===================================================
+RTL                        Before       With the new checks
+=========================  ===========  ===================================================
+unchanged                  7 of 7 pass  7 of 7 pass
+``busy`` stuck at 0        7 of 7 pass  regport fails, drain over after 10 cycles
+``gap_q[0]`` stuck at 1    7 of 7 pass  regport fails, first ready 2 cycles after the
+                                        acknowledge instead of 1
+=========================  ===========  ===================================================
+
+A new mutant run of both partitions with the changed testbench reports both
+mutants caught by the regport run. The counts are listed below.
+
+=============  =============  ===============  ===============  ==================
+Level          Draw           Before           After            Bar
+=============  =============  ===============  ===============  ==================
+``pme_slice``  control        16 of 20         17 of 20         14 of 20
+``pme_front``  all            28 of 30         29 of 30         26 of 30
+=============  =============  ===============  ===============  ==================
 
 3. Not run
 ----------
 
 Gate-level simulation (sign-off's gatesim) has not been run on any netlist
-yet.
+yet. The mutant run of the top has not been repeated with the two new checks,
+and the four-lane build runs only the workload, so the checks have not been
+run at four lanes.

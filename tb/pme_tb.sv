@@ -811,6 +811,7 @@ module pme_tb;
     logic [31:0] data;
     int start;
     int previous;
+    int first_ready;
     int s;
 
     // reset values and unmapped addresses
@@ -912,6 +913,14 @@ module pme_tb;
     reg_write(ADDR_CONTROL, 32'(CMD_IDLE));
     wait_idle(1'b1);
     particle_valid = 1'b0;
+
+    // At two lanes the last density update of a particle, the pending word
+    // of an odd bank, is written 13 cycles after its acceptance. The drain
+    // must still show in every STATUS read taken up to then.
+    checked++;
+    if (last_ack_cycle - 1 - last_particle_accept < 14)
+      fail($sformatf("DEPOSIT drain over %0d cycles after the last acceptance, before its last update",
+                     last_ack_cycle - 1 - last_particle_accept));
     reg_write(ADDR_STATUS, STATUS_ERROR);
     for (int c = 2; c < 5; c++)
       reg_expect(step_field(c, 40), script[c][31:0]);
@@ -989,6 +998,21 @@ module pme_tb;
     // GATHER closed while a particle is offered
     for (int offset = 0; offset < 4; offset++)
       close_on_offer(int'(script[7][39:24]), offset);
+
+    // Intake opens the same number of cycles after the start command,
+    // whatever cycle the command is written in
+    first_ready = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      idle_cycles(offset);
+      reg_write(ADDR_CONTROL, 32'(offset % 2 ? CMD_GATHER : CMD_DEPOSIT));
+      while (particle_ready !== 1'b1)
+        @(negedge clk);
+      if (offset == 0)
+        first_ready = cycle - last_ack_cycle;
+      expect_equal("cycles from the start command to particle_ready", cycle - last_ack_cycle, first_ready);
+      reg_write(ADDR_CONTROL, 32'(CMD_IDLE));
+      wait_idle(1'b0);
+    end
 
     // one ack per request over the run
     idle_cycles(4);
