@@ -49,11 +49,14 @@ TOP_CTS_OPTIONS := -no_timing
 # register clocks, which would take port registers out of their window. The
 # barred cells are named again, since the routing step does not apply them
 # and an HB1xp67 hold buffer on a 63 um wire broke the slew limit.
+# -skip_design: its slew repair buffered some 1,600 nets over the partitions
+# in every round (setup -113 to -159 ps), so every round was undone and a
+# 6 ps hold miss on a scan input stayed.
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
-	echo 'repair_routed_timing -hold_margin 4 -more_rounds -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -hold_margin 4 -more_rounds -skip_design -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
@@ -64,8 +67,16 @@ TOP_WORK    = $(call flow_work,pme_top)
 TOP_RESULTS = $(call results_in,$(TOP_WORK),pme_top)
 TOP_NETLIST = $(abspath $(BUILD)/pme_top/synth.v)
 
+# The flow gets -o on the netlist, so a new netlist alone would not rebuild
+# 1_synth.odb, and every stage would read the old one. The database goes
+# whenever the copy in the results differs.
+define top_netlist_check
+	cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || rm -f $(TOP_RESULTS)/1_synth.odb
+endef
+
 .PHONY: place-pme_top image-pme_top
 place-pme_top: $(BUILD)/pme_top/synth.v $(if $(filter $(VIEW_DIR),$(TOP_VIEWS)),views-pme_top)
+	$(top_netlist_check)
 	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb)
 	grep -E -H '$(UNMATCHED)' $(TOP_WORK)/logs/asap7/pme_top/base/*.log; test $$? -eq 1
 	RESULTS_DIR=$(TOP_RESULTS) PARTITION_VIEWS=$(TOP_VIEWS) PROJECT_ROOT=$(CURDIR) \
@@ -89,6 +100,7 @@ image-pme_top:
 # ----------------------------------------------------------------------------
 .PHONY: cts-pme_top grt-pme_top route-pme_top finish-pme_top final-pme_top
 cts-pme_top: $(BUILD)/pme_top/synth.v $(TOP_ROUTE_REPAIR)
+	$(top_netlist_check)
 	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/4_cts.odb)
 	grep -E -H '$(UNMATCHED)' $(TOP_WORK)/logs/asap7/pme_top/base/*.log; test $$? -eq 1
 	$(call top_report,4_cts,placement,cts)
