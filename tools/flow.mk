@@ -99,11 +99,14 @@ orfs_for = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(2) \
              FLOW_SDC=$(call sdc_for,$(1)) SYNTH_NETLIST_FILES=$(3) TOOL_SETTINGS=$(CURDIR)/tools/layout.mk
 
 # $(1) level, $(2) work folder, $(3) netlist, $(4) targets
+# make gets -o on the netlist and constraints, so a changed copy alone would
+# not rebuild 1_synth.odb: the database goes whenever a copy changes.
 define orfs_run
 	mkdir -p $(call results_in,$(2),$(1))
-	cmp -s $(3) $(call results_in,$(2),$(1))/1_2_yosys.v || cp $(3) $(call results_in,$(2),$(1))/1_2_yosys.v
+	cmp -s $(3) $(call results_in,$(2),$(1))/1_2_yosys.v || \
+	  { cp $(3) $(call results_in,$(2),$(1))/1_2_yosys.v; rm -f $(call results_in,$(2),$(1))/1_synth.odb; }
 	cmp -s $(call sdc_for,$(1)) $(call results_in,$(2),$(1))/1_2_yosys.sdc || \
-	  cp $(call sdc_for,$(1)) $(call results_in,$(2),$(1))/1_2_yosys.sdc
+	  { cp $(call sdc_for,$(1)) $(call results_in,$(2),$(1))/1_2_yosys.sdc; rm -f $(call results_in,$(2),$(1))/1_synth.odb; }
 	$(call orfs_for,$(1),$(2),$(3)) \
 	  -o $(call results_in,$(2),$(1))/1_2_yosys.v -o $(call results_in,$(2),$(1))/1_2_yosys.sdc $(4)
 endef
