@@ -42,6 +42,26 @@ def check_utilization(report, views):
         floorplan.check_utilization(report, level, floorplan.read_def(placed), settings, masters)
 
 
+def check_signoff_utilization(report):
+    # The plan counts utilization as sign-off reports it on the final layout,
+    # which also holds the clock tree and repair buffers
+    for level in floorplan.PARTITIONS:
+        path = ROOT / "build" / "signoff" / level / "report.json"
+        if not path.exists():
+            report.item(level, "final utilization", False, f"no {path}")
+            continue
+        figures = json.loads(path.read_text()).get("figures", {})
+        if "utilisation_pct" not in figures:
+            report.item(level, "final utilization", False, f"no utilisation_pct in {path}")
+            continue
+        value = float(figures["utilisation_pct"])
+        target = floorplan.UTILIZATION[level]
+        core = f"{figures.get('core_width_um', 0):.3f} x {figures.get('core_height_um', 0):.3f} um"
+        report.item(level, "final utilization", abs(value - target) <= floorplan.UTILIZATION_TOLERANCE,
+                    f"{value:.2f}% over a core of {core} as sign-off reports it, "
+                    f"target {target:.0f} +/- {floorplan.UTILIZATION_TOLERANCE:.0f}")
+
+
 def check_outline(report, views):
     masters, missing = masters_for(views)
     path = final_def("pme_top")
@@ -121,6 +141,7 @@ def main():
 
     report = floorplan.Report()
     check_utilization(report, arguments.views)
+    check_signoff_utilization(report)
     check_outline(report, arguments.views)
     check_slvt(report)
     check_ir(report)

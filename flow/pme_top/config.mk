@@ -81,6 +81,11 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 15
+
+# Setup is repaired to 20 ps on the placement estimate. The force_ready
+# paths into the output FIFO's head and entry gates met by 7 ps there and
+# missed by up to 22 ps once routed.
+export SETUP_SLACK_MARGIN     = 20
 export TOP_SDC                = $(FLOW_SDC)
 
 # The tree builder's bounds and the repair after detailed routing come

@@ -66,6 +66,24 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Output FIFO entry gates
+# ----------------------------------------------------------------------------
+# Each entry gate of the output FIFO takes its enable from force_ready, whose
+# budget counts from the mean arrival at the registers, while the gate
+# itself sits near the top of its own subtree, some 220 ps earlier, and
+# needs 50 ps of setup. Two delay buffers ahead of each gate's clock pin
+# move that check, and the entry's registers, 30 ps later. The entries'
+# read into the head register has the slack to give.
+set gate_delay_steps 2
+foreach pin [get_pins -quiet u_force_fifo.g_entry*.u_entry_gate.u_icg/CLK] {
+  for {set step 0} {$step < $gate_delay_steps} {incr step} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] \
+      -buffer_name gate_delay -net_name gate_delay_net
+  }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Setup in functional mode
 # ----------------------------------------------------------------------------
 repair_timing_helper -setup

@@ -21,13 +21,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps of the horizontal channels, so one VDD and VSS pair is centred on
 # the south edge channel, one on the central channel and one on the north
 # edge channel, and the pitch divides the distance between them.
-set strap_width    1.6
-set strap_spacing  1.0
+#
+# Each crossing of a partition's M5 strap holds only a 2 x 2 stack, so the
+# partitions' current needs many crossings. The straps are held below 1 um,
+# where the spacing falls from 1.0 to 0.5 um, and the pitch to about 3 um.
+# At a 21 um pitch of 1.6 um straps the front end's 17 mW dropped 10% of
+# the supply, at 5.6 um 5.9%.
+set strap_width    0.96
+set strap_spacing  0.5
+set m8_target      3.0
 set south_row      [[$block findInst u_slice0] getBBox]
 set north_row      [[$block findInst u_slice2] getBBox]
 set south_center   [expr {0.5 * ([$die yMin] + [$south_row yMin]) / $units}]
 set central_center [expr {0.5 * ([$south_row yMax] + [$north_row yMin]) / $units}]
-set m8_steps       [expr {max(1, round(($central_center - $south_center) / 22.0))}]
+set m8_steps       [expr {max(1, round(($central_center - $south_center) / $m8_target))}]
 set m8_pitch       [expr {($central_center - $south_center) / $m8_steps}]
 set m8_offset      [expr {$south_center - $strap_width - 0.5 * $strap_spacing}]
 
@@ -40,11 +47,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
   -pitch [format %.3f $m8_pitch] -offset [format %.3f $m8_offset]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 
 # Default cut pitches on V6 and V8 break the deck's cut spacing. A full
-# array from M5 to the 1.6 um M8 straps leaves M6 pads taller than the
+# array from M5 to an M8 strap leaves M6 pads taller than the
 # 640 nm that M6 allows, so the stacks are held to two cuts each way.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
