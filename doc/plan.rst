@@ -543,6 +543,28 @@ The 30 ps window applies to every register on a port path, at the top and in
 each partition. Sign-off allows 5% of the period (41.6 ps), and a register close
 to the root can fail it while the skew stays within 100 ps.
 
+The trees as built are compared with the budgets below, at the slow corner
+(SS) from flat timing of the routed levels. The slices' trees took about 50 ps
+more than their share, and their SRAM clock pins, fed from a buffer above
+their registers' leaves, arrive about 100 ps ahead of the registers. The
+output FIFO's entry gates at the top carry 30 ps of added clock delay for
+setup on their ``force_ready`` enable. Insertion and skew across both levels
+therefore miss at SS, and the figures are open items.
+
+=====================================  ==========  ===========
+Item                                   Budget      Built (SS)
+=====================================  ==========  ===========
+Top trunk, clock port to slice pins    230 ps      230 ps
+Slice, mean register clock             320 ps      370 ps
+Front end, mean register clock         320 ps      184 ps
+Skew inside the slice / front end      50 ps       28 / 18 ps
+Insertion across both levels           600 ps      683 ps
+Skew across both levels                100 ps      164 ps
+Port registers from the level's mean   30 ps       27 ps
+=====================================  ==========  ===========
+
+At the fast corner insertion is 451 ps and skew 92 ps, within the budgets.
+
 13. Power
 =========
 

@@ -40,3 +40,9 @@ top-grt-1,before-d197704,pme_top,5_1_grt,-92.8,-17089.7,-15.5,374,,,13936
 top-route-1,before-d197704,pme_top,6_final,-47.7,-4842.3,4.5,374,0,2179.4,13946
 top-signoff-1,before-d197704,pme_top,signoff,-38.3,-2567,1.1,604,578,2249.5,
 top-flat-1,before-d197704,pme_top,flat,-38.9,-712.7,4.5,,,,
+top-cts-2,before-e120372,pme_top,4_cts,-15.1,-65.3,-14.4,,,,13618
+top-grt-2,before-e120372,pme_top,5_1_grt,-54.6,-1079.7,-25.2,460,,,13618
+top-route-2,e120372,pme_top,6_final,16.3,0.0,-0.5,460,0,2293.2,15344
+top-signoff-2,e120372,pme_top,signoff,3.3,0,5.7,460,0,2293.2,
+top-flat-2,e120372,pme_top,flat,-13.1,-33.7,-7.4,,,,
+top-signoff-3,e120372,pme_top,signoff,3.3,0,5.7,460,0,2293.2,

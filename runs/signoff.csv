@@ -35,3 +35,23 @@ pme_slice,setup_slack_ns,0.021914
 pme_slice,synth_cells,27443
 pme_slice,timed_endpoints,19624
 pme_slice,wire_length_um,286768
+pme_top,bench_density_cycles_per_beat,1
+pme_top,bench_deposit_cycles_per_particle,4
+pme_top,bench_gather_cycles_per_particle,6
+pme_top,bench_gather_latency_cycles,21
+pme_top,bench_potential_cycles_per_beat,2
+pme_top,bench_weighting_lanes,2
+pme_top,cell_area_um2,2293.22
+pme_top,core_area_um2,128939
+pme_top,die_area_um2,129073
+pme_top,excepted_endpoints,12
+pme_top,exceptions,4
+pme_top,gather_lane_cycles,12
+pme_top,hold_slack_ns,0.005697
+pme_top,max_delays_ns,0.4
+pme_top,period_ns,0.833
+pme_top,power_mw,206.805
+pme_top,setup_slack_ns,0.003337
+pme_top,synth_cells,7221
+pme_top,timed_endpoints,16160
+pme_top,wire_length_um,419791

@@ -199,3 +199,12 @@ stopped in detailed placement on every cell of the two other regions
 (DPL-0036), and the cause was not found. The grid's DRC is known only
 from the whole run. The pictures in ``doc/images`` other than
 ``pme_top_routed.png`` are from the first round.
+
+Second whole run
+----------------
+
+After the partitions were signed off again on the current RTL (both
+SIGNOFF PASS), the top's whole sign-off was repeated with ``--record`` and
+the cleaned list of open items. It ends SIGNOFF OPEN: 28 checks pass,
+``levels`` among them, and only ``ir`` stays open at 3.75% on VDD and
+4.16% on VSS against 1.5%.
