@@ -34,14 +34,16 @@ place: place-pme_slice place-pme_front place-pme_top
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Every level is rebuilt to GDS, the partitions first, and the sign-off
-# command then runs on each level in turn, followed by the project's own
-# checks. Every step runs, and the target fails at the end if any failed.
+# Every level is rebuilt to GDS, the partitions first, with the placed DEFs
+# that the floorplan and utilization checks read. The sign-off command then
+# runs on each level in turn, followed by the project's own checks. Every step runs, and the target fails at the end if any failed.
 
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory place-pme_slice place-pme_front NUM_CORES=8
 	$(MAKE) --no-print-directory route-pme_slice route-pme_front NUM_CORES=8
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory place-pme_top NUM_CORES=8
 	$(MAKE) --no-print-directory final-pme_top NUM_CORES=8
 	failed=0; \
 	for level in $(LEVELS); do \
