@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: die 27.660 x 242.040 um, sized at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6694.5
+max = 6695.2

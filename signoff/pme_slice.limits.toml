@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: die 222.210 x 115.020 um, sized at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 25558.0
+max = 25559.0

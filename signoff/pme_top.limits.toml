@@ -108,3 +108,9 @@ max = 12.0
 [[goal]]
 figure = "bench_gather_latency_cycles"
 max = 25.0
+
+# Outline frozen at RTL freeze: die 508.080 x 254.040 um, 2:1, channels of 6 and 12 um.
+[[goal]]
+figure = "die_area_um2"
+min = 129072.0
+max = 129073.2
