@@ -75,21 +75,24 @@ module pme_top_out_fifo #(
   // --------------------------------------------------------------------------
   // Head register
   // --------------------------------------------------------------------------
+  // The head's source is chosen without out_ready, so that out_ready reaches
+  // only the head's enable and never the entry gates.
   always_ff @(posedge clk) begin
-    if (load_store) begin
-      out_data <= store[read_pointer];
-    end else if (load_direct) begin
-      out_data <= push_data;
+    if (load_store | load_direct) begin
+      out_data <= store_empty ? push_data : store[read_pointer];
     end
   end
 
   // --------------------------------------------------------------------------
   // Storage, one clock gate per entry
   // --------------------------------------------------------------------------
+  // Every push writes the entry at write_pointer, which is free whenever a
+  // push is allowed. On a direct load the pointer does not advance, so the
+  // written entry is never read.
   for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
     pme_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (store_write && (write_pointer == POINTER_BITS'(e))),
+      .enable    (push && (write_pointer == POINTER_BITS'(e))),
       .reset     (~rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
