@@ -23,6 +23,8 @@ help:
 	@echo "make signoff       every level from a clean build through sign-off"
 	@echo "make scan-shift    patterns through every scan chain of every level"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
+	@echo "make buffer-counts hold, clock and repair buffers of every level"
+	@echo "make overview      layout picture of the top with its partitions"
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -30,6 +32,14 @@ help:
 
 .PHONY: place
 place: place-pme_slice place-pme_front place-pme_top
+
+# Buffer counts and the overview picture, from the DEFs under build/
+.PHONY: buffer-counts overview
+buffer-counts:
+	python3 scripts/buffer_counts.py
+
+overview:
+	python3 scripts/overview_image.py doc/images/pme_top_overview.png
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
