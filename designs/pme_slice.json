@@ -53,7 +53,8 @@
       "+test=backpressure",
       "+test=regport",
       "+test=reset",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=force_scale"
     ]
   },
   "spec": "doc/plan.rst",

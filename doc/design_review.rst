@@ -8,7 +8,8 @@ Sussexite-PME design review
 The plan was read against the requirements in independent readings, each one
 hunting a single class of fault (ordinary operation, limits and mode changes,
 budgets). A fault was reported only when it could be shown with a failing case.
-A second reading of the plan, after the first fixes, found DR-15.
+A second reading of the plan, after the first fixes, found DR-15 and DR-16.
+The late change was given a reading of its own, listed in section 3.
 
 2. Findings
 ===========
@@ -141,3 +142,86 @@ below. Every fix is part of the specification.
        cell by cell applies only when the base cell is inside, in deposit and
        in gather.
      - "+test=faces"
+   * - DR-16
+     - The plan gave no scale for the gathered force. A term kept at the full
+       scale of the 21-bit force times the 16-bit weight has 16 fraction bits,
+       and a force near 2^20 would then overflow the 32-bit sum.
+     - minor
+     - Each term is the force times the cell weight shifted right by 8, so the
+       sum carries 8 fraction bits in the units of the force component,
+       truncated, and stays below 2^28. A uniform force of 1000 returns
+       256,000 less the truncation of the weight products and terms, within
+       the bound of the specification, section 2.6.
+     - "+test=force_scale" (uniform force of 1000 on interior particles, each
+       component equal to the reference model and within the bound)
+
+3. Late change
+==============
+
+Saturating accumulation (specification, section 16) was read once more as an
+ECO plan, for the timing of the accumulate loop, the forwarding path,
+DENSITY_OUT and the counters. The reading covered section 16 of the
+specification, the patch of the slice bank, the layout script of the ECO on
+the routed slice, the reference model and the case generator. Its findings
+are listed below with the tests or runs that cover them. CLEAR, POTENTIAL_IN,
+GATHER and the force arrays are not touched by the patch, and the reading
+found nothing there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-17
+     - The select comes after the carry out of each 32-bit add, the slowest
+       output of the adder, and drives all 32 bits of the cell, at the end of
+       the one-cycle loop. The routed slice keeps 86.2 ps on the loop at SS
+       ("Clock tree and routing of the partitions", section 1), and the
+       change must fit in it with the reserve taken off.
+     - minor
+     - None in the logic. The saturated value is all ones, so the select
+       reduces to an OR of each sum bit with the carry, one gate level. The
+       ECO synthesizes the fan-in cones of the lower-word sum and pending
+       registers again and reports the loop slack at the sign-off
+       constraints.
+     - the loop slack reported by the ECO on the routed slice, and the slack
+       check of sign-off on the patched slice
+   * - DR-18
+     - Saturation applied only to the array write data would leave the wrapped
+       sum in the pending register. A particle back to back on the same column
+       takes that word by forwarding and would add to the wrapped value.
+     - serious
+     - The sum is saturated before both the lower-word sum register and the
+       pending register, so a forwarded word is already saturated. The
+       forwarding compare is unchanged.
+     - "+test=saturate" (back-to-back hits with the cell in the forwarded
+       upper word and in the forwarded lower word), ``make eco-bench``
+   * - DR-19
+     - A saturated cell and a cell whose sum lands exactly on 2^32 - 1 both
+       read 0xFFFFFFFF in DENSITY_OUT, so the solver cannot tell them apart.
+     - minor
+     - None. Both values are the limit, and the specification tells the
+       solver to read 0xFFFFFFFF as at least 2^32 - 1.
+     - "+test=saturate" (sums of 2^32 - 2, 2^32 - 1 and 2^32 on one cell
+       each)
+   * - DR-20
+     - No register shows that a cell saturated. A DEPOSIT that saturates ends
+       like any other, with the same STATUS and counters.
+     - minor
+     - None. A flag would need a new port on the routed slice and a STATUS
+       bit in the top, which the ECO does not change. Saturated cells are
+       found in the density stream.
+     - "+test=saturate" (PARTICLES, CLIPPED and OUTSIDE after every DEPOSIT)
+   * - DR-21
+     - The committed cases of the workload, cluster and backpressure runs hold
+       density cells that wrap, so these runs fail on the patched RTL against
+       their committed files.
+     - serious
+     - The ECO bench makes every case again with the saturating reference
+       model before it runs. The committed cases stay those of the frozen
+       design, and must be made again if the patched RTL replaces it.
+     - ``make eco-bench`` (every run on the patched RTL)

@@ -317,6 +317,33 @@ def case_random(rng):
     return case
 
 
+def case_force_scale(rng):
+    """Uniform force of 1000 in every component over the interior, gathered
+    by particles whose stencils stay inside it."""
+    case = Case("force_scale")
+    phi = model.new_grid()
+    for x in range(model.TILE_X):
+        for y in range(model.TILE_Y):
+            for z in range(model.TILE_Z):
+                phi[model.cell(x, y, z)] = -500 * (x + y + z)
+    case.potential_in(phi, 0, PACE_HELD)
+
+    def interior(x, y, z):
+        return model.pack_particle(model.position(x), model.position(y), model.position(z), rng.getrandbits(32))
+
+    records = [interior(7.5, 7.5, 15.5), interior(2.0, 13.0, 2.0), interior(13.999, 2.001, 29.999),
+               interior(5.25, 10.75, 20.125)]
+    candidates = [model.pack_particle(random_word(rng, 12) + (2 << 24), random_word(rng, 12) + (2 << 24),
+                                      random_word(rng, 28) + (2 << 24), rng.getrandbits(32))
+                  for _ in range(2000)]
+
+    # Deepest truncation among the candidates, then some others
+    candidates.sort(key=lambda record: min(model.gather(case.force, record)[:3]))
+    records += candidates[:4] + rng.sample(candidates[4:], 8)
+    case.gather(records, PACE_HELD)
+    return case
+
+
 CASES = {
     "workload": (case_workload, 11),
     "faces": (case_faces, 12),
@@ -325,6 +352,7 @@ CASES = {
     "regport": (case_regport, 15),
     "reset": (case_reset, 16),
     "random": (case_random, 3),
+    "force_scale": (case_force_scale, 17),
 }
 
 

@@ -18,6 +18,11 @@ module pme_tb;
   localparam int REPORT_LIMIT     = 30;
   localparam int RESET_CYCLES     = 16;
 
+  // Gathered force of a uniform field of 1000, with 8 fraction bits, and the
+  // most that the truncation of the weight products and terms can remove
+  localparam int SCALE_FULL       = 256000;
+  localparam int SCALE_TRUNCATION = 128;
+
   localparam logic [7:0] ADDR_CONTROL   = 8'h00;
   localparam logic [7:0] ADDR_STATUS    = 8'h01;
   localparam logic [7:0] ADDR_SHIFT     = 8'h02;
@@ -181,6 +186,19 @@ module pme_tb;
     $finish;
   endtask
 
+  // Every component within the truncation bound below the full scale
+  function automatic void check_scale(input int index);
+    int component;
+    scale_results++;
+    for (int c = 0; c < 3; c++) begin
+      component = int'($signed(force_data[32*c +: 32]));
+      checked++;
+      if (component > SCALE_FULL || component < SCALE_FULL - SCALE_TRUNCATION)
+        fail($sformatf("force of particle %0d, component %0d: %0d, outside %0d to %0d", index, c, component,
+                       SCALE_FULL - SCALE_TRUNCATION, SCALE_FULL));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Bench state shared with the monitors
   // --------------------------------------------------------------------------
@@ -214,6 +232,9 @@ module pme_tb;
   bit          potential_ready_last = 1'b0;
   bit          reg_taken_sure = 1'b0;
   bit          reg_taken_maybe = 1'b0;
+
+  bit          scale_check = 1'b0;
+  int          scale_results = 0;
 
   int          force_ready_mode = READY_HIGH;
   int          density_ready_mode = READY_HIGH;
@@ -300,6 +321,8 @@ module pme_tb;
         end else if (force_ready) begin
           index = gather_queue.pop_front();
           expect_equal($sformatf("force of particle %0d {tag, z, y, x}", index), {force_tag, force_data}, forces[index]);
+          if (scale_check)
+            check_scale(index);
           forces_received++;
           if (cycle - accept_cycle[index] > latency_max)
             latency_max = cycle - accept_cycle[index];
@@ -1077,6 +1100,19 @@ module pme_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scale of the gathered force
+  // --------------------------------------------------------------------------
+  task automatic test_force_scale();
+    scale_check = 1'b1;
+    run_script();
+    scale_check = 1'b0;
+    $display("force scale checked on %0d results", scale_results);
+    checked++;
+    if (scale_results == 0)
+      fail("no gather result reached the scale check");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -1103,6 +1139,7 @@ module pme_tb;
       "workload":     test_workload();
       "regport":      test_regport();
       "reset":        test_reset();
+      "force_scale":  test_force_scale();
       "faces", "cluster", "backpressure", "random": run_script();
       default:        fail({"unknown test ", test_name});
     endcase
