@@ -12,7 +12,7 @@ SIM_RTL_DIR    ?= rtl
 SIM_RTL         = $(SIM_RTL_DIR)/pme_pkg.sv $(filter-out $(SIM_RTL_DIR)/pme_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
 SIM_TB          = tb/pme_tb.sv $(sort $(wildcard tb/pme_tb_*.sv)) $(sort $(wildcard tb/models/*.sv))
 
-SIM_RUNS       := workload faces cluster backpressure regport reset random
+SIM_RUNS       := workload faces cluster backpressure regport reset random force_scale
 SIM_ARGS_workload     := +test=workload
 SIM_ARGS_faces        := +test=faces
 SIM_ARGS_cluster      := +test=cluster
@@ -20,6 +20,7 @@ SIM_ARGS_backpressure := +test=backpressure
 SIM_ARGS_regport      := +test=regport
 SIM_ARGS_reset        := +test=reset
 SIM_ARGS_random       := +test=random +seed=3
+SIM_ARGS_force_scale  := +test=force_scale
 
 SIM_RESET_SEEDS := 1 2 3
 
