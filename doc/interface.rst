@@ -117,6 +117,19 @@ Bits       Contents
 [63:32]    cell (x, y, 2zw + 1), same format
 =========  =================================================================
 
+A density cell holds the sum of its contributions since the last CLEAR. The
+frozen design wraps it modulo 2^32. With the late change, applied by ECO to
+the routed slice, each cell saturates at 2^32 - 1 on its own. The value that
+DENSITY_OUT returns for a cell is given below. The rule and an example at the
+limit are in the specification, section 16.
+
+======================  ===================  ===========================
+Sum since the CLEAR     Frozen design        Late change (ECO)
+======================  ===================  ===========================
+below 2^32              the sum              the sum
+2^32 or more            the sum mod 2^32     0xFFFFFFFF
+======================  ===================  ===========================
+
 In DENSITY_OUT the engine offers the 4096 density beats in order and sends one
 per cycle while ``density_ready`` stays 1. The phase ends when the last beat has
 been transferred.
@@ -199,7 +212,9 @@ Address  Name           Access       Bits    Contents
 =======  =============  ===========  ======  ===================================================
 
 Addresses 0x06 to 0xFF are unmapped. Writes to PARTICLES, CLIPPED and OUTSIDE
-are ignored.
+are ignored. The late change of saturating accumulation adds no register and
+no STATUS bit, so a saturated density cell shows only as 0xFFFFFFFF in the
+density stream.
 
 5.2 Phase codes
 ---------------
@@ -228,7 +243,8 @@ counters keep their values after the phase ends, until the next DEPOSIT or
 GATHER starts. CLEAR, DENSITY_OUT and POTENTIAL_IN leave them unchanged. A
 counter read while the phase runs may not yet include the latest particles.
 Once STATUS shows the phase ended, the counters are exact. The counters wrap at
-2^32.
+2^32, also with the late change, which saturates the density cells alone. A
+particle whose contributions saturate a cell is counted like any other.
 
 6. Phase rules
 ==============
@@ -283,6 +299,10 @@ or resource.
      - Both sums are applied in acceptance order, and the second particle adds
        to the sum left by the first. Neither stalls. The final density does not
        depend on the order.
+   * - A deposit that takes a cell to 2^32 or more (late change)
+     - The cell holds 0xFFFFFFFF, and later particles leave it there, also
+       when they take the cell from the pending word of the particle before.
+       The frozen design wraps instead.
    * - Two particles in one gather
      - Independent. A result depends only on its own record and the force
        arrays, and results leave in acceptance order.

@@ -120,8 +120,10 @@ and c in {-1, 0, 1}. The contribution is built in three truncating steps::
     mxy = (mass * wxy) >> 16         32 bits
     add = (mxy * wz_c) >> 16         32 bits
 
-Density is a 32-bit unsigned value per cell and wraps modulo 2^32. The final
-density does not depend on the order in which particles are accepted.
+Density is a 32-bit unsigned value per cell. The frozen design wraps it modulo
+2^32, and the late change of section 16 saturates it at 2^32 - 1. In both
+cases the final density does not depend on the order in which particles are
+accepted.
 
 2.5 Gradient
 ------------
@@ -151,6 +153,15 @@ The product of the 21-bit force and the 16-bit weight has 37 bits, and the term
 keeps 29 bits signed. The force of the particle is the sum of the 27 terms in 32
 bits signed. Because the 27 cell weights add up to at most 1.0, the magnitude of
 the sum stays below 2^28, and the sum cannot overflow.
+
+The gathered force therefore carries 8 fraction bits in the units of the force
+component, and is truncated. For a particle whose stencil lies in a uniform
+force F, the result is F x 2^8 less the truncation. The three weights of an
+axis add up to exactly 65536. The nine x-y products then lose at most 8 in
+total and the three z products of each at most 2, so the 27 cell weights add
+up to at least 65,510. Each term loses less than one unit more. A uniform force
+of 1000 thus returns a value from 255,872 to 256,000 in every component, since
+1000 x 65,510 / 256 - 27 is 255,871.4.
 
 3. Phases and rates
 ===================
@@ -700,3 +711,90 @@ narrower than the first estimate and the slices wider.
 
 The partitions route on M1 to M5. The top routes its signals up to M7, above the
 partitions where needed, and uses M8 and M9 for power only.
+
+16. Saturating accumulation (late change)
+=========================================
+
+16.1 Rule
+---------
+
+Density accumulation saturates at 2^32 - 1 instead of wrapping. This is the
+late change, applied by an ECO to the routed slice after sign-off. The frozen
+design wraps modulo 2^32, as section 2.4 states, and its sign-off records
+refer to it.
+
+Each 32-bit density cell saturates on its own. When a contribution is added
+to a cell, the cell takes the sum if it is below 2^32, and 2^32 - 1 otherwise::
+
+    density = min(density + add, 2^32 - 1)
+
+The two cells of a density word are independent, so one can saturate while the
+other keeps counting. Because every contribution is positive or zero, a cell
+holds the smaller of 2^32 - 1 and the exact sum of its contributions since the
+last CLEAR, across any number of DEPOSIT phases. The order of acceptance
+therefore still does not change the result.
+
+DENSITY_OUT returns 0xFFFFFFFF for a saturated cell. A cell whose sum lands
+exactly on 2^32 - 1 reads the same, and the solver must take the value as "at
+least 2^32 - 1". No counter or status bit records a saturation. PARTICLES,
+CLIPPED and OUTSIDE count as before, and STATUS is unchanged. CLEAR zeroes a
+saturated cell like any other, and POTENTIAL_IN and GATHER are not affected.
+
+16.2 Implementation
+-------------------
+
+The change stays inside the bank's one-cycle accumulate loop of section 5.1.
+The 32-bit add of each cell keeps its carry out, and the carry selects all ones
+in place of the sum. The saturated sum is registered in the lower-word sum
+register at F2 and in the pending register at F3. A read in F0 or F1 that takes
+the pending word by forwarding thus adds to a value that is already saturated,
+and a cell hit again while its update is in flight sees the saturated sum. The
+forwarding compare, the frame schedule and the array port are unchanged.
+
+The select adds one gate level after the carry, the slowest output of the
+adder, with a fan-out of 32. The 60 ps of setup slack that section 5.1 holds
+back on the loop is kept for it. The ECO replaces the fan-in cones of the
+lower-word sum and pending registers of every bank in the routed slice, and
+leaves the slice's ports and outline as they are.
+
+16.3 Example at the limit
+-------------------------
+
+A particle at the centre of cell (14, 11, 20) has the positions 0x0E800000,
+0x0B800000 and 0x14800000. Every axis gives its own cell the weight 49152
+(0.75), so the contribution to that cell of a particle of mass M is::
+
+    wxy = (49152 * 49152) >> 16 = 36864
+    mxy = (M * 36864) >> 16
+    add = (mxy * 49152) >> 16
+
+A mass of 2^32 - 1 adds 1,811,939,327, and two such particles leave
+3,623,878,654, which is 671,088,642 short of 2^32. A third particle at the same
+place then gives the results below, read in bits [31:0] of DENSITY_OUT beat
+3770.
+
+==============  ============  ===========  ============  ============
+Third mass      Contribution  Exact sum    Frozen        Late change
+==============  ============  ===========  ============  ============
+1,590,728,630   671,088,640   2^32 - 2     0xFFFFFFFE    0xFFFFFFFE
+1,590,728,632   671,088,641   2^32 - 1     0xFFFFFFFF    0xFFFFFFFF
+1,590,728,633   671,088,642   2^32         0x00000000    0xFFFFFFFF
+==============  ============  ===========  ============  ============
+
+A fourth particle of mass 2^32 - 1 after the last row leaves 0x6BFFFFFF in the
+frozen design and 0xFFFFFFFF with the late change. The cell lies in the upper
+of the two words that each of these particles updates (z base 20, words 9 and
+10). With the particles accepted back to back, each of them after the first
+therefore takes the cell from the pending register.
+
+16.4 Verification
+-----------------
+
+The reference model saturates each cell by the rule of section 16.1. The
+testbench run ``+test=saturate`` drives cells past 2^32 with masses near
+2^32 - 1 and checks every density beat against the model. It covers back-to-back
+hits on one cell with the cell in the forwarded upper word and in the
+forwarded lower word, hits that read the cell from the array, sums that end
+exactly at 2^32 - 2, 2^32 - 1 and 2^32, clustered bursts over two DEPOSIT
+phases, and a CLEAR after saturation. The run is built on the patched sources
+and is not part of the frozen design's runs. It must fail on the frozen RTL.
