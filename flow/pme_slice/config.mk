@@ -28,5 +28,22 @@ export PLACE_DENSITY  = 0.62
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# The slice's own steps run around the shared hooks. The gates are sized
+# before the tree, and after it the trunk is kept clear of the SRAMs and
+# given a wide rule.
+export CTS_SHARED_PREPARE := $(PRE_CTS_TCL)
+export CTS_SHARED_FINISH  := $(POST_CTS_TCL)
+export PRE_CTS_TCL        := $(call staged,$(FLOW_ROOT)/pme_slice/clock_prepare.tcl)
+export POST_CTS_TCL       := $(call staged,$(FLOW_ROOT)/pme_slice/clock_finish.tcl)
+export CLOCK_GATE_CELL     = ICGx5_ASAP7_75t_SL
+
+# Each SRAM's clock buffer is a sibling of the nearest leaf buffer, so that
+# the SRAMs are clocked with the registers.
+export SRAM_CLOCK_LEVELS   = 1
+
+ifneq ($(WORK_HOME),)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+endif
+
 # Setup slack in ps that the banks' accumulate loop keeps at sign-off
 export ACCUMULATE_RESERVE = 60
