@@ -46,3 +46,13 @@ top-route-2,e120372,pme_top,6_final,16.3,0.0,-0.5,460,0,2293.2,15344
 top-signoff-2,e120372,pme_top,signoff,3.3,0,5.7,460,0,2293.2,
 top-flat-2,e120372,pme_top,flat,-13.1,-33.7,-7.4,,,,
 top-signoff-3,e120372,pme_top,signoff,3.3,0,5.7,460,0,2293.2,
+clock-grt-1,before-66065bc,pme_slice,5_1_grt,10.6,0.0,9.0,0,,4734.1,32686
+clock-route-1,before-66065bc,pme_slice,6_final,16.6,0.0,7.0,0,0,4734.1,32686
+clock-route-2,before-66065bc,pme_slice,6_final,14.7,0.0,4.4,0,0,4706.5,32331
+clock-route-3,before-66065bc,pme_slice,6_final,12.6,0.0,9.6,0,0,4724.1,32615
+clock-route-4,before-66065bc,pme_slice,6_final,29.4,0.0,4.2,0,0,4672.7,32057
+clock-route-5,before-66065bc,pme_slice,6_final,12.8,0.0,4.2,0,0,4704.8,32182
+clock-signoff-1,before-66065bc,pme_slice,signoff,34.9,0,3.5,0,0,4672.7,
+clock-grt-2,66065bc,pme_slice,5_1_grt,14.0,0.0,5.5,0,,4672.7,32057
+clock-route-6,66065bc,pme_slice,6_final,29.4,0.0,4.2,0,0,4672.7,32057
+clock-signoff-2,66065bc,pme_slice,signoff,34.9,0,3.5,0,0,4672.7,
