@@ -43,3 +43,19 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/${level}.lef
   write_verilog $out/${level}.v
 }
+
+# ----------------------------------------------------------------------------
+# Mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+# Liberty holds only the earliest and latest clock tree paths, while port
+# budgets count from the mean arrival at the registers. The top needs that
+# mean to put its own registers level with this block's, so it is written
+# beside the view, at a clock slew of 40 ps at the pin, near the 25 to 45 ps
+# that the top delivers.
+set clock_slew 40
+set_input_transition $clock_slew [get_ports clk]
+set clock_file [open $out/${level}_${corner}_clock.txt w]
+puts $clock_file [format "clock_mean_ps  %.2f" [mean_clock_arrival clk]]
+puts $clock_file [format "clock_sinks    %d" [llength [all_registers -edge_triggered -clock_pins]]]
+puts $clock_file [format "clock_slew_ps  %d" $clock_slew]
+close $clock_file

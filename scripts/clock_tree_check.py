@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_tree_check.py : insertion and skew across both levels
+# clock_tree_check.py : insertion, skew and mean arrival across levels
 # ============================================================================
 
 import argparse
@@ -11,13 +11,16 @@ from pathlib import Path
 INSERTION_LIMIT = 600.0
 SKEW_LIMIT = 100.0
 PORT_WINDOW = 30.0
+MEAN_AGREEMENT = 10.0
 CORNERS = ("slow", "fast")
 
 
 def read_sinks(path):
     with open(path) as table:
         return [{"pin": row["pin"], "level": row["level"], "port": row["port"] == "1",
-                 "arrival": float(row["arrival_ps"])} for row in csv.DictReader(table, delimiter="\t")]
+                 "arrival": float(row["arrival_ps"]),
+                 "middle": (float(row["arrival_ps"]) + float(row["early_ps"])) / 2}
+                for row in csv.DictReader(table, delimiter="\t")]
 
 
 def main():
@@ -33,7 +36,12 @@ def main():
             print(f"FAIL {corner:<5} no {path}: flat timing has not run")
             failures += 1
             continue
-        sinks = read_sinks(path)
+        try:
+            sinks = read_sinks(path)
+        except (KeyError, ValueError) as error:
+            print(f"FAIL {corner:<5} {path} cannot be read: {error}")
+            failures += 1
+            continue
         if not sinks:
             print(f"FAIL {corner:<5} no clock sinks in {path}")
             failures += 1
@@ -74,6 +82,17 @@ def main():
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'} {corner:<5} {len(ports)} port registers of the top, "
               f"worst {offset:+.1f} ps from the mean {mean:.1f} ({worst['pin']}), window {PORT_WINDOW:.0f}")
+
+        # The top's port budgets count from the mean of its own registers
+        # when it is timed alone, and from the mean of every sink of the die
+        # when the levels are timed flat. Both take the mid-point of early
+        # and late arrival.
+        own_mean = sum(sink["middle"] for sink in own) / len(own)
+        die_mean = sum(sink["middle"] for sink in sinks) / len(sinks)
+        passed = abs(own_mean - die_mean) <= MEAN_AGREEMENT
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} {corner:<5} mean of the top's registers {own_mean:.1f} ps, "
+              f"of the die {die_mean:.1f} ps, {own_mean - die_mean:+.1f} ps apart, limit {MEAN_AGREEMENT:.0f}")
 
     print(f"{failures} failed" if failures else "all passed")
     return 1 if failures else 0

@@ -102,7 +102,7 @@ foreach register [concat \
 }
 
 set sinks [open $flat/clock_${mode}_$corner.tsv w]
-puts $sinks "pin\tlevel\tport\tarrival_ps"
+puts $sinks "pin\tlevel\tport\tarrival_ps\tearly_ps"
 set counted 0
 set clock_pins [all_registers -edge_triggered -clock_pins]
 foreach memory [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
@@ -110,7 +110,8 @@ foreach memory [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
 }
 foreach pin [lsort -unique $clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+  set early   [get_property $pin arrival_min_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || $early eq "" || $early eq "INF"} {
     continue
   }
   set name [get_full_name $pin]
@@ -121,7 +122,7 @@ foreach pin [lsort -unique $clock_pins] {
     }
   }
   set on_port [dict exists $port_registers [get_full_name [$pin instance]]]
-  puts $sinks [format "%s\t%s\t%d\t%.2f" $name $level $on_port $arrival]
+  puts $sinks [format "%s\t%s\t%d\t%.2f\t%.2f" $name $level $on_port $arrival $early]
   incr counted
 }
 close $sinks

@@ -62,3 +62,17 @@ write_timing_model -library_name ${level}_${corner} $out/${level}_${corner}.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/${level}.lef
 }
+
+# ----------------------------------------------------------------------------
+# Mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+# Written beside the view, as for the routed levels, so that the top's tree
+# can be brought level with this level's registers. Before the level's own
+# tree is built the clock is ideal and the mean is 0.
+set clock_slew 40
+set_input_transition $clock_slew [get_ports clk]
+set clock_file [open $out/${level}_${corner}_clock.txt w]
+puts $clock_file [format "clock_mean_ps  %.2f" [mean_clock_arrival clk]]
+puts $clock_file [format "clock_sinks    %d" [llength [all_registers -edge_triggered -clock_pins]]]
+puts $clock_file [format "clock_slew_ps  %d" $clock_slew]
+close $clock_file

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl : clock trunk from the south-west port to the centre
+# clock_trunk.tcl : clock trunk, partition branches and the top's tap
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -18,14 +18,32 @@ proc box_of {block name} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# The RTL's ICGx1 gates are LVT, whose delay falls more from the slow to the
+# fast corner than that of the slices' SLVT tree and gates, so the top's
+# gated registers ran early at the fast corner. They take the slices' gate.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set gates 0
+foreach instance [$block getInsts] {
+  if {[string match ICGx1_* [[$instance getMaster] getName]]} {
+    $instance swapMaster $gate_master
+    incr gates
+  }
+}
+detailed_placement
+puts "Clock gates: $gates sized to [$gate_master getName]"
+
+# ----------------------------------------------------------------------------
 # Route of the trunk
 # ----------------------------------------------------------------------------
 # From the port along the south edge channel to the west channel, north to
-# the central channel, and east to the point where the four slices meet.
-set front       [box_of $block u_front]
-set south_west  [box_of $block u_slice0]
-set south_east  [box_of $block u_slice1]
-set north_west  [box_of $block u_slice2]
+# the junction with the central channel, where the front end's clock pin
+# faces it, and east to the centre, where the four slices' clock pins meet.
+set front      [box_of $block u_front]
+set south_west [box_of $block u_slice0]
+set south_east [box_of $block u_slice1]
+set north_west [box_of $block u_slice2]
 
 set port_box [[$block findBTerm clk] getBBox]
 set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -34,26 +52,16 @@ set west_x   [expr {([$front xMax] + [$south_west xMin]) / 2}]
 set centre_x [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
 set centre_y [expr {([$south_west yMax] + [$north_west yMin]) / 2}]
 
-set waypoints [list $port_x $south_y $west_x $south_y $west_x $centre_y $centre_x $centre_y]
+set to_junction [list $port_x $south_y $west_x $south_y $west_x $centre_y]
+set to_centre   [list $west_x $centre_y $centre_x $centre_y]
 
-# The trunk is a chain of inverters, an even number so that the tap keeps
-# the clock's polarity. Six of them about 80 um apart brought the clock to
-# the slice pins 12 ps sooner than BUFx16f buffers every 130 um, and eight
-# were no faster. The first sits beside the port and the last at the
-# centre, where it drives the tap net of the tree builder.
-set trunk_cell  INVx13_ASAP7_75t_L
-set trunk_pitch 90.0
-
-set length 0.0
-foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
-  set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+proc path_length {waypoints} {
+  set length 0.0
+  foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
 }
-set start [expr {3.0 * $dbu}]
-set steps [expr {int(ceil(($length - $start) / ($trunk_pitch * $dbu)))}]
-if {$steps % 2 == 0} {
-  incr steps
-}
-set step [expr {($length - $start) / $steps}]
 
 proc point_along {waypoints distance} {
   foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
@@ -68,50 +76,118 @@ proc point_along {waypoints distance} {
 }
 
 # ----------------------------------------------------------------------------
-# Inverters
+# Trunk inverters
 # ----------------------------------------------------------------------------
-# Every sink of the clock moves to the net of the last inverter
+# SLVT INVx13 inverters about 60 um apart reached the slice pins in 188 ps
+# at the slow corner by the global route's estimate, BUFx24 buffers at the
+# same pitch in 292 ps and CKINVDCx20 inverters in 201 ps. The first stage is
+# an INVx8, whose smaller input lets the port's driver switch faster. Each
+# leg holds an even number of stages, so that the junction and the centre
+# keep the clock's polarity.
+set trunk_cell   INVx13_ASAP7_75t_SL
+set first_cell   INVx8_ASAP7_75t_SL
+set trunk_pitch  60.0
+set master       [[ord::get_db] findMaster $trunk_cell]
+set first_master [[ord::get_db] findMaster $first_cell]
+
+set trunk_cells {}
+set trunk_nets  {}
+
+proc add_stage {block master name net_name input x y} {
+  upvar trunk_cells trunk_cells trunk_nets trunk_nets
+  set instance [odb::dbInst_create $block $master $name]
+  $instance setLocation [expr {round($x)}] [expr {round($y)}]
+  $instance setPlacementStatus PLACED
+  [$instance findITerm A] connect $input
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$instance findITerm Y] connect $output
+  lappend trunk_cells $instance
+  lappend trunk_nets $output
+  return $output
+}
+
+# Sinks are taken off the clock port before the trunk is threaded on
 set root  [[$block findBTerm clk] getNet]
 set sinks [$root getITerms]
-set master [[ord::get_db] findMaster $trunk_cell]
-set trunk_cells {}
-set trunk_nets  [list [$root getName]]
-set net $root
-for {set index 0} {$index <= $steps} {incr index} {
-  lassign [point_along $waypoints [expr {$start + $index * $step}]] x y
-  # A net may not share its name with a cell, or the netlist cannot be read
-  if {$index == $steps} {
-    set name     clock_centre
-    set net_name clock_tap
-  } else {
-    set name     clock_trunk_$index
-    set net_name clock_trunk_net_$index
-  }
-  set inverter [odb::dbInst_create $block $master $name]
-  $inverter setLocation [expr {round($x)}] [expr {round($y)}]
-  $inverter setPlacementStatus PLACED
-  [$inverter findITerm A] connect $net
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$inverter findITerm Y] connect $net
-  lappend trunk_cells $inverter
-  lappend trunk_nets [$net getName]
-}
 foreach iterm $sinks {
   $iterm disconnect
-  $iterm connect $net
 }
-set tap $net
-set_dont_touch [get_cells [lmap inverter $trunk_cells {$inverter getName}]]
-set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
-puts [format "Clock trunk: %d inverters over %.1f um, tap %s at (%.1f, %.1f)" \
-  [llength $trunk_cells] [microns $length] [$tap getName] [microns $centre_x] [microns $centre_y]]
+
+set net   $root
+set index 0
+foreach {leg waypoints start} [list west $to_junction [expr {3.0 * $dbu}] east $to_centre 0.0] {
+  set length [path_length $waypoints]
+  set steps  [expr {max(1, int(ceil(($length - $start) / ($trunk_pitch * $dbu))))}]
+  set first  [expr {$leg eq "west" ? 0 : 1}]
+  if {($steps + 1 - $first) % 2} {
+    incr steps
+  }
+  set step   [expr {($length - $start) / $steps}]
+  for {set position $first} {$position <= $steps} {incr position} {
+    lassign [point_along $waypoints [expr {$start + $position * $step}]] x y
+    set cell [expr {$index == 0 ? $first_master : $master}]
+    set net [add_stage $block $cell clock_trunk_$index clock_trunk_net_$index $net $x $y]
+    incr index
+  }
+  if {$leg eq "west"} {
+    set junction_net $net
+  }
+}
+set centre_net $net
 
 # ----------------------------------------------------------------------------
-# Tree below the tap
+# Branches
 # ----------------------------------------------------------------------------
-# The tree builder then starts from the clock port. It keeps the trunk,
-# whose cells and nets are dont_touch, and builds one tree below the tap
-# that balances the gated branches and the partitions' insertion delays.
-# Given the tap and the gated nets with -clk_nets instead, it left every
-# gated branch unbalanced, 45 to 240 ps behind its gate.
+# The four slice clock pins hang on the last stage, each within a few
+# microns of it. The front end's pin gets a buffer of its own at the
+# junction, and the top's registers one at the centre, below which the tree
+# builder works. Tapped at the junction or on the stages between, the top's
+# registers lay 11 to 30 ps further before the slices' at the fast corner
+# than at the slow one, since the delay cells that made up the difference
+# lose more of their delay at the fast corner than the trunk does. Tapped at
+# the centre, the top's tree needed no delay cells and the two corners lay
+# within 4 ps of each other. Both branches are brought level with the
+# slices' registers once the tree is built.
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+foreach iterm $sinks {
+  if {[[$iterm getInst] getName] in $slices} {
+    $iterm connect $centre_net
+  }
+}
+
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set front_pin_y   [[[[$block findInst u_front] findITerm clk] getBBox] yMin]
+set front_net     [add_stage $block $branch_master clock_front clock_front_net $junction_net \
+                     [$front xMax] $front_pin_y]
+set tap           [add_stage $block $branch_master clock_top clock_tap $centre_net $centre_x $centre_y]
+
+foreach iterm $sinks {
+  set name [[$iterm getInst] getName]
+  if {$name eq "u_front"} {
+    $iterm connect $front_net
+  } elseif {$name ni $slices} {
+    $iterm connect $tap
+  }
+}
+set trunk_cells [lrange $trunk_cells 0 end-2]
+set trunk_nets  [lrange $trunk_nets 0 end-2]
+
+# ----------------------------------------------------------------------------
+# Wide rule on M6 and M7
+# ----------------------------------------------------------------------------
+# Twice the width halves the resistance of the long legs, and twice the
+# spacing keeps the neighbours' coupling off them. The trunk is held to M6
+# and M7 at global routing.
+set trunk_names [lmap net $trunk_nets {$net getName}]
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach name $trunk_names {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# The branches are held as well, so that the tree builder leaves them. Their
+# delays are set once the tree is built.
+set_dont_touch [get_cells [concat [lmap cell $trunk_cells {$cell getName}] clock_front clock_top]]
+set_dont_touch [get_nets [concat [$root getName] $trunk_names clock_front_net]]
+puts [format "Clock trunk: %d inverters over %.1f um" [llength $trunk_cells] \
+  [microns [expr {[path_length $to_junction] + [path_length $to_centre]}]]]

@@ -113,6 +113,9 @@ endif
 # covers what routing takes.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Reserve on the upper layers and the trunk's layers
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/route_layers.tcl
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -152,6 +155,7 @@ $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,regions,$(PRE_GLOBAL_PL
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,scan_stitch,$(POST_GLOBAL_PLACE_TCL))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(TOOL_SETTINGS))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts_options,$(PROJECT_ROOT)/tools/top.mk)
+$(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,global_route,$(PRE_GLOBAL_ROUTE_TCL))
 $(TOP_STAGES)/5_2_route.odb: $(call top_stamp,route,$(POST_DETAIL_ROUTE_TCL))
 $(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,pins,$(PRE_IO_PLACEMENT_TCL))
 $(TOP_STAGES)/3_5_place_dp.odb: $(call top_stamp,detail_place,$(POST_DETAIL_PLACE_TCL) \

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_repair.tcl : port budgets on the built tree, then repair
+# cts_repair.tcl : branch delays and port budgets on the tree, then repair
 # ============================================================================
 
 # The port budgets count from the mean clock arrival at the registers, which
@@ -10,19 +10,58 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Early leaves
-# ----------------------------------------------------------------------------
-# The tree reaches the register port beside the clock pin some 35 ps before
-# the mean of the top's registers, outside the 30 ps window of the port
-# registers. A leaf whose registers lie early on average gets delay buffers
-# ahead of its driver, one leaf net at a time, in two rounds.
-set leaf_limit  12.0
-set delay_cell  BUFx2_ASAP7_75t_L
-set delay_step  15.0
+set delay_cell BUFx2_ASAP7_75t_SL
+set delay_step 11.0
 
-proc leaf_arrivals {} {
-  set leaves {}
+# ----------------------------------------------------------------------------
+# Tree evened out
+# ----------------------------------------------------------------------------
+# The tree builder balances gated branches coarsely. One round of its own
+# repair took the spread of the top's registers from 72 to 58 ps.
+repair_clock_tree -no_timing -max_skew 25
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Late groups
+# ----------------------------------------------------------------------------
+# Registers behind one clock gate, or on one leaf net where no gate is
+# between, form a group. A group whose registers lie on average more than
+# 15 ps after the mean of the top's registers is hung on a net of the tree
+# nearer the root, through buffers only, so that no gate is passed. The
+# counter gate of the register port sat 34 ps late otherwise.
+set late_limit 15.0
+
+proc held {cell} {
+  return [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]
+}
+
+proc group_head {pin} {
+  set net  [get_nets -of_objects $pin]
+  set leaf ""
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [$driver instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {![string match BUF* [get_property $cell ref_name]] || [llength $input] != 1
+        || [held $cell]} {
+      break
+    }
+    if {$leaf eq ""} {
+      set leaf $input
+    }
+    set net [get_nets -of_objects $input]
+  }
+  return [expr {$leaf eq "" ? $pin : $leaf}]
+}
+
+proc register_groups {} {
+  set groups {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
       continue
@@ -31,56 +70,239 @@ proc leaf_arrivals {} {
     if {$arrival eq "" || $arrival eq "INF"} {
       continue
     }
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
+    dict lappend groups [get_full_name [group_head $pin]] $arrival
   }
-  return $leaves
+  return $groups
 }
 
-for {set round 0} {$round < 2} {incr round} {
-  set leaves [leaf_arrivals]
-  set all [concat {*}[dict values $leaves]]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set delayed 0
-  dict for {net arrivals} $leaves {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set steps [expr {int(round(($mean - $leaf_mean) / $delay_step))}]
-    if {$mean - $leaf_mean < $leaf_limit || $steps < 1} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+set groups [register_groups]
+set all [concat {*}[dict values $groups]]
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set moved 0
+dict for {head arrivals} $groups {
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  if {$late <= $late_limit} {
+    continue
+  }
+  set pin     [get_pins $head]
+  set arrival [get_property $pin arrival_max_rise]
+  set best     ""
+  set best_gap $late
+  set net      [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
-      continue
+      break
     }
-    set input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"]
-    if {[llength $input] != 1} {
+    set cell  [$driver instance]
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {![string match BUF* [get_property $cell ref_name]] || [llength $input] != 1
+        || [held $cell]} {
+      break
+    }
+    set gain [expr {$arrival - [get_property $input arrival_max_rise]}]
+    if {$gain > 2 * $late} {
+      break
+    }
+    if {abs($gain - $late) < $best_gap} {
+      set best     [get_nets -of_objects $input]
+      set best_gap [expr {abs($gain - $late)}]
+    }
+    set net [get_nets -of_objects $input]
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set block  [ord::get_db_block]
+  set iterm  [$block findITerm [get_full_name $pin]]
+  $iterm disconnect
+  $iterm connect [$block findNet [get_full_name $best]]
+  incr moved
+}
+estimate_parasitics -placement
+puts [format "Late groups: %d moved nearer the root" $moved]
+
+# ----------------------------------------------------------------------------
+# Early groups
+# ----------------------------------------------------------------------------
+# The tree spreads the top's registers over some 55 ps, more than the
+# slices' registers, and the spread adds to the skew across the levels. A
+# group whose registers lie on average more than 15 ps before the latest
+# tenth of the top's registers gets delay buffers ahead of its head, the
+# leaf driver or the clock gate, in two rounds. The branch delay below then
+# needs that much less.
+set early_limit 15.0
+
+for {set round 0} {$round < 2} {incr round} {
+  set groups [register_groups]
+  set all    [concat {*}[dict values $groups]]
+  set late   [lindex [lsort -real $all] [expr {int(0.9 * [llength $all])}]]
+  set delayed 0
+  dict for {head arrivals} $groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set steps [expr {int(round(($late - $group_mean - $early_limit / 2) / $delay_step))}]
+    if {$late - $group_mean < $early_limit || $steps < 1} {
       continue
     }
     for {set step 0} {$step < $steps} {incr step} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $input] \
+      insert_buffer -buffer_cell $delay_cell -load_pins $head \
         -buffer_name clock_delay -net_name clock_delay_net
     }
     incr delayed
   }
-  puts [format "Early leaves, round %d: %d delayed, mean arrival %.1f ps" $round $delayed $mean]
+  puts [format "Early groups, round %d: %d delayed toward %.1f ps" $round $delayed $late]
   estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
-# Output FIFO entry gates
+# Branches level with the slices' registers
 # ----------------------------------------------------------------------------
-# Each entry gate of the output FIFO takes its enable from force_ready, whose
-# budget counts from the mean arrival at the registers, while the gate
-# itself sits near the top of its own subtree, some 220 ps earlier, and
-# needs 50 ps of setup. Two delay buffers ahead of each gate's clock pin
-# move that check, and the entry's registers, 30 ps later. The entries'
-# read into the head register has the slack to give.
-set gate_delay_steps 2
-foreach pin [get_pins -quiet u_force_fifo.g_entry*.u_entry_gate.u_icg/CLK] {
-  for {set step 0} {$step < $gate_delay_steps} {incr step} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] \
-      -buffer_name gate_delay -net_name gate_delay_net
+# Sign-off times the top against the partitions' Liberty views, with port
+# budgets that count from the mean arrival at the top's own registers. Flat
+# timing counts from the mean over every register of the die, most of them
+# inside the slices. The two agree only if the top's registers, and the
+# front end's, are clocked level with the slices' registers. Each view's
+# mean arrival behind its clock pin is read from the file written beside
+# it, and the mid-point of early and late arrival is compared, as the port
+# budgets do.
+proc view_clock {level corner} {
+  set path $::env(PARTITION_VIEWS)/$level/${level}_${corner}_clock.txt
+  if {![file exists $path]} {
+    utl::error FLW 971 "no clock arrival file $path beside the view of $level"
   }
+  set file [open $path]
+  set values [dict create {*}[read $file]]
+  close $file
+  return [dict get $values clock_mean_ps]
 }
+
+proc clock_mid {pin corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    utl::error FLW 972 "no rising clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Under its wide rule the trunk is priced on wide M6 and M7 wires, and read
+# 30 ps faster here than once routed, where one of its nets took M4 beside
+# the buses of the central channel. The rule is taken off while the branches
+# are measured, which read the trunk within 3 ps of its routed delay, and
+# given back afterwards.
+set block      [ord::get_db_block]
+set trunk_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] clock_trunk_net_*]
+set trunk_rule [[$block findNet [lindex $trunk_nets 0]] getNonDefaultRule]
+foreach name $trunk_nets {
+  [$block findNet $name] setNonDefaultRule NULL
+}
+estimate_parasitics -placement
+
+# The hooks run inside a procedure, so what the measures share is global
+set ::branch_corners {slow fast}
+foreach corner $::branch_corners {
+  set arrivals [lmap slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    expr {[clock_mid $slice/clk $corner] + [view_clock pme_slice $corner]}
+  }]
+  dict set ::slice_level $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set ::front_behind $corner [view_clock pme_front $corner]
+}
+
+# A branch's delay cells lose more of their delay at the fast corner than
+# the slices' tree does, and a branch level with the slices at the slow
+# corner came 10 ps early at the fast one. The offset that a branch is set
+# by is the mean of its offsets at the two corners.
+proc top_offset {} {
+  set offsets [lmap corner $::branch_corners {
+    expr {[mean_clock_arrival clk $corner] - [dict get $::slice_level $corner]}
+  }]
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+proc front_offset {} {
+  set offsets [lmap corner $::branch_corners {
+    expr {[clock_mid u_front/clk $corner] + [dict get $::front_behind $corner]
+          - [dict get $::slice_level $corner]}
+  }]
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+# Each branch grows by one delay buffer at a time, next to its loads, until
+# its offset is no longer negative. The last buffer is taken out again where
+# the branch lies closer without it, and is otherwise sized to the cell that
+# brings the branch closest, since one buffer came to as much as 20 ps.
+proc pad_branch {name load_pins measure} {
+  upvar delay_cell delay_cell
+  set added    {}
+  set previous ""
+  set offset   [{*}$measure]
+  while {$offset < 0} {
+    set previous $offset
+    lappend added [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
+                     -buffer_name ${name}_delay -net_name ${name}_delay_net]
+    estimate_parasitics -placement
+    set offset [{*}$measure]
+  }
+  if {$previous ne "" && $offset > -$previous} {
+    set block  [ord::get_db_block]
+    set buffer [$block findInst [get_full_name [lindex $added end]]]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set added [lrange $added 0 end-1]
+    estimate_parasitics -placement
+    set offset [{*}$measure]
+  }
+  if {[llength $added]} {
+    set last [get_cells [get_full_name [lindex $added end]]]
+    set best [list [expr {abs($offset)}] [get_property $last ref_name]]
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} {
+      replace_cell $last ${size}_ASAP7_75t_SL
+      estimate_parasitics -placement
+      set gap [expr {abs([{*}$measure])}]
+      if {$gap < [lindex $best 0]} {
+        set best [list $gap ${size}_ASAP7_75t_SL]
+      }
+    }
+    replace_cell $last [lindex $best 1]
+    estimate_parasitics -placement
+    set offset [{*}$measure]
+  }
+  puts [format "Branch %s: %d delay buffers, %+.1f ps from the slices' registers" \
+    $name [llength $added] $offset]
+  return $added
+}
+
+set tap_loads [lmap pin [get_pins -of_objects [get_nets clock_tap] -filter "direction == input"] {
+  get_full_name $pin
+}]
+unset_dont_touch [get_nets clock_front_net]
+set branch_cells [concat [pad_branch clock_top $tap_loads top_offset] \
+                    [pad_branch clock_front u_front/clk front_offset]]
+set branch_names [lmap cell $branch_cells {get_full_name $cell}]
+if {[llength $branch_names]} {
+  set_dont_touch [get_cells $branch_names]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $branch_names]]]
+}
+foreach corner $::branch_corners {
+  puts [format "Registers at the %s corner: top %.1f ps, front end %.1f ps, slices %.1f ps" $corner \
+    [mean_clock_arrival clk $corner] \
+    [expr {[clock_mid u_front/clk $corner] + [dict get $::front_behind $corner]}] \
+    [dict get $::slice_level $corner]]
+}
+
+foreach name $trunk_nets {
+  [$block findNet $name] setNonDefaultRule $trunk_rule
+}
+
+# The budgets follow the shifted mean
+read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -96,6 +318,19 @@ repair_timing_helper -setup
 # not time scan_en into every scan flop at the functional period.
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold -max_buffer_percent 40
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# The repair after routing mends no slew, and the estimates give no wire to
+# a net that the mode holds constant. One branch of scan_en ran 155 um from
+# a BUFx3 to a clock gate's SE pin, estimated here at 239 ps, and reached
+# 357 ps against the limit of 320 ps once routed. With 35% of the limit in
+# hand a 109 um net of the central channel still broke it by 5%. The slews
+# are repaired with scan_en free and half of the limit in hand, which added
+# some 470 buffers.
+estimate_parasitics -placement
+repair_design -slew_margin 50
 read_sdc $::env(TOP_SDC)
 
 detailed_placement

@@ -15,10 +15,14 @@ proc guide {block name boxes instances} {
   }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
+  set held 0
   foreach instance $instances {
-    $group addInst $instance
+    if {[$instance getGroup] eq "NULL"} {
+      $group addInst $instance
+      incr held
+    }
   }
-  puts "Region $name holds [llength $instances] cells"
+  puts "Region $name holds $held cells"
 }
 
 proc cells_under {block prefixes} {
@@ -73,16 +77,34 @@ proc logic_cone {net direction depth} {
   return $found
 }
 
+# Logic that computes the next state of a unit's registers, which keeps
+# no unit name after synthesis
+proc unit_logic {block prefixes} {
+  set found [dict create]
+  foreach instance [cells_under $block $prefixes] {
+    set data [$instance findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      set found [dict merge $found [logic_cone [$data getNet] back 8]]
+    }
+  }
+  return [dict values $found]
+}
+
 # Density mux and its FIFO at the north end of the west channel, under the
-# solver link pins
+# solver link pins. Without the FIFO's own logic the region held only its
+# registers, and 900 pins of that logic crowded the corner of the north
+# edge channel east of the region, where global routing overflowed.
 set west_middle [expr {([$north yMin] + [$north yMax]) / 2}]
 guide $block density_region [list [list [$front xMax] $west_middle [$north xMin] [$die yMax]]] \
-  [cells_under $block {u_density_mux u_density_fifo}]
+  [lsort -unique [concat [cells_under $block {u_density_mux u_density_fifo}] \
+                    [unit_logic $block {u_density_fifo}]]]
 
-# Register port and reset at the south end, beside the clock pin
+# Register port and reset at the south end, beside the clock pin, with the
+# logic of the register port's registers, which crowded the south edge
+# channel's corner as the density FIFO's did the north one
 set south_middle [expr {([$south yMin] + [$south yMax]) / 2}]
 guide $block register_region [list [list [$front xMax] [$die yMin] [$south xMin] $south_middle]] \
-  [cells_under $block {u_control u_reset_sync}]
+  [lsort -unique [concat [cells_under $block {u_control u_reset_sync}] [unit_logic $block {u_control}]]]
 
 # Head of the output FIFO in the west channel, level with the force pins.
 # force_ready enables every head register, and with the head spread along
@@ -109,7 +131,7 @@ foreach net $head_inputs {
   set head_cone [dict merge $head_cone [logic_cone $net back 8]]
 }
 dict for {name instance} $ready_cone {
-  if {[dict exists $head_cone $name]} {
+  if {[dict exists $head_cone $name] && [$instance getGroup] eq "NULL"} {
     lappend head_cells $instance
   }
 }

@@ -62,6 +62,25 @@ foreach level {u_front u_slice0 u_slice1 u_slice2 u_slice3} {
   set pin [get_pins $level/clk]
   puts [format "${corner}_clock_pin_%s_ps %.1f" $level [get_property $pin arrival_max_rise]]
 }
+
+# Mid-points of early and late arrival, as the port budgets count them: the
+# top's registers against the slices', whose mean behind the pin comes from
+# the file beside each view
+set slice_file $::env(PARTITION_VIEWS)/pme_slice/pme_slice_${corner}_clock.txt
+if {[file exists $slice_file]} {
+  set handle [open $slice_file]
+  set slice_clock [dict create {*}[read $handle]]
+  close $handle
+  set slice_mids {}
+  foreach level {u_slice0 u_slice1 u_slice2 u_slice3} {
+    with_output_to_variable report [list report_arrival -digits 3 $level/clk]
+    regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late
+    lappend slice_mids [expr {($early + $late) / 2 + [dict get $slice_clock clock_mean_ps]}]
+  }
+  puts [format "${corner}_slice_registers_mid_ps %.1f" [expr {[tcl::mathop::+ {*}$slice_mids] / 4}]]
+}
+puts [format "${corner}_top_registers_mid_ps %.1f" [mean_clock_arrival clk]]
+
 set values [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 puts [format "${corner}_top_registers %d" [llength $values]]

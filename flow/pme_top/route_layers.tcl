@@ -1,0 +1,26 @@
+# ============================================================================
+# route_layers.tcl : layer capacity and trunk layers for global routing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Reserve on the upper layers
+# ----------------------------------------------------------------------------
+# The platform keeps a quarter of every layer's tracks back from the global
+# router, as room for the detailed router's pin access. At this level M6
+# and M7 reach no pin, since the cells' pins lie on M1 and the partitions'
+# on M4 and M5, and the grid's stacks on them are counted as blockages
+# already. With the quarter kept there, the buses along the central channel
+# overflowed the adjusted capacity by 273 tracks, two thirds of them on M6
+# and M7 and the rest on M2 and M4 beneath, while M6 and M7 carried 10% and
+# 6% of their tracks over the whole die. With 15% kept, 355 tracks
+# overflowed, with 12% 101, and with 5 to 10% one track on M4 stayed over
+# beside the centre. M6 and M7 keep no reserve.
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# The layers asked for at the tree step are not kept in the database, so
+# the trunk nets are held to M6 and M7 again here. Ways into the pins leave
+# them.
+set_net_routing -layers M6-M7 [get_nets clock_trunk_net_*]
