@@ -42,8 +42,11 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
 # The top's tree is built without regard to the data paths. Built for
 # timing, it clocked the density FIFO 33 ps before the mean of the top's
 # registers, outside the 30 ps window of the port registers, and setup at
-# the tree was 29 ps worse.
-TOP_CTS_OPTIONS := -no_timing
+# the tree was 29 ps worse. It takes the slices' three largest buffers, so
+# that the top's tree loses about as much of its delay as theirs from the
+# slow to the fast corner. Braces keep the list whole on make's command line.
+TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+                   -root_buf BUFx24_ASAP7_75t_SL
 
 # Repair on the extracted routes, as the partitions do, but without moving
 # register clocks, which would take port registers out of their window. The
@@ -51,12 +54,13 @@ TOP_CTS_OPTIONS := -no_timing
 # and an HB1xp67 hold buffer on a 63 um wire broke the slew limit.
 # -skip_design: its slew repair buffered some 1,600 nets over the partitions
 # in every round (setup -113 to -159 ps), so every round was undone and a
-# 6 ps hold miss on a scan input stayed.
+# 6 ps hold miss on a scan input stayed. The repair's own reading of setup
+# came out up to 10 ps above that of the final extraction, hence the margin.
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
-	echo 'repair_routed_timing -hold_margin 4 -more_rounds -skip_design -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 12 -hold_margin 4 -more_rounds -skip_design -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
