@@ -56,3 +56,8 @@ clock-signoff-1,before-66065bc,pme_slice,signoff,34.9,0,3.5,0,0,4672.7,
 clock-grt-2,66065bc,pme_slice,5_1_grt,14.0,0.0,5.5,0,,4672.7,32057
 clock-route-6,66065bc,pme_slice,6_final,29.4,0.0,4.2,0,0,4672.7,32057
 clock-signoff-2,66065bc,pme_slice,signoff,34.9,0,3.5,0,0,4672.7,
+top-cts-3,before-d92adc4,pme_top,4_cts,7.8,0.0,-1.4,,,,13911
+top-grt-3,before-d92adc4,pme_top,5_1_grt,-105.9,-6199.9,-24.6,0,,,13911
+top-route-3,before-d92adc4,pme_top,6_final,16.2,0.0,11.2,0,0,2297.0,15290
+top-signoff-4,before-d92adc4,pme_top,signoff-timing,11.9,0,9.9,0,,2297.0,
+top-flat-3,before-d92adc4,pme_top,flat,16.3,0.0,6.2,,,,
