@@ -20,6 +20,11 @@ export DIE_AREA       = 0 0 27.660 242.040
 # Rows between the row buffers, 56 rows of 0.27 um
 export ROW_BUFFER_GAP = 15.12
 
+# A grid of its own, with M5 straps sized for the current they carry to the
+# top. Its file name differs from the shared grid's, since both are staged
+# into one folder.
+export PDN_TCL := $(call staged,$(FLOW_ROOT)/pme_front/front_pdn.tcl)
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -22,11 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the south edge channel, one on the central channel and one on the north
 # edge channel, and the pitch divides the distance between them.
 #
-# Each crossing of a partition's M5 strap holds only a 2 x 2 stack, so the
-# partitions' current needs many crossings. The straps are held below 1 um,
-# where the spacing falls from 1.0 to 0.5 um, and the pitch to about 3 um.
-# At a 21 um pitch of 1.6 um straps the front end's 17 mW dropped 10% of
-# the supply, at 5.6 um 5.9%.
+# A crossing of a slice's 0.12 um M5 strap holds a stack of only two cuts,
+# so the slices' current needs many crossings. The straps are held below
+# 1 um, where the spacing falls from 1.0 to 0.5 um, and the pitch to about
+# 3 um.
 set strap_width    0.96
 set strap_spacing  0.5
 set m8_target      3.0
@@ -50,8 +49,8 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 
 # Default cut pitches on V6 and V8 break the deck's cut spacing. A full
-# array from M5 to an M8 strap leaves M6 pads taller than the
-# 640 nm that M6 allows, so the stacks are held to two cuts each way.
+# array from M5 to an M8 strap leaves M6 pads taller than the 640 nm that
+# M6 allows, so the stacks are held to two rows.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
@@ -61,6 +60,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ----------------------------------------------------------------------------
 # Each partition shows its supply as M5 straps, which M8 crosses.
-define_pdn_grid -name partitions -macro -cells {pme_slice pme_front} \
-  -voltage_domains {CORE} -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+set halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+
+define_pdn_grid -name slices -macro -cells {pme_slice} -voltage_domains {CORE} -halo $halo
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+
+# The front end's straps are 0.408 um wide and carry its whole current, so
+# their stacks take eight rows. They keep one column, since stacks of five
+# columns broke V6.M7.AUX.2 at their inner columns on a clip of the deck.
+define_pdn_grid -name front -macro -cells {pme_front} -voltage_domains {CORE} -halo $halo
+add_pdn_connect -grid front -layers {M5 M8} -cut_pitch 0.078 -max_rows 8 -max_columns 1
