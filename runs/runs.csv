@@ -61,3 +61,5 @@ top-grt-3,before-d92adc4,pme_top,5_1_grt,-105.9,-6199.9,-24.6,0,,,13911
 top-route-3,before-d92adc4,pme_top,6_final,16.2,0.0,11.2,0,0,2297.0,15290
 top-signoff-4,before-d92adc4,pme_top,signoff-timing,11.9,0,9.9,0,,2297.0,
 top-flat-3,before-d92adc4,pme_top,flat,16.3,0.0,6.2,,,,
+route-5,833863a,pme_front,6_final,28.8,0.0,11.4,831,0,1215.7,8417
+signoff-grid,833863a,pme_front,signoff,33.1,0,10.8,831,0,1215.7,8417
