@@ -127,11 +127,15 @@ finish-pme_top: route-pme_top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) routed-image-pme_top
 
 # The GDS merge needs every partition's GDS. Without them the flow would
-# write a top with empty partition cells, so it stops instead.
+# write a top with empty partition cells, so it stops instead. The merge
+# adds up the shapes of same-named cells, and the front end's VIA45 has a
+# wider M5 than the slices', so each partition's own cells are restored
+# from its GDS afterwards.
 final-pme_top: finish-pme_top
 	test $(words $(TOP_GDS)) -eq $(words $(HARDENED)) || (echo "partition GDS missing: $(TOP_GDS)"; exit 1)
 	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds)
-	python3 scripts/gds_unique.py $(TOP_RESULTS)/6_final.gds $(BUILD)/pme_top/final.gds
+	python3 scripts/gds_unique.py $(TOP_RESULTS)/6_final.gds $(BUILD)/pme_top/final.gds \
+	  $(foreach level,$(HARDENED),--library $(level)=$(abspath $(BUILD)/$(level)/final.gds))
 
 # $(1) stage, $(2) parasitics, $(3) report name; slow setup and fast hold
 define top_report
