@@ -6,13 +6,17 @@
 
 LEVELS      := pme_slice pme_front pme_top
 SIGNOFF     ?= signoff
-SIGNOFF_J   ?= 8
+SIGNOFF_J   ?= 12
 CI_OUT      := build/ci
 
 include tools/flow.mk
 include tools/top.mk
 include tools/sim.mk
+include tools/eco_sim.mk
 include mk/model.mk
+include mk/eco.mk
+include tools/eco.mk
+include tools/handoff.mk
 
 .PHONY: help
 help:
@@ -23,6 +27,9 @@ help:
 	@echo "make signoff       every level from a clean build through sign-off"
 	@echo "make scan-shift    patterns through every scan chain of every level"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
+	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
+	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
+	@echo "make handoff       hand-off views of the frozen and ECO configurations"
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
 	@echo "make overview      layout picture of the top with its partitions"
 
@@ -45,26 +52,37 @@ overview:
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Every level is rebuilt to GDS, the partitions first, with the placed DEFs
-# that the floorplan and utilization checks read. The sign-off command then
-# runs on each level in turn, followed by the project's own checks. Every step runs, and the target fails at the end if any failed.
+# that the floorplan and utilization checks read, and the ECO is made on the
+# routed slice. Each layout runs at the thread count its database was made
+# with, since the router's results follow the thread count. The sign-off
+# command then runs on each configuration in turn, one at a time, followed
+# by the project's own checks. Every step runs, and the target fails at the
+# end if any failed.
+SIGNOFF_CONFIGS := pme_slice pme_front pme_top pme_slice_eco pme_top_eco
+CORES_pme_slice := 4
+CORES_pme_front := 3
+CORES_pme_top   := 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory place-pme_slice place-pme_front NUM_CORES=8
-	$(MAKE) --no-print-directory route-pme_slice route-pme_front NUM_CORES=8
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory place-pme_top NUM_CORES=8
-	$(MAKE) --no-print-directory final-pme_top NUM_CORES=8
+	$(MAKE) --no-print-directory place-pme_slice route-pme_slice NUM_CORES=$(CORES_pme_slice)
+	$(MAKE) --no-print-directory place-pme_front route-pme_front NUM_CORES=$(CORES_pme_front)
+	$(MAKE) --no-print-directory views NUM_CORES=$(CORES_pme_slice)
+	$(MAKE) --no-print-directory place-pme_top final-pme_top NUM_CORES=$(CORES_pme_top)
+	$(MAKE) --no-print-directory eco
 	failed=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory flat-extract || failed=1; \
-	$(MAKE) --no-print-directory targets-check || failed=1; \
+	$(MAKE) --no-print-directory flat-extract NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory eco-flat NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory reset-start || failed=1; \
+	$(MAKE) --no-print-directory eco-bench || failed=1; \
+	$(MAKE) --no-print-directory eco-bench-frozen || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
