@@ -7,6 +7,8 @@
 LEVELS      := pme_slice pme_front pme_top
 SIGNOFF     ?= signoff
 SIGNOFF_J   ?= 12
+# A release run records its figures in runs/signoff.csv, to be committed
+SIGNOFF_RECORD ?=
 CI_OUT      := build/ci
 
 include tools/flow.mk
@@ -72,7 +74,7 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) || failed=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-extract NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
