@@ -63,3 +63,10 @@ top-signoff-4,before-d92adc4,pme_top,signoff-timing,11.9,0,9.9,0,,2297.0,
 top-flat-3,before-d92adc4,pme_top,flat,16.3,0.0,6.2,,,,
 route-5,833863a,pme_front,6_final,28.8,0.0,11.4,831,0,1215.7,8417
 signoff-grid,833863a,pme_front,signoff,33.1,0,10.8,831,0,1215.7,8417
+release-1,67588fc,pme_slice,signoff,34.9,0,3.5,0,0,4672.7,32057
+release-1,67588fc,pme_front,signoff,33.1,0,10.8,831,0,1215.7,8417
+release-1,67588fc,pme_top,signoff,30.8,0,3.7,1,0,2275.1,15055
+release-1,67588fc,pme_slice_eco,signoff,42.0,0,4.3,,0,4700.5,32395
+release-1,67588fc,pme_top_eco,signoff,30.8,0,3.7,1,0,2275.1,15055
+release-1,67588fc,pme_top,flat,29.1,0.0,0.9,,,,
+release-1,67588fc,pme_top_eco,flat,29.1,0.0,1.9,,,,
