@@ -70,3 +70,16 @@ release-1,67588fc,pme_slice_eco,signoff,42.0,0,4.3,,0,4700.5,32395
 release-1,67588fc,pme_top_eco,signoff,30.8,0,3.7,1,0,2275.1,15055
 release-1,67588fc,pme_top,flat,29.1,0.0,0.9,,,,
 release-1,67588fc,pme_top_eco,flat,29.1,0.0,1.9,,,,
+eco-1,before-c98cb29,pme_slice,eco,-1.7,-1.7,8.9,,0,,
+eco-2,before-c98cb29,pme_slice,eco,8.7,0.0,6.9,,,,
+eco-3,before-c98cb29,pme_slice,eco,11.6,0.0,9.0,,0,,
+eco-4,before-c98cb29,pme_slice,eco,19.2,0.0,9.9,,,4781.0,33408
+eco-5,before-c98cb29,pme_slice,eco,38.5,0.0,10.6,,0,4731.1,32812
+eco-6,before-c98cb29,pme_slice,eco,38.4,0.0,10.6,,0,,
+eco-7,before-c98cb29,pme_slice,eco,38.4,0.0,10.6,,0,,
+eco-8,before-c98cb29,pme_slice,eco,31.2,0.0,5.1,,0,4700.5,32395
+eco-9,c98cb29,pme_slice,eco,31.2,0.0,5.1,,0,4700.5,32395
+eco-signoff-1,c98cb29,pme_slice_eco,signoff,42.0,0,4.3,,0,4700.5,
+eco-top-signoff-2,c98cb29,pme_top_eco,signoff,30.8,0,3.7,,,2275.1,
+top-route-4,966ca54,pme_top,6_final,,,,1,0,2275.1,15055
+top-signoff-5,966ca54,pme_top,signoff,30.8,0,3.7,1,0,2275.1,
