@@ -282,3 +282,44 @@ written with the current ``flow/views.tcl``, and without that file the
 top's tree step stops with FLW-971. The front end's registers stay about
 20 ps from the slices' at each corner, on opposite sides. Each setting was
 judged on one placement, and no other seed was run.
+
+8. Fourth build with the front end's grid
+-----------------------------------------
+
+The top was built again from its floorplan with the front end's grid of
+``runs/front_grid.rst`` (stacks of one column and eight rows on its 0.408 um
+straps) and the front end's new views. Flat timing, the clock tree check and
+the targets check passed on it, and the global route ended with 1 track of
+overflow on one M4 gcell edge at the south edge of ``u_slice2`` (x 177.8 to
+180.1 um, y 133.4 to 135.7 um), where the top reaches the slice's pins:
+
+.. code-block:: text
+
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9011] Tightest area (177.8, 133.4) (180.1, 135.7) um: 115% of what detailed routing can fill
+
+Its whole sign-off ended in SIGNOFF FAIL. The drop passed (1.21% on VDD,
+1.35% on VSS), and DRC and LVS failed:
+
+.. code-block:: text
+
+    fail gds/cells: 1 cells differ between the GDS and the database: pme_slice is not drawn as in its library
+    fail rule/M5.AUX.3: 120007 of 'M5 may not bend' at (146.16, 124.99) in pme_top ...
+    fail rule/M5.W.3: 26468 of 'M5 horizontal width may not be an even integer multiple of its minimum width' ...
+
+The GDS merge reads every partition's GDS into the top's layout, and cells
+of the same name take the shapes of every copy. The front end's
+``VIA45_1_2_58_58`` now has a 0.408 um M5 pad to suit its straps, where the
+slices' and the top's own via of that name have 0.12 um. Every such via in
+the top and in the slices therefore took the wide pad, which broke the M5
+rules in the top and made the slice differ from its own GDS.
+``scripts/gds_unique.py`` now takes each partition's copy of a shared cell
+out of the merge shape for shape, keeps the top's own version, and gives a
+partition whose version differs a copy under its own name
+(``VIA_VIA45_1_2_58_58_pme_front``). DRC and LVS of the top then passed
+(``signoff run --only drc,lvs``), and the release run
+(``runs/release.rst``) signed the top off whole.
+
+The record check failed in the same run only because the top's figures had
+moved since ``runs/signoff.csv`` was written, and the release run recorded
+them again.
