@@ -142,13 +142,11 @@ $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manif
 	cat $(HANDOFF)/$(2)/pme_slice.v $(HANDOFF)/$(3)/pme_front.v $(HANDOFF)/$(1)/work/pme_top_top.v \
 	  > $(HANDOFF)/$(1)/pme_top.v
 	$$(call handoff_liberty_check,$(1),pme_top)
-	python3 scripts/gds_unique.py $(HANDOFF)/$(2)/pme_slice.gds $(HANDOFF)/$(1)/work/pme_slice_unique.gds
-	python3 scripts/gds_unique.py $(HANDOFF)/$(3)/pme_front.gds $(HANDOFF)/$(1)/work/pme_front_unique.gds
 	cp $(4) $(HANDOFF)/$(1)/pme_top.gds
 	python3 flow/handoff/check_cell.py $(HANDOFF)/$(1)/pme_top.gds \
-	  $(HANDOFF)/$(1)/work/pme_slice_unique.gds pme_slice $(if $(5),--rest $(5))
+	  $(HANDOFF)/$(2)/pme_slice.gds pme_slice $(if $(5),--rest $(5))
 	python3 flow/handoff/check_cell.py $(HANDOFF)/$(1)/pme_top.gds \
-	  $(HANDOFF)/$(1)/work/pme_front_unique.gds pme_front
+	  $(HANDOFF)/$(3)/pme_front.gds pme_front
 	$$(call handoff_finish,$(1),pme_top,$(TOP_DB),$(4) $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manifest.txt)
 endef
 
