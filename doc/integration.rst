@@ -26,13 +26,16 @@ saturating accumulation (Sussexite-PME specification, section 16), applied
 as an ECO to the routed slice. It keeps the top's layout, and the ECO slice
 takes the place of the slice in all four instances.
 
-Every figure below names the run that produced it. Sign-off figures are read
-from the report of each level's whole sign-off run
-(``build/signoff/NAME/report.json``), as recorded in ``runs/signoff.csv``
-and ``runs/top_round2.rst``. Flat figures come from ``make flat-timing`` and
-``make clock-tree-check`` on the routed databases of all three levels. The layouts behind the frozen figures are
-those of commit ``75b406f`` for both partitions and commit ``e120372`` for
-the top.
+Every figure below names the run that produced it. Unless a section says
+otherwise, the figures come from the release run of commit ``67588fc``
+(``runs/release.rst``), which rebuilt every level to GDS from a clean
+checkout, made the saturation ECO on the routed slice and signed off all
+five configurations. Sign-off figures are read from each configuration's
+report (``build/signoff/NAME/report.json``). Flat figures come from
+``make flat-timing`` and the clock tree check on the routed databases of
+all three levels, and from ``make eco-flat`` for the ECO configuration.
+Figures of the views come from ``make handoff``, run once on the build of
+the release run after it ended.
 
 2. Pin map
 ==========
@@ -44,8 +47,10 @@ Every signal pin of ``pme_top`` lies on the west, north or south edge, and
 none on the east edge. Pins on the west edge are on M4 and pins on the north
 and south edges on M5. The pin groups are listed below, with their span
 along the edge measured from the south-west corner of the die. The spans are
-read from the final layout of the top, as written to ``pme_top_pins.txt`` by
-``make handoff-frozen``.
+read from the top's final DEF of the release run, and ``make handoff``
+writes the same map port by port to ``pme_top_pins.txt``. Each group is
+held to its edge segment by the floorplan, and the placer sets the order
+and spacing inside it, so the spans can move between layouts of the top.
 
 =====================  ======  =====  ====  =====================  ==================
 Interface              Edge    Layer  Pins  Span along edge (um)   Ports
@@ -54,15 +59,16 @@ Clock and reset        south   M5     2     5.868 to 5.964         ``clk``, ``rs
 Register port          south   M5     75    6.060 to 45.612        ``reg_*``
 Scan                   south   M5     45    45.708 to 507.276      ``scan_*``
 Particles in           west    M4     130   7.596 to 88.044        ``particle_*``
-Forces out             west    M4     114   97.068 to 153.132      ``force_*``
-Solver link            north   M5     132   1.452 to 50.220        ``density_*``,
+Forces out             west    M4     114   97.068 to 156.972      ``force_*``
+Solver link            north   M5     132   25.548 to 44.844       ``density_*``,
                                                                    ``potential_*``
 =====================  ======  =====  ====  =====================  ==================
 
-The clock pin lies at x = 5.868 um on the south edge, in the south-west
-corner below the west channel, and the reset pin beside it. Within the
-register port and the solver link the pins of the two directions are
-interleaved.
+The clock pin lies at x = 5.964 um on the south edge, in the south-west
+corner below the west channel, and the reset pin beside it at x = 5.868 um.
+Within the register port the pins of the two directions are interleaved.
+In the solver link the ``potential_*`` pins lie from 25.548 to 31.884 um,
+west of the ``density_*`` pins, which lie from 35.532 to 44.844 um.
 
 2.2 Partitions
 --------------
@@ -73,7 +79,8 @@ channel (the specification, section 14.1, gives the orientations). The front
 end has its particle pins on its west edge, beside the top's particle pins,
 its potential pins on its north edge and all others on its east edge,
 facing the west channel. The edges below are those of the partition in its
-own orientation, from the same run.
+own orientation, as ``make handoff`` wrote them to ``LEVEL_pins.txt`` on the
+release build. They are the same as in the layouts before the release.
 
 ============  =====================================  ======  =====  =======================
 Partition     Pins                                   Edge    Layer  Span along edge (um)
@@ -155,58 +162,78 @@ middle of its east edge. Each partition builds its own tree below its clock
 pin, and the SRAM clock pins are on the register trees.
 
 The budgets of insertion and skew are given in the specification, section
-12. The arrival at each partition's clock pin is given below, early and late,
-from the top's final layout with extracted parasitics and the partitions'
-Liberty views, as ``make handoff-frozen`` writes it to
-``pme_top_CORNER_clock.txt``. The four slices lie within 1 ps of each other,
-and the latest is shown.
+12. The arrival at each partition's clock pin is given below in two
+readings. The views' reading is taken from the top's final layout with
+extracted parasitics and the partitions' Liberty views, as ``make handoff``
+wrote it to ``pme_top_CORNER_clock.txt`` on the release build. Like the
+top's Liberty view, it has no driving cell on ``clk``. The global-route
+reading is the top's own report after global routing in the release run
+(``build/pme_top/grt_CORNER.txt``), with the ``BUFx4_ASAP7_75t_L`` of the
+constraints driving ``clk``, and it has no TT corner. The four slices lie
+within 0.5 ps of each other, and the latest is shown.
 
-================  ======  ========  ========  ======
-Clock pin         Corner  Early     Late      Budget
-================  ======  ========  ========  ======
-``u_slice*/clk``  SS      152.4 ps  189.8 ps  230 ps
-``u_slice*/clk``  TT      130.6 ps  163.6 ps
-``u_slice*/clk``  FF      118.3 ps  149.3 ps
-``u_front/clk``   SS      319.6 ps  378.5 ps  230 ps
-``u_front/clk``   TT      259.1 ps  308.5 ps
-``u_front/clk``   FF      225.9 ps  270.4 ps
-================  ======  ========  ========  ======
+================  ======  ===========  ===========  ============  ======
+Clock pin         Corner  Early,       Late,        Late,         Budget
+                          views        views        global route
+================  ======  ===========  ===========  ============  ======
+``u_slice*/clk``  SS      131.3 ps     167.2 ps     202.7 ps      230 ps
+``u_slice*/clk``  TT      113.8 ps     145.2 ps
+``u_slice*/clk``  FF      106.6 ps     136.6 ps     145.9 ps
+``u_front/clk``   SS      216.8 ps     255.0 ps     288.4 ps      230 ps
+``u_front/clk``   TT      169.5 ps     199.3 ps
+``u_front/clk``   FF      143.9 ps     169.6 ps     180.2 ps
+================  ======  ===========  ===========  ============  ======
 
 The budget is the trunk's share of the 600 ps insertion, and each partition
 has 320 ps of its own. The front end's tree is shorter than the slice's, so
 its branch carries the difference, and the front end's pin is later than the
-trunk's share.
+trunk's share. The release run wrote no reading of the pin arrivals that has
+both the final layout and the driving cell.
 
 4.2 Insertion and skew
 ----------------------
 
 The mean clock arrival at the registers of each level, measured alone from
 its own clock port, is given below with the flat figures across all three
-levels. Figures marked "alone" come from each level's whole sign-off, the
-others from flat timing of the routed levels (``runs/top_round2.rst``,
-section 4, repeated from a clean checkout in ``runs/clean_signoff.rst``).
+levels. Figures marked "alone" come from each configuration's sign-off
+report. Figures marked "views" come from ``LEVEL_CORNER_clock.txt``, which
+``make views`` writes beside each partition's views at a clock slew of 40 ps
+at the pin. The flat figures come from flat timing and the clock tree check
+of the frozen database, and are late arrivals over every flop and SRAM
+clock pin of the level. Flat timing has no TT corner.
 
-=========================================  ======  =========  =========  =========
-Item                                       Budget  SS         TT         FF
-=========================================  ======  =========  =========  =========
-Slice, pin to mean register, alone         320 ps  369.7 ps   284.9 ps   238.7 ps
-Front end, pin to mean register, alone     320 ps  183.5 ps   138.5 ps   114.4 ps
-Top's own registers, port to mean, alone           597.2 ps   469.4 ps   400.0 ps
-Slices' registers, mean, flat                      603.4 ps              410.0 ps
-Front end's registers, mean, flat                  593.9 ps              400.2 ps
-Top's registers, mean, flat                        641.6 ps              426.8 ps
-Insertion across levels, flat              600 ps  682.6 ps              450.9 ps
-Skew across levels, flat                   100 ps  163.5 ps              92.1 ps
-Top's port registers from its mean, flat   30 ps   26.8 ps               13.0 ps
-=========================================  ======  =========  =========  =========
+===============================================  ======  =========  =========  =========
+Item                                             Budget  SS         TT         FF
+===============================================  ======  =========  =========  =========
+Slice, pin to mean register, alone               320 ps  251.7 ps   197.6 ps   169.3 ps
+Slice, pin to mean register, views               320 ps  232.2 ps   186.1 ps   161.6 ps
+ECO slice, pin to mean register, alone           320 ps  253.2 ps   198.8 ps   170.4 ps
+ECO slice, pin to mean register, views           320 ps  233.4 ps   187.0 ps   162.4 ps
+Front end, pin to mean register, alone           320 ps  181.9 ps   137.8 ps   114.3 ps
+Front end, pin to mean register, views           320 ps  161.0 ps   125.0 ps   105.5 ps
+Top's own registers, port to mean, alone                 424.2 ps   346.5 ps   308.1 ps
+Slices' registers, mean, latest slice, flat              448.2 ps              322.7 ps
+Front end's registers, mean, flat                        460.1 ps              295.5 ps
+Top's registers, mean, flat                              456.7 ps              328.9 ps
+Insertion across levels, flat                    600 ps  480.7 ps              343.0 ps
+Skew across levels, flat                         100 ps  82.0 ps               88.2 ps
+Top's port registers from its mean, flat         30 ps   -12.9 ps              -9.4 ps
+Top's mid-point mean from the die's, flat        10 ps   +6.5 ps               +6.8 ps
+===============================================  ======  =========  =========  =========
 
-Sign-off of each partition gives a skew of 28.2 ps inside the slice and
-17.8 ps inside the front end, against 50 ps. Insertion and skew across levels
-miss their budgets at SS, with the entries of the output FIFO as the latest
-sinks and the slices' SRAM clock pins as the earliest. Both are open items of
-the clock closure. Note that a partition measured alone has a buffer driving
-its clock pin, so its own figures leave out the effect of the trunk's slew at
-that pin.
+Sign-off of each configuration gives a skew of 28.6 ps inside the slice,
+32.4 ps inside the ECO slice and 24.5 ps inside the front end, against
+50 ps. Every flat item meets its budget at both corners. The latest sink is
+an entry of the output FIFO at SS and a register of ``u_broadcast`` at FF,
+and the earliest is an SRAM clock pin in the front end's gradient row
+buffers at both. The last row compares the mean of the mid-points of early
+and late arrival over the top's registers (418.6 ps at SS) with that over
+every sink of the die (412.1 ps), since the port budgets count from the
+former alone and from the latter in flat timing. Flat timing of the ECO
+database (``make eco-flat``) gives the same insertion, skew and port
+figures, with the slices' mean at most 1.3 ps later. Note that a partition
+measured alone has a buffer driving its clock pin, so its own figures leave
+out the effect of the trunk's slew at that pin.
 
 5. Reset
 ========
@@ -237,29 +264,34 @@ specification, section 9, and in the interface document, section 8.
 6. Power and supply drop
 ========================
 
-The static drop limit of 2.5% is shared as 1.5% in the
-top and 1.0% in each partition, because the drops of the two levels add. The
-top takes its supply over the M9 straps, 47 pin shapes of each net, and each
-partition over its M5 straps. The power and drop of each level are given
-below. Power is that of the top-level testbench's workload at TT and 0.7 V,
-with the SRAMs at their estimated power, and the drop is static with ideal
-supplies at the pins.
+The static drop limit of 2.5% is shared as 1.5% in the top and 1.0% in each
+partition, because the drops of the two levels add. The top takes its supply
+over the M9 straps, 47 pin shapes of each net. The slice takes it over its
+M5 straps, 51 pin shapes of each net, and the front end over six M5 straps
+of each net, 0.408 um wide at a 4.32 um pitch. The power and drop of each
+level are given below. Power is that of the top-level testbench's workload
+at TT and 0.7 V, with the SRAMs at their estimated power, and the drop is
+static with ideal supplies at the pins.
 
-====================  ==========  ==========  =====  ======================  ==========================
-Level                 Power       SRAMs       Limit  Drop VDD / VSS          Run
-====================  ==========  ==========  =====  ======================  ==========================
-``pme_slice``, each   46.80 mW    42.86 mW    1.0%   0.49% / 0.43%           slice sign-off
-``pme_front``         17.06 mW    14.87 mW    1.0%   0.19% / 0.20%           front end sign-off
-``pme_top``, own      2.53 mW                 1.5%   3.75% / 4.16%           top sign-off
-Whole block           206.80 mW               2.5%   4.24% / 4.59%           ``make targets-check``
-====================  ==========  ==========  =====  ======================  ==========================
+========================  ==========  ==========  =====  ================  ==========================
+Level                     Power       SRAMs       Limit  Drop VDD / VSS    Run
+========================  ==========  ==========  =====  ================  ==========================
+``pme_slice``, each       46.95 mW    42.86 mW    1.0%   0.48% / 0.40%     slice sign-off
+``pme_front``             17.08 mW    14.88 mW    1.0%   0.28% / 0.25%     front end sign-off
+``pme_top``, own          2.81 mW                 1.5%   1.21% / 1.35%     top sign-off
+Whole block               207.67 mW               2.5%   1.69% / 1.75%     top sign-off, targets check
+``pme_slice_eco``, each   46.98 mW    42.86 mW    1.0%   0.48% / 0.40%     ECO slice sign-off
+``pme_top_eco``, own      2.81 mW                 1.5%   1.21% / 1.35%     ECO top sign-off
+Whole block, ECO          207.79 mW               2.5%                     ECO top sign-off
+========================  ==========  ==========  =====  ================  ==========================
 
-The partitions' reports are those of their whole sign-off runs
-(``runs/signoff.csv``) and the top's that of its second whole run
-(``runs/top_round2.rst``, section 5). The whole block's drop is the top's
-drop added to the worse partition's. The top's drop misses its limit at the
-front end's centre, where the front end's 17 mW enter the top's grid through
-narrow M5 straps, and it is an open item.
+The top's sign-off counts each partition at the power of its own sign-off,
+so the top's own power is its total less the partitions' (204.87 mW, and
+204.99 mW with the ECO slice). The whole block's drop is the top's drop
+added to the worse partition's, as the targets check of the release run
+adds them. That check does not run on the ECO configuration, whose whole
+block drop is therefore not given. The top's worst drop lies over the
+slices, at ``u_slice3`` on VDD and ``u_slice1`` on VSS.
 
 7. Layers
 =========
@@ -341,7 +373,7 @@ check was seen to fail on the bad input given.
 Check                        Passes when                                 Seen to fail on
 ===========================  ==========================================  ============================================
 Constraints read back        the written SDC gives the same worst setup  a copy with the setup uncertainty raised
-                             and hold slack at SS as the source          from 25 to 35 ps (26.02 against 16.02 ps)
+                             and hold slack at SS as the source          from 25 to 35 ps
                              constraints, to 0.01 ps
 Constraints name objects     no constraint names an object that the      a copy of the front end's constraints with
                              layout does not hold                        a port that does not exist
@@ -359,12 +391,24 @@ Rest of the ECO top          outside the slices, the ECO top's GDS has   a copy 
                                                                          the rerouted front end
 ===========================  ==========================================  ============================================
 
-The last check fails on the ECO top's GDS that ``make eco`` wrote, because
-that merge takes the front end's GDS as rerouted after the frozen top was
-merged and signed off. The difference outside the slices is exactly that
-between the two front ends. The ECO top's GDS is therefore not handed off
-until both tops are merged with the same front end. The ECO top's other
-views do not depend on that merge, and their checks pass.
+On the release build, the first run of ``make handoff`` built
+``pme_slice`` and ``pme_front`` with every check passed, and stopped at the
+check of the partitions in the top's GDS, which failed for the slice on six
+layers, for example:
+
+.. code-block:: text
+
+    4 copies of pme_slice, 13260125 shapes each, 15901498 shapes outside them
+    FAIL build/handoff/pme_top/pme_top.gds: pme_slice on 17/0: 1192056 shapes, the block's GDS has 1189414
+
+The check compared each partition's cell with a copy of the partition's GDS
+from which every shape drawn twice in one cell had been removed (520 shapes
+in the slice's cells, 435 in the front end's). The top's GDS merge, however,
+restores each partition's own cells as its GDS holds them, repeated shapes
+included. The check now compares with the partitions' GDS as written. With
+that change, ``make handoff`` was run again on the same build and passed
+every check of all five configurations in 1 minute 41 seconds, the rest of
+the ECO top against the frozen top included.
 
 8.3 Liberty views
 -----------------
@@ -372,30 +416,28 @@ views do not depend on that merge, and their checks pass.
 The worst path of each kind that the Liberty check found is given below. The
 setup at the pin is the time the view needs before the clock edge at its
 clock pin, and the clock-to-output runs from that pin. Both include the
-clock tree inside the view's cell. The top's setup is negative because the
-registers behind its inputs are clocked about 600 ps after its clock pin.
-The frozen figures come from ``make handoff-frozen`` on the frozen layouts,
-and the ECO figures from the same steps on the ECO slice whose digests
-``build/handoff/pme_slice_eco/manifest.txt`` records.
+clock tree inside the view's cell. The top's setup is near zero or negative
+because the registers behind its inputs are clocked about 420 ps after its
+clock pin at SS. The figures come from ``make handoff`` on the release build.
 
 ================  ======  ==============  ===================  ===================================
 View              Corner  Setup at pin    Clock to output      Worst input / output
 ================  ======  ==============  ===================  ===================================
-pme_slice         SS      68.0 ps         534.1 ps             ``rst_n`` / ``dr_rdata[6]``
-pme_slice         TT      27.1 ps         399.2 ps             ``rst_n`` / ``dr_rdata[6]``
-pme_slice         FF      6.6 ps          329.4 ps             ``rst_n`` / ``scan_out[0]``
-pme_front         SS      210.2 ps        352.8 ps             ``rst_n`` / ``fw_data[82]``
-pme_front         TT      147.3 ps        259.0 ps             ``rst_n`` / ``fw_data[117]``
-pme_front         FF      110.8 ps        214.5 ps             ``rst_n`` / ``fw_data[108]``
-pme_top           SS      -148.1 ps       853.7 ps             ``density_ready`` / ``scan_out[18]``
-pme_top           TT      -144.4 ps       654.9 ps             ``density_ready`` / ``force_data[38]``
-pme_top           FF      -139.0 ps       557.0 ps             ``density_ready`` / ``scan_out[8]``
-pme_slice, ECO    SS      67.9 ps         553.2 ps
-pme_slice, ECO    TT      27.0 ps         421.0 ps
-pme_slice, ECO    FF      7.5 ps          346.3 ps
-pme_top, ECO      SS      -148.1 ps       853.7 ps
-pme_top, ECO      TT      -144.4 ps       657.6 ps
-pme_top, ECO      FF      -139.0 ps       558.4 ps
+pme_slice         SS      166.9 ps        418.5 ps             ``rst_n`` / ``scan_out[3]``
+pme_slice         TT      105.7 ps        325.9 ps             ``rst_n`` / ``scan_out[3]``
+pme_slice         FF      76.8 ps         275.2 ps             ``rst_n`` / ``scan_out[3]``
+pme_front         SS      230.4 ps        360.5 ps             ``rst_n`` / ``fw_data[105]``
+pme_front         TT      151.2 ps        264.5 ps             ``rst_n`` / ``fw_data[116]``
+pme_front         FF      111.6 ps        215.3 ps             ``rst_n`` / ``fw_data[116]``
+pme_top           SS      -4.6 ps         743.5 ps             ``density_ready`` / ``scan_out[19]``
+pme_top           TT      -41.0 ps        553.1 ps             ``scan_in[16]`` / ``scan_out[19]``
+pme_top           FF      -52.2 ps        465.1 ps             ``scan_in[16]`` / ``scan_out[0]``
+pme_slice_eco     SS      166.3 ps        419.0 ps             ``rst_n`` / ``scan_out[2]``
+pme_slice_eco     TT      105.5 ps        323.8 ps             ``rst_n`` / ``scan_out[3]``
+pme_slice_eco     FF      76.5 ps         274.4 ps             ``rst_n`` / ``scan_out[3]``
+pme_top_eco       SS      -4.6 ps         743.5 ps             ``density_ready`` / ``scan_out[19]``
+pme_top_eco       TT      -41.0 ps        553.1 ps             ``scan_in[16]`` / ``scan_out[19]``
+pme_top_eco       FF      -52.2 ps        469.6 ps             ``scan_in[16]`` / ``scan_out[10]``
 ================  ======  ==============  ===================  ===================================
 
 Some pins of each view have no timing arc, as listed below. They are the
@@ -418,32 +460,34 @@ pme_top       ``scan_en``, ``particle_data`` bits [7:0], [39:32] and [71:64],   
 
 Flat timing links the netlists of all three levels and reads each level's
 extracted parasitics, with the top's constraints and the clock propagated.
-``make flat-timing`` does so from the routed databases, and
+``make flat-timing`` does so from the routed databases, ``make eco-flat``
+from the same databases with the ECO slice in all four instances, and
 ``make handoff-flat`` from the netlists and parasitics of each top
-configuration's hand-off views. Its worst slack by mode and corner is given
-below, with the total negative slack where there is one.
+configuration's hand-off views. The worst slack of the release run by mode
+and corner is given below. No mode or corner has a negative slack.
 
-==============  ======  ======  ======================  ======================  ======================================
-Configuration   Mode    Corner  Setup (total)           Hold (total)            Run
-==============  ======  ======  ======================  ======================  ======================================
-frozen          func    SS      -13.1 ps (-33.7 ps)     +3.5 ps                 ``runs/top_round2.rst``, section 4
-frozen          func    FF      +162.2 ps               -7.4 ps (-116.9 ps)     ``runs/top_round2.rst``, section 4
-frozen          shift   SS      +301.6 ps               +3.5 ps                 ``runs/clean_signoff.rst``
-frozen          shift   FF      +356.6 ps               -7.4 ps (-116.8 ps)     ``runs/clean_signoff.rst``
-ECO             func    SS      -12.3 ps (-29.1 ps)     +4.4 ps                 ``make handoff-flat``
-ECO             func    FF      +162.3 ps               -6.7 ps (-95.0 ps)      ``make handoff-flat``
-ECO             shift   SS      +301.6 ps               +4.4 ps                 ``make handoff-flat``
-ECO             shift   FF      +356.6 ps               -6.7 ps (-95.0 ps)      ``make handoff-flat``
-==============  ======  ======  ======================  ======================  ======================================
+==============  ======  ======  ==========  ==========  ======================
+Configuration   Mode    Corner  Setup       Hold        Run
+==============  ======  ======  ==========  ==========  ======================
+frozen          func    SS      +29.1 ps    +27.0 ps    ``make flat-timing``
+frozen          func    FF      +180.2 ps   +0.9 ps     ``make flat-timing``
+frozen          shift   SS      +321.9 ps   +27.0 ps    ``make flat-timing``
+frozen          shift   FF      +361.2 ps   +0.9 ps     ``make flat-timing``
+ECO             func    SS      +29.1 ps    +27.0 ps    ``make eco-flat``
+ECO             func    FF      +180.0 ps   +1.9 ps     ``make eco-flat``
+ECO             shift   SS      +321.9 ps   +27.0 ps    ``make eco-flat``
+ECO             shift   FF      +361.2 ps   +1.9 ps     ``make eco-flat``
+==============  ======  ======  ==========  ==========  ======================
 
-``make handoff-flat`` on the frozen views gives the frozen figures above to
-0.1 ps in every mode and corner, so the views hold all that flat timing
-needs. The ECO figures come from the ECO configuration's views while the
-check of the ECO top's GDS (section 8.2) still fails, which the flat timing
-does not read. The misses of both configurations lie at the head of the top's
-output FIFO, whose clock arrives later when the levels are linked than the
-mean that the port budgets count from. The setup miss is on
-``force_data[59]`` and the hold misses on ``force_ready`` into the head.
+The worst setup path at SS lies inside the front end, into
+``u_particle.pt_weight_q[1][12]``. The worst hold path at FF runs from the
+``reg_addr[3]`` port into ``u_control.reg_rdata[18]`` of the top, with
+0.9 ps in the frozen configuration and 1.9 ps in the ECO one. The worst
+hold at SS lies on a scan input of ``u_gradient.fw_data_q[100]`` in the
+front end. ``make handoff-flat``, which links the netlists and parasitics
+of the hand-off views instead of the routed databases, gave the same worst
+slack in every mode and corner for both configurations on the release
+build.
 
 10. Rebuilding the views
 ========================
