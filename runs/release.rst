@@ -104,7 +104,20 @@ Clock cells           434 / 252         88 / 89           358 / 261
 Cells (no taps)       32,700 / 32,057   8,367 / 8,417     15,344 / 15,055
 ====================  ================  ================  ================
 
-4. Margins and what stays unchecked
+4. Hand-off views
+-----------------
+
+``make handoff`` was run on the build of the release run after it ended.
+The first run stopped at the check of the partitions inside the top's GDS,
+which compared them with copies from which repeated shapes had been
+removed, while the merge now keeps each partition's cells as its own GDS
+holds them. With the check corrected (``99d654d``) the second run built
+and checked the views of all five configurations in 1 minute 41 seconds,
+and ``make handoff-flat`` gave the same flat slack from the hand-off
+netlists and parasitics as ``make flat-timing`` and ``make eco-flat`` from
+the routed databases.
+
+5. Margins and what stays unchecked
 -----------------------------------
 
 Flat hold at FF is the thinnest margin: +0.9 ps from ``reg_addr[3]`` into
