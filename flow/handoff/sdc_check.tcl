@@ -11,7 +11,7 @@ read_corner_libraries slow $::env(HANDOFF_SRAMS) $::env(HANDOFF_VIEWS)
 read_db $::env(HANDOFF_DB)
 read_spef $work/sdc_$mode.spef
 
-# The file must stand alone, without the sign-off helpers or any variable
+# The file must stand alone, without the procedures of the flow or any variable
 read_sdc $::env(HANDOFF_SDC_OUT)
 
 set source [open $work/sdc_${mode}_slack.txt]
