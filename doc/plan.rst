@@ -450,8 +450,9 @@ in the top. The output of that stage is the synchronous reset of ``u_front``,
 of the four slices and of the top's own logic alike, so every level enters and
 leaves reset on the same edge.
 
-During reset every clock gate is held open by its level's reset, so gated
-registers also see clock edges. All control and valid state is cleared.
+During reset every register clock gate is held open by its level's reset, so
+gated registers also see clock edges. The SRAMs' gates follow their access
+enables alone (10.1). All control and valid state is cleared.
 Datapath registers and the SRAMs are not reset. The arrays keep what was written
 before the reset, but a deposit or gradient pass that was cut short leaves them
 partly updated.
@@ -484,6 +485,44 @@ flops after the floorplan, and the chains are stitched by location after the
 first global placement. The mapping of the chains to the top's scan ports is
 given in the interface document. The ``shift`` mode clocks ``clk`` at 10 ns with
 ``scan_en`` = 1, and the ``func`` mode at 833 ps with ``scan_en`` = 0.
+
+10.1 SRAM clocks
+----------------
+
+Every SRAM is clocked through a ``pme_clock_gate`` of its own, inside its
+wrapper. The gate's enable is the wrapper's ``enable``, the same signal that
+drives the macro's ``ce_in``, so the macro's clock has a rising edge only in a
+cycle with a read or a write. Its reset input is tied low, since the arrays are
+not reset and need no edge during reset. The macro's output is used only in the
+cycle after a read (5.1, 7), so nothing that is read depends on the macro's
+output in a cycle without a clock edge. The cycles in which each SRAM's clock
+runs are listed below, by phase. In every phase not listed its clock is stopped.
+
+==================  =============  ==================================================
+SRAM                Phase          Clocked in
+==================  =============  ==================================================
+density, 16         CLEAR          each of the 256 clearing writes
+density             DEPOSIT        F0 and F1 (reads), F3 (write of zlo) and the
+                                   write-back of the pending word, at each bank
+                                   that holds a frame
+density             DENSITY_OUT    each read of the density read sequencer
+force, 16           POTENTIAL_IN   each write of a force word to its bank
+force               GATHER         the two reads (zlo, zup) of each particle at each
+                                   bank that holds a row of it
+row buffer, 3       POTENTIAL_IN   each read and write of 7, at most two a beat, in
+                                   the trailing plane too
+==================  =============  ==================================================
+
+A clock gate latches its enable while ``clk`` is low, so the access enable,
+which comes from registers, must settle within the cycle before its edge, as it
+did for ``ce_in``. After an idle stretch, and after reset, the first access is
+clocked like any other, since the gate needs no edge to open.
+
+In scan shift the gate's test enable (``scan_en``) runs the macro's clock in
+every cycle. The macro's ``ce_in`` is the access enable masked by ``scan_en``
+(``enable`` & !``scan_en``), so it stays low through the whole shift, and
+shift neither reads nor writes an array. In capture, with
+``scan_en`` low, the SRAMs follow the functional enables.
 
 11. Partitions and boundaries
 =============================

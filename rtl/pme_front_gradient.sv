@@ -215,6 +215,7 @@ module pme_front_gradient
 
     pme_sram_256x64 u_row_buffer (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (role_write & (role == 2'd0)),
       .address    (address),

@@ -245,6 +245,7 @@ module pme_slice_bank
 
   pme_sram_256x128 u_force (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (force_enable),
     .write      (force_write),
     .address    (force_array_address),
@@ -461,6 +462,7 @@ module pme_slice_bank
 
   pme_sram_256x64 u_density (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (density_enable),
     .write      (density_write),
     .address    (density_array_address),
