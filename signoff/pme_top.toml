@@ -86,3 +86,13 @@ names  = [
           "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
 ]
 reason = "no register has a field above bit 4, so write data bits [31:5] are not read"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 1.1 target on the workload's power, with every SRAM clocked only in
+# its access cycles. Release 1.0 drew 207.67 mW.
+
+[[goal]]
+figure = "power_mw"
+max    = 175.0
