@@ -28,6 +28,7 @@ help:
 	@echo "make place         synthesis and placement of every level"
 	@echo "make signoff       every level from a clean build through sign-off"
 	@echo "make scan-shift    patterns through every scan chain of every level"
+	@echo "make sram-clock-check  every SRAM clocked through its own gate"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
@@ -80,12 +81,21 @@ signoff:
 	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory eco-flat NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory reset-start || failed=1; \
 	$(MAKE) --no-print-directory eco-bench || failed=1; \
 	$(MAKE) --no-print-directory eco-bench-frozen || failed=1; \
 	test $$failed -eq 0
+
+# Each SRAM clock pin driven by its own gate, in the routed partitions and
+# the ECO slice
+.PHONY: sram-clock-check
+sram-clock-check:
+	python3 scripts/check_sram_clocks.py pme_slice build/pme_slice/final.def
+	python3 scripts/check_sram_clocks.py pme_front build/pme_front/final.def
+	python3 scripts/check_sram_clocks.py pme_slice build/eco/final.def
 
 # ----------------------------------------------------------------------------
 # Checks on every landing

@@ -225,3 +225,103 @@ found nothing there.
        model before it runs. The committed cases stay those of the frozen
        design, and must be made again if the patched RTL replaces it.
      - ``make eco-bench`` (every run on the patched RTL)
+
+4. SRAM clock gates
+===================
+
+The SRAM clock gates of section 10.1 of the specification were given one
+reading of their own, by a reader with no part in the change. It covered
+the specification, the wrappers, the bank and gradient RTL, the simulation
+models and the flow's clock tree steps, and worked the accumulate loop's
+forwarding, the first access after idle and after reset, the row buffers,
+scan shift and reset cycle by cycle. The reading ran the bench in two-state
+and four-state simulation, the four-state and reset-start runs, a stricter
+SRAM model whose read word turns unknown one cycle after its read (with a
+model that drops it half a cycle early as the failing control), and a probe
+that held ``scan_en`` high for 20 cycles inside a deposit. It ran no layout,
+timing, power or equivalence step. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-22
+     - The flow's clock tree steps took each SRAM clock pin off its net and
+       joined it to a buffer on an ungated branch, so every SRAM gate was
+       left without a load and all 35 SRAMs were clocked in every cycle
+       again.
+     - serious
+     - The steps now take each SRAM gate's clock input off the tree and join
+       it to the register tree after it, with the gate placed beside its
+       macro's clock pin and its output left on the pin.
+     - ``make sram-clock-check`` after every layout, in ``make signoff``
+       (fails on the 1.0 databases with all 11 SRAMs of a slice and the
+       front end), and sign-off's power check
+   * - DR-23
+     - In GATHER every bank reads its force array twice for each particle,
+       the bank without a row included, so the table of section 10.1 gave
+       too few clocked cycles (1,600 of 6,400 gather edges of the workload
+       fall at banks without a row).
+     - minor
+     - The table is corrected. The reads are not skipped, because a skipped
+       bank would hold an older or unknown word, which four-state
+       simulation would carry into the lane through its zero weight.
+     - the reading's counts on "+test=workload"
+   * - DR-24
+     - The gradient RTL gave "an idle macro does not hold its output" as the
+       reason for taking each word in the cycle after its read, section 12
+       still put the SRAM clock pins on the register tree, and section 7
+       gave buffer (x + y) mod 3 one or two accesses where zw = 15 has none.
+     - minor
+     - The comment and both sections are corrected. The rule itself holds.
+     - the reading's counts on "+test=workload" (15,616 reads and 4,096
+       writes of the row buffers in each POTENTIAL_IN)
+   * - DR-25
+     - The access enable now ends at the gate's latch, which is clocked
+       ahead of the macro pin, and the gate delays the macro's clock, which
+       moves the hold margin at the SRAM inputs. Neither was timed.
+     - open
+     - Timed in layout and at sign-off on the rebuilt levels. The ECO's
+       netlist is made again from the rebuilt slice and proved against the
+       patched RTL.
+     - sign-off's slack check of pme_slice, pme_front and pme_top, and the
+       ECO's equivalence proof
+   * - DR-26
+     - Forwarding with a density gate closed between a read and its
+       write-back, for frames back to back and spaced, and clustered
+       particles on one column.
+     - none
+     - None. The gate closes only in cycles without an access, and each read
+       word is taken in the cycle after its read, before any later edge.
+     - "+test=cluster" and "+test=workload", also with the reading's
+       stricter SRAM model
+   * - DR-27
+     - The first access after an idle stretch and after reset.
+     - none
+     - None. The gate's latch follows the enable while ``clk`` is low and
+       needs no edge to open.
+     - ``make reset-start``, ``make fourstate``
+   * - DR-28
+     - The row buffers in the gradient pass and its trailing plane.
+     - none
+     - None. Every read word is used only in the cycle after its read.
+     - "+test=workload", "+test=random" and "+test=force_scale"
+   * - DR-29
+     - Scan shift and capture with the gates' test enable.
+     - none
+     - None. In shift every SRAM is clocked with ``ce_in`` low, so no array
+       is read or written (the probe counted 700 SRAM edges and no access).
+     - ``make scan-shift`` on the rebuilt netlists
+   * - DR-30
+     - Reset and four-state behaviour of the gate's latch and the SRAM
+       model, with the arrays not reset.
+     - none
+     - None. Each SRAM sees unknown clock edges before the first low phase
+       of ``clk``, which its model ignores, and every output is known after
+       reset.
+     - ``make fourstate``, the bench in four-state simulation

@@ -390,7 +390,8 @@ Buffer               Accesses                                             Count
 ===================  ===================================================  ========
 (x + y - 1) mod 3    read row (x - 1, y) word zw, read row (x, y - 1)     2
                      word zw
-(x + y) mod 3        read row (x, y) word zw + 1 (words 0 and 1 at zw=0)  1 or 2
+(x + y) mod 3        read row (x, y) word zw + 1 (words 0 and 1 at       0, 1 or 2
+                     zw = 0, none at zw = 15)
 (x + y + 1) mod 3    read row (x, y + 1) word zw, write beat (x + 1, y)   2
                      at word zw
 ===================  ===================================================  ========
@@ -507,8 +508,8 @@ density             DEPOSIT        F0 and F1 (reads), F3 (write of zlo) and the
                                    that holds a frame
 density             DENSITY_OUT    each read of the density read sequencer
 force, 16           POTENTIAL_IN   each write of a force word to its bank
-force               GATHER         the two reads (zlo, zup) of each particle at each
-                                   bank that holds a row of it
+force               GATHER         the two reads (zlo, zup) of each particle, at
+                                   every bank, the banks without a row included
 row buffer, 3       POTENTIAL_IN   each read and write of 7, at most two a beat, in
                                    the trailing plane too
 ==================  =============  ==================================================

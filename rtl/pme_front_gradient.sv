@@ -228,8 +228,8 @@ module pme_front_gradient
   // Neighbour capture
   // ==========================================================================
   // Slot 0 data is on the macro outputs in slot 1, slot 1 data one cycle
-  // later. Every word is taken in that cycle, because an idle macro does not
-  // hold its output. Faces are resolved here, so that the next stage only
+  // later. Every word is taken in that cycle, so nothing relies on a macro
+  // holding its output. Faces are resolved here, so that the next stage only
   // subtracts.
   logic        near_clk;
   logic        near_enable;
