@@ -483,7 +483,11 @@ and valid state machines are not gated.
 Scan is full. Each partition has four chains and the top's own logic has two,
 22 in all, and every chain stays inside its own level. Flops are swapped for scan
 flops after the floorplan, and the chains are stitched by location after the
-first global placement. The mapping of the chains to the top's scan ports is
+first global placement. Once the clock tree is built, each chain is reordered by clock
+leaf with the same flops and ports, so that a scan input is fed from a flop on
+its own leaf, or behind the same gate, wherever one is left. Flops on
+different leaves, and on differently gated branches above all, differ in clock
+arrival, and their links needed most of the hold buffers of release 1.0. The mapping of the chains to the top's scan ports is
 given in the interface document. The ``shift`` mode clocks ``clk`` at 10 ns with
 ``scan_en`` = 1, and the ``func`` mode at 833 ps with ``scan_en`` = 0.
 

@@ -82,6 +82,7 @@ export TNS_END_PERCENT       = 100
 # the tree marked built, so that the port delays follow the tree.
 export PRE_CTS_TCL            := $(call staged,$(FLOW_ROOT)/cts_prepare.tcl)
 export POST_CTS_TCL           := $(call staged,$(FLOW_ROOT)/cts_finish.tcl)
+export SCAN_REORDER_TCL       := $(call staged,$(FLOW_ROOT)/scan_reorder.tcl)
 export SKIP_CTS_REPAIR_TIMING  = 1
 export LEVEL_SDC               = $(FLOW_SDC)
 export SRAM_CLOCK_LEVELS       = 3
@@ -124,7 +125,7 @@ $(STAGE_DIR)/2_1_floorplan.odb: $(LEVEL_SETTINGS) $(PRE_FLOORPLAN_TCL) $(POST_FL
 $(STAGE_DIR)/2_2_floorplan_macro.odb: $(PIN_EDGES_TCL)
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TOOL_SETTINGS_STAGED)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_REORDER_TCL) $(TOOL_SETTINGS_STAGED)
 $(STAGE_DIR)/5_1_grt.odb: $(TOOL_SETTINGS_STAGED)
 $(STAGE_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 endif

@@ -79,6 +79,7 @@ export TNS_END_PERCENT       = 100
 # from the built tree.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SCAN_REORDER_TCL       = $(PROJECT_ROOT)/flow/scan_reorder.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 15
 
@@ -153,7 +154,7 @@ $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,scan_swap,$(POST_FLOORPLAN_TCL
 $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,views,$(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,regions,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL))
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,scan_stitch,$(POST_GLOBAL_PLACE_TCL))
-$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(TOOL_SETTINGS))
+$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_REORDER_TCL) $(TOOL_SETTINGS))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts_options,$(PROJECT_ROOT)/tools/top.mk)
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,global_route,$(PRE_GLOBAL_ROUTE_TCL))
 $(TOP_STAGES)/5_2_route.odb: $(call top_stamp,route,$(POST_DETAIL_ROUTE_TCL))

@@ -300,6 +300,7 @@ foreach corner $::branch_corners {
 foreach name $trunk_nets {
   [$block findNet $name] setNonDefaultRule $trunk_rule
 }
+source $::env(SCAN_REORDER_TCL)
 
 # The budgets follow the shifted mean
 read_sdc $::env(TOP_SDC)

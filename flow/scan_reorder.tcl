@@ -1,0 +1,508 @@
+# ============================================================================
+# scan_reorder.tcl : scan chains reordered by clock leaf
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Netlist walks
+# ----------------------------------------------------------------------------
+proc scan_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+}
+
+proc scan_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_port_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan inputs, partition scan pins and scan outputs that a net reaches
+# through buffers and inverters, each with the repeaters on the way and the
+# inversions they add
+proc scan_stops {net} {
+  set stops   {}
+  set seen    {}
+  set pending [list [list $net {} 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net path inversions
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend stops [list port $bterm $path $inversions]
+      }
+    }
+    foreach iterm [scan_loads $net] {
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set pin    [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        if {[string match scan_in* $pin]} {
+          lappend stops [list block $iterm $path $inversions]
+        }
+      } elseif {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+        lappend stops [list flop $iterm $path $inversions]
+      } elseif {[scan_repeater $inst]} {
+        set output [scan_output_net $inst]
+        if {$output ne "NULL"} {
+          set flip [string match INV* [$master getName]]
+          lappend pending [list $output [concat $path [list $inst]] [expr {$inversions + $flip}]]
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+# Estimated wire of a link, from its driver through its repeaters to its load
+proc scan_wire {from path to} {
+  set length 0
+  foreach inst $path {
+    set point [scan_center $inst]
+    set length [expr {$length + abs([lindex $point 0] - [lindex $from 0]) + abs([lindex $point 1] - [lindex $from 1])}]
+    set from $point
+  }
+  return [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+# ----------------------------------------------------------------------------
+# Chains as stitched
+# ----------------------------------------------------------------------------
+# The head net is the last net from scan_in that feeds nothing but one more
+# repeater, and the tail pin the one nearest scan_out behind which there is
+# nothing but repeaters, so port and repair buffers at either end stay.
+# Repair drives some scan pins through an inverter from a functional
+# inverter's output. Head and tail are therefore taken only where the
+# repeaters kept invert an even number of times, so that a direct link keeps
+# the polarity.
+set chains {}
+set partition_chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set head [$bterm getNet]
+  if {$head eq "NULL"} {
+    utl::error FLW 980 "scan_in\[$index\] has no net"
+  }
+  set net   $head
+  set flips 0
+  while {[llength [$net getBTerms]] <= 1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1 || ![scan_repeater [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set net  [scan_output_net $inst]
+    if {$net eq "NULL"} {
+      break
+    }
+    incr flips [string match INV* [[$inst getMaster] getName]]
+    if {$flips % 2 == 0} {
+      set head $net
+    }
+  }
+  set driver [scan_driver $head]
+  set head_point [expr {$driver eq "NULL" ? [scan_port_center $bterm] : [scan_center [$driver getInst]]}]
+
+  set stops [scan_stops $head]
+  if {[llength $stops] == 1 && [lindex $stops 0 0] eq "block"} {
+    incr partition_chains
+    continue
+  }
+
+  set flops      {}
+  set visited    {}
+  set links      {}
+  set inversions 0
+  set from       $head_point
+  while {[llength $stops] == 1 && [lindex $stops 0 0] eq "flop"} {
+    lassign [lindex $stops 0] kind iterm path flips
+    set inst [$iterm getInst]
+    if {[dict exists $visited $inst]} {
+      utl::error FLW 981 "scan chain $index loops at [$inst getName]"
+    }
+    dict set visited $inst 1
+    lappend flops $inst
+    lappend links [list $from $path [scan_center $inst]]
+    set inversions [expr {$inversions + $flips + 1}]
+    set from  [scan_center $inst]
+    set qn    [[$inst findITerm QN] getNet]
+    set stops [expr {$qn eq "NULL" ? {} : [scan_stops $qn]}]
+  }
+  if {[llength $stops] != 1 || [lindex $stops 0 1] ne [$block findBTerm "scan_out\[$index\]"]} {
+    utl::error FLW 982 "scan chain $index breaks after [llength $flops] flops"
+  }
+  lassign [lindex $stops 0] kind port path flips
+  incr inversions $flips
+
+  set tail       $port
+  set tail_point [scan_port_center $port]
+  set kept       {}
+  set walked     {}
+  set net        [$port getNet]
+  set flips      0
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL" || [llength [scan_loads $net]] + [llength [$net getBTerms]] != 1
+        || ![scan_repeater [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend walked $inst
+    incr flips [string match INV* [[$inst getMaster] getName]]
+    if {$flips % 2 == 0} {
+      set kept       $walked
+      set tail       [$inst findITerm A]
+      set tail_point [scan_center $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  set dropped [lmap inst $path {expr {$inst in $kept ? [continue] : $inst}}]
+  lappend links [list $from $dropped $tail_point]
+
+  dict set chains $index [dict create head $head head_point $head_point tail $tail tail_point $tail_point \
+    flops $flops links $links inversions $inversions]
+}
+if {[dict size $chains] == 0} {
+  utl::error FLW 983 "no scan chain of this level's own flops"
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# Each leaf net is followed up through buffers, inverters and gates to the
+# port. Two leaves are as far apart as the nets from each to the first net
+# they share, and a leaf belongs to the first clock gate above it, if any.
+set leaves {}
+foreach index [dict keys $chains] {
+  foreach inst [dict get $chains $index flops] {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [dict exists $leaves $leaf]} {
+      continue
+    }
+    set above {}
+    set gate  ""
+    set net   $leaf
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+      dict set above $net $level
+      set driver [scan_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {$gate eq ""} {
+          set gate $source
+        }
+        set net [[$source findITerm CLK] getNet]
+      } elseif {[scan_repeater $source]} {
+        set net [[$source findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    dict set leaves $leaf [list $above $gate]
+  }
+}
+
+proc leaf_distance {leaves first second} {
+  if {$first eq $second} {
+    return 0
+  }
+  set second_above [lindex [dict get $leaves $second] 0]
+  dict for {net level} [lindex [dict get $leaves $first] 0] {
+    if {[dict exists $second_above $net]} {
+      return [expr {$level + [dict get $second_above $net]}]
+    }
+  }
+  return 1000
+}
+
+# ----------------------------------------------------------------------------
+# New order
+# ----------------------------------------------------------------------------
+# A chain takes its flops leaf by leaf. The next leaf is one behind the
+# same clock gate while any is left, else the nearest in the tree, then on
+# the die. Links between leaves behind different gates took nearly all the
+# hold buffers at scan inputs, and links inside a leaf almost none.
+proc nearest_flop {members x y} {
+  set best 0
+  set best_distance -1
+  set position 0
+  foreach member $members {
+    lassign $member inst member_x member_y
+    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+    incr position
+  }
+  return [list $best $best_distance]
+}
+
+# Path through a leaf, first by nearest neighbour from where the chain
+# enters, then shortened by reversing stretches of it
+proc shorten_tour {points x y} {
+  set count [llength $points]
+  set improved 1
+  for {set round 0} {$improved && $round < 20} {incr round} {
+    set improved 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      if {$i == 0} {
+        set ax $x
+        set ay $y
+      } else {
+        lassign [lindex $points [expr {$i - 1}]] inst ax ay
+      }
+      lassign [lindex $points $i] inst bx by
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] inst cx cy
+        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set after  [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $points [expr {$j + 1}]] inst dx dy
+          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+          set after  [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] \
+                        [lrange $points [expr {$j + 1}] end]]
+          set improved 1
+          lassign [lindex $points $i] inst bx by
+        }
+      }
+    }
+  }
+  return $points
+}
+
+proc leaf_order {flops leaves x y} {
+  set groups {}
+  foreach inst $flops {
+    lassign [scan_center $inst] flop_x flop_y
+    dict lappend groups [[$inst findITerm CLK] getNet] [list $inst $flop_x $flop_y]
+  }
+  set order {}
+  set current ""
+  while {[dict size $groups] > 0} {
+    set gate [expr {$current eq "" ? "" : [lindex [dict get $leaves $current] 1]}]
+    set candidates [dict keys $groups]
+    if {$gate ne ""} {
+      set behind_gate [lmap leaf $candidates {
+        expr {[lindex [dict get $leaves $leaf] 1] eq $gate ? $leaf : [continue]}
+      }]
+      if {[llength $behind_gate] > 0} {
+        set candidates $behind_gate
+      }
+    }
+    set best ""
+    foreach leaf $candidates {
+      set key [list [expr {$current eq "" ? 0 : [leaf_distance $leaves $current $leaf]}] \
+                 [lindex [nearest_flop [dict get $groups $leaf] $x $y] 1]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        set best $leaf
+        set best_key $key
+      }
+    }
+    set members [dict get $groups $best]
+    dict unset groups $best
+    set tour {}
+    set start_x $x
+    set start_y $y
+    while {[llength $members] > 0} {
+      set position [lindex [nearest_flop $members $x $y] 0]
+      lappend tour [lindex $members $position]
+      lassign [lindex $members $position] inst x y
+      set members [lreplace $members $position $position]
+    }
+    set tour [shorten_tour $tour $start_x $start_y]
+    foreach entry $tour {
+      lassign $entry inst x y
+      lappend order $inst
+    }
+    set current $best
+  }
+  return $order
+}
+
+# Links whose ends sit on different leaves, and on different gates
+proc leaf_changes {flops leaves} {
+  set leaf_count 0
+  set gate_count 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr leaf_count
+      if {[lindex [dict get $leaves $leaf] 1] ne [lindex [dict get $leaves $previous] 1]} {
+        incr gate_count
+      }
+    }
+    set previous $leaf
+  }
+  return [list $leaf_count $gate_count]
+}
+
+# ----------------------------------------------------------------------------
+# Rewire
+# ----------------------------------------------------------------------------
+# Every scan input is taken off its old link, then joined straight to the
+# QN net of its new predecessor. Repeaters that fed only old links are
+# removed after all chains are done.
+set old_repeaters {}
+set totals {0 0 0 0}
+dict for {index chain} $chains {
+  set flops [dict get $chain flops]
+  lassign [dict get $chain head_point] x y
+  set order [leaf_order $flops $leaves $x $y]
+  if {[lsort $order] ne [lsort $flops]} {
+    utl::error FLW 984 "scan chain $index lost flops in the new order"
+  }
+
+  set wire_before 0
+  foreach link [dict get $chain links] {
+    lassign $link from path to
+    set wire_before [expr {$wire_before + [scan_wire $from $path $to]}]
+    lappend old_repeaters {*}[lmap inst $path {$inst getName}]
+  }
+
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  set tail [dict get $chain tail]
+  $tail disconnect
+
+  set previous [dict get $chain head]
+  set from     [dict get $chain head_point]
+  set wire_after 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set to [scan_center $inst]
+    set wire_after [expr {$wire_after + [scan_wire $from {} $to]}]
+    set from $to
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail connect $previous
+  set wire_after [expr {$wire_after + [scan_wire $from {} [dict get $chain tail_point]]}]
+
+  lassign [leaf_changes $flops $leaves] leaf_before gate_before
+  lassign [leaf_changes $order $leaves] leaf_after gate_after
+  set leaf_count [llength [lsort -unique [lmap inst $flops {[$inst findITerm CLK] getNet}]]]
+  utl::info FLW 985 [format "scan chain %s: %d flops on %d leaves, leaf changes %d to %d, gate changes %d to %d, scan input wire %.0f to %.0f um" \
+    $index [llength $order] $leaf_count $leaf_before $leaf_after $gate_before $gate_after \
+    [expr {$wire_before / double($dbu)}] [expr {$wire_after / double($dbu)}]]
+  set totals [lmap sum $totals value [list $leaf_before $leaf_after $wire_before $wire_after] {
+    expr {$sum + $value}
+  }]
+  dict set chains $index order $order
+}
+
+# Old repeaters are removed once nothing hangs on them, from the scan input
+# back, and their nets with them
+set removed 0
+set pending [lsort -unique $old_repeaters]
+while {[llength $pending] > 0} {
+  set next {}
+  foreach name $pending {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [scan_output_net $inst]
+    if {$output ne "NULL" && [llength [scan_loads $output]] + [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    if {$input ne "NULL" && [llength [scan_loads $input]] + [llength [$input getBTerms]] == 0} {
+      set driver [scan_driver $input]
+      if {$driver eq "NULL"} {
+        odb::dbNet_destroy $input
+      } elseif {[scan_repeater [$driver getInst]]} {
+        lappend next [[$driver getInst] getName]
+      }
+    }
+  }
+  set pending $next
+}
+lassign $totals leaf_before leaf_after wire_before wire_after
+utl::info FLW 986 [format "scan reorder: %d chains, leaf changes %d to %d, scan input wire %.0f to %.0f um, %d old link repeaters removed, %d chains left to the partitions" \
+  [dict size $chains] $leaf_before $leaf_after [expr {$wire_before / double($dbu)}] [expr {$wire_after / double($dbu)}] \
+  $removed $partition_chains]
+
+# ----------------------------------------------------------------------------
+# Chains traced again
+# ----------------------------------------------------------------------------
+# Each chain must shift the same flops, in the new order, to its own
+# scan_out with the same inversion.
+dict for {index chain} $chains {
+  set net   [dict get $chain head]
+  set flops {}
+  set inversions 0
+  while {1} {
+    set stops [scan_stops $net]
+    if {[llength $stops] != 1} {
+      utl::error FLW 987 "scan chain $index reaches [llength $stops] ends after [llength $flops] flops"
+    }
+    lassign [lindex $stops 0] kind object path flips
+    incr inversions $flips
+    if {$kind ne "flop"} {
+      break
+    }
+    set inst [$object getInst]
+    lappend flops $inst
+    incr inversions
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$object ne [$block findBTerm "scan_out\[$index\]"] || $flops ne [dict get $chain order]} {
+    utl::error FLW 988 "scan chain $index does not follow its new order to scan_out\[$index\]"
+  }
+  if {$inversions % 2 != [dict get $chain inversions] % 2} {
+    utl::error FLW 989 "scan chain $index would change its inversion"
+  }
+}
