@@ -85,8 +85,13 @@ export POST_CTS_TCL           := $(call staged,$(FLOW_ROOT)/cts_finish.tcl)
 export SCAN_REORDER_TCL       := $(call staged,$(FLOW_ROOT)/scan_reorder.tcl)
 export SKIP_CTS_REPAIR_TIMING  = 1
 export LEVEL_SDC               = $(FLOW_SDC)
-export SRAM_CLOCK_LEVELS       = 3
-export SRAM_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_SL
+
+# Each SRAM's gate is fed from the branch above its nearest leaf's, so the
+# macros are clocked up to about 30 ps ahead of the registers at SS. That
+# halves the slice's hold buffers at SRAM inputs. The macro's clock pin
+# carries 25 fF, which only the largest gate drives within the tree's slew.
+export SRAM_CLOCK_LEVELS       = 2
+export SRAM_CLOCK_GATE_CELL    = ICGx8DC_ASAP7_75t_SL
 
 # The margin covers the few ps by which flat timing at the top reads worse
 # than the partition alone.

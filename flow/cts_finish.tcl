@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 source $::env(SCAN_REORDER_TCL)
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 # ----------------------------------------------------------------------------
 # A leaf qualifies only if buffers, or inverters in pairs, alone lie
 # between it and the clock port, since a leaf behind a clock gate would gate
@@ -34,11 +34,12 @@ proc ungated_clock_net {net} {
   return [expr {$inversions % 2 == 0}]
 }
 
-# Leaf buffers drive register clock pins from an ungated branch. Each SRAM
-# gets a buffer at its clock pin, fed from the branch SRAM_CLOCK_LEVELS above
-# the nearest leaf buffer. The SRAMs ask for 50 ps of hold at their inputs,
-# and their clock-to-output is over 200 ps, so an SRAM clocked a stage ahead
-# of its registers needs far fewer hold buffers and loses nothing on reads.
+# Leaf buffers drive register clock pins from an ungated branch. Each SRAM's
+# gate is placed at the macro's clock pin and fed from the branch
+# SRAM_CLOCK_LEVELS above the nearest leaf buffer. The SRAMs ask for 50 ps of
+# hold at their inputs, and their clock-to-output is over 200 ps, so an SRAM
+# clocked ahead of its registers needs fewer hold buffers and loses nothing
+# on reads.
 set leaf_buffers {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -77,54 +78,58 @@ proc feeding_net {buffer levels} {
   return $net
 }
 
-# The strongest tree buffer drives each SRAM pin and its wire
-set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach entry $::sram_clock_pins {
-  lassign $entry macro root_name
-  set pin [$macro findITerm clk]
-  set box [$pin getBBox]
+# Gates just outside their macro's pin edge, inside the core
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach entry $::sram_clock_gates {
+  lassign $entry macro gate
+  set box [[$macro findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set best ""
-  set best_distance 0
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-
-  # Just outside the macro's pin edge, legalized later
   set macro_box [$macro getBBox]
+  set master [$gate getMaster]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - 3 * $dbu}]
+    set x [expr {[$macro_box xMin] - 2 * $dbu - [$master getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + 2 * $dbu}]
   }
-  set name [$macro getName]
-  regsub -all {[^A-Za-z0-9_]+} $name _ base
-  set clock_buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$base]
-  set clock_net    [odb::dbNet_create $block clknet_sram_$base]
-  $clock_net setSigType CLOCK
-  [$clock_buffer findITerm A] connect [feeding_net $best $::env(SRAM_CLOCK_LEVELS)]
-  [$clock_buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  $clock_buffer setLocation $x $pin_y
-  $clock_buffer setPlacementStatus PLACED
-  utl::info FLW 941 [format "%s clocked from above %s, %.1f um away" $name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
-global_connect
+detailed_placement
+
+# Each gate hangs from the branch SRAM_CLOCK_LEVELS above the leaf buffer
+# nearest to where the gate now stands
+foreach entry $::sram_clock_gates {
+  lassign $entry macro gate
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set distance 0
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set length [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $length < $distance} {
+      set best $buffer
+      set distance $length
+    }
+  }
+  [$gate findITerm CLK] connect [feeding_net $best $::env(SRAM_CLOCK_LEVELS)]
+  utl::info FLW 941 [format "%s clocked from above %s, %.1f um away" [$gate getName] [$best getName] \
+    [expr {$distance / double($dbu)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 # The port delays follow the registers' mean clock arrival once the tree is
 # marked built. The flow's copy of the SDC is not available in this step.
+# Their reference pin is the register nearest the mean when the SDC is read.
+# Chosen on placement estimates it lay 8 ps ahead of the routed slice's
+# mean, and every port input got that much more hold repair. A global route
+# gives arrivals closer to the routed ones.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

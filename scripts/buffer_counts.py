@@ -20,18 +20,20 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 MACRO = re.compile(r"^fakeram")
 BLOCK = re.compile(r"^pme_")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+SRAM_CLOCK = re.compile(r"^clkbuf_sram_|\.u_clock_gate\.u_icg$")
 
 # ----------------------------------------------------------------------------
 # Categories
 # ----------------------------------------------------------------------------
 # First match wins. Names are those the flow gives to the cells it inserts:
-# hold repair (hold), the tree builder (clkbuf, clkinv), the SRAM clock
-# buffers (clkbuf_sram), the top's trunk and its delay buffers, and the
-# repair steps.
+# hold repair (hold), the tree builder (clkbuf, clkinv), the top's trunk and
+# its delay buffers, and the repair steps. Each SRAM's own clock gate
+# (u_clock_gate.u_icg in its wrapper) counts as SRAM clock, as did the SRAM
+# clock buffers (clkbuf_sram) of the earlier flow.
 CLOCK_CATEGORIES = ("clock tree", "SRAM clock", "clock trunk", "clock delay", "other on clock")
 CATEGORIES = (
     ("hold",           lambda name, master, clocked: re.match(r"^hold\d+$", name)),
-    ("SRAM clock",     lambda name, master, clocked: name.startswith("clkbuf_sram_")),
+    ("SRAM clock",     lambda name, master, clocked: SRAM_CLOCK.search(name)),
     ("clock tree",     lambda name, master, clocked: re.match(r"^clk(buf|inv)_", name)),
     ("clock trunk",    lambda name, master, clocked: re.match(r"^clock_(trunk|centre)", name)),
     ("clock delay",    lambda name, master, clocked: re.match(r"^(clock|gate)_delay\d+$", name)),
@@ -184,7 +186,7 @@ def relative(path):
 ROWS = (
     ("hold",           "hold buffers"),
     ("clock tree",     "clock tree buffers and inverters"),
-    ("SRAM clock",     "SRAM clock buffers"),
+    ("SRAM clock",     "SRAM clock gates and buffers"),
     ("clock trunk",    "clock trunk inverters"),
     ("clock delay",    "clock delay buffers"),
     ("other on clock", "other repeaters on clock nets"),

@@ -6,9 +6,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb [expr {$stage eq "6_final" ? "6_1_fill.sdc" : "$stage.sdc"}]
 
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics first, so that the SDC picks the reference pin of its port
+# delays on the stage's own clock arrivals
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(REPORT_DIR)/${stage}_clock.spef
@@ -16,6 +15,15 @@ if {$::env(REPORT_PARASITICS) eq "extracted"} {
 } else {
   estimate_parasitics -$::env(REPORT_PARASITICS)
 }
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(ACCUMULATE_RESERVE)]} {
+  unset_clock_uncertainty -setup [get_pins {g_bank*lower_sum_q*/CLK g_bank*pending_q*/CLK}]
+}
+puts [format "wns_ps %.1f" [worst_slack -max -corner slow]]
+puts [format "hold_fast_ps %.1f" [worst_slack -min -corner fast]]
 
 set block [ord::get_db_block]
 
@@ -36,6 +44,19 @@ proc output_net {inst} {
 # ----------------------------------------------------------------------------
 # Register and SRAM clock arrivals
 # ----------------------------------------------------------------------------
+# Each macro's clock pin must be driven by its own gate alone
+proc sram_gate {macro} {
+  set net [[$macro findITerm clk] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  utl::error FLW 948 "[$macro getName] clock pin is not driven by its own gate alone"
+}
+
 set registers {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -55,12 +76,50 @@ foreach corner {slow fast} {
 
   set offsets {}
   foreach macro $macros {
+    set gate [sram_gate $macro]
     set offset [expr {[arrival [$macro getName]/clk $corner] - $mean}]
     lappend offsets $offset
-    puts [format "sram %-44s %s %+.1f" [$macro getName] $corner $offset]
+    puts [format "sram %-44s %s gate %+.1f pin %+.1f" [$macro getName] $corner \
+      [expr {[arrival [$gate getName]/CLK $corner] - $mean}] $offset]
   }
   puts [format "sram_offset_min_%s_ps %.1f" $corner [tcl::mathfunc::min {*}$offsets]]
   puts [format "sram_offset_max_%s_ps %.1f" $corner [tcl::mathfunc::max {*}$offsets]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM gates and SRAM pins
+# ----------------------------------------------------------------------------
+proc worst {pins property} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin $property}]]
+}
+
+set enables {}
+set sram_inputs {}
+set gate_outputs {}
+foreach macro $macros {
+  set gate [sram_gate $macro]
+  lappend enables [get_pins [$gate getName]/ENA]
+  lappend gate_outputs [get_pins [$macro getName]/clk]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend sram_inputs [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+puts [format "sram_gate_enable_setup_ps %.1f" [worst $enables slack_max]]
+puts [format "sram_gate_enable_hold_ps %.1f" [worst $enables slack_min]]
+puts [format "sram_input_setup_ps %.1f" [worst $sram_inputs slack_max]]
+puts [format "sram_input_hold_ps %.1f" [worst $sram_inputs slack_min]]
+foreach {name pattern} {accumulate_pending_ps g_bank*pending_q*/D accumulate_lower_ps g_bank*lower_sum_q*/D} {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] > 0} {
+    puts [format "%s %.1f" $name [worst $pins slack_max]]
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
+foreach pin $gate_outputs {
+  puts [format "sram_clock_slew %-44s slow %.1f fast %.1f" [get_full_name $pin] \
+    [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]]
 }
 
 # ----------------------------------------------------------------------------

@@ -37,10 +37,6 @@ export PRE_CTS_TCL        := $(call staged,$(FLOW_ROOT)/pme_slice/clock_prepare.
 export POST_CTS_TCL       := $(call staged,$(FLOW_ROOT)/pme_slice/clock_finish.tcl)
 export CLOCK_GATE_CELL     = ICGx5_ASAP7_75t_SL
 
-# Each SRAM's clock buffer is a sibling of the nearest leaf buffer, so that
-# the SRAMs are clocked with the registers.
-export SRAM_CLOCK_LEVELS   = 1
-
 ifneq ($(WORK_HOME),)
 $(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 endif
