@@ -577,8 +577,13 @@ The clock enters at the south-west corner. The top's trunk runs north through
 the west channel to the central channel and east along it to the point where the
 corners of the four slices meet. With the first outlines this point lies at
 x = 272 um, 26 um east of the die centre. There it branches to the four slice
-clock pins, with one branch to the front end's clock pin on its east edge. The
-SRAM clock pins are on the register tree, with no separate macro tree.
+clock pins, with one branch to the front end's clock pin on its east edge.
+There is no separate macro tree. Each SRAM's clock gate (10.1) stands beside
+the macro's clock pin and is fed from the register tree, from the branch two
+levels above its nearest leaf, so that the SRAM is clocked a little ahead of
+its registers. The SRAMs ask for 50 ps of hold at every input, and this lead
+takes part of it off the hold repair at the cost of some setup at the SRAM
+inputs, where there is slack to spare.
 
 The clock budgets are given below.
 

@@ -11,6 +11,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import pin_map  # noqa: E402
+
 PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 
 LEVELS = ("pme_slice", "pme_front", "pme_top")
@@ -61,6 +64,11 @@ PIN_EDGES = {
 # A corner pin lies within the edge channel's reach of the corner
 CORNER_REACH = 12.0
 
+# Every level keeps the pins of release 1.0, as its map gives them. The top
+# also checks the partition views it was placed with against their maps.
+PIN_MAPS = {level: ROOT / "flow" / level / "pin_map.csv" for level in LEVELS}
+MAP_TOLERANCE = 0.0005
+
 # Macro orientations by master, or by instance at the top
 MACRO_ORIENTATION = {
     "pme_slice": {"fakeram_256x128": "MY", "fakeram_256x64": "R0"},
@@ -84,11 +92,12 @@ FILL_PATTERN = re.compile(r"^(FILLER|DECAP)")
 # Readers
 # ----------------------------------------------------------------------------
 def read_lef(paths):
-    """Size, class and pin directions of every macro in the LEF files."""
+    """Size, class, pin directions and pin shapes of every macro in the LEF files."""
     masters = {}
     for path in paths:
         name = None
         pin = None
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -96,11 +105,13 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "shapes": {}}
                 elif name is None:
                     continue
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and not masters[name]["class"]:
@@ -108,8 +119,14 @@ def read_lef(paths):
                 elif words[0] == "PIN":
                     pin = words[1]
                     masters[name]["pins"][pin] = "INPUT"
+                    masters[name]["shapes"][pin] = []
                 elif words[0] == "DIRECTION" and pin is not None:
                     masters[name]["pins"][pin] = words[1]
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    values = words[3:] if words[1] == "MASK" else words[1:]
+                    masters[name]["shapes"][pin].append((layer, tuple(float(v) for v in values[:4])))
     return masters
 
 
@@ -557,6 +574,114 @@ def check_scan(report, level, design, settings, masters):
     report.item(level, "scan chains", not problems, text)
 
 
+def compare_pins(mapped, actual):
+    """Pins missing, added and moved against a map, and the first edge out of order."""
+    missing = sorted(set(mapped) - set(actual), key=pin_map_key(mapped))
+    added = sorted(set(actual) - set(mapped))
+    moved = []
+    for name in sorted(set(mapped) & set(actual), key=pin_map_key(mapped)):
+        want, have = mapped[name], actual[name]
+        if want["layer"] != have["layer"]:
+            moved.append(f"{name} on {have['layer']}, mapped on {want['layer']}")
+        elif any(abs(want[key] - have[key]) > MAP_TOLERANCE for key in ("x", "y", "width", "height")):
+            moved.append(f"{name} at ({have['x']:.3f}, {have['y']:.3f}) size {have['width']:.3f} x "
+                         f"{have['height']:.3f}, mapped at ({want['x']:.3f}, {want['y']:.3f}) size "
+                         f"{want['width']:.3f} x {want['height']:.3f}")
+
+    disorder = []
+    for edge in "NESW":
+        wanted = [name for name in sorted(mapped, key=pin_map_key(mapped)) if mapped[name]["edge"] == edge]
+        along = "x" if edge in "NS" else "y"
+        placed = sorted((name for name, pin in actual.items() if pin["edge"] == edge),
+                        key=lambda name: (actual[name][along], name))
+        if wanted != placed:
+            index = next((i for i, (a, b) in enumerate(zip(wanted, placed)) if a != b),
+                         min(len(wanted), len(placed)))
+            have = placed[index] if index < len(placed) else "nothing"
+            want = wanted[index] if index < len(wanted) else "nothing"
+            disorder.append(f"{edge} edge has {have} at place {index + 1}, mapped {want}")
+    return missing, added, moved, disorder
+
+
+def pin_map_key(mapped):
+    return lambda name: ("NESW".index(mapped[name]["edge"]), mapped[name]["order"])
+
+
+def shown(items, count=3):
+    return "; ".join(items[:count]) + (f"; and {len(items) - count} more" if len(items) > count else "")
+
+
+def check_pin_map(report, level, design, settings, masters):
+    path = PIN_MAPS[level]
+    try:
+        mapped_die, mapped = pin_map.read_map(path)
+        die, actual = pin_map.def_as_map(design["path"])
+    except (OSError, ValueError) as error:
+        report.item(level, "pin map", False, f"unreadable: {error}")
+        return
+
+    outline_ok = all(abs(a - b) <= MAP_TOLERANCE for a, b in zip(die, mapped_die))
+    report.item(level, "map outline", outline_ok,
+                f"die at ({die[0]:.3f}, {die[1]:.3f}) {die[2]:.3f} x {die[3]:.3f} um, "
+                f"mapped {mapped_die[2]:.3f} x {mapped_die[3]:.3f}")
+
+    missing, added, moved, disorder = compare_pins(mapped, actual)
+    problems = [f"{len(missing)} missing ({shown(missing, 4)})"] if missing else []
+    problems += [f"{len(added)} not on the map ({shown(added, 4)})"] if added else []
+    problems += [f"{len(moved)} off their place: {shown(moved)}"] if moved else []
+    text = f"{len(actual)} pins against {len(mapped)} mapped in {path.relative_to(ROOT)}"
+    report.item(level, "map pins", not problems, text + ("; " + "; ".join(problems) if problems else ""))
+
+    counts = ", ".join(f"{edge} {sum(1 for pin in mapped.values() if pin['edge'] == edge)}"
+                       for edge in "NESW" if any(pin["edge"] == edge for pin in mapped.values()))
+    report.item(level, "map order", not disorder,
+                f"pin order by edge as mapped ({counts})" if not disorder else shown(disorder, 4))
+
+
+def check_partition_views(report, level, design, settings, masters):
+    if level != "pme_top":
+        return
+    for partition in PARTITIONS:
+        try:
+            mapped_die, mapped = pin_map.read_map(PIN_MAPS[partition])
+        except (OSError, ValueError) as error:
+            report.item(level, "view pins", False, f"{partition}: map unreadable: {error}")
+            continue
+        master = masters.get(partition)
+        if master is None:
+            report.item(level, "view pins", False, f"{partition}: no view")
+            continue
+        width, height = master["size"]
+        die = (0.0, 0.0, width, height)
+        actual = {}
+        problems = []
+        for name, shapes in master["shapes"].items():
+            if name in ("VDD", "VSS"):
+                continue
+            if len(shapes) != 1:
+                problems.append(f"{name} has {len(shapes)} shapes")
+                continue
+            layer, (x_low, y_low, x_high, y_high) = shapes[0]
+            touching = [edge for edge, on in (("W", x_low <= MAP_TOLERANCE), ("S", y_low <= MAP_TOLERANCE),
+                                              ("E", x_high >= width - MAP_TOLERANCE),
+                                              ("N", y_high >= height - MAP_TOLERANCE)) if on]
+            actual[name] = {"layer": layer, "edge": touching[0] if len(touching) == 1 else "?",
+                            "x": round((x_low + x_high) / 2, 4), "y": round((y_low + y_high) / 2, 4),
+                            "width": round(x_high - x_low, 4), "height": round(y_high - y_low, 4)}
+        outline_ok = all(abs(a - b) <= MAP_TOLERANCE for a, b in zip(die[2:], mapped_die[2:]))
+        if not outline_ok:
+            problems.append(f"outline {width:.3f} x {height:.3f}, mapped {mapped_die[2]:.3f} x {mapped_die[3]:.3f}")
+        missing, added, moved, disorder = compare_pins(mapped, actual)
+        problems += [f"{len(missing)} missing ({shown(missing, 4)})"] if missing else []
+        problems += [f"{len(added)} not on the map ({shown(added, 4)})"] if added else []
+        problems += [f"{len(moved)} off their place: {shown(moved)}"] if moved else []
+        problems += disorder[:2]
+        text = f"{partition} view {width:.3f} x {height:.3f} um, {len(actual)} pins as mapped"
+        if problems:
+            text = f"{partition} view: " + "; ".join(problems)
+        report.item(level, "view pins", not problems, text)
+
+
 def layer_number(name):
     match = re.match(r"^M(\d+)$", name or "")
     return int(match.group(1)) if match else 0
@@ -630,13 +755,14 @@ def main():
             continue
         masters = read_lef(lefs)
         design = read_def(defs[level])
+        design["path"] = defs[level]
         unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
         if unknown:
             report.item(level, "views", False, f"no LEF for {' '.join(unknown)}")
             continue
 
-        for check in (check_utilization, check_outline, check_keepouts, check_pins,
-                      check_orientation, check_scan, check_layers):
+        for check in (check_utilization, check_outline, check_keepouts, check_pins, check_pin_map,
+                      check_partition_views, check_orientation, check_scan, check_layers):
             check(report, level, design, settings, masters)
 
     print(f"{report.failures} failed" if report.failures else "all passed")

@@ -57,7 +57,10 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+# Every port is fixed from the release pin map, so the pin placer that
+# follows has none left to place.
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+TOP_PIN_MAP                 = $(TOP_FLOW_DIR)/pin_map.csv
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
@@ -158,7 +161,7 @@ $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts_options,$(PROJECT_ROOT)/tools/top.mk)
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,global_route,$(PRE_GLOBAL_ROUTE_TCL))
 $(TOP_STAGES)/5_2_route.odb: $(call top_stamp,route,$(POST_DETAIL_ROUTE_TCL))
-$(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,pins,$(PRE_IO_PLACEMENT_TCL))
+$(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,pins,$(PRE_IO_PLACEMENT_TCL) $(TOP_PIN_MAP))
 $(TOP_STAGES)/3_5_place_dp.odb: $(call top_stamp,detail_place,$(POST_DETAIL_PLACE_TCL) \
   $(LAYER_PARASITICS_FILE))
 endif

@@ -318,7 +318,7 @@ repair_timing_helper -setup
 # chains. The constraints are then read once more, so that later stages do
 # not time scan_en into every scan flop at the functional period.
 unset_case_analysis [get_ports scan_en]
-repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -hold -max_buffer_percent 40 {*}[env_var_or_empty TOP_HOLD_OPTIONS]
 
 # ----------------------------------------------------------------------------
 # Slew

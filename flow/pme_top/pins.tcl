@@ -1,88 +1,100 @@
 # ============================================================================
-# pins.tcl : top ports by interface and die edge
+# pins.tcl : top ports fixed from the release pin map
 # ============================================================================
 
-source [file join [file dirname [info script]] geometry.tcl]
+# Integration abuts the solver on the north edge and the controller on the
+# west edge, so every port keeps exactly the place, layer and shape it had
+# in release 1.0. pin_map.csv is generated from that build, and its header
+# gives the command. The placer is left no port to order.
 
-set die [$block getDieArea]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
 
-proc box_of {block name} {
-  set instance [$block findInst $name]
-  if {$instance eq "NULL"} {
-    error "pins.tcl: no instance $name"
-  }
-  return [$instance getBBox]
+proc microns {value} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [format %.3f [expr {double($value) / $units}]]
 }
 
-proc ports_matching {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
+# ----------------------------------------------------------------------------
+# Map
+# ----------------------------------------------------------------------------
+set map_file [file join [file dirname [info script]] pin_map.csv]
+set channel [open $map_file]
+set lines [split [read $channel] \n]
+close $channel
+
+set fields {}
+set mapped [dict create]
+foreach line $lines {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set values [split $line ,]
+  if {$fields eq {}} {
+    set fields $values
+    continue
+  }
+  if {[llength $values] != [llength $fields]} {
+    utl::error FLW 980 "pins.tcl: $map_file: a record of [llength $values] fields: $line"
+  }
+  set record [dict create]
+  foreach field $fields value $values {
+    dict set record $field $value
+  }
+  switch [dict get $record record] {
+    die {
+      set wanted [list [dict get $record x] [dict get $record y] [dict get $record width] [dict get $record height]]
+      set actual [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die dx]] [microns [$die dy]]]
+      foreach a $wanted b $actual {
+        if {abs($a - $b) > 0.0005} {
+          utl::error FLW 981 "pins.tcl: die $actual differs from the map's $wanted"
+        }
       }
     }
-  }
-  return $names
-}
-
-set front       [box_of $block u_front]
-set south_slice [box_of $block u_slice0]
-set north_slice [box_of $block u_slice2]
-
-# ----------------------------------------------------------------------------
-# Clock and reset
-# ----------------------------------------------------------------------------
-# Both sit in the south-west corner, below the west edge channel.
-set corner_end [$front xMin]
-set_io_pin_constraint -pin_names {clk rst_n} -region bottom:0-[microns $corner_end]
-
-# ----------------------------------------------------------------------------
-# South, register port and scan
-# ----------------------------------------------------------------------------
-# The register port lies under the front end and the west channel, where its
-# logic is, and the scan ports follow along the south edge.
-set register_end [$south_slice xMin]
-set_io_pin_constraint -pin_names [ports_matching $block {reg_*}] \
-  -region bottom:[microns $corner_end]-[microns $register_end]
-set_io_pin_constraint -pin_names [ports_matching $block {scan_*}] \
-  -region bottom:[microns $register_end]-[microns [$die xMax]]
-
-# ----------------------------------------------------------------------------
-# West, particles and forces
-# ----------------------------------------------------------------------------
-# Forces leave from the output FIFO beside the central channel, so their pins
-# take the middle of the west edge. Particles go straight into the front end
-# and take the side of the edge where its particle pins are.
-set center_y     [expr {([$south_slice yMax] + [$north_slice yMin]) / 2}]
-set force_span   [expr {round(30.0 * $dbu)}]
-set force_bottom [expr {$center_y - $force_span}]
-set force_top    [expr {$center_y + $force_span}]
-set_io_pin_constraint -pin_names [ports_matching $block {force_*}] \
-  -region left:[microns $force_bottom]-[microns $force_top]
-
-set particle_y {}
-foreach iterm [[$block findInst u_front] getITerms] {
-  if {[string match particle_* [[$iterm getMTerm] getName]]} {
-    set box [$iterm getBBox]
-    lappend particle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    pin {
+      dict set mapped [dict get $record name] $record
+    }
+    default {
+      utl::error FLW 982 "pins.tcl: $map_file: unknown record $line"
+    }
   }
 }
-set particle_mean [expr {[tcl::mathop::+ {*}$particle_y] / [llength $particle_y]}]
-if {$particle_mean >= $center_y} {
-  set particle_region left:[microns $force_top]-[microns [$die yMax]]
-} else {
-  set particle_region left:0-[microns $force_bottom]
-}
-set_io_pin_constraint -pin_names [ports_matching $block {particle_*}] -region $particle_region
 
 # ----------------------------------------------------------------------------
-# North, solver link
+# Ports against the map
 # ----------------------------------------------------------------------------
-# The link stays over the front end and the west channel, where the density
-# mux and the front end's potential input lie.
-set solver_end [expr {[$north_slice xMin] + ([$north_slice xMin] - [$front xMax])}]
-set_io_pin_constraint -pin_names [ports_matching $block {density_* potential_*}] \
-  -region top:0-[microns $solver_end]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend ports [$bterm getName]
+}
+set unmapped {}
+foreach name $ports {
+  if {![dict exists $mapped $name]} {
+    lappend unmapped $name
+  }
+}
+set stale {}
+foreach name [dict keys $mapped] {
+  if {$name ni $ports} {
+    lappend stale $name
+  }
+}
+if {[llength $unmapped] || [llength $stale]} {
+  utl::error FLW 983 "pins.tcl: [llength $unmapped] ports off the map ([lrange $unmapped 0 4]),\
+    [llength $stale] mapped pins not in the netlist ([lrange $stale 0 4])"
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+dict for {name record} $mapped {
+  place_pin -pin_name $name -layer [dict get $record layer] \
+    -location [list [dict get $record x] [dict get $record y]] \
+    -pin_size [list [dict get $record width] [dict get $record height]] \
+    -force_to_die_boundary
+}
+puts "Fixed [dict size $mapped] ports from [file tail $map_file]"

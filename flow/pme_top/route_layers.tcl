@@ -17,6 +17,14 @@
 # beside the centre. M6 and M7 keep no reserve.
 set_global_routing_layer_adjustment M6-M7 0.0
 
+# M2 keeps 5%. At every M5 strap of the channels the grid's stacks take M2
+# to M4 tracks. With a quarter kept on M2, one to three tracks stayed over
+# at strap columns of the central channel in most routes of six placements,
+# 1.0's included, coming and going with any small change of the settings.
+# With 5% kept none stayed in any of them, and the one placement routed in
+# detail that way ended with no violation.
+set_global_routing_layer_adjustment M2 0.05
+
 # ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
