@@ -37,7 +37,8 @@ FINAL_VIEW_FILES = $(foreach level,$(HARDENED),$(BUILD)/$(level)/$(level).lef \
 TOP_VIEWS ?= $(if $(filter-out $(wildcard $(FINAL_VIEW_FILES)),$(FINAL_VIEW_FILES)),$(VIEW_DIR),$(abspath $(BUILD)))
 TOP_GDS     = $(foreach level,$(HARDENED),$(wildcard $(abspath $(BUILD)/$(level)/final.gds)))
 TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
-              TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR)
+              TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
+              TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)"
 
 # The top's tree is built without regard to the data paths. Built for
 # timing, it clocked the density FIFO 33 ps before the mean of the top's
@@ -48,6 +49,14 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
 TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                    -root_buf BUFx24_ASAP7_75t_SL
 
+# laypnr's hold repair also pads ends that already meet the hold margin,
+# unless told not to. After routing in release 1.0 it met 116 ends below its
+# 4 ps margin with 1,509 buffers, most of them on ends that had 10 to 50 ps
+# in hand, such as every slice force output into the return registers. With
+# -hold_missed_only the same repair of a routed top took 38 buffers where it
+# had taken 1,109.
+TOP_HOLD_OPTIONS := -hold_missed_only
+
 # Repair on the extracted routes, as the partitions do, but without moving
 # register clocks, which would take port registers out of their window. The
 # barred cells are named again, since the routing step does not apply them
@@ -56,11 +65,14 @@ TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_
 # in every round (setup -113 to -159 ps), so every round was undone and a
 # 6 ps hold miss on a scan input stayed. The repair's own reading of setup
 # came out up to 10 ps above that of the final extraction, hence the margin.
+# Once no end was padded past the margin, sign-off read the front end's
+# outputs into the top's registers 6 to 9 ps below the repair's reading, so
+# hold is repaired to 15 ps, up from 4, the margin of the tree step.
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
-	echo 'repair_routed_timing -setup_margin 12 -hold_margin 4 -more_rounds -skip_design -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 12 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
