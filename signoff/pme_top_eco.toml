@@ -89,3 +89,12 @@ names  = [
           "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
 ]
 reason = "no register has a field above bit 4, so write data bits [31:5] are not read"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The same target as the frozen top's
+
+[[goal]]
+figure = "power_mw"
+max    = 175.0
