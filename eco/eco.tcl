@@ -255,8 +255,74 @@ utl::report "eco: [dict size $new_cells] cells brought in, [llength $removed] re
 # ----------------------------------------------------------------------------
 # Placement of new and changed cells
 # ----------------------------------------------------------------------------
-# A new cell starts at the mean of its placed neighbours, so the legaliser
-# finds it a site near its cone.
+# Each new gate starts at a register that its cone ends at, and moves from
+# there only to a free site. A bank's cone takes its read word from beside the
+# density SRAM and its sums from the loop registers, which in 1.1's slice lie
+# on either side of two other SRAMs. Seeded between its inputs, a gate landed
+# over the macros and was legalized beyond them, and its wires went round.
+proc anchor_place {insts} {
+  set anchored [dict create]
+  foreach inst $insts {
+    set net [net_of_output $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]] && [$load isPlaced]} {
+        dict set anchored [$inst getName] [$load getLocation]
+        break
+      }
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $insts {
+      if {![dict exists $anchored [$inst getName]]} {
+        continue
+      }
+      set location [dict get $anchored [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} {
+          continue
+        }
+        set name [[$driver getInst] getName]
+        if {[dict exists $::new_names $name] && ![dict exists $anchored $name]} {
+          dict set anchored $name $location
+          set changed 1
+        }
+      }
+    }
+  }
+  set loose {}
+  foreach inst $insts {
+    if {[dict exists $anchored [$inst getName]]} {
+      $inst setLocation {*}[dict get $anchored [$inst getName]]
+      $inst setPlacementStatus PLACED
+    } else {
+      lappend loose $inst
+    }
+  }
+  utl::report "eco: [dict size $anchored] new gates start at the registers their cones end at, [llength $loose] between their neighbours"
+  return $loose
+}
+
+proc net_of_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A gate whose cone reaches no register starts at the mean of its placed
+# neighbours
 proc seed_place {insts} {
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $insts {
@@ -296,7 +362,44 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 
-seed_place [dict values $new_cells]
+# The rows under the SRAMs are reached only along the strip below them. New
+# cells legalized there in 1.1's slice (143 under one force SRAM) sent their
+# wires out past the macro's corner, where the route could not close. The new
+# cells are held to a region without those strips until the last repair.
+set core   [$block getCoreArea]
+set spans  {}
+set bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+    set bottom [expr {min($bottom, [$box yMin])}]
+  }
+}
+set region [odb::dbRegion_create $block eco_outside_strips]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $bottom [$core xMax] [$core yMax]
+set x [$core xMin]
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span left right
+  if {$left > $x} {
+    odb::dbBox_create $region $x [$core yMin] $left $bottom
+  }
+  set x [expr {max($x, $right)}]
+}
+if {$x < [$core xMax]} {
+  odb::dbBox_create $region $x [$core yMin] [$core xMax] $bottom
+}
+set group [odb::dbGroup_create $region eco_new_cells]
+foreach inst [dict values $new_cells] {
+  $group addInst $inst
+}
+
+set ::new_names [dict create]
+foreach inst [dict values $new_cells] {
+  dict set ::new_names [$inst getName] 1
+}
+seed_place [anchor_place [dict values $new_cells]]
 place_changed
 report_changed placement
 
@@ -360,6 +463,37 @@ proc clear_wires {nets} {
 }
 
 set touched [touched_nets]
+
+# Below each SRAM's pin edge the wires to its read pins meet those along the
+# strip under it. Rerouting a few of them left shorts at a force SRAM's corner
+# of 1.1's slice that further calls did not clear, so every signal net with a
+# pin within 6 um of such a corner is routed again with the changed ones.
+set corner_nets {}
+set reach [expr {6 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pin [[$macro findITerm clk] getBBox]
+  set corner_x [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? [$box xMin] : [$box xMax]}]
+  set corner_y [$box yMin]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {abs($x - $corner_x) > $reach || abs($y - $corner_y) > $reach || [is_physical $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        dict set corner_nets [$net getName] $net
+      }
+    }
+  }
+}
+set before [llength $touched]
+set touched [lsort -unique [concat $touched [dict values $corner_nets]]]
+utl::report "eco: [llength $touched] nets routed again, [expr {[llength $touched] - $before}] of them beside SRAM corners"
 clear_wires $touched
 global_route -end_incremental
 
@@ -367,6 +501,41 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1 \
   -output_drc $out/eco_route_drc.rpt]
 detailed_route {*}$route_args
+
+# Markers the router's own check finds on the whole database
+proc routing_violations {} {
+  global out
+  set report $out/eco_route_check.rpt
+  file delete -force $report
+  detailed_route -check_only -output_drc $report -verbose 0
+  if {![file exists $report]} {
+    error "eco: the routing check wrote no report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# The new wires can crowd a passage beside a macro, where a route of 1.1's
+# slice ended with 12 shorts and spacing markers at the corner of a force
+# SRAM. A further call goes on from the wires in place and clears them.
+proc close_route {route_args step} {
+  for {set call 1} {$call <= 3} {incr call} {
+    set left [routing_violations]
+    if {$left == 0} {
+      return
+    }
+    utl::report "eco: $left routing violations after $step, route call $call"
+    detailed_route {*}$route_args
+  }
+  set left [routing_violations]
+  if {$left > 0} {
+    error "eco: $left routing violations left after $step"
+  }
+}
+
+close_route $route_args "the first route"
 
 # Repair on extracted parasitics, from the tools' hook
 if {[info exists ::env(ECO_ROUTE_REPAIR_TCL)] && $::env(ECO_ROUTE_REPAIR_TCL) ne ""} {
@@ -380,6 +549,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+close_route $route_args "repair"
 
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -390,6 +560,12 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
+
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # ----------------------------------------------------------------------------
 # Fill and results
