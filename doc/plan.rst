@@ -21,8 +21,9 @@ broadcasts each particle to the slices, adds their partial forces, and holds the
 streams and the register port. Its ports, handshakes and registers are specified
 in the Sussexite-PME interface document.
 
-The levels and their contents are listed below. Cell counts are placed cells and
-are estimates until the first synthesis.
+The levels and their contents are listed below. The cell counts of this table
+are the first estimates, made before synthesis, and the planned sizes that
+replace them follow in section 1.1.
 
 ==================  ===========================================  ==========================  ======
 Level               Units                                        Macros                      Cells
@@ -43,6 +44,54 @@ The SRAMs are used through the wrappers ``pme_sram_256x64`` and
 ``pme_sram_256x128``, clock gates through ``pme_clock_gate`` and the reset
 synchronizer through ``pme_reset_sync``. Sizes, phase codes and register
 addresses are held in the package ``pme_pkg``.
+
+
+1.1 Planned size
+----------------
+
+The table gives the cells of each level at each step of the flow, against
+the first estimate. Cells are standard cells without taps, end caps and
+fill, the SRAMs and the partition instances excluded. Synthesized counts are
+those of synthesis before scan, placed counts those of the placed database
+with scan flops, port buffers and placement repair, and final counts those
+of the routed database with the clock tree, hold buffers and repair after
+the tree and after routing. Release 1.0 is commit ``67588fc``, and the
+figures of release 1.1 are those of its release run (``runs/release_1_1.rst``).
+
+==================  ========  =================  =================  =================
+Level               Estimate  Synthesized        Placed             Final
+                              1.0 / 1.1          1.0 / 1.1          1.0 / 1.1
+==================  ========  =================  =================  =================
+``pme_slice``, x4   23,000    27,443 / 27,310    29,342 / 29,241    32,057 / 30,837
+``pme_front``       18,000    6,584 / 6,634      7,515 / 7,517      8,417 / 8,098
+``pme_top``         11,000    7,212 / 7,212      10,468 / 10,487    15,055 / 12,377
+Whole design        121,000   123,568 / 123,086  135,351 / 134,968  151,700 / 143,823
+==================  ========  =================  =================  =================
+
+With the saturation ECO each slice has 31,071 cells in release 1.1, and the
+whole design 144,759.
+
+The slice is 19% over its estimate from synthesis on. The estimate predates
+the design review, whose first finding (DR-1) gave every bank a weight
+former of its own, a 32 x 16 multiplier for the product of mass, x weight
+and y weight, four to a slice. The two-lane slice was kept because it is
+the smaller of the two lane counts allowed. The front end is a third of its
+estimate. Its datapaths are narrow (24-bit positions, three 16-bit weights
+per axis, and the gradient unit's differences of neighbouring potentials),
+and most of its area is in the three SRAMs.
+
+The top's own logic synthesizes to 7,212 cells, under its estimate, but the
+channels between the partitions are long. Repair after placement buffers
+the broadcast, force-write and return buses that cross them (2,867 cells
+in 1.0), and hold repair took 3,918 buffers in 1.0, most of them on scan
+links between flops on different clock leaves and on ends that already met
+the hold margin. In release 1.1 the chains are reordered by clock leaf
+after the tree, which also holds for the partitions, the SRAMs are clocked
+a little ahead of their registers (section 12) and the top's hold repair
+leaves alone the ends that meet its margin. The design remains above the
+first estimate of 121,000 cells, because of the slices' synthesized size
+and the top's repair, and nothing of the function was removed or added to
+reach a size.
 
 2. Data formats
 ===============
@@ -385,16 +434,16 @@ leading word zw + 1 is read from that row for each beat, and words 0 and 1 are
 both read at zw = 0. The x + 1 neighbour is the arriving beat itself. The
 accesses that one beat needs are listed below, by buffer.
 
-===================  ===================================================  ========
+===================  ===================================================  =========
 Buffer               Accesses                                             Count
-===================  ===================================================  ========
+===================  ===================================================  =========
 (x + y - 1) mod 3    read row (x - 1, y) word zw, read row (x, y - 1)     2
                      word zw
-(x + y) mod 3        read row (x, y) word zw + 1 (words 0 and 1 at       0, 1 or 2
+(x + y) mod 3        read row (x, y) word zw + 1 (words 0 and 1 at        0, 1 or 2
                      zw = 0, none at zw = 15)
 (x + y + 1) mod 3    read row (x, y + 1) word zw, write beat (x + 1, y)   2
                      at word zw
-===================  ===================================================  ========
+===================  ===================================================  =========
 
 No buffer needs more than two accesses per beat, which sets the rate of one beat
 per 2 cycles. A neighbour beyond a face is not read and is replaced by the cell
@@ -603,27 +652,27 @@ The 30 ps window applies to every register on a port path, at the top and in
 each partition. Sign-off allows 5% of the period (41.6 ps), and a register close
 to the root can fail it while the skew stays within 100 ps.
 
-The trees as built are compared with the budgets below, at the slow corner
-(SS) from flat timing of the routed levels. The slices' trees took about 50 ps
-more than their share, and their SRAM clock pins, fed from a buffer above
-their registers' leaves, arrive about 100 ps ahead of the registers. The
-output FIFO's entry gates at the top carry 30 ps of added clock delay for
-setup on their ``force_ready`` enable. Insertion and skew across both levels
-therefore miss at SS, and the figures are open items.
+The trees of release 1.1 are compared with the budgets below, at the slow
+corner (SS), from its release run (``runs/release_1_1.rst``). The partitions'
+figures are those of their own sign-off, and the figures across both levels
+come from flat timing of the routed levels. The SRAM clock pins lie up to
+32 ps ahead of their slice's registers by design, and the slice's skew with
+them (57.7 ps in flat timing) is over the 50 ps of a partition, which holds
+for its registers alone. The earliest sink across both levels is an SRAM
+clock pin of a slice.
 
 =====================================  ==========  ===========
 Item                                   Budget      Built (SS)
 =====================================  ==========  ===========
-Top trunk, clock port to slice pins    230 ps      230 ps
-Slice, mean register clock             320 ps      370 ps
-Front end, mean register clock         320 ps      184 ps
-Skew inside the slice / front end      50 ps       28 / 18 ps
-Insertion across both levels           600 ps      683 ps
-Skew across both levels                100 ps      164 ps
-Port registers from the level's mean   30 ps       27 ps
+Slice, mean register clock             320 ps      270 ps
+Front end, mean register clock         320 ps      168 ps
+Skew inside the slice / front end      50 ps       45 / 30 ps
+Insertion across both levels           600 ps      510 ps
+Skew across both levels                100 ps      74 ps
+Port registers from the level's mean   30 ps       18 ps
 =====================================  ==========  ===========
 
-At the fast corner insertion is 451 ps and skew 92 ps, within the budgets.
+At the fast corner insertion is 359 ps and skew 61 ps.
 
 13. Power
 =========
