@@ -348,8 +348,8 @@ def block_report(name, reports, root):
     if path.is_dir():
         path = path / "report.json"
     report = read_report(path)
-    if report.get("name") != name:
-        raise InputError(f"{path}: a run of {report.get('name')}, not {name}")
+    if report.get("top") != name:
+        raise InputError(f"{path}: a run of {report.get('top')}, not {name}")
     return path, report
 
 
