@@ -83,3 +83,16 @@ eco-signoff-1,c98cb29,pme_slice_eco,signoff,42.0,0,4.3,,0,4700.5,
 eco-top-signoff-2,c98cb29,pme_top_eco,signoff,30.8,0,3.7,,,2275.1,
 top-route-4,966ca54,pme_top,6_final,,,,1,0,2275.1,15055
 top-signoff-5,966ca54,pme_top,signoff,30.8,0,3.7,1,0,2275.1,
+sram-clock-S1,45434ee+flow,pme_slice,6_final,11.7,,1.4,,0,,
+sram-clock-S6,45434ee+flow,pme_slice,6_final,21.8,,7.3,,0,,
+sram-clock-F4,45434ee+flow,pme_front,6_final,28.8,,6.0,,0,,
+scan-reorder-1,45434ee+flow,pme_slice,5_1_grt,11.2,,-0.7,,,,
+top-pins-1,45434ee+flow,pme_top,5_1_grt,,,,1,,,
+top-hold-final,45434ee+flow,pme_top,6_final,18.6,,5.3,0,0,,
+eco-10,04b9221,pme_slice,eco,-240.5,,8.7,,12,,
+eco-11,04b9221+eco,pme_slice,eco,,,,,16,,
+eco-12,04b9221+eco,pme_slice,eco,-319.9,-13370.2,8.7,,0,,
+eco-13,717f07f,pme_slice,eco,19.3,0.0,8.9,,0,4617.0,31071
+release-1.1,717f07f,pme_slice,signoff,21.6,0,7.3,,0,4596.0,30837
+release-1.1,717f07f,pme_front,signoff,15.2,0,9.2,,0,1188.3,8098
+release-1.1,717f07f,pme_top,signoff,25.9,0,7.1,0,0,2066.0,12377
