@@ -328,14 +328,19 @@ Every sign-off check and every check of the project's own passes, and
   over the 50 ps that the specification gives a partition (section 12). Its
   registers alone spread 45.1 ps at sign-off.
 * The front end's row buffer 0 has its clock pin on the core edge, beside
-  the strip without rows, so its gate stands about 43 um from the pin. In
-  the trial builds this gave about 65 ps of slew at SS on that pin. The
-  release build was not measured for it, and sign-off's clock slew check
-  leaves macro pins out.
+  the strip without rows, so its gate stands about 43 um from the pin. On
+  the release build that pin sees 62.9 ps of slew at SS (the other two row
+  buffers 29.6 and 30.3 ps), read by the layout's timer with the slow
+  parasitics. Sign-off's clock slew check leaves macro pins out.
 * Flat setup at SS holds by 11.4 ps (29.1 ps in 1.0), inside the front end's
   gradient unit (``minus_x_q[0]`` into ``delta_q[0][0][15]``), where its own
   sign-off reads 15.2 ps. Flat hold at FF holds by 8.7 ps on scan links
   inside the slices.
+* Sign-off's own comparison of each synthesized netlist with the RTL rests
+  740 of the slice's 14,155 compare points (``partial_high_q`` and others) and 21 of
+  the front end's 4,819 on 20,000 random cycles, as its notes say. Its
+  comparison of the layout netlists with the synthesized ones is complete,
+  with ``scan_en`` held at 0.
 * The accumulate loop keeps 22.4 ps after the ECO, against 31.2 ps in 1.0.
   The ECO routes again 1,588 nets beside the SRAM corners that it did not
   change (section 7).
