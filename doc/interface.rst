@@ -216,6 +216,14 @@ are ignored. The late change of saturating accumulation adds no register and
 no STATUS bit, so a saturated density cell shows only as 0xFFFFFFFF in the
 density stream.
 
+With the second late change, made in metal only on the top, PARTICLES, CLIPPED
+and OUTSIDE each hold at 0xFFFFFFFF instead of wrapping. Each counter saturates
+on its own, so one can read 0xFFFFFFFF while the others keep counting. A read
+of 0xFFFFFFFF means at least 2^32 - 1 events. The counters are cleared as
+before when DEPOSIT or GATHER starts, and the map, the access rules, STATUS and
+every other register are unchanged. The frozen design and the configuration
+with the saturating accumulation alone wrap at 2^32.
+
 5.2 Phase codes
 ---------------
 
@@ -242,9 +250,12 @@ GATHER starts. Each particle is counted in the phase that took it, and the
 counters keep their values after the phase ends, until the next DEPOSIT or
 GATHER starts. CLEAR, DENSITY_OUT and POTENTIAL_IN leave them unchanged. A
 counter read while the phase runs may not yet include the latest particles.
-Once STATUS shows the phase ended, the counters are exact. The counters wrap at
-2^32, also with the late change, which saturates the density cells alone. A
-particle whose contributions saturate a cell is counted like any other.
+Once STATUS shows the phase ended, the counters are exact. In the frozen design
+the counters wrap at 2^32, and the saturating accumulation leaves them so. With
+the saturating counters (section 5.1) a counter that holds 0xFFFFFFFF keeps
+that value for every later event of the phase. The clear at the start of a
+phase wins over an event counted in the same cycle, as before. A particle whose
+contributions saturate a density cell is counted like any other.
 
 6. Phase rules
 ==============

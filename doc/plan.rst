@@ -896,3 +896,79 @@ forwarded lower word, hits that read the cell from the array, sums that end
 exactly at 2^32 - 2, 2^32 - 1 and 2^32, clustered bursts over two DEPOSIT
 phases, and a CLEAR after saturation. The run is built on the patched sources
 and is not part of the frozen design's runs. It must fail on the frozen RTL.
+
+18. Saturating event counters (metal-only change)
+=================================================
+
+18.1 Rule
+---------
+
+PARTICLES, CLIPPED and OUTSIDE hold at 2^32 - 1 instead of wrapping. This is the
+second late change. It is made after the base layers of release 1.2 are
+frozen, in metal only, on the top that carries the ECO slices of section 16.
+Each counter saturates on its own::
+
+    count = min(count + event, 2^32 - 1)
+
+where event is 1 in a cycle in which the counter's registered event input is
+1. A counter that reads 0xFFFFFFFF has seen at least 2^32 - 1 events since the
+phase started. The clear at the start of DEPOSIT or GATHER is unchanged and
+takes priority over an event in the same cycle, so a counter at 2^32 - 1 reads
+0 in the first cycle of the next particle phase. Reads, the register map, the
+phase rules and STATUS are unchanged, and no register or bit is added.
+
+18.2 Implementation
+-------------------
+
+In the RTL (``pme_top_control``) each counter adds its event bit ANDed with the
+complement of the counter's AND reduction. The patch is kept in the ECO folder
+and applied to a copy of the sources, after the patches of section 16. The
+counter clock gate is unchanged, so a saturated counter is still clocked by
+each event and loads its own value.
+
+In the layout the change uses only the spare cells of the top's port clusters
+(section 17), their tie cells and metal. No cell is added, removed or moved.
+Each counter bit is held by a scan flop with only an inverted output, so the
+counter's complement is available at the flops. For each counter the patch
+builds the following from spare cells:
+
+===========  =====  ==================================================
+Spare cell   Count  Function
+===========  =====  ==================================================
+OR4x1        8      one per four bits, 1 when any of the four is 0
+OR4x1        2      one per 16 bits, 1 when any of the 16 is 0
+AO22x1       1      event AND (either half not all ones)
+===========  =====  ==================================================
+
+The counter's increment cone takes the AO22 output where it took the
+registered event before. That cone is found in the routed netlist as the
+loads of the event register's output nets whose fan-out reaches only that
+counter's flops, so the clock gate enable, which still takes the raw event,
+is not touched. An inverter from the same cluster is added where a load takes
+the event's complement. The three counters together take 30 OR4 gates, three
+AO22 gates and up to three inverters.
+
+The new logic adds three gate levels ahead of the increment, on paths that
+start and end at the counter flops inside the top's own logic. The counter's
+slack before the change is several times those levels' delay, so no repair is
+planned, and none is possible in metal. The changed nets are routed
+incrementally. The routing of other nets may move, but every cell, the fill
+and the partitions stay in place.
+
+18.3 Verification
+-----------------
+
+The reference model counts each event class with the rule of section 18.1.
+Sign-off of the configuration ``pme_top_metal`` proves the routed netlist equal
+to the resynthesized patched RTL, compares it with that RTL, and holds the base
+layers, ports, pins, pin order and outline to the release database.
+
+The testbench run ``+test=counters`` cannot reach 2^32 events in simulation.
+At the start of a particle phase it therefore presets each counter to a few
+counts below 2^32 - 1 and then drives real particles, so that the events, the
+increment and the new hold logic all run on their own paths and only the
+starting state is preset. The run takes each counter to saturation alone and
+all three together, reads every counter during and after the phase, starts a
+new phase to check the clear, and checks every read against the model. It
+passes on the patched RTL and the metal ECO's netlist, and must fail on the
+frozen RTL and on the release netlist, where the counters wrap to 0.
