@@ -17,6 +17,7 @@ include tools/sim.mk
 include tools/eco_sim.mk
 include mk/model.mk
 include mk/eco.mk
+include mk/metal.mk
 include tools/eco.mk
 include tools/handoff.mk
 
