@@ -913,8 +913,10 @@ Each counter saturates on its own::
 where event is 1 in a cycle in which the counter's registered event input is
 1. A counter that reads 0xFFFFFFFF has seen at least 2^32 - 1 events since the
 phase started. The clear at the start of DEPOSIT or GATHER is unchanged and
-takes priority over an event in the same cycle, so a counter at 2^32 - 1 reads
-0 in the first cycle of the next particle phase. Reads, the register map, the
+takes priority over an event in the same cycle. The clear acts at the edge
+after the one that starts the phase, since the start is registered, so a
+counter at 2^32 - 1 reads 0 from the first read that the port can take after
+the start. Reads, the register map, the
 phase rules and STATUS are unchanged, and no register or bit is added.
 
 18.2 Implementation
@@ -940,20 +942,27 @@ OR4x1        2      one per 16 bits, 1 when any of the 16 is 0
 AO22x1       1      event AND (either half not all ones)
 ===========  =====  ==================================================
 
-The counter's increment cone takes the AO22 output where it took the
-registered event before. That cone is found in the routed netlist as the
-loads of the event register's output nets whose fan-out reaches only that
-counter's flops, so the clock gate enable, which still takes the raw event,
-is not touched. An inverter from the same cluster is added where a load takes
-the event's complement. The three counters together take 30 OR4 gates, three
-AO22 gates and up to three inverters.
+Every input pin of the counter's increment cone that takes the registered
+event (``u_control.ev_particle_q`` and its siblings), directly or through
+buffers and inverters, is moved to the AO22 output or to its complement. An
+inverter or buffer that the increment cone shares with the counter clock
+gate's enable is left in place, and only its loads inside the cone are moved,
+so the enable still takes the raw event. The event register has only an
+inverted output, so the true event that the AO22 needs is taken from the
+existing inverter ahead of the enable, which gains a load. A spare inverter
+gives the complement where the cone takes it. The three counters together take
+30 OR4 gates, three AO22 gates and up to three inverters, and the pins that
+move are listed with the spares in the ECO's records.
 
-The new logic adds three gate levels ahead of the increment, on paths that
-start and end at the counter flops inside the top's own logic. The counter's
-slack before the change is several times those levels' delay, so no repair is
-planned, and none is possible in metal. The changed nets are routed
-incrementally. The routing of other nets may move, but every cell, the fill
-and the partitions stay in place.
+The new logic adds four gate levels ahead of the increment, on paths that
+start and end at the counter flops inside the top's own logic. In release 1.1
+the counters' worst setup slack at SS was 125.6 ps (CLIPPED), and the four
+levels in LVT take about 90 ps of it before any wire, so the spares that the
+patch uses must stand within a few tens of micrometres of the counter flops.
+No repair is possible in metal, so the change passes only if sign-off's setup
+and hold checks of the changed top pass at SS and FF. The changed nets are
+routed incrementally. The routing of other nets may move, but every cell, the
+fill and the partitions stay in place.
 
 18.3 Verification
 -----------------

@@ -16,9 +16,9 @@
 -      particles <= particles + 32'(ev_particle_q);
 -      clipped   <= clipped + 32'(ev_clipped_q);
 -      outside   <= outside + 32'(ev_outside_q);
-+      particles <= particles + 32'(ev_particle_q & ~(&particles));
-+      clipped   <= clipped + 32'(ev_clipped_q & ~(&clipped));
-+      outside   <= outside + 32'(ev_outside_q & ~(&outside));
++      particles <= particles + 32'(ev_particle_q && !(&particles));
++      clipped   <= clipped + 32'(ev_clipped_q && !(&clipped));
++      outside   <= outside + 32'(ev_outside_q && !(&outside));
      end
    end
  
