@@ -18,6 +18,7 @@ include tools/eco_sim.mk
 include mk/model.mk
 include mk/eco.mk
 include mk/metal.mk
+include tools/metal_sim.mk
 include tools/eco.mk
 include tools/handoff.mk
 
@@ -33,6 +34,8 @@ help:
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
+	@echo "make metal-bench   testbench runs of the counter ECO's sources, counters included"
+	@echo "make metal-bench-gate  counters run on the metal ECO's netlist of the whole block"
 	@echo "make handoff       hand-off views of the frozen and ECO configurations"
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
 	@echo "make overview      layout picture of the top with its partitions"
