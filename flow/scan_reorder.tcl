@@ -69,6 +69,9 @@ proc scan_stops {net} {
     foreach iterm [scan_loads $net] {
       set inst   [$iterm getInst]
       set master [$inst getMaster]
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
       set pin    [[$iterm getMTerm] getName]
       if {[$master isBlock]} {
         if {[string match scan_in* $pin]} {
@@ -260,55 +263,93 @@ proc leaf_distance {leaves first second} {
 # ----------------------------------------------------------------------------
 # New order
 # ----------------------------------------------------------------------------
-# A chain takes its flops leaf by leaf. The next leaf is one behind the
-# same clock gate while any is left, else the nearest in the tree, then on
-# the die. Links between leaves behind different gates took nearly all the
-# hold buffers at scan inputs, and links inside a leaf almost none.
-proc nearest_flop {members x y} {
-  set best 0
-  set best_distance -1
-  set position 0
-  foreach member $members {
-    lassign $member inst member_x member_y
-    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $position
-      set best_distance $distance
-    }
-    incr position
+# A chain is a short path over its flops. A link between two leaves costs
+# its length plus, for each tree level between them, 20 um behind one clock
+# gate and 100 um across gates. At the top a short link across gates took
+# about one hold buffer at its scan input, a link between leaves of one gate
+# fewer, and a link inside a leaf almost none, so a leaf is left and entered
+# again only where its flops lie far apart. The top's channels hold flops of
+# many gated leaves side by side, so its chains stay much longer than a
+# path by placement alone.
+set ::scan_leaf_cost      [expr {20 * $dbu}]
+set ::scan_gate_cost      [expr {100 * $dbu}]
+set ::scan_link_penalties {}
+
+proc link_cost {leaves first second} {
+  lassign $first  first_x  first_y  first_leaf
+  lassign $second second_x second_y second_leaf
+  set length [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+  if {$first_leaf eq $second_leaf || $first_leaf eq "" || $second_leaf eq ""} {
+    return $length
   }
-  return [list $best $best_distance]
+  set key "$first_leaf $second_leaf"
+  if {![dict exists $::scan_link_penalties $key]} {
+    set cost $::scan_leaf_cost
+    if {[lindex [dict get $leaves $first_leaf] 1] ne [lindex [dict get $leaves $second_leaf] 1]} {
+      set cost $::scan_gate_cost
+    }
+    dict set ::scan_link_penalties $key [expr {$cost * [leaf_distance $leaves $first_leaf $second_leaf]}]
+  }
+  return [expr {$length + [dict get $::scan_link_penalties $key]}]
 }
 
-# Path through a leaf, first by nearest neighbour from where the chain
-# enters, then shortened by reversing stretches of it
-proc shorten_tour {points x y} {
-  set count [llength $points]
-  set improved 1
-  for {set round 0} {$improved && $round < 20} {incr round} {
-    set improved 0
-    for {set i 0} {$i < $count - 1} {incr i} {
-      if {$i == 0} {
-        set ax $x
-        set ay $y
-      } else {
-        lassign [lindex $points [expr {$i - 1}]] inst ax ay
-      }
-      lassign [lindex $points $i] inst bx by
-      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-        lassign [lindex $points $j] inst cx cy
-        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
-        set after  [expr {abs($ax - $cx) + abs($ay - $cy)}]
-        if {$j + 1 < $count} {
-          lassign [lindex $points [expr {$j + 1}]] inst dx dy
-          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
-          set after  [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+# Nearest flop by link cost, from bins of 20 um. The cost is never below the
+# length, so the search ends at the first ring beyond the best cost found.
+proc cheapest_flop {leaves bins_name point bin_size max_reach} {
+  upvar $bins_name bins
+  lassign $point x y
+  set column [expr {$x / $bin_size}]
+  set row    [expr {$y / $bin_size}]
+  set best {}
+  set best_cost {}
+  for {set reach 0} {$reach <= $max_reach} {incr reach} {
+    for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+      for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+        if {max(abs($i - $column), abs($j - $row)) != $reach || ![info exists bins($i,$j)]} {
+          continue
         }
+        set index 0
+        foreach entry $bins($i,$j) {
+          set cost [link_cost $leaves $point [lrange $entry 1 3]]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $i $j $index $entry]
+          }
+          incr index
+        }
+      }
+    }
+    if {$best ne "" && $best_cost <= $reach * $bin_size} {
+      break
+    }
+  }
+  lassign $best i j index entry
+  set bins($i,$j) [lreplace $bins($i,$j) $index $index]
+  if {[llength $bins($i,$j)] == 0} {
+    unset bins($i,$j)
+  }
+  return $entry
+}
+
+# Reversals of stretches up to 250 flops long, with the head and tail points
+# fixed at the ends
+proc shorten_path {leaves points head tail} {
+  set count [llength $points]
+  set window 250
+  set improved 1
+  for {set round 0} {$improved && $round < 40} {incr round} {
+    set improved 0
+    for {set i 0} {$i < $count} {incr i} {
+      set before_i [expr {$i == 0 ? $head : [lrange [lindex $points [expr {$i - 1}]] 1 3]}]
+      for {set j [expr {$i + 1}]} {$j < $count && $j <= $i + $window} {incr j} {
+        set first [lrange [lindex $points $i] 1 3]
+        set last  [lrange [lindex $points $j] 1 3]
+        set after_j [expr {$j + 1 == $count ? $tail : [lrange [lindex $points [expr {$j + 1}]] 1 3]}]
+        set before [expr {[link_cost $leaves $before_i $first] + [link_cost $leaves $last $after_j]}]
+        set after  [expr {[link_cost $leaves $before_i $last] + [link_cost $leaves $first $after_j]}]
         if {$after < $before} {
-          set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] \
-                        [lrange $points [expr {$j + 1}] end]]
+          set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
           set improved 1
-          lassign [lindex $points $i] inst bx by
         }
       }
     }
@@ -316,54 +357,26 @@ proc shorten_tour {points x y} {
   return $points
 }
 
-proc leaf_order {flops leaves x y} {
-  set groups {}
+proc path_order {flops leaves head tail dbu} {
+  set bin_size [expr {20 * $dbu}]
+  array set bins {}
   foreach inst $flops {
-    lassign [scan_center $inst] flop_x flop_y
-    dict lappend groups [[$inst findITerm CLK] getNet] [list $inst $flop_x $flop_y]
+    lassign [scan_center $inst] x y
+    lappend bins([expr {$x / $bin_size}],[expr {$y / $bin_size}]) \
+      [list $inst $x $y [[$inst findITerm CLK] getNet]]
   }
-  set order {}
-  set current ""
-  while {[dict size $groups] > 0} {
-    set gate [expr {$current eq "" ? "" : [lindex [dict get $leaves $current] 1]}]
-    set candidates [dict keys $groups]
-    if {$gate ne ""} {
-      set behind_gate [lmap leaf $candidates {
-        expr {[lindex [dict get $leaves $leaf] 1] eq $gate ? $leaf : [continue]}
-      }]
-      if {[llength $behind_gate] > 0} {
-        set candidates $behind_gate
-      }
-    }
-    set best ""
-    foreach leaf $candidates {
-      set key [list [expr {$current eq "" ? 0 : [leaf_distance $leaves $current $leaf]}] \
-                 [lindex [nearest_flop [dict get $groups $leaf] $x $y] 1]]
-      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
-          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-        set best $leaf
-        set best_key $key
-      }
-    }
-    set members [dict get $groups $best]
-    dict unset groups $best
-    set tour {}
-    set start_x $x
-    set start_y $y
-    while {[llength $members] > 0} {
-      set position [lindex [nearest_flop $members $x $y] 0]
-      lappend tour [lindex $members $position]
-      lassign [lindex $members $position] inst x y
-      set members [lreplace $members $position $position]
-    }
-    set tour [shorten_tour $tour $start_x $start_y]
-    foreach entry $tour {
-      lassign $entry inst x y
-      lappend order $inst
-    }
-    set current $best
+  set die [[ord::get_db_block] getDieArea]
+  set max_reach [expr {max([$die dx], [$die dy]) / $bin_size + 1}]
+
+  set points {}
+  set point [concat $head {""}]
+  foreach inst $flops {
+    set entry [cheapest_flop $leaves bins $point $bin_size $max_reach]
+    lappend points $entry
+    set point [lrange $entry 1 3]
   }
-  return $order
+  set points [shorten_path $leaves $points [concat $head {""}] [concat $tail {""}]]
+  return [lmap entry $points {lindex $entry 0}]
 }
 
 # Links whose ends sit on different leaves, and on different gates
@@ -394,8 +407,7 @@ set old_repeaters {}
 set totals {0 0 0 0}
 dict for {index chain} $chains {
   set flops [dict get $chain flops]
-  lassign [dict get $chain head_point] x y
-  set order [leaf_order $flops $leaves $x $y]
+  set order [path_order $flops $leaves [dict get $chain head_point] [dict get $chain tail_point] $dbu]
   if {[lsort $order] ne [lsort $flops]} {
     utl::error FLW 984 "scan chain $index lost flops in the new order"
   }
