@@ -72,6 +72,28 @@ proc net_of_port {block port_name} {
   return $net
 }
 
+# Ports are buffered before global placement, when no scan input has a load
+# yet, so each scan input gets its buffer here, of the cell the other ports
+# get, next to its pin. Repairs take out buffers put in by a script unless
+# they are held, so the buffer is held as dont_touch.
+proc port_buffer {block port_net chain} {
+  set master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+  set net    [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+
+  set pin  [[lindex [$port_net getBTerms] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  global_connect
+  return $net
+}
+
 # Drivers left without loads once the tie-off of a scan output is cut
 proc remove_dead_driver {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -113,7 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set order [chain_order $strip $long_axis $short_axis $lanes]
 
-  set previous [net_of_port $block "scan_in\[$chain\]"]
+  set previous [port_buffer $block [net_of_port $block "scan_in\[$chain\]"] $chain]
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous

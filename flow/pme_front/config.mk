@@ -29,3 +29,12 @@ export PDN_TCL := $(call staged,$(FLOW_ROOT)/pme_front/front_pdn.tcl)
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY  = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree and global routing
+# ----------------------------------------------------------------------------
+# Setup is repaired to a 30 ps margin after the tree and on global routes.
+# Each repair gives the slack of paths above its margin back for area and
+# Vt, so without one the routed slack ended where the last round stopped,
+# 11 ps on the gradient and particle adders.
+export SETUP_SLACK_MARGIN = 30
