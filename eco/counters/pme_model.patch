@@ -61,11 +61,11 @@
  MAX_DENSITY_BLOCKS = 4
  MAX_POTENTIAL_BLOCKS = 2
 -MAX_STEPS = 64
-+MAX_STEPS = 256
++MAX_STEPS = 1024
  
  
  # ----------------------------------------------------------------------------
-@@ -430,6 +433,169 @@
+@@ -430,6 +433,198 @@
      return case
  
  
@@ -106,16 +106,24 @@
 +        self.counts = (0, 0, 0)
 +        self.exact = [0, 0, 0]
 +        self.ends = [set(), set(), set()]
++        self.past_top = [0, 0, 0]
++        self.zero_presets = {}
++        self.carried = set()
 +        self.gathering = False
 +
 +    def open(self, code, presets=None, pattern="", inject=0, pacing=PACE_HELD):
 +        self.gathering = code == STEP_GATHER
 +        counts = [0, 0, 0]
++        self.zero_presets = {}
 +        for index, value in (presets or {}).items():
 +            self.steps.append((STEP_PRESET << 56) | (COUNTER_ADDRESSES[index] << 40) | value)
 +            counts[index] = value
++            zeros = TOP ^ value
++            if zeros and zeros & (zeros - 1) == 0:
++                self.zero_presets[index] = zeros.bit_length() - 1
 +        self.counts = tuple(counts)
 +        self.exact = counts
++        self.past_top = [0, 0, 0]
 +        first, records = self.particles_for(pattern)
 +        self.step(code, len(records), first, pacing, inject << 8)
 +        self.counted(records)
@@ -147,6 +155,11 @@
 +            _, _, is_clipped, is_outside = model.particle_stencil(record)
 +            for index, event in enumerate((True, is_clipped, is_outside)):
 +                self.exact[index] += int(event)
++                self.past_top[index] += int(event and self.exact[index] > TOP)
++        for index, bit in list(self.zero_presets.items()):
++            if self.counts[index] != TOP ^ (1 << bit):
++                self.carried.add((index, bit))
++                del self.zero_presets[index]
 +        for index in range(3):
 +            if self.exact[index] >= TOP - 1:
 +                self.ends[index].add(min(self.exact[index], TOP + 1) - TOP)
@@ -229,13 +242,29 @@
 +
 +    # Every counter read at 2^32 - 2, at 2^32 - 1 and past it
 +    assert all(ends == {-1, 0, 1} for ends in case.ends), case.ends
++
++    # Presets with one zero bit, at a different bit in each counter. A fault
++    # in the all-ones detector for a bit that stays at one near the limit
++    # holds the counter early, so every bit is cleared in turn, and the
++    # events that follow must carry through it. DEPOSIT alone keeps the
++    # netlist runs short.
++    for phase in range(32):
++        bits = [(phase + 11 * index) % 32 for index in range(3)]
++        case.open(STEP_DEPOSIT, {index: TOP ^ (1 << bit) for index, bit in enumerate(bits)}, pattern="c")
++        case.send("o")
++        if TOP in case.counts:
++            case.send("coco")
++        case.stop()
++        assert all(past >= 2 for past, exact in zip(case.past_top, case.exact) if exact >= TOP), phase
++
++    assert len(case.carried) == 96, sorted({(i, b) for i in range(3) for b in range(32)} - case.carried)
 +    return case
 +
 +
  CASES = {
      "workload": (case_workload, 11),
      "faces": (case_faces, 12),
-@@ -439,6 +605,7 @@
+@@ -439,6 +634,7 @@
      "reset": (case_reset, 16),
      "random": (case_random, 3),
      "force_scale": (case_force_scale, 17),

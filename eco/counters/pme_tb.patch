@@ -5,11 +5,11 @@
    // --------------------------------------------------------------------------
    localparam int BEATS            = 4096;
 -  localparam int MAX_STEPS        = 64;
-+  localparam int MAX_STEPS        = 256;
++  localparam int MAX_STEPS        = 1024;
    localparam int MAX_PARTICLES    = 2048;
    localparam int DENSITY_BLOCKS   = 4;
    localparam int POTENTIAL_BLOCKS = 2;
-@@ -1134,6 +1134,189 @@
+@@ -1134,6 +1134,210 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -31,6 +31,11 @@
 +  int               counter_presets = 0;
 +  int               event_loads = 0;
 +  string            counter_names [3] = '{"PARTICLES", "CLIPPED", "OUTSIDE"};
++
++  // Presets with one zero bit, and the bits that a checked read saw carried
++  logic [2:0][31:0] zero_presets;
++  bit   [2:0]       zero_pending = '0;
++  logic [2:0][31:0] zero_carried = '0;
 +
 +  // 2^32 events cannot be simulated, so the counters are loaded a few counts
 +  // below the limit. A netlist run defines COUNTER_LOADS and includes the
@@ -79,6 +84,10 @@
 +        fail($sformatf("counter %s, step %0d: seen %h, expected %h", counter_names[index], s, data, wanted));
 +      if (data === 32'hffffffff && wanted === 32'hffffffff)
 +        counter_tops[index]++;
++      if (zero_pending[index] && data === wanted && wanted !== zero_presets[index]) begin
++        zero_carried[index] |= ~zero_presets[index];
++        zero_pending[index] = 1'b0;
++      end
 +    end
 +  endtask
 +
@@ -124,6 +133,7 @@
 +      if (count > 0)
 +        send_particles(first, count, int'(step[23:16]), base);
 +    join
++    zero_pending &= counter_wanted;
 +    counter_wanted = '0;
 +    idle_cycles(8);
 +  endtask
@@ -175,6 +185,8 @@
 +          index = int'(step[47:40]) - int'(ADDR_PARTICLES);
 +          counter_wanted[index] = 1'b1;
 +          counter_load[index] = step[31:0];
++          zero_presets[index] = step[31:0];
++          zero_pending[index] = $countones(~step[31:0]) == 1;
 +        end
 +        default: begin
 +          fail($sformatf("unknown script step %h", step));
@@ -193,13 +205,22 @@
 +    checked++;
 +    if (counter_presets == 0 || event_loads == 0)
 +      fail("no counter preset or no event load ran");
++
++    // Each bit of each counter cleared alone by a preset, then carried
++    $display("zero bits carried: PARTICLES %0d, CLIPPED %0d, OUTSIDE %0d of 32",
++             $countones(zero_carried[0]), $countones(zero_carried[1]), $countones(zero_carried[2]));
++    for (int c = 0; c < 3; c++) begin
++      checked++;
++      if (zero_carried[c] !== '1)
++        fail($sformatf("counter %s never carried from a zero at bits %h", counter_names[c], ~zero_carried[c]));
++    end
 +  endtask
 +
 +  // --------------------------------------------------------------------------
    // Main
    // --------------------------------------------------------------------------
    initial begin
-@@ -1162,6 +1345,7 @@
+@@ -1162,6 +1366,7 @@
        "reset":        test_reset();
        "force_scale":  test_force_scale();
        "saturate":     test_saturate();
