@@ -32,7 +32,7 @@ define counter_failure
   if grep -qE 'MISMATCH.*(loaded|event registers)' $(1); then \
     echo "FAIL $(2): a counter or event load did not take (see $(1))"; exit 1; \
   fi; \
-  grep -E 'MISMATCH|^checked|^counter reads|^BENCH' $(1) | head -n 12
+  grep -E 'MISMATCH|^checked|^counter reads|^zero bits|^BENCH' $(1) | head -n 12
 endef
 
 # ----------------------------------------------------------------------------
@@ -111,7 +111,7 @@ define metal_gate_pass
   else \
     echo "FAIL counters on $(2) (see $$log)"; failed=1; \
   fi; \
-  grep -E 'MISMATCH|^checked|^counter reads' $$log | head -n 12; \
+  grep -E 'MISMATCH|^checked|^counter reads|^zero bits' $$log | head -n 12; \
   exit $$failed
 endef
 
