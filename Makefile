@@ -31,6 +31,8 @@ help:
 	@echo "make signoff       every level from a clean build through sign-off"
 	@echo "make scan-shift    patterns through every scan chain of every level"
 	@echo "make sram-clock-check  every SRAM clocked through its own gate"
+	@echo "make spare-check   spare clusters of every routed level and the ECO slice"
+	@echo "make spare-images  pictures of every level with its spare clusters"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
@@ -86,6 +88,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-flat NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
+	$(MAKE) --no-print-directory spare-check || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory reset-start || failed=1; \
@@ -100,6 +103,27 @@ sram-clock-check:
 	python3 scripts/check_sram_clocks.py pme_slice build/pme_slice/final.def
 	python3 scripts/check_sram_clocks.py pme_front build/pme_front/final.def
 	python3 scripts/check_sram_clocks.py pme_slice build/eco/final.def
+
+# Spare clusters in place, complete and unused, in the routed levels and the
+# ECO slice. The top's spares that a metal ECO takes are listed in its
+# used file.
+SPARES_USED ?= eco/counters/spares_used.csv
+
+.PHONY: spare-check
+spare-check:
+	python3 scripts/check_spares.py pme_slice build/pme_slice/final.def
+	python3 scripts/check_spares.py pme_front build/pme_front/final.def
+	python3 scripts/check_spares.py pme_top build/pme_top/final.def --used $(SPARES_USED)
+	python3 scripts/check_spares.py pme_slice build/eco/final.def
+
+# Pictures of every level with its spare clusters
+.PHONY: spare-images
+spare-images:
+	mkdir -p doc/images
+	python3 scripts/spare_image.py build/pme_slice/final.def doc/images/pme_slice_spares.png
+	python3 scripts/spare_image.py --width 240 build/pme_front/final.def doc/images/pme_front_spares.png
+	python3 scripts/spare_image.py --width 1200 --lef build/pme_slice/pme_slice.lef \
+	  --lef build/pme_front/pme_front.lef build/pme_top/final.def doc/images/pme_top_spares.png
 
 # ----------------------------------------------------------------------------
 # Checks on every landing

@@ -897,6 +897,128 @@ exactly at 2^32 - 2, 2^32 - 1 and 2^32, clustered bursts over two DEPOSIT
 phases, and a CLEAR after saturation. The run is built on the patched sources
 and is not part of the frozen design's runs. It must fail on the frozen RTL.
 
+17. Spare cells
+===============
+
+17.1 Clusters
+-------------
+
+Every level carries spare cells in its base layers, so that a fix found after
+a base-layer tape-out can be made in the metal layers alone. The spares stand
+in clusters, and each cluster holds one or more base sets. A base set holds the
+cells below, all of them LVT (``_ASAP7_75t_L``). The flop is the design's own
+scan flop.
+
+=========  =====  ==============================================
+Cell       Count  Note
+=========  =====  ==============================================
+INVx2      1
+BUFx2      1
+NAND2x1    1
+NOR2x1     1
+OR4x1      1
+AO22x1     1
+XOR2x1     1
+SDFHx1     1      D, SI, SE and CLK tied low, see 17.4
+TIELOx1    1      holds every input of the set, 20 pins
+=========  =====  ==============================================
+
+The kinds of cluster are listed below. The port clusters serve the register
+port's control logic (``u_control``), where a change to the event counters
+calls for many wide OR gates. Their extra gates share two ties of 16 pins
+each, so that no tie holds more inputs than that of a base set.
+
+=====  =============  =========================================  =====  ====
+Kind   Level          Contents                                   Cells  Ties
+=====  =============  =========================================  =====  ====
+slice  ``pme_slice``  3 base sets                                24     3
+front  ``pme_front``  2 base sets                                16     2
+top    ``pme_top``    1 base set                                 8      1
+port   ``pme_top``    1 base set, 6 OR4x1, 1 AO22x1, 1 NAND2x1,  17     3
+                      1 NOR2x1
+=====  =============  =========================================  =====  ====
+
+17.2 Count and places
+---------------------
+
+Every point of a level's rows must lie within 50 um of a cluster centre. The
+rows are the standard-cell area, without the macros, the partitions and their
+halos, and with the top's channels. The counts per level are given below, with
+the share of the level's cells in release 1.1.
+
+=============  ========  ===========  ==============  =====
+Level          Clusters  Spare cells  Cells in 1.1    Share
+=============  ========  ===========  ==============  =====
+``pme_slice``  16        432          30,837          1.4%
+``pme_front``  6         108          8,098           1.3%
+``pme_top``    26 + 6    354          12,377          2.9%
+=============  ========  ===========  ==============  =====
+
+The top's count is set by the reach, since its standard-cell area is a network
+of channels 6 to 12 um wide around the partitions. With 20 plain clusters a
+point of a channel lay 57 um from the nearest centre. With 24 the farthest
+point lay at 49.7 um, which leaves nothing for legalization, and 26 bring it
+to 47 um. The six port clusters stand among ``u_control``'s
+cells at the south end of the west channel.
+
+The places are planned once per level, in ``flow/<level>/spares.csv``, which
+``scripts/spare_plan.py`` writes from the level's routed DEF of release 1.1.
+Each centre is moved up to 6 um to the spot with the least logic around it
+that has rows for the whole cluster. No centre lies in the strip of rows
+between the SRAMs and the core edge, since that strip carries the wires to the
+macros' pins. The insertion and the check read the table, so a change of
+places is made in the table and is seen by both.
+
+17.3 Insertion and survival
+---------------------------
+
+The spares are created after global placement and the scan stitch, packed
+around their cluster's centre, with every input on the cluster's tie and every
+output left open. Every gate and tie is marked dont_touch. Detailed placement
+legalizes the spares, and they are then fixed (FIRM) where it put them, so
+that the later legalizations, timing repairs, the clock tree, fill and the ECO
+of section 16 never move them. A spare drives nothing and has no clock, so no
+repair uses or removes one. A cluster whose centre lies in one of the top's
+placement regions joins that region, since the legalizer keeps other cells out
+of it.
+
+17.4 Spare flops
+----------------
+
+A spare flop is on no scan chain and not on the clock tree, so that the chains,
+their patterns and the tree stay those of the logic. It is not marked
+dont_touch, because a held flop stops the tree builder. Its clock pin reads no
+arrival, and the clock reports skip it. A fix that takes a spare flop connects
+its CLK in metal to the nearest leaf of the clock tree, and can stitch it into
+a chain in metal, which changes that chain's patterns.
+
+17.5 Use in a metal ECO
+-----------------------
+
+A metal-only ECO takes its gates from the nearest cluster. Each input that the
+fix needs is cut from the tie and connected to its new driver, and the output
+is connected to the loads. The cells stay where they are, and only metal and
+via layers change. Every spare that an ECO uses is listed in a CSV file of the
+ECO (such as ``eco/counters/spares_used.csv``), one instance a line, and the
+check accepts new connections on those spares alone.
+
+17.6 Check
+----------
+
+``make spare-check`` runs ``scripts/check_spares.py`` on the routed slice,
+front end and top and on the ECO slice, and ``make signoff`` runs it too. It
+prints the spares of every cluster by cell, and it fails when any of the
+following holds.
+
+* A cluster is missing or lacks a cell, or a spare is not fixed.
+* A cluster's centroid lies more than 3 um from its planned centre.
+* A spare pin is on a net other than its cluster's tie net or an open output
+  net of its own, and the spare is not listed as used.
+* A cell or net whose name begins with ``spare_`` belongs to no planned
+  cluster.
+* A point of the rows lies beyond the reach of 17.2 from every complete
+  cluster.
+
 18. Saturating event counters (metal-only change)
 =================================================
 

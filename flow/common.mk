@@ -70,7 +70,10 @@ export MAX_ROUTING_LAYER     = M5
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_TCL := $(call staged,$(FLOW_ROOT)/scan_stitch.tcl)
+export SCAN_STITCH_TCL       := $(call staged,$(FLOW_ROOT)/scan_stitch.tcl)
+export SPARE_CELLS_TCL       := $(call staged,$(FLOW_ROOT)/spare_cells.tcl)
+export SPARE_TABLE           := $(call staged,$(FLOW_ROOT)/$(DESIGN_NAME)/spares.csv)
+export POST_GLOBAL_PLACE_TCL := $(call staged,$(FLOW_ROOT)/global_place_finish.tcl)
 export POST_DETAIL_PLACE_TCL := $(call staged,$(FLOW_ROOT)/repair_placed.tcl)
 export SCAN_CHAINS           = 4
 export TNS_END_PERCENT       = 100
@@ -128,7 +131,7 @@ $(STAGE_DIR)/1_synth.odb: $(wildcard $(NETLIST_DIGEST))
 $(STAGE_DIR)/2_1_floorplan.odb: $(LEVEL_SETTINGS) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
   $(LAYER_PARASITICS_FILE) $(PIN_EDGES_TCL)
 $(STAGE_DIR)/2_2_floorplan_macro.odb: $(PIN_EDGES_TCL)
-$(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(SPARE_CELLS_TCL) $(SPARE_TABLE)
 $(STAGE_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_REORDER_TCL) $(TOOL_SETTINGS_STAGED)
 $(STAGE_DIR)/5_1_grt.odb: $(TOOL_SETTINGS_STAGED)

@@ -2,6 +2,17 @@
 # repair_placed.tcl : setup repair on the legal placement
 # ============================================================================
 
+# Spares are held where legalization put them, so that no later
+# legalization, repair, tree or fill moves them
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+utl::info FLW 994 "$spares spare cells held in place"
+
 # The detailed placement step reloads the platform's wire values and leaves
 # the list of barred cells unset, which would let repair move registers to
 # other Vts.

@@ -75,7 +75,8 @@ foreach corner {slow fast} {
       continue
     }
     set arrival [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    # Spare flops have their clock pin tied low, and read minus infinity
+    if {$arrival in {"" INF -INF}} {
       continue
     }
     lappend latencies $arrival

@@ -49,6 +49,8 @@ SCAN_PASS = [(f"u_slice{s}", 4 * s) for s in range(4)] + [("u_front", 16)]
 SCAN_EXEMPT = {
     "pme_top": ("u_reset_sync.", "the reset synchronizer, whose flops have an asynchronous reset"),
 }
+# Spare flops in every level, which a metal fix stitches in when it uses one
+SPARE_PREFIX = "spare_"
 
 # Pin edges: first matching pattern wins
 PIN_EDGES = {
@@ -543,7 +545,7 @@ def check_scan(report, level, design, settings, masters):
 
     exempt_prefix, _ = SCAN_EXEMPT.get(level, ("\0", ""))
     flops = [name for name, component in components.items()
-             if is_flop(component["master"]) and not name.startswith(exempt_prefix)]
+             if is_flop(component["master"]) and not name.startswith((exempt_prefix, SPARE_PREFIX))]
     plain = [name for name in flops if not is_scan_flop(components[name]["master"])]
     loose = [name for name in flops if is_scan_flop(components[name]["master"]) and name not in chained]
 

@@ -68,7 +68,10 @@ export IO_PLACER_V          = M5
 # Placement
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_STITCH_TCL              = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SPARE_CELLS_TCL              = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_TABLE                  = $(TOP_FLOW_DIR)/spares.csv
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_ROOT)/flow/global_place_finish.tcl
 export PLACE_DENSITY         = 0.50
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_placed.tcl
@@ -156,7 +159,8 @@ $(TOP_STAGES)/2_4_floorplan_pdn.odb: $(call top_stamp,pdn,$(PDN_TCL))
 $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,scan_swap,$(POST_FLOORPLAN_TCL))
 $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,views,$(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,regions,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL))
-$(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,scan_stitch,$(POST_GLOBAL_PLACE_TCL))
+$(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,scan_stitch,$(POST_GLOBAL_PLACE_TCL) \
+  $(SCAN_STITCH_TCL) $(SPARE_CELLS_TCL) $(SPARE_TABLE))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_REORDER_TCL) $(TOOL_SETTINGS))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts_options,$(PROJECT_ROOT)/tools/top.mk)
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,global_route,$(PRE_GLOBAL_ROUTE_TCL))

@@ -67,7 +67,8 @@ proc register_groups {} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    # Spare flops have their clock pin tied low, and read minus infinity
+    if {$arrival in {"" INF -INF}} {
       continue
     }
     dict lappend groups [get_full_name [group_head $pin]] $arrival
