@@ -73,9 +73,11 @@ proc net_of_port {block port_name} {
 }
 
 # Ports are buffered before global placement, when no scan input has a load
-# yet, so each scan input gets its buffer here, of the cell the other ports
-# get, next to its pin. Repairs take out buffers put in by a script unless
-# they are held, so the buffer is held as dont_touch.
+# yet, so each of the front end's scan inputs gets its buffer here, of the
+# cell the other ports get, next to its pin. In three trial builds of the
+# slice the same buffers came with 180 to 380 more hold buffers, so the
+# slice's scan inputs stay as they were. Repairs take out buffers put in by
+# a script unless they are held, so the buffer is held as dont_touch.
 proc port_buffer {block port_net chain} {
   set master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
   set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
@@ -135,7 +137,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set order [chain_order $strip $long_axis $short_axis $lanes]
 
-  set previous [port_buffer $block [net_of_port $block "scan_in\[$chain\]"] $chain]
+  set previous [net_of_port $block "scan_in\[$chain\]"]
+  if {$::env(DESIGN_NAME) eq "pme_front"} {
+    set previous [port_buffer $block $previous $chain]
+  }
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
