@@ -25,13 +25,15 @@ SRAM_CLOCK = re.compile(r"^clkbuf_sram_|\.u_clock_gate\.u_icg$")
 # ----------------------------------------------------------------------------
 # Categories
 # ----------------------------------------------------------------------------
-# First match wins. Names are those the flow gives to the cells it inserts:
+# First match wins. Spare cells and their ties are counted apart from the
+# design's own cells. Names are those the flow gives to the cells it inserts:
 # hold repair (hold), the tree builder (clkbuf, clkinv), the top's trunk and
 # its delay buffers, and the repair steps. Each SRAM's own clock gate
 # (u_clock_gate.u_icg in its wrapper) counts as SRAM clock, as did the SRAM
 # clock buffers (clkbuf_sram) of the earlier flow.
 CLOCK_CATEGORIES = ("clock tree", "SRAM clock", "clock trunk", "clock delay", "other on clock")
 CATEGORIES = (
+    ("spare",          lambda name, master, clocked: name.startswith("spare_")),
     ("hold",           lambda name, master, clocked: re.match(r"^hold\d+$", name)),
     ("SRAM clock",     lambda name, master, clocked: SRAM_CLOCK.search(name)),
     ("clock tree",     lambda name, master, clocked: re.match(r"^clk(buf|inv)_", name)),
@@ -156,15 +158,18 @@ def read_def(path):
 def tally(design):
     """Cell count per category, with taps, fill, macros and blocks apart."""
     counts = {label: 0 for label, _ in CATEGORIES}
-    counts.update(tap=0, fill=0, macro=0, block=0, cells=0)
+    counts.update(tap=0, fill=0, macro=0, block=0, cells=0, with_spares=0)
     unknown = set()
     for name, entry in design["components"].items():
         kind = kind_of(entry["master"])
         if kind is None:
             unknown.add(entry["master"])
         elif kind == "cell":
-            counts[category(name, entry["master"], name in design["clocked"])] += 1
-            counts["cells"] += 1
+            label = category(name, entry["master"], name in design["clocked"])
+            counts[label] += 1
+            counts["with_spares"] += 1
+            if label != "spare":
+                counts["cells"] += 1
         else:
             counts[kind] += 1
     return counts, unknown
@@ -194,7 +199,9 @@ ROWS = (
     ("port",           "port buffers"),
     ("remapped gate",  "gates remapped by repair"),
     ("logic",          "other cells"),
-    ("cells",          "cells without taps and fill"),
+    ("cells",          "cells without taps, fill and spares"),
+    ("spare",          "spare cells and their ties"),
+    ("with_spares",    "cells with spares"),
     ("macro",          "SRAM macros"),
     ("block",          "partition instances"),
     ("tap",            "taps and end caps"),

@@ -16,6 +16,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 SLVT_LIMIT = 28.0
 IR_LIMIT = 2.5
+CELL_LIMIT = 145000
+HOLD_LIMIT = 7000
+SLICE_COPIES = 4
 LEVELS = ("pme_slice", "pme_front", "pme_top")
 CELL_SKIP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -202,6 +205,30 @@ def check_ir(report):
                     f"limit {IR_LIMIT:.1f}%")
 
 
+def check_cells(report, eco_slice):
+    # Four copies of the slice, the front end and the top, without taps,
+    # fill and spare cells, whose count is given apart
+    counts = {}
+    for level in LEVELS:
+        path = final_def(level)
+        if not path.exists():
+            report.item("levels", "cells", False, f"no {path}")
+            return
+        counts[level] = buffers.tally(buffers.read_def(path))[0]
+    configurations = [("frozen", counts["pme_slice"])]
+    if eco_slice.exists():
+        configurations.append(("with the ECO slice", buffers.tally(buffers.read_def(eco_slice))[0]))
+    else:
+        report.item("levels", "cells with the ECO slice", False, f"no {eco_slice}")
+    for name, slice_counts in configurations:
+        def total(key):
+            return SLICE_COPIES * slice_counts[key] + counts["pme_front"][key] + counts["pme_top"][key]
+        report.item("levels", f"cells {name}", total("cells") <= CELL_LIMIT,
+                    f"{total('cells')} cells without spares, limit {CELL_LIMIT}, and {total('spare')} spare cells")
+        report.item("levels", f"hold buffers {name}", total("hold") <= HOLD_LIMIT,
+                    f"{total('hold')} hold buffers, limit {HOLD_LIMIT}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge the targets that sign-off does not measure.")
     parser.add_argument("--views", default=str(ROOT / "build"),
@@ -210,7 +237,9 @@ def main():
                         help="placed DEF of a partition (default build/LEVEL/3_place.def)")
     parser.add_argument("--final", action="append", default=[], metavar="LEVEL=PATH",
                         help="final DEF of a partition (default build/LEVEL/final.def)")
-    parser.add_argument("--only", action="append", choices=("utilization", "outline", "slvt", "ir"),
+    parser.add_argument("--eco-slice", default=str(ROOT / "build" / "eco" / "final.def"),
+                        help="final DEF of the ECO slice")
+    parser.add_argument("--only", action="append", choices=("utilization", "outline", "slvt", "ir", "cells"),
                         help="run only the named checks")
     arguments = parser.parse_args()
 
@@ -229,6 +258,7 @@ def main():
         "outline": lambda: check_outline(report, arguments.views),
         "slvt": lambda: check_slvt(report),
         "ir": lambda: check_ir(report),
+        "cells": lambda: check_cells(report, Path(arguments.eco_slice)),
     }
     for name in arguments.only or list(checks):
         checks[name]()
