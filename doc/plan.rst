@@ -626,7 +626,15 @@ The clock enters at the south-west corner. The top's trunk runs north through
 the west channel to the central channel and east along it to the point where the
 corners of the four slices meet. With the first outlines this point lies at
 x = 272 um, 26 um east of the die centre. There it branches to the four slice
-clock pins, with one branch to the front end's clock pin on its east edge.
+clock pins and to the top's own tree. The front end's branch leaves the trunk
+one stage before that point and returns west along the central channel on
+trunk stages to the front end's clock pin on its east edge, where a few delay
+buffers make up the rest. The front end's tree is built of the same buffers,
+clock gates and trunk rule as the slice's. The return leg's long wires keep
+more of their delay at FF than the slices' trees do, and the delay buffers
+keep less, so that together the front end's registers follow the slices' from
+SS to FF.
+
 There is no separate macro tree. Each SRAM's clock gate (10.1) stands beside
 the macro's clock pin and is fed from the register tree, from the branch two
 levels above its nearest leaf, so that the SRAM is clocked a little ahead of
@@ -634,7 +642,8 @@ its registers. The SRAMs ask for 50 ps of hold at every input, and this lead
 takes part of it off the hold repair at the cost of some setup at the SRAM
 inputs, where there is slack to spare.
 
-The clock budgets are given below.
+The clock budgets are given below. The skew inside a partition counts its
+registers, and its SRAM clock pins have the lead row instead.
 
 ===========================================  ============================
 Item                                         Budget
@@ -644,7 +653,9 @@ Share in the top's trunk                     230 ps
 Share in a partition                         320 ps
 Held back                                    50 ps
 Skew across both levels                      100 ps max
-Skew inside a partition                      50 ps max
+Skew inside a partition, registers           50 ps max
+SRAM clock pin ahead of its registers' mean  -25 to 40 ps at SS, -25 to 28 ps at FF
+Slew at a register or SRAM clock pin         60 ps max, at SS and FF
 Port-path register to its level's mean       within 30 ps, at every corner
 ===========================================  ============================
 
@@ -652,27 +663,43 @@ The 30 ps window applies to every register on a port path, at the top and in
 each partition. Sign-off allows 5% of the period (41.6 ps), and a register close
 to the root can fail it while the skew stays within 100 ps.
 
+The SRAM lead is measured from the mean of the registers of the SRAM's own
+partition. Its upper bound comes from the skew across both levels. The
+earliest SRAM pin lies L before its partition's mean, and the latest register
+of the die at most 25 ps after its own level's mean (half the partition's
+window), with the levels' means kept within 15 ps of each other. L + 40 ps must
+therefore stay within 100 ps, which allows 60 ps, and 20 ps of that is kept for
+the top's wider spread and for routing. At FF the trees keep about 70% of their
+SS delay, and the lead, which is tree delay, is held to 0.7 x 40 = 28 ps. An
+SRAM pin may trail the mean by as much as a register may, half the window. The
+slew bound is the tree's own target. Sign-off checks clock slew at the typical
+corner on registers only, so the SRAM pins are held to it here.
+
 The trees of release 1.1 are compared with the budgets below, at the slow
 corner (SS), from its release run (``runs/release_1_1.rst``). The partitions'
 figures are those of their own sign-off, and the figures across both levels
-come from flat timing of the routed levels. The SRAM clock pins lie up to
-32 ps ahead of their slice's registers by design, and the slice's skew with
-them (57.7 ps in flat timing) is over the 50 ps of a partition, which holds
-for its registers alone. The earliest sink across both levels is an SRAM
-clock pin of a slice.
+come from flat timing of the routed levels. The SRAM lead was read from the
+same flat timing. The earliest sink across both levels is an SRAM clock pin of
+a slice.
 
-=====================================  ==========  ===========
-Item                                   Budget      Built (SS)
-=====================================  ==========  ===========
-Slice, mean register clock             320 ps      270 ps
-Front end, mean register clock         320 ps      168 ps
-Skew inside the slice / front end      50 ps       45 / 30 ps
-Insertion across both levels           600 ps      510 ps
-Skew across both levels                100 ps      74 ps
-Port registers from the level's mean   30 ps       18 ps
-=====================================  ==========  ===========
+=====================================  ==============  ========================
+Item                                   Budget          Built (SS)
+=====================================  ==============  ========================
+Slice, mean register clock             320 ps          270 ps
+Front end, mean register clock         320 ps          168 ps
+Skew inside the slice / front end      50 ps           45 / 30 ps
+SRAM lead, slice / front end           -25 to 40 ps    14 to 31 / 1 to 17 ps
+Insertion across both levels           600 ps          510 ps
+Skew across both levels                100 ps          74 ps
+Port registers from the level's mean   30 ps           18 ps
+=====================================  ==============  ========================
 
-At the fast corner insertion is 359 ps and skew 61 ps.
+At the fast corner insertion is 359 ps and skew 61 ps. In release 1.1 the
+front end's row buffer 0 had its clock gate 43 um from the macro's clock pin,
+which saw 62.9 ps of slew at SS. Buffer 0 stands against the north edge of the
+core, its clock pin is at the macro's north end, and the column beside the
+buffers has no rows, so the gate was legalized into the rows below the macro.
+Rows are now left above the stack, and the gate stands beside the pin.
 
 13. Power
 =========

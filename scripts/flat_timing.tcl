@@ -91,7 +91,8 @@ report_checks -path_delay min -group_path_count 30 -format end -digits 1
 # One line a sink, for the clock tree check. Clock gates are no sinks. A
 # register of the top that a port reaches, or that reaches a port, is
 # marked, since it must lie near the mean arrival of the top's registers.
-# Scan and reset ports reach every register and are left out.
+# Scan and reset ports reach every register and are left out. SRAM pins are
+# marked, and each sink's slew is the larger of its rising and falling one.
 set data_inputs  [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_|rst_n)}]
 set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_}]
 set port_registers {}
@@ -102,11 +103,14 @@ foreach register [concat \
 }
 
 set sinks [open $flat/clock_${mode}_$corner.tsv w]
-puts $sinks "pin\tlevel\tport\tarrival_ps\tearly_ps"
+puts $sinks "pin\tlevel\tport\tsram\tarrival_ps\tearly_ps\tslew_ps"
 set counted 0
 set clock_pins [all_registers -edge_triggered -clock_pins]
+set sram_pins {}
 foreach memory [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
-  lappend clock_pins [get_pins -of_objects $memory -filter "name == clk"]
+  set pin [get_pins -of_objects $memory -filter "name == clk"]
+  lappend clock_pins $pin
+  dict set sram_pins [get_full_name $pin] 1
 }
 foreach pin [lsort -unique $clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -122,7 +126,9 @@ foreach pin [lsort -unique $clock_pins] {
     }
   }
   set on_port [dict exists $port_registers [get_full_name [$pin instance]]]
-  puts $sinks [format "%s\t%s\t%d\t%.2f\t%.2f" $name $level $on_port $arrival $early]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  puts $sinks [format "%s\t%s\t%d\t%d\t%.2f\t%.2f\t%.2f" $name $level $on_port \
+    [dict exists $sram_pins $name] $arrival $early $slew]
   incr counted
 }
 close $sinks

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The three row buffers stand flush with the west core edge, buffer 0 on
-# top at the north edge. They are mirrored, so their pins face east. The
+# top near the north edge. They are mirrored, so their pins face east. The
 # column beside them is too narrow for rows, so full rows are left between
 # the buffers (ROW_BUFFER_GAP). Stacked without them, every buffer's data
 # had to pass that column, and global routing overflowed at its foot.
@@ -16,10 +16,12 @@ set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
 set gap    $::env(ROW_BUFFER_GAP)
 
-# place_macro moves a macro onto the M4 tracks, which could lift the top one
-# past the core, so the stack is aimed one track lower.
-set pitch  [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
-set top    [expr {$core_top - $pitch}]
+# Each buffer's clock pin is at its north end, and the column beside the
+# stack is too narrow for rows. With buffer 0 flush against the north edge
+# its clock gate was legalized into the gap below it, 43 um from the pin.
+# ROW_BUFFER_TOP_GAP leaves rows above the stack, so that buffer 0's gate
+# stands beside its pin as the others' do.
+set top    [expr {$core_top - $::env(ROW_BUFFER_TOP_GAP)}]
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -40,6 +40,8 @@ puts "Clock gates: $gates sized to [$gate_master getName]"
 # From the port along the south edge channel to the west channel, north to
 # the junction with the central channel, where the front end's clock pin
 # faces it, and east to the centre, where the four slices' clock pins meet.
+# A third leg runs back from the last stage before the centre to the
+# junction, for the front end.
 set front      [box_of $block u_front]
 set south_west [box_of $block u_slice0]
 set south_east [box_of $block u_slice1]
@@ -82,8 +84,8 @@ proc point_along {waypoints distance} {
 # at the slow corner by the global route's estimate, BUFx24 buffers at the
 # same pitch in 292 ps and CKINVDCx20 inverters in 201 ps. The first stage is
 # an INVx8, whose smaller input lets the port's driver switch faster. Each
-# leg holds an even number of stages, so that the junction and the centre
-# keep the clock's polarity.
+# leg to the junction and the centre holds an even number of stages, so
+# that both keep the clock's polarity.
 set trunk_cell   INVx13_ASAP7_75t_SL
 set first_cell   INVx8_ASAP7_75t_SL
 set trunk_pitch  60.0
@@ -137,18 +139,58 @@ foreach {leg waypoints start} [list west $to_junction [expr {3.0 * $dbu}] east $
 set centre_net $net
 
 # ----------------------------------------------------------------------------
+# Return leg to the front end
+# ----------------------------------------------------------------------------
+# The leg leaves the last stage before the centre, six rows south of the
+# trunk. The clock is inverted there, so the leg holds an odd number of
+# stages, its first one at the tap.
+set tap_stage [lindex $trunk_cells end-1]
+set net       [[$tap_stage findITerm Y] getNet]
+set return_y  [expr {$centre_y - 1.62 * $dbu}]
+set to_front  [list [lindex [$tap_stage getLocation] 0] $return_y $west_x $return_y]
+
+set length [path_length $to_front]
+set steps  [expr {int(ceil($length / ($trunk_pitch * $dbu)))}]
+if {$steps % 2} {
+  incr steps -1
+}
+set step   [expr {$length / $steps}]
+for {set position 0} {$position <= $steps} {incr position} {
+  lassign [point_along $to_front [expr {$position * $step}]] x y
+  set net [add_stage $block $master clock_trunk_$index clock_trunk_net_$index $net $x $y]
+  incr index
+}
+set ::front_return_net [$net getName]
+
+# ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------
-# The four slice clock pins hang on the last stage, each within a few
-# microns of it. The front end's pin gets a buffer of its own at the
-# junction, and the top's registers one at the centre, below which the tree
-# builder works. Tapped at the junction or on the stages between, the top's
-# registers lay 11 to 30 ps further before the slices' at the fast corner
-# than at the slow one, since the delay cells that made up the difference
-# lose more of their delay at the fast corner than the trunk does. Tapped at
-# the centre, the top's tree needed no delay cells and the two corners lay
-# within 4 ps of each other. Both branches are brought level with the
-# slices' registers once the tree is built.
+# The four slice clock pins hang on the last stage of the east leg, each
+# within a few microns of it. The top's registers get a buffer at the
+# centre, below which the tree builder works. Tapped at the junction or on
+# the stages between, the top's registers lay 11 to 30 ps further before the
+# slices' at the fast corner than at the slow one, since the delay cells
+# that made up the difference lose more of their delay at the fast corner
+# than the trunk does. Tapped at the centre, the top's tree needed no delay
+# cells and the two corners lay within 4 ps of each other.
+#
+# The front end's branch leaves one stage before the centre and returns
+# west to its pin on trunk stages. Taken from the junction, it needed 13
+# delay buffers (213 ps at SS), and the front end's registers lay 22 ps
+# after the slices' at SS and 28 ps before them at FF. A return leg from the
+# centre, on four stages alone, kept 82% of its delay at FF against 70% for
+# the slices' trees, so the front end's registers lay 4 ps after the
+# slices' at SS and 17 ps after them at FF. Leaving a stage earlier, with
+# the rest made up by delay buffers once the tree is built, which lose more
+# of their delay at FF, brought them to 7 and 2 ps after.
+#
+# While the tree is built, the front end's pin hangs on the junction and
+# the return leg ends open. The tree builder balances the top's registers
+# against the partitions' insertion delays. With every partition pin late
+# it built the top's tree four levels deeper, its registers 15 ps after the
+# slices' at SS, which no branch delay can take back. The pin is moved onto
+# the return leg once the tree is built, and both branches are then brought
+# level with the slices' registers.
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 foreach iterm $sinks {
   if {[[$iterm getInst] getName] in $slices} {
@@ -190,4 +232,4 @@ foreach name $trunk_names {
 set_dont_touch [get_cells [concat [lmap cell $trunk_cells {$cell getName}] clock_front clock_top]]
 set_dont_touch [get_nets [concat [$root getName] $trunk_names clock_front_net]]
 puts [format "Clock trunk: %d inverters over %.1f um" [llength $trunk_cells] \
-  [microns [expr {[path_length $to_junction] + [path_length $to_centre]}]]]
+  [microns [expr {[path_length $to_junction] + [path_length $to_centre] + [path_length $to_front]}]]]

@@ -185,6 +185,20 @@ proc clock_mid {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# The front end's branch moves from the junction onto its return leg
+set front_buffer [[ord::get_db_block] findInst clock_front]
+set return_net   [[ord::get_db_block] findNet $::front_return_net]
+set junction_net [[$front_buffer findITerm A] getNet]
+foreach object [list $front_buffer $return_net $junction_net] {
+  $object setDoNotTouch 0
+}
+[$front_buffer findITerm A] disconnect
+[$front_buffer findITerm A] connect $return_net
+foreach object [list $front_buffer $return_net $junction_net] {
+  $object setDoNotTouch 1
+}
+estimate_parasitics -placement
+
 # Under its wide rule the trunk is priced on wide M6 and M7 wires, and read
 # 30 ps faster here than once routed, where one of its nets took M4 beside
 # the buses of the central channel. The rule is taken off while the branches
