@@ -951,9 +951,10 @@ TIELOx1    1      holds every input of the set, 20 pins
 =========  =====  ==============================================
 
 The kinds of cluster are listed below. The port clusters serve the register
-port's control logic (``u_control``), where a change to the event counters
-calls for many wide OR gates. Their extra gates share two ties of 16 pins
-each, so that no tie holds more inputs than that of a base set.
+port's control logic (``u_control``). A change there is likely to touch the
+event counters, whose 32-bit increments have the least setup slack of the
+top's own logic, so their extra gates are wide NAND and NOR gates in SLVT.
+The extra gates share two ties of 16 and 19 pins.
 
 =====  =============  =========================================  =====  ====
 Kind   Level          Contents                                   Cells  Ties
@@ -961,8 +962,8 @@ Kind   Level          Contents                                   Cells  Ties
 slice  ``pme_slice``  3 base sets                                24     3
 front  ``pme_front``  2 base sets                                16     2
 top    ``pme_top``    1 base set                                 8      1
-port   ``pme_top``    1 base set, 6 OR4x1, 1 AO22x1, 1 NAND2x1,  17     3
-                      1 NOR2x1
+port   ``pme_top``    1 base set, 5 NOR4xp75, 2 NAND4xp75,       17     3
+                      1 OAI21xp5, 1 AO22x1, extra gates SLVT
 =====  =============  =========================================  =====  ====
 
 17.2 Count and places

@@ -11,7 +11,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Each entry is master, role, index and the tie that holds its inputs. A
 # base set has one tie of its own. The port clusters' extra gates share two
-# more ties, 16 pins on each. The hooks run inside a procedure, so the
+# more ties, 16 and 19 pins. The hooks run inside a procedure, so the
 # lists are global.
 set ::spare_base_cells {
   INVx2   inv
@@ -25,16 +25,29 @@ set ::spare_base_cells {
 }
 set ::spare_base_sets [dict create slice 3 front 2 top 1 port 1]
 set rows_used [dict create slice 6 front 4 top 2 port 4]
+# The port clusters' extra gates are SLVT, since a fix of the counters adds
+# levels in front of their 32-bit increment, whose slack is the top's least
 set ::spare_port_extra {
-  OR4x1   or4   1 1
-  OR4x1   or4   2 1
-  OR4x1   or4   3 1
-  AO22x1  ao22  1 1
-  OR4x1   or4   4 2
-  OR4x1   or4   5 2
-  OR4x1   or4   6 2
-  NAND2x1 nand2 1 2
-  NOR2x1  nor2  1 2
+  NOR4xp75_ASAP7_75t_SL  nor4  0 1
+  NOR4xp75_ASAP7_75t_SL  nor4  1 1
+  NOR4xp75_ASAP7_75t_SL  nor4  2 1
+  NAND4xp75_ASAP7_75t_SL nand4 0 1
+  NOR4xp75_ASAP7_75t_SL  nor4  3 2
+  NOR4xp75_ASAP7_75t_SL  nor4  4 2
+  NAND4xp75_ASAP7_75t_SL nand4 1 2
+  OAI21xp5_ASAP7_75t_SL  oai21 0 2
+  AO22x1_ASAP7_75t_SL    ao22  1 2
+}
+
+proc spare_master {db name} {
+  if {![string match *_ASAP7_75t_* $name]} {
+    set name ${name}_ASAP7_75t_L
+  }
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 992 "no master $name"
+  }
+  return $master
 }
 
 proc cluster_cells {kind} {
@@ -116,7 +129,7 @@ foreach cluster $clusters {
 
   set total 0
   foreach cell $cells {
-    incr total [[$db findMaster [lindex $cell 0]_ASAP7_75t_L] getWidth]
+    incr total [[spare_master $db [lindex $cell 0]] getWidth]
   }
   set rows [dict get $rows_used $kind]
   set row_width [expr {$total / $rows}]
@@ -129,7 +142,7 @@ foreach cluster $clusters {
   foreach cell $cells {
     lassign $cell master role index tie
     if {$role eq "tie"} {
-      set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] spare_${name}_tie_$index]
+      set inst [odb::dbInst_create $block [spare_master $db $master] spare_${name}_tie_$index]
       set net [odb::dbNet_create $block spare_${name}_low_$index]
       [$inst findITerm L] connect $net
       dict set ties $index $net
@@ -143,11 +156,7 @@ foreach cluster $clusters {
     set inst_name spare_${name}_${role}_$index
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-      set master_cell [$db findMaster ${master}_ASAP7_75t_L]
-      if {$master_cell eq "NULL"} {
-        utl::error FLW 992 "no master ${master}_ASAP7_75t_L"
-      }
-      set inst [odb::dbInst_create $block $master_cell $inst_name]
+      set inst [odb::dbInst_create $block [spare_master $db $master] $inst_name]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect [dict get $ties $tie]

@@ -19,6 +19,7 @@ REACH_UM = 50.0
 TOLERANCE_UM = 3.0
 SUFFIX = "_ASAP7_75t_L"
 ROLES = ("inv", "buf", "nand2", "nor2", "or4", "ao22", "xor2", "flop", "tie")
+PORT_ROLES = ("nor4", "nand4", "oai21")
 
 # Masters by role, and the base sets of each kind
 MASTERS = {
@@ -31,13 +32,16 @@ BASE_SETS = {"slice": 3, "front": 2, "top": 1, "port": 1}
 INPUTS = {
     "inv": ("A",), "buf": ("A",), "nand2": ("A", "B"), "nor2": ("A", "B"), "or4": ("A", "B", "C", "D"),
     "ao22": ("A1", "A2", "B1", "B2"), "xor2": ("A", "B"), "flop": ("CLK", "D", "SE", "SI"), "tie": (),
+    "nor4": ("A", "B", "C", "D"), "nand4": ("A", "B", "C", "D"), "oai21": ("A1", "A2", "B"),
 }
 
-# Extra gates of a port cluster, with the tie of each
+# Extra gates of a port cluster, with the tie and the master of each
 PORT_EXTRA = [
-    ("or4", 1, 1), ("or4", 2, 1), ("or4", 3, 1), ("ao22", 1, 1),
-    ("or4", 4, 2), ("or4", 5, 2), ("or4", 6, 2), ("nand2", 1, 2), ("nor2", 1, 2),
-    ("tie", 1, 1), ("tie", 2, 2),
+    ("nor4", 0, 1, "NOR4xp75_ASAP7_75t_SL"), ("nor4", 1, 1, "NOR4xp75_ASAP7_75t_SL"),
+    ("nor4", 2, 1, "NOR4xp75_ASAP7_75t_SL"), ("nand4", 0, 1, "NAND4xp75_ASAP7_75t_SL"),
+    ("nor4", 3, 2, "NOR4xp75_ASAP7_75t_SL"), ("nor4", 4, 2, "NOR4xp75_ASAP7_75t_SL"),
+    ("nand4", 1, 2, "NAND4xp75_ASAP7_75t_SL"), ("oai21", 0, 2, "OAI21xp5_ASAP7_75t_SL"),
+    ("ao22", 1, 2, "AO22x1_ASAP7_75t_SL"), ("tie", 1, 1, "TIELOx1" + SUFFIX), ("tie", 2, 2, "TIELOx1" + SUFFIX),
 ]
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*)")
@@ -52,10 +56,10 @@ def expected_cells(cluster, kind):
     cells = {}
     for index in range(BASE_SETS[kind]):
         for role in ROLES:
-            cells[f"spare_{cluster}_{role}_{index}"] = (role, index)
+            cells[f"spare_{cluster}_{role}_{index}"] = (role, index, MASTERS[role] + SUFFIX)
     if kind == "port":
-        for role, index, tie in PORT_EXTRA:
-            cells[f"spare_{cluster}_{role}_{index}"] = (role, tie)
+        for role, index, tie, master in PORT_EXTRA:
+            cells[f"spare_{cluster}_{role}_{index}"] = (role, tie, master)
     return cells
 
 
@@ -63,14 +67,15 @@ def master_sizes():
     platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     sizes = {}
     name = None
-    with open(platform / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef") as lef:
-        for line in lef:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-                name = None
+    for flavour in ("L", "SL"):
+        with open(platform / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
     return sizes
 
 
@@ -208,15 +213,15 @@ def main():
                 and not (len(nets[net]) == 1 and nets[net][0][0] in expected):
             failures.append(f"net {net} is neither a cluster's tie net nor a spare's open output")
     for name, info in spares.items():
-        if name in expected and info["master"] != MASTERS[expected[name][1]] + SUFFIX:
-            failures.append(f"{name} is {info['master']}, planned {MASTERS[expected[name][1]]}{SUFFIX}")
+        if name in expected and info["master"] != expected[name][3]:
+            failures.append(f"{name} is {info['master']}, planned {expected[name][3]}")
     for name in sorted(used - set(expected)):
         failures.append(f"{name} is listed as used but is no planned spare")
 
     # ------------------------------------------------------------------------
     # Connections
     # ------------------------------------------------------------------------
-    for name, (cluster, role, tie) in expected.items():
+    for name, (cluster, role, tie, _) in expected.items():
         if name not in spares or name in used:
             continue
         tie_net = f"spare_{cluster}_low_{tie}"
@@ -239,7 +244,7 @@ def main():
     # ------------------------------------------------------------------------
     # Clusters
     # ------------------------------------------------------------------------
-    print(f"{'cluster':8} {'kind':6} " + " ".join(f"{role:>5}" for role in ROLES)
+    print(f"{'cluster':8} {'kind':6} " + " ".join(f"{role:>5}" for role in ROLES + PORT_ROLES)
           + f" {'cells':>5} {'used':>4} {'offset_um':>9}  status")
     totals = {}
     centres = []
@@ -274,7 +279,7 @@ def main():
             if status == "ok":
                 centres.append(centre)
         cluster_used = sum(1 for name in present if name in used)
-        print(f"{cluster:8} {kind:6} " + " ".join(f"{counts[role]:>5}" for role in ROLES)
+        print(f"{cluster:8} {kind:6} " + " ".join(f"{counts[role]:>5}" for role in ROLES + PORT_ROLES)
               + f" {len(present):>5} {cluster_used:>4} {offset:>9.2f}  {status}")
         total = totals.setdefault(kind, Counter())
         total.update(counts)
@@ -282,13 +287,13 @@ def main():
         total["used"] += cluster_used
 
     print()
-    print(f"{'kind':6} {'clusters':>8} " + " ".join(f"{role:>5}" for role in ROLES) + f" {'cells':>5} {'used':>4}")
+    print(f"{'kind':6} {'clusters':>8} " + " ".join(f"{role:>5}" for role in ROLES + PORT_ROLES) + f" {'cells':>5} {'used':>4}")
     for kind, total in totals.items():
-        cells = sum(total[role] for role in ROLES)
-        print(f"{kind:6} {total['clusters']:>8} " + " ".join(f"{total[role]:>5}" for role in ROLES)
+        cells = sum(total[role] for role in ROLES + PORT_ROLES)
+        print(f"{kind:6} {total['clusters']:>8} " + " ".join(f"{total[role]:>5}" for role in ROLES + PORT_ROLES)
               + f" {cells:>5} {total['used']:>4}")
     print(f"{'all':6} {sum(t['clusters'] for t in totals.values()):>8} "
-          + " ".join(f"{sum(t[role] for t in totals.values()):>5}" for role in ROLES)
+          + " ".join(f"{sum(t[role] for t in totals.values()):>5}" for role in ROLES + PORT_ROLES)
           + f" {len(spares):>5} {len(used & set(spares)):>4}")
 
     # ------------------------------------------------------------------------
