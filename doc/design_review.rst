@@ -325,3 +325,112 @@ timing, power or equivalence step. Its findings are listed below.
        of ``clk``, which its model ignores, and every output is known after
        reset.
      - ``make fourstate``, the bench in four-state simulation
+
+5. Saturating event counters
+============================
+
+The metal-only change of section 18 of the specification was given one
+reading of its own, by a reader with no part in it. It covered the
+specification, the interface document's register sections and the RTL
+patch, and worked the clear at the start of a phase, each counter saturating
+alone, reads, reset, scan shift, the clock gate's enable and the gate-level
+plan cycle by cycle. The reading simulated the patched control unit against
+the frozen one, evaluated the counters' next state gate by gate on the
+routed top of release 1.1 with the planned spare gates connected by hand,
+and timed that top with the sign-off libraries, parasitics and constraints.
+It ran no layout, equivalence or sign-off step. Its findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-31
+     - The plan took its gates from spare cells that the routed top of
+       release 1.1 does not have. Every one of its logic cells drives a
+       load, and filler, decap and tap cells cannot be made into logic in
+       metal.
+     - serious
+     - Spare clusters are placed in the base of every level of release 1.2
+       (section 17), with six port clusters among the register port's
+       cells.
+     - ``make spare-check`` on every final layout, and sign-off's frozen
+       check of ``pme_top_metal`` (base layers)
+   * - DR-32
+     - The first rule moved only the event net's loads whose fan-out reached
+       that counter alone. In the routed top one inverter after each event
+       register feeds both the counter clock gate's enable and the low bits
+       of the increment, so the rule left those bits on the raw event.
+       CLIPPED at 0xFFFFFFFF and one more clipped particle then gave
+       0xFFFFFFF4, and OUTSIDE gave 0xFFFFFFFC.
+     - serious
+     - The rule is stated by function (section 18.2). Every pin of the
+       increment cone that takes the event, directly or through buffers and
+       inverters, moves to the new enable or its complement, and the shared
+       inverter stays on the clock gate's enable.
+     - sign-off's equivalence of ``pme_top_metal`` against the
+       resynthesized patched RTL, and "+test=counters" on the metal ECO's
+       netlist (``make metal-bench-gate``)
+   * - DR-33
+     - The plan called the counters' slack several times the added delay.
+       At SS the worst counter end of release 1.1 had 125.6 ps (CLIPPED bit
+       31), and four LVT levels of OR4, OR4, AO22 and inverter, with no wire,
+       left 36.5 ps. A trial of the change on a routed top missed setup by
+       43 ps.
+     - serious
+     - The port clusters' extra gates are SLVT NOR4, NAND4 and OAI21, which
+       form the detector in three levels, and the clusters stand beside the
+       counter flops. The change passes only if sign-off's setup and hold
+       checks of the changed top pass at SS and FF (section 18.2).
+     - sign-off's slack check of ``pme_top_metal`` in func and shift, and
+       ``make metal-flat``
+   * - DR-34
+     - Presets a few counts below 2^32 - 1 keep the upper bits at 1, so an
+       OR-tree input wired to the wrong bit passed the run. From 0xFFFEFFFE
+       such a netlist gave 0xFFFEFFFF three times where 0xFFFF0000 and
+       0xFFFF0001 were expected.
+     - minor
+     - The counters case presets each counter with a single 0 at every one
+       of the 32 bit positions, each followed by events that must carry
+       through it, and drives at least two events past every limit. An RTL
+       copy and a netlist with bit 15 wired in place of bit 16 now fail.
+     - "+test=counters" (``make metal-bench``, ``metal-bench-gate``)
+   * - DR-35
+     - The clear acts one edge after the start edge, because the start is
+       registered. A counter at 0xFFFFFFFF still reads so in the cycle after
+       the start, which the port cannot sample since it is acknowledging
+       the command, but a testbench preset in that cycle is lost.
+     - minor
+     - Section 18.1 says the counter reads 0 from the first read the port
+       can take after the start. The testbench presets after the clear edge.
+     - "+test=counters", which reads every preset back before its first
+       event
+   * - DR-36
+     - The patch widened a one-bit reduction inside a 32-bit cast, which
+       the simulator's lint reports three times. The value was right.
+     - note
+     - The one-bit term is formed with a logical AND before the cast.
+     - the testbench build of the patched copy
+   * - DR-37
+     - Section 18.3 relied on a model rule, a counters run and a
+       ``pme_top_metal`` configuration that did not exist yet.
+     - note
+     - Added as patches under ``eco/counters`` and as the sign-off
+       configuration ``pme_top_metal``.
+     - "+test=counters" fails on the frozen RTL (``make
+       metal-bench-frozen``) and on the release netlist (``make
+       metal-bench-release``)
+
+The reading found no fault in the clear against an event in the same cycle
+(the clear wins, also with the counters at 0xFFFFFFFE and 0xFFFFFFFF), in
+each counter saturating alone while the others count, in reads (a read at
+the saturating edge returns 0xFFFFFFFE and the next 0xFFFFFFFF), in reset
+(one reset edge clears a saturated counter, since reset opens the gate), in
+the clock gate's enable (unchanged and shared, and a saturated counter loads
+its own value), or in scan (chains, order and flops unchanged, and the
+added OR or NOR inputs on scan links only slow them).
