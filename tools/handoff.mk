@@ -1,7 +1,7 @@
 # ============================================================================
 # handoff.mk : hand-off views of every level and configuration
 # ============================================================================
-# Included by the root Makefile after flow.mk, top.mk and eco.mk, whose
+# Included by the root Makefile after flow.mk, top.mk, eco.mk and metal.mk, whose
 # router, folders and routed databases it uses.
 
 HANDOFF         ?= $(BUILD)/handoff
@@ -117,23 +117,24 @@ top_partition_views = $(HANDOFF)/$(1)/pme_slice_$(2).lib $(HANDOFF)/$(3)/pme_fro
 # GDS must match those that the configuration hands off, and the ECO top
 # must match the frozen one outside the slices.
 # $(1) configuration, $(2) slice configuration, $(3) front end configuration,
-# $(4) merged GDS, $(5) reference merge that must match outside the slices
+# $(4) merged GDS, $(5) reference merge that must match outside the slices,
+# $(6) routed top database, the frozen top's where empty
 define top_handoff
 $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manifest.txt \
-    $(TOP_DB) $(4) constraints/pme_top.sdc flow/handoff/top_views.tcl \
+    $(or $(6),$(TOP_DB)) $(4) constraints/pme_top.sdc flow/handoff/top_views.tcl \
     flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl flow/handoff/check_liberty.tcl \
     flow/handoff/pins.tcl flow/handoff/libraries.tcl flow/handoff/check_cell.py \
     flow/handoff/block_pins.tcl $(5)
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/work
-	$$(call handoff_block_pins,$(1),pme_slice,$(2))
-	$$(call handoff_block_pins,$(1),pme_front,$(3))
-	$$(call handoff_sdc,$(1),pme_top,$(TOP_DB),0,$(call top_partition_views,$(2),slow,$(3)))
+	$$(call handoff_block_pins,$(1),pme_slice,$(2),$(or $(6),$(TOP_DB)))
+	$$(call handoff_block_pins,$(1),pme_front,$(3),$(or $(6),$(TOP_DB)))
+	$$(call handoff_sdc,$(1),pme_top,$(or $(6),$(TOP_DB)),0,$(call top_partition_views,$(2),slow,$(3)))
 	grep -v '^set_driving_cell' $(HANDOFF)/$(1)/pme_top_func.sdc > $(HANDOFF)/$(1)/work/timing_view.sdc
 	! grep -q set_driving_cell $(HANDOFF)/$(1)/work/timing_view.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_NAME=pme_top HANDOFF_CORNER=$$$$corner HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) \
-	  HANDOFF_DB=$(abspath $(TOP_DB)) \
+	  HANDOFF_DB=$(abspath $(or $(6),$(TOP_DB))) \
 	  HANDOFF_VIEWS="$(abspath $(call top_partition_views,$(2),$$$$corner,$(3)))" \
 	  HANDOFF_TIMING_SDC=$(abspath $(HANDOFF)/$(1)/work/timing_view.sdc) \
 	  $(handoff_router) flow/handoff/top_views.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/views_$$$$corner.log); \
@@ -147,14 +148,15 @@ $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manif
 	  $(HANDOFF)/$(2)/pme_slice.gds pme_slice $(if $(5),--rest $(5))
 	python3 flow/handoff/check_cell.py $(HANDOFF)/$(1)/pme_top.gds \
 	  $(HANDOFF)/$(3)/pme_front.gds pme_front
-	$$(call handoff_finish,$(1),pme_top,$(TOP_DB),$(4) $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manifest.txt)
+	$$(call handoff_finish,$(1),pme_top,$(or $(6),$(TOP_DB)),$(4) $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manifest.txt)
 endef
 
 # The partition views handed off must have the outline and pins of the
 # masters that the top was laid out with.
-# $(1) top configuration, $(2) partition, $(3) partition configuration
+# $(1) top configuration, $(2) partition, $(3) partition configuration,
+# $(4) routed top database
 define handoff_block_pins
-	HANDOFF_DB=$(abspath $(TOP_DB)) HANDOFF_MASTER=$(2) HANDOFF_PINS=$(abspath $(HANDOFF)/$(1)/work/$(2)_pins_top.txt) \
+	HANDOFF_DB=$(abspath $(4)) HANDOFF_MASTER=$(2) HANDOFF_PINS=$(abspath $(HANDOFF)/$(1)/work/$(2)_pins_top.txt) \
 	  $(handoff_router) flow/handoff/block_pins.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/$(2)_pins_top.log)
 	HANDOFF_LEF=$(abspath $(HANDOFF)/$(3)/$(2).lef) HANDOFF_MASTER=$(2) \
 	  HANDOFF_PINS=$(abspath $(HANDOFF)/$(1)/work/$(2)_pins_view.txt) \
@@ -166,6 +168,12 @@ endef
 
 $(eval $(call top_handoff,pme_top,pme_slice,pme_front,$(TOP_GDS_MERGED),))
 $(eval $(call top_handoff,pme_top_eco,pme_slice_eco,pme_front,$(ECO_TOP_GDS),$(TOP_GDS_MERGED)))
+
+# The metal ECO's top carries the ECO slices. Its own layout differs from
+# the frozen top's, so its merge has no reference outside the partitions.
+METAL_TOP_DB  ?= $(METAL_RESULTS)/6_final.odb
+METAL_TOP_GDS ?= $(METAL_DIR)/final.gds
+$(eval $(call top_handoff,pme_top_metal,pme_slice_eco,pme_front,$(METAL_TOP_GDS),,$(METAL_TOP_DB)))
 
 # ----------------------------------------------------------------------------
 # Flat timing from the views handed off
@@ -202,6 +210,7 @@ endef
 
 $(eval $(call flat_handoff,pme_top,pme_slice,pme_front))
 $(eval $(call flat_handoff,pme_top_eco,pme_slice_eco,pme_front))
+$(eval $(call flat_handoff,pme_top_metal,pme_slice_eco,pme_front))
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -209,8 +218,8 @@ $(eval $(call flat_handoff,pme_top_eco,pme_slice_eco,pme_front))
 HANDOFF_FROZEN := pme_slice pme_front pme_top
 HANDOFF_ECO    := pme_slice_eco pme_top_eco
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-flat
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-flat
+handoff: handoff-frozen handoff-eco handoff-metal
 
 handoff-frozen: $(foreach configuration,$(HANDOFF_FROZEN),$(HANDOFF)/$(configuration)/manifest.txt)
 
@@ -220,12 +229,18 @@ handoff-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  $(foreach configuration,$(HANDOFF_ECO),$(HANDOFF)/$(configuration)/manifest.txt)
 
-# Flat timing of both top configurations, kept apart from the build of the
+# The metal top's layout comes from the metal-eco target, after the ECO
+# slice's
+handoff-metal: handoff-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) metal-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF)/pme_top_metal/manifest.txt
+
+# Flat timing of the top configurations, kept apart from the build of the
 # views, since a timing miss is an open item of the design and not a fault
 # of the views
 handoff-flat:
 	failed=0; \
-	for configuration in pme_top pme_top_eco; do \
+	for configuration in pme_top pme_top_eco pme_top_metal; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-flat-$$configuration || failed=1; \
 	done; \
 	test $$failed -eq 0
