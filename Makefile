@@ -20,6 +20,7 @@ include mk/eco.mk
 include mk/metal.mk
 include tools/metal_sim.mk
 include tools/eco.mk
+include tools/metal.mk
 include tools/handoff.mk
 
 .PHONY: help
@@ -36,6 +37,8 @@ help:
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
+	@echo "make metal-eco     saturating counters in metal on the routed top, from its spare cells"
+	@echo "make metal-flat    flat timing and clock check of the top with the metal ECO"
 	@echo "make metal-bench   testbench runs of the counter ECO's sources, counters included"
 	@echo "make metal-bench-gate  counters run on the metal ECO's netlist of the whole block"
 	@echo "make handoff       hand-off views of the frozen and ECO configurations"
