@@ -1082,37 +1082,43 @@ In the layout the change uses only the spare cells of the top's port clusters
 (section 17), their tie cells and metal. No cell is added, removed or moved.
 Each counter bit is held by a scan flop with only an inverted output, so the
 counter's complement is available at the flops. For each counter the patch
-builds the following from spare cells:
+builds the following from the port clusters' SLVT gates:
 
 ===========  =====  ==================================================
 Spare cell   Count  Function
 ===========  =====  ==================================================
-OR4x1        8      one per four bits, 1 when any of the four is 0
-OR4x1        2      one per 16 bits, 1 when any of the 16 is 0
+NOR4xp75     8      one per four bits, 1 when all four are 1
+NAND4xp75    2      one per 16 bits, 1 when any of the 16 is 0
+OAI21xp5     1      complement of event AND (either half not all ones)
 AO22x1       1      event AND (either half not all ones)
 ===========  =====  ==================================================
 
 Every input pin of the counter's increment cone that takes the registered
 event (``u_control.ev_particle_q`` and its siblings), directly or through
-buffers and inverters, is moved to the AO22 output or to its complement. An
-inverter or buffer that the increment cone shares with the counter clock
-gate's enable is left in place, and only its loads inside the cone are moved,
-so the enable still takes the raw event. The event register has only an
-inverted output, so the true event that the AO22 needs is taken from the
-existing inverter ahead of the enable, which gains a load. A spare inverter
-gives the complement where the cone takes it. The three counters together take
-30 OR4 gates, three AO22 gates and up to three inverters, and the pins that
-move are listed with the spares in the ECO's records.
+buffers and inverters, is moved to the AO22 output, or to the OAI21 output
+where it takes the event's complement. An inverter or buffer that the
+increment cone shares with the counter clock gate's enable is left in place,
+and only its loads inside the cone are moved, so the enable still takes the
+raw event. The event register has only an inverted output, so the true event
+that both gates need is taken from the existing inverter ahead of the enable,
+which gains two loads. The three counters together take 24 NOR4, six NAND4,
+three OAI21 and three AO22 gates. The spares taken and their functions are
+listed in ``eco/counters/spares_used.csv``, and the ECO stops if its choice
+differs from that list.
 
-The new logic adds four gate levels ahead of the increment, on paths that
+The new logic adds three gate levels ahead of the increment, on paths that
 start and end at the counter flops inside the top's own logic. In release 1.1
-the counters' worst setup slack at SS was 125.6 ps (CLIPPED), and the four
-levels in LVT take about 90 ps of it before any wire, so the spares that the
-patch uses must stand within a few tens of micrometres of the counter flops.
-No repair is possible in metal, so the change passes only if sign-off's setup
-and hold checks of the changed top pass at SS and FF. The changed nets are
-routed incrementally. The routing of other nets may move, but every cell, the
-fill and the partitions stay in place.
+the counters' worst setup slack at SS was 125.6 ps (CLIPPED). Four LVT levels
+(OR4, OR4, AO22 and an inverter) took about 90 ps of it before any wire, and a
+trial of that form on a routed top missed by 20 ps. The SLVT form of the table
+is faster by a level and by its cells. The NOR4 of each four bits is taken
+nearest its flops, the NAND4 halfway to the increment cone, and the OAI21 and
+AO22 nearest the pins they drive, and spares of a kind are then exchanged to
+shorten the longest wire from a flop through the new gates. No repair is
+possible in metal, so the change passes only if sign-off's setup and hold
+checks of the changed top pass at SS and FF. The changed nets are routed
+incrementally. The routing of other nets may move, but every cell, the fill
+and the partitions stay in place.
 
 18.3 Verification
 -----------------

@@ -182,7 +182,7 @@ foreach {counter event} $counters {
       [expr {$polarity ? "event" : "complement"}] $ends]
   }
 
-  # The AO22 takes the event from a net that keeps its driver
+  # The AO22 and the OAI21 take the event from a net that keeps its driver
   set event_net ""
   foreach entry $nets {
     lassign $entry net polarity
@@ -254,6 +254,10 @@ foreach inst [$block getInsts] {
   if {$cluster ni $port_clusters || $kind eq "tie" || ![is_free $inst]} {
     continue
   }
+  # The port clusters' own AO22 is the SLVT one, number 1
+  if {$kind eq "ao22" && $number ne "1"} {
+    continue
+  }
   dict lappend free $kind $inst
 }
 foreach kind [lsort [dict keys $free]] {
@@ -293,34 +297,41 @@ proc take_spare {kind point} {
 
 # Selection. The increment cone sits at one end of the counter's column of
 # flops, and every level of the new logic lies on the path from the far
-# flops to it. The AO22 and its inverter are taken nearest the pins they
-# drive, each OR4 of 16 bits halfway between its flops and the AO22, and
-# each OR4 of four bits nearest its flops, from what is left. Counters take
+# flops to it. The OAI21, which gives the held event's complement, and the
+# AO22, which gives the held event, are taken nearest the pins they drive,
+# each NAND4 of 16 bits halfway between its flops and those gates, and each
+# NOR4 of four bits nearest its flops, from what is left. Counters take
 # turns at each step, so that the last one is not left with the far spares.
 proc midpoint {first second} {
   return [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] [expr {([lindex $first 1] + [lindex $second 1]) / 2}]]
 }
 
 foreach {counter event} $counters {
-  set cone [centre [lsort -unique [lmap entry [dict get $plan $counter moved] {[lindex $entry 0] getInst}]]]
+  set moved [dict get $plan $counter moved]
   set event_net [dict get $plan $counter event_net]
   if {$event_net eq ""} {
     set inverter [take_spare inv [centre [list [dict get $plan $counter register]]]]
     dict set plan $counter event_inverter $inverter
     set event_net [list output $inverter]
   }
-  dict set plan $counter hold [take_spare ao22 $cone]
   dict set plan $counter event_source $event_net
-  if {[llength [lsearch -all -inline -index 1 [dict get $plan $counter moved] 0]] > 0} {
-    dict set plan $counter hold_complement [take_spare inv $cone]
+  set gates {}
+  foreach polarity {1 0} role {hold hold_complement} kind {ao22 oai21} {
+    set loads [lsearch -all -inline -index 1 $moved $polarity]
+    if {[llength $loads]} {
+      set gate [take_spare $kind [centre [lsort -unique [lmap entry $loads {[lindex $entry 0] getInst}]]]]
+      dict set plan $counter $role $gate
+      lappend gates $gate
+    }
   }
+  dict set plan $counter gates $gates
 }
 
 foreach half {0 1} {
   foreach {counter event} $counters {
     set members [lrange [dict get $plan $counter flops] [expr {16 * $half}] [expr {16 * $half + 15}]]
-    set target  [midpoint [centre $members] [centre [list [dict get $plan $counter hold]]]]
-    dict set plan $counter half$half [take_spare or4 $target]
+    set target  [midpoint [centre $members] [centre [dict get $plan $counter gates]]]
+    dict set plan $counter half$half [take_spare nand4 $target]
   }
 }
 
@@ -328,7 +339,7 @@ set quads [dict create]
 for {set group 0} {$group < 8} {incr group} {
   foreach {counter event} $counters {
     set members [lrange [dict get $plan $counter flops] [expr {4 * $group}] [expr {4 * $group + 3}]]
-    dict lappend quads $counter [take_spare or4 [centre $members]]
+    dict lappend quads $counter [take_spare nor4 [centre $members]]
   }
 }
 
@@ -353,7 +364,9 @@ foreach {counter event} $counters {
   }
   dict set roles "$counter half 0" [dict get $plan $counter half0]
   dict set roles "$counter half 1" [dict get $plan $counter half1]
-  dict set roles "$counter hold" [dict get $plan $counter hold]
+  if {[dict exists $plan $counter hold]} {
+    dict set roles "$counter hold" [dict get $plan $counter hold]
+  }
   if {[dict exists $plan $counter hold_complement]} {
     dict set roles "$counter complement" [dict get $plan $counter hold_complement]
   }
@@ -368,31 +381,36 @@ foreach inst [concat [dict values $roles] {*}[dict values $free]] {
   dict set places $inst [place_of $inst]
 }
 
-# Longest and total wire of every flop's path, for one choice of spares
+# Longest and total wire of every flop's path, for one choice of spares.
+# Each half's NAND4 feeds both final gates, and each final gate its loads.
 proc path_lengths {roles} {
   global counters plan places
   set longest 0
   set total 0
   foreach {counter event} $counters {
-    set hold  [dict get $places [dict get $roles "$counter hold"]]
-    set tail 0
-    foreach load [dict get $plan $counter loads1] {
-      set tail [expr {max($tail, [distance $hold $load])}]
-    }
-    if {[dict exists $roles "$counter complement"]} {
-      set inverter [dict get $places [dict get $roles "$counter complement"]]
-      foreach load [dict get $plan $counter loads0] {
-        set tail [expr {max($tail, [distance $hold $inverter] + [distance $inverter $load])}]
+    set tails {}
+    foreach role {hold complement} polarity {1 0} {
+      if {![dict exists $roles "$counter $role"]} {
+        continue
       }
+      set gate [dict get $places [dict get $roles "$counter $role"]]
+      set tail 0
+      foreach load [dict get $plan $counter loads$polarity] {
+        set tail [expr {max($tail, [distance $gate $load])}]
+      }
+      lappend tails [list $gate $tail]
     }
     set flops [dict get $plan $counter flop_places]
     for {set bit 0} {$bit < 32} {incr bit} {
       set group [dict get $places [dict get $roles "$counter group [expr {$bit / 4}]"]]
       set half  [dict get $places [dict get $roles "$counter half [expr {$bit / 16}]"]]
-      set length [expr {[distance [lindex $flops $bit] $group] + [distance $group $half] \
-        + [distance $half $hold] + $tail}]
-      set longest [expr {max($longest, $length)}]
-      incr total $length
+      set head  [expr {[distance [lindex $flops $bit] $group] + [distance $group $half]}]
+      foreach entry $tails {
+        lassign $entry gate tail
+        set length [expr {$head + [distance $half $gate] + $tail}]
+        set longest [expr {max($longest, $length)}]
+        incr total $length
+      }
     }
   }
   return [list $longest $total]
@@ -443,7 +461,9 @@ foreach {counter event} $counters {
   dict set quads $counter [lmap group {0 1 2 3 4 5 6 7} {dict get $roles "$counter group $group"}]
   dict set plan $counter half0 [dict get $roles "$counter half 0"]
   dict set plan $counter half1 [dict get $roles "$counter half 1"]
-  dict set plan $counter hold [dict get $roles "$counter hold"]
+  if {[dict exists $roles "$counter hold"]} {
+    dict set plan $counter hold [dict get $roles "$counter hold"]
+  }
   if {[dict exists $roles "$counter complement"]} {
     dict set plan $counter hold_complement [dict get $roles "$counter complement"]
   }
@@ -456,7 +476,7 @@ foreach {counter event} $counters {
   set groups [dict get $quads $counter]
   for {set group 0} {$group < 8} {incr group} {
     set members [lrange $flops [expr {4 * $group}] [expr {4 * $group + 3}]]
-    lappend used [list [lindex $groups $group] $counter "~&${counter}\[[expr {4 * $group + 3}]:[expr {4 * $group}]\]" \
+    lappend used [list [lindex $groups $group] $counter "&${counter}\[[expr {4 * $group + 3}]:[expr {4 * $group}]\]" \
       [lmap flop $members {[$flop findITerm QN] getNet}]]
   }
   foreach half {0 1} bits {15:0 31:16} {
@@ -467,13 +487,15 @@ foreach {counter event} $counters {
     lappend used [list [dict get $plan $counter event_inverter] $counter $event \
       [list [dict get $plan $counter complement]]]
   }
-  set hold      [dict get $plan $counter hold]
   set event_net [dict get $plan $counter event_source]
-  lappend used [list $hold $counter "$event & ~&$counter" [list $event_net [list output [dict get $plan $counter half0]] \
-    $event_net [list output [dict get $plan $counter half1]]]]
+  set halves [list [list output [dict get $plan $counter half0]] [list output [dict get $plan $counter half1]]]
+  if {[dict exists $plan $counter hold]} {
+    lappend used [list [dict get $plan $counter hold] $counter "$event & ~&$counter" \
+      [list $event_net [lindex $halves 0] $event_net [lindex $halves 1]]]
+  }
   if {[dict exists $plan $counter hold_complement]} {
     lappend used [list [dict get $plan $counter hold_complement] $counter "~($event & ~&$counter)" \
-      [list [list output $hold]]]
+      [list {*}$halves $event_net]]
   }
 }
 
@@ -571,10 +593,9 @@ foreach entry $used {
 
 # Increment cone onto the held event
 foreach {counter event} $counters {
-  set hold [spare_output [dict get $plan $counter hold]]
   foreach entry [dict get $plan $counter moved] {
     lassign $entry load polarity
-    set net [expr {$polarity ? $hold : [spare_output [dict get $plan $counter hold_complement]]}]
+    set net [spare_output [dict get $plan $counter [expr {$polarity ? "hold" : "hold_complement"}]]]
     $load disconnect
     $load connect $net
   }
