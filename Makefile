@@ -34,6 +34,7 @@ help:
 	@echo "make sram-clock-check  every SRAM clocked through its own gate"
 	@echo "make spare-check   spare clusters of every routed level and the ECO slice"
 	@echo "make spare-images  pictures of every level with its spare clusters"
+	@echo "make scan-wire     scan chain wire of every routed level"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
@@ -70,7 +71,7 @@ overview:
 # command then runs on each configuration in turn, one at a time, followed
 # by the project's own checks. Every step runs, and the target fails at the
 # end if any failed.
-SIGNOFF_CONFIGS := pme_slice pme_front pme_top pme_slice_eco pme_top_eco
+SIGNOFF_CONFIGS := pme_slice pme_front pme_top pme_slice_eco pme_top_eco pme_top_metal
 CORES_pme_slice := 4
 CORES_pme_front := 3
 CORES_pme_top   := 8
@@ -82,6 +83,7 @@ signoff:
 	$(MAKE) --no-print-directory views NUM_CORES=$(CORES_pme_slice)
 	$(MAKE) --no-print-directory place-pme_top final-pme_top NUM_CORES=$(CORES_pme_top)
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory metal-eco
 	failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || failed=1; \
@@ -89,6 +91,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-extract NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory eco-flat NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory metal-flat || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
 	$(MAKE) --no-print-directory spare-check || failed=1; \
@@ -97,6 +100,10 @@ signoff:
 	$(MAKE) --no-print-directory reset-start || failed=1; \
 	$(MAKE) --no-print-directory eco-bench || failed=1; \
 	$(MAKE) --no-print-directory eco-bench-frozen || failed=1; \
+	$(MAKE) --no-print-directory metal-bench || failed=1; \
+	$(MAKE) --no-print-directory metal-bench-frozen || failed=1; \
+	$(MAKE) --no-print-directory metal-bench-gate || failed=1; \
+	$(MAKE) --no-print-directory metal-bench-release || failed=1; \
 	test $$failed -eq 0
 
 # Each SRAM clock pin driven by its own gate, in the routed partitions and
@@ -107,9 +114,9 @@ sram-clock-check:
 	python3 scripts/check_sram_clocks.py pme_front build/pme_front/final.def
 	python3 scripts/check_sram_clocks.py pme_slice build/eco/final.def
 
-# Spare clusters in place, complete and unused, in the routed levels and the
-# ECO slice. The top's spares that a metal ECO takes are listed in its
-# used file.
+# Spare clusters in place, complete and unused, in the routed levels, the
+# ECO slice and the top with the metal ECO, whose spares are listed in its
+# used file
 SPARES_USED ?= eco/counters/spares_used.csv
 
 .PHONY: spare-check
@@ -118,6 +125,12 @@ spare-check:
 	python3 scripts/check_spares.py pme_front build/pme_front/final.def
 	python3 scripts/check_spares.py pme_top build/pme_top/final.def --used $(SPARES_USED)
 	python3 scripts/check_spares.py pme_slice build/eco/final.def
+	python3 scripts/check_spares.py pme_top build/metal/final.def --used $(SPARES_USED)
+
+# Scan chain wire of every routed level
+.PHONY: scan-wire
+scan-wire:
+	python3 scripts/scan_wire.py build/pme_slice/final.def build/pme_front/final.def build/pme_top/final.def
 
 # Pictures of every level with its spare clusters
 .PHONY: spare-images
