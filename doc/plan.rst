@@ -1091,6 +1091,7 @@ NOR4xp75     8      one per four bits, 1 when all four are 1
 NAND4xp75    2      one per 16 bits, 1 when any of the 16 is 0
 OAI21xp5     1      complement of event AND (either half not all ones)
 AO22x1       1      event AND (either half not all ones)
+INVx2        1      the event, from the register's inverted output
 ===========  =====  ==================================================
 
 Every input pin of the counter's increment cone that takes the registered
@@ -1099,10 +1100,11 @@ buffers and inverters, is moved to the AO22 output, or to the OAI21 output
 where it takes the event's complement. An inverter or buffer that the
 increment cone shares with the counter clock gate's enable is left in place,
 and only its loads inside the cone are moved, so the enable still takes the
-raw event. The event register has only an inverted output, so the true event
-that both gates need is taken from the existing inverter ahead of the enable,
-which gains two loads. The three counters together take 24 NOR4, six NAND4,
-three OAI21 and three AO22 gates. The spares taken and their functions are
+raw event. The event register has only an inverted output, so a spare
+inverter on it gives the true event that both gates need, and the inverter
+ahead of the enable keeps its own loads. Taken from that inverter instead, an
+RVT INVx1, the event lost 75 ps there. The three counters together take 24
+NOR4, six NAND4, three OAI21, three AO22 and three inverters. The spares taken and their functions are
 listed in ``eco/counters/spares_used.csv``, and the ECO stops if its choice
 differs from that list.
 

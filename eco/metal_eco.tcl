@@ -182,17 +182,8 @@ foreach {counter event} $counters {
       [expr {$polarity ? "event" : "complement"}] $ends]
   }
 
-  # The AO22 and the OAI21 take the event from a net that keeps its driver
-  set event_net ""
-  foreach entry $nets {
-    lassign $entry net polarity
-    if {$polarity} {
-      set event_net $net
-      break
-    }
-  }
   dict set plan $counter [dict create event $event register $register flops $flops \
-    moved $moved event_net $event_net complement [lindex $nets 0 0]]
+    moved $moved complement [lindex $nets 0 0]]
 }
 
 # ----------------------------------------------------------------------------
@@ -308,13 +299,12 @@ proc midpoint {first second} {
 
 foreach {counter event} $counters {
   set moved [dict get $plan $counter moved]
-  set event_net [dict get $plan $counter event_net]
-  if {$event_net eq ""} {
-    set inverter [take_spare inv [centre [list [dict get $plan $counter register]]]]
-    dict set plan $counter event_inverter $inverter
-    set event_net [list output $inverter]
-  }
-  dict set plan $counter event_source $event_net
+  # The event for the new gates comes from a spare inverter on the event
+  # register's output. Taken from the existing inverter ahead of the clock
+  # gate's enable, an RVT INVx1, it cost 75 ps there with the two new loads.
+  set inverter [take_spare inv [centre [list [dict get $plan $counter register]]]]
+  dict set plan $counter event_inverter $inverter
+  dict set plan $counter event_source [list output $inverter]
   set gates {}
   foreach polarity {1 0} role {hold hold_complement} kind {ao22 oai21} {
     set loads [lsearch -all -inline -index 1 $moved $polarity]
