@@ -64,7 +64,9 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # -skip_design: its slew repair buffered some 1,600 nets over the partitions
 # in every round (setup -113 to -159 ps), so every round was undone and a
 # 6 ps hold miss on a scan input stayed. The repair's own reading of setup
-# came out up to 10 ps above that of the final extraction, hence the margin.
+# came out up to 10 ps above that of the final extraction, and in release
+# 1.2's first build 12.6 ps above sign-off's on the inputs into the front
+# end, whose hold buffers the repair had added, hence the margin of 25 ps.
 # Once no end was padded past the margin, sign-off read the front end's
 # outputs into the top's registers 6 to 9 ps below the repair's reading, so
 # hold is repaired to 15 ps, up from 4, the margin of the tree step.
@@ -72,7 +74,7 @@ TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
-	echo 'repair_routed_timing -setup_margin 12 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 25 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
