@@ -38,7 +38,7 @@
   "bench": {
     "top": "pme_tb",
     "files": [
-      "build/metal/src/tb/pme_tb.sv"
+      "build/eco/src/tb/pme_tb.sv"
     ],
     "inc": [],
     "data": [
