@@ -127,10 +127,14 @@ spare-check:
 	python3 scripts/check_spares.py pme_slice build/eco/final.def
 	python3 scripts/check_spares.py pme_top build/metal/final.def --used $(SPARES_USED)
 
-# Scan chain wire of every routed level
+# Scan chain wire of every routed level, against 1.2 times that of release
+# 1.0 (10.691, 4.216 and 7.642 mm, runs/release_1_2.rst)
+SCAN_WIRE_LIMITS := --limit 12.829 --limit 5.059 --limit 9.170
+
 .PHONY: scan-wire
 scan-wire:
-	python3 scripts/scan_wire.py build/pme_slice/final.def build/pme_front/final.def build/pme_top/final.def
+	python3 scripts/scan_wire.py $(SCAN_WIRE_LIMITS) build/pme_slice/final.def build/pme_front/final.def \
+	  build/pme_top/final.def
 
 # Pictures of every level with its spare clusters
 .PHONY: spare-images

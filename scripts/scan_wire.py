@@ -234,10 +234,14 @@ def main():
     parser = argparse.ArgumentParser(description="Measure the scan chain wire of a placed or routed DEF.")
     parser.add_argument("defs", nargs="+", help="DEF files, such as build/pme_slice/final.def")
     parser.add_argument("--chains", action="store_true", help="print every chain")
+    parser.add_argument("--limit", type=float, action="append", default=[], metavar="MM",
+                        help="largest link wire of each DEF in turn, in mm")
     arguments = parser.parse_args()
+    if arguments.limit and len(arguments.limit) != len(arguments.defs):
+        parser.error("give one --limit for each DEF")
 
     failed = 0
-    for name in arguments.defs:
+    for position, name in enumerate(arguments.defs):
         path = Path(name)
         try:
             design = Design(path)
@@ -256,6 +260,11 @@ def main():
               f"{len(chains) - len(own)} through partitions")
         print(f"  link wire       {link:9.3f} mm")
         print(f"  with repeaters  {path_wire:9.3f} mm")
+        if arguments.limit:
+            limit = arguments.limit[position]
+            verdict = "PASS" if link <= limit else "FAIL"
+            print(f"{verdict} {path}: link wire {link:.3f} mm, limit {limit:.3f} mm")
+            failed |= link > limit
         if arguments.chains:
             for index, count, blocks, chain_link, chain_path in chains:
                 if chain_link is None:
