@@ -54,7 +54,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival ne "INF"} {
+  # Spare flops have their clock pin tied low, and read minus infinity
+  if {$arrival ni {"" INF -INF}} {
     lappend arrivals [list [get_full_name $pin] $arrival]
   }
 }
