@@ -124,8 +124,12 @@ scan_source = $(firstword $(wildcard build/$(1)/final.def build/$(1)/flow/result
 scan_blocks = $(if $(filter pme_top,$(1)),$(foreach level,$(HARDENED),--block $(SCAN_DIR)/$(level)/netlist.v))
 
 # The reset synchronizer resets asynchronously, and no scan flop of the kit
-# does, so it stays off the chains.
-SCAN_UNSCANNED_pme_top := 'u_reset_sync.*'
+# does, so it stays off the chains. Spare flops stay off them too, at every
+# level, until a fix takes one (specification, section 17.4).
+SCAN_SPARE_FLOPS        := '*spare_c*_flop_*'
+SCAN_UNSCANNED_pme_slice := $(SCAN_SPARE_FLOPS)
+SCAN_UNSCANNED_pme_front := $(SCAN_SPARE_FLOPS)
+SCAN_UNSCANNED_pme_top   := 'u_reset_sync.*' $(SCAN_SPARE_FLOPS)
 
 .PHONY: scan-shift
 scan-shift:
