@@ -121,11 +121,13 @@ SPARES_USED ?= eco/counters/spares_used.csv
 
 .PHONY: spare-check
 spare-check:
-	python3 scripts/check_spares.py pme_slice build/pme_slice/final.def
-	python3 scripts/check_spares.py pme_front build/pme_front/final.def
-	python3 scripts/check_spares.py pme_top build/pme_top/final.def --used $(SPARES_USED)
-	python3 scripts/check_spares.py pme_slice build/eco/final.def
-	python3 scripts/check_spares.py pme_top build/metal/final.def --used $(SPARES_USED)
+	failed=0; \
+	python3 scripts/check_spares.py pme_slice build/pme_slice/final.def || failed=1; \
+	python3 scripts/check_spares.py pme_front build/pme_front/final.def || failed=1; \
+	python3 scripts/check_spares.py pme_top build/pme_top/final.def --used $(SPARES_USED) || failed=1; \
+	python3 scripts/check_spares.py pme_slice build/eco/final.def || failed=1; \
+	python3 scripts/check_spares.py pme_top build/metal/final.def --used $(SPARES_USED) || failed=1; \
+	test $$failed -eq 0
 
 # Scan chain wire of every routed level, against 1.2 times that of release
 # 1.0 (10.691, 4.216 and 7.642 mm, runs/release_1_2.rst)
