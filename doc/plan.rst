@@ -675,31 +675,34 @@ SRAM pin may trail the mean by as much as a register may, half the window. The
 slew bound is the tree's own target. Sign-off checks clock slew at the typical
 corner on registers only, so the SRAM pins are held to it here.
 
-The trees of release 1.1 are compared with the budgets below, at the slow
-corner (SS), from its release run (``runs/release_1_1.rst``). The partitions'
+The trees of release 1.2 are compared with the budgets below, at the slow
+corner (SS), from its release run (``runs/release_1_2.rst``). The partitions'
 figures are those of their own sign-off, and the figures across both levels
 come from flat timing of the routed levels. The SRAM lead was read from the
-same flat timing. The earliest sink across both levels is an SRAM clock pin of
-a slice.
+same flat timing.
 
 =====================================  ==============  ========================
 Item                                   Budget          Built (SS)
 =====================================  ==============  ========================
-Slice, mean register clock             320 ps          270 ps
-Front end, mean register clock         320 ps          168 ps
-Skew inside the slice / front end      50 ps           45 / 30 ps
-SRAM lead, slice / front end           -25 to 40 ps    14 to 31 / 1 to 17 ps
-Insertion across both levels           600 ps          510 ps
-Skew across both levels                100 ps          74 ps
-Port registers from the level's mean   30 ps           18 ps
+Slice, mean register clock             320 ps          271 ps
+Front end, mean register clock         320 ps          175 ps
+Skew inside the slice / front end      50 ps           34 / 33 ps
+SRAM lead, slice / front end           -25 to 40 ps    -7 to 29 / 4 to 17 ps
+Slew at a clock pin                    60 ps           52 ps
+Insertion across both levels           600 ps          498 ps
+Skew across both levels                100 ps          67 ps
+Port registers from the level's mean   30 ps           11 ps
 =====================================  ==============  ========================
 
-At the fast corner insertion is 359 ps and skew 61 ps. In release 1.1 the
-front end's row buffer 0 had its clock gate 43 um from the macro's clock pin,
-which saw 62.9 ps of slew at SS. Buffer 0 stands against the north edge of the
-core, its clock pin is at the macro's north end, and the column beside the
-buffers has no rows, so the gate was legalized into the rows below the macro.
-Rows are now left above the stack, and the gate stands beside the pin.
+At the fast corner insertion is 362 ps, skew 57 ps, the SRAM lead -12 to
+21 ps and the worst clock slew 44 ps. The front end's register mean lies
+1.7 ps after the slices' at SS and 7.8 ps after it at FF. In release 1.1
+the front end's row buffer 0 had its clock gate 43 um from the macro's clock
+pin, which saw 62.9 ps of slew at SS. Buffer 0 stands against the north edge
+of the core, its clock pin is at the macro's north end, and the column beside
+the buffers has no rows, so the gate was legalized into the rows below the
+macro. Rows are now left above the stack, and the gate stands beside the pin
+(31.7 ps at SS).
 
 13. Power
 =========

@@ -96,3 +96,8 @@ eco-13,717f07f,pme_slice,eco,19.3,0.0,8.9,,0,4617.0,31071
 release-1.1,717f07f,pme_slice,signoff,21.6,0,7.3,,0,4596.0,30837
 release-1.1,717f07f,pme_front,signoff,15.2,0,9.2,,0,1188.3,8098
 release-1.1,717f07f,pme_top,signoff,25.9,0,7.1,0,0,2066.0,12377
+release-1.2,57d1219,pme_slice,signoff,21.1,0,4.9,,0,4632.8,31110
+release-1.2,57d1219,pme_front,signoff,34.8,0,5.4,,0,1219.5,8288
+release-1.2,57d1219,pme_top,signoff,13.0,0,9.4,1,0,2076.7,12447
+release-1.2,57d1219,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
+release-1.2,57d1219,pme_top,metal signoff,12.8,0,9.4,1,0,2076.7,12447

@@ -5,91 +5,111 @@ pme_front,bench_gather_cycles_per_particle,6
 pme_front,bench_gather_latency_cycles,21
 pme_front,bench_potential_cycles_per_beat,2
 pme_front,bench_weighting_lanes,2
-pme_front,cell_area_um2,1188.3
-pme_front,core_area_um2,5009.92
+pme_front,cell_area_um2,1219.54
+pme_front,core_area_um2,6111
 pme_front,die_area_um2,6694.83
 pme_front,excepted_endpoints,0
 pme_front,exceptions,2
-pme_front,hold_slack_ns,0.009194
+pme_front,hold_slack_ns,0.005393
 pme_front,period_ns,0.833
-pme_front,power_mw,11.3098
-pme_front,setup_slack_ns,0.015207
+pme_front,power_mw,11.5174
+pme_front,setup_slack_ns,0.034818
 pme_front,synth_cells,6634
 pme_front,timed_endpoints,6823
-pme_front,wire_length_um,95176.1
+pme_front,wire_length_um,94695.2
 pme_slice,bench_density_cycles_per_beat,1
 pme_slice,bench_deposit_cycles_per_particle,4
 pme_slice,bench_gather_cycles_per_particle,6
 pme_slice,bench_gather_latency_cycles,21
 pme_slice,bench_potential_cycles_per_beat,2
 pme_slice,bench_weighting_lanes,2
-pme_slice,cell_area_um2,4595.97
+pme_slice,cell_area_um2,4632.81
 pme_slice,core_area_um2,24834.8
 pme_slice,die_area_um2,25558.6
 pme_slice,excepted_endpoints,0
 pme_slice,exceptions,2
-pme_slice,hold_slack_ns,0.007289
+pme_slice,hold_slack_ns,0.004903
 pme_slice,period_ns,0.833
-pme_slice,power_mw,22.9592
-pme_slice,setup_slack_ns,0.02158
+pme_slice,power_mw,22.5091
+pme_slice,setup_slack_ns,0.021065
 pme_slice,synth_cells,27310
 pme_slice,timed_endpoints,19632
-pme_slice,wire_length_um,286435
+pme_slice,wire_length_um,285772
 pme_slice_eco,bench_density_cycles_per_beat,1
 pme_slice_eco,bench_deposit_cycles_per_particle,4
 pme_slice_eco,bench_gather_cycles_per_particle,6
 pme_slice_eco,bench_gather_latency_cycles,21
 pme_slice_eco,bench_potential_cycles_per_beat,2
 pme_slice_eco,bench_weighting_lanes,2
-pme_slice_eco,cell_area_um2,4616.96
+pme_slice_eco,cell_area_um2,4657.16
 pme_slice_eco,core_area_um2,24834.8
 pme_slice_eco,die_area_um2,25558.6
 pme_slice_eco,excepted_endpoints,0
 pme_slice_eco,exceptions,2
-pme_slice_eco,hold_slack_ns,0.008591
+pme_slice_eco,hold_slack_ns,0.004323
 pme_slice_eco,period_ns,0.833
-pme_slice_eco,power_mw,22.9889
-pme_slice_eco,setup_slack_ns,0.022382
+pme_slice_eco,power_mw,22.5504
+pme_slice_eco,setup_slack_ns,0.015475
 pme_slice_eco,synth_cells,27654
 pme_slice_eco,timed_endpoints,19632
-pme_slice_eco,wire_length_um,303537
+pme_slice_eco,wire_length_um,304095
 pme_top,bench_density_cycles_per_beat,1
 pme_top,bench_deposit_cycles_per_particle,4
 pme_top,bench_gather_cycles_per_particle,6
 pme_top,bench_gather_latency_cycles,21
 pme_top,bench_potential_cycles_per_beat,2
 pme_top,bench_weighting_lanes,2
-pme_top,cell_area_um2,2065.99
+pme_top,cell_area_um2,2076.69
 pme_top,core_area_um2,128939
 pme_top,die_area_um2,129073
 pme_top,excepted_endpoints,12
 pme_top,exceptions,4
 pme_top,gather_lane_cycles,12
-pme_top,hold_slack_ns,0.007082
+pme_top,hold_slack_ns,0.009375
 pme_top,max_delays_ns,0.4
 pme_top,period_ns,0.833
-pme_top,power_mw,106.009
-pme_top,setup_slack_ns,0.025944
+pme_top,power_mw,104.383
+pme_top,setup_slack_ns,0.013044
 pme_top,synth_cells,7212
 pme_top,timed_endpoints,16160
-pme_top,wire_length_um,374866
+pme_top,wire_length_um,373649
 pme_top_eco,bench_density_cycles_per_beat,1
 pme_top_eco,bench_deposit_cycles_per_particle,4
 pme_top_eco,bench_gather_cycles_per_particle,6
 pme_top_eco,bench_gather_latency_cycles,21
 pme_top_eco,bench_potential_cycles_per_beat,2
 pme_top_eco,bench_weighting_lanes,2
-pme_top_eco,cell_area_um2,2065.99
+pme_top_eco,cell_area_um2,2076.69
 pme_top_eco,core_area_um2,128939
 pme_top_eco,die_area_um2,129073
 pme_top_eco,excepted_endpoints,12
 pme_top_eco,exceptions,4
 pme_top_eco,gather_lane_cycles,12
-pme_top_eco,hold_slack_ns,0.007082
+pme_top_eco,hold_slack_ns,0.009375
 pme_top_eco,max_delays_ns,0.4
 pme_top_eco,period_ns,0.833
-pme_top_eco,power_mw,106.128
-pme_top_eco,setup_slack_ns,0.025944
+pme_top_eco,power_mw,104.548
+pme_top_eco,setup_slack_ns,0.013044
 pme_top_eco,synth_cells,7212
 pme_top_eco,timed_endpoints,16160
-pme_top_eco,wire_length_um,374866
+pme_top_eco,wire_length_um,373649
+pme_top_metal,bench_density_cycles_per_beat,1
+pme_top_metal,bench_deposit_cycles_per_particle,4
+pme_top_metal,bench_gather_cycles_per_particle,6
+pme_top_metal,bench_gather_latency_cycles,21
+pme_top_metal,bench_potential_cycles_per_beat,2
+pme_top_metal,bench_weighting_lanes,2
+pme_top_metal,cell_area_um2,2076.69
+pme_top_metal,core_area_um2,128939
+pme_top_metal,die_area_um2,129073
+pme_top_metal,excepted_endpoints,12
+pme_top_metal,exceptions,4
+pme_top_metal,gather_lane_cycles,12
+pme_top_metal,hold_slack_ns,0.009403
+pme_top_metal,max_delays_ns,0.4
+pme_top_metal,period_ns,0.833
+pme_top_metal,power_mw,104.548
+pme_top_metal,setup_slack_ns,0.012835
+pme_top_metal,synth_cells,7231
+pme_top_metal,timed_endpoints,16160
+pme_top_metal,wire_length_um,375443
