@@ -27,7 +27,10 @@ project's lock folder, so the lock check ran in every configuration. Its
 final DEFs of the slice, the front end, the top, the ECO slice and the metal
 top are byte-identical to those of the workspace build from which the
 figures below were first read. ``make handoff`` and ``make handoff-flat``
-were run on the same build after the run ended.
+were run on the same build after the run ended. Both passed: the views of
+all six configurations, ``pme_top_metal`` included, were built into
+``build/handoff`` and checked, and flat timing from the views passed in func
+and shift at SS and FF for every top configuration.
 
 An earlier run of commit ``3616516``, whose layouts are the same, stopped
 when the disk filled during the DRC of ``pme_top_eco``. It had given SIGNOFF
