@@ -20,25 +20,45 @@ one asynchronous reset, ``rst_n``, and one supply pair, ``VDD`` and ``VSS``.
 Its ports, handshakes and registers are specified in the Sussexite-PME
 interface document.
 
-Two configurations of the design are handed off. The frozen configuration is
-the design as signed off. The ECO configuration carries the late change of
-saturating accumulation (Sussexite-PME specification, section 16), applied
-as an ECO to the routed slice. It keeps the top's layout, and the ECO slice
-takes the place of the slice in all four instances.
+Three configurations of the design are handed off, in the six sets of views
+of section 9.1. The frozen configuration is the design as signed off. The
+ECO configuration carries the late change of saturating accumulation
+(Sussexite-PME specification, section 16), applied as an ECO to the routed
+slice. It keeps the top's layout, and the ECO slice takes the place of the
+slice in all four instances. The metal configuration (``pme_top_metal``) is
+the ECO configuration with a second late change, in which the event counters
+PARTICLES, CLIPPED and OUTSIDE hold at 0xFFFFFFFF instead of wrapping (the
+specification, section 18, and the interface document, section 5.1). That
+change is made in the top's metal layers alone, from spare cells already in
+its base layers (section 8), so the metal top's own cells, ports, pins and
+outline are those of the frozen top. The three configurations have the same
+ports, pin map and port budgets.
 
 Every figure below names the run that produced it. Unless a section says
-otherwise, the figures are those of release 1.1 and come from its release
-run (commit ``717f07f``, run record "Release 1.1"), which rebuilt every level
-to GDS from a clean checkout, made the saturation ECO on the routed slice
-and signed off all five configurations. Release 1.1 clocks every SRAM
-through a clock gate of its own and reorders the scan chains by clock leaf
-after the tree (the specification, sections 10 and 10.1), and keeps the
-interface of release 1.0. Sign-off figures are read from each
-configuration's report (``build/signoff/NAME/report.json``). Flat figures
-come from ``make flat-timing`` and the clock tree check on the routed
-databases of all three levels, and from ``make eco-flat`` for the ECO
-configuration. Figures of the views come from ``make handoff``, run on the
-release build after the run ended.
+otherwise, the figures are those of release 1.2 and come from its release
+run (commit ``57d1219``, run record "Release 1.2"), which rebuilt every
+level to GDS from a clean checkout, made the saturation ECO on the routed
+slice and the counter ECO in metal on the routed top, and signed off all six
+configurations. Every configuration gave SIGNOFF PASS, and flat timing and
+the clock tree check passed for all three top configurations. The run ended
+with exit status 2 after 70 minutes 40 seconds, because the spare check
+failed on the front end (section 8.1). Every other check of the project's
+own passed.
+
+Release 1.2 keeps the ports and pins of release 1.0. It adds clusters of
+spare cells to the base layers of every level (section 8), rebuilds the
+front end's clock branch (section 4.1), places the clock gate of the front
+end's row buffer 0 beside the macro's clock pin, and gives the SRAMs' clock
+lead a budget of its own and the clock slew at every sink a check (section
+4.2). Every scan chain is now ordered as a short path over its flops, so
+scan patterns must be generated from the release 1.2 netlists. The front
+end's timing repair keeps a setup margin of 30 ps. Sign-off figures are read
+from each configuration's report (``build/signoff/NAME/report.json``). Flat
+figures come from ``make flat-timing`` and the clock tree check on the
+routed databases of all three levels, from ``make eco-flat`` for the ECO
+configuration and from ``make metal-flat`` for the metal configuration.
+Figures of the views come from ``make handoff``, run on the release build
+after the run ended.
 
 2. Pin map
 ==========
@@ -50,10 +70,10 @@ Every signal pin of ``pme_top`` lies on the west, north or south edge, and
 none on the east edge. Pins on the west edge are on M4 (0.084 x 0.024 um)
 and pins on the north and south edges on M5 (0.024 x 0.084 um). Each pin is
 fixed at the place, layer and shape it had in release 1.0 (67588fc), so the
-map below holds for every later layout of the top and does not move with
-the placement. The pin groups are listed below with their span along the
-edge, measured from the south-west corner of the die (508.080 x 254.040 um)
-to the pin centres.
+map below holds for every later layout of the top, the metal top included,
+and does not move with the placement. The pin groups are listed below with
+their span along the edge, measured from the south-west corner of the die
+(508.080 x 254.040 um) to the pin centres.
 
 =====================  ======  =====  ====  =====================  ======  ==================
 Interface              Edge    Layer  Pins  Span along edge (um)   Pitch   Ports
@@ -83,7 +103,9 @@ generated by ``scripts/pin_map.py`` from the top's ``final.def`` and
 ``flow/pme_top/pins.tcl`` places every port from the map, fixed, before the
 pin placer runs, and stops if a port of the netlist is missing from the map
 or the die differs from it. ``make handoff`` writes the same map port by
-port to ``pme_top_pins.txt``.
+port to ``pme_top_pins.txt``. On the release build the floorplan check held
+all 498 pins of the top to the map, and the pin files of all three top
+configurations are identical to those of release 1.1.
 
 2.2 Partitions
 --------------
@@ -92,10 +114,11 @@ Each partition faces the top's channels with its pins. The slice has every
 signal pin on its north edge, which the top turns towards the central
 channel (the specification, section 14.1, gives the orientations). The front
 end has its particle pins on its west edge, beside the top's particle pins,
-its potential pins on its north edge and all others on its east edge,
-facing the west channel. The edges below are those of the partition in its
-own orientation, as ``make handoff`` wrote them to ``LEVEL_pins.txt`` on the
-release build. They are the same as in the layouts before the release.
+its potential pins on its north edge and all others on its east edge, facing
+the west channel. The edges below are those of the partition in its own
+orientation, as ``make handoff`` wrote them to ``LEVEL_pins.txt`` on the
+release build. They are identical to those of release 1.1, and the ECO
+slice's are the slice's.
 
 ============  =====================================  ======  =====  =======================
 Partition     Pins                                   Edge    Layer  Span along edge (um)
@@ -117,7 +140,7 @@ written by ``scripts/pin_map.py`` from each partition's release DEFs.
 layer or shape, on a pin missing from or added to a map, on a die outline
 that differs and on a changed order of pins along an edge. It checks the
 top's placed DEF, each partition's own placed DEF, and the partition views
-that the top was placed with.
+that the top was placed with. It passed at every level on the release build.
 
 3. Port budgets
 ===============
@@ -130,6 +153,7 @@ arrival at the registers of the level that owns the port. Every budget has a
 minimum of 0 ps, every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
 output is loaded with 10 fF. The budgets of the top are given below by
 interface, from ``constraints/pme_top.sdc`` and ``signoff/pme_top.toml``.
+They hold for all three top configurations.
 
 =====================  ===========  ============  ==================================
 Interface              ``func``     ``shift``     Ports
@@ -182,13 +206,18 @@ needs far less than the other ports.
 The clock enters at the south-west corner. The top's trunk runs north
 through the west channel to the central channel and east along it to the
 point where the corners of the four slices meet, where it branches to the
-four slice clock pins. One branch feeds the front end's clock pin on the
-middle of its east edge. Each partition builds its own tree below its clock
-pin. Every SRAM clock pin is driven by the SRAM's own clock gate, placed
-beside the macro and fed from the register tree two levels above its
-nearest leaf, so that the SRAMs are clocked a little ahead of their
-registers (the specification, sections 10.1 and 12). There is no separate
-macro tree.
+four slice clock pins and to the top's own tree. The front end's branch
+leaves the trunk one stage before that point and returns west along the
+central channel on trunk stages to the front end's clock pin on the middle
+of its east edge, where two delay buffers make up the rest. The return leg's
+wires keep more of their delay from SS to FF than delay buffers do, so the
+front end's registers follow the slices' across the corners. Each partition
+builds its own tree below its clock pin, the front end with the slice's
+buffers, clock gates and trunk rule. Every SRAM clock pin is driven by the
+SRAM's own clock gate, placed beside the macro and fed from the register
+tree two levels above its nearest leaf, so that the SRAMs are clocked a
+little ahead of their registers (the specification, sections 10.1 and 12).
+There is no separate macro tree.
 
 The budgets of insertion and skew are given in the specification, section
 12. The arrival at each partition's clock pin is given below in two
@@ -200,18 +229,19 @@ reading is the top's own report after global routing in the release run
 (``build/pme_top/grt_CORNER.txt``), with the ``BUFx4_ASAP7_75t_L`` of the
 constraints driving ``clk``, and it has no TT corner. The four slices lie
 within 0.3 ps of each other, and the latest is shown. The ECO top's views
-give the same arrivals as the frozen top's.
+give the same arrivals as the frozen top's, and the metal top's views lie
+within 0.1 ps of them.
 
 ================  ======  ===========  ===========  ============  ======
 Clock pin         Corner  Early,       Late,        Late,         Budget
                           views        views        global route
 ================  ======  ===========  ===========  ============  ======
-``u_slice*/clk``  SS      131.7 ps     167.8 ps     196.0 ps      230 ps
-``u_slice*/clk``  TT      114.5 ps     146.3 ps
-``u_slice*/clk``  FF      107.5 ps     137.8 ps     138.5 ps
-``u_front/clk``   SS      257.1 ps     301.0 ps     333.8 ps      230 ps
-``u_front/clk``   TT      199.2 ps     233.1 ps
-``u_front/clk``   FF      167.6 ps     196.4 ps     206.3 ps
+``u_slice*/clk``  SS      132.1 ps     169.4 ps     203.0 ps      230 ps
+``u_slice*/clk``  TT      114.8 ps     147.6 ps
+``u_slice*/clk``  FF      107.8 ps     138.9 ps     140.9 ps
+``u_front/clk``   SS      227.4 ps     280.6 ps     318.5 ps      230 ps
+``u_front/clk``   TT      192.8 ps     238.9 ps
+``u_front/clk``   FF      176.7 ps     220.2 ps     220.7 ps
 ================  ======  ===========  ===========  ============  ======
 
 The budget is the trunk's share of the 600 ps insertion, and each partition
@@ -229,43 +259,60 @@ levels. Figures marked "alone" come from each configuration's sign-off
 report. Figures marked "views" come from ``LEVEL_CORNER_clock.txt``, which
 ``make views`` writes beside each partition's views at a clock slew of 40 ps
 at the pin. The flat figures come from flat timing and the clock tree check
-of the frozen database, and are late arrivals over every flop and SRAM
-clock pin of the level. Flat timing has no TT corner.
+of the frozen database. They are late arrivals, and a level's mean and
+spread count its registers alone, while insertion, skew and slew count every
+flop and SRAM clock pin of the die. The SRAM lead is the time by which an
+SRAM clock pin is clocked ahead of the mean of its own partition's
+registers. Flat timing has no TT corner.
 
-===============================================  ======  =========  =========  =========
-Item                                             Budget  SS         TT         FF
-===============================================  ======  =========  =========  =========
-Slice, pin to mean register, alone               320 ps  270.4 ps   213.7 ps   184.4 ps
-Slice, pin to mean register, views               320 ps  249.4 ps   200.7 ps   175.3 ps
-ECO slice, pin to mean register, alone           320 ps  271.4 ps   214.5 ps   185.1 ps
-ECO slice, pin to mean register, views           320 ps  250.3 ps   201.4 ps   175.9 ps
-Front end, pin to mean register, alone           320 ps  168.2 ps   126.7 ps   104.5 ps
-Front end, pin to mean register, views           320 ps  144.3 ps   111.8 ps   94.3 ps
-Top's own registers, port to mean, alone                 442.9 ps   361.9 ps   321.8 ps
-Slices' registers, mean, latest slice, flat              467.5 ps              338.9 ps
-Front end's registers, mean, flat                        490.0 ps              311.0 ps
-Top's registers, mean, flat                              476.4 ps              343.6 ps
-Insertion across levels, flat                    600 ps  510.0 ps              358.7 ps
-Skew across levels, flat                         100 ps  73.8 ps               61.2 ps
-Top's port registers from its mean, flat         30 ps   -17.9 ps              -10.7 ps
-Top's mid-point mean from the die's, flat        10 ps   +6.3 ps               +5.6 ps
-===============================================  ======  =========  =========  =========
+===============================================  ============  ================  ================  ================
+Item                                             Budget        SS                TT                FF
+===============================================  ============  ================  ================  ================
+Slice, pin to mean register, alone               320 ps        270.8 ps          211.5 ps          180.4 ps
+Slice, pin to mean register, views               320 ps        251.5 ps          200.2 ps          173.0 ps
+ECO slice, pin to mean register, alone           320 ps        272.6 ps          212.9 ps          181.6 ps
+ECO slice, pin to mean register, views           320 ps        253.3 ps          201.5 ps          174.1 ps
+Front end, pin to mean register, alone           320 ps        174.8 ps          135.6 ps          115.1 ps
+Front end, pin to mean register, views           320 ps        150.3 ps          120.5 ps          104.9 ps
+Top's own registers, port to mean, alone                       438.7 ps          357.3 ps          316.6 ps
+Slices' registers, mean, latest slice, flat                    472.1 ps                            337.2 ps
+Front end's registers, mean, flat                              473.7 ps                            344.8 ps
+Top's registers, mean, flat                                    464.3 ps                            331.4 ps
+Insertion across levels, flat                    600 ps        498.4 ps                            362.2 ps
+Skew across levels, flat                         100 ps        66.8 ps                             56.6 ps
+Slice's registers, spread, flat                  50 ps         39.7 ps                             30.2 ps
+Front end's registers, spread, flat              50 ps         33.9 ps                             31.8 ps
+Slice's SRAM lead, flat                          -25 to 40 ps  -7.3 to 28.8 ps                     -11.9 to 20.5 ps
+Front end's SRAM lead, flat                      -25 to 40 ps  3.9 to 16.5 ps                      -5.4 to 6.8 ps
+Clock slew, worst pin, flat                      60 ps         51.7 ps                             44.3 ps
+Top's port registers from its mean, flat         30 ps         -10.8 ps                            -10.4 ps
+Top's mid-point mean from the die's, flat        10 ps         -5.3 ps                             -4.4 ps
+===============================================  ============  ================  ================  ================
 
-Sign-off of each configuration gives a skew of 45.1 ps inside the slice,
-43.4 ps inside the ECO slice and 30.3 ps inside the front end, against
-50 ps. Every flat item meets its budget at both corners. In flat timing the
-slice's own sinks spread over 57.7 ps at SS, since its SRAM clock pins are
-clocked ahead of its registers by design. The 50 ps of a partition holds
-for its registers alone. At SS the latest sink is a register of the front
-end's gradient unit (``u_front/u_gradient.buffer_q[0]``) and the earliest a
-density SRAM clock pin in bank 1 of ``u_slice3``. At FF the latest sink is
-a register in bank 1 of ``u_slice2`` and the earliest an SRAM clock pin of
-the front end's gradient row buffers. The last row compares the mean of the
-mid-points of early and late arrival over the top's registers (437.1 ps at
-SS) with that over every sink of the die (430.8 ps), since the port budgets
-count from the former alone and from the latter in flat timing. Flat timing
-of the ECO database (``make eco-flat``) gives an insertion of 510.0 ps and
-a skew of 72.9 ps at SS, and 358.4 ps and 60.9 ps at FF. Note that a partition measured alone has a buffer
+At FF the SRAM lead's budget is -25 to 28 ps, since the trees keep about 70%
+of their SS delay there. Sign-off of each configuration gives a skew of
+34.4 ps inside the slice, 35.4 ps inside the ECO slice and 32.8 ps inside
+the front end, against 50 ps. Every flat item meets its budget at both
+corners. With its SRAM clock pins the slice's sinks spread over 55.1 ps at
+SS, since those pins are clocked ahead of its registers by design. At SS the
+latest sink is a register in bank 1 of ``u_slice0``
+(``g_bank[1].u_bank.low_even_q``) and the earliest a register of the top
+(``u_force_write.slice_fw_data[34]``). At FF the latest sink is a register
+of the front end's gradient unit (``u_front/u_gradient.plus_y_q[49]``) and
+the earliest the same register of the top. The worst clock slew lies at a
+register of bank 1 of ``u_slice0`` at SS and at that register of the front
+end at FF. The front end's register mean lies 1.7 ps after the slices' at SS
+and 7.8 ps after them at FF.
+
+The last row compares the mean of the mid-points of early and late arrival
+over the top's registers (425.4 ps at SS) with that over every sink of the
+die (430.7 ps), since the port budgets count from the former alone and from
+the latter in flat timing. Flat timing of the ECO database
+(``make eco-flat``) gives an insertion of 500.0 ps and a skew of 68.4 ps at
+SS, and 362.2 ps and 56.6 ps at FF, and that of the metal database
+(``make metal-flat``) gives the same four figures. Both meet every budget of
+the table. The top's spare flops have no clock and are left out of every
+figure (section 8). Note that a partition measured alone has a buffer
 driving its clock pin, so its own figures leave out the effect of the
 trunk's slew at that pin.
 
@@ -309,25 +356,30 @@ static with ideal supplies at the pins. Every SRAM is clocked only in its
 access cycles (the specification, section 10.1), which took the SRAMs of a
 slice from 42.86 mW in release 1.0 to the figure below.
 
-========================  ==========  ==========  =====  ================  ==========================
-Level                     Power       SRAMs       Limit  Drop VDD / VSS    Run
-========================  ==========  ==========  =====  ================  ==========================
-``pme_slice``, each       22.96 mW    18.75 mW    1.0%   0.46% / 0.48%     slice sign-off
-``pme_front``             11.31 mW    9.21 mW     1.0%   0.22% / 0.21%     front end sign-off
-``pme_top``, own          2.86 mW                 1.5%   0.74% / 0.85%     top sign-off
-Whole block               106.01 mW               2.5%   1.20% / 1.33%     top sign-off, targets check
-``pme_slice_eco``, each   22.99 mW    18.75 mW    1.0%   0.46% / 0.48%     ECO slice sign-off
-``pme_top_eco``, own      2.86 mW                 1.5%   0.74% / 0.85%     ECO top sign-off
-Whole block, ECO          106.13 mW               2.5%                     ECO top sign-off
-========================  ==========  ==========  =====  ================  ==========================
+=========================  ==========  ==========  =====  ================  ==========================
+Level                      Power       SRAMs       Limit  Drop VDD / VSS    Run
+=========================  ==========  ==========  =====  ================  ==========================
+``pme_slice``, each        22.51 mW    18.75 mW    1.0%   0.37% / 0.31%     slice sign-off
+``pme_front``              11.52 mW    9.21 mW     1.0%   0.30% / 0.32%     front end sign-off
+``pme_top``, own           2.83 mW                 1.5%   0.81% / 0.87%     top sign-off
+Whole block                104.38 mW               2.5%   1.18% / 1.19%     top sign-off, targets check
+``pme_slice_eco``, each    22.55 mW    18.75 mW    1.0%   0.37% / 0.31%     ECO slice sign-off
+``pme_top_eco``, own       2.83 mW                 1.5%   0.81% / 0.87%     ECO top sign-off
+Whole block, ECO           104.55 mW               2.5%   not measured      ECO top sign-off
+``pme_top_metal``, own     2.83 mW                 1.5%   0.81% / 0.87%     metal top sign-off
+Whole block, metal         104.55 mW               2.5%   not measured      metal top sign-off
+=========================  ==========  ==========  =====  ================  ==========================
 
 The top's sign-off counts each partition at the power of its own sign-off,
-so the top's own power is its total less the partitions' (103.15 mW, and
-103.27 mW with the ECO slice). The whole block's drop is the top's drop
-added to the worse partition's, the slice's on both rails, as the targets
-check adds them. That check does not run on
-the ECO configuration, whose whole block drop is therefore not given. The
-top's worst drop lies over the front end, at ``u_front`` on both rails.
+so the top's own power is its total less the partitions' (101.55 mW, and
+101.72 mW with the ECO slice). The metal change adds no cell, and the metal
+top's power lies within 0.001 mW of the ECO top's. The whole block's drop is
+the top's drop added to the worse partition's, the slice's on VDD and the
+front end's on VSS, as the targets check adds them. That check runs on the
+frozen configuration alone, so the whole block's drop of the ECO and metal
+configurations was not measured. The top's worst drop on VDD lies at a
+buffer of its clock tree in the west channel (``clkbuf_leaf_6_clock_tap``),
+and on VSS over the front end, at ``u_front``.
 
 7. Layers
 =========
@@ -350,10 +402,96 @@ crosses them on M6 and M7 only, and reaches their supply through stacks from
 M8 onto their M5 straps. The top's abstract blocks M1 to M9 over the whole
 die, so a chip routes no wires over the block.
 
-8. Hand-off views
+8. Spare cells
+==============
+
+8.1 Clusters
+------------
+
+Every level carries clusters of spare cells in its base layers, so that a
+fix found after the base layers are made can be made in the metal layers
+alone (the specification, section 17). A cluster holds one or more base
+sets, each of an INVx2, a BUFx2, a NAND2x1, a NOR2x1, an OR4x1, an AO22x1,
+an XOR2x1, a scan flop (SDFHx1) and a TIELOx1, all LVT. The top has 26 plain
+clusters spread over its channels and six port clusters among the register
+port's control logic at the south end of the west channel. A port cluster
+also holds five NOR4xp75, two NAND4xp75 and one OAI21xp5 in SLVT, a second
+AO22x1 and two more ties. The clusters of the release layouts are given
+below, from the spare check of the release run. The reach is the distance
+from the farthest point of the level's rows to the nearest complete cluster,
+against a limit of 50 um.
+
+=============  ==========  ===========  ========  ===================
+Level          Clusters    Spare cells  Reach     Used in metal top
+=============  ==========  ===========  ========  ===================
+``pme_slice``  16          432          33.0 um   none
+``pme_front``  6           108          50.2 um   none
+``pme_top``    26 + 6      354          47.1 um   39
+=============  ==========  ===========  ========  ===================
+
+The whole design holds 4 x 432 + 108 + 354 = 2,190 spare cells. One point of
+the front end's rows, at (25.6, 240.7) um in the north-east corner of the
+partition, lies 50.2 um from the nearest cluster, 0.2 um beyond the reach,
+and the spare check fails on it. The point lies in the rows left above the
+row buffer stack in release 1.2, which were added after the clusters had
+been planned. This is an open item of the release, and a fix in that corner
+takes its spares from a cluster up to 50.2 um away. The spare check passed
+on the slice, the top, the ECO slice and the metal top. In the frozen top's
+final DEF the 39 spares that the metal change takes are tied like every
+other spare.
+
+8.2 Frozen and ECO configurations
+---------------------------------
+
+No spare is used in the frozen and ECO configurations. Every input of a
+spare is tied low by its cluster's tie cell, every output is left open, and
+every spare is fixed in place. The spares are in each level's netlist, GDS
+and parasitics, with instance names that begin with ``spare_c`` and the
+cluster's number (such as ``spare_c00_nor4_4``) and ties on nets such as
+``spare_c00_low_0``. A spare flop has its clock pin tied low and is on no
+scan chain, so it has no clock arrival in timing, the clock figures of
+section 4 leave it out, and the scan chains and their patterns do not
+include it. A fix that takes a spare flop must connect its clock to a nearby
+leaf of the tree in metal.
+
+8.3 Metal configuration
+-----------------------
+
+In ``pme_top_metal`` the counter change takes 39 spares of the top's port
+clusters, 24 NOR4xp75, 6 NAND4xp75, 3 OAI21xp5, 3 AO22x1 and 3 INVx2, and
+connects them in metal. No cell is added, removed or moved. The spares taken
+are listed in ``eco/counters/spares_used.csv``, and their count by cluster
+is given below, from the spare check of the metal top.
+
+=======  ====  =============================================  ==========
+Cluster  Used  Taken                                          Cells left
+=======  ====  =============================================  ==========
+c00      10    5 NOR4, 2 NAND4, 1 OAI21, 1 AO22, 1 inverter   10
+c01      0                                                    20
+c02      4     4 NOR4                                         16
+c03      10    5 NOR4, 2 NAND4, 1 OAI21, 1 AO22, 1 inverter   10
+c04      6     5 NOR4, 1 NAND4                                14
+c05      9     5 NOR4, 1 NAND4, 1 OAI21, 1 AO22, 1 inverter   11
+=======  ====  =============================================  ==========
+
+The top's 26 plain clusters and every spare of the partitions stay tied and
+unused in the metal configuration as well. Its sign-off holds its base
+layers, ports, pins, pin order and outline to those of the frozen top.
+
+The picture below (``doc/images/pme_top_spares.png``) shows the top with its
+partitions and SRAMs in dark grey, its own cells in pale blue, each
+cluster's centre in red and the 50 um reach of each cluster in orange. The
+port clusters are the group of red marks at the south end of the west
+channel. The pictures ``pme_slice_spares.png`` and ``pme_front_spares.png``
+beside it show the partitions in the same way.
+
+.. image:: images/pme_top_spares.png
+   :width: 600
+
+9. Hand-off views
 =================
 
-8.1 Contents
+9.1 Contents
 ------------
 
 The views of each configuration are written to ``build/handoff/NAME/``, and
@@ -369,6 +507,9 @@ Configuration        Cell         Built from                                    
 ``pme_slice_eco``    pme_slice    the ECO slice's routed database and views     none
 ``pme_top_eco``      pme_top      the top's routed database, and its GDS as     ``pme_slice_eco``,
                                   ``make eco`` merges it with the ECO slice     ``pme_front``
+``pme_top_metal``    pme_top      the metal top's routed database, and its GDS  ``pme_slice_eco``,
+                                  as ``make metal-eco`` merges it with the      ``pme_front``
+                                  ECO slice
 ===================  ===========  ============================================  ===================
 
 Each configuration holds the files below, named after its cell.
@@ -399,7 +540,7 @@ port delay refers to the register nearest the mean clock arrival, and are
 written out flat. Flat timing across the levels reads the top's netlist and
 parasitics with each partition's parasitics under its instance name.
 
-8.2 Checks
+9.2 Checks
 ----------
 
 The build of each configuration fails unless every check below passes. Each
@@ -427,14 +568,16 @@ Rest of the ECO top          outside the slices, the ECO top's GDS has   a copy 
                                                                          the rerouted front end
 ===========================  ==========================================  ============================================
 
-On the release build, ``make handoff`` passed every check of all five
-configurations. The check of the partitions in the top's GDS compares each
-partition's cell with the partition's GDS as written, repeated shapes
-included, since the top's merge restores those cells as they are. In
-release 1.0 it compared with a copy without the repeated shapes and failed
-on the slice.
+The metal top's metal layers differ from the frozen top's, so its GDS has no
+check against the frozen top outside the partitions. Its base layers are
+held to the frozen top's by its sign-off instead. On the release build,
+``make handoff`` passed every check of all six configurations. The check of
+the partitions in the top's GDS compares each partition's cell with the
+partition's GDS as written, repeated shapes included, since the top's merge
+restores those cells as they are. In release 1.0 it compared with a copy
+without the repeated shapes and failed on the slice.
 
-8.3 Liberty views
+9.3 Liberty views
 -----------------
 
 The worst path of each kind that the Liberty check found is given below. The
@@ -447,26 +590,31 @@ clock pin at SS. The figures come from ``make handoff`` on the release build.
 ================  ======  ==============  ===================  ===================================
 View              Corner  Setup at pin    Clock to output      Worst input / output
 ================  ======  ==============  ===================  ===================================
-pme_slice         SS      168.7 ps        404.5 ps             ``rst_n`` / ``dr_rdata[1]``
-pme_slice         TT      100.8 ps        308.2 ps             ``rst_n`` / ``scan_out[1]``
-pme_slice         FF      67.6 ps         263.6 ps             ``rst_n`` / ``scan_out[1]``
-pme_front         SS      255.5 ps        373.6 ps             ``rst_n`` / ``scan_out[2]``
-pme_front         TT      169.4 ps        275.7 ps             ``rst_n`` / ``scan_out[2]``
-pme_front         FF      124.7 ps        222.4 ps             ``rst_n`` / ``scan_out[2]``
-pme_top           SS      0.0 ps          753.4 ps             ``density_ready`` / ``scan_out[19]``
-pme_top           TT      -45.9 ps        566.4 ps             ``density_ready`` / ``scan_out[19]``
-pme_top           FF      -70.2 ps        475.1 ps             ``density_ready`` / ``scan_out[8]``
-pme_slice_eco     SS      168.3 ps        410.0 ps             ``rst_n`` / ``scan_out[3]``
-pme_slice_eco     TT      100.4 ps        313.2 ps             ``rst_n`` / ``scan_out[3]``
-pme_slice_eco     FF      60.8 ps         267.4 ps             ``rst_n`` / ``scan_out[1]``
-pme_top_eco       SS      0.0 ps          753.4 ps             ``density_ready`` / ``scan_out[19]``
-pme_top_eco       TT      -45.9 ps        566.4 ps             ``density_ready`` / ``scan_out[19]``
-pme_top_eco       FF      -70.2 ps        476.4 ps             ``density_ready`` / ``scan_out[8]``
+pme_slice         SS      172.8 ps        418.4 ps             ``rst_n`` / ``scan_out[2]``
+pme_slice         TT      102.5 ps        316.9 ps             ``rst_n`` / ``scan_out[2]``
+pme_slice         FF      63.4 ps         261.9 ps             ``rst_n`` / ``scan_out[2]``
+pme_front         SS      199.0 ps        335.6 ps             ``rst_n`` / ``fw_data[111]``
+pme_front         TT      132.7 ps        248.9 ps             ``rst_n`` / ``fw_data[111]``
+pme_front         FF      99.5 ps         206.1 ps             ``rst_n`` / ``fw_data[46]``
+pme_top           SS      -6.0 ps         747.7 ps             ``density_ready`` / ``scan_out[17]``
+pme_top           TT      -40.5 ps        577.5 ps             ``density_ready`` / ``scan_out[17]``
+pme_top           FF      -61.4 ps        490.6 ps             ``density_ready`` / ``scan_out[17]``
+pme_slice_eco     SS      172.8 ps        436.5 ps             ``rst_n`` / ``scan_out[1]``
+pme_slice_eco     TT      105.0 ps        324.7 ps             ``rst_n`` / ``scan_out[1]``
+pme_slice_eco     FF      64.6 ps         264.6 ps             ``rst_n`` / ``scan_out[3]``
+pme_top_eco       SS      -6.0 ps         747.7 ps             ``density_ready`` / ``scan_out[17]``
+pme_top_eco       TT      -40.5 ps        577.5 ps             ``density_ready`` / ``scan_out[17]``
+pme_top_eco       FF      -61.4 ps        490.6 ps             ``density_ready`` / ``scan_out[17]``
+pme_top_metal     SS      -6.0 ps         747.9 ps             ``density_ready`` / ``scan_out[17]``
+pme_top_metal     TT      -40.5 ps        577.7 ps             ``density_ready`` / ``scan_out[17]``
+pme_top_metal     FF      -61.4 ps        490.7 ps             ``density_ready`` / ``scan_out[17]``
 ================  ======  ==============  ===================  ===================================
 
 Some pins of each view have no timing arc, as listed below. They are the
 inputs held by case analysis or never read and the outputs that never
-change, which the levels' sign-off configurations list as such.
+change, which the levels' sign-off configurations list as such. The ECO
+views have the same pins without an arc as the frozen ones, and the metal
+top's view the same as the top's.
 
 ============  ================================================================  =====================
 View          Inputs without a check                                            Outputs without an arc
@@ -479,45 +627,54 @@ pme_top       ``scan_en``, ``particle_data`` bits [7:0], [39:32] and [71:64],   
               ``reg_wdata[31:5]``
 ============  ================================================================  =====================
 
-9. Flat timing
-==============
+10. Flat timing
+===============
 
 Flat timing links the netlists of all three levels and reads each level's
 extracted parasitics, with the top's constraints and the clock propagated.
 ``make flat-timing`` does so from the routed databases, ``make eco-flat``
 from the same databases with the ECO slice in all four instances, and
-``make handoff-flat`` from the netlists and parasitics of each top
-configuration's hand-off views. The worst slack of the release run by mode
-and corner is given below. No mode or corner of the frozen configuration
+``make metal-flat`` from the metal top's database with the ECO slice and the
+front end. ``make handoff-flat`` does so from the netlists and parasitics of
+each top configuration's hand-off views. The worst slack of the release run
+by mode and corner is given below. No mode or corner of any configuration
 has a negative slack.
 
 ==============  ======  ======  ==========  ==========  ======================
 Configuration   Mode    Corner  Setup       Hold        Run
 ==============  ======  ======  ==========  ==========  ======================
-frozen          func    SS      +11.4 ps    +26.1 ps    ``make flat-timing``
-frozen          func    FF      +170.0 ps   +8.7 ps     ``make flat-timing``
-frozen          shift   SS      +315.3 ps   +26.1 ps    ``make flat-timing``
-frozen          shift   FF      +360.9 ps   +8.7 ps     ``make flat-timing``
-ECO             func    SS      +11.4 ps    +28.7 ps    ``make eco-flat``
-ECO             func    FF      +168.4 ps   +8.9 ps     ``make eco-flat``
-ECO             shift   SS      +315.3 ps   +28.7 ps    ``make eco-flat``
-ECO             shift   FF      +360.9 ps   +8.9 ps     ``make eco-flat``
+frozen          func    SS      +14.7 ps    +29.9 ps    ``make flat-timing``
+frozen          func    FF      +170.2 ps   +6.7 ps     ``make flat-timing``
+frozen          shift   SS      +317.9 ps   +29.9 ps    ``make flat-timing``
+frozen          shift   FF      +361.4 ps   +6.7 ps     ``make flat-timing``
+ECO             func    SS      +7.3 ps     +29.9 ps    ``make eco-flat``
+ECO             func    FF      +169.1 ps   +5.1 ps     ``make eco-flat``
+ECO             shift   SS      +317.9 ps   +29.9 ps    ``make eco-flat``
+ECO             shift   FF      +361.4 ps   +5.1 ps     ``make eco-flat``
+metal           func    SS      +7.3 ps     +29.9 ps    ``make metal-flat``
+metal           func    FF      +169.1 ps   +5.1 ps     ``make metal-flat``
+metal           shift   SS      +317.9 ps   +29.9 ps    ``make metal-flat``
+metal           shift   FF      +361.4 ps   +5.1 ps     ``make metal-flat``
 ==============  ======  ======  ==========  ==========  ======================
 
-The worst setup path at SS lies inside the front end's gradient unit, from
-``u_gradient.minus_x_q[0]`` into ``u_gradient.delta_q[0][0][15]``. The
-worst hold path at FF is a scan link inside bank 3 of a slice, from
-``upper_q[53]`` into the scan input of ``upper_q[24]``, alike in
-``u_slice0``, ``u_slice2`` and ``u_slice3``. The worst hold at SS runs
-from the ``potential_data[62]`` port into ``u_gradient.beat_q[62]`` of the
-front end. The worst setup in ``shift`` is the reset pin's bound to the
-synchronizer. The worst setup path at SS and the worst hold path at FF of the ECO
-configuration are the same as those of the frozen one.
-``make handoff-flat``, which links the netlists and parasitics of the
-hand-off views instead of the routed databases, gave the same worst slack
-in every mode and corner for both configurations on the release build.
+The worst setup path at SS of the frozen configuration lies inside lane 0 of
+a slice, from ``g_lane[0].u_lane.operand_b[0][2]`` into
+``g_lane[0].u_lane.partial_low_q[0][8]``, alike in ``u_slice0``,
+``u_slice2`` and ``u_slice3``. In the ECO and metal configurations it lies
+inside bank 3 of the ECO slice, from ``g_bank[3].u_bank.partial_high_q[0]``
+into ``g_bank[3].u_bank.former_q[25]``. The worst hold path at FF of every
+configuration is a scan link inside a slice, from ``part_force[61]`` into
+the scan input of ``write_data_q[109]``. The worst hold at SS is a scan link
+inside the front end's gradient unit, from ``u_gradient.delta_q[0][1][3]``
+into the scan input of ``u_gradient.minus_y_q[3]``. The worst setup in
+``shift`` is the reset pin's bound to the synchronizer. On the metal top's
+own extraction (``build/metal/routed_CORNER.txt``), the counters' paths
+through the spare cells keep +22.9 ps of setup at SS and +56.2 ps of hold at
+FF. ``make handoff-flat``, which links the netlists and parasitics of the
+hand-off views instead of the routed databases, gave the same worst slack in
+every mode and corner for all three configurations on the release build.
 
-10. Rebuilding the views
+11. Rebuilding the views
 ========================
 
 The views are rebuilt from the routed databases by the make targets below.
@@ -533,19 +690,26 @@ Target                                              Result
 ``make final-pme_top``                              routed top and its GDS merged with the partitions
 ``make eco``                                        the ECO slice, routed, with its views, and the
                                                     top's GDS merged with it
+``make metal-eco``                                  the metal top, from the routed top and the ECO
+                                                    slice, and its GDS merged with the partitions
 ``make handoff-frozen``                             ``build/handoff/`` for the three frozen levels
 ``make handoff-eco``                                ``make eco``, then ``pme_slice_eco`` and
                                                     ``pme_top_eco``
-``make handoff``                                    both of the above
-``make handoff-flat``                               flat timing of both top configurations from
-                                                    their views
+``make handoff-metal``                              ``make handoff-eco`` and ``make metal-eco``,
+                                                    then ``pme_top_metal``
+``make handoff``                                    all three of the above
+``make handoff-flat``                               flat timing of the three top configurations
+                                                    from their views
 ``make flat-extract flat-timing``                   flat timing of the three routed levels
-``make clock-tree-check``                           insertion and skew across levels
+``make clock-tree-check``                           insertion, skew, SRAM lead and slew across levels
+``make eco-flat``, ``make metal-flat``              flat timing and the clock tree check of the ECO
+                                                    and metal configurations
 ==================================================  ================================================
 
 Every hand-off session runs from the routed databases under
-``build/NAME/flow/results/asap7/NAME/base/``, and writes its logs under
-``build/handoff/NAME/work/``. The partitions' views are copied from what
-``make views`` wrote, and the constraints, the checks and the top's own views
-are written afresh. The synthesis, layout and simulation tools that run each
-step are listed in ``tools/README.rst``.
+``build/NAME/flow/results/asap7/NAME/base/``, or ``build/metal/flow/`` for
+the metal top, and writes its logs under ``build/handoff/NAME/work/``. The
+partitions' views are copied from what ``make views`` and ``make eco``
+wrote, and the constraints, the checks and the top's own views are written
+afresh. The synthesis, layout and simulation tools that run each step are
+listed in ``tools/README.rst``.
