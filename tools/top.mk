@@ -214,6 +214,49 @@ targets-check:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Spare plan against every level's floorplan
+# ----------------------------------------------------------------------------
+# Each level's cluster table is held to the rows of its own floorplan before
+# anything is placed, so that a table left behind by a change of the rows
+# fails in minutes. The partitions' floorplans are those that their layout
+# goes on from. The top's floorplan is made in a folder of its own, from
+# views of the partitions' floorplans, whose outlines and halos set its rows
+# as the final views do.
+PLAN_DIR       := $(abspath $(BUILD)/spare_plan)
+PLAN_VIEWS     := $(PLAN_DIR)/views
+PLAN_TOP_WORK  := $(PLAN_DIR)/pme_top_flow
+PLAN_TOP_FLOOR := $(call results_in,$(PLAN_TOP_WORK),pme_top)/2_floorplan.odb
+
+# $(1) level, $(2) work folder, $(3) netlist, $(4) flow settings
+define floorplan_def
+	mkdir -p $(PLAN_DIR)
+	$(call orfs_for,$(1),$(2),$(3)) $(4) DEF_OUT=$(PLAN_DIR)/$(1)_floorplan.def \
+	  RUN_SCRIPT=$(CURDIR)/flow/floorplan_def.tcl RUN_LOG_NAME_STEM=2_spare_plan run \
+	  > $(PLAN_DIR)/$(1)_def.log 2>&1 || (tail -20 $(PLAN_DIR)/$(1)_def.log; exit 1)
+	python3 scripts/check_spares.py $(1) $(PLAN_DIR)/$(1)_floorplan.def --plan
+endef
+
+.PHONY: spare-plan spare-plan-pme_slice spare-plan-pme_front spare-plan-pme_top
+spare-plan: spare-plan-pme_slice spare-plan-pme_front spare-plan-pme_top
+
+spare-plan-pme_slice spare-plan-pme_front: spare-plan-%: $(BUILD)/%/synth.v
+	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call stage_of,$*,2_floorplan.odb) $(call stage_of,$*,2_floorplan.sdc))
+	$(call floorplan_def,$*,$(call flow_work,$*),$(abspath $<),)
+
+spare-plan-pme_top: $(BUILD)/pme_top/synth.v spare-plan-pme_slice spare-plan-pme_front
+	rm -rf $(PLAN_VIEWS) $(PLAN_TOP_WORK)
+	for level in $(HARDENED); do for corner in slow fast; do \
+	  mkdir -p $(PLAN_VIEWS)/$$level; \
+	  LEVEL=$$level VIEW_CORNER=$$corner VIEW_DIR=$(PLAN_VIEWS)/$$level \
+	  LEVEL_DB=$(call results_in,$(abspath $(BUILD))/$$level/flow,$$level)/2_floorplan.odb \
+	  LEVEL_SDC=$(abspath constraints)/$$level.sdc PME_MODE=func PME_TIMING_VIEW=1 PROJECT_ROOT=$(CURDIR) \
+	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/pme_top/abstract.tcl \
+	    > $(PLAN_VIEWS)/$$level/views_$$corner.log 2>&1 < /dev/null || (tail -20 $(PLAN_VIEWS)/$$level/views_$$corner.log; exit 1); \
+	done; done
+	$(call orfs_run,pme_top,$(PLAN_TOP_WORK),$(TOP_NETLIST),PARTITION_VIEWS=$(PLAN_VIEWS) $(PLAN_TOP_FLOOR) $(PLAN_TOP_FLOOR:.odb=.sdc))
+	$(call floorplan_def,pme_top,$(PLAN_TOP_WORK),$(TOP_NETLIST),PARTITION_VIEWS=$(PLAN_VIEWS))
+
+# ----------------------------------------------------------------------------
 # Floorplan check of every level
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan
