@@ -78,6 +78,9 @@ CORES_pme_top   := 8
 
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory spare-plan-pme_slice NUM_CORES=$(CORES_pme_slice)
+	$(MAKE) --no-print-directory spare-plan-pme_front NUM_CORES=$(CORES_pme_front)
+	$(MAKE) --no-print-directory spare-plan-pme_top NUM_CORES=$(CORES_pme_top)
 	$(MAKE) --no-print-directory place-pme_slice route-pme_slice NUM_CORES=$(CORES_pme_slice)
 	$(MAKE) --no-print-directory place-pme_front route-pme_front NUM_CORES=$(CORES_pme_front)
 	$(MAKE) --no-print-directory views NUM_CORES=$(CORES_pme_slice)
@@ -95,6 +98,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
 	$(MAKE) --no-print-directory spare-check || failed=1; \
+	$(MAKE) --no-print-directory scan-wire || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory reset-start || failed=1; \
@@ -154,6 +158,10 @@ spare-images:
 # global placement with its equivalence proof, the early sign-off of every
 # level, and the floorplan and scan check.
 
+# The plan check is seen to fail on release 1.2's front end table, which was
+# planned before the rows above the row buffer stack were added.
+STALE_SPARE_TABLE := tests/spares/pme_front_1_2.csv
+
 .PHONY: ci ci-function ci-early ci-floorplan
 ci:
 	$(MAKE) --no-print-directory ci-function
@@ -173,3 +181,7 @@ ci-early: synth-pme_front synth-pme_top
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py pme_slice --def pme_slice=$(CI_WORK)/placed.def
+	$(MAKE) --no-print-directory spare-plan NUM_CORES=8 SYNTH_THREADS=8
+	python3 scripts/check_spares.py pme_front build/spare_plan/pme_front_floorplan.def --plan \
+	  --table $(STALE_SPARE_TABLE) > build/spare_plan/stale_table.txt; test $$? -eq 1
+	grep -E '^FAIL a row point .* 50.2 um' build/spare_plan/stale_table.txt

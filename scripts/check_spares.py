@@ -17,6 +17,10 @@ ROOT = Path(__file__).resolve().parent.parent
 
 REACH_UM = 50.0
 TOLERANCE_UM = 3.0
+
+# A plan keeps 2.5 um in hand for legalization. The largest move of a
+# cluster from its planned place was 0.81 um in release 1.2.
+PLAN_REACH_UM = 47.5
 SUFFIX = "_ASAP7_75t_L"
 ROLES = ("inv", "buf", "nand2", "nor2", "or4", "ao22", "xor2", "flop", "tie")
 PORT_ROLES = ("nor4", "nand4", "oai21")
@@ -171,18 +175,53 @@ def read_used(path):
     return used
 
 
+# ----------------------------------------------------------------------------
+# Plan against a floorplan
+# ----------------------------------------------------------------------------
+def check_plan(level, table_path, plan, rows):
+    failures = []
+    if not rows:
+        failures.append("the DEF has no rows")
+    if not plan:
+        failures.append(f"{table_path} plans no cluster")
+    for row in plan:
+        x, y = float(row["x_um"]), float(row["y_um"])
+        gap = min((math.hypot(max(x0 - x, 0.0, x - x1), max(low - y, 0.0, y - low - 0.27)) for x0, low, x1 in rows),
+                  default=math.inf)
+        if gap > TOLERANCE_UM:
+            failures.append(f"cluster {row['cluster']} at ({x:.1f}, {y:.1f}) lies {gap:.1f} um from the nearest row")
+    centres = [(float(row["x_um"]), float(row["y_um"])) for row in plan]
+    distance, point = farthest_point(rows, centres) if rows and centres else (math.inf, None)
+    where = f" at ({point[0]:.1f}, {point[1]:.1f})" if point else ""
+    print(f"plan: {len(plan)} clusters of {table_path.name}, farthest row point {distance:.1f} um "
+          f"from a planned centre{where}, limit {PLAN_REACH_UM} um")
+    if distance > PLAN_REACH_UM:
+        failures.append(f"a row point{where} is {distance:.1f} um from the nearest planned centre")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"FAIL: {level} spare plan, {len(failures)} problems")
+        return 1
+    print(f"PASS: {level} spare plan")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", help="level name, such as pme_slice")
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("--used", help="CSV of spare instances used by an ECO (absent file: none used)")
     parser.add_argument("--table", help="planned clusters (default flow/LEVEL/spares.csv)")
+    parser.add_argument("--plan", action="store_true",
+                        help="hold the table's centres to the rows of a floorplan DEF, before any cell is placed")
     arguments = parser.parse_args()
 
     table_path = Path(arguments.table or ROOT / "flow" / arguments.level / "spares.csv")
     with open(table_path) as handle:
         plan = [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
     rows, spares, nets = read_def(arguments.def_path)
+    if arguments.plan:
+        return check_plan(arguments.level, table_path, plan, rows)
     used = read_used(arguments.used)
     sizes = master_sizes()
     failures = []

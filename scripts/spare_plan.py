@@ -18,19 +18,25 @@ ROOT = Path(__file__).resolve().parent.parent
 # Clusters of each kind, per level
 PLANS = {
     "pme_slice": [("slice", 16)],
-    "pme_front": [("front", 6)],
+    "pme_front": [("front", 7)],
     "pme_top":   [("port", 6), ("top", 26)],
 }
 
 REACH_UM = 50.0
+# A legalized cluster stood at most 0.81 um from its planned place in release
+# 1.2, so the plan keeps 2.5 um in hand for legalization
+PLAN_REACH_UM = 47.5
 PORT_PREFIX = "u_control."
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 
 # Room kept around a centre, in um. The top's clusters are small, and its
-# edge channels are 6 um wide.
-ROOM = {"slice": (4.0, 1.2), "front": (4.0, 1.2), "top": (2.0, 1.0), "port": (2.0, 1.0)}
+# edge channels are 6 um wide. A front end cluster fills four or five rows
+# (1.08 to 1.35 um), and in release 1.3 its room was cut from 1.2 to 0.7 um
+# above and below the centre, so that clusters reach the rows under the top
+# SRAM's halo, nearest the rows above it.
+ROOM = {"slice": (4.0, 1.2), "front": (4.0, 0.7), "top": (2.0, 1.0), "port": (2.0, 1.0)}
 
 
 # ----------------------------------------------------------------------------
@@ -184,13 +190,17 @@ def spread(points, fixed, count, rounds=40):
 # Each centre moves to the point of least logic nearby that has room for
 # its cells. A mean of a bent channel can fall on a partition, so the search
 # widens until it finds room.
-def settle(centres, kinds, points, cells, spans, row_height, start, reach=6.0):
+# A centre whose points would then lie beyond the plan's reach stays nearer
+# its mean.
+def settle(centres, kinds, points, cells, spans, row_height, start, reach=6.0, served=None):
     settled = centres.copy()
+    owner = nearest(served, centres)[0] if served is not None else None
     for index in range(start, len(centres)):
         best = None
         search = reach
+        own = served[owner == index] if served is not None else None
         while best is None and search < 200.0:
-            best = least_logic(centres[index], ROOM[kinds[index]], points, cells, spans, row_height, search)
+            best = least_logic(centres[index], ROOM[kinds[index]], points, cells, spans, row_height, search, own)
             search *= 2
         if best is None:
             sys.exit(f"no room for a cluster near ({centres[index][0]:.1f}, {centres[index][1]:.1f})")
@@ -198,11 +208,13 @@ def settle(centres, kinds, points, cells, spans, row_height, start, reach=6.0):
     return settled
 
 
-def least_logic(centre, room, points, cells, spans, row_height, reach):
+def least_logic(centre, room, points, cells, spans, row_height, reach, own=None):
     near = points[np.hypot(*(points - centre).T) <= reach]
     best = None
     for x, y in near:
         if not has_room(spans, row_height, x, y, room):
+            continue
+        if own is not None and len(own) and np.hypot(own[:, 0] - x, own[:, 1] - y).max() > PLAN_REACH_UM:
             continue
         load = np.count_nonzero(np.hypot(cells[:, 0] - x, cells[:, 1] - y) <= 4.0) if len(cells) else 0
         key = (load, math.hypot(x - centre[0], y - centre[1]))
@@ -211,11 +223,52 @@ def least_logic(centre, room, points, cells, spans, row_height, reach):
     return best and best[1]
 
 
+# Clusters added to a kept table: every pair of places with room within
+# reach of the points that the kept clusters leave beyond the plan's reach is
+# tried, and the pair with the least farthest point taken, then the least
+# logic around it.
+def add_to_kept(kept, count, points, allowed, cells, spans, row_height, kinds):
+    allowed = np.vstack([allowed + [0.0, step * row_height] for step in range(-3, 4)])
+    allowed = allowed[[any(x0 <= x <= x1 for x0, x1 in spans.get(round(y - row_height / 2, 3), []))
+                       for x, y in allowed]]
+    if count != 2 or len(set(kinds)) != 1:
+        sys.exit("adding to a kept table plans exactly two clusters of one kind")
+    _, distance = nearest(points, kept)
+    uncovered = points[distance > PLAN_REACH_UM]
+    if not len(uncovered):
+        sys.exit("the kept clusters already reach every point")
+    # Places are taken on every row, not every fourth
+    near = nearest(allowed, uncovered)[1] <= PLAN_REACH_UM
+    half_width, half_height = ROOM[kinds[0]]
+    candidates = [point for point in allowed[near] if has_room(spans, row_height, *point, ROOM[kinds[0]])
+                  and not any(abs(point[0] - x) < 2 * half_width and abs(point[1] - y) < 2 * half_height
+                              for x, y in kept)]
+    if not candidates:
+        sys.exit("no place with room lies within reach of the uncovered points")
+    candidates = np.array(candidates)
+    to_candidate = np.hypot(points[:, None, 0] - candidates[None, :, 0], points[:, None, 1] - candidates[None, :, 1])
+    load = np.array([np.count_nonzero(np.hypot(cells[:, 0] - x, cells[:, 1] - y) <= 4.0) for x, y in candidates])
+    best = None
+    for first in range(len(candidates)):
+        pair = np.minimum(distance, to_candidate[:, first])
+        worst = np.minimum(pair[:, None], to_candidate[:, first:]).max(axis=0)
+        for offset, value in enumerate(worst):
+            key = (round(float(value), 1), int(load[first] + load[first + offset]))
+            if best is None or key < best[0]:
+                best = (key, first, first + offset)
+    _, first, second = best
+    if first == second:
+        sys.exit(f"one added cluster is enough ({best[0][0]:.1f} um): plan one")
+    return np.vstack([kept, candidates[first], candidates[second]])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(PLANS))
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF whose rows and cells set the places")
     parser.add_argument("--out", help="table to write (default flow/LEVEL/spares.csv)")
+    parser.add_argument("--keep", help="table whose clusters stay where they are, the rest planned around them")
+    parser.add_argument("--drop", action="append", default=[], help="cluster of the kept table to plan again")
     arguments = parser.parse_args()
 
     def_path = Path(arguments.def_path)
@@ -227,8 +280,20 @@ def main():
 
     kinds = []
     fixed = []
+    if arguments.keep:
+        with open(arguments.keep) as handle:
+            kept = [line.strip().split(",") for line in handle
+                    if line.strip() and not line.startswith("#") and not line.startswith("cluster,")]
+        for name, kind, x, y in kept:
+            if name in arguments.drop:
+                continue
+            if kind not in dict(PLANS[arguments.level]):
+                sys.exit(f"{arguments.keep}: kind {kind} is not planned for {arguments.level}")
+            fixed.append(np.array([float(x), float(y)]))
     for kind, count in PLANS[arguments.level]:
-        if kind == "port":
+        if kind == "port" and arguments.keep:
+            pass
+        elif kind == "port":
             if len(port_cells) < count:
                 sys.exit(f"only {len(port_cells)} cells of {PORT_PREFIX[:-1]} in {def_path}")
             port_centres = spread(port_cells, [], count)
@@ -237,15 +302,22 @@ def main():
         kinds.extend([kind] * count)
     total = len(kinds)
 
-    centres = spread(points, fixed, total - len(fixed))
-    centres = settle(centres, kinds, allowed, cells, spans, row_height, len(fixed))
+    if arguments.keep:
+        centres = add_to_kept(np.array(fixed), total - len(fixed), points, allowed, cells, spans, row_height,
+                              kinds[len(fixed):])
+    else:
+        centres = spread(points, fixed, total - len(fixed))
+    centres = centres if arguments.keep else settle(centres, kinds, allowed, cells, spans, row_height, len(fixed), served=points)
     _, distance = nearest(points, centres)
     worst = distance.max()
-    if worst > REACH_UM:
+    if worst > PLAN_REACH_UM:
         sys.exit(f"{arguments.level}: {total} clusters leave a point {worst:.1f} um from the nearest centre")
 
     with open(out, "w") as table:
         table.write(f"# Written by scripts/spare_plan.py from a routed DEF of {arguments.level}, not by hand\n")
+        if arguments.keep:
+            table.write(f"# The first {len(fixed)} clusters kept from the earlier table"
+                        f"{' less ' + ', '.join(arguments.drop) if arguments.drop else ''}, the rest planned around them\n")
         table.write(f"# Every row point lies within {worst:.1f} um of a centre\n")
         table.write("cluster,kind,x_um,y_um\n")
         for index, (kind, (x, y)) in enumerate(zip(kinds, centres)):
