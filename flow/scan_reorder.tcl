@@ -270,9 +270,12 @@ proc leaf_distance {leaves first second} {
 # fewer, and a link inside a leaf almost none, so a leaf is left and entered
 # again only where its flops lie far apart. The top's channels hold flops of
 # many gated leaves side by side, so its chains stay much longer than a
-# path by placement alone.
-set ::scan_leaf_cost      [expr {20 * $dbu}]
-set ::scan_gate_cost      [expr {100 * $dbu}]
+# path by placement alone. A level whose links between leaves carry lock-up
+# latches sets both costs to 0 (SCAN_LEAF_COST and SCAN_GATE_COST, in um).
+set leaf_cost_um          [expr {[info exists ::env(SCAN_LEAF_COST)] ? $::env(SCAN_LEAF_COST) : 20}]
+set gate_cost_um          [expr {[info exists ::env(SCAN_GATE_COST)] ? $::env(SCAN_GATE_COST) : 100}]
+set ::scan_leaf_cost      [expr {round($leaf_cost_um * $dbu)}]
+set ::scan_gate_cost      [expr {round($gate_cost_um * $dbu)}]
 set ::scan_link_penalties {}
 
 proc link_cost {leaves first second} {

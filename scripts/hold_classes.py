@@ -17,6 +17,7 @@ PARTITIONS = ("pme_slice", "pme_front")
 HOLD = re.compile(r"^hold\d+$")
 SRAM = re.compile(r"^fakeram")
 SCAN_FLOP = re.compile(r"^SDF")
+LOCKUP = re.compile(r"^DLL")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 
@@ -24,6 +25,7 @@ CLASSES = (
     ("sram",      "SRAM input"),
     ("gate",      "clock-gate enable"),
     ("scan",      "scan input (SI)"),
+    ("lockup",    "lock-up latch input (D)"),
     ("data",      "register data input"),
     ("partition", "partition input pin"),
     ("port",      "output port"),
@@ -170,6 +172,8 @@ def endpoint_class(master_name, master, pin):
         return "gate", f"ICG {pin}"
     if SCAN_FLOP.match(master_name) and pin == "SI":
         return "scan", "SI"
+    if LOCKUP.match(master_name) and pin == "D":
+        return "lockup", "D"
     if REGISTER.match(master_name) and pin == "D":
         return "data", "D"
     if REGISTER.match(master_name):

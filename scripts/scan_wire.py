@@ -10,6 +10,7 @@ from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+LOCKUP = re.compile(r"^DLL")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 SPARE = re.compile(r"^spare_")
@@ -105,9 +106,9 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
-# A link runs from a chain member's output through buffers and inverters to
-# the next scan input, partition scan pin or scan_out port. Other loads of
-# the same nets are functional and are passed over.
+# A link runs from a chain member's output through buffers, inverters and
+# lock-up latches to the next scan input, partition scan pin or scan_out
+# port. Other loads of the same nets are functional and are passed over.
 class Design:
     def __init__(self, path):
         self.path = path
@@ -154,6 +155,8 @@ class Design:
                     found.append(((owner, pin), path))
                 elif REPEATER.match(master) and pin == "A" and (owner, "Y") in self.outputs:
                     pending.append((self.outputs[(owner, "Y")], path + (owner,)))
+                elif LOCKUP.match(master) and pin == "D" and (owner, "Q") in self.outputs:
+                    pending.append((self.outputs[(owner, "Q")], path + (owner,)))
         return found
 
     def chain(self, index):

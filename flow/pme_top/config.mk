@@ -86,6 +86,18 @@ export TNS_END_PERCENT       = 100
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SCAN_REORDER_TCL       = $(PROJECT_ROOT)/flow/scan_reorder.tcl
+
+# TOP_SCAN_LOCKUP = 1 builds the lock-up latch trial of release 1.3: chains
+# by placement alone, and a lock-up latch clocked from the launching leaf on
+# every link between two clock leaves. It needed 1,933 latches, so the
+# release keeps hold buffers at the scan inputs.
+ifeq ($(TOP_SCAN_LOCKUP),1)
+export SCAN_LEAF_COST         = 0
+export SCAN_GATE_COST         = 0
+export SCAN_LOCKUP_TCL        = $(TOP_FLOW_DIR)/scan_lockup.tcl
+export SCAN_LOCKUP_CELL       = DLLx1_ASAP7_75t_L
+endif
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 15
 
@@ -161,7 +173,8 @@ $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,views,$(ADDITIONAL_LEFS) $(SLO
 $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,regions,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL))
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,scan_stitch,$(POST_GLOBAL_PLACE_TCL) \
   $(SCAN_STITCH_TCL) $(SPARE_CELLS_TCL) $(SPARE_TABLE))
-$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_REORDER_TCL) $(TOOL_SETTINGS))
+$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_REORDER_TCL) $(SCAN_LOCKUP_TCL) \
+  $(TOOL_SETTINGS))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,cts_options,$(PROJECT_ROOT)/tools/top.mk)
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,global_route,$(PRE_GLOBAL_ROUTE_TCL))
 $(TOP_STAGES)/5_2_route.odb: $(call top_stamp,route,$(POST_DETAIL_ROUTE_TCL))

@@ -316,6 +316,9 @@ foreach name $trunk_nets {
   [$block findNet $name] setNonDefaultRule $trunk_rule
 }
 source $::env(SCAN_REORDER_TCL)
+if {[env_var_exists_and_non_empty SCAN_LOCKUP_TCL]} {
+  source $::env(SCAN_LOCKUP_TCL)
+}
 
 # The budgets follow the shifted mean
 read_sdc $::env(TOP_SDC)
