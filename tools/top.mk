@@ -123,10 +123,19 @@ cts-pme_top: $(BUILD)/pme_top/synth.v $(TOP_ROUTE_REPAIR)
 	grep -E -H '$(UNMATCHED)' $(TOP_WORK)/logs/asap7/pme_top/base/*.log; test $$? -eq 1
 	$(call top_report,4_cts,placement,cts)
 
-# Overflow and timing are judged here, before the detailed router runs
+# Overflow and timing are judged here, before the detailed router runs.
+# The router prints the overflow of every round but the last (GRT-9038), and
+# stops once a round leaves none, so its last such line can show a track that
+# the final round cleared. The overflow of the routes is the last column of
+# the Total row of its final congestion report (GRT-0096), and the target
+# fails if that report is missing.
+TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/pme_top/base/5_1_grt.log
+
 grt-pme_top: cts-pme_top
 	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb)
-	grep -E 'GRT-9010|GRT-0018|Total  ' $(TOP_WORK)/logs/asap7/pme_top/base/5_1_grt.log
+	grep -E 'GRT-0018' $(TOP_GRT_LOG)
+	awk '/GRT-0096/ { final = 1 } final && $$1 == "Total" { print "global route overflow " $$NF " tracks"; found = 1; exit } \
+	  END { exit !found }' $(TOP_GRT_LOG)
 	$(call top_report,5_1_grt,global_routing,grt)
 
 route-pme_top: grt-pme_top
