@@ -131,6 +131,14 @@ cts-pme_top: $(BUILD)/pme_top/synth.v $(TOP_ROUTE_REPAIR)
 # fails if that report is missing.
 TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/pme_top/base/5_1_grt.log
 
+# The release's own check: no overflow left in the final routes
+.PHONY: top-overflow-check
+top-overflow-check:
+	awk '/GRT-0096/ { final = 1 } final && $$1 == "Total" { print "global route overflow " $$NF " tracks"; \
+	  found = 1; over = $$NF; exit } END { if (!found) print "FAIL no final congestion report"; \
+	  else if (over != 0) print "FAIL global route overflow"; else print "PASS global route overflow"; \
+	  exit !(found && over == 0) }' $(TOP_GRT_LOG)
+
 grt-pme_top: cts-pme_top
 	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb)
 	grep -E 'GRT-0018' $(TOP_GRT_LOG)
