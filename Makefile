@@ -32,9 +32,11 @@ help:
 	@echo "make signoff       every level from a clean build through sign-off"
 	@echo "make scan-shift    patterns through every scan chain of every level"
 	@echo "make sram-clock-check  every SRAM clocked through its own gate"
+	@echo "make spare-plan    spare cluster tables against every level's floorplan"
 	@echo "make spare-check   spare clusters of every routed level and the ECO slice"
 	@echo "make spare-images  pictures of every level with its spare clusters"
 	@echo "make scan-wire     scan chain wire of every routed level"
+	@echo "make top-overflow-check  no overflow left by the top's global route"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
@@ -99,6 +101,7 @@ signoff:
 	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
 	$(MAKE) --no-print-directory spare-check || failed=1; \
 	$(MAKE) --no-print-directory scan-wire || failed=1; \
+	$(MAKE) --no-print-directory top-overflow-check || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory reset-start || failed=1; \
