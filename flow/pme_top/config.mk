@@ -72,12 +72,7 @@ export SCAN_STITCH_TCL              = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SPARE_CELLS_TCL              = $(PROJECT_ROOT)/flow/spare_cells.tcl
 export SPARE_TABLE                  = $(TOP_FLOW_DIR)/spares.csv
 export POST_GLOBAL_PLACE_TCL        = $(PROJECT_ROOT)/flow/global_place_finish.tcl
-# At 0.50, global routing of release 1.3's first builds left one or two
-# tracks over on M2 or M4 at M5 strap columns of the central channel, where
-# the grid's stacks take tracks, beside the force FIFO entries, the return
-# registers and the bus repeaters at the partitions' pin edges. At 0.40 the
-# densest spots there fell from 55 to 52% of their area and none stayed over.
-export PLACE_DENSITY         = 0.40
+export PLACE_DENSITY         = 0.50
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_placed.tcl
 export TNS_END_PERCENT       = 100
