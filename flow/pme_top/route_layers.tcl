@@ -25,6 +25,15 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # detail that way ended with no violation.
 set_global_routing_layer_adjustment M2 0.05
 
+# M3 to M5 keep 15%. The same stacks take M3 and M4 tracks at every strap
+# column, M5 holds the straps themselves, and the partitions' pins on M5
+# along their edges are the only pins above M1. With the quarter kept, the
+# top of release 1.3 left one track over on M4 at a strap column of the
+# central channel, beside the force FIFO's entries. With 15% kept on M3 to
+# M5, the final routes of the 1.2 and 1.3 tops had no overflow; with 15% on
+# M3 and M4 alone, or with M2 also at 0, one of the two kept a track.
+set_global_routing_layer_adjustment M3-M5 0.15
+
 # ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
