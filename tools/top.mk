@@ -70,11 +70,15 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # Once no end was padded past the margin, sign-off read the front end's
 # outputs into the top's registers 6 to 9 ps below the repair's reading, so
 # hold is repaired to 15 ps, up from 4, the margin of the tree step.
+# In release 1.3 the setup margin of 25 ps stopped the hold repair at the
+# front end's particle inputs (3.9 ps by the repair's reading, -2.9 to
+# -7.3 ps by sign-off's), whose setup sign-off read at +35 ps, so the setup
+# margin is 15 ps (sign-off then read +26.0 ps setup, +3.3 ps hold).
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
-	echo 'repair_routed_timing -setup_margin 25 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 15 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
