@@ -975,14 +975,14 @@ port   ``pme_top``    1 base set, 5 NOR4xp75, 2 NAND4xp75,       17     3
 Every point of a level's rows must lie within 50 um of a cluster centre. The
 rows are the standard-cell area, without the macros, the partitions and their
 halos, and with the top's channels. The counts per level are given below, with
-the share of the level's cells in release 1.1.
+the share of the level's cells without spares in release 1.3.
 
 =============  ========  ===========  ==============  =====
-Level          Clusters  Spare cells  Cells in 1.1    Share
+Level          Clusters  Spare cells  Cells in 1.3    Share
 =============  ========  ===========  ==============  =====
-``pme_slice``  16        432          30,837          1.4%
-``pme_front``  6         108          8,098           1.3%
-``pme_top``    26 + 6    354          12,377          2.9%
+``pme_slice``  16        432          30,678          1.4%
+``pme_front``  7         126          8,169           1.5%
+``pme_top``    26 + 6    354          12,063          2.9%
 =============  ========  ===========  ==============  =====
 
 The top's count is set by the reach, since its standard-cell area is a network
@@ -992,8 +992,14 @@ point lay at 49.7 um, which leaves nothing for legalization, and 26 bring it
 to 47 um. The six port clusters stand among ``u_control``'s
 cells at the south end of the west channel.
 
-The places are planned once per level, in ``flow/<level>/spares.csv``, which
-``scripts/spare_plan.py`` writes from the level's routed DEF of release 1.1.
+The places are planned per level, in ``flow/<level>/spares.csv``, which
+``scripts/spare_plan.py`` writes from the level's routed DEF, that of release
+1.1 for the slice and the top. The front end's table was planned again from
+its rows of release 1.2, which left rows above the top SRAM of its row
+buffer stack. Those rows lie 44 um or more above any row below that SRAM, so
+the cluster under its halo was replaced by two, one near each end of those
+rows, and every row point lies within 47.1 um of a planned centre. A planned
+centre keeps 2.5 um of the reach for legalization (47.5 um).
 Each centre is moved up to 6 um to the spot with the least logic around it
 that has rows for the whole cluster. No centre lies in the strip of rows
 between the SRAMs and the core edge, since that strip carries the wires to the
@@ -1049,6 +1055,18 @@ following holds.
   cluster.
 * A point of the rows lies beyond the reach of 17.2 from every complete
   cluster.
+
+A table is also held to the rows of its level's floorplan before anything is
+placed, since a change of the rows can leave it behind. ``make spare-plan``
+writes each level's floorplan DEF and runs ``scripts/check_spares.py --plan``
+on it. The top's floorplan is made in a folder of its own from views of the
+partitions' floorplans. The check fails when a planned centre lies more than
+3 um from every row, or when a point of the rows lies more than 47.5 um from
+every planned centre. The 2.5 um left below the reach cover legalization,
+which moved no cluster more than 0.81 um in release 1.2. ``make signoff``
+runs it on each level before placement, and CI on every level's floorplan,
+where it must also fail on release 1.2's front end table
+(``tests/spares/pme_front_1_2.csv``).
 
 18. Saturating event counters (metal-only change)
 =================================================
