@@ -101,3 +101,20 @@ release-1.2,57d1219,pme_front,signoff,34.8,0,5.4,,0,1219.5,8288
 release-1.2,57d1219,pme_top,signoff,13.0,0,9.4,1,0,2076.7,12447
 release-1.2,57d1219,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
 release-1.2,57d1219,pme_top,metal signoff,12.8,0,9.4,1,0,2076.7,12447
+grt-1.3-first,9d60e4f,pme_top,global route,-89.9,,-28.3,1,,,
+grt-1.3-m4-15,9d60e4f+M4 15%,pme_top,global route,-101.6,,-29.1,2,,,
+grt-1.3-long-links,9d60e4f+links on M6-M7,pme_top,global route,-152.2,,-22.8,2,,,
+grt-1.3-density-040,a864684,pme_top,global route,-146.8,,-32.3,0,,,
+signoff-1.3-density-040,a864684,pme_top,signoff timing,31.0,0,9.4,0,,,
+grt-1.3-m34-15,d221daf+M3-M4 15%,pme_top,global route,-92.0,,-25.1,1,,,
+grt-1.3-m2-0-m34-15,d221daf+M2 0 M3-M4 15%,pme_top,global route,-98.9,,-26.1,0,,,
+grt-1.3-m35-15,d221daf+M3-M5 15%,pme_top,global route,-117.2,,-23.3,0,,,
+signoff-1.3-m35-15,d221daf+M3-M5 15%,pme_top,signoff timing,27.2,0,-7.3,0,,,
+signoff-1.3-quarter,d221daf,pme_top,signoff timing,29.9,0,-2.9,1,,,
+signoff-1.3-setup-margin-15,084692a,pme_top,signoff timing,26.0,0,3.3,0,,,
+latch-trial-cts,02527d2+TOP_SCAN_LOCKUP=1,pme_top,clock tree,13.9,,-8.7,,,,14123
+release-1.3,aaa448e,pme_slice,signoff,21.1,0,4.9,,0,4632.8,31110
+release-1.3,aaa448e,pme_front,signoff,41.9,0,6.1,,0,1218.2,8295
+release-1.3,aaa448e,pme_top,signoff,26.0,0,3.3,0,0,2073.9,12417
+release-1.3,aaa448e,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
+release-1.3,aaa448e,pme_top,metal signoff,26.0,0,3.3,0,0,2073.9,12417

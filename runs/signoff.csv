@@ -5,18 +5,18 @@ pme_front,bench_gather_cycles_per_particle,6
 pme_front,bench_gather_latency_cycles,21
 pme_front,bench_potential_cycles_per_beat,2
 pme_front,bench_weighting_lanes,2
-pme_front,cell_area_um2,1219.54
+pme_front,cell_area_um2,1218.19
 pme_front,core_area_um2,6111
 pme_front,die_area_um2,6694.83
 pme_front,excepted_endpoints,0
 pme_front,exceptions,2
-pme_front,hold_slack_ns,0.005393
+pme_front,hold_slack_ns,0.006084
 pme_front,period_ns,0.833
-pme_front,power_mw,11.5174
-pme_front,setup_slack_ns,0.034818
+pme_front,power_mw,11.4861
+pme_front,setup_slack_ns,0.041921
 pme_front,synth_cells,6634
 pme_front,timed_endpoints,6823
-pme_front,wire_length_um,94695.2
+pme_front,wire_length_um,94890.3
 pme_slice,bench_density_cycles_per_beat,1
 pme_slice,bench_deposit_cycles_per_particle,4
 pme_slice,bench_gather_cycles_per_particle,6
@@ -59,57 +59,57 @@ pme_top,bench_gather_cycles_per_particle,6
 pme_top,bench_gather_latency_cycles,21
 pme_top,bench_potential_cycles_per_beat,2
 pme_top,bench_weighting_lanes,2
-pme_top,cell_area_um2,2076.69
+pme_top,cell_area_um2,2073.9
 pme_top,core_area_um2,128939
 pme_top,die_area_um2,129073
 pme_top,excepted_endpoints,12
 pme_top,exceptions,4
 pme_top,gather_lane_cycles,12
-pme_top,hold_slack_ns,0.009375
+pme_top,hold_slack_ns,0.003318
 pme_top,max_delays_ns,0.4
 pme_top,period_ns,0.833
-pme_top,power_mw,104.383
-pme_top,setup_slack_ns,0.013044
+pme_top,power_mw,104.415
+pme_top,setup_slack_ns,0.025967
 pme_top,synth_cells,7212
 pme_top,timed_endpoints,16160
-pme_top,wire_length_um,373649
+pme_top,wire_length_um,378811
 pme_top_eco,bench_density_cycles_per_beat,1
 pme_top_eco,bench_deposit_cycles_per_particle,4
 pme_top_eco,bench_gather_cycles_per_particle,6
 pme_top_eco,bench_gather_latency_cycles,21
 pme_top_eco,bench_potential_cycles_per_beat,2
 pme_top_eco,bench_weighting_lanes,2
-pme_top_eco,cell_area_um2,2076.69
+pme_top_eco,cell_area_um2,2073.9
 pme_top_eco,core_area_um2,128939
 pme_top_eco,die_area_um2,129073
 pme_top_eco,excepted_endpoints,12
 pme_top_eco,exceptions,4
 pme_top_eco,gather_lane_cycles,12
-pme_top_eco,hold_slack_ns,0.009375
+pme_top_eco,hold_slack_ns,0.003318
 pme_top_eco,max_delays_ns,0.4
 pme_top_eco,period_ns,0.833
-pme_top_eco,power_mw,104.548
-pme_top_eco,setup_slack_ns,0.013044
+pme_top_eco,power_mw,104.581
+pme_top_eco,setup_slack_ns,0.025967
 pme_top_eco,synth_cells,7212
 pme_top_eco,timed_endpoints,16160
-pme_top_eco,wire_length_um,373649
+pme_top_eco,wire_length_um,378811
 pme_top_metal,bench_density_cycles_per_beat,1
 pme_top_metal,bench_deposit_cycles_per_particle,4
 pme_top_metal,bench_gather_cycles_per_particle,6
 pme_top_metal,bench_gather_latency_cycles,21
 pme_top_metal,bench_potential_cycles_per_beat,2
 pme_top_metal,bench_weighting_lanes,2
-pme_top_metal,cell_area_um2,2076.69
+pme_top_metal,cell_area_um2,2073.9
 pme_top_metal,core_area_um2,128939
 pme_top_metal,die_area_um2,129073
 pme_top_metal,excepted_endpoints,12
 pme_top_metal,exceptions,4
 pme_top_metal,gather_lane_cycles,12
-pme_top_metal,hold_slack_ns,0.009403
+pme_top_metal,hold_slack_ns,0.003317
 pme_top_metal,max_delays_ns,0.4
 pme_top_metal,period_ns,0.833
-pme_top_metal,power_mw,104.548
-pme_top_metal,setup_slack_ns,0.012835
+pme_top_metal,power_mw,104.58
+pme_top_metal,setup_slack_ns,0.025967
 pme_top_metal,synth_cells,7231
 pme_top_metal,timed_endpoints,16160
-pme_top_metal,wire_length_um,375443
+pme_top_metal,wire_length_um,380678
