@@ -35,24 +35,32 @@ outline are those of the frozen top. The three configurations have the same
 ports, pin map and port budgets.
 
 Every figure below names the run that produced it. Unless a section says
-otherwise, the figures are those of release 1.2 and come from its release
-run (commit ``57d1219``, run record "Release 1.2"), which rebuilt every
-level to GDS from a clean checkout, made the saturation ECO on the routed
-slice and the counter ECO in metal on the routed top, and signed off all six
+otherwise, the figures are those of release 1.3 and come from its release
+run (commit ``aaa448e``, run record "Release 1.3"), which checked every
+level's spare table against its floorplan, rebuilt every level to GDS from
+a clean checkout, made the saturation ECO on the routed slice and the
+counter ECO in metal on the routed top, and signed off all six
 configurations. Every configuration gave SIGNOFF PASS, and flat timing and
 the clock tree check passed for all three top configurations. The run ended
-with exit status 2 after 70 minutes 40 seconds, because the spare check
-failed on the front end (section 8.1). Every other check of the project's
-own passed.
+with exit status 2 after 73 minutes, because the top's scan wire is longer
+than the project's own limit, an open item that does not bear on
+integration. Every other check of the project's own passed.
 
-Release 1.2 keeps the ports and pins of release 1.0. It adds clusters of
+Release 1.3 keeps the ports, pins and port budgets of release 1.2. It plans
+the front end's spare clusters again, seven in place of six (section 8.1),
+ends the top's global route with no overflow, and repairs the top's routed
+hold at a setup margin of 15 ps, so that the top's hold at the front end's
+particle inputs is met. The top's scan chains follow the same order rule as
+in 1.2 on a changed placement, so scan patterns must be generated from the
+release 1.3 netlists.
+
+Release 1.2 kept the ports and pins of release 1.0. It added clusters of
 spare cells to the base layers of every level (section 8), rebuilds the
 front end's clock branch (section 4.1), places the clock gate of the front
 end's row buffer 0 beside the macro's clock pin, and gives the SRAMs' clock
 lead a budget of its own and the clock slew at every sink a check (section
-4.2). Every scan chain is now ordered as a short path over its flops, so
-scan patterns must be generated from the release 1.2 netlists. The front
-end's timing repair keeps a setup margin of 30 ps. Sign-off figures are read
+4.2). Every scan chain is ordered as a short path over its flops, and the
+front end's timing repair keeps a setup margin of 30 ps. Sign-off figures are read
 from each configuration's report (``build/signoff/NAME/report.json``). Flat
 figures come from ``make flat-timing`` and the clock tree check on the
 routed databases of all three levels, from ``make eco-flat`` for the ECO
@@ -236,12 +244,12 @@ within 0.1 ps of them.
 Clock pin         Corner  Early,       Late,        Late,         Budget
                           views        views        global route
 ================  ======  ===========  ===========  ============  ======
-``u_slice*/clk``  SS      132.1 ps     169.4 ps     203.0 ps      230 ps
-``u_slice*/clk``  TT      114.8 ps     147.6 ps
-``u_slice*/clk``  FF      107.8 ps     138.9 ps     140.9 ps
-``u_front/clk``   SS      227.4 ps     280.6 ps     318.5 ps      230 ps
-``u_front/clk``   TT      192.8 ps     238.9 ps
-``u_front/clk``   FF      176.7 ps     220.2 ps     220.7 ps
+``u_slice*/clk``  SS      129.0 ps     165.7 ps     199.3 ps      230 ps
+``u_slice*/clk``  TT      111.8 ps     143.8 ps
+``u_slice*/clk``  FF      104.8 ps     135.0 ps     138.8 ps
+``u_front/clk``   SS      240.3 ps     294.9 ps     324.1 ps      230 ps
+``u_front/clk``   TT      202.2 ps     249.1 ps
+``u_front/clk``   FF      184.1 ps     227.9 ps     222.3 ps
 ================  ======  ===========  ===========  ============  ======
 
 The budget is the trunk's share of the 600 ps insertion, and each partition
@@ -272,45 +280,47 @@ Slice, pin to mean register, alone               320 ps        270.8 ps         
 Slice, pin to mean register, views               320 ps        251.5 ps          200.2 ps          173.0 ps
 ECO slice, pin to mean register, alone           320 ps        272.6 ps          212.9 ps          181.6 ps
 ECO slice, pin to mean register, views           320 ps        253.3 ps          201.5 ps          174.1 ps
-Front end, pin to mean register, alone           320 ps        174.8 ps          135.6 ps          115.1 ps
-Front end, pin to mean register, views           320 ps        150.3 ps          120.5 ps          104.9 ps
-Top's own registers, port to mean, alone                       438.7 ps          357.3 ps          316.6 ps
-Slices' registers, mean, latest slice, flat                    472.1 ps                            337.2 ps
-Front end's registers, mean, flat                              473.7 ps                            344.8 ps
-Top's registers, mean, flat                                    464.3 ps                            331.4 ps
-Insertion across levels, flat                    600 ps        498.4 ps                            362.2 ps
-Skew across levels, flat                         100 ps        66.8 ps                             56.6 ps
+Front end, pin to mean register, alone           320 ps        164.2 ps          126.7 ps          107.1 ps
+Front end, pin to mean register, views           320 ps        140.1 ps          112.2 ps          97.5 ps
+Top's own registers, port to mean, alone                       442.3 ps          355.4 ps          311.8 ps
+Slices' registers, mean, latest slice, flat                    468.1 ps                            333.2 ps
+Front end's registers, mean, flat                              476.9 ps                            344.5 ps
+Top's registers, mean, flat                                    475.0 ps                            331.5 ps
+Insertion across levels, flat                    600 ps        512.6 ps                            364.6 ps
+Skew across levels, flat                         100 ps        74.2 ps                             60.6 ps
 Slice's registers, spread, flat                  50 ps         39.7 ps                             30.2 ps
-Front end's registers, spread, flat              50 ps         33.9 ps                             31.8 ps
+Front end's registers, spread, flat              50 ps         26.7 ps                             26.7 ps
 Slice's SRAM lead, flat                          -25 to 40 ps  -7.3 to 28.8 ps                     -11.9 to 20.5 ps
-Front end's SRAM lead, flat                      -25 to 40 ps  3.9 to 16.5 ps                      -5.4 to 6.8 ps
-Clock slew, worst pin, flat                      60 ps         51.7 ps                             44.3 ps
-Top's port registers from its mean, flat         30 ps         -10.8 ps                            -10.4 ps
-Top's mid-point mean from the die's, flat        10 ps         -5.3 ps                             -4.4 ps
+Front end's SRAM lead, flat                      -25 to 40 ps  4.8 to 14.8 ps                      0.6 to 10.9 ps
+Clock slew, worst pin, flat                      60 ps         53.4 ps                             42.3 ps
+Top's port registers from its mean, flat         30 ps         -21.7 ps                            -10.8 ps
+Top's mid-point mean from the die's, flat        10 ps         +5.7 ps                             -1.4 ps
 ===============================================  ============  ================  ================  ================
 
 At FF the SRAM lead's budget is -25 to 28 ps, since the trees keep about 70%
 of their SS delay there. Sign-off of each configuration gives a skew of
-34.4 ps inside the slice, 35.4 ps inside the ECO slice and 32.8 ps inside
+34.4 ps inside the slice, 35.4 ps inside the ECO slice and 29.1 ps inside
 the front end, against 50 ps. Every flat item meets its budget at both
 corners. With its SRAM clock pins the slice's sinks spread over 55.1 ps at
 SS, since those pins are clocked ahead of its registers by design. At SS the
-latest sink is a register in bank 1 of ``u_slice0``
-(``g_bank[1].u_bank.low_even_q``) and the earliest a register of the top
-(``u_force_write.slice_fw_data[34]``). At FF the latest sink is a register
-of the front end's gradient unit (``u_front/u_gradient.plus_y_q[49]``) and
-the earliest the same register of the top. The worst clock slew lies at a
-register of bank 1 of ``u_slice0`` at SS and at that register of the front
-end at FF. The front end's register mean lies 1.7 ps after the slices' at SS
-and 7.8 ps after them at FF.
+latest sink is a register of the top's reset fan-out (``rst_n_slice[1]``)
+and the earliest a register of the top's force write unit
+(``u_force_write.slice_fw_data[119]``). At FF the latest sink is a register
+of the front end's gradient unit (``u_front/u_gradient.plus_x_q[32]``) and
+the earliest a register of the force write unit
+(``u_force_write.slice_fw_addr[4]``). The worst clock slew lies at a
+register of the top's broadcast unit (``u_broadcast.bc_wx[23]``) at both
+corners. The front end's register mean lies 9.0 ps after the slices' at SS
+and 11.6 ps after them at FF. The worst port register of the top is one of
+the density FIFO's output registers, 21.7 ps early at SS.
 
 The last row compares the mean of the mid-points of early and late arrival
-over the top's registers (425.4 ps at SS) with that over every sink of the
-die (430.7 ps), since the port budgets count from the former alone and from
+over the top's registers (435.1 ps at SS) with that over every sink of the
+die (429.3 ps), since the port budgets count from the former alone and from
 the latter in flat timing. Flat timing of the ECO database
-(``make eco-flat``) gives an insertion of 500.0 ps and a skew of 68.4 ps at
-SS, and 362.2 ps and 56.6 ps at FF, and that of the metal database
-(``make metal-flat``) gives the same four figures. Both meet every budget of
+(``make eco-flat``) gives an insertion of 512.6 ps and a skew of 74.2 ps at
+SS, and 364.6 ps and 60.6 ps at FF, and that of the metal database
+(``make metal-flat``) gives the same four figures within 0.1 ps. Both meet every budget of
 the table. The top's spare flops have no clock and are left out of every
 figure (section 8). Note that a partition measured alone has a buffer
 driving its clock pin, so its own figures leave out the effect of the
@@ -360,26 +370,25 @@ slice from 42.86 mW in release 1.0 to the figure below.
 Level                      Power       SRAMs       Limit  Drop VDD / VSS    Run
 =========================  ==========  ==========  =====  ================  ==========================
 ``pme_slice``, each        22.51 mW    18.75 mW    1.0%   0.37% / 0.31%     slice sign-off
-``pme_front``              11.52 mW    9.21 mW     1.0%   0.30% / 0.32%     front end sign-off
-``pme_top``, own           2.83 mW                 1.5%   0.81% / 0.87%     top sign-off
-Whole block                104.38 mW               2.5%   1.18% / 1.19%     top sign-off, targets check
+``pme_front``              11.49 mW    9.21 mW     1.0%   0.30% / 0.37%     front end sign-off
+``pme_top``, own           2.89 mW                 1.5%   0.76% / 0.87%     top sign-off
+Whole block                104.42 mW               2.5%   1.12% / 1.23%     top sign-off, targets check
 ``pme_slice_eco``, each    22.55 mW    18.75 mW    1.0%   0.37% / 0.31%     ECO slice sign-off
-``pme_top_eco``, own       2.83 mW                 1.5%   0.81% / 0.87%     ECO top sign-off
-Whole block, ECO           104.55 mW               2.5%   not measured      ECO top sign-off
-``pme_top_metal``, own     2.83 mW                 1.5%   0.81% / 0.87%     metal top sign-off
-Whole block, metal         104.55 mW               2.5%   not measured      metal top sign-off
+``pme_top_eco``, own       2.89 mW                 1.5%   0.76% / 0.87%     ECO top sign-off
+Whole block, ECO           104.58 mW               2.5%   not measured      ECO top sign-off
+``pme_top_metal``, own     2.89 mW                 1.5%   0.76% / 0.87%     metal top sign-off
+Whole block, metal         104.58 mW               2.5%   not measured      metal top sign-off
 =========================  ==========  ==========  =====  ================  ==========================
 
 The top's sign-off counts each partition at the power of its own sign-off,
-so the top's own power is its total less the partitions' (101.55 mW, and
-101.72 mW with the ECO slice). The metal change adds no cell, and the metal
+so the top's own power is its total less the partitions' (101.52 mW, and
+101.69 mW with the ECO slice). The metal change adds no cell, and the metal
 top's power lies within 0.001 mW of the ECO top's. The whole block's drop is
 the top's drop added to the worse partition's, the slice's on VDD and the
 front end's on VSS, as the targets check adds them. That check runs on the
 frozen configuration alone, so the whole block's drop of the ECO and metal
-configurations was not measured. The top's worst drop on VDD lies at a
-buffer of its clock tree in the west channel (``clkbuf_leaf_6_clock_tap``),
-and on VSS over the front end, at ``u_front``.
+configurations was not measured. The top's worst drop on both nets lies
+over the front end, at ``u_front``.
 
 7. Layers
 =========
@@ -425,18 +434,17 @@ against a limit of 50 um.
 Level          Clusters    Spare cells  Reach     Used in metal top
 =============  ==========  ===========  ========  ===================
 ``pme_slice``  16          432          33.0 um   none
-``pme_front``  6           108          50.2 um   none
-``pme_top``    26 + 6      354          47.1 um   39
+``pme_front``  7           126          47.1 um   none
+``pme_top``    26 + 6      354          47.0 um   39
 =============  ==========  ===========  ========  ===================
 
-The whole design holds 4 x 432 + 108 + 354 = 2,190 spare cells. One point of
-the front end's rows, at (25.6, 240.7) um in the north-east corner of the
-partition, lies 50.2 um from the nearest cluster, 0.2 um beyond the reach,
-and the spare check fails on it. The point lies in the rows left above the
-row buffer stack in release 1.2, which were added after the clusters had
-been planned. This is an open item of the release, and a fix in that corner
-takes its spares from a cluster up to 50.2 um away. The spare check passed
-on the slice, the top, the ECO slice and the metal top. In the frozen top's
+The whole design holds 4 x 432 + 126 + 354 = 2,208 spare cells. In release
+1.2 one point of the front end's rows, in the rows left above the row buffer
+stack, lay 50.2 um from the nearest cluster. The front end's table was
+planned again from its own rows, with two clusters under the top row
+buffer's halo in place of one, and every point of its rows now lies within
+47.1 um of a cluster. The spare check passed on every level, the ECO slice
+and the metal top. In the frozen top's
 final DEF the 39 spares that the metal change takes are tied like every
 other spare.
 
@@ -467,11 +475,11 @@ is given below, from the spare check of the metal top.
 Cluster  Used  Taken                                          Cells left
 =======  ====  =============================================  ==========
 c00      10    5 NOR4, 2 NAND4, 1 OAI21, 1 AO22, 1 inverter   10
-c01      0                                                    20
+c01      1     1 inverter                                     19
 c02      4     4 NOR4                                         16
-c03      10    5 NOR4, 2 NAND4, 1 OAI21, 1 AO22, 1 inverter   10
+c03      9     5 NOR4, 1 NAND4, 1 OAI21, 1 AO22, 1 inverter   11
 c04      6     5 NOR4, 1 NAND4                                14
-c05      9     5 NOR4, 1 NAND4, 1 OAI21, 1 AO22, 1 inverter   11
+c05      9     5 NOR4, 2 NAND4, 1 OAI21, 1 AO22               11
 =======  ====  =============================================  ==========
 
 The top's 26 plain clusters and every spare of the partitions stay tied and
@@ -583,9 +591,9 @@ without the repeated shapes and failed on the slice.
 The worst path of each kind that the Liberty check found is given below. The
 setup at the pin is the time the view needs before the clock edge at its
 clock pin, and the clock-to-output runs from that pin. Both include the
-clock tree inside the view's cell. The top's setup is near zero or negative
-because the registers behind its inputs are clocked about 440 ps after its
-clock pin at SS. The figures come from ``make handoff`` on the release build.
+clock tree inside the view's cell. The top's setup is negative because the
+registers behind its inputs are clocked about 440 ps after its clock pin at
+SS. The figures come from ``make handoff`` on the release build.
 
 ================  ======  ==============  ===================  ===================================
 View              Corner  Setup at pin    Clock to output      Worst input / output
@@ -593,21 +601,21 @@ View              Corner  Setup at pin    Clock to output      Worst input / out
 pme_slice         SS      172.8 ps        418.4 ps             ``rst_n`` / ``scan_out[2]``
 pme_slice         TT      102.5 ps        316.9 ps             ``rst_n`` / ``scan_out[2]``
 pme_slice         FF      63.4 ps         261.9 ps             ``rst_n`` / ``scan_out[2]``
-pme_front         SS      199.0 ps        335.6 ps             ``rst_n`` / ``fw_data[111]``
-pme_front         TT      132.7 ps        248.9 ps             ``rst_n`` / ``fw_data[111]``
-pme_front         FF      99.5 ps         206.1 ps             ``rst_n`` / ``fw_data[46]``
-pme_top           SS      -6.0 ps         747.7 ps             ``density_ready`` / ``scan_out[17]``
-pme_top           TT      -40.5 ps        577.5 ps             ``density_ready`` / ``scan_out[17]``
-pme_top           FF      -61.4 ps        490.6 ps             ``density_ready`` / ``scan_out[17]``
+pme_front         SS      205.9 ps        320.9 ps             ``rst_n`` / ``fw_data[107]``
+pme_front         TT      142.4 ps        244.2 ps             ``rst_n`` / ``fw_data[107]``
+pme_front         FF      106.2 ps        202.7 ps             ``rst_n`` / ``fw_data[108]``
+pme_top           SS      -21.9 ps        725.6 ps             ``reg_addr[6]`` / ``scan_out[17]``
+pme_top           TT      -54.2 ps        562.3 ps             ``reg_addr[6]`` / ``scan_out[17]``
+pme_top           FF      -72.4 ps        485.9 ps             ``density_ready`` / ``scan_out[19]``
 pme_slice_eco     SS      172.8 ps        436.5 ps             ``rst_n`` / ``scan_out[1]``
 pme_slice_eco     TT      105.0 ps        324.7 ps             ``rst_n`` / ``scan_out[1]``
 pme_slice_eco     FF      64.6 ps         264.6 ps             ``rst_n`` / ``scan_out[3]``
-pme_top_eco       SS      -6.0 ps         747.7 ps             ``density_ready`` / ``scan_out[17]``
-pme_top_eco       TT      -40.5 ps        577.5 ps             ``density_ready`` / ``scan_out[17]``
-pme_top_eco       FF      -61.4 ps        490.6 ps             ``density_ready`` / ``scan_out[17]``
-pme_top_metal     SS      -6.0 ps         747.9 ps             ``density_ready`` / ``scan_out[17]``
-pme_top_metal     TT      -40.5 ps        577.7 ps             ``density_ready`` / ``scan_out[17]``
-pme_top_metal     FF      -61.4 ps        490.7 ps             ``density_ready`` / ``scan_out[17]``
+pme_top_eco       SS      -21.9 ps        725.6 ps             ``reg_addr[6]`` / ``scan_out[17]``
+pme_top_eco       TT      -54.2 ps        562.3 ps             ``reg_addr[6]`` / ``scan_out[17]``
+pme_top_eco       FF      -72.4 ps        485.9 ps             ``density_ready`` / ``scan_out[19]``
+pme_top_metal     SS      -21.4 ps        725.6 ps             ``reg_addr[6]`` / ``scan_out[17]``
+pme_top_metal     TT      -54.0 ps        562.3 ps             ``reg_addr[6]`` / ``scan_out[17]``
+pme_top_metal     FF      -72.4 ps        485.6 ps             ``density_ready`` / ``scan_out[19]``
 ================  ======  ==============  ===================  ===================================
 
 Some pins of each view have no timing arc, as listed below. They are the
@@ -643,18 +651,18 @@ has a negative slack.
 ==============  ======  ======  ==========  ==========  ======================
 Configuration   Mode    Corner  Setup       Hold        Run
 ==============  ======  ======  ==========  ==========  ======================
-frozen          func    SS      +14.7 ps    +29.9 ps    ``make flat-timing``
-frozen          func    FF      +170.2 ps   +6.7 ps     ``make flat-timing``
-frozen          shift   SS      +317.9 ps   +29.9 ps    ``make flat-timing``
-frozen          shift   FF      +361.4 ps   +6.7 ps     ``make flat-timing``
-ECO             func    SS      +7.3 ps     +29.9 ps    ``make eco-flat``
-ECO             func    FF      +169.1 ps   +5.1 ps     ``make eco-flat``
-ECO             shift   SS      +317.9 ps   +29.9 ps    ``make eco-flat``
-ECO             shift   FF      +361.4 ps   +5.1 ps     ``make eco-flat``
-metal           func    SS      +7.3 ps     +29.9 ps    ``make metal-flat``
-metal           func    FF      +169.1 ps   +5.1 ps     ``make metal-flat``
-metal           shift   SS      +317.9 ps   +29.9 ps    ``make metal-flat``
-metal           shift   FF      +361.4 ps   +5.1 ps     ``make metal-flat``
+frozen          func    SS      +14.7 ps    +28.9 ps    ``make flat-timing``
+frozen          func    FF      +173.7 ps   +6.7 ps     ``make flat-timing``
+frozen          shift   SS      +320.0 ps   +28.9 ps    ``make flat-timing``
+frozen          shift   FF      +361.8 ps   +6.7 ps     ``make flat-timing``
+ECO             func    SS      +7.3 ps     +28.9 ps    ``make eco-flat``
+ECO             func    FF      +171.8 ps   +5.1 ps     ``make eco-flat``
+ECO             shift   SS      +320.0 ps   +28.9 ps    ``make eco-flat``
+ECO             shift   FF      +361.8 ps   +5.1 ps     ``make eco-flat``
+metal           func    SS      +7.3 ps     +28.9 ps    ``make metal-flat``
+metal           func    FF      +171.8 ps   +5.1 ps     ``make metal-flat``
+metal           shift   SS      +320.0 ps   +28.9 ps    ``make metal-flat``
+metal           shift   FF      +361.8 ps   +5.1 ps     ``make metal-flat``
 ==============  ======  ======  ==========  ==========  ======================
 
 The worst setup path at SS of the frozen configuration lies inside lane 0 of
@@ -664,12 +672,12 @@ a slice, from ``g_lane[0].u_lane.operand_b[0][2]`` into
 inside bank 3 of the ECO slice, from ``g_bank[3].u_bank.partial_high_q[0]``
 into ``g_bank[3].u_bank.former_q[25]``. The worst hold path at FF of every
 configuration is a scan link inside a slice, from ``part_force[61]`` into
-the scan input of ``write_data_q[109]``. The worst hold at SS is a scan link
-inside the front end's gradient unit, from ``u_gradient.delta_q[0][1][3]``
-into the scan input of ``u_gradient.minus_y_q[3]``. The worst setup in
+the scan input of ``write_data_q[109]``. The worst hold at SS is a path inside
+the front end's particle unit, from ``u_particle.pt_weight_q[1][34]`` into
+``u_particle.fraction_q[2][5]``. The worst setup in
 ``shift`` is the reset pin's bound to the synchronizer. On the metal top's
 own extraction (``build/metal/routed_CORNER.txt``), the counters' paths
-through the spare cells keep +22.9 ps of setup at SS and +56.2 ps of hold at
+through the spare cells keep +18.8 ps of setup at SS and +63.5 ps of hold at
 FF. ``make handoff-flat``, which links the netlists and parasitics of the
 hand-off views instead of the routed databases, gave the same worst slack in
 every mode and corner for all three configurations on the release build.
