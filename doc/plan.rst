@@ -10,7 +10,8 @@ accelerator. It assigns particle mass to a mesh tile of 16 x 16 x 32 cells with
 triangular-shaped-cloud (TSC) weights, streams the density to the solver, turns
 the potential that comes back into per-cell forces, and interpolates those forces
 back to particles. The engine runs on one clock (``clk``, 1.2 GHz, 833 ps) and is
-built in ASAP7.
+built in ASAP7. A speed grade at 1.3 GHz (769 ps) is built beside it and is
+given in section 19.
 
 The engine is a top level (``pme_top``) holding four bank slices (``pme_slice``,
 instances ``u_slice0`` to ``u_slice3``) and one front end (``pme_front``, instance
@@ -487,7 +488,8 @@ entry of the output FIFO. The credit counter starts at ``FORCE_FIFO_DEPTH`` (10)
 and is returned by one ``force_credit`` pulse per result taken at the port. The
 credit loop is about 22 cycles long, which needs 8 credits at one particle per 3
 cycles, so 10 entries sustain the full rate and ``force_ready`` never stalls the
-pipeline.
+pipeline. The speed grade adds at most four stages within the same limit of
+25 cycles (section 19.4).
 
 9. Reset
 ========
@@ -591,7 +593,8 @@ cycle after the acknowledge of an IDLE write.
 Each partition's SDC leaves the top 500 ps of the 833 ps cycle for its wires and
 repeaters. The partition's own part of a boundary path, from its pin to the first
 flop or from the last flop to its pin, therefore gets 333 ps, from which the
-setup time and the clock uncertainty are taken. The top adds one register stage
+setup time and the clock uncertainty are taken. The speed grade sets these
+shares per interface instead (section 19.3). The top adds one register stage
 in the central channel on the broadcast, the force-write and the return paths.
 
 The boundary paths and their latencies are listed below. Cycle 0 is the cycle in
@@ -1160,3 +1163,403 @@ all three together, reads every counter during and after the phase, starts a
 new phase to check the clear, and checks every read against the model. It
 passes on the patched RTL and the metal ECO's netlist, and must fail on the
 frozen RTL and on the release netlist, where the counters wrap to 0.
+
+19. Speed grade at 1.3 GHz
+==========================
+
+19.1 Grade
+----------
+
+The speed grade runs ``clk`` at 1.3 GHz (769 ps) in the ``func`` mode and at
+10 ns in ``shift``. It is built beside release 1.3 from the same sources, with
+its own copies of the modules and layout inputs that change, and it carries
+both late changes in its RTL (sections 16 and 18). The function, the ports,
+the register map and the phase rules are those of release 1.3 with both late
+changes. Release 1.3 is left as it is, and a rebuild of it must give the same
+databases as before.
+
+The rules that carry over from release 1.x unchanged are listed below.
+
+===================================  ==============================================  =======
+Item                                 Rule                                            Section
+===================================  ==============================================  =======
+Clock uncertainty                    25 ps setup, 8 ps hold
+Corners                              setup at SS (0.63 V, 100 C), hold at SS and FF
+On-chip variation                    5% on cells and nets, 10% on the SRAMs
+SLVT cells                           at most 28% of each level                       13
+Clock insertion and skew             600 ps and 100 ps, split 230 / 320 / 50 ps      12
+Clock slew                           60 ps at every register and SRAM clock pin      12
+SRAM lead                            -25 to 40 ps at SS, -25 to 28 ps at FF          12
+Port registers                       within 30 ps of the level's mean                12
+Static IR drop                       1.5% at the top, 1.0% in each partition         13
+Routing layers                       partitions M1 to M5, top to M7, M8 and M9       15
+                                     for power
+Utilization at placement             52% slice, 54% front end                        14.2
+Top outline                          2:1, channels of at most 12 um                  14.1
+Rates                                as for release 1.3                              3
+Gather latency                       at most 25 cycles                               8
+Accumulate loop                      one cycle, no stage between array read and      5.1
+                                     array write
+Hold buffers                         at most 7,000 in the whole design
+Spare reach                          50 um, 47.5 um at plan                          17.2
+Scan wire                            at most 1.2 times release 1.0's length at
+                                     each level
+===================================  ==============================================  =======
+
+The grade's limits hold the top's rates and latency as goals of the
+testbench's workload run. The goals are 4.0 cycles per deposit particle, 12
+gather lane cycles per particle, 25 cycles of gather latency, one cycle per
+density beat and 2 cycles per potential beat.
+
+19.2 Release 1.3 at 769 ps
+--------------------------
+
+Release 1.3's routed databases were timed again at 769 ps with the sign-off
+parasitics, corner, variation and uncertainty. The port delays are absolute,
+so every setup slack falls by the 64 ps of the period change. The slice's
+baseline is the ECO slice, because the grade carries the saturating
+accumulation. The worst slacks are given below.
+
+=====================================  ==========  ==========
+Database                               833 ps      769 ps
+=====================================  ==========  ==========
+ECO slice                              +15.5 ps    -48.5 ps
+Front end                              +41.9 ps    -22.1 ps
+Top                                    +26.0 ps    -38.0 ps
+Flat, ECO and metal databases          +7.3 ps     -56.7 ps
+Saturating accumulate loop, ECO        +18.5 ps    -45.5 ps
+=====================================  ==========  ==========
+
+The loop's figure is that of the ECO's own report. Sign-off timing of the
+same database reads -40.7 ps at the worst loop endpoint. The failing paths
+are grouped by function below, with the worst slack and the failing
+endpoints of each group. The groups hold all 768 failing endpoints of the
+slice, 120 of the front end and 248 of the top.
+
+=============  ==================================================  =======  =========  ========
+Level          Group                                               Worst    Endpoints  Handled
+=============  ==================================================  =======  =========  ========
+``pme_slice``  bank former (weight select, held x-y weight and     -48.5    205        19.4
+               operand into the partial products and former)
+``pme_slice``  lane multiplier and lane sums                       -42.8    330        19.4
+``pme_slice``  accumulate loop (forward flag, pending and array    -40.7    166        19.6
+               word into the sum and pending registers)
+``pme_slice``  lane products into the bank's contribution and      -29.5    25         19.4
+               upper registers
+``pme_slice``  x-y weight product (``held_wxy``)                   -26.3    35         19.4
+``pme_slice``  ``rst_n`` into clock gate enables                   -13.2    5          19.3
+``pme_slice``  lane sums into the output register                  -4.8     2          19.4
+``pme_front``  particle inputs into the input flops                -22.1    103        19.3
+``pme_front``  weight arithmetic                                   -13.9    16         19.4
+``pme_front``  ``ctl_mode`` decode                                 -3.7     1          19.3
+``pme_top``    return adder tree                                   -38.0    18         19.4
+``pme_top``    broadcast into slices 1 and 3                       -37.3    64         19.3
+``pme_top``    west pins to the front end's particle inputs        -35.4    105        19.3
+``pme_top``    density read return from slices 1 and 3             -32.1    12         19.3
+``pme_top``    register port, address to read data and SHIFT       -30.5    28         19.3
+``pme_top``    output FIFO and ``force_ready``                     -29.0    12         19.3
+``pme_top``    ``density_ready`` into the density FIFO count       -27.7    1          19.3
+``pme_top``    force write into slices 1 and 3                     -25.9    8          19.3
+=============  ==================================================  =======  =========  ========
+
+19.3 Port budgets
+-----------------
+
+The external port delays stay in picoseconds as the interface document gives
+them (450 ps at the west inputs, 420 ps at the west outputs, 300 ps at the
+north edge and 330 ps at the south edge). The top's share of a path from an
+external port therefore shrinks by the whole 64 ps, and the failing paths of
+the register port, the output FIFO and the density FIFO are closed inside the
+top. In ``shift`` every port keeps 40% of the 10 ns period.
+
+A partition's budget is set per interface from the top's share of each path
+at 769 ps, and not as one fraction of the period. The top's share is the port
+delay of the partition's SDC. The partition keeps the rest, from which its
+setup time and the clock uncertainty are taken. The split does not change the
+slack of a whole path, but it sets which side must recover a failure. The
+slice's budgets are given below with the slice's worst slack at 769 ps under
+the split of 1.3 (500 / 269 ps, reset 300 / 469 ps) and under the grade's,
+and the worst whole path at the top, timed with the partitions' views of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 11 14 10 41
+
+   * - Slice ports
+     - Top / slice
+     - Slice, 1.3 / grade
+     - Whole path
+     - Reason
+   * - ``bc_valid``, ``bc_mass``, ``bc_xhi``, ``bc_wx``, ``bc_iy``,
+       ``bc_wy``, ``bc_iz``, ``bc_wz``
+     - 530 / 239
+     - +36.5 / +6.5
+     - -37.3
+     - The broadcast into slices 1 and 3 fails. The slice gives the top
+       30 ps, and the rest must come from the top's layout or the held-back
+       stage (19.4).
+   * - ``fw_valid``, ``fw_bank``, ``fw_addr``, ``fw_data``
+     - 520 / 249
+     - +35.5 / +15.5
+     - -25.9
+     - The force write into slices 1 and 3 fails. The slice gives the top
+       20 ps.
+   * - ``clr_valid``, ``clr_addr``, ``dr_valid``, ``dr_bank``, ``dr_addr``,
+       ``ctl_gather``
+     - 500 / 269
+     - +37.2 / +37.2
+     - +4.6
+     - The whole paths pass, so the split of 1.3 stays.
+   * - ``dr_rvalid``, ``dr_rdata``
+     - 530 / 239
+     - +54.0 / +24.0
+     - -32.1
+     - The density return from slice 1 into the density mux fails. The slice
+       gives the top 30 ps.
+   * - ``part_valid``, ``part_force``, ``busy``
+     - 500 / 269
+     - +66.2 / +66.2
+     - +37.2
+     - The whole paths pass. The return's failures lie in the top's adder
+       tree (19.4).
+   * - ``rst_n``
+     - 300 / 469
+     - -13.2 / -13.2
+     - +57.7
+     - The reset reaches clock gate enables, which the tree clocks early, so
+       it keeps its longer share. The miss is closed inside the slice.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 500 / 269
+     - +20.2 / +20.2
+     - +60.6
+     - Unchanged from 1.3.
+
+The front end's budgets are given below in the same way. In 1.3 the top kept
+600 ps of the particle inputs and 500 ps of the other ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 11 14 10 41
+
+   * - Front end ports
+     - Top / front
+     - Front, 1.3 / grade
+     - Whole path
+     - Reason
+   * - ``particle_valid``, ``particle_data``, ``particle_ready``
+     - 450 / 319
+     - -22.1 / +127.9
+     - -35.4
+     - The path runs from the top's west pins straight into the front end's
+       input flops, with no logic to cut. The top registers these ports at
+       its pins (19.4), so they are driven from a top register and the top
+       keeps an ordinary share. The whole path figure is that of 1.3's
+       structure.
+   * - ``ctl_mode``, ``ctl_start``, ``ctl_shift``
+     - 480 / 289
+     - -3.7 / +16.3
+     - above +150
+     - ``ctl_mode`` passes two gates of decode inside the front end
+       (section 11), and the top's side has ample room.
+   * - ``potential_*``, ``force_credit``, ``pt_*``, ``fw_*``, ``ev_*``,
+       ``grad_done``, ``busy``, scan ports
+     - 500 / 269
+     - +17.9 / +17.9
+     - +20.0
+     - Unchanged from 1.3. The front end's worst is ``fw_data``.
+   * - ``rst_n``
+     - 300 / 469
+     - +62.5 / +62.5
+     - above +150
+     - Unchanged from 1.3, for the reason given for the slice.
+
+19.4 Pipeline and gather latency
+--------------------------------
+
+The gather path may take at most four register stages more than release 1.3,
+which brings its latency from 21 to at most 25 cycles. A failing segment is
+first restructured, with a faster multiplier or adder or a register moved,
+and a stage is taken only where that falls short. The planned use of the
+four stages is given below. The grade's figures are planned and are stated
+again at RTL freeze.
+
+==============================================  ========  =============  ======================================
+Segment                                         1.3       Grade planned  Stage
+==============================================  ========  =============  ======================================
+Top's particle input register                   none      1              registered at the west pins
+Front end                                       3         3
+Top broadcast                                   1         1 (2)          held back for slices 1 and 3
+Slice                                           13        13 or 14       lane multiplier, lane sums or bank
+                                                                         former, if restructuring falls short
+Top return                                      4         5              in the adder tree
+Total                                           21        24 (25)
+==============================================  ========  =============  ======================================
+
+The figures in parentheses include the held-back stage.
+
+The particle inputs are registered at the top's west pins with a two-entry
+skid buffer. ``particle_ready`` then comes from a register, and the buffer
+still passes one particle per cycle, because its second entry takes the
+particle that arrives in the cycle in which the front end stops taking. A
+particle taken at the port is accepted. It is processed and counted even
+when IDLE is written while it waits in the buffer, and the drain and the
+quiet window of 19.5 count the buffer as activity. The interface rule on
+the IDLE acknowledge still holds at the port.
+
+The held-back stage is taken only if the new budgets and the top's layout
+cannot close the broadcast into slices 1 and 3. It must then delay the
+broadcast to all four slices alike, because the adder tree takes the four
+partial forces in one cycle.
+
+19.5 Counts derived from loop lengths
+-------------------------------------
+
+Each count below follows from the length of a loop. It is derived again from
+the final stage count at RTL freeze and stated there with its margin. The
+rule, the figure of 1.3 and the grade's planned figure are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Count
+     - Rule
+     - Release 1.3
+     - Grade, planned
+   * - Force credits (``FORCE_FIFO_DEPTH``, output FIFO entries)
+     - Entries times the gather interval cover the credit loop.
+     - 10 entries cover 30 cycles at one particle per 3 cycles. The loop is
+       about 22 cycles and needs 8, so 2 entries are spare.
+     - 10 entries. The loop is at most 26 cycles with all four stages
+       counted and needs 9 at one particle per 3 cycles (5 at the kept 2
+       lanes), so 4 cycles are spare.
+   * - Density FIFO credits (``DENSITY_FIFO_DEPTH``)
+     - Entries cover the credit loop through the sequencer, a slice read and
+       the density return, at one beat per cycle.
+     - 8 entries for an 8-cycle loop, with no margin.
+     - 8 entries if no stage lands on that loop, and one more for each stage
+       that does.
+   * - Tag FIFO depth
+     - At least the force credits, since the front end holds no more gather
+       particles than it has credits.
+     - 10, equal to the credits.
+     - 10, equal to the credits.
+   * - Quiet window (``QUIET_CYCLES``)
+     - At least the latest rise of a partition's ``busy`` after a command at
+       its port, plus the registers on ``busy``'s way to the control.
+     - 4 cycles, exactly a rise after 3 cycles plus one register.
+     - 4 cycles, plus one for each stage added on a command or ``busy``
+       path.
+
+A shortfall of density credits lowers DENSITY_OUT below one beat per cycle
+(8/9 of a beat for a 9-cycle loop with 8 entries), and the density and
+potential rates are goals of the grade's limits.
+
+19.6 Accumulate loop with saturation
+------------------------------------
+
+The grade saturates each density cell by the rule of section 16.1 in its RTL.
+In release 1.3 the loop from the pending register through the select, the
+32-bit add and the saturating select back into the register is one gate
+level deeper than in the frozen slice, and fails by 45.5 ps at 769 ps. Two candidate
+sums, each saturated and selected afterwards, keep the same depth on every
+path from the array or pending register and add about 1,450 cells per slice,
+so the select moves out of the loop instead.
+
+The select between the array word and the forwarded pending sum is made in
+the capture cycle after the read. The array output arrives about 240 ps after
+the clock with derate, which leaves about 450 ps for the select ahead of the
+capture register. The pending register loads only at the end of F3, before
+the next frame's reads, so it holds its value through every capture that
+takes it.
+
+The one-cycle loop is then the registered word plus the registered
+contribution into the sum register. Each 32-bit cell keeps its carry out, and
+saturation is an OR of the carry out into every sum bit, so a saturated sum
+is all ones. The adder is chosen for speed, and the loop's cells may be SLVT
+within the level's 28%. The frame schedule, the forwarding compare in the
+read cycle, the pending register and the array port are those of section 5,
+and no stage stands between the array read and the array write. The 60 ps
+reserve of section 5.1 was held for this change and does not apply to the
+grade.
+
+One bank is placed at 769 ps before the slice RTL is written, and the bank
+pipeline model (section 5.2) is run again with the forwarded word taken at
+capture.
+
+19.7 Saturating event counters
+------------------------------
+
+The grade holds PARTICLES, CLIPPED and OUTSIDE at 2^32 - 1 by the rule of
+section 18.1, as ordinary logic in the top's control. Each counter adds its
+event ANDed with the complement of its own AND reduction, and the clear at a
+phase start still wins over an event in the same cycle. Synthesis maps this
+like any other logic, so the grade takes no spare cell for it and has no ECO
+or metal configuration.
+
+19.8 SRAM power
+---------------
+
+The SRAM power used for the grade's IR analysis is that of section 13 scaled
+by 1300/1200. It is 1.63 mW per ``fakeram_256x64`` and 2.71 mW per
+``fakeram_256x128``, and these figures remain estimates.
+
+19.9 Outlines and the grade's inputs
+------------------------------------
+
+The grade's outlines are sized again at its RTL freeze from measured cell
+area, by the relation of section 14.2 at 52% for the slice and 54% for the
+front end, and are then stated in this section and in the README. The
+integration notes give the grade's die, pins and north edge.
+
+Every input that follows the outline or the period has its own copy for the
+grade, chosen by the make variable ``GRADE``. These are the die and core
+areas, the pin map, the spare tables, the top's trunk coordinates and the SDC
+period. The spare tables are planned again on the grade's floorplans by the
+rules of section 17.
+
+The names of the grade are given below beside those of release 1.3.
+
+=======================  ================================  ==========================================
+Item                     Release 1.3                       Grade
+=======================  ================================  ==========================================
+Make variable            ``GRADE`` empty                   ``GRADE=1300``
+RTL                      ``rtl/``                          ``rtl/1300/``, changed and new modules
+                                                           only, one per file named after the module
+Constraints              ``constraints/pme_*.sdc``         ``constraints/1300/pme_*.sdc``
+Layout inputs            ``flow/<level>/``                 ``flow/1300/<level>/`` for the inputs
+                                                           that follow the outline or the period
+Build folders            ``build/<level>/``                ``build/1300/<level>/``
+Sign-off configurations  ``pme_slice``, ``pme_front``,     ``pme_slice_1300``, ``pme_front_1300``,
+                         ``pme_top`` and the ECOs          ``pme_top_1300``
+Design descriptions      ``designs/pme_*.json``            ``designs/pme_*_1300.json``
+Limits                   ``signoff/pme_*.limits.toml``     ``signoff/pme_*_1300.limits.toml``
+=======================  ================================  ==========================================
+
+A level's file list for the grade is its list of 1.3, with ``rtl/NAME.sv``
+replaced by ``rtl/1300/NAME.sv`` where that file exists, and the new files of
+``rtl/1300/`` added. No module is kept in two equal copies.
+
+19.10 Verification
+------------------
+
+The grade's testbench is the locked testbench with the testbench patches of
+both late changes, run on cases made by the reference model with both model
+patches. It runs the workload, saturate, counters, faces, cluster,
+backpressure, regport, reset, random and force_scale runs on the grade's RTL
+at a 0.769 ns clock. The workload run gives the rates and the latency held
+to the goals of 19.1. A deposit that ends with a pending word unwritten in
+its last frame must leave the density equal to the model's.
+
+19.11 Trials and freeze
+-----------------------
+
+The RTL is frozen only when placed timing lies within 5% of the period
+(38 ps) at every level. In 1.x the partitions gained only 6 to 10 ps
+from placement to sign-off and the top lost about 12 ps to flat timing, so
+that rule alone would leave about -30 ps at a partition and -50 ps flat.
+Before the freeze, every path that the first full pass fails by more than
+10 ps at sign-off or in flat timing is therefore cut in the RTL or has a
+layout fix shown at placement. After the freeze, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
