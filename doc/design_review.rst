@@ -9,7 +9,8 @@ The plan was read against the requirements in independent readings, each one
 hunting a single class of fault (ordinary operation, limits and mode changes,
 budgets). A fault was reported only when it could be shown with a failing case.
 A second reading of the plan, after the first fixes, found DR-15 and DR-16.
-The late change was given a reading of its own, listed in section 3.
+The late change was given a reading of its own, listed in section 3, and the
+plan of the speed grade one listed in section 6.
 
 2. Findings
 ===========
@@ -434,3 +435,106 @@ the saturating edge returns 0xFFFFFFFE and the next 0xFFFFFFFF), in reset
 the clock gate's enable (unchanged and shared, and a saturated counter loads
 its own value), or in scan (chains, order and flops unchanged, and the
 added OR or NOR inputs on scan links only slow them).
+
+6. Speed grade
+==============
+
+The plan of the speed grade at 1.3 GHz (specification, section 19) was read
+against the grade's period and limits and against release 1.3's routed
+databases timed again at 769 ps. The reading covered the accumulate loop,
+the gather path and its stages, the counts that follow loop lengths, the
+port budgets, the freeze rule and the inputs that the grade shares with
+release 1.3. Its findings are listed below. Every fix is part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - SG-1
+     - The first loop plan formed two candidate sums, saturated each and
+       then selected. Every path from the array register or the pending
+       register still held a select, a 32-bit add and the saturation, the
+       depth of 1.3's saturating loop, which fails by 45.5 ps at 769 ps.
+       The plan would also add about 1,450 cells per slice.
+     - serious
+     - The select moves into the capture cycle after the read, where the
+       array's output at about 240 ps leaves about 450 ps. The loop is the
+       add alone, with saturation as an OR of the carry out into every bit.
+       One bank is placed at 769 ps before the slice RTL is written, and the
+       bank pipeline model is run again.
+     - the one-bank trial at 769 ps, the bank pipeline model with forwarding
+       at capture, and the loop's slack at placement and at sign-off
+   * - SG-2
+     - The particle inputs pass from the top's west pins straight into the
+       front end's input flops, with no RTL on the path to cut. The top
+       signed off there at about +35 ps after hold padding, so with 450 ps
+       kept outside the chip the path fails by about 29 ps at 769 ps, and
+       by 35.4 ps at its worst input in the routed top timed again. A
+       share of 460 ps for the top at every port, as first planned, would
+       leave the top 10 ps for its wires there.
+     - serious
+     - Budgets are set per interface and not as one percentage. Where a
+       path cannot fit, as here, the top registers the particle inputs at
+       its pins with a two-entry skid buffer, at the cost of one gather
+       cycle. The reset keeps its longer partition share.
+     - the port and timing checks of sign-off of the front end and the top
+       at 769 ps, and the workload run's gather rate and latency
+   * - SG-3
+     - The density FIFO holds 8 credits for an 8-cycle loop. One stage on
+       the sequencer or the density return makes the loop 9 cycles, and
+       DENSITY_OUT falls to 8/9 of a beat per cycle. The quiet window of 4
+       cycles is exactly the rise of ``busy`` plus one register.
+     - serious
+     - Every count that follows a loop length (force and density credits,
+       tag FIFO, quiet window) is derived again from the final stage count,
+       with its margin. The density and potential rates are goals of the
+       grade's locked limits.
+     - the workload run's density and potential rates against the goals,
+       and a deposit that ends with a pending word unwritten in its last
+       frame
+   * - SG-4
+     - Freezing the RTL at placed timing within 5% of the period (-38 ps)
+       leaves the grade about -30 ps at a partition and -50 ps flat. In
+       1.x the partitions gained only 6 to 10 ps from placement to
+       sign-off, and the top lost about 12 ps to flat timing.
+     - serious
+     - Before the freeze, every path that the first full pass fails by more
+       than 10 ps at sign-off or in flat timing is cut in the RTL or has a
+       layout fix shown at placement.
+     - the sign-off and flat timing of the first full pass, with the run
+       record of each RTL cut
+   * - SG-5
+     - Resized outlines break inputs that the grade shares with 1.3. The
+       top's pin script stops when the die differs from the pin map, the
+       spare tables hold absolute centres with 0.4 um of plan reach left,
+       and the die areas and the period stand in configuration common to
+       both. A
+       rebuild of 1.3 must still give the same databases.
+     - serious
+     - Every input that follows the outline has a copy of its own for the
+       grade, chosen by the grade's make variable, and the spare tables are
+       planned again on the grade's floorplans. The integration notes give
+       the changed die, pins and north edge.
+     - ``make signoff`` rebuilding release 1.3's databases unchanged beside
+       the grade, and the spare plan check on the grade's floorplans
+
+The reading also noted the minor points below, which section 19 of the
+specification takes into account.
+
+* The slice's baseline for the grade is the ECO slice, at +15.5 ps in 1.3,
+  because the grade carries the saturating accumulation.
+* The front end also fails at 769 ps, by 22.1 ps.
+* Four gather segments of 1.3 already fail at 769 ps against an allowance
+  of four stages, so every segment is restructured before it takes a stage.
+* The partitions' global routes of 1.3 end with overflow at the same
+  utilization, so the cause is read before the grade's floorplans are
+  fixed.
+* Hold buffers stand at 6,480 against the limit of 7,000, and the slice
+  trials of 1.2 ran above 1,280 per slice, so the grade has little room for
+  more.
