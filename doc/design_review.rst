@@ -514,8 +514,7 @@ specification.
        top's pin script stops when the die differs from the pin map, the
        spare tables hold absolute centres with 0.4 um of plan reach left,
        and the die areas and the period stand in configuration common to
-       both. A
-       rebuild of 1.3 must still give the same databases.
+       both. A rebuild of 1.3 must still give the same databases.
      - serious
      - Every input that follows the outline has a copy of its own for the
        grade, chosen by the grade's make variable, and the spare tables are

@@ -1393,10 +1393,11 @@ Top broadcast                                   1         1 (2)          held ba
 Slice                                           13        13 or 14       lane multiplier, lane sums or bank
                                                                          former, if restructuring falls short
 Top return                                      4         5              in the adder tree
-Total                                           21        24 (25)
+Total                                           21        at most 24
 ==============================================  ========  =============  ======================================
 
-The figures in parentheses include the held-back stage.
+The figure in parentheses includes the held-back stage, which brings the
+total to at most 25 cycles.
 
 The particle inputs are registered at the top's west pins with a two-entry
 skid buffer. ``particle_ready`` then comes from a register, and the buffer
