@@ -444,8 +444,11 @@ against the grade's period and limits and against release 1.3's routed
 databases timed again at 769 ps. The reading covered the accumulate loop,
 the gather path and its stages, the counts that follow loop lengths, the
 port budgets, the freeze rule and the inputs that the grade shares with
-release 1.3. Its findings are listed below. Every fix is part of the
-specification.
+release 1.3. Rows SG-1 to SG-5 come from that reading, and their fixes are
+part of the specification. The grade was then read again by one reviewer
+who was given only the requirements and the specification. Rows SG-6 to
+SG-9 come from that second reading, and their fixes are proposed but not
+yet part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +525,73 @@ specification.
        the changed die, pins and north edge.
      - ``make signoff`` rebuilding release 1.3's databases unchanged beside
        the grade, and the spare plan check on the grade's floorplans
+   * - SG-6
+     - The two-entry skid buffer at the west pins takes particles ahead of
+       the front end. In GATHER at 2 lanes, with ``force_ready`` held at 1
+       and a particle offered in every cycle, the port takes particles at
+       edges 0, 1 and 2 and then one every 6 cycles. The front end takes
+       them at edges 1, 7 and 13, so the second particle waits 6 cycles at
+       the pins and every later one 11, where the latency table allows 1.
+       From the third particle on the latency is 34 cycles, or 35 with the
+       held-back stage, against the limit of 25. The same buffer takes three
+       particles in three cycles in DEPOSIT, and two more after the last
+       force credit is used, which the interface document rules out
+       (sections 3.1 and 7).
+     - serious
+     - Acceptance is decided at the pins. The top's ``particle_ready``
+       register applies the phase and draining, the particle interval and
+       the force credits, with the credit counter beside the output FIFO,
+       so that a particle taken at the port always enters the front end in
+       the next cycle. The pin stage is then one register without a second
+       entry. The credit loop gains the pin stage and stays within 26
+       cycles, which 10 entries cover.
+     - the workload run with the latency of every gather particle held to
+       25 cycles, and the backpressure run checking the acceptance interval
+       at the port and ``particle_ready`` at 0 once every credit is in use
+   * - SG-7
+     - An IDLE write can strand particles in the skid buffer. In DEPOSIT,
+       with both entries full, IDLE is taken at edge E and acknowledged in
+       cycle E + 1. The front end's ``ctl_mode`` decode, which section 19.3
+       keeps, stops its acceptance from cycle E + 2. The two particles were
+       taken at the port, so by section 19.4 they must be processed and
+       counted, and the drain counts them as activity. The phase never
+       ends, and STATUS stays draining until a reset. Even if the front end
+       takes them, GATHER hangs when the receiver holds ``force_ready`` at
+       0 with every credit in use and the host waits for IDLE before it
+       takes results, as the interface allows. The buffered particles then
+       wait for credits that return only when results are taken. In 1.3
+       the same sequence ends with 10 results in the output FIFO.
+     - serious
+     - The fix of SG-6 leaves no particle waiting at the pins for the front
+       end or for a credit. If the buffer is kept, the front end must take
+       every buffered particle while draining, and the buffer must never
+       take a particle for which no credit is held.
+     - a directed case in the regport and backpressure runs that writes
+       IDLE with the pin stage full, in DEPOSIT and in GATHER with
+       ``force_ready`` held at 0 until STATUS shows IDLE, and checks
+       PARTICLES, the density or the results, and the end of the phase
+   * - SG-8
+     - The slice's reset split of 300 / 469 ps leaves the slice failing by
+       13.2 ps on ``rst_n`` into its clock gate enables, while the whole
+       path has +57.7 ps. The slice is signed off against its own SDC, so
+       it must recover a miss that only the split creates.
+     - minor
+     - A split of 270 / 499 ps gives the slice +16.8 ps and leaves the
+       top's side positive, because the whole path keeps its +57.7 ps. The
+       longer share also suits the early clock of the gates.
+     - the slice's sign-off timing of ``rst_n`` at 769 ps and flat timing
+       of the same paths
+   * - SG-9
+     - Section 19.8 scales the SRAM power with the period, but the inputs
+       that section 19.9 copies for the grade are the die and core areas,
+       the pin map, the spare tables, the trunk coordinates and the SDC
+       period. With that list, the grade's IR analysis takes 1.5 and 2.5 mW
+       per macro, 7.7% under 1.63 and 2.71 mW, or a change of the shared
+       figures alters release 1.3's IR analysis.
+     - minor
+     - The SRAM power is added to the inputs copied for the grade.
+     - the grade's static IR run, with the power of each SRAM checked
+       against 1.63 and 2.71 mW, and release 1.3's IR run unchanged
 
 The reading also noted the minor points below, which section 19 of the
 specification takes into account.
@@ -537,3 +607,24 @@ specification takes into account.
 * Hold buffers stand at 6,480 against the limit of 7,000, and the slice
   trials of 1.2 ran above 1,280 per slice, so the grade has little room for
   more.
+
+The second reading recomputed the items below and found them sound.
+
+* Every figure of section 19.2 is 64 ps below its 833 ps value, and the
+  failing groups add up to 768, 120 and 248 endpoints. Each share pair of
+  section 19.3 adds up to 769 ps, and each partition's slack moves by
+  exactly the share it gives.
+* The latency of section 19.4 totals 24 cycles, and 25 with the held-back
+  stage. A credit loop of at most 26 cycles needs 9 entries at 3 cycles and
+  5 at 6, against 10. The tag FIFO never holds more tags than credits, and
+  a 9-cycle density loop with 8 entries gives 8/9 of a beat per cycle.
+* With the select in the capture cycle, three back-to-back frames on the
+  same words, and on the word pairs of CE1 to CE3, forward correctly. The
+  pending register loaded at the end of F3 holds through the captures at F1
+  and F2 of the next frame, the lower word is written at F3 and read from
+  the array, and the OR of the carry out gives the saturated sum.
+* The example of section 16.3, the SRAM power of section 19.8, the freeze
+  margin of 38 ps and the outline relation of section 14.2 against the
+  first and the frozen outlines check out. The counters' metal form is not
+  among the top's failing groups at 769 ps, so their synthesized form has
+  room.
