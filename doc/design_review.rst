@@ -447,8 +447,8 @@ port budgets, the freeze rule and the inputs that the grade shares with
 release 1.3. Rows SG-1 to SG-5 come from that reading, and their fixes are
 part of the specification. The grade was then read again by one reviewer
 who was given only the requirements and the specification. Rows SG-6 to
-SG-9 come from that second reading, and their fixes are proposed but not
-yet part of the specification.
+SG-9 come from that second reading. The fixes given for them are those that
+section 19 of the specification now carries.
 
 .. list-table::
    :header-rows: 1
@@ -538,13 +538,15 @@ yet part of the specification.
        force credit is used, which the interface document rules out
        (sections 3.1 and 7).
      - serious
-     - Acceptance is decided at the pins. The top's ``particle_ready``
-       register applies the phase and draining, the particle interval and
-       the force credits, with the credit counter beside the output FIFO,
-       so that a particle taken at the port always enters the front end in
-       the next cycle. The pin stage is then one register without a second
-       entry. The credit loop gains the pin stage and stays within 26
-       cycles, which 10 entries cover.
+     - The pin stage is one register without a second entry. The front end
+       keeps the acceptance decision (phase, interval, credits) and raises
+       ``particle_ready`` for one cycle at a time, since it learns of a
+       transfer one cycle later, and it takes the particle of the pin
+       register unconditionally in the next cycle. No particle waits at the
+       pins, and the rates hold because every interval is at least 3
+       cycles. The reading proposed moving the acceptance decision and the
+       credit counter into the top instead, which duplicates the front
+       end's phase and interval logic.
      - the workload run with the latency of every gather particle held to
        25 cycles, and the backpressure run checking the acceptance interval
        at the port and ``particle_ready`` at 0 once every credit is in use
@@ -562,10 +564,9 @@ yet part of the specification.
        wait for credits that return only when results are taken. In 1.3
        the same sequence ends with 10 results in the output FIFO.
      - serious
-     - The fix of SG-6 leaves no particle waiting at the pins for the front
-       end or for a credit. If the buffer is kept, the front end must take
-       every buffered particle while draining, and the buffer must never
-       take a particle for which no credit is held.
+     - The fix of SG-6 leaves at most the one particle of the pin register,
+       whose credit was checked when the ready was raised, and the front end
+       takes it whatever the phase, so the drain ends.
      - a directed case in the regport and backpressure runs that writes
        IDLE with the pin stage full, in DEPOSIT and in GATHER with
        ``force_ready`` held at 0 until STATUS shows IDLE, and checks
@@ -576,9 +577,9 @@ yet part of the specification.
        path has +57.7 ps. The slice is signed off against its own SDC, so
        it must recover a miss that only the split creates.
      - minor
-     - A split of 270 / 499 ps gives the slice +16.8 ps and leaves the
-       top's side positive, because the whole path keeps its +57.7 ps. The
-       longer share also suits the early clock of the gates.
+     - The slice's reset split is 270 / 499 ps, which gives the slice
+       +16.8 ps and leaves the top's side positive, because the whole path
+       keeps its +57.7 ps.
      - the slice's sign-off timing of ``rst_n`` at 769 ps and flat timing
        of the same paths
    * - SG-9
@@ -589,7 +590,9 @@ yet part of the specification.
        per macro, 7.7% under 1.63 and 2.71 mW, or a change of the shared
        figures alters release 1.3's IR analysis.
      - minor
-     - The SRAM power is added to the inputs copied for the grade.
+     - The SRAM power is one of the inputs copied for the grade. It stands
+       in the grade's own limits (1.63 and 2.71 mW), which sign-off's IR
+       analysis reads, so release 1.3 keeps 1.5 and 2.5 mW.
      - the grade's static IR run, with the power of each SRAM checked
        against 1.63 and 2.71 mW, and release 1.3's IR run unchanged
 

@@ -1324,11 +1324,12 @@ release 1.3.
      - The whole paths pass. The return's failures lie in the top's adder
        tree (19.4).
    * - ``rst_n``
-     - 300 / 469
-     - -13.2 / -13.2
+     - 270 / 499
+     - -13.2 / +16.8
      - +57.7
      - The reset reaches clock gate enables, which the tree clocks early, so
-       it keeps its longer share. The miss is closed inside the slice.
+       it keeps its longer share, and the slice gets 30 ps more of it
+       because the whole path passes.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 500 / 269
      - +20.2 / +20.2
@@ -1347,7 +1348,7 @@ The front end's budgets are given below in the same way. In 1.3 the top kept
      - Front, 1.3 / grade
      - Whole path
      - Reason
-   * - ``particle_valid``, ``particle_data``, ``particle_ready``
+   * - ``particle_valid``, ``particle_data``
      - 450 / 319
      - -22.1 / +127.9
      - -35.4
@@ -1356,6 +1357,13 @@ The front end's budgets are given below in the same way. In 1.3 the top kept
        its pins (19.4), so they are driven from a top register and the top
        keeps an ordinary share. The whole path figure is that of 1.3's
        structure.
+   * - ``particle_ready``
+     - 600 / 169
+     - +25.1 / +25.1
+     - above 0
+     - The front end's register drives the top's west pin and the top's pin
+       register, so the top keeps the share of 1.3 for its wire and the
+       450 ps outside.
    * - ``ctl_mode``, ``ctl_start``, ``ctl_shift``
      - 480 / 289
      - -3.7 / +16.3
@@ -1387,7 +1395,7 @@ again at RTL freeze.
 ==============================================  ========  =============  ======================================
 Segment                                         1.3       Grade planned  Stage
 ==============================================  ========  =============  ======================================
-Top's particle input register                   none      1              registered at the west pins
+Top's particle input register                   none      1              one register at the west pins
 Front end                                       3         3
 Top broadcast                                   1         1 (2)          held back for slices 1 and 3
 Slice                                           13        13 or 14       lane multiplier, lane sums or bank
@@ -1399,14 +1407,23 @@ Total                                           21        at most 24
 The figure in parentheses includes the held-back stage, which brings the
 total to at most 25 cycles.
 
-The particle inputs are registered at the top's west pins with a two-entry
-skid buffer. ``particle_ready`` then comes from a register, and the buffer
-still passes one particle per cycle, because its second entry takes the
-particle that arrives in the cycle in which the front end stops taking. A
-particle taken at the port is accepted. It is processed and counted even
-when IDLE is written while it waits in the buffer, and the drain and the
-quiet window of 19.5 count the buffer as activity. The interface rule on
-the IDLE acknowledge still holds at the port.
+The particle inputs are registered at the top's west pins in one stage
+without a second entry. ``particle_ready`` stays a register of the front end,
+which drives the west pin and the enable of the top's pin register. A
+particle is accepted at the port in a cycle with ``particle_valid`` and
+``particle_ready`` both high, the pin register holds it and a taken flag
+in the next cycle, and the front end takes it from there unconditionally,
+whatever the phase has become. The front end raises ``particle_ready`` for
+one cycle at a time, because it learns of a transfer only one cycle later.
+It lowers the ready in the cycle after each ready cycle and raises it again
+only when its interval, phase and credits allow another particle. Every
+particle interval is at least 3 cycles, so the rates are unchanged, and a
+particle that arrives while the ready is low waits at most one cycle at the
+port. The credit and the phase are checked when the ready is raised, so no
+particle ever waits at the pins for the front end or for a credit, and an
+IDLE write leaves at most the one particle of the pin register, which is
+processed and counted. The drain and the quiet window of 19.5 count the pin
+register as activity.
 
 The held-back stage is taken only if the new budgets and the top's layout
 cannot close the broadcast into slices 1 and 3. It must then delay the
@@ -1504,7 +1521,8 @@ or metal configuration.
 
 The SRAM power used for the grade's IR analysis is that of section 13 scaled
 by 1300/1200. It is 1.63 mW per ``fakeram_256x64`` and 2.71 mW per
-``fakeram_256x128``, and these figures remain estimates.
+``fakeram_256x128``, and these figures remain estimates. They stand in the
+grade's own limits, so release 1.3's IR analysis keeps 1.5 and 2.5 mW.
 
 19.9 Outlines and the grade's inputs
 ------------------------------------
@@ -1516,9 +1534,9 @@ integration notes give the grade's die, pins and north edge.
 
 Every input that follows the outline or the period has its own copy for the
 grade, chosen by the make variable ``GRADE``. These are the die and core
-areas, the pin map, the spare tables, the top's trunk coordinates and the SDC
-period. The spare tables are planned again on the grade's floorplans by the
-rules of section 17.
+areas, the pin map, the spare tables, the top's trunk coordinates, the SDC
+period and the SRAM power of the IR analysis. The spare tables are planned
+again on the grade's floorplans by the rules of section 17.
 
 The names of the grade are given below beside those of release 1.3.
 
