@@ -22,9 +22,17 @@ SLVT_LIMIT_PCT ?= 28
 export PLATFORM_DIR SIGNOFF_SDC_DIR SYNTHESIS EQUIVALENCE
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE=1300 builds the 1.3 GHz grade into build/1300/, from its own RTL,
+# constraints and layout settings. Left empty, every target builds release 1.3.
+GRADE     ?=
+GRADE_DIR := $(if $(GRADE),$(GRADE)/)
+
+# ----------------------------------------------------------------------------
 # Sources and constraints by level
 # ----------------------------------------------------------------------------
-BUILD    := build
+BUILD    := build$(if $(GRADE),/$(GRADE))
 HARDENED := pme_slice pme_front
 
 SOURCES_pme_slice := rtl/pme_pkg.sv $(sort $(wildcard rtl/pme_slice*.sv)) \
@@ -37,9 +45,25 @@ SOURCES_pme_top   := rtl/pme_pkg.sv $(sort $(wildcard rtl/pme_top*.sv)) rtl/pme_
 # The top is counted alone, its partitions are built as levels of their own
 BLACKBOXES_pme_top := pme_slice pme_front
 
+# A grade's list is the release list with each file replaced by its copy in
+# rtl/GRADE/ where one exists, followed by the new files there that belong to
+# the level or to no level. mk/grade.mk gives the lists once it exists, and
+# these stand in until then.
+GRADE_RTL     = rtl/$(GRADE)
+GRADE_NEW     = $(filter-out $(addprefix $(GRADE_RTL)/,$(notdir $(wildcard rtl/*.sv))),$(sort $(wildcard $(GRADE_RTL)/*.sv)))
+grade_over    = $(foreach file,$(1),$(firstword $(wildcard $(GRADE_RTL)/$(notdir $(file))) $(file)))
+grade_new_for = $(filter $(GRADE_RTL)/$(1)%,$(GRADE_NEW)) \
+                $(filter-out $(foreach level,pme_slice pme_front pme_top,$(GRADE_RTL)/$(level)%),$(GRADE_NEW))
+
+GRADE_SOURCES_pme_slice ?= $(call grade_over,$(SOURCES_pme_slice)) $(call grade_new_for,pme_slice)
+GRADE_SOURCES_pme_front ?= $(call grade_over,$(SOURCES_pme_front)) $(call grade_new_for,pme_front)
+GRADE_SOURCES_pme_top   ?= $(call grade_over,$(SOURCES_pme_top)) $(call grade_new_for,pme_top)
+
+sources_of = $(if $(GRADE),$(GRADE_SOURCES_$(1)),$(SOURCES_$(1)))
+
 # Trial constraints stand in until a level has its own. SDC_<level> on the
 # command line names other constraints for the layout of that level.
-sdc_of  = $(abspath $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/scratch/partition.sdc))
+sdc_of  = $(abspath $(firstword $(wildcard constraints/$(GRADE_DIR)$(1).sdc) $(BUILD)/scratch/partition.sdc))
 sdc_for = $(if $(SDC_$(1)),$(abspath $(SDC_$(1))),$(call sdc_of,$(1)))
 
 # Two weighting lanes, from a copy of the package under build/
@@ -64,7 +88,7 @@ FORCE:
 
 $(BUILD)/%/synth.inputs: FORCE
 	mkdir -p $(@D)
-	sha1sum $(SOURCES_$*) $(call sdc_of,$(call level_of,$*)) tools/synth.tcl > $@.new
+	sha1sum $(call sources_of,$*) $(call sdc_of,$(call level_of,$*)) tools/synth.tcl > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(LANES2_DIR)/synth.inputs: $(LANES2_DIR)/pme_pkg.sv
@@ -72,7 +96,7 @@ $(LANES2_DIR)/synth.inputs: $(LANES2_DIR)/pme_pkg.sv
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	rm -rf $(@D)/stages
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" $(SYNTHESIS) tools/synth.tcl \
-	  $(call level_of,$*) $(call sdc_of,$(call level_of,$*)) $(@D) $(SYNTH_THREADS) $(SOURCES_$*) \
+	  $(call level_of,$*) $(call sdc_of,$(call level_of,$*)) $(@D) $(SYNTH_THREADS) $(call sources_of,$*) \
 	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-040|^cells|^area' $(@D)/synth.log
 	tools/vt_share.sh $(@D)/synth_cells.txt $(SLVT_LIMIT_PCT)
@@ -95,7 +119,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(CURDIR)
 
 # $(1) level, $(2) work folder, $(3) netlist
-orfs_for = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(2) \
+orfs_for = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(GRADE_DIR)$(1)/config.mk WORK_HOME=$(2) \
              FLOW_SDC=$(call sdc_for,$(1)) SYNTH_NETLIST_FILES=$(3) TOOL_SETTINGS=$(CURDIR)/tools/layout.mk
 
 # $(1) level, $(2) work folder, $(3) netlist, $(4) targets
@@ -149,11 +173,12 @@ place-pme_slice place-pme_front: place-%: $(BUILD)/%/synth.v
 # is drawn from the DEF with the layout viewer's Python module.
 IMAGE_WIDTH_pme_slice := 900
 IMAGE_WIDTH_pme_front := 240
+IMAGE_DIR             := doc/images$(if $(GRADE),/$(GRADE))
 
 .PHONY: image-pme_slice image-pme_front
 image-pme_slice image-pme_front: image-%:
-	mkdir -p doc/images
-	python3 scripts/layout_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/3_place.def doc/images/$*_placed.png
+	mkdir -p $(IMAGE_DIR)
+	python3 scripts/layout_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/3_place.def $(IMAGE_DIR)/$*_placed.png
 
 # ----------------------------------------------------------------------------
 # Hardened levels through clock tree, routing and finish
@@ -191,8 +216,8 @@ gds: route-pme_slice route-pme_front
 
 .PHONY: routed-image-pme_slice routed-image-pme_front
 routed-image-pme_slice routed-image-pme_front: routed-image-%:
-	mkdir -p doc/images
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/routed_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/final.gds doc/images/$*_routed.png
+	mkdir -p $(IMAGE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/routed_image.py --width $(IMAGE_WIDTH_$*) $(BUILD)/$*/final.gds $(IMAGE_DIR)/$*_routed.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed levels
@@ -207,11 +232,11 @@ views-pme_slice: $(BUILD)/pme_slice/pme_slice.lef
 views-pme_front: $(BUILD)/pme_front/pme_front.lef
 
 define views_rule
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.def flow/views.tcl constraints/$(1).sdc
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.def flow/views.tcl constraints/$(GRADE_DIR)$(1).sdc
 	for corner in $(VIEW_CORNERS); do \
 	  PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) VIEW_CORNER=$$$$corner \
 	  LEVEL_DB=$(call stage_of,$(1),6_final.odb) VIEW_DIR=$(abspath $(BUILD)/$(1)) \
-	  LEVEL_SDC=$(abspath constraints/$(1).sdc) PME_MODE=func PME_TIMING_VIEW=1 \
+	  LEVEL_SDC=$(abspath constraints/$(GRADE_DIR)$(1).sdc) PME_MODE=func PME_TIMING_VIEW=1 \
 	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
 	    > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 < /dev/null || (tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1); \
 	done
@@ -229,12 +254,12 @@ CI_STAGE  = $(call results_in,$(CI_WORK)/flow,$(CI_LEVEL))/3_5_place_dp.odb
 .PHONY: ci-place ci-equiv
 # The sources are copied first, so that equivalence reads the RTL that was
 # synthesized, whatever changes in rtl/ meanwhile.
-CI_SOURCES = $(addprefix $(CI_WORK)/rtl/,$(notdir $(SOURCES_$(CI_LEVEL))))
+CI_SOURCES = $(addprefix $(CI_WORK)/rtl/,$(notdir $(call sources_of,$(CI_LEVEL))))
 
 ci-place:
 	rm -rf $(CI_WORK)
 	mkdir -p $(CI_WORK)/rtl
-	cp $(SOURCES_$(CI_LEVEL)) $(CI_WORK)/rtl/
+	cp $(call sources_of,$(CI_LEVEL)) $(CI_WORK)/rtl/
 	$(SYNTHESIS) tools/synth.tcl $(CI_LEVEL) $(call sdc_for,$(CI_LEVEL)) $(CI_WORK) $(SYNTH_THREADS) \
 	  $(CI_SOURCES) > $(CI_WORK)/synth.log 2>&1 || (tail -30 $(CI_WORK)/synth.log; exit 1)
 	tools/vt_share.sh $(CI_WORK)/synth_cells.txt $(SLVT_LIMIT_PCT)

@@ -21,7 +21,7 @@ $(VIEW_DIR)/$(1)/$(1).lef: $(call results_in,$(call flow_work,$(1)),$(1))/$(VIEW
 	mkdir -p $$(@D)
 	for corner in slow fast; do \
 	  LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_DIR=$$(@D) LEVEL_DB=$$< \
-	  LEVEL_SDC=$(abspath constraints/$(1).sdc) PME_MODE=func PME_TIMING_VIEW=1 \
+	  LEVEL_SDC=$(abspath constraints/$(GRADE_DIR)$(1).sdc) PME_MODE=func PME_TIMING_VIEW=1 \
 	  PROJECT_ROOT=$(CURDIR) \
 	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/pme_top/abstract.tcl \
 	    > $$(@D)/views_$$$$corner.log 2>&1 < /dev/null || (tail -20 $$(@D)/views_$$$$corner.log; exit 1); \
@@ -111,9 +111,9 @@ place-pme_top: $(BUILD)/pme_top/synth.v $(if $(filter $(VIEW_DIR),$(TOP_VIEWS)),
 # The viewer's save_image writes no file offscreen, so the layout viewer's
 # Python module draws the picture
 image-pme_top:
-	mkdir -p doc/images
+	mkdir -p $(IMAGE_DIR)
 	PARTITION_VIEWS=$(TOP_VIEWS) DESIGN_DEF=$(abspath $(BUILD)/pme_top/3_place.def) \
-	  IMAGE=$(abspath doc/images/pme_top_placed.png) \
+	  IMAGE=$(abspath $(IMAGE_DIR)/pme_top_placed.png) \
 	  klayout -zz -r flow/pme_top/image.py > $(BUILD)/pme_top/image.log 2>&1 < /dev/null \
 	  || (tail -20 $(BUILD)/pme_top/image.log; exit 1)
 
@@ -186,9 +186,9 @@ endef
 
 .PHONY: routed-image-pme_top
 routed-image-pme_top:
-	mkdir -p doc/images
+	mkdir -p $(IMAGE_DIR)
 	python3 scripts/routed_image.py --width 900 $(foreach level,$(HARDENED),--lef $(TOP_VIEWS)/$(level)/$(level).lef) \
-	  $(BUILD)/pme_top/final.def doc/images/pme_top_routed.png > $(BUILD)/pme_top/routed_image.log 2>&1 \
+	  $(BUILD)/pme_top/final.def $(IMAGE_DIR)/pme_top_routed.png > $(BUILD)/pme_top/routed_image.log 2>&1 \
 	  || (tail -5 $(BUILD)/pme_top/routed_image.log; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -254,7 +254,7 @@ define floorplan_def
 	$(call orfs_for,$(1),$(2),$(3)) $(4) DEF_OUT=$(PLAN_DIR)/$(1)_floorplan.def \
 	  RUN_SCRIPT=$(CURDIR)/flow/floorplan_def.tcl RUN_LOG_NAME_STEM=2_spare_plan run \
 	  > $(PLAN_DIR)/$(1)_def.log 2>&1 || (tail -20 $(PLAN_DIR)/$(1)_def.log; exit 1)
-	python3 scripts/check_spares.py $(1) $(PLAN_DIR)/$(1)_floorplan.def --plan
+	python3 scripts/check_spares.py $(1) $(PLAN_DIR)/$(1)_floorplan.def --plan $(if $(GRADE),--table flow/$(GRADE)/$(1)/spares.csv)
 endef
 
 .PHONY: spare-plan spare-plan-pme_slice spare-plan-pme_front spare-plan-pme_top
@@ -270,7 +270,7 @@ spare-plan-pme_top: $(BUILD)/pme_top/synth.v spare-plan-pme_slice spare-plan-pme
 	  mkdir -p $(PLAN_VIEWS)/$$level; \
 	  LEVEL=$$level VIEW_CORNER=$$corner VIEW_DIR=$(PLAN_VIEWS)/$$level \
 	  LEVEL_DB=$(call results_in,$(abspath $(BUILD))/$$level/flow,$$level)/2_floorplan.odb \
-	  LEVEL_SDC=$(abspath constraints)/$$level.sdc PME_MODE=func PME_TIMING_VIEW=1 PROJECT_ROOT=$(CURDIR) \
+	  LEVEL_SDC=$(abspath constraints)/$(GRADE_DIR)$$level.sdc PME_MODE=func PME_TIMING_VIEW=1 PROJECT_ROOT=$(CURDIR) \
 	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/pme_top/abstract.tcl \
 	    > $(PLAN_VIEWS)/$$level/views_$$corner.log 2>&1 < /dev/null || (tail -20 $(PLAN_VIEWS)/$$level/views_$$corner.log; exit 1); \
 	done; done
@@ -282,4 +282,4 @@ spare-plan-pme_top: $(BUILD)/pme_top/synth.v spare-plan-pme_slice spare-plan-pme
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan
 check-floorplan:
-	PARTITION_VIEWS=$(TOP_VIEWS) python3 scripts/check_floorplan.py
+	PARTITION_VIEWS=$(TOP_VIEWS) python3 scripts/check_floorplan.py $(if $(GRADE),--grade $(GRADE))
