@@ -212,6 +212,12 @@ def read_def(path):
             "supply_layers": supply_layers, "signal_layers": signal_layers}
 
 
+def expanded(text, settings):
+    """Text with each $(NAME) of a plain setting replaced by its value."""
+    return re.sub(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)",
+                  lambda match: settings.get(match.group(1), match.group(0)), text)
+
+
 def read_make_settings(path, settings=None):
     """Plain assignments of a make file and the files it includes."""
     settings = {} if settings is None else settings
@@ -222,6 +228,7 @@ def read_make_settings(path, settings=None):
         include = re.match(r"^-?include\s+(.+)$", line)
         if include:
             target = include.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", f"{path.parent}/")
+            target = expanded(target, settings)
             if "$" not in target and Path(target).exists():
                 read_make_settings(target, settings)
             continue
@@ -229,6 +236,8 @@ def read_make_settings(path, settings=None):
         if not match:
             continue
         name, operator, value = match.groups()
+        value = value.replace("$(abspath $(dir $(lastword $(MAKEFILE_LIST))))", str(path.parent))
+        value = expanded(value, settings)
         if operator == "?=" and name in settings:
             continue
         if operator == "+=":
@@ -725,11 +734,17 @@ def main():
     parser.add_argument("levels", nargs="*", default=list(LEVELS), help="levels to check (default: all)")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH",
                         help="placed DEF of a level (default build/LEVEL/3_place.def)")
-    parser.add_argument("--views", default=os.environ.get("PARTITION_VIEWS", str(ROOT / "build/pme_top/views")),
+    parser.add_argument("--grade", default="", help="speed grade, such as 1300, whose settings and maps apply")
+    parser.add_argument("--views", default=os.environ.get("PARTITION_VIEWS"),
                         help="folder of the partition LEFs that the top was placed with")
     arguments = parser.parse_args()
 
-    defs = {level: ROOT / "build" / level / "3_place.def" for level in LEVELS}
+    build = ROOT / "build" / arguments.grade
+    settings_root = ROOT / "flow" / arguments.grade
+    views = arguments.views or str(build / "pme_top" / "views")
+    PIN_MAPS.update({level: settings_root / level / "pin_map.csv" for level in LEVELS})
+
+    defs = {level: build / level / "3_place.def" for level in LEVELS}
     for entry in arguments.defs:
         level, _, path = entry.partition("=")
         defs[level] = Path(path)
@@ -739,7 +754,7 @@ def main():
         if level not in LEVELS:
             report.item(level, "level", False, "unknown level")
             continue
-        config = ROOT / "flow" / level / "config.mk"
+        config = settings_root / level / "config.mk"
         if not config.exists():
             report.item(level, "settings", False, f"no {config.relative_to(ROOT)}")
             continue
@@ -750,7 +765,7 @@ def main():
 
         lefs = platform_lefs()
         if level == "pme_top":
-            lefs += [Path(arguments.views) / name / f"{name}.lef" for name in PARTITIONS]
+            lefs += [Path(views) / name / f"{name}.lef" for name in PARTITIONS]
         missing = [str(path) for path in lefs if not path.exists()]
         if missing:
             report.item(level, "views", False, f"missing {' '.join(missing)}")

@@ -123,18 +123,21 @@ def solve(slice_area, front_area):
     }
 
 
-def snapped(cores, slice_area, front_area):
+def snapped(cores, slice_area, front_area, spread=0):
     """Slice core on the site and row-pair grid; the front die from the relation.
 
     The front's die follows exactly, and its core is the largest on the grid
     inside the die less the margin, so its far margins grow by under a site
     and a row pair. Of the grid points round the exact slice core, the one
-    whose worse utilization lies nearest its target is taken.
+    whose worse utilization lies nearest its target is taken. A row pair of
+    slice height moves the front end's width by 2.16 um, so where neither
+    height suits both levels, spread widens the search by that many sites
+    either side of the exact slice width.
     """
     margin = 2 * DIE_MARGIN
     width, height = cores["slice"]
     best = None
-    for slice_width in (math.floor(width / SITE_WIDTH), math.ceil(width / SITE_WIDTH)):
+    for slice_width in range(math.floor(width / SITE_WIDTH) - spread, math.ceil(width / SITE_WIDTH) + spread + 1):
         for slice_height in (math.floor(height / HEIGHT_STEP), math.ceil(height / HEIGHT_STEP)):
             slice_core = (slice_width * SITE_WIDTH, slice_height * HEIGHT_STEP)
             slice_die = (slice_core[0] + margin, slice_core[1] + margin)
@@ -148,11 +151,37 @@ def snapped(cores, slice_area, front_area):
     return best[1]
 
 
+def write_make(arguments, usages, outlines, lines):
+    """Make variables in a generated file whose header gives its inputs."""
+    output = os.path.abspath(arguments.output)
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    shown = os.path.relpath(output, root) if output.startswith(root + os.sep) else arguments.output
+    inputs = [os.path.relpath(os.path.abspath(path), root) if os.path.abspath(path).startswith(root + os.sep)
+              else path for path in (arguments.slice_usage, arguments.front_usage)]
+    rule = "# " + "=" * 76
+    header = [
+        rule,
+        f"# {os.path.basename(output)} : partition outlines from measured cell areas",
+        rule,
+        "# Generated file, do not edit. Written by",
+        f"#   python3 scripts/outlines.py {inputs[0]} {inputs[1]} --spread {arguments.spread} -o {shown}",
+    ]
+    for level, path in (("slice", inputs[0]), ("front", inputs[1])):
+        usage = usages[level]
+        header.append(f"# {level}: {usage['cells']} cells, {usage['cell_area']:.1f} um2 of cells and "
+                      f"{usage['macro_area']:.1f} um2 of macros in {os.path.basename(path)}")
+    with open(output, "w") as handle:
+        handle.write("\n".join(header + [""] + lines) + "\n")
+    print(f"{shown}: " + "; ".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("slice_usage", help="synth_cells.txt or placed_report.txt of pme_slice")
     parser.add_argument("front_usage", help="synth_cells.txt or placed_report.txt of pme_front")
     parser.add_argument("--make", action="store_true", help="print make variables")
+    parser.add_argument("-o", "--output", help="write the make variables to this file, with a header")
+    parser.add_argument("--spread", type=int, default=0, help="slice widths tried either side of the exact one, in sites")
     arguments = parser.parse_args()
 
     usages = {
@@ -161,15 +190,20 @@ def main():
     }
     areas = (placed_area(usages["slice"]), placed_area(usages["front"]))
     exact = solve(*areas)
-    outlines = snapped(exact, *areas)
+    outlines = snapped(exact, *areas, arguments.spread)
 
-    if arguments.make:
+    if arguments.make or arguments.output:
+        lines = []
         for level in ("slice", "front"):
             (core_width, core_height), (die_width, die_height) = outlines[level]
             name = level.upper()
-            print(f"{name}_CORE_AREA = {DIE_MARGIN} {DIE_MARGIN} "
-                  f"{DIE_MARGIN + core_width:.3f} {DIE_MARGIN + core_height:.3f}")
-            print(f"{name}_DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
+            lines.append(f"{name}_CORE_AREA = {DIE_MARGIN} {DIE_MARGIN} "
+                         f"{DIE_MARGIN + core_width:.3f} {DIE_MARGIN + core_height:.3f}")
+            lines.append(f"{name}_DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
+        if arguments.output:
+            write_make(arguments, usages, outlines, lines)
+        else:
+            print("\n".join(lines))
         return 0
 
     print(f"{'level':<6} {'cells':>7} {'flops':>6} {'cells um2':>10} {'macros um2':>11} "

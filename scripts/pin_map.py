@@ -150,15 +150,117 @@ def digest(path):
     return hashlib.sha1(Path(path).read_bytes()).hexdigest()
 
 
+# ----------------------------------------------------------------------------
+# Map of a new outline
+# ----------------------------------------------------------------------------
+def scaled(die, records, width, height, pitch):
+    """Pins of a map moved onto a die of another size.
+
+    Each pin keeps its edge, layer, shape and order, and its place as a share
+    of its edge. The centre stays on the same track grid, whose phase is read
+    from the pin's old place, and a pin on the north or east edge keeps its
+    distance from that edge.
+    """
+    scale = {"x": width / die[2], "y": height / die[3]}
+    moved = {}
+    for name, record in records.items():
+        record = dict(record)
+        along = "x" if record["edge"] in "NS" else "y"
+        across = "y" if along == "x" else "x"
+        phase = round(record[along] % pitch, 3)
+        record[along] = round(round((record[along] * scale[along] - phase) / pitch) * pitch + phase, 3)
+        if record["edge"] == "N":
+            record["y"] = round(record["y"] + height - die[3], 3)
+        elif record["edge"] == "E":
+            record["x"] = round(record["x"] + width - die[2], 3)
+        moved[name] = record
+
+    problems = []
+    for edge in "NESW":
+        along = "x" if edge in "NS" else "y"
+        size = "width" if along == "x" else "height"
+        placed = sorted((record for record in moved.values() if record["edge"] == edge), key=lambda r: r["order"])
+        for first, second in zip(placed, placed[1:]):
+            gap = second[along] - first[along] - (first[size] + second[size]) / 2
+            if gap < pitch / 2:
+                problems.append(f"{first['name']} and {second['name']} on the {edge} edge are "
+                                f"{second[along] - first[along]:.3f} um apart")
+        limit = width if along == "x" else height
+        for record in placed:
+            if record[along] - record[size] / 2 < 0 or record[along] + record[size] / 2 > limit:
+                problems.append(f"{record['name']} leaves the {edge} edge")
+    if problems:
+        raise ValueError("; ".join(problems[:4]))
+    return (die[0], die[1], width, height), moved
+
+
+def write_map(output, level, header, die, records):
+    rule = "# " + "=" * 76
+    lines = [
+        rule,
+        f"# {output.name} : {header[0]}",
+        rule,
+        "# Generated file, do not edit. Written by",
+        *header[1:],
+        "# Pin x and y give the centre of the pin shape, the die's its lower-left",
+        "# corner. Order counts along each edge from its west or south end.",
+        ",".join(FIELDS),
+        *[",".join(row) for row in format_rows(die, records)],
+    ]
+    output.write_text("\n".join(lines) + "\n")
+
+
+def shown_path(path):
+    path = Path(path)
+    return path.resolve().relative_to(ROOT) if path.resolve().is_relative_to(ROOT) else path
+
+
+def report(output, records):
+    counts = {}
+    for record in records.values():
+        counts[record["edge"]] = counts.get(record["edge"], 0) + 1
+    print(f"{shown_path(output)}: {len(records)} pins, " +
+          ", ".join(f"{edge} {counts[edge]}" for edge in "NESW" if edge in counts))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the fixed pin map of a level from a release build.")
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("--build", required=True, help="build folder of the release, holding LEVEL/final.def")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--build", help="build folder of the release, holding LEVEL/final.def")
+    source.add_argument("--def", dest="defs", action="append", metavar="DEF",
+                        help="DEF that gives the pins, once for each (all must agree)")
+    source.add_argument("--from-map", metavar="MAP", help="map whose pins are moved onto the die of --die")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die of the new map in um")
+    parser.add_argument("--pitch", type=float, default=0.048, help="track pitch of the pin layers in um")
     parser.add_argument("--release", required=True, help="release name and commit, as the header gives them")
     parser.add_argument("-o", "--output", required=True, help="map file to write")
     arguments = parser.parse_args()
 
-    sources = [Path(arguments.build) / arguments.level / name for name in ("final.def", "3_place.def")]
+    output = Path(arguments.output)
+    if arguments.from_map:
+        if not arguments.die:
+            print("pin_map.py: --from-map needs --die", file=sys.stderr)
+            return 1
+        try:
+            die, records = scaled(*read_map(arguments.from_map), *arguments.die, arguments.pitch)
+        except (OSError, ValueError) as error:
+            print(f"pin_map.py: {error}", file=sys.stderr)
+            return 1
+        header = [f"{arguments.level} pins of {arguments.release}",
+                  f"#   python3 scripts/pin_map.py {arguments.level} --from-map {shown_path(arguments.from_map)} "
+                  f"--die {arguments.die[0]:.3f} {arguments.die[1]:.3f} --release '{arguments.release}' "
+                  f"-o {shown_path(output)}",
+                  f"# from {shown_path(arguments.from_map)}, sha1 {digest(arguments.from_map)}, each pin kept at its",
+                  "# share of its edge on the track grid."]
+        write_map(output, arguments.level, header, die, records)
+        report(output, records)
+        return 0
+
+    if arguments.defs:
+        sources = [Path(path) for path in arguments.defs]
+    else:
+        sources = [Path(arguments.build) / arguments.level / name for name in ("final.def", "3_place.def")]
     readings = []
     for source in sources:
         if not source.exists():
@@ -188,7 +290,16 @@ def main():
         print(f"pin_map.py: {sources[0]}: {error}", file=sys.stderr)
         return 1
 
-    output = Path(arguments.output)
+    if arguments.defs:
+        header = [f"{arguments.level} pins of {arguments.release}",
+                  f"#   python3 scripts/pin_map.py {arguments.level} " +
+                  " ".join(f"--def {shown_path(source)}" for source in sources) +
+                  f" --release '{arguments.release}' -o {shown_path(output)}",
+                  *[f"#   {source.name:<20} sha1 {digest(source)}" for source in sources]]
+        write_map(output, arguments.level, header, die_um, records)
+        report(output, records)
+        return 0
+
     shown = output.resolve().relative_to(ROOT) if output.resolve().is_relative_to(ROOT) else output
     rule = "# " + "=" * 76
     lines = [

@@ -93,7 +93,7 @@ def read_def(path):
                 cells.append(point)
                 if match.group(1).replace("\\", "").startswith(PORT_PREFIX):
                     port_cells.append(point)
-    return rows, np.array(cells), np.array(port_cells), macros
+    return rows, np.array(cells).reshape(-1, 2), np.array(port_cells).reshape(-1, 2), macros
 
 
 # ----------------------------------------------------------------------------
@@ -269,6 +269,10 @@ def main():
     parser.add_argument("--out", help="table to write (default flow/LEVEL/spares.csv)")
     parser.add_argument("--keep", help="table whose clusters stay where they are, the rest planned around them")
     parser.add_argument("--drop", action="append", default=[], help="cluster of the kept table to plan again")
+    parser.add_argument("--ports-from", metavar="TABLE",
+                        help="table whose port clusters are moved onto the nearest room of this DEF's rows, "
+                             "for a DEF with no placed cells")
+    parser.add_argument("--source", default="a routed DEF", help="kind of DEF, as the table's header names it")
     arguments = parser.parse_args()
 
     def_path = Path(arguments.def_path)
@@ -293,6 +297,15 @@ def main():
     for kind, count in PLANS[arguments.level]:
         if kind == "port" and arguments.keep:
             pass
+        elif kind == "port" and arguments.ports_from:
+            with open(arguments.ports_from) as handle:
+                earlier = [line.strip().split(",") for line in handle
+                           if line.strip() and not line.startswith("#") and not line.startswith("cluster,")]
+            port_centres = np.array([[float(x), float(y)] for _, name, x, y in earlier if name == kind])
+            if len(port_centres) != count:
+                sys.exit(f"{arguments.ports_from}: {len(port_centres)} {kind} clusters, {count} planned")
+            port_centres = settle(port_centres, [kind] * count, allowed, cells, spans, row_height, 0)
+            fixed.extend(port_centres)
         elif kind == "port":
             if len(port_cells) < count:
                 sys.exit(f"only {len(port_cells)} cells of {PORT_PREFIX[:-1]} in {def_path}")
@@ -314,7 +327,9 @@ def main():
         sys.exit(f"{arguments.level}: {total} clusters leave a point {worst:.1f} um from the nearest centre")
 
     with open(out, "w") as table:
-        table.write(f"# Written by scripts/spare_plan.py from a routed DEF of {arguments.level}, not by hand\n")
+        table.write(f"# Written by scripts/spare_plan.py from {arguments.source} of {arguments.level}, not by hand\n")
+        if arguments.ports_from:
+            table.write(f"# Port clusters moved from {arguments.ports_from} onto the nearest room\n")
         if arguments.keep:
             table.write(f"# The first {len(fixed)} clusters kept from the earlier table"
                         f"{' less ' + ', '.join(arguments.drop) if arguments.drop else ''}, the rest planned around them\n")
