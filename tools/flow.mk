@@ -169,6 +169,16 @@ place-pme_slice place-pme_front: place-%: $(BUILD)/%/synth.v
 	$(call check_run,$*,$(call flow_work,$*),$(abspath $<),3_place.odb,constraints legal,$(abspath $(BUILD)/$*/checks.log))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) image-$*
 
+# Worst placed paths by start and end group, at the slow corner
+GROUP_PATHS ?= 2000
+
+.PHONY: groups-pme_slice groups-pme_front
+groups-pme_slice groups-pme_front: groups-%:
+	$(call orfs_for,$*,$(call flow_work,$*),$(abspath $(BUILD)/$*/synth.v)) GROUP_PATHS=$(GROUP_PATHS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=3_report_groups run \
+	  > $(BUILD)/$*/placed_paths.txt 2>&1 || (tail -20 $(BUILD)/$*/placed_paths.txt; exit 1)
+	python3 scripts/path_groups.py $(BUILD)/$*/placed_paths.txt | tee $(BUILD)/$*/placed_groups.txt
+
 # The viewer's save_image wrote no file offscreen (GUI-0078), so the picture
 # is drawn from the DEF with the layout viewer's Python module.
 IMAGE_WIDTH_pme_slice := 900

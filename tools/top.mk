@@ -108,6 +108,14 @@ place-pme_top: $(BUILD)/pme_top/synth.v $(if $(filter $(VIEW_DIR),$(TOP_VIEWS)),
 	grep -E '^(wns_ps|tns_ps|hold_wns_ps|cells|cell_area_um2) ' $(BUILD)/pme_top/placed_report.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) image-pme_top
 
+.PHONY: groups-pme_top
+groups-pme_top:
+	RESULTS_DIR=$(TOP_RESULTS) PARTITION_VIEWS=$(TOP_VIEWS) PROJECT_ROOT=$(CURDIR) GROUP_PATHS=$(GROUP_PATHS) \
+	  TOP_SDC=$(call sdc_of,pme_top) PME_MODE=func \
+	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/report_groups.tcl \
+	  > $(BUILD)/pme_top/placed_paths.txt 2>&1 < /dev/null || (tail -20 $(BUILD)/pme_top/placed_paths.txt; exit 1)
+	python3 scripts/path_groups.py $(BUILD)/pme_top/placed_paths.txt | tee $(BUILD)/pme_top/placed_groups.txt
+
 # The viewer's save_image writes no file offscreen, so the layout viewer's
 # Python module draws the picture
 image-pme_top:
