@@ -5,7 +5,8 @@
 # Integration abuts the solver on the north edge and the controller on the
 # west edge, so every port keeps exactly the place, layer and shape it had
 # in release 1.0. pin_map.csv is generated from that build, and its header
-# gives the command. The placer is left no port to order.
+# gives the command. The placer is left no port to order. TOP_PIN_MAP names
+# another map, such as a speed grade's.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -20,6 +21,9 @@ proc microns {value} {
 # Map
 # ----------------------------------------------------------------------------
 set map_file [file join [file dirname [info script]] pin_map.csv]
+if {[info exists ::env(TOP_PIN_MAP)]} {
+  set map_file $::env(TOP_PIN_MAP)
+}
 set channel [open $map_file]
 set lines [split [read $channel] \n]
 close $channel

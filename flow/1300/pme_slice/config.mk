@@ -1,0 +1,29 @@
+# ============================================================================
+# config.mk : layout settings of the bank slice, 1.3 GHz grade
+# ============================================================================
+
+GRADE_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(GRADE_LEVEL_DIR)/../../pme_slice/config.mk
+include $(GRADE_LEVEL_DIR)/../common.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_AREA = $(SLICE_CORE_AREA)
+export DIE_AREA  = $(SLICE_DIE_AREA)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export SPARE_TABLE := $(call grade_staged,$(GRADE_LEVEL_DIR)/spares.csv)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# The release settings that this file includes are inputs of the floorplan
+ifneq ($(WORK_HOME),)
+$(STAGE_DIR)/2_1_floorplan.odb: $(call grade_staged,$(GRADE_LEVEL_DIR)/../../pme_slice/config.mk) \
+  $(call grade_staged,$(GRADE_ROOT)/common.mk) $(call grade_staged,$(GRADE_ROOT)/outline.mk)
+$(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
+endif
