@@ -26,6 +26,7 @@ include tools/handoff.mk
 .PHONY: help
 help:
 	@echo "make ci            checks run on every landing"
+	@echo "make ci-grade-place  the 1.3 GHz grade's slice through placement, early sign-off and proof"
 	@echo "make bench         every testbench run of the RTL"
 	@echo "make model         model check of the bank pipeline"
 	@echo "make place         synthesis and placement of every level"
@@ -47,6 +48,7 @@ help:
 	@echo "make handoff       hand-off views of the frozen and ECO configurations"
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
 	@echo "make overview      layout picture of the top with its partitions"
+	@echo "make GRADE=1300 TARGET  any synthesis, layout or floorplan target for the 1.3 GHz grade"
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -188,3 +190,20 @@ ci-floorplan:
 	python3 scripts/check_spares.py pme_front build/spare_plan/pme_front_floorplan.def --plan \
 	  --table $(STALE_SPARE_TABLE) > build/spare_plan/stale_table.txt; test $$? -eq 1
 	grep -E '^FAIL a row point .* 50.2 um' build/spare_plan/stale_table.txt
+
+# ----------------------------------------------------------------------------
+# Checks of the 1.3 GHz grade
+# ----------------------------------------------------------------------------
+# The grade's slice from a clean folder through global placement with its
+# checks, its early sign-off on the placed DEF, and the proof of the placed
+# netlist against the grade's RTL.
+GRADE_CI_WORK := build/1300/ci/pme_slice
+
+.PHONY: ci-grade-place
+ci-grade-place:
+	$(MAKE) --no-print-directory ci-place GRADE=1300
+	failed=0; \
+	$(SIGNOFF) run signoff/pme_slice_1300.toml --early $(GRADE_CI_WORK)/placed.def \
+	  --out $(CI_OUT)/early_pme_slice_1300 || failed=1; \
+	$(MAKE) --no-print-directory ci-equiv GRADE=1300 || failed=1; \
+	test $$failed -eq 0
