@@ -118,3 +118,9 @@ release-1.3,aaa448e,pme_front,signoff,41.9,0,6.1,,0,1218.2,8295
 release-1.3,aaa448e,pme_top,signoff,26.0,0,3.3,0,0,2073.9,12417
 release-1.3,aaa448e,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
 release-1.3,aaa448e,pme_top,metal signoff,26.0,0,3.3,0,0,2073.9,12417
+grade-trial-1,ef13f14,pme_slice,synthesis,-77,,,,,12310.6,28789
+grade-trial-1,ef13f14,pme_front,synthesis,-72,,,,,3031.5,6697
+grade-trial-1,ef13f14,pme_top,synthesis,-12,,,,,1357.8,7355
+grade-trial-1,ef13f14,pme_slice,3_place,35.6,0.0,,,,13094.6,31012
+grade-trial-1,ef13f14,pme_front,3_place,48.4,0.0,,,,3299.3,7822
+grade-trial-1,ef13f14,pme_top,3_place,23.4,0.0,39.8,,,2170.1,19016
