@@ -119,14 +119,16 @@ set_input_delay {*}$outside -min 0            $credit_input
 # Particles in
 # ----------------------------------------------------------------------------
 
-# The top registers the particle inputs at its west pins and drives
-# particle_ready from a register of its skid buffer, so its 450 ps cover
-# those registers and their wires to this edge.
+# The top registers the particle inputs at its west pins, so its 450 ps
+# cover that register and its wires to this edge. particle_ready is this
+# level's register, driving the top's west pin and pin register, so the top
+# keeps 600 ps of it as in release 1.3 for its wire and the 450 ps outside.
+set ready_budget 600
 set particle_inputs [get_ports {particle_valid particle_data[*]}]
 set_input_delay  {*}$outside -max $particle_budget $particle_inputs
 set_input_delay  {*}$outside -min 0                $particle_inputs
-set_output_delay {*}$outside -max $particle_budget [get_ports particle_ready]
-set_output_delay {*}$outside -min 0                [get_ports particle_ready]
+set_output_delay {*}$outside -max $ready_budget [get_ports particle_ready]
+set_output_delay {*}$outside -min 0             [get_ports particle_ready]
 
 # ----------------------------------------------------------------------------
 # Potential in

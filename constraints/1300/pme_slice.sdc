@@ -103,8 +103,9 @@ set port_budget      500
 # rst_n comes from a copy of the top's reset register placed beside this
 # pin, so the top needs far less than 500 ps of it. The reset also reaches
 # the clock gates' enables, which the tree clocks well ahead of the
-# registers, and that path needs the larger inside share.
-set reset_budget 300
+# registers, and that path needs the larger inside share. At 769 ps the
+# whole path keeps about 58 ps, so the top gives the slice 30 ps more.
+set reset_budget 270
 set reset_input [get_ports rst_n]
 set_input_delay {*}$outside -max $reset_budget $reset_input
 set_input_delay {*}$outside -min 0             $reset_input
