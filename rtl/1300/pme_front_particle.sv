@@ -40,9 +40,9 @@ module pme_front_particle
   // ==========================================================================
   // Acceptance
   // ==========================================================================
-  // The ready flop cannot see particle_valid in the same cycle, so ready is
-  // raised for single cycles and the outcome is read back one cycle later
-  // from the registered valid.
+  // The top registers the particle at its pins, so particle_valid here marks
+  // a transfer made at the port in the cycle before. Ready is raised for
+  // single cycles because the outcome of a ready cycle is seen only then.
   // ctl_mode is decoded straight into the ready flop, the one port that
   // passes logic before its flop. A registered copy would keep ready high for
   // a second cycle after the top closes the phase, and a particle offered
@@ -50,7 +50,6 @@ module pme_front_particle
   // selects among terms formed from registers, so that it meets two gates.
   logic                   ready_q;
   logic                   ready_last_q;
-  logic                   valid_q;
   logic                   gather_q;
   logic                   credit_q;
   logic [GAP_BITS-1:0]    gap_q;
@@ -60,12 +59,18 @@ module pme_front_particle
   logic                   credit_left;
   logic                   ready_next;
   logic                   gather_next;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_used;
   logic [CREDIT_BITS-1:0] credits_next;
 
-  assign taken        = valid_q & ready_last_q;
-  assign credits_next = credits_q - CREDIT_BITS'(taken & gather_q) + CREDIT_BITS'(credit_q);
+  // The transfer flag comes from the top late in the cycle, so the credit
+  // count is formed for both outcomes and the flag only selects.
+  assign taken        = particle_valid;
+  assign credits_kept = credits_q + CREDIT_BITS'(credit_q);
+  assign credits_used = credits_q - CREDIT_BITS'(gather_q) + CREDIT_BITS'(credit_q);
+  assign credits_next = taken ? credits_used : credits_kept;
+  assign credit_left  = taken ? (credits_used != '0) : (credits_kept != '0);
   assign open_slot    = !ready_q & !taken & (gap_q == '0);
-  assign credit_left  = (credits_next != '0);
 
   always_comb begin
     case (ctl_mode)
@@ -88,7 +93,6 @@ module pme_front_particle
     if (!rst_n) begin
       ready_q      <= 1'b0;
       ready_last_q <= 1'b0;
-      valid_q      <= 1'b0;
       gather_q     <= 1'b0;
       credit_q     <= 1'b0;
       gap_q        <= '0;
@@ -96,12 +100,11 @@ module pme_front_particle
     end else begin
       ready_q      <= ready_next;
       ready_last_q <= ready_q;
-      valid_q      <= particle_valid;
       gather_q     <= gather_next;
       credit_q     <= force_credit;
       credits_q    <= credits_next;
 
-      // Spacing counts from the cycle after the acceptance is seen
+      // Spacing counts from the cycle after the transfer is seen
       if (taken) begin
         gap_q <= gather_q ? GAP_BITS'(GATHER_INTERVAL - 3) : GAP_BITS'(DEPOSIT_INTERVAL - 3);
       end else if (gap_q != '0) begin
@@ -115,13 +118,17 @@ module pme_front_particle
   // ==========================================================================
   // Input register
   // ==========================================================================
+  // The pin register can only hold a particle in the cycle after a ready
+  // cycle, so that cycle opens the gate and the transfer flag only marks the
+  // word as valid. A particle there is taken whatever the phase has become.
   logic        input_clk;
+  logic        loaded_q;
   logic [23:0] position_q [AXES];
   logic [31:0] payload_q;
 
   pme_clock_gate u_input_gate (
     .clk       (clk),
-    .enable    (ready_q),
+    .enable    (ready_last_q),
     .reset     (!rst_n),
     .scan_en   (scan_en),
     .gated_clk (input_clk)
@@ -132,6 +139,14 @@ module pme_front_particle
       position_q[a] <= particle_data[32*a+8 +: 24];
     end
     payload_q <= particle_data[127:96];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded_q <= 1'b0;
+    end else begin
+      loaded_q <= taken;
+    end
   end
 
   // ==========================================================================
@@ -187,7 +202,7 @@ module pme_front_particle
 
   pme_clock_gate u_weight_gate (
     .clk       (clk),
-    .enable    (taken),
+    .enable    (loaded_q),
     .reset     (!rst_n),
     .scan_en   (scan_en),
     .gated_clk (weight_clk)
@@ -221,10 +236,10 @@ module pme_front_particle
       ev_clipped_q   <= 1'b0;
       ev_outside_q   <= 1'b0;
     end else begin
-      weight_valid_q <= taken;
-      ev_particle_q  <= taken;
-      ev_clipped_q   <= taken & clipped;
-      ev_outside_q   <= taken & outside;
+      weight_valid_q <= loaded_q;
+      ev_particle_q  <= loaded_q;
+      ev_clipped_q   <= loaded_q & clipped;
+      ev_outside_q   <= loaded_q & outside;
     end
   end
 
@@ -314,6 +329,30 @@ module pme_front_particle
   // Activity
   // ==========================================================================
   // True when a particle can be inside in the next cycle
-  assign work = ready_q | taken | weight_valid_q;
+  assign work = ready_q | taken | loaded_q | weight_valid_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+`ifndef SYNTHESIS
+  ready_single : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ready_q |=> !ready_q
+  );
+
+  held_after_ready : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    particle_valid |-> ready_last_q
+  );
+
+  held_particle_taken : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    particle_valid |=>
+      loaded_q && payload_q == $past(particle_data[127:96]) &&
+      position_q[0] == $past(particle_data[31:8]) &&
+      position_q[1] == $past(particle_data[63:40]) &&
+      position_q[2] == $past(particle_data[95:72])
+  );
+`endif
 
 endmodule
