@@ -91,10 +91,8 @@ module pme_top
   logic [3:0]   fw_zp;
   logic [125:0] fw_data;
 
-  logic         front_valid;
-  logic         front_ready;
-  logic [127:0] front_data;
-  logic         particle_admit;
+  logic         held_valid;
+  logic [127:0] held_data;
   logic         particle_held;
 
   logic         ev_particle;
@@ -182,34 +180,19 @@ module pme_top
   // ==========================================================================
   // Particle inputs
   // ==========================================================================
-  // The particle pins land in a top register, and particle_ready leaves from
-  // one. A particle is taken at the pins one cycle before the front end's
-  // ready pulse, so it costs one cycle of latency and no rate.
-  pme_top_particle_pace u_particle_pace (
+  // The particle pins land in one top register, and the front end takes the
+  // held particle in the next cycle. particle_ready stays the front end's
+  // register, high for single cycles only.
+  pme_top_particle_pins u_particle_pins (
     .clk            (clk),
     .rst_n          (rst_n_core),
-    .ctl_mode       (ctl_mode),
-    .force_credit   (force_credit),
-    .register_write (reg_req & ~reg_ack & reg_we),
-    .front_valid    (front_valid),
-    .front_ready    (front_ready),
-    .admit          (particle_admit)
-  );
-
-  pme_top_particle_skid #(
-    .WIDTH (128)
-  ) u_particle_skid (
-    .clk       (clk),
-    .rst_n     (rst_n_core),
-    .scan_en   (scan_en),
-    .in_valid  (particle_valid),
-    .in_ready  (particle_ready),
-    .in_data   (particle_data),
-    .admit     (particle_admit),
-    .out_valid (front_valid),
-    .out_ready (front_ready),
-    .out_data  (front_data),
-    .holding   (particle_held)
+    .scan_en        (scan_en),
+    .particle_valid (particle_valid),
+    .particle_ready (particle_ready),
+    .particle_data  (particle_data),
+    .held_valid     (held_valid),
+    .held_data      (held_data),
+    .active         (particle_held)
   );
 
   // ==========================================================================
@@ -225,9 +208,9 @@ module pme_top
     .ctl_start       (ctl_start),
     .ctl_shift       (ctl_shift),
     .force_credit    (force_credit),
-    .particle_valid  (front_valid),
-    .particle_ready  (front_ready),
-    .particle_data   (front_data),
+    .particle_valid  (held_valid),
+    .particle_ready  (particle_ready),
+    .particle_data   (held_data),
     .potential_valid (potential_valid),
     .potential_ready (potential_ready),
     .potential_data  (potential_data),
