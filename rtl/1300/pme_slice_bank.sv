@@ -165,6 +165,7 @@ module pme_slice_bank
   // Former: mass x wxy in deposit, wxy x wz per cell in gather
   // --------------------------------------------------------------------------
   logic        operand_clk;
+  logic [31:0] operand_next;
   logic [31:0] operand_q;
 
   // Mass for deposit, or the z weights one after another for gather
@@ -176,22 +177,88 @@ module pme_slice_bank
     .gated_clk (operand_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
+  always_comb begin
     if (load)
-      operand_q <= gather ? {16'd0, particle_wz} : particle_mass;
+      operand_next = gather ? {16'd0, particle_wz} : particle_mass;
     else if (gather0)
-      operand_q <= {16'd0, held_wz_next[15:0]};
+      operand_next = {16'd0, held_wz_next[15:0]};
     else
-      operand_q <= {16'd0, held_wz_next[31:16]};
+      operand_next = {16'd0, held_wz_next[31:16]};
   end
 
-  // Split in two halves of the weight to keep each stage well inside the cycle
-  logic        partial_clk;
-  logic [39:0] partial_low;
-  logic [31:0] partial_low_q;
-  logic [39:0] partial_high_q;
+  // Three times the operand is formed as the operand is loaded, so that the
+  // product's stage starts from registers alone.
+  logic [32:0] triple_sum;
+  logic        triple_carry;
+  logic [33:0] operand_triple_q;
 
-  assign partial_low = operand_q * wxy[7:0];
+  pme_prefix_adder #(
+    .WIDTH (33)
+  ) u_triple_add (
+    .a     ({1'b0, operand_next}),
+    .b     ({operand_next, 1'b0}),
+    .sum   (triple_sum),
+    .carry (triple_carry)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_q        <= operand_next;
+    operand_triple_q <= {triple_carry, triple_sum};
+  end
+
+  // Radix-4 carry-save product. Each digit of wxy picks 0, 1, 2 or 3 times
+  // the operand, so the late weight enters eight rows instead of sixteen.
+  function automatic logic [47:0] save_bits(input logic [47:0] a, input logic [47:0] b,
+                                            input logic [47:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [47:0] carry_bits(input logic [47:0] a, input logic [47:0] b,
+                                             input logic [47:0] c);
+    return {(a[46:0] & b[46:0]) | (a[46:0] & c[46:0]) | (b[46:0] & c[46:0]), 1'b0};
+  endfunction
+
+  logic [47:0] product_rows [8];
+  logic [47:0] level_1 [6];
+  logic [47:0] level_2 [4];
+  logic [47:0] level_3 [3];
+
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    logic [1:0]  digit;
+    logic [33:0] multiple;
+
+    assign digit    = wxy[2*k +: 2];
+    assign multiple = ({34{digit == 2'd1}} & {2'b00, operand_q})
+                    | ({34{digit == 2'd2}} & {1'b0, operand_q, 1'b0})
+                    | ({34{digit == 2'd3}} & operand_triple_q);
+
+    assign product_rows[k] = {14'd0, multiple} << (2 * k);
+  end
+
+  // Three levels of 3:2 counters, 8 > 6 > 4 > 3 words
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      level_1[2*g]     = save_bits(product_rows[3*g], product_rows[3*g+1], product_rows[3*g+2]);
+      level_1[2*g + 1] = carry_bits(product_rows[3*g], product_rows[3*g+1], product_rows[3*g+2]);
+    end
+    level_1[4] = product_rows[6];
+    level_1[5] = product_rows[7];
+
+    for (int g = 0; g < 2; g++) begin
+      level_2[2*g]     = save_bits(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+      level_2[2*g + 1] = carry_bits(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+    end
+
+    level_3[0] = save_bits(level_2[0], level_2[1], level_2[2]);
+    level_3[1] = carry_bits(level_2[0], level_2[1], level_2[2]);
+    level_3[2] = level_2[3];
+  end
+
+  // The rows' shifts leave every bit outside these ranges at zero
+  logic         partial_clk;
+  logic [47:0]  partial_sum_q;
+  logic [44:5]  partial_carry_q;
+  logic [46:13] partial_row_q;
 
   pme_clock_gate u_gate_partial (
     .clk       (clk),
@@ -202,16 +269,35 @@ module pme_slice_bank
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_low_q  <= partial_low[39:8];
-    partial_high_q <= operand_q * wxy[15:8];
+    partial_sum_q   <= level_3[0];
+    partial_carry_q <= level_3[1][44:5];
+    partial_row_q   <= level_3[2][46:13];
   end
 
-  logic        former_clk;
-  logic [39:0] former_product;
+  // Last counter level and the add
+  logic [47:0] partial_words [3];
+  logic [47:0] former_save;
+  logic [47:0] former_carry;
+  logic [47:0] former_product;
   logic [31:0] former_q;
 
-  // The low eight bits of the low half never reach the result
-  assign former_product = {8'd0, partial_low_q} + partial_high_q;
+  assign partial_words[0] = partial_sum_q;
+  assign partial_words[1] = {3'd0, partial_carry_q, 5'd0};
+  assign partial_words[2] = {1'b0, partial_row_q, 13'd0};
+
+  assign former_save  = save_bits(partial_words[0], partial_words[1], partial_words[2]);
+  assign former_carry = carry_bits(partial_words[0], partial_words[1], partial_words[2]);
+
+  pme_prefix_adder #(
+    .WIDTH (48)
+  ) u_former_add (
+    .a     (former_save),
+    .b     (former_carry),
+    .sum   (former_product),
+    .carry ()
+  );
+
+  logic former_clk;
 
   pme_clock_gate u_gate_former (
     .clk       (clk),
@@ -222,7 +308,7 @@ module pme_slice_bank
   );
 
   always_ff @(posedge former_clk) begin
-    former_q <= former_product[39:8];
+    former_q <= former_product[47:16];
   end
 
   // --------------------------------------------------------------------------
@@ -399,15 +485,22 @@ module pme_slice_bank
   assign read_word = read_q;
 
   // Accumulate, each cell saturating at 2^32 - 1
-  logic [32:0] low_total;
-  logic [32:0] high_total;
+  logic [63:0] total;
+  logic [1:0]  total_carry;
   logic [63:0] sum_word;
 
-  assign low_total  = {1'b0, read_q[31:0]} + {1'b0, contribution_q[31:0]};
-  assign high_total = {1'b0, read_q[63:32]} + {1'b0, contribution_q[63:32]};
+  for (genvar c = 0; c < 2; c++) begin : g_cell
+    pme_prefix_adder #(
+      .WIDTH (32)
+    ) u_add (
+      .a     (read_q[32*c +: 32]),
+      .b     (contribution_q[32*c +: 32]),
+      .sum   (total[32*c +: 32]),
+      .carry (total_carry[c])
+    );
 
-  assign sum_word[31:0]  = low_total[31:0] | {32{low_total[32]}};
-  assign sum_word[63:32] = high_total[31:0] | {32{high_total[32]}};
+    assign sum_word[32*c +: 32] = total[32*c +: 32] | {32{total_carry[c]}};
+  end
 
   logic        lower_clk;
   logic [63:0] lower_sum_q;
