@@ -22,13 +22,15 @@ include tools/metal_sim.mk
 include tools/eco.mk
 include tools/metal.mk
 include tools/handoff.mk
+include tools/bank_trial.mk
 
 .PHONY: help
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make ci-grade-place  the 1.3 GHz grade's slice through placement, early sign-off and proof"
 	@echo "make bench         every testbench run of the RTL"
-	@echo "make model         model check of the bank pipeline"
+	@echo "make model         model check of the bank pipeline (GRADE=1300 for the grade's)"
+	@echo "make bank-trial    one bank of the grade at 769 ps through placement (bank-trial-grt on to global route)"
 	@echo "make place         synthesis and placement of every level"
 	@echo "make signoff       every level from a clean build through sign-off"
 	@echo "make scan-shift    patterns through every scan chain of every level"
