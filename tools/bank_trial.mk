@@ -7,7 +7,7 @@
 # Sources and settings
 # ----------------------------------------------------------------------------
 # A file of rtl/1300/ takes the place of the release 1.3 file of its name
-grade_file = $(firstword $(wildcard rtl/1300/$(notdir $(1))) $(1))
+trial_source = $(firstword $(wildcard rtl/1300/$(notdir $(1))) $(1))
 
 TRIAL_LEVEL   := pme_slice_bank
 TRIAL_DIR     := $(BUILD)/1300/$(TRIAL_LEVEL)
@@ -16,7 +16,7 @@ TRIAL_THREADS ?= 3
 TRIAL_SDC     := $(abspath constraints/1300/$(TRIAL_LEVEL).sdc)
 TRIAL_CONFIG  := $(CURDIR)/flow/1300/$(TRIAL_LEVEL)/config.mk
 TRIAL_SOURCES := $(foreach file,rtl/pme_pkg.sv rtl/pme_slice_bank.sv rtl/pme_sram_256x64.sv \
-                   rtl/pme_sram_256x128.sv rtl/pme_clock_gate.sv,$(call grade_file,$(file))) \
+                   rtl/pme_sram_256x128.sv rtl/pme_clock_gate.sv,$(call trial_source,$(file))) \
                  rtl/1300/pme_prefix_adder.sv
 TRIAL_RESULTS  = $(call results_in,$(TRIAL_WORK),$(TRIAL_LEVEL))
 
