@@ -254,9 +254,10 @@ module pme_slice_bank
     level_3[2] = level_2[3];
   end
 
-  // The rows' shifts leave every bit outside these ranges at zero
+  // The rows' shifts leave the carry and row words at zero outside these
+  // ranges, and the sum word's bits below 5 can never carry into the result.
   logic         partial_clk;
-  logic [47:0]  partial_sum_q;
+  logic [47:5]  partial_sum_q;
   logic [44:5]  partial_carry_q;
   logic [46:13] partial_row_q;
 
@@ -269,7 +270,7 @@ module pme_slice_bank
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_sum_q   <= level_3[0];
+    partial_sum_q   <= level_3[0][47:5];
     partial_carry_q <= level_3[1][44:5];
     partial_row_q   <= level_3[2][46:13];
   end
@@ -281,7 +282,7 @@ module pme_slice_bank
   logic [47:0] former_product;
   logic [31:0] former_q;
 
-  assign partial_words[0] = partial_sum_q;
+  assign partial_words[0] = {partial_sum_q, 5'd0};
   assign partial_words[1] = {3'd0, partial_carry_q, 5'd0};
   assign partial_words[2] = {1'b0, partial_row_q, 13'd0};
 
