@@ -124,3 +124,4 @@ grade-trial-1,ef13f14,pme_top,synthesis,-12,,,,,1357.8,7355
 grade-trial-1,ef13f14,pme_slice,3_place,35.6,0.0,,,,13094.6,31012
 grade-trial-1,ef13f14,pme_front,3_place,48.4,0.0,,,,3299.3,7822
 grade-trial-1,ef13f14,pme_top,3_place,23.4,0.0,39.8,,,2170.1,19016
+bank-trial-1,1b89fab,pme_slice_bank,3_place,36.2,0.0,,,,671.5,4391
