@@ -24,7 +24,7 @@ TRIAL_ORFS = $(ORFS) NUM_CORES=$(TRIAL_THREADS) DESIGN_CONFIG=$(TRIAL_CONFIG) WO
                FLOW_SDC=$(TRIAL_SDC) SYNTH_NETLIST_FILES=$(abspath $(TRIAL_DIR)/synth.v) \
                TOOL_SETTINGS=$(CURDIR)/tools/layout.mk
 
-.PHONY: bank-trial bank-trial-synth bank-trial-place bank-trial-grt
+.PHONY: bank-trial bank-trial-synth bank-trial-place bank-trial-grt bank-trial-equiv
 
 bank-trial: bank-trial-place
 
@@ -75,3 +75,25 @@ bank-trial-grt: bank-trial-place
 	  $(TRIAL_RESULTS)/5_1_grt.odb > $(TRIAL_DIR)/grt_flow.log 2>&1 || (tail -30 $(TRIAL_DIR)/grt_flow.log; exit 1)
 	grep -E -H '$(UNMATCHED)' $(TRIAL_WORK)/logs/asap7/$(TRIAL_LEVEL)/base/*.log; test $$? -eq 1
 	$(call trial_report,5_1_grt.odb,$(TRIAL_DIR)/grt_report.txt)
+
+# ----------------------------------------------------------------------------
+# Placed netlist against the RTL
+# ----------------------------------------------------------------------------
+# The bank has no chains, so its scan flops' SI pins are open, and eqcheck
+# refuses an undriven net. They are tied low in the copy that is proved,
+# where scan_en is held low. The unconstrained-endpoint check would count
+# the same pins, so only legality and the macros are checked.
+TRIAL_EQUIV := $(TRIAL_DIR)/equiv_in
+
+bank-trial-equiv: bank-trial-place
+	$(TRIAL_ORFS) CHECK_ODB=3_place.odb CHECKS=legal NETLIST_OUT=$(abspath $(TRIAL_DIR)/placed.v) \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_place_checks run \
+	  > $(TRIAL_DIR)/checks.log 2>&1 || true
+	grep -E '^(check|FAIL)' $(TRIAL_DIR)/checks.log
+	! grep -q '^FAIL' $(TRIAL_DIR)/checks.log
+	rm -rf $(TRIAL_EQUIV)
+	mkdir -p $(TRIAL_EQUIV)
+	cp -r $(TRIAL_DIR)/stages $(TRIAL_EQUIV)/stages
+	sed -E "s/^( SDFHx[1-3]_ASAP7_75t_L [^(]*\\()/\\1.SI(1'b0),\\n    /" $(TRIAL_DIR)/placed.v > $(TRIAL_EQUIV)/placed.v
+	test $$(grep -c "SI(1'b0)" $(TRIAL_EQUIV)/placed.v) -eq $$(grep -cE '^ SDFHx[1-3]_' $(TRIAL_DIR)/placed.v)
+	tools/equivalence.sh $(TRIAL_LEVEL) $(TRIAL_EQUIV) $(TRIAL_THREADS) $(EQUIV_WALL_S) $(TRIAL_SOURCES)
