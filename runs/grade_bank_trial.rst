@@ -138,6 +138,11 @@ saturate and workload fail, for example::
 
     MISMATCH cycle 1750 (1347000): density beat 6: seen 0000000000000000000000004e2e9042, expected 0000000000000000000000006ccf1394
 
+The cluster and saturate runs were repeated in the simulator of the
+four-state runs, with the same items checked (4,127 and 12,329) and no
+mismatch. Its target reports both as failed, because the simulator prints
+a warning after ``BENCH PASS``, and it does the same on release 1.3's RTL.
+
 The radix-4 former, with its partial registers trimmed as in the RTL, was
 also compared with the exact product by a one-off script kept outside the
 repository, on 200,000 random operand pairs and every pair of 7 edge values
@@ -160,9 +165,15 @@ other builds ran the same target with ``TRIAL_SOURCES`` naming the other
 bank, ``TRIAL_SDC`` a copy of the constraints with another period, and
 ``TRIAL_DIR`` and ``TRIAL_WORK`` folders of their own.
 
-The global route's worst path is the load of ``operand_triple_q`` from
-``particle_mass`` through the 33-bit add, at +13.3 ps, with the 100 ps input
-budget.
+The placement is legal, with its macros and supply pins clean, and
+``make bank-trial-equiv`` proves the placed netlist equal to the grade RTL
+with ``scan_en`` held low. The open SI pins of the unstitched scan flops are
+tied low in the copy that is proved. The same proof fails on a copy in which
+one XOR2 is made an XNOR2.
+
+The global route's worst path is the load of ``operand_triple_q``, from
+the ``gather`` input through the operand select and the 33-bit add, at
++13.3 ps with the 100 ps input budget.
 
 6. Open points
 --------------
@@ -172,9 +183,12 @@ budget.
   87 ps from the slice's tree, routes, extraction and neighbours. The same
   difference would leave the grade loop some 60 ps, which only the slice's
   own layout can show.
-* Routing, extraction, hold and an equivalence proof of the trial netlist
-  were not run. The trial's SRAM clock gates and tree differ from the slice's.
+* Routing, extraction and hold were not judged in the trial. Its tree is
+  built with the default settings, not the slice's.
 * The counters run waits for the grade's control.
+* The simulator target's judge reads the last line of a run's log, which
+  is a warning of the simulator's in every run tried, so its runs are read
+  by hand here.
 * ``read_word`` can now carry the forwarded pending sum during a deposit
   frame. The slice reads it only for density reads, so the slice's ports
   behave as before, but a comparison of the bank alone against release 1.3
