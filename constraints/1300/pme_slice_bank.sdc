@@ -52,9 +52,10 @@ set outside [list -clock clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every input but the lane product leaves a register of the slice, and 100 ps
-# covers its clock-to-output and the wire to the bank. The budgets are kept
-# small so that the bank's own paths decide the trial.
+# Every input but the lane product comes from a register of the slice,
+# through at most a bank decode or start select, and 100 ps covers that and
+# the wire to the bank. The budgets are kept small so that the bank's own
+# paths decide the trial.
 set register_budget 100
 set register_inputs [get_ports {gather load particle_* start held_* clear clear_address[*]
                                 density_read density_address[*] force_write force_address[*]
