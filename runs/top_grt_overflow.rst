@@ -190,6 +190,7 @@ Detailed routing, the final reports and sign-off were not run again, since
 the global-route database is unchanged. The figures of release 1.0 and of
 the reserve trials in ``flow/pme_top/route_layers.tcl`` were not read again,
 and may rest on the same line. ``runs/release_1_2.rst`` still gives 1 track. The partitions' global routes end with real overflow in their
-final reports (52 tracks in the slice and 309 in the front end) and route in
-detail with no violation, and their targets print no overflow figure. The reserve of 15% was not
+final reports (52 tracks in the slice, 309 in the front end of release 1.2
+and 485 in that of release 1.3) and route in detail with no violation, and
+their targets print no overflow figure. The reserve of 15% was not
 tried on placements other than those of the 1.2 and 1.3 tops.
