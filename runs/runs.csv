@@ -125,3 +125,12 @@ grade-trial-1,ef13f14,pme_slice,3_place,35.6,0.0,,,,13094.6,31012
 grade-trial-1,ef13f14,pme_front,3_place,48.4,0.0,,,,3299.3,7822
 grade-trial-1,ef13f14,pme_top,3_place,23.4,0.0,39.8,,,2170.1,19016
 bank-trial-1,1b89fab,pme_slice_bank,3_place,36.2,0.0,,,,671.5,4391
+review-grt-front-m35-05,aaa448e+M3 M5 5%,pme_front,global route,39.7,,,0,,,
+review-route-front-m35-05,aaa448e+M3 M5 5%,pme_front,detailed route,,,,,0,,
+review-grt-slice-m24-10,aaa448e+M2 M4 10%,pme_slice,global route,12.5,,,0,,,
+review-route-slice-m24-10,aaa448e+M2 M4 10%,pme_slice,detailed route,,,,,0,,
+review-grt-top-rules,aaa448e+rules estimate,pme_top,global route,-36.6,,,,,,
+review-route-top-norepair,aaa448e,pme_top,routed before repair,1.6,,,,,,
+review-signoff-reread-15,aaa448e+SDC read again,pme_top,signoff timing,15.9,0,4.8,,,,
+review-signoff-reread-25,aaa448e+SDC read again+margin 25,pme_top,signoff timing,26.8,0,1.6,,,,
+review-1.2-rebuild,57d1219,pme_top,global route,-95.0,,-16.3,0,,,
