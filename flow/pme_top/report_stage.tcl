@@ -24,6 +24,11 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 source $::env(PROJECT_ROOT)/flow/pme_top/layer_rc.tcl
 
+# Estimates may be priced by a hook of the router's settings
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+  source $::env(ESTIMATE_HOOK)
+}
+
 switch $::env(REPORT_PARASITICS) {
   placement      { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }

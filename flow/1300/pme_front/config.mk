@@ -19,6 +19,13 @@ export DIE_AREA  = $(FRONT_DIE_AREA)
 export SPARE_TABLE := $(call grade_staged,$(GRADE_LEVEL_DIR)/spares.csv)
 
 # ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The grade keeps a smaller reserve on the layers that cross the SRAM
+# channels, where release 1.3 kept the platform's quarter on every layer.
+export PRE_GLOBAL_ROUTE_TCL := $(call grade_staged,$(GRADE_LEVEL_DIR)/route_layers.tcl)
+
+# ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 # The release settings that this file includes are inputs of the floorplan
@@ -26,4 +33,5 @@ ifneq ($(WORK_HOME),)
 $(STAGE_DIR)/2_1_floorplan.odb: $(call grade_staged,$(GRADE_LEVEL_DIR)/../../pme_front/config.mk) \
   $(call grade_staged,$(GRADE_ROOT)/common.mk) $(call grade_staged,$(GRADE_ROOT)/outline.mk)
 $(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
+$(STAGE_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 endif
