@@ -208,9 +208,17 @@ define stage_report
 endef
 
 .PHONY: grt-pme_slice grt-pme_front route-pme_slice route-pme_front
+# The final congestion report (GRT-0096) comes before the stage's own
+# repairs, which route the nets they change again. What those leave over is
+# printed only where some is left (GRT-9010), so both lines are shown.
+grt_log = $(call flow_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
+
 grt-pme_slice grt-pme_front: grt-%: $(BUILD)/%/synth.v
 	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call stage_of,$*,5_1_grt.odb))
 	grep -E -H '$(UNMATCHED)' $(call flow_work,$*)/logs/asap7/$*/base/*.log; test $$? -eq 1
+	awk '/GRT-0096/ { final = 1 } final && $$1 == "Total" { print "global route overflow " $$NF " tracks"; found = 1; exit } \
+	  END { if (!found) print "FAIL no final congestion report"; exit !found }' $(call grt_log,$*)
+	grep -E 'GRT-9010' $(call grt_log,$*) | tail -1 | sed 's/^/after the repairs: /' | grep . || echo "after the repairs: no overflow"
 	$(call stage_report,$*,5_1_grt,global_routing,$(BUILD)/$*/grt_report.txt)
 
 route-pme_slice route-pme_front: route-%: $(BUILD)/%/synth.v

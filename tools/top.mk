@@ -74,10 +74,23 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # front end's particle inputs (3.9 ps by the repair's reading, -2.9 to
 # -7.3 ps by sign-off's), whose setup sign-off read at +35 ps, so the setup
 # margin is 15 ps (sign-off then read +26.0 ps setup, +3.3 ps hold).
+#
+# The constraints written at the tree step count the port budgets from the
+# register that sat at the mean clock arrival then. Once routed, that
+# register of release 1.3 was clocked 11 ps later than the mean at FF and
+# 15 ps at SS, so the repair read every input's hold that much better and
+# its setup that much worse than sign-off (11.2 against 3.3 ps of hold). The
+# grade's repair extracts first and reads the constraints again, so that
+# the register is chosen on the routed clock; on the 1.3 top its readings
+# then lay within 1 ps of sign-off's (+15.0 / +5.8 against +15.9 / +4.8 ps).
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
+	$(if $(filter 1300,$(GRADE)),echo 'extract_parasitics -ext_model_file $$::env(RCX_RULES) -for_timing' >> $@)
+	$(if $(filter 1300,$(GRADE)),echo 'set ::clock_tree_built 1' >> $@)
+	$(if $(filter 1300,$(GRADE)),echo 'read_sdc $$::env(TOP_SDC)' >> $@)
+	$(if $(filter 1300,$(GRADE)),echo 'set_propagated_clock [all_clocks]' >> $@)
 	echo 'repair_routed_timing -setup_margin 15 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
@@ -180,10 +193,18 @@ final-pme_top: finish-pme_top
 	python3 scripts/gds_unique.py $(TOP_RESULTS)/6_final.gds $(BUILD)/pme_top/final.gds \
 	  $(foreach level,$(HARDENED),--library $(level)=$(abspath $(BUILD)/$(level)/final.gds))
 
+# The grade prices the global routes by the extraction rules. The
+# platform's layer values read the 1.3 top's setup at -117.2 ps there,
+# against +1.6 ps once routed and before the repair; the rules read
+# -36.6 ps. At placement the rules read -97.3 ps against +15.2 ps with the
+# platform's values, so placement keeps them.
+TOP_ESTIMATE_HOOK := $(if $(filter 1300,$(GRADE)),$(abspath tools/estimate_rules.tcl))
+
 # $(1) stage, $(2) parasitics, $(3) report name; slow setup and fast hold
 define top_report
 	for corner in slow fast; do \
 	  STAGE_DB=$(TOP_RESULTS)/$(1).odb REPORT_PARASITICS=$(2) REPORT_CORNER=$$corner \
+	  ESTIMATE_HOOK=$(if $(filter global_routing,$(2)),$(TOP_ESTIMATE_HOOK)) \
 	  PARTITION_VIEWS=$(TOP_VIEWS) TOP_SDC=$(call sdc_of,pme_top) PME_MODE=func PROJECT_ROOT=$(CURDIR) \
 	  STAGE_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  $(ROUTER) -exit -no_init -threads $(NUM_CORES) flow/pme_top/report_stage.tcl \
