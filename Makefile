@@ -19,6 +19,8 @@ include mk/model.mk
 include mk/eco.mk
 include mk/metal.mk
 include tools/metal_sim.mk
+include mk/grade.mk
+include tools/grade_sim.mk
 include tools/eco.mk
 include tools/metal.mk
 include tools/handoff.mk

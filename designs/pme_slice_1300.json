@@ -1,0 +1,80 @@
+{
+  "top": "pme_slice",
+  "files": [
+    "rtl/pme_pkg.sv",
+    "rtl/pme_sram_256x64.sv",
+    "rtl/pme_sram_256x128.sv",
+    "rtl/pme_clock_gate.sv",
+    "rtl/pme_slice_bank.sv",
+    "rtl/pme_slice_lane.sv",
+    "rtl/pme_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.769,
+      "target_ns": 0.769
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pme_tb",
+    "files": [
+      "rtl/pme_reset_sync.sv",
+      "rtl/pme_front_gradient.sv",
+      "rtl/pme_front_particle.sv",
+      "rtl/pme_front.sv",
+      "rtl/pme_top_broadcast.sv",
+      "rtl/pme_top_control.sv",
+      "rtl/pme_top_density_mux.sv",
+      "rtl/pme_top_force_write.sv",
+      "rtl/pme_top_out_fifo.sv",
+      "rtl/pme_top_return.sv",
+      "rtl/pme_top_sequencer.sv",
+      "rtl/pme_top_tag_fifo.sv",
+      "rtl/pme_top.sv",
+      "build/1300/src/tb/pme_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/1300/src/tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +cases=build/1300/src/tests/cases",
+      "+test=faces +cases=build/1300/src/tests/cases",
+      "+test=cluster +cases=build/1300/src/tests/cases",
+      "+test=backpressure +cases=build/1300/src/tests/cases",
+      "+test=regport +cases=build/1300/src/tests/cases",
+      "+test=reset +cases=build/1300/src/tests/cases",
+      "+test=random +seed=3 +cases=build/1300/src/tests/cases",
+      "+test=force_scale +cases=build/1300/src/tests/cases",
+      "+test=saturate +cases=build/1300/src/tests/cases",
+      "+test=counters +cases=build/1300/src/tests/cases"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/1300/src/model/pme_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/1300/pme_slice/config.mk",
+    "sdc": [
+      "constraints/1300/pme_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

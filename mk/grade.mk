@@ -1,0 +1,97 @@
+# ============================================================================
+# grade.mk : source lists and bench copy of the 1.3 GHz grade
+# ============================================================================
+
+GRADE_RTL   := rtl/1300
+GRADE_DIR   := build/1300
+GRADE_SRC   := $(GRADE_DIR)/src
+
+# ----------------------------------------------------------------------------
+# Source lists by level
+# ----------------------------------------------------------------------------
+# A grade module replaces the release module of its name, and a module of
+# the grade with no release file joins the level whose prefix it carries.
+GRADE_CHANGED = $(sort $(wildcard $(GRADE_RTL)/*.sv))
+GRADE_NEW     = $(filter-out $(addprefix $(GRADE_RTL)/,$(notdir $(wildcard rtl/*.sv))),$(GRADE_CHANGED))
+
+grade_file = $(firstword $(wildcard $(GRADE_RTL)/$(notdir $(1))) $(1))
+
+GRADE_SOURCES_pme_slice := $(foreach file,$(SOURCES_pme_slice),$(call grade_file,$(file))) \
+                           $(filter $(GRADE_RTL)/pme_slice%,$(GRADE_NEW))
+GRADE_SOURCES_pme_front := $(foreach file,$(SOURCES_pme_front),$(call grade_file,$(file))) \
+                           $(filter $(GRADE_RTL)/pme_front%,$(GRADE_NEW))
+GRADE_SOURCES_pme_top   := $(foreach file,$(SOURCES_pme_top),$(call grade_file,$(file))) \
+                           $(filter $(GRADE_RTL)/pme_top%,$(GRADE_NEW))
+
+# A new module under any other name belongs to no level and must be placed
+# in one before the lists can be trusted, so the list check fails on it.
+GRADE_UNPLACED = $(filter-out $(GRADE_RTL)/pme_slice% $(GRADE_RTL)/pme_front% $(GRADE_RTL)/pme_top%,$(GRADE_NEW))
+
+# ----------------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------------
+# The grade's design files are written from the lists above and the release
+# design files, and the check compares the committed ones with a fresh write.
+GRADE_LEVELS  := pme_slice pme_front pme_top
+GRADE_DESIGNS  = python3 scripts/grade_designs.py \
+                   $(foreach level,$(GRADE_LEVELS),--sources $(level)="$(strip $(GRADE_SOURCES_$(level)))") \
+                   $(addprefix --unplaced ,$(GRADE_UNPLACED))
+
+.PHONY: grade-designs grade-designs-check grade-sources
+
+grade-designs:
+	$(GRADE_DESIGNS)
+
+grade-designs-check:
+	$(GRADE_DESIGNS) --check
+
+# ----------------------------------------------------------------------------
+# Bench copy
+# ----------------------------------------------------------------------------
+# The copy holds the merged RTL, the bench and model with the saturation
+# and counter patches, and the cases that the patched model writes. The
+# stamp holds the digest of every input, so the copy is made again when one
+# changes in content. The RTL patches are left out, because the grade
+# carries both functions in its own RTL.
+GRADE_PATCHES := eco/pme_tb.patch eco/counters/pme_tb.patch eco/pme_model.patch eco/counters/pme_model.patch
+
+$(GRADE_DIR)/src.inputs: FORCE
+	mkdir -p $(@D)
+	find rtl tb model -type f | LC_ALL=C sort | xargs sha1sum > $@.new
+	sha1sum $(GRADE_PATCHES) >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(GRADE_SRC)/patched.txt: $(GRADE_DIR)/src.inputs
+	rm -rf $(GRADE_SRC) $(GRADE_SRC).new
+	mkdir -p $(GRADE_SRC).new/rtl $(GRADE_SRC).new/tests/cases
+	cp rtl/*.sv $(GRADE_SRC).new/rtl/
+	if [ -n "$(GRADE_CHANGED)" ]; then cp $(GRADE_CHANGED) $(GRADE_SRC).new/rtl/; fi
+	cp -r tb model $(GRADE_SRC).new/
+	for patch_file in $(GRADE_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    -d $(GRADE_SRC).new -i $(CURDIR)/$$patch_file < /dev/null || exit 1; \
+	done
+	python3 $(GRADE_SRC).new/model/pme_model.py selftest
+	python3 $(GRADE_SRC).new/model/gen_cases.py --out $(GRADE_SRC).new/tests/cases
+	mv $(GRADE_SRC).new $(GRADE_SRC)
+	cp $< $@
+
+grade-sources: $(GRADE_SRC)/patched.txt
+
+# ----------------------------------------------------------------------------
+# Checks on every landing
+# ----------------------------------------------------------------------------
+# Coverage and mutants join the sign-off groups once every run of the grade
+# bench passes on the grade RTL. Every step runs, and the target fails at the
+# end if any failed.
+GRADE_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci-grade-function
+ci-grade-function:
+	failed=0; \
+	$(MAKE) --no-print-directory grade-designs-check || failed=1; \
+	$(MAKE) --no-print-directory grade-sources || failed=1; \
+	$(SIGNOFF) run signoff/pme_top_1300.toml --only $(GRADE_FUNCTION_CHECKS) -j $(SIGNOFF_J) \
+	  --out $(CI_OUT)/grade_function || failed=1; \
+	test $$failed -eq 0

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# ============================================================================
+# grade_designs.py : design files of the 1.3 GHz grade
+# ============================================================================
+"""Write designs/LEVEL_1300.json from the release design files and the
+grade's make lists, or with --check compare the committed files with them."""
+
+import argparse
+import difflib
+import json
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+LEVELS = ("pme_slice", "pme_front", "pme_top")
+TOP = "pme_top"
+PERIOD_NS = 0.769
+SOURCE_COPY = "build/1300/src"
+CASES = f"{SOURCE_COPY}/tests/cases"
+GRADE_RUNS = ("+test=saturate", "+test=counters")
+
+
+def grade_order(release_files, sources):
+    """Release order with each file swapped for its grade copy. A new module
+    goes just before the module of its level, which instantiates it."""
+    by_name = {Path(name).name: name for name in sources}
+    if len(by_name) != len(sources):
+        raise ValueError("a module is listed twice: " + " ".join(sorted(sources)))
+
+    ordered = []
+    for name in release_files:
+        base = Path(name).name
+        if base not in by_name:
+            raise ValueError(f"{name} of the release has no grade file")
+        ordered.append(by_name.pop(base))
+
+    for name in sorted(by_name.values()):
+        base = Path(name).name
+        level = next((level for level in LEVELS if base.startswith(level + "_")), None)
+        if level is None:
+            raise ValueError(f"{name} belongs to no level")
+        parent = next(index for index, file in enumerate(ordered) if Path(file).name == level + ".sv")
+        ordered.insert(parent, name)
+    return ordered
+
+
+def grade_design(level, release, design_files, top_files):
+    design = json.loads(json.dumps(release))
+    design["files"] = design_files
+
+    for clock in design["clocks"]:
+        clock["period_ns"] = PERIOD_NS
+        clock["target_ns"] = PERIOD_NS
+
+    # Partitions are tested in the whole top, so their bench holds the rest
+    bench = design["bench"]
+    rest = [name for name in top_files if name not in design_files]
+    bench["files"] = rest + [f"{SOURCE_COPY}/{name}" for name in bench["files"] if name.startswith("tb/")]
+    bench["data"] = [CASES]
+    runs = bench["plusargs"] + [run for run in GRADE_RUNS if run not in bench["plusargs"]]
+    bench["plusargs"] = [f"{run} +cases={CASES}" for run in runs]
+
+    design["model"] = f"{SOURCE_COPY}/{release['model']}"
+    design["flow"]["config"] = f"flow/1300/{level}/config.mk"
+    design["flow"]["sdc"] = [f"constraints/1300/{level}.sdc"]
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sources", action="append", default=[], metavar="LEVEL=FILES",
+                        help="a level's grade RTL list, as the make include gives it")
+    parser.add_argument("--unplaced", action="append", default=[], metavar="FILE",
+                        help="a grade module that no level's list takes")
+    parser.add_argument("--check", action="store_true", help="compare, write nothing")
+    args = parser.parse_args()
+
+    if args.unplaced:
+        for name in args.unplaced:
+            print(f"FAIL {name} belongs to no level: name it after its level's prefix")
+        return 1
+
+    sources = {}
+    for entry in args.sources:
+        level, _, files = entry.partition("=")
+        sources[level] = files.split()
+    missing = [level for level in LEVELS if not sources.get(level)]
+    if missing:
+        print("FAIL no source list for " + " ".join(missing))
+        return 1
+
+    releases = {level: json.loads((ROOT / "designs" / f"{level}.json").read_text()) for level in LEVELS}
+    try:
+        top_sources = list(dict.fromkeys(sum((sources[level] for level in LEVELS), [])))
+        top_files = grade_order(releases[TOP]["files"], top_sources)
+        designs = {}
+        for level in LEVELS:
+            files = top_files if level == TOP else grade_order(releases[level]["files"], sources[level])
+            designs[level] = grade_design(level, releases[level], files, top_files)
+    except ValueError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    failed = 0
+    for level, design in designs.items():
+        path = ROOT / "designs" / f"{level}_1300.json"
+        text = json.dumps(design, indent=2) + "\n"
+        old = path.read_text() if path.exists() else ""
+        if not args.check:
+            if text != old:
+                path.write_text(text)
+            print(f"wrote {path.relative_to(ROOT)}")
+        elif text == old:
+            print(f"PASS {path.relative_to(ROOT)} agrees with the grade's lists")
+        else:
+            print(f"FAIL {path.relative_to(ROOT)} differs from the grade's lists (make grade-designs)")
+            sys.stdout.writelines(difflib.unified_diff(old.splitlines(True), text.splitlines(True),
+                                                       "committed", "written", n=1))
+            failed = 1
+    return failed
+
+
+if __name__ == "__main__":
+    sys.exit(main())
