@@ -1,0 +1,83 @@
+# ============================================================================
+# pme_slice_1300.toml : sign-off of the bank slice at 1.3 GHz
+# ============================================================================
+
+include = "signoff/pme_slice_1300.limits.toml"
+# The design file is written by scripts/grade_designs.py from the grade's
+# source lists (make grade-designs), never by hand
+design  = "designs/pme_slice_1300.json"
+
+[files]
+synth = "build/1300/pme_slice/synth.v"
+def   = "build/1300/pme_slice/final.def"
+gds   = "build/1300/pme_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/1300/pme_slice.sdc"]
+vars = { PME_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/1300/pme_slice.sdc"]
+vars = { PME_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Each figure is the top's share of the 769 ps cycle, set per interface from
+# the top's part of the path in release 1.3.
+
+# The reset comes from a copy of the top's reset register placed beside
+# the pin, so the slice keeps the longer share for its fan-out to the
+# clock-gate enables
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.30]
+
+# Clear, density requests, gather mode, results and busy
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Broadcast, which crosses the top to slices 1 and 3
+[[timing.port]]
+name      = ["bc_*"]
+input_ns  = [0.0, 0.53]
+
+# Force write
+[[timing.port]]
+name      = ["fw_*"]
+input_ns  = [0.0, 0.52]
+
+# Density read return
+[[timing.port]]
+name      = ["dr_rvalid", "dr_rdata"]
+output_ns = [0.0, 0.53]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after the floorplan, and scan_out stays tied low in the RTL until then"
