@@ -38,7 +38,7 @@
       "rtl/pme_top_sequencer.sv",
       "rtl/pme_top_tag_fifo.sv",
       "rtl/pme_top.sv",
-      "build/1300/src/tb/pme_tb.sv"
+      "build/1300/src/tb_without_loads/pme_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -55,8 +55,7 @@
       "+test=reset +cases=build/1300/src/tests/cases",
       "+test=random +seed=3 +cases=build/1300/src/tests/cases",
       "+test=force_scale +cases=build/1300/src/tests/cases",
-      "+test=saturate +cases=build/1300/src/tests/cases",
-      "+test=counters +cases=build/1300/src/tests/cases"
+      "+test=saturate +cases=build/1300/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

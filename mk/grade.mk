@@ -53,6 +53,11 @@ grade-designs-check:
 # stamp holds the digest of every input, so the copy is made again when one
 # changes in content. The RTL patches are left out, because the grade
 # carries both functions in its own RTL.
+#
+# The counters run loads the event counters by reaching into the design,
+# which the sign-off bench may not do, so sign-off runs a second copy of
+# the bench with the saturation patch alone, on the same cases, and the
+# counters run is left to make grade-counters.
 GRADE_PATCHES := eco/pme_tb.patch eco/counters/pme_tb.patch eco/pme_model.patch eco/counters/pme_model.patch
 
 $(GRADE_DIR)/src.inputs: FORCE
@@ -72,6 +77,10 @@ $(GRADE_SRC)/patched.txt: $(GRADE_DIR)/src.inputs
 	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    -d $(GRADE_SRC).new -i $(CURDIR)/$$patch_file < /dev/null || exit 1; \
 	done
+	mkdir -p $(GRADE_SRC).new/tb_without_loads
+	cp tb/pme_tb.sv $(GRADE_SRC).new/tb_without_loads/
+	patch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(GRADE_SRC).new/tb_without_loads \
+	  -i $(CURDIR)/eco/pme_tb.patch pme_tb.sv < /dev/null
 	python3 $(GRADE_SRC).new/model/pme_model.py selftest
 	python3 $(GRADE_SRC).new/model/gen_cases.py --out $(GRADE_SRC).new/tests/cases
 	mv $(GRADE_SRC).new $(GRADE_SRC)
@@ -82,9 +91,10 @@ grade-sources: $(GRADE_SRC)/patched.txt
 # ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
-# Coverage and mutants join the sign-off groups once every run of the grade
-# bench passes on the grade RTL. Every step runs, and the target fails at the
-# end if any failed.
+# Sign-off's function groups, the counters run that sign-off cannot hold,
+# and the two runs that must fail on release 1.3. Coverage and mutants join
+# the groups once every run passes on the grade RTL. Every step runs, and
+# the target fails at the end if any failed.
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci-grade-function
@@ -94,4 +104,7 @@ ci-grade-function:
 	$(MAKE) --no-print-directory grade-sources || failed=1; \
 	$(SIGNOFF) run signoff/pme_top_1300.toml --only $(GRADE_FUNCTION_CHECKS) -j $(SIGNOFF_J) \
 	  --out $(CI_OUT)/grade_function || failed=1; \
+	$(MAKE) --no-print-directory grade-counters || failed=1; \
+	$(MAKE) --no-print-directory grade-counters-release || failed=1; \
+	$(MAKE) --no-print-directory grade-saturate-release || failed=1; \
 	test $$failed -eq 0

@@ -2,8 +2,6 @@
 # ============================================================================
 # grade_designs.py : design files of the 1.3 GHz grade
 # ============================================================================
-"""Write designs/LEVEL_1300.json from the release design files and the
-grade's make lists, or with --check compare the committed files with them."""
 
 import argparse
 import difflib
@@ -18,7 +16,11 @@ TOP = "pme_top"
 PERIOD_NS = 0.769
 SOURCE_COPY = "build/1300/src"
 CASES = f"{SOURCE_COPY}/tests/cases"
-GRADE_RUNS = ("+test=saturate", "+test=counters")
+SIGNOFF_BENCH = f"{SOURCE_COPY}/tb_without_loads/pme_tb.sv"
+
+# The counters run loads the counters from inside the design, which the
+# sign-off bench may not do, so it stays out of this list.
+GRADE_RUNS = ("+test=saturate",)
 
 
 def grade_order(release_files, sources):
@@ -56,7 +58,9 @@ def grade_design(level, release, design_files, top_files):
     # Partitions are tested in the whole top, so their bench holds the rest
     bench = design["bench"]
     rest = [name for name in top_files if name not in design_files]
-    bench["files"] = rest + [f"{SOURCE_COPY}/{name}" for name in bench["files"] if name.startswith("tb/")]
+    if bench["files"][-1] != "tb/pme_tb.sv":
+        raise ValueError(f"the release bench of {level} does not end with tb/pme_tb.sv")
+    bench["files"] = rest + [SIGNOFF_BENCH]
     bench["data"] = [CASES]
     runs = bench["plusargs"] + [run for run in GRADE_RUNS if run not in bench["plusargs"]]
     bench["plusargs"] = [f"{run} +cases={CASES}" for run in runs]
@@ -68,7 +72,7 @@ def grade_design(level, release, design_files, top_files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="design files of the 1.3 GHz grade")
     parser.add_argument("--sources", action="append", default=[], metavar="LEVEL=FILES",
                         help="a level's grade RTL list, as the make include gives it")
     parser.add_argument("--unplaced", action="append", default=[], metavar="FILE",
