@@ -2,30 +2,30 @@
 # grade.mk : source lists and bench copy of the 1.3 GHz grade
 # ============================================================================
 
-GRADE_RTL   := rtl/1300
-GRADE_DIR   := build/1300
-GRADE_SRC   := $(GRADE_DIR)/src
+GRADE_RTL_DIR := rtl/1300
+GRADE_BUILD   := build/1300
+GRADE_SRC     := $(GRADE_BUILD)/src
 
 # ----------------------------------------------------------------------------
 # Source lists by level
 # ----------------------------------------------------------------------------
 # A grade module replaces the release module of its name, and a module of
 # the grade with no release file joins the level whose prefix it carries.
-GRADE_CHANGED = $(sort $(wildcard $(GRADE_RTL)/*.sv))
-GRADE_NEW     = $(filter-out $(addprefix $(GRADE_RTL)/,$(notdir $(wildcard rtl/*.sv))),$(GRADE_CHANGED))
+GRADE_CHANGED = $(sort $(wildcard $(GRADE_RTL_DIR)/*.sv))
+GRADE_ADDED   = $(filter-out $(addprefix $(GRADE_RTL_DIR)/,$(notdir $(wildcard rtl/*.sv))),$(GRADE_CHANGED))
 
-grade_file = $(firstword $(wildcard $(GRADE_RTL)/$(notdir $(1))) $(1))
+grade_file = $(firstword $(wildcard $(GRADE_RTL_DIR)/$(notdir $(1))) $(1))
 
 GRADE_SOURCES_pme_slice := $(foreach file,$(SOURCES_pme_slice),$(call grade_file,$(file))) \
-                           $(filter $(GRADE_RTL)/pme_slice%,$(GRADE_NEW))
+                           $(filter $(GRADE_RTL_DIR)/pme_slice%,$(GRADE_ADDED))
 GRADE_SOURCES_pme_front := $(foreach file,$(SOURCES_pme_front),$(call grade_file,$(file))) \
-                           $(filter $(GRADE_RTL)/pme_front%,$(GRADE_NEW))
+                           $(filter $(GRADE_RTL_DIR)/pme_front%,$(GRADE_ADDED))
 GRADE_SOURCES_pme_top   := $(foreach file,$(SOURCES_pme_top),$(call grade_file,$(file))) \
-                           $(filter $(GRADE_RTL)/pme_top%,$(GRADE_NEW))
+                           $(filter $(GRADE_RTL_DIR)/pme_top%,$(GRADE_ADDED))
 
 # A new module under any other name belongs to no level and must be placed
 # in one before the lists can be trusted, so the list check fails on it.
-GRADE_UNPLACED = $(filter-out $(GRADE_RTL)/pme_slice% $(GRADE_RTL)/pme_front% $(GRADE_RTL)/pme_top%,$(GRADE_NEW))
+GRADE_UNPLACED = $(filter-out $(GRADE_RTL_DIR)/pme_slice% $(GRADE_RTL_DIR)/pme_front% $(GRADE_RTL_DIR)/pme_top%,$(GRADE_ADDED))
 
 # ----------------------------------------------------------------------------
 # Design files
@@ -60,13 +60,13 @@ grade-designs-check:
 # counters run is left to make grade-counters.
 GRADE_PATCHES := eco/pme_tb.patch eco/counters/pme_tb.patch eco/pme_model.patch eco/counters/pme_model.patch
 
-$(GRADE_DIR)/src.inputs: FORCE
+$(GRADE_BUILD)/src.inputs: FORCE
 	mkdir -p $(@D)
 	find rtl tb model -type f | LC_ALL=C sort | xargs sha1sum > $@.new
 	sha1sum $(GRADE_PATCHES) >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(GRADE_SRC)/patched.txt: $(GRADE_DIR)/src.inputs
+$(GRADE_SRC)/patched.txt: $(GRADE_BUILD)/src.inputs
 	rm -rf $(GRADE_SRC) $(GRADE_SRC).new
 	mkdir -p $(GRADE_SRC).new/rtl $(GRADE_SRC).new/tests/cases
 	cp rtl/*.sv $(GRADE_SRC).new/rtl/

@@ -30,7 +30,7 @@ vars = { PME_MODE = "shift" }
 # Port budgets
 # ----------------------------------------------------------------------------
 # Each figure is the top's share of the 769 ps cycle, set per interface from
-# the top's part of the path in release 1.3. The entries that give the top
+# the slack of the whole path at 769 ps. The entries that give the top
 # less than 500 ps stand before the general one, as the reset does.
 
 # The reset comes from a copy of the top's reset register placed beside
@@ -42,9 +42,8 @@ input_ns  = [0.0, 0.30]
 # The top registers the particle inputs at its west pins, so only its own
 # wires to the front end count here
 [[timing.port]]
-name      = ["particle_valid", "particle_data", "particle_ready"]
+name      = ["particle_valid", "particle_data"]
 input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
 
 # Mode, start and shift from the top's control
 [[timing.port]]
@@ -58,6 +57,12 @@ input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
+
+# particle_ready drives the top's west pin and its pin register, so the top
+# keeps the share of 1.3 for its wire and the 450 ps outside
+[[timing.port]]
+name      = ["particle_ready"]
+output_ns = [0.0, 0.60]
 
 # ----------------------------------------------------------------------------
 # Macros

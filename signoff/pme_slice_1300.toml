@@ -30,14 +30,14 @@ vars = { PME_MODE = "shift" }
 # Port budgets
 # ----------------------------------------------------------------------------
 # Each figure is the top's share of the 769 ps cycle, set per interface from
-# the top's part of the path in release 1.3.
+# the slack of the whole path at 769 ps.
 
-# The reset comes from a copy of the top's reset register placed beside
-# the pin, so the slice keeps the longer share for its fan-out to the
-# clock-gate enables
+# The reset reaches clock-gate enables, which the tree clocks early, so the
+# slice keeps the longer share, 30 ps more than in 1.3 because the whole
+# path passes
 [[timing.port]]
 name      = ["rst_n"]
-input_ns  = [0.0, 0.30]
+input_ns  = [0.0, 0.27]
 
 # Clear, density requests, gather mode, results and busy
 [[timing.port]]
