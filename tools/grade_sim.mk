@@ -2,10 +2,10 @@
 # grade_sim.mk : testbench runs of the 1.3 GHz grade
 # ============================================================================
 
-GRADE_BENCH_DIR  ?= $(GRADE_BUILD)/bench
-GRADE_BENCH_PATH  = $(abspath $(GRADE_BENCH_DIR))
-GRADE_PERIOD_NS  := 0.769
-GRADE_RUNS       := workload faces cluster backpressure regport reset random force_scale saturate counters
+GRADE_BENCH_DIR   ?= $(GRADE_BUILD)/bench
+GRADE_BENCH_PATH   = $(abspath $(GRADE_BENCH_DIR))
+GRADE_PERIOD_NS   := 0.769
+GRADE_RUNS        := workload faces cluster backpressure regport reset random force_scale saturate counters
 GRADE_RELEASE_RTL ?= $(CURDIR)/rtl
 
 .PHONY: grade-bench grade-counters grade-counters-release grade-saturate-release grade-fourstate grade-reset-start
