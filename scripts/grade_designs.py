@@ -94,6 +94,15 @@ def main():
         print("FAIL no source list for " + " ".join(missing))
         return 1
 
+    # A grade copy that equals its release file is one module kept twice
+    twins = sorted({name for files in sources.values() for name in files
+                    if Path(name).parent != Path("rtl") and (ROOT / "rtl" / Path(name).name).exists()
+                    and (ROOT / name).read_bytes() == (ROOT / "rtl" / Path(name).name).read_bytes()})
+    if twins:
+        for name in twins:
+            print(f"FAIL {name} equals rtl/{Path(name).name}: keep one copy")
+        return 1
+
     releases = {level: json.loads((ROOT / "designs" / f"{level}.json").read_text()) for level in LEVELS}
     try:
         top_sources = list(dict.fromkeys(sum((sources[level] for level in LEVELS), [])))
