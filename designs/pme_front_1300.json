@@ -5,7 +5,7 @@
     "rtl/pme_sram_256x64.sv",
     "rtl/pme_clock_gate.sv",
     "rtl/pme_front_gradient.sv",
-    "rtl/pme_front_particle.sv",
+    "rtl/1300/pme_front_particle.sv",
     "rtl/pme_front.sv"
   ],
   "inc": [],
@@ -26,18 +26,20 @@
     "files": [
       "rtl/pme_sram_256x128.sv",
       "rtl/pme_reset_sync.sv",
-      "rtl/pme_slice_bank.sv",
-      "rtl/pme_slice_lane.sv",
-      "rtl/pme_slice.sv",
+      "rtl/1300/pme_slice_bank.sv",
+      "rtl/1300/pme_slice_lane.sv",
+      "rtl/1300/pme_slice_prefix_adder.sv",
+      "rtl/1300/pme_slice.sv",
       "rtl/pme_top_broadcast.sv",
-      "rtl/pme_top_control.sv",
-      "rtl/pme_top_density_mux.sv",
+      "rtl/1300/pme_top_control.sv",
+      "rtl/1300/pme_top_density_mux.sv",
       "rtl/pme_top_force_write.sv",
-      "rtl/pme_top_out_fifo.sv",
-      "rtl/pme_top_return.sv",
+      "rtl/1300/pme_top_out_fifo.sv",
+      "rtl/1300/pme_top_return.sv",
       "rtl/pme_top_sequencer.sv",
       "rtl/pme_top_tag_fifo.sv",
-      "rtl/pme_top.sv",
+      "rtl/1300/pme_top_particle_pins.sv",
+      "rtl/1300/pme_top.sv",
       "build/1300/src/tb_without_loads/pme_tb.sv"
     ],
     "inc": [],

@@ -85,7 +85,7 @@ upper word. It selects the pending sum in place of the array output as
 after both reads of the next frame are captured, so the value taken is the
 one release 1.3 takes at F2 or F3. The loop is then ``read_q`` plus
 ``contribution_q``, with each cell's carry out ORed into all of its bits.
-The adds are written as Kogge-Stone adders (``rtl/1300/pme_prefix_adder.sv``).
+The adds are written as Kogge-Stone adders (``rtl/1300/pme_slice_prefix_adder.sv``).
 Synthesis rebuilt them into its own form once the loop met, so the gain
 comes from the moved select. The frame schedule, the pending register and
 the array port are those of release 1.3. ``forward_q`` is cleared outside

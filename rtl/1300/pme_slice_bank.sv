@@ -192,7 +192,7 @@ module pme_slice_bank
   logic        triple_carry;
   logic [33:0] operand_triple_q;
 
-  pme_prefix_adder #(
+  pme_slice_prefix_adder #(
     .WIDTH (33)
   ) u_triple_add (
     .a     ({1'b0, operand_next}),
@@ -289,7 +289,7 @@ module pme_slice_bank
   assign former_save  = save_bits(partial_words[0], partial_words[1], partial_words[2]);
   assign former_carry = carry_bits(partial_words[0], partial_words[1], partial_words[2]);
 
-  pme_prefix_adder #(
+  pme_slice_prefix_adder #(
     .WIDTH (48)
   ) u_former_add (
     .a     (former_save),
@@ -491,7 +491,7 @@ module pme_slice_bank
   logic [63:0] sum_word;
 
   for (genvar c = 0; c < 2; c++) begin : g_cell
-    pme_prefix_adder #(
+    pme_slice_prefix_adder #(
       .WIDTH (32)
     ) u_add (
       .a     (read_q[32*c +: 32]),

@@ -1,7 +1,7 @@
 // ============================================================================
-// pme_prefix_adder.sv : Kogge-Stone adder with carry out
+// pme_slice_prefix_adder.sv : Kogge-Stone adder with carry out
 // ============================================================================
-module pme_prefix_adder #(
+module pme_slice_prefix_adder #(
   parameter int WIDTH = 32
 )
 (
