@@ -17,7 +17,7 @@ TRIAL_SDC     := $(abspath constraints/1300/$(TRIAL_LEVEL).sdc)
 TRIAL_CONFIG  := $(CURDIR)/flow/1300/$(TRIAL_LEVEL)/config.mk
 TRIAL_SOURCES := $(foreach file,rtl/pme_pkg.sv rtl/pme_slice_bank.sv rtl/pme_sram_256x64.sv \
                    rtl/pme_sram_256x128.sv rtl/pme_clock_gate.sv,$(call trial_source,$(file))) \
-                 rtl/1300/pme_prefix_adder.sv
+                 rtl/1300/pme_slice_prefix_adder.sv
 TRIAL_RESULTS  = $(call results_in,$(TRIAL_WORK),$(TRIAL_LEVEL))
 
 TRIAL_ORFS = $(ORFS) NUM_CORES=$(TRIAL_THREADS) DESIGN_CONFIG=$(TRIAL_CONFIG) WORK_HOME=$(TRIAL_WORK) \
