@@ -335,18 +335,30 @@ module pme_front_particle
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // A random start can leave the synchronized reset high before the first
+  // reset, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   ready_single : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     ready_q |=> !ready_q
   );
 
   held_after_ready : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     particle_valid |-> ready_last_q
   );
 
   held_particle_taken : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     particle_valid |=>
       loaded_q && payload_q == $past(particle_data[127:96]) &&
       position_q[0] == $past(particle_data[31:8]) &&

@@ -59,13 +59,25 @@ module pme_top_particle_pins (
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // A random start can leave the synchronized reset high before the first
+  // reset, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   transfer_held : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     particle_valid && particle_ready |=> held_valid && held_data == $past(particle_data)
   );
 
   held_after_transfer : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     held_valid |-> $past(particle_valid && particle_ready)
   );
 `endif
