@@ -14,7 +14,8 @@ module pme_top_density_mux (
 );
 
   // Each slice's word lands in its own register with no logic ahead of it,
-  // and the select follows the register. The word is valid in the same cycle
+  // and the select follows the register. The registers are declared per
+  // slice, since an array written under four gated clocks reads as a memory. The word is valid in the same cycle
   // as before, so the density credit loop keeps its length.
   logic [3:0]  word_valid_q;
   logic [63:0] word_q [4];
@@ -37,9 +38,13 @@ module pme_top_density_mux (
       .gated_clk (word_clk[s])
     );
 
+    logic [63:0] word;
+
     always_ff @(posedge word_clk[s]) begin
-      word_q[s] <= dr_rdata[s];
+      word <= dr_rdata[s];
     end
+
+    assign word_q[s] = word;
   end
 
   // At most one slice returns a word per cycle
