@@ -22,9 +22,21 @@ SLICE_COPIES = 4
 LEVELS = ("pme_slice", "pme_front", "pme_top")
 CELL_SKIP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
+# A speed grade builds under build/GRADE/ from the settings in flow/GRADE/,
+# and its sign-off configurations are named LEVEL_GRADE
+GRADE = ""
+
+
+def build_dir():
+    return ROOT / "build" / GRADE
+
+
+def settings_of(level):
+    return ROOT / "flow" / GRADE / level / "config.mk"
+
 
 def final_def(level):
-    return ROOT / "build" / level / "final.def"
+    return build_dir() / level / "final.def"
 
 
 def masters_for(views):
@@ -45,11 +57,12 @@ GROWTH_FINDING = 0.01
 
 
 def measure_utilization(path, level, masters):
-    settings = floorplan.read_make_settings(ROOT / "flow" / level / "config.mk")
+    config = settings_of(level)
+    settings = floorplan.read_make_settings(config)
     core = [float(value) for value in settings.get("CORE_AREA", "").split()]
     die = [float(value) for value in settings.get("DIE_AREA", "").split()]
     if len(core) != 4 or len(die) != 4:
-        raise ValueError(f"no CORE_AREA or DIE_AREA in flow/{level}/config.mk")
+        raise ValueError(f"no CORE_AREA or DIE_AREA in {config.relative_to(ROOT)}")
     design = buffers.read_def(path)
     if any(abs(a - b) > 0.0005 for a, b in zip(design["die"], die)):
         raise ValueError(f"die {design['die']} in {path} is not DIE_AREA {die} of the settings")
@@ -140,7 +153,7 @@ def check_outline(report, views):
     if missing or not path.exists():
         report.item("pme_top", "outline", False, f"missing {' '.join(missing + ([] if path.exists() else [str(path)]))}")
         return
-    settings = floorplan.read_make_settings(ROOT / "flow/pme_top/config.mk")
+    settings = floorplan.read_make_settings(settings_of("pme_top"))
     floorplan.check_outline(report, "pme_top", floorplan.read_def(path), settings, masters)
 
 
@@ -165,7 +178,8 @@ def check_slvt(report):
 
 def rail_drops(level):
     """Drop of each rail in percent of the supply, from the sign-off report."""
-    path = ROOT / "build" / "signoff" / level / "report.json"
+    name = f"{level}_{GRADE}" if GRADE else level
+    path = ROOT / "build" / "signoff" / name / "report.json"
     if not path.exists():
         return None, f"no {path}"
     report = json.loads(path.read_text())
@@ -215,10 +229,11 @@ def check_cells(report, eco_slice):
             report.item("levels", "cells", False, f"no {path}")
             return
         counts[level] = buffers.tally(buffers.read_def(path))[0]
+    # A grade has no ECO slice, and eco_slice is then None
     configurations = [("frozen", counts["pme_slice"])]
-    if eco_slice.exists():
+    if eco_slice is not None and eco_slice.exists():
         configurations.append(("with the ECO slice", buffers.tally(buffers.read_def(eco_slice))[0]))
-    else:
+    elif eco_slice is not None:
         report.item("levels", "cells with the ECO slice", False, f"no {eco_slice}")
     for name, slice_counts in configurations:
         def total(key):
@@ -231,19 +246,25 @@ def check_cells(report, eco_slice):
 
 def main():
     parser = argparse.ArgumentParser(description="Judge the targets that sign-off does not measure.")
-    parser.add_argument("--views", default=str(ROOT / "build"),
-                        help="folder of the partition LEFs that the top was built with")
+    parser.add_argument("--grade", default="", help="speed grade, such as 1300, whose build and settings apply")
+    parser.add_argument("--views", help="folder of the partition LEFs that the top was built with "
+                                        "(default build/ or build/GRADE/)")
     parser.add_argument("--placed", action="append", default=[], metavar="LEVEL=PATH",
                         help="placed DEF of a partition (default build/LEVEL/3_place.def)")
     parser.add_argument("--final", action="append", default=[], metavar="LEVEL=PATH",
                         help="final DEF of a partition (default build/LEVEL/final.def)")
-    parser.add_argument("--eco-slice", default=str(ROOT / "build" / "eco" / "final.def"),
-                        help="final DEF of the ECO slice")
+    parser.add_argument("--eco-slice", help="final DEF of the ECO slice (default build/eco/final.def, "
+                                             "none for a grade)")
     parser.add_argument("--only", action="append", choices=("utilization", "outline", "slvt", "ir", "cells"),
                         help="run only the named checks")
     arguments = parser.parse_args()
 
-    placed_defs = {level: ROOT / "build" / level / "3_place.def" for level in floorplan.PARTITIONS}
+    global GRADE
+    GRADE = arguments.grade
+    views = arguments.views or str(build_dir())
+    eco_slice = arguments.eco_slice or (None if GRADE else str(ROOT / "build" / "eco" / "final.def"))
+
+    placed_defs = {level: build_dir() / level / "3_place.def" for level in floorplan.PARTITIONS}
     final_defs = {level: final_def(level) for level in floorplan.PARTITIONS}
     for table, entries in ((placed_defs, arguments.placed), (final_defs, arguments.final)):
         for entry in entries:
@@ -255,10 +276,10 @@ def main():
     report = floorplan.Report()
     checks = {
         "utilization": lambda: check_utilization(report, placed_defs, final_defs),
-        "outline": lambda: check_outline(report, arguments.views),
+        "outline": lambda: check_outline(report, views),
         "slvt": lambda: check_slvt(report),
         "ir": lambda: check_ir(report),
-        "cells": lambda: check_cells(report, Path(arguments.eco_slice)),
+        "cells": lambda: check_cells(report, Path(eco_slice) if eco_slice else None),
     }
     for name in arguments.only or list(checks):
         checks[name]()
