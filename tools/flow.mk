@@ -207,19 +207,24 @@ define stage_report
 	grep -E '^[a-z_]+ -?[0-9.]+$$' $(4)
 endef
 
-.PHONY: grt-pme_slice grt-pme_front route-pme_slice route-pme_front
-# The final congestion report (GRT-0096) comes before the stage's own
-# repairs, which route the nets they change again. What those leave over is
-# printed only where some is left (GRT-9010), so both lines are shown.
-grt_log = $(call flow_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
+# Overflow left in a level's global routes, read from its log by
+# tools/grt_overflow.awk, which fails on any overflow or on a missing report
+# $(1) level, $(2) global-route log
+grt_log     = $(call flow_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log
+overflow_of = if [ -f $(2) ]; then awk -v level=$(1) -f tools/grt_overflow.awk $(2); \
+              else echo "FAIL $(1) no global-route log $(2)"; false; fi
 
+# The partitions of release 1.3 end their global routes with overflow and
+# still route in detail with no violation, so grt-NAME prints the figure and
+# fails only where the final congestion report is missing. The tree is
+# reported on placement parasitics.
+.PHONY: grt-pme_slice grt-pme_front route-pme_slice route-pme_front
 grt-pme_slice grt-pme_front: grt-%: $(BUILD)/%/synth.v
 	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call stage_of,$*,5_1_grt.odb))
 	grep -E -H '$(UNMATCHED)' $(call flow_work,$*)/logs/asap7/$*/base/*.log; test $$? -eq 1
-	awk '/GRT-0096/ { final = 1 } final && $$1 == "Total" { print "global route overflow " $$NF " tracks"; found = 1; exit } \
-	  END { if (!found) print "FAIL no final congestion report"; exit !found }' $(call grt_log,$*)
-	grep -E 'GRT-9010' $(call grt_log,$*) | tail -1 | sed 's/^/after the repairs: /' | grep . || echo "after the repairs: no overflow"
+	$(call stage_report,$*,4_cts,placement,$(BUILD)/$*/cts_report.txt)
 	$(call stage_report,$*,5_1_grt,global_routing,$(BUILD)/$*/grt_report.txt)
+	$(call overflow_of,$*,$(call grt_log,$*)) || grep -q 'GRT-0096' $(call grt_log,$*)
 
 route-pme_slice route-pme_front: route-%: $(BUILD)/%/synth.v
 	$(call orfs_run,$*,$(call flow_work,$*),$(abspath $<),$(call stage_of,$*,6_final.def) $(call stage_of,$*,6_final.gds))

@@ -111,16 +111,16 @@ bench-lanes4:
 # ----------------------------------------------------------------------------
 # The routed DEF is used where it exists, else the placed database. The router
 # writes the netlist, because the open tools cannot read its databases.
-SCAN_DIR     ?= build/verify/scan
+SCAN_DIR     ?= $(BUILD)/verify/scan
 SCAN_LEVELS  ?= pme_slice pme_front pme_top
 SCAN_THREADS ?= 2
 SCAN_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                $(foreach level,$(HARDENED),$(firstword $(wildcard build/$(level)/$(level).lef \
-                  build/pme_top/views/$(level)/$(level).lef)))
+                $(foreach level,$(HARDENED),$(firstword $(wildcard $(BUILD)/$(level)/$(level).lef \
+                  $(BUILD)/pme_top/views/$(level)/$(level).lef)))
 
-scan_source = $(firstword $(wildcard build/$(1)/final.def build/$(1)/flow/results/asap7/$(1)/base/3_place.odb))
+scan_source = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.odb))
 scan_blocks = $(if $(filter pme_top,$(1)),$(foreach level,$(HARDENED),--block $(SCAN_DIR)/$(level)/netlist.v))
 
 # The reset synchronizer resets asynchronously, and no scan flop of the kit

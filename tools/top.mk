@@ -154,15 +154,21 @@ cts-pme_top: $(BUILD)/pme_top/synth.v $(TOP_ROUTE_REPAIR)
 # the final round cleared. The overflow of the routes is the last column of
 # the Total row of its final congestion report (GRT-0096), and the target
 # fails if that report is missing.
-TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/pme_top/base/5_1_grt.log
+TOP_GRT_LOG = $(call grt_log,pme_top)
 
-# The release's own check: no overflow left in the final routes
-.PHONY: top-overflow-check
+# The release's own check: no overflow left in the top's final routes
+.PHONY: top-overflow-check grt-overflow-check
 top-overflow-check:
-	awk '/GRT-0096/ { final = 1 } final && $$1 == "Total" { print "global route overflow " $$NF " tracks"; \
-	  found = 1; over = $$NF; exit } END { if (!found) print "FAIL no final congestion report"; \
-	  else if (over != 0) print "FAIL global route overflow"; else print "PASS global route overflow"; \
-	  exit !(found && over == 0) }' $(TOP_GRT_LOG)
+	@$(call overflow_of,pme_top,$(TOP_GRT_LOG))
+
+# Every level's final routes, the grade's sign-off check. GRT_LOG_<level>
+# on the command line names another log for a level.
+OVERFLOW_LEVELS := pme_slice pme_front pme_top
+
+grt-overflow-check:
+	@failed=0; \
+	$(foreach level,$(OVERFLOW_LEVELS),$(call overflow_of,$(level),$(or $(GRT_LOG_$(level)),$(call grt_log,$(level)))) || failed=1; ) \
+	test $$failed -eq 0
 
 grt-pme_top: cts-pme_top
 	$(call orfs_run,pme_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb)
@@ -260,7 +266,7 @@ targets-check:
 	failed=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing || failed=1; \
 	python3 scripts/clock_tree_check.py $(FLAT_DIR) || failed=1; \
-	python3 scripts/check_targets.py || failed=1; \
+	python3 scripts/check_targets.py $(if $(GRADE),--grade $(GRADE)) || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
