@@ -42,6 +42,7 @@ help:
 	@echo "make spare-images  pictures of every level with its spare clusters"
 	@echo "make scan-wire     scan chain wire of every routed level"
 	@echo "make top-overflow-check  no overflow left by the top's global route"
+	@echo "make grt-overflow-check  no overflow left by the global route of any level"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
@@ -53,6 +54,7 @@ help:
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
 	@echo "make overview      layout picture of the top with its partitions"
 	@echo "make GRADE=1300 TARGET  any synthesis, layout or floorplan target for the 1.3 GHz grade"
+	@echo "make GRADE=1300 signoff  the 1.3 GHz grade's levels from a clean build through sign-off"
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -85,6 +87,7 @@ CORES_pme_front := 3
 CORES_pme_top   := 8
 
 .PHONY: signoff
+ifeq ($(GRADE),)
 signoff:
 	$(MAKE) --no-print-directory spare-plan-pme_slice NUM_CORES=$(CORES_pme_slice)
 	$(MAKE) --no-print-directory spare-plan-pme_front NUM_CORES=$(CORES_pme_front)
@@ -119,20 +122,59 @@ signoff:
 	$(MAKE) --no-print-directory metal-bench-release || failed=1; \
 	test $$failed -eq 0
 
-# Each SRAM clock pin driven by its own gate, in the routed partitions and
-# the ECO slice
+else
+# The grade has no ECO. Its top is laid out at 4 threads, and every level's
+# global routes must end with no overflow.
+GRADE_SIGNOFF_CONFIGS := $(addsuffix _$(GRADE),pme_slice pme_front pme_top)
+CORES_pme_top         := 4
+
+signoff:
+	$(MAKE) --no-print-directory spare-plan-pme_slice NUM_CORES=$(CORES_pme_slice)
+	$(MAKE) --no-print-directory spare-plan-pme_front NUM_CORES=$(CORES_pme_front)
+	$(MAKE) --no-print-directory spare-plan-pme_top NUM_CORES=$(CORES_pme_top)
+	$(MAKE) --no-print-directory place-pme_slice route-pme_slice NUM_CORES=$(CORES_pme_slice)
+	$(MAKE) --no-print-directory place-pme_front route-pme_front NUM_CORES=$(CORES_pme_front)
+	$(MAKE) --no-print-directory views NUM_CORES=$(CORES_pme_slice)
+	$(MAKE) --no-print-directory place-pme_top final-pme_top NUM_CORES=$(CORES_pme_top)
+	failed=0; \
+	for config in $(GRADE_SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-extract NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
+	$(MAKE) --no-print-directory spare-check || failed=1; \
+	$(MAKE) --no-print-directory scan-wire || failed=1; \
+	$(MAKE) --no-print-directory grt-overflow-check || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	$(MAKE) --no-print-directory grade-fourstate || failed=1; \
+	$(MAKE) --no-print-directory grade-reset-start || failed=1; \
+	$(MAKE) --no-print-directory grade-bench || failed=1; \
+	$(MAKE) --no-print-directory grade-counters || failed=1; \
+	$(MAKE) --no-print-directory grade-counters-release || failed=1; \
+	$(MAKE) --no-print-directory grade-saturate-release || failed=1; \
+	test $$failed -eq 0
+endif
+
+# Each SRAM clock pin driven by its own gate, in the routed partitions and,
+# in release 1.3, the ECO slice
 .PHONY: sram-clock-check
 sram-clock-check:
-	python3 scripts/check_sram_clocks.py pme_slice build/pme_slice/final.def
-	python3 scripts/check_sram_clocks.py pme_front build/pme_front/final.def
+	python3 scripts/check_sram_clocks.py pme_slice $(BUILD)/pme_slice/final.def
+	python3 scripts/check_sram_clocks.py pme_front $(BUILD)/pme_front/final.def
+ifeq ($(GRADE),)
 	python3 scripts/check_sram_clocks.py pme_slice build/eco/final.def
+endif
 
 # Spare clusters in place, complete and unused, in the routed levels, the
 # ECO slice and the top with the metal ECO, whose spares are listed in its
-# used file
+# used file. The grade's levels are held to its own tables, and every spare
+# of the grade must be unused.
 SPARES_USED ?= eco/counters/spares_used.csv
 
 .PHONY: spare-check
+ifeq ($(GRADE),)
 spare-check:
 	failed=0; \
 	python3 scripts/check_spares.py pme_slice build/pme_slice/final.def || failed=1; \
@@ -141,6 +183,15 @@ spare-check:
 	python3 scripts/check_spares.py pme_slice build/eco/final.def || failed=1; \
 	python3 scripts/check_spares.py pme_top build/metal/final.def --used $(SPARES_USED) || failed=1; \
 	test $$failed -eq 0
+else
+spare-check:
+	failed=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/check_spares.py $$level $(BUILD)/$$level/final.def --table flow/$(GRADE)/$$level/spares.csv \
+	    || failed=1; \
+	done; \
+	test $$failed -eq 0
+endif
 
 # Scan chain wire of every routed level, against 1.2 times that of release
 # 1.0 (10.691, 4.216 and 7.642 mm, runs/release_1_2.rst)
@@ -148,8 +199,8 @@ SCAN_WIRE_LIMITS := --limit 12.829 --limit 5.059 --limit 9.170
 
 .PHONY: scan-wire
 scan-wire:
-	python3 scripts/scan_wire.py $(SCAN_WIRE_LIMITS) build/pme_slice/final.def build/pme_front/final.def \
-	  build/pme_top/final.def
+	python3 scripts/scan_wire.py $(SCAN_WIRE_LIMITS) $(BUILD)/pme_slice/final.def $(BUILD)/pme_front/final.def \
+	  $(BUILD)/pme_top/final.def
 
 # Pictures of every level with its spare clusters
 .PHONY: spare-images
