@@ -134,3 +134,13 @@ review-route-top-norepair,aaa448e,pme_top,routed before repair,1.6,,,,,,
 review-signoff-reread-15,aaa448e+SDC read again,pme_top,signoff timing,15.9,0,4.8,,,,
 review-signoff-reread-25,aaa448e+SDC read again+margin 25,pme_top,signoff timing,26.8,0,1.6,,,,
 review-1.2-rebuild,57d1219,pme_top,global route,-95.0,,-16.3,0,,,
+grade-trial-2,f82be49,pme_front,3_place,36.1,0.0,,,,,8022
+grade-trial-2,before-f82be49,pme_front,4_cts,-2.7,-2.7,8.7,,,,8520
+grade-trial-2,before-f82be49,pme_front,5_1_grt,-40.7,-73.8,8.8,587,,,9102
+grade-trial-2,f82be49,pme_front,5_1_grt,-7.0,-7.0,8.6,0,,,8811
+grade-trial-2,f82be49,pme_front,6_final,10.0,0.0,11.6,0,0,,8862
+grade-trial-2,f82be49,pme_slice,3_place,30.6,0.0,,,,,31023
+grade-trial-2,before-f82be49,pme_slice,4_cts,2.3,0.0,7.8,,,,33026
+grade-trial-2,before-f82be49,pme_slice,5_1_grt,0.5,0.0,7.3,69,,,33545
+grade-trial-2,f82be49,pme_slice,5_1_grt,0.1,0.0,7.5,0,,,33748
+grade-trial-2,f82be49,pme_slice,6_final,1.0,0.0,3.9,0,0,,33769

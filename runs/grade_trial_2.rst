@@ -1,0 +1,178 @@
+..
+   ============================================================================
+   grade_trial_2.rst : global route of the 1.3 GHz grade's partitions
+   ============================================================================
+
+1.3 GHz grade, trial 2
+======================
+
+1. Result
+---------
+
+The grade's slice and front end were taken through clock tree and global
+route at 769 ps from the RTL of ``79a25f1``, which holds release 1.3's
+modules and the grade's particle unit of the front end. With the platform's
+reserve of a quarter of every layer, both partitions ended their global
+routes with overflow. With 5% of M2 to M5 kept back from the global router
+(``flow/1300/partition_layers.tcl``), both end with none, and the front
+end's skew at global route stays near its figure at the tree. The slice was
+built at 4 threads and the front end at 3, as in the sign-off sequence.
+Placement and the tree are the same databases in every run.
+
+Both partitions were then routed in detail with the new reserve and ended
+with no routing violation. The figures are given below, setup at SS with 5%
+derate, hold at FF. Placement is timed with ideal clocks, the tree on
+placement parasitics, the global route on its own and the routed level on
+extracted parasitics, each after the repairs of its stage.
+
+=============  ==================  =======  =======  ======  =========  ======  ==================
+Level          Stage               WNS ps   TNS ps   Hold    Insertion  Skew    Overflow, report /
+                                                     ps      ps         ps      after repairs
+=============  ==================  =======  =======  ======  =========  ======  ==================
+``pme_slice``  placement           +30.6    0.0
+``pme_slice``  tree                +2.3     0.0      +7.8    341.8      38.2
+``pme_slice``  global route, 25%   +0.5     0.0      +7.3    368.0      54.4    66 / 69
+``pme_slice``  global route, 5%    +0.1     0.0      +7.5    371.2      56.8    0 / 0
+``pme_slice``  routed, 5%          +1.0     0.0      +3.9    359.0      49.0    0 violations
+``pme_front``  placement           +36.1    0.0
+``pme_front``  tree                -2.7     -2.7     +8.7    195.6      35.6
+``pme_front``  global route, 25%   -40.7    -73.8    +8.8    252.7      79.4    874 / 587
+``pme_front``  global route, 5%    -7.0     -7.0     +8.6    219.6      45.7    0 / 0
+``pme_front``  routed, 5%          +10.0    0.0      +11.6   215.1      51.2    0 violations
+=============  ==================  =======  =======  ======  =========  ======  ==================
+
+The slice has 31,023 cells at placement and 33,769 routed, the front end
+8,022 and 8,862.
+
+Most of the placed slack is lost at the tree, where the clocks are
+propagated and the slice's insertion is 342 ps. The accumulate loop of the
+slice keeps 80.9 ps at global route (72.3 ps with the quarter kept) and
+99.8 ps routed, against the 60 ps it must keep at sign-off. The slice's
+routed hold at FF (+3.9 ps) is below the 8 ps margin that the repair aims
+for, and the repair after routing reported one end short of it. The slice's
+worst path at global route runs from a bank's ``weight_select_q`` into its
+``partial_high_q``. At global route the front end's only failing end is
+``particle_ready``, which leaves ``u_particle.ready_q`` on a clock branch
+54 ps later than the register that the output budget refers to. Every other
+end of the front end keeps at least 36 ps.
+
+2. Cause
+--------
+
+The overflowed edges were read from the congestion files of the final report
+and of the last repair, and each edge's nets were traced to their cells in a
+DEF written from the global-route database.
+
+In the slice, 42 of the 69 tracks lay in the 6.48 um corridor under the SRAM
+row, between x = 60 and 75 um, below bank 1's force macro and at the mouth
+of its pin channel. Two kinds of net crowd it: the force-write data, whose
+nets each reach all four force macros from drivers near (132, 110) um, and
+bank 0's density read data, whose read registers and logic were placed under
+bank 1's force macro and in bank 1's channel. Another 25 tracks lay just
+above the top corners of the force macros of banks 1 and 2 (y = 91 to
+100 um), where the gcells straddle the macro edge and M2 to M4 lose their
+tracks over the macro, and 2 in the corridor at bank 3's channel. Every edge
+exceeded the adjusted capacity by one or two tracks, and all of them had
+free tracks.
+
+In the front end, the overflow lay on M3 and M5 beside the base of the SRAM
+stack, at x = 15 to 27 um and y = 80 to 100 um. Above that point the three
+row buffers take the west 17 um of the column, and every net between the
+logic below and the row buffers, or the 215 east pins beside them, runs
+north through the 8.5 um of rows east of them. The clock tree's routes
+detoured around that spot, and the skew at SS rose from 35.6 ps at the tree
+to 79.4 ps. Release 1.3's front end overflowed in the same place (485 tracks
+in its final report).
+
+The final congestion reports with the quarter kept read as follows on the
+layers that overflowed (resource, demand, usage and overflow).
+
+.. code-block:: text
+
+    pme_slice  M2    430323   84980   19.75%   1 /  0 / 17
+    pme_slice  M4    445739  150589   33.78%   1 /  0 / 47
+    pme_front  M3    157691   70277   44.57%   0 /  3 / 572
+    pme_front  M5    137849   60736   44.06%   0 /  2 / 290
+
+3. Fix
+------
+
+Both partitions now keep 5% of M2 to M5 back from the global router, in
+place of the quarter. The trials below were each routed from the same tree
+database. The last row is the committed setting.
+
+=========================  ==================  ==================
+Reserve                    Slice, report /     Front end, report /
+                           after repairs       after repairs
+=========================  ==================  ==================
+25% on M2 to M5            66 / 69             874 / 587
+M2 and M4 15%              15 / 23             not run
+M2 and M4 10%              7 / 6               not run
+M2 to M4 10%               1 / 7               not run
+M2 to M4 5%                0 / 0               not run
+M3 and M5 10%              not run             41 / 12
+M3 and M5 5%               not run             3 / 1
+M2 to M5 5%                0 / 0               0 / 0
+=========================  ==================  ==================
+
+The last tracks stayed at the same spots in every trial, and only the cut to
+5% on every layer that carried them cleared both partitions. The floorplan
+was not changed. Release 1.3's settings are untouched, so its partitions
+keep the platform's reserve.
+
+4. Overflow check
+-----------------
+
+``make grt-overflow-check`` reads the global-route log of the slice, the
+front end and the top, and fails on any overflow or on a missing log or
+final report. The repairs after the final congestion report reroute their
+nets incrementally, and each such route that leaves overflow reports it in a
+line of its own. The check therefore also reads those lines, and the grade's
+slice with the quarter kept showed 66 tracks in its final report and 69
+after the repairs. ``top-overflow-check`` reads the top's log the same way,
+and release 1.3's sign-off still runs it alone. ``grt-NAME`` now prints its
+level's figure without failing on it, and reports the tree as well.
+
+The check was seen to fail on three bad inputs and to pass on a good one, as
+follows.
+
+.. code-block:: text
+
+    $ make grt-overflow-check GRADE=1300 GRT_LOG_pme_slice=<release 1.3>/pme_slice/.../5_1_grt.log \
+        GRT_LOG_pme_top=<release 1.3>/pme_top/.../5_1_grt.log
+    FAIL pme_slice overflow 52 tracks in the final report, 53 after the repairs
+    FAIL pme_front no global-route log .../build/1300/pme_front/flow/logs/asap7/pme_front/base/5_1_grt.log
+    PASS pme_top   overflow 0 tracks in the final report, 0 after the repairs
+
+    release 1.3's top log with one line added after its last incremental route
+    FAIL pme_top   overflow 0 tracks in the final report, 4 after the repairs
+
+5. Sign-off sequence
+--------------------
+
+``make signoff GRADE=1300`` runs the grade's whole sequence, as release
+1.3's does but without an ECO: the spare plan of every level, the layout of
+the slice (4 threads) and the front end (3 threads), their views, the top's
+layout (4 threads), sign-off of ``pme_slice_1300``, ``pme_front_1300`` and
+``pme_top_1300``, and then flat extraction, the targets and clock tree
+checks, the floorplan, SRAM clock, spare and scan wire checks, the overflow
+check of every level, scan shift, the grade's four-state and reset starts
+and its bench runs. Every step runs, and the target fails at the end if any
+failed. The SRAM clock, spare, scan wire and scan shift checks and the
+targets check read the grade's build, and the spares are held to the grade's
+tables with none used. The scan wire limits are those of release 1.3.
+``make signoff`` without ``GRADE`` runs exactly what it ran before.
+
+6. Not checked
+--------------
+
+The sequence itself was not run, since the grade's RTL, its sign-off
+configurations and its simulator targets are not yet in this tree. Its
+checks that need those (sign-off, the grade's bench runs) will fail until
+they land. The partitions' views, the top's layout and sign-off of any level
+were not run, so the routed figures above are the flow's own readings. The
+reserve of 5% was judged on these two placements alone. It leaves the
+detailed router less room for pin access, which both routes here managed
+without a violation. The corridor under the slice's SRAMs carries bank 0's
+read logic into bank 1's channel, which a placement region per bank might
+avoid, and was not tried.
