@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   grade_trial_2.rst : global route of the 1.3 GHz grade's partitions
+   grade_trial_2.rst : routing and sign-off sequence of the 1.3 GHz grade
    ============================================================================
 
 1.3 GHz grade, trial 2
@@ -17,7 +17,10 @@ routes with overflow. With 5% of M2 to M5 kept back from the global router
 (``flow/1300/partition_layers.tcl``), both end with none, and the front
 end's skew at global route stays near its figure at the tree. The slice was
 built at 4 threads and the front end at 3, as in the sign-off sequence.
-Placement and the tree are the same databases in every run.
+Placement and the tree are the same databases in every run. The top, laid
+out over them, ends with no overflow once it keeps 5% of M4, and the grade's
+whole sign-off sequence then ran to its end, failing where the grade is
+still incomplete.
 
 Both partitions were then routed in detail with the new reserve and ended
 with no routing violation. The figures are given below, setup at SS with 5%
@@ -120,6 +123,32 @@ The last tracks stayed at the same spots in every trial, and only the cut to
 was not changed. Release 1.3's settings are untouched, so its partitions
 keep the platform's reserve.
 
+The top was then laid out over the routed partitions' views, from release
+1.3's top RTL. With release 1.3's reserve (M2 5%, M3 to M5 15%, M6 and M7
+none) it left 1 track over on M4 at (140.5, 129.1) um, on the M5 strap
+column at x = 140.7 um in the central channel. This is the case recorded
+for release 1.3's top, where the grid's stacks take M4 tracks at every
+strap column and the last track moves from column to column. The grade's
+top now reads the release's settings and keeps 5% on M4
+(``flow/1300/pme_top/route_layers.tcl``). Each trial below was routed from
+the same tree database.
+
+======================  =====================================================
+M4 reserve at the top   Overflow, report / after repairs
+======================  =====================================================
+15% (release 1.3)       1 / 1, strap column at x = 140.7 um
+20%                     1 / 1, same column
+10% on M3 to M5         3 / 3, same column
+10%                     2 / 2, strap column at x = 243.3 um
+5%                      0 / 0
+======================  =====================================================
+
+The top then routed in detail with no violation. Its setup at SS reads
++28.2 ps at placement, -134.5 ps at the tree and -175.0 ps at global route,
+and its hold at FF -0.5 ps at the tree and -28.3 ps at global route. The
+worst ends are the broadcast into slices 1 and 3 and the register port's
+read data, whose grade RTL is not yet in this tree.
+
 4. Overflow check
 -----------------
 
@@ -163,16 +192,52 @@ targets check read the grade's build, and the spares are held to the grade's
 tables with none used. The scan wire limits are those of release 1.3.
 ``make signoff`` without ``GRADE`` runs exactly what it ran before.
 
+The sequence was run twice, before and after the top's reserve was changed,
+and it failed at the end both times, as it must while the grade is
+incomplete. The second run gave the results below.
+
+================================  ============================================
+Step                              Result
+================================  ============================================
+Spare plan, every level           pass
+Layout of every level             done, no routing violation
+Sign-off of every configuration   error, no configuration in this tree
+Flat timing, func                 fail, setup -123.3 ps at SS (broadcast into
+                                  slices 1 and 3), hold -16.6 ps at FF
+Flat timing, shift                fail, hold -16.6 ps at FF
+Clock tree check                  5 failed: the front end's register spread
+                                  (51.1 and 53.9 ps against 50), its row
+                                  buffers' SRAM clocks at both corners, and
+                                  the top's register mean 12.0 ps from the
+                                  die's at SS (limit 10)
+Targets check                     3 failed: 154,006 cells against 145,000,
+                                  9,087 hold buffers against 7,000, and no
+                                  sign-off report for the IR drop
+Floorplan check                   pass
+SRAM clock check                  pass
+Spare check                       pass, 432, 126 and 354 spare cells unused
+Scan wire                         fail at the top, 13.416 mm against 9.170
+                                  (release 1.3's top reads 12.752 mm)
+Overflow of every level           pass
+Scan shift                        pass, 22 chains of 22,094 flops
+Four-state, reset starts, bench   fail, no such target in this tree
+================================  ============================================
+
+The first run, with the top still at 1 track, failed the overflow check of
+the top alone among the levels, and read the flat func timing at -96.6 ps
+setup and -9.4 ps hold. Release 1.3 had 142,944 cells and 6,476 hold
+buffers. The grade's slice has 2,659 more cells than release 1.3's, 637 of
+them hold buffers, and it counts four times. The front end adds 567 cells,
+299 of them hold buffers, and the top has 141 fewer.
+
 6. Not checked
 --------------
 
-The sequence itself was not run, since the grade's RTL, its sign-off
-configurations and its simulator targets are not yet in this tree. Its
-checks that need those (sign-off, the grade's bench runs) will fail until
-they land. The partitions' views, the top's layout and sign-off of any level
-were not run, so the routed figures above are the flow's own readings. The
-reserve of 5% was judged on these two placements alone. It leaves the
-detailed router less room for pin access, which both routes here managed
-without a violation. The corridor under the slice's SRAMs carries bank 0's
-read logic into bank 1's channel, which a placement region per bank might
-avoid, and was not tried.
+Sign-off and the grade's bench runs did not run, since the grade's sign-off
+configurations and simulator targets are not yet in this tree, and no RTL
+of the grade's bank, lanes, slice or top was there. The figures above are
+the flow's and the project's own readings. The reserves were judged on
+these placements alone. They leave the detailed router less room for pin
+access, which every route here managed without a violation. The corridor
+under the slice's SRAMs carries bank 0's read logic into bank 1's channel,
+which a placement region per bank might avoid, and was not tried.

@@ -144,3 +144,8 @@ grade-trial-2,before-f82be49,pme_slice,4_cts,2.3,0.0,7.8,,,,33026
 grade-trial-2,before-f82be49,pme_slice,5_1_grt,0.5,0.0,7.3,69,,,33545
 grade-trial-2,f82be49,pme_slice,5_1_grt,0.1,0.0,7.5,0,,,33748
 grade-trial-2,f82be49,pme_slice,6_final,1.0,0.0,3.9,0,0,,33769
+grade-trial-2,84a151b,pme_top,3_place,28.2,0.0,40.1,,,,18981
+grade-trial-2,before-84a151b,pme_top,4_cts,-134.5,-7804.2,-0.5,,,,12276
+grade-trial-2,before-84a151b,pme_top,5_1_grt,-172.2,-38949.5,-20.2,1,,,12276
+grade-trial-2,84a151b,pme_top,5_1_grt,-175.0,-42634.6,-28.3,0,,,12276
+grade-trial-2,84a151b,pme_top,flat,-123.3,-6436.1,-16.6,,,,
