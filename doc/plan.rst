@@ -1388,24 +1388,26 @@ The front end's budgets are given below in the same way. In 1.3 the top kept
 The gather path may take at most four register stages more than release 1.3,
 which brings its latency from 21 to at most 25 cycles. A failing segment is
 first restructured, with a faster multiplier or adder or a register moved,
-and a stage is taken only where that falls short. The planned use of the
-four stages is given below. The grade's figures are planned and are stated
-again at RTL freeze.
+and a stage is taken only where that falls short. The plan and the grade's
+RTL are compared below. The workload run measures 23 cycles.
 
-==============================================  ========  =============  ======================================
-Segment                                         1.3       Grade planned  Stage
-==============================================  ========  =============  ======================================
-Top's particle input register                   none      1              one register at the west pins
-Front end                                       3         3
-Top broadcast                                   1         1 (2)          held back for slices 1 and 3
-Slice                                           13        13 or 14       lane multiplier, lane sums or bank
-                                                                         former, if restructuring falls short
-Top return                                      4         5              in the adder tree
-Total                                           21        at most 24
-==============================================  ========  =============  ======================================
+==============================================  ========  =============  =========  ======================================
+Segment                                         1.3       Planned        Grade RTL  Stage or restructuring
+==============================================  ========  =============  =========  ======================================
+Top's particle input register                   none      1              1          one register at the west pins
+Front end                                       3         3              3          minus weight in one adder, flat ready
+                                                                                    decode
+Top broadcast                                   1         1 (2)          1          held-back stage not taken
+Slice                                           13        13 or 14       14         particle stage ahead of the x-y
+                                                                                    weight product; lanes and former in
+                                                                                    carry-save form
+Top return                                      4         5              4          first adder level as a carry-save
+                                                                                    stage
+Total                                           21        at most 24     23
+==============================================  ========  =============  =========  ======================================
 
-The figure in parentheses includes the held-back stage, which brings the
-total to at most 25 cycles.
+The figure in parentheses includes the held-back stage, which would bring
+the total to at most 25 cycles.
 
 The particle inputs are registered at the top's west pins in one stage
 without a second entry. ``particle_ready`` stays a register of the front end,
@@ -1433,9 +1435,9 @@ partial forces in one cycle.
 19.5 Counts derived from loop lengths
 -------------------------------------
 
-Each count below follows from the length of a loop. It is derived again from
-the final stage count at RTL freeze and stated there with its margin. The
-rule, the figure of 1.3 and the grade's planned figure are given below.
+Each count below follows from the length of a loop, and is derived from the
+grade's stage count of 19.4. The rule, the figure of 1.3 and the grade's
+figure are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1444,20 +1446,21 @@ rule, the figure of 1.3 and the grade's planned figure are given below.
    * - Count
      - Rule
      - Release 1.3
-     - Grade, planned
+     - Grade
    * - Force credits (``FORCE_FIFO_DEPTH``, output FIFO entries)
      - Entries times the gather interval cover the credit loop.
      - 10 entries cover 30 cycles at one particle per 3 cycles. The loop is
        about 22 cycles and needs 8, so 2 entries are spare.
-     - 10 entries. The loop is at most 26 cycles with all four stages
-       counted and needs 9 at one particle per 3 cycles (5 at the kept 2
-       lanes), so 4 cycles are spare.
+     - 10 entries. The two added stages make the loop about 24 cycles, which
+       needs 8 at one particle per 3 cycles (4 at the kept 2 lanes), so 2
+       entries and 6 cycles are spare.
    * - Density FIFO credits (``DENSITY_FIFO_DEPTH``)
      - Entries cover the credit loop through the sequencer, a slice read and
        the density return, at one beat per cycle.
      - 8 entries for an 8-cycle loop, with no margin.
-     - 8 entries if no stage lands on that loop, and one more for each stage
-       that does.
+     - 8 entries. The density mux lands each slice's word in its own
+       register in place of 1.3's output register, so the loop stays at 8
+       cycles, with no margin. The workload run measures one beat per cycle.
    * - Tag FIFO depth
      - At least the force credits, since the front end holds no more gather
        particles than it has credits.
@@ -1467,8 +1470,9 @@ rule, the figure of 1.3 and the grade's planned figure are given below.
      - At least the latest rise of a partition's ``busy`` after a command at
        its port, plus the registers on ``busy``'s way to the control.
      - 4 cycles, exactly a rise after 3 cycles plus one register.
-     - 4 cycles, plus one for each stage added on a command or ``busy``
-       path.
+     - 4 cycles. No stage lies on a command or ``busy`` path, and the pin
+       register counts as activity, so the last particle of a phase reaches
+       the front end before the window starts.
 
 A shortfall of density credits lowers DENSITY_OUT below one beat per cycle
 (8/9 of a beat for a 9-cycle loop with 8 entries), and the density and
