@@ -229,6 +229,9 @@ ci:
 	$(MAKE) --no-print-directory ci-equiv EQUIV_THREADS=8
 	$(MAKE) --no-print-directory ci-early SYNTH_THREADS=8
 	$(MAKE) --no-print-directory ci-floorplan
+	$(MAKE) --no-print-directory ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory ci-grade-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
+	$(MAKE) --no-print-directory ci-grade-early SYNTH_THREADS=8
 
 ci-function:
 	$(SIGNOFF) run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/function
@@ -253,6 +256,15 @@ ci-floorplan:
 # checks, its early sign-off on the placed DEF, and the proof of the placed
 # netlist against the grade's RTL.
 GRADE_CI_WORK := build/1300/ci/pme_slice
+
+# The grade's front end and top from their synthesized netlists, and its
+# placed slice against the grade's floorplan and scan targets
+.PHONY: ci-grade-early
+ci-grade-early:
+	$(MAKE) --no-print-directory GRADE=1300 synth-pme_front synth-pme_top
+	$(SIGNOFF) run signoff/pme_front_1300.toml --early build/1300/pme_front/synth.v --out $(CI_OUT)/early_pme_front_1300
+	$(SIGNOFF) run signoff/pme_top_1300.toml --early build/1300/pme_top/synth.v --out $(CI_OUT)/early_pme_top_1300
+	python3 scripts/check_floorplan.py pme_slice --grade 1300 --def pme_slice=$(GRADE_CI_WORK)/placed.def
 
 .PHONY: ci-grade-place
 ci-grade-place:
