@@ -335,14 +335,23 @@ module pme_front_particle
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
-  // A random start can leave the synchronized reset high before the first
-  // reset, so the checks wait until a reset has been seen.
-  logic reset_seen;
+  // A random start can pulse the synchronized reset for a few cycles before
+  // the real reset arrives, so the checks start only after a reset of at
+  // least 8 cycles, half the specified minimum.
+  logic       reset_seen;
+  logic [3:0] reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen   = 1'b0;
+    reset_cycles = '0;
+  end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end
