@@ -13,6 +13,12 @@ include $(GRADE_LEVEL_DIR)/../common.mk
 export CORE_AREA = $(SLICE_CORE_AREA)
 export DIE_AREA  = $(SLICE_DIE_AREA)
 
+# Rows under the SRAMs, 32 rows of 0.27 um. With the release's 24 rows the
+# grade's RTL left 42 tracks over in the corridor under banks 0 and 1, where
+# the force-write data and bank 0's read data run, and the corridor alone
+# cleared at 32 rows.
+export SRAM_CORRIDOR = 8.64
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
