@@ -14,13 +14,16 @@ route at 769 ps from the RTL of ``79a25f1``, which holds release 1.3's
 modules and the grade's particle unit of the front end. With the platform's
 reserve of a quarter of every layer, both partitions ended their global
 routes with overflow. With 5% of M2 to M5 kept back from the global router
-(``flow/1300/partition_layers.tcl``), both end with none, and the front
-end's skew at global route stays near its figure at the tree. The slice was
-built at 4 threads and the front end at 3, as in the sign-off sequence.
-Placement and the tree are the same databases in every run. The top, laid
-out over them, ends with no overflow once it keeps 5% of M4, and the grade's
-whole sign-off sequence then ran to its end, failing where the grade is
-still incomplete.
+(``route_layers.tcl`` of each partition under ``flow/1300/``), both end with
+none, and the front end's skew at global route stays near its figure at the
+tree. The slice was built at 4 threads and the front end at 3, as in the
+sign-off sequence. Placement and the tree are the same databases in every
+run. The top, laid out over them, ends with no overflow once it keeps 5% of
+M4, and the grade's whole sign-off sequence then ran to its end, failing
+where the grade is still incomplete. On the grade's own RTL, which was
+merged meanwhile, the front end and the top still end with no overflow. The
+slice needed a taller corridor under its SRAM row, and 8 tracks still stay
+over after its repairs.
 
 Both partitions were then routed in detail with the new reserve and ended
 with no routing violation. The figures are given below, setup at SS with 5%
@@ -101,8 +104,11 @@ layers that overflowed (resource, demand, usage and overflow).
 ------
 
 Both partitions now keep 5% of M2 to M5 back from the global router, in
-place of the quarter. The trials below were each routed from the same tree
-database. The last row is the committed setting.
+place of the quarter. The review of release 1.3 had kept 10% on M2 and M4 in
+the slice and 5% on M3 and M5 in the front end, judged on release 1.3's
+netlists. On the grade's netlists these left 6 tracks and 1 track (rows 3
+and 7 below). The trials below were each routed from the same tree database.
+The last row is the committed setting.
 
 =========================  ==================  ==================
 Reserve                    Slice, report /     Front end, report /
@@ -126,10 +132,10 @@ keep the platform's reserve.
 The top was then laid out over the routed partitions' views, from release
 1.3's top RTL. With release 1.3's reserve (M2 5%, M3 to M5 15%, M6 and M7
 none) it left 1 track over on M4 at (140.5, 129.1) um, on the M5 strap
-column at x = 140.7 um in the central channel. This is the case recorded
-for release 1.3's top, where the grid's stacks take M4 tracks at every
-strap column and the last track moves from column to column. The grade's
-top now reads the release's settings and keeps 5% on M4
+column at x = 140.7 um in the central channel. This is the case recorded for
+release 1.3's top, where the grid's stacks take M4 tracks at every strap
+column and the last track moves from column to column. The grade's top now
+reads the release's settings and keeps 5% on M4
 (``flow/1300/pme_top/route_layers.tcl``). Each trial below was routed from
 the same tree database.
 
@@ -192,9 +198,9 @@ targets check read the grade's build, and the spares are held to the grade's
 tables with none used. The scan wire limits are those of release 1.3.
 ``make signoff`` without ``GRADE`` runs exactly what it ran before.
 
-The sequence was run twice, before and after the top's reserve was changed,
-and it failed at the end both times, as it must while the grade is
-incomplete. The second run gave the results below.
+On the RTL of ``79a25f1`` the sequence was run twice, before and after the
+top's reserve was changed, and it failed at the end both times, as it must
+while the grade is incomplete. The second run gave the results below.
 
 ================================  ============================================
 Step                              Result
@@ -230,14 +236,89 @@ buffers. The grade's slice has 2,659 more cells than release 1.3's, 637 of
 them hold buffers, and it counts four times. The front end adds 567 cells,
 299 of them hold buffers, and the top has 141 fewer.
 
-6. Not checked
+6. The grade's RTL
+------------------
+
+The sequence was run again after the grade's RTL of every level had been
+merged (``ee6647d``), with the reserves above and before the corridor change
+below. The sign-off command was replaced by ``echo``
+(``SIGNOFF="echo not run: signoff"``), since its three runs need more
+threads than this run had. The results are given below.
+
+================================  ============================================
+Step                              Result
+================================  ============================================
+Spare plan, every level           pass
+Layout of every level             done, no routing violation
+Sign-off of every configuration   not run
+Flat timing, func                 fail, setup -100.6 ps at SS (broadcast into
+                                  slices 1 and 3), hold -28.8 ps at FF
+Flat timing, shift                fail, hold -28.8 ps at FF
+Clock tree check                  pass
+Targets check                     3 failed: 146,413 cells against 145,000,
+                                  7,583 hold buffers against 7,000, and no
+                                  sign-off report for the IR drop
+Floorplan check                   1 failed: the placed top's chain from
+                                  ``scan_in[21]`` reaches 1,764 flops but not
+                                  ``scan_out[21]``
+SRAM clock check                  pass
+Spare check                       pass
+Scan wire                         fail at the top, 12.427 mm against 9.170
+Overflow of every level           fail in the slice, 42 tracks in the final
+                                  report and 12 after the repairs
+Scan shift                        pass, 22 chains of 24,713 flops at the top
+Four-state start                  pass
+Reset starts                      fail from seed 3, pass from seeds 1 and 2
+                                  and from all ones
+Bench runs                        pass, and the counters and saturation runs
+                                  fail on release 1.3's RTL as they must
+================================  ============================================
+
+The bench gave these figures.
+
+.. code-block:: text
+
+    FIGURE deposit_cycles_per_particle 4.000
+    FIGURE gather_cycles_per_particle 6.000
+    FIGURE weighting_lanes 2
+    FIGURE gather_latency_cycles 23
+    FIGURE density_cycles_per_beat 1.000
+    FIGURE potential_cycles_per_beat 2.000
+
+The scan shift passes through all 22 chains of the routed top while the
+floorplan check finds one chain open in the placed top, so the top's scan
+stitch at placement should be looked at.
+
+The slice's overflow lay again in the corridor under banks 0 and 1 (40 of
+the 42 tracks) and above bank 2's force SRAM. The grade's slice now stands
+its SRAM row 8.64 um (32 rows) above the core edge in place of 6.48 um,
+which clears the corridor (``flow/1300/pme_slice/config.mk``). A placement
+density of 0.58 in place of 0.62 on top of that gave 52 and 25 tracks and
+was not kept. The slice's figures on the grade's RTL are given below.
+
+=================  =========  ========  =========  =====  ======  ==============
+Corridor           Placed     Routed    Routed     Hold   Cells   Overflow,
+                   WNS ps     WNS ps    TNS ps     ps             report / after
+=================  =========  ========  =========  =====  ======  ==============
+6.48 um (24 rows)  +26.6      -3.2      -83.7      +10.1  31,813  42 / 12
+8.64 um (32 rows)  +20.3      +13.1     0.0        +5.1   31,703  1 / 8
+=================  =========  ========  =========  =====  ======  ==============
+
+Both routed in detail with no violation, and with 32 rows the spare plan,
+floorplan, SRAM clock and scan wire checks of the slice pass. The last
+8 tracks lie at x = 114.0 and 122.5 um, y = 94 to 103 um, above bank 2's
+force SRAM, and ``grt-overflow-check`` still fails on them. The front end
+reads +42.7 ps placed and +27.7 ps routed, and the top +31.8 ps placed,
+-91.5 ps at the tree and -179.0 ps at global route. The flat timing above
+was read with the slice of 24 rows.
+
+7. Not checked
 --------------
 
-Sign-off and the grade's bench runs did not run, since the grade's sign-off
-configurations and simulator targets are not yet in this tree, and no RTL
-of the grade's bank, lanes, slice or top was there. The figures above are
-the flow's and the project's own readings. The reserves were judged on
-these placements alone. They leave the detailed router less room for pin
-access, which every route here managed without a violation. The corridor
-under the slice's SRAMs carries bank 0's read logic into bank 1's channel,
-which a placement region per bank might avoid, and was not tried.
+Sign-off did not run, neither on release 1.3's modules nor on the grade's
+RTL. The figures above are the flow's and the project's own readings. The
+reserves and the corridor were judged on these placements alone. The lower
+reserves leave the detailed router less room for pin access, which every
+route here managed without a violation. The corridor under the slice's SRAMs
+carries bank 0's read logic into bank 1's channel, which a placement region
+per bank might avoid, and was not tried. The slice's last 8 tracks are open.
