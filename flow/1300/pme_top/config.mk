@@ -17,6 +17,13 @@ export TOP_PIN_MAP = $(GRADE_LEVEL_DIR)/pin_map.csv
 export SPARE_TABLE = $(GRADE_LEVEL_DIR)/spares.csv
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The release repair runs first, then the port registers are brought to the
+# mean and repaired again.
+export POST_CTS_TCL = $(GRADE_LEVEL_DIR)/cts_repair.tcl
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_LEVEL_DIR)/route_layers.tcl
@@ -28,5 +35,6 @@ ifneq ($(WORK_HOME),)
 $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,grade_settings,$(GRADE_LEVEL_DIR)/../../pme_top/config.mk)
 $(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,grade_pins,$(TOP_PIN_MAP))
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,grade_spares,$(SPARE_TABLE))
+$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,grade_cts,$(POST_CTS_TCL))
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,grade_global_route,$(PRE_GLOBAL_ROUTE_TCL) $(TOP_FLOW_DIR)/route_layers.tcl)
 endif
