@@ -159,3 +159,20 @@ grade-trial-2,ee6647d+reserves,pme_top,3_place,31.8,0.0,37.7,,,,19074
 grade-trial-2,ee6647d+reserves,pme_top,4_cts,-91.5,-2441.4,-10.6,,,,
 grade-trial-2,ee6647d+reserves,pme_top,5_1_grt,-179.0,-13773.2,-19.4,0,,,
 grade-trial-2,ee6647d+reserves,pme_top,flat,-100.6,-10813.4,-28.8,,,,
+grade-trial-2,f82be49,pme_front,3_place,36.1,0.0,,,,,8022
+grade-trial-2,before-f82be49,pme_front,4_cts,-2.7,-2.7,8.7,,,,8520
+grade-trial-2,before-f82be49,pme_front,5_1_grt,-40.7,-73.8,8.8,587,,,9102
+grade-trial-2,f82be49,pme_front,5_1_grt,-7.0,-7.0,8.6,0,,,8811
+grade-trial-2,f82be49,pme_front,6_final,10.0,0.0,11.6,0,0,,8862
+grade-trial-2,f82be49,pme_slice,3_place,30.6,0.0,,,,,31023
+grade-trial-2,before-f82be49,pme_slice,4_cts,2.3,0.0,7.8,,,,33026
+grade-trial-2,before-f82be49,pme_slice,5_1_grt,0.5,0.0,7.3,69,,,33545
+grade-trial-2,f82be49,pme_slice,5_1_grt,0.1,0.0,7.5,0,,,33748
+grade-trial-2,f82be49,pme_slice,6_final,1.0,0.0,3.9,0,0,,33769
+grade-trial-2,84a151b,pme_top,3_place,28.2,0.0,40.1,,,,18981
+grade-trial-2,before-84a151b,pme_top,4_cts,-134.5,-7804.2,-0.5,,,,12276
+grade-trial-2,before-84a151b,pme_top,5_1_grt,-172.2,-38949.5,-20.2,1,,,12276
+grade-trial-2,84a151b,pme_top,5_1_grt,-175.0,-42634.6,-28.3,0,,,12276
+grade-trial-2,84a151b,pme_top,flat,-123.3,-6436.1,-16.6,,,,
+grade-top-hold,before-61dd9ed,pme_top,signoff,-105.1,,-26.1,,,,
+grade-top-hold,61dd9ed,pme_top,signoff,2.2,,-8.8,,,,
