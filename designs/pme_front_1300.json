@@ -30,7 +30,7 @@
       "rtl/1300/pme_slice_lane.sv",
       "rtl/1300/pme_slice_prefix_adder.sv",
       "rtl/1300/pme_slice.sv",
-      "rtl/pme_top_broadcast.sv",
+      "rtl/1300/pme_top_broadcast.sv",
       "rtl/1300/pme_top_control.sv",
       "rtl/1300/pme_top_density_mux.sv",
       "rtl/pme_top_force_write.sv",

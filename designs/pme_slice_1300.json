@@ -30,7 +30,7 @@
       "rtl/pme_front_gradient.sv",
       "rtl/1300/pme_front_particle.sv",
       "rtl/pme_front.sv",
-      "rtl/pme_top_broadcast.sv",
+      "rtl/1300/pme_top_broadcast.sv",
       "rtl/1300/pme_top_control.sv",
       "rtl/1300/pme_top_density_mux.sv",
       "rtl/pme_top_force_write.sv",

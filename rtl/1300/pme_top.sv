@@ -102,13 +102,14 @@ module pme_top
   logic         front_busy;
 
   logic [3:0]   bc_valid;
-  logic [31:0]  bc_mass;
+  logic [31:0]  bc_mass [4];
   logic [7:0]   bc_xhi;
   logic [63:0]  bc_wx;
-  logic [3:0]   bc_iy;
-  logic [47:0]  bc_wy;
-  logic [4:0]   bc_iz;
-  logic [47:0]  bc_wz;
+  logic [3:0]   bc_iy [4];
+  logic [47:0]  bc_wy [4];
+  logic [4:0]   bc_iz [4];
+  logic [47:0]  bc_wz [4];
+  logic         broadcast_active;
 
   logic         clr_valid;
   logic [7:0]   clr_addr;
@@ -143,7 +144,7 @@ module pme_top
   assign pipeline_active = particle_held
                          | pt_valid
                          | fw_valid
-                         | (|bc_valid)
+                         | broadcast_active
                          | (|slice_fw_valid)
                          | clr_valid
                          | (|dr_valid)
@@ -257,7 +258,8 @@ module pme_top
     .bc_iy    (bc_iy),
     .bc_wy    (bc_wy),
     .bc_iz    (bc_iz),
-    .bc_wz    (bc_wz)
+    .bc_wz    (bc_wz),
+    .active   (broadcast_active)
   );
 
   pme_top_force_write u_force_write (
@@ -306,13 +308,13 @@ module pme_top
     .scan_out   (scan_out[3:0]),
     .ctl_gather (ctl_gather),
     .bc_valid   (bc_valid[0]),
-    .bc_mass    (bc_mass),
+    .bc_mass    (bc_mass[0]),
     .bc_xhi     (bc_xhi[1:0]),
     .bc_wx      (bc_wx[15:0]),
-    .bc_iy      (bc_iy),
-    .bc_wy      (bc_wy),
-    .bc_iz      (bc_iz),
-    .bc_wz      (bc_wz),
+    .bc_iy      (bc_iy[0]),
+    .bc_wy      (bc_wy[0]),
+    .bc_iz      (bc_iz[0]),
+    .bc_wz      (bc_wz[0]),
     .clr_valid  (clr_valid),
     .clr_addr   (clr_addr),
     .dr_valid   (dr_valid[0]),
@@ -337,13 +339,13 @@ module pme_top
     .scan_out   (scan_out[7:4]),
     .ctl_gather (ctl_gather),
     .bc_valid   (bc_valid[1]),
-    .bc_mass    (bc_mass),
+    .bc_mass    (bc_mass[1]),
     .bc_xhi     (bc_xhi[3:2]),
     .bc_wx      (bc_wx[31:16]),
-    .bc_iy      (bc_iy),
-    .bc_wy      (bc_wy),
-    .bc_iz      (bc_iz),
-    .bc_wz      (bc_wz),
+    .bc_iy      (bc_iy[1]),
+    .bc_wy      (bc_wy[1]),
+    .bc_iz      (bc_iz[1]),
+    .bc_wz      (bc_wz[1]),
     .clr_valid  (clr_valid),
     .clr_addr   (clr_addr),
     .dr_valid   (dr_valid[1]),
@@ -368,13 +370,13 @@ module pme_top
     .scan_out   (scan_out[11:8]),
     .ctl_gather (ctl_gather),
     .bc_valid   (bc_valid[2]),
-    .bc_mass    (bc_mass),
+    .bc_mass    (bc_mass[2]),
     .bc_xhi     (bc_xhi[5:4]),
     .bc_wx      (bc_wx[47:32]),
-    .bc_iy      (bc_iy),
-    .bc_wy      (bc_wy),
-    .bc_iz      (bc_iz),
-    .bc_wz      (bc_wz),
+    .bc_iy      (bc_iy[2]),
+    .bc_wy      (bc_wy[2]),
+    .bc_iz      (bc_iz[2]),
+    .bc_wz      (bc_wz[2]),
     .clr_valid  (clr_valid),
     .clr_addr   (clr_addr),
     .dr_valid   (dr_valid[2]),
@@ -399,13 +401,13 @@ module pme_top
     .scan_out   (scan_out[15:12]),
     .ctl_gather (ctl_gather),
     .bc_valid   (bc_valid[3]),
-    .bc_mass    (bc_mass),
+    .bc_mass    (bc_mass[3]),
     .bc_xhi     (bc_xhi[7:6]),
     .bc_wx      (bc_wx[63:48]),
-    .bc_iy      (bc_iy),
-    .bc_wy      (bc_wy),
-    .bc_iz      (bc_iz),
-    .bc_wz      (bc_wz),
+    .bc_iy      (bc_iy[3]),
+    .bc_wy      (bc_wy[3]),
+    .bc_iz      (bc_iz[3]),
+    .bc_wz      (bc_wz[3]),
     .clr_valid  (clr_valid),
     .clr_addr   (clr_addr),
     .dr_valid   (dr_valid[3]),
@@ -462,6 +464,9 @@ module pme_top
   logic [95:0] sum_force;
   logic [15:0] sum_tag;
 
+  // The tag is pushed as the particle enters the broadcast, two stages ahead
+  // of the slices. The tag FIFO keeps order alone, so only its depth depends
+  // on the loop length, and the front end's credits bound that.
   pme_top_return u_return (
     .clk        (clk),
     .rst_n      (rst_n_core),
