@@ -1389,7 +1389,7 @@ The gather path may take at most four register stages more than release 1.3,
 which brings its latency from 21 to at most 25 cycles. A failing segment is
 first restructured, with a faster multiplier or adder or a register moved,
 and a stage is taken only where that falls short. The plan and the grade's
-RTL are compared below. The workload run measures 23 cycles.
+RTL are compared below. The workload run measures 24 cycles.
 
 ==============================================  ========  =============  =========  ======================================
 Segment                                         1.3       Planned        Grade RTL  Stage or restructuring
@@ -1397,17 +1397,18 @@ Segment                                         1.3       Planned        Grade R
 Top's particle input register                   none      1              1          one register at the west pins
 Front end                                       3         3              3          minus weight in one adder, flat ready
                                                                                     decode
-Top broadcast                                   1         1 (2)          1          held-back stage not taken
+Top broadcast                                   1         1 (2)          2          held-back stage taken, one register
+                                                                                    bank per slice beside its pins
 Slice                                           13        13 or 14       14         particle stage ahead of the x-y
                                                                                     weight product; lanes and former in
                                                                                     carry-save form
 Top return                                      4         5              4          first adder level as a carry-save
                                                                                     stage
-Total                                           21        at most 24     23
+Total                                           21        at most 24     24
+                                                          (25)
 ==============================================  ========  =============  =========  ======================================
 
-The figure in parentheses includes the held-back stage, which would bring
-the total to at most 25 cycles.
+The figures in parentheses include the held-back stage.
 
 The particle inputs are registered at the top's west pins in one stage
 without a second entry. ``particle_ready`` stays a register of the front end,
@@ -1427,10 +1428,29 @@ IDLE write leaves at most the one particle of the pin register, which is
 processed and counted. The drain and the quiet window of 19.5 count the pin
 register as activity.
 
-The held-back stage is taken only if the new budgets and the top's layout
-cannot close the broadcast into slices 1 and 3. It must then delay the
-broadcast to all four slices alike, because the adder tree takes the four
-partial forces in one cycle.
+The held-back stage was to be taken only if the new budgets and the top's
+layout could not close the broadcast into slices 1 and 3, and it is taken.
+In the grade's first full pass that broadcast failed flat timing at SS by
+about 100 ps, from the central channel register to the particle registers
+of slices 1 and 3. The path is about 690 ps of repeated wire and the
+slices' input hold buffers, and the slices' flops are clocked about 110 ps
+before the top's registers.
+
+The broadcast is delayed to all four slices alike, because the adder tree
+takes the four partial forces in one cycle. The x select and the central
+channel register (``channel_*``) are kept, and one register bank per slice
+follows, to be placed beside that slice's pins. Each bank takes the slice's
+own x fields and a copy of the mass and the y and z fields. The channel
+register has one valid copy per slice, which enables that slice's clock gate
+and can be placed on the way to it. The banks' valids are reset, and their
+data registers are gated like the channel register. Both stages count as
+activity for the drain and the quiet window (19.5).
+
+``ctl_gather`` is a level for the whole GATHER phase and needs no stage. It
+reaches the slices' ports 6 cycles before the first broadcast of a phase at
+the earliest, and it falls only after the quiet window, when every slice is
+idle. The tag FIFO is pushed as a particle enters the broadcast and popped
+at return, and it keeps order by itself, so its push is not moved.
 
 19.5 Counts derived from loop lengths
 -------------------------------------
@@ -1451,9 +1471,15 @@ figure are given below.
      - Entries times the gather interval cover the credit loop.
      - 10 entries cover 30 cycles at one particle per 3 cycles. The loop is
        about 22 cycles and needs 8, so 2 entries are spare.
-     - 10 entries. The two added stages make the loop about 24 cycles, which
-       needs 8 at one particle per 3 cycles (4 at the kept 2 lanes), so 2
-       entries and 6 cycles are spare.
+     - 10 entries. A credit is checked when ``particle_ready`` is raised, one
+       cycle before acceptance, and the result is offered 24 cycles after
+       acceptance. With ``force_ready`` high, the pop passes the output FIFO's
+       ``popped`` register and the front end's credit register, and the next
+       acceptance on that credit comes 27 cycles after the first. The loop
+       needs 9 credits at one particle per 3 cycles (5 at the kept 2 lanes),
+       so 1 entry and 3 cycles are spare. With the output FIFO cut to 3, 4
+       and 5 entries in a copy of the RTL, the workload run gives 8.99, 6.74
+       and 6.00 cycles per gather particle at 2 lanes.
    * - Density FIFO credits (``DENSITY_FIFO_DEPTH``)
      - Entries cover the credit loop through the sequencer, a slice read and
        the density return, at one beat per cycle.
@@ -1465,14 +1491,17 @@ figure are given below.
      - At least the force credits, since the front end holds no more gather
        particles than it has credits.
      - 10, equal to the credits.
-     - 10, equal to the credits.
+     - 10, equal to the credits. A tag is pushed as its particle enters the
+       broadcast and popped at return, both inside the credit loop.
    * - Quiet window (``QUIET_CYCLES``)
      - At least the latest rise of a partition's ``busy`` after a command at
        its port, plus the registers on ``busy``'s way to the control.
      - 4 cycles, exactly a rise after 3 cycles plus one register.
-     - 4 cycles. No stage lies on a command or ``busy`` path, and the pin
-       register counts as activity, so the last particle of a phase reaches
-       the front end before the window starts.
+     - 4 cycles. Both broadcast stages count as activity until ``bc_valid``
+       stands at the slice's port, so a slice's ``busy`` rises at most 3
+       cycles after the last activity, as in 1.3. The pin register also
+       counts, so the last particle of a phase reaches the front end before
+       the window starts.
 
 A shortfall of density credits lowers DENSITY_OUT below one beat per cycle
 (8/9 of a beat for a 9-cycle loop with 8 entries), and the density and
