@@ -119,7 +119,6 @@ module pme_top_broadcast
   // their partial forces in one cycle.
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic        valid_q;
-    logic        slice_clk;
     logic [31:0] mass_q;
     logic [1:0]  xhi_q;
     logic [15:0] wx_q;
@@ -136,15 +135,11 @@ module pme_top_broadcast
       end
     end
 
-    pme_clock_gate u_slice_gate (
-      .clk       (clk),
-      .enable    (channel_valid[s]),
-      .reset     (~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
+    // The bank loads in every cycle. A clock gate here would need its enable
+    // from the central channel within the cycle, which is the crossing that
+    // this stage takes off the broadcast. The slice reads the fields only
+    // with bc_valid.
+    always_ff @(posedge clk) begin
       mass_q <= channel_mass;
       xhi_q  <= channel_xhi[2*s +: 2];
       wx_q   <= channel_wx[16*s +: 16];
