@@ -20,7 +20,7 @@ pme_front,wire_length_um,94890.3
 pme_front_1300,bench_density_cycles_per_beat,1
 pme_front_1300,bench_deposit_cycles_per_particle,4
 pme_front_1300,bench_gather_cycles_per_particle,6
-pme_front_1300,bench_gather_latency_cycles,23
+pme_front_1300,bench_gather_latency_cycles,24
 pme_front_1300,bench_potential_cycles_per_beat,2
 pme_front_1300,bench_weighting_lanes,2
 pme_front_1300,cell_area_um2,1241.43
@@ -30,7 +30,7 @@ pme_front_1300,excepted_endpoints,0
 pme_front_1300,exceptions,2
 pme_front_1300,hold_slack_ns,0.010373
 pme_front_1300,period_ns,0.769
-pme_front_1300,power_mw,12.485
+pme_front_1300,power_mw,12.4843
 pme_front_1300,setup_slack_ns,0.046261
 pme_front_1300,synth_cells,6970
 pme_front_1300,timed_endpoints,6823
@@ -56,21 +56,21 @@ pme_slice,wire_length_um,285772
 pme_slice_1300,bench_density_cycles_per_beat,1
 pme_slice_1300,bench_deposit_cycles_per_particle,4
 pme_slice_1300,bench_gather_cycles_per_particle,6
-pme_slice_1300,bench_gather_latency_cycles,23
+pme_slice_1300,bench_gather_latency_cycles,24
 pme_slice_1300,bench_potential_cycles_per_beat,2
 pme_slice_1300,bench_weighting_lanes,2
-pme_slice_1300,cell_area_um2,4840.82
+pme_slice_1300,cell_area_um2,4828.43
 pme_slice_1300,core_area_um2,25088.4
 pme_slice_1300,die_area_um2,25815.9
 pme_slice_1300,excepted_endpoints,0
 pme_slice_1300,exceptions,2
-pme_slice_1300,hold_slack_ns,0.005446
+pme_slice_1300,hold_slack_ns,0.010422
 pme_slice_1300,period_ns,0.769
-pme_slice_1300,power_mw,25.0899
-pme_slice_1300,setup_slack_ns,0.006876
+pme_slice_1300,power_mw,24.534
+pme_slice_1300,setup_slack_ns,0.004193
 pme_slice_1300,synth_cells,27417
 pme_slice_1300,timed_endpoints,21902
-pme_slice_1300,wire_length_um,294069
+pme_slice_1300,wire_length_um,288935
 pme_slice_eco,bench_density_cycles_per_beat,1
 pme_slice_eco,bench_deposit_cycles_per_particle,4
 pme_slice_eco,bench_gather_cycles_per_particle,6
@@ -112,23 +112,23 @@ pme_top,wire_length_um,378811
 pme_top_1300,bench_density_cycles_per_beat,1
 pme_top_1300,bench_deposit_cycles_per_particle,4
 pme_top_1300,bench_gather_cycles_per_particle,6
-pme_top_1300,bench_gather_latency_cycles,23
+pme_top_1300,bench_gather_latency_cycles,24
 pme_top_1300,bench_potential_cycles_per_beat,2
 pme_top_1300,bench_weighting_lanes,2
-pme_top_1300,cell_area_um2,2182.87
+pme_top_1300,cell_area_um2,2583.3
 pme_top_1300,core_area_um2,130038
 pme_top_1300,die_area_um2,130172
 pme_top_1300,excepted_endpoints,12
 pme_top_1300,exceptions,4
 pme_top_1300,gather_lane_cycles,12
-pme_top_1300,hold_slack_ns,-0.026124
+pme_top_1300,hold_slack_ns,-0.000113
 pme_top_1300,max_delays_ns,0.4
 pme_top_1300,period_ns,0.769
-pme_top_1300,power_mw,115.717
-pme_top_1300,setup_slack_ns,-0.105106
-pme_top_1300,synth_cells,7444
-pme_top_1300,timed_endpoints,17570
-pme_top_1300,wire_length_um,395397
+pme_top_1300,power_mw,115.217
+pme_top_1300,setup_slack_ns,-0.016745
+pme_top_1300,synth_cells,8724
+pme_top_1300,timed_endpoints,20034
+pme_top_1300,wire_length_um,403308
 pme_top_eco,bench_density_cycles_per_beat,1
 pme_top_eco,bench_deposit_cycles_per_particle,4
 pme_top_eco,bench_gather_cycles_per_particle,6
