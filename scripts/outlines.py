@@ -159,13 +159,16 @@ def write_make(arguments, usages, outlines, lines):
     inputs = [os.path.relpath(os.path.abspath(path), root) if os.path.abspath(path).startswith(root + os.sep)
               else path for path in (arguments.slice_usage, arguments.front_usage)]
     rule = "# " + "=" * 76
+    spread = f" --spread {arguments.spread}" if arguments.spread else ""
     header = [
         rule,
         f"# {os.path.basename(output)} : partition outlines from measured cell areas",
         rule,
         "# Generated file, do not edit. Written by",
-        f"#   python3 scripts/outlines.py {inputs[0]} {inputs[1]} --spread {arguments.spread} -o {shown}",
+        f"#   python3 scripts/outlines.py {inputs[0]} {inputs[1]}{spread} -o {shown}",
     ]
+    if arguments.source:
+        header.append(f"# The reports are the placed reports of {arguments.source}, not committed.")
     for level, path in (("slice", inputs[0]), ("front", inputs[1])):
         usage = usages[level]
         header.append(f"# {level}: {usage['cells']} cells, {usage['cell_area']:.1f} um2 of cells and "
@@ -182,6 +185,7 @@ def main():
     parser.add_argument("--make", action="store_true", help="print make variables")
     parser.add_argument("-o", "--output", help="write the make variables to this file, with a header")
     parser.add_argument("--spread", type=int, default=0, help="slice widths tried either side of the exact one, in sites")
+    parser.add_argument("--source", help="build that the reports come from, as the header names it")
     arguments = parser.parse_args()
 
     usages = {
