@@ -176,3 +176,6 @@ grade-trial-2,84a151b,pme_top,5_1_grt,-175.0,-42634.6,-28.3,0,,,12276
 grade-trial-2,84a151b,pme_top,flat,-123.3,-6436.1,-16.6,,,,
 grade-top-hold,before-61dd9ed,pme_top,signoff,-105.1,,-26.1,,,,
 grade-top-hold,61dd9ed,pme_top,signoff,2.2,,-8.8,,,,
+grade-outlines,b583d67,pme_slice,3_place,19.1,0.0,,,,,29894
+grade-outlines,b583d67,pme_front,3_place,31.9,0.0,,,,,8069
+grade-outlines,b583d67,pme_top,3_place,48.7,0.0,37.6,,,,20603
