@@ -1565,6 +1565,22 @@ area, by the relation of section 14.2 at 52% for the slice and 54% for the
 front end, and are then stated in this section and in the README. The
 integration notes give the grade's die, pins and north edge.
 
+The frozen outlines come from the partitions of the frozen RTL placed once
+in the outlines of the first trial (4,717.0 um2 of cells in the slice and
+1,217.9 um2 in the front end, macros apart). The width search takes the
+floor or ceiling of the exact slice core on the site and row-pair grid, and
+it lands both partitions within a point of target. Each core lies 1.08 um
+inside its die on every side, and the top's die is its core. The frozen
+outlines are given below, with the utilization at placement.
+
+=============  ======================  ======================  ===========  ===========
+Level          Die                     Core                    Die area     Utilization
+=============  ======================  ======================  ===========  ===========
+``pme_slice``  224.208 x 116.100 um    222.048 x 113.940 um    26,031 um2   51.9%
+``pme_front``  27.984 x 244.200 um     25.812 x 241.920 um     6,834 um2    53.2%
+``pme_top``    512.400 x 256.200 um    512.400 x 256.200 um    131,277 um2  partitions
+=============  ======================  ======================  ===========  ===========
+
 Every input that follows the outline or the period has its own copy for the
 grade, chosen by the make variable ``GRADE``. These are the die and core
 areas, the pin map, the spare tables, the top's trunk coordinates, the SDC
