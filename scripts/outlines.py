@@ -159,13 +159,14 @@ def write_make(arguments, usages, outlines, lines):
     inputs = [os.path.relpath(os.path.abspath(path), root) if os.path.abspath(path).startswith(root + os.sep)
               else path for path in (arguments.slice_usage, arguments.front_usage)]
     rule = "# " + "=" * 76
-    spread = f" --spread {arguments.spread}" if arguments.spread else ""
+    options = f" --spread {arguments.spread}" if arguments.spread else ""
+    options += f" --source '{arguments.source}'" if arguments.source else ""
     header = [
         rule,
         f"# {os.path.basename(output)} : partition outlines from measured cell areas",
         rule,
         "# Generated file, do not edit. Written by",
-        f"#   python3 scripts/outlines.py {inputs[0]} {inputs[1]}{spread} -o {shown}",
+        f"#   python3 scripts/outlines.py {inputs[0]} {inputs[1]}{options} -o {shown}",
     ]
     if arguments.source:
         header.append(f"# The reports are the placed reports of {arguments.source}, not committed.")

@@ -2,7 +2,7 @@
 # outline.mk : partition outlines from measured cell areas
 # ============================================================================
 # Generated file, do not edit. Written by
-#   python3 scripts/outlines.py build/measured/pme_slice_placed_report.txt build/measured/pme_front_placed_report.txt -o flow/1300/outline.mk
+#   python3 scripts/outlines.py build/measured/pme_slice_placed_report.txt build/measured/pme_front_placed_report.txt --source 'the grade build at commit 4f1ac2c' -o flow/1300/outline.mk
 # The reports are the placed reports of the grade build at commit 4f1ac2c, not committed.
 # slice: 29983 cells, 4717.0 um2 of cells and 8426.9 um2 of macros in pme_slice_placed_report.txt
 # front: 8116 cells, 1217.9 um2 of cells and 2106.7 um2 of macros in pme_front_placed_report.txt
