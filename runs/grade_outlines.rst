@@ -38,12 +38,12 @@ the following command::
 
 The measured areas are given below.
 
-=============  ======  ==========  ===========  =================
-Level          Cells   Cell area   Macro area   Util. as measured
-=============  ======  ==========  ===========  =================
-``pme_slice``  29,983  4,717.0     8,426.9 um2  52.4%
-``pme_front``  8,116   1,217.9     2,106.7 um2  54.6%
-=============  ======  ==========  ===========  =================
+=============  ======  ===========  ===========  =================
+Level          Cells   Cell area    Macro area   Util. as measured
+=============  ======  ===========  ===========  =================
+``pme_slice``  29,983  4,717.0 um2  8,426.9 um2  52.4%
+``pme_front``  8,116   1,217.9 um2  2,106.7 um2  54.6%
+=============  ======  ===========  ===========  =================
 
 The floor-or-ceiling width search of the outline derivation puts the slice at 52.0% and
 the front end at 53.2%, so both lie within a point of target and the
