@@ -179,3 +179,11 @@ grade-top-hold,61dd9ed,pme_top,signoff,2.2,,-8.8,,,,
 grade-outlines,b583d67,pme_slice,3_place,19.1,0.0,,,,,29894
 grade-outlines,b583d67,pme_front,3_place,31.9,0.0,,,,,8069
 grade-outlines,b583d67,pme_top,3_place,48.7,0.0,37.6,,,,20603
+grade-pass-1,ec83428,pme_slice,signoff,6.9,,5.4,42,0,4840.8,31813
+grade-pass-1,ec83428,pme_front,signoff,46.3,,10.4,0,0,1241.4,8491
+grade-pass-1,ec83428,pme_top,signoff,-105.1,,-26.1,0,0,2182.9,12878
+grade-pass-2,4f1ac2c,pme_slice,signoff,4.2,,10.4,1,0,4828.4,31703
+grade-pass-2,4f1ac2c,pme_front,signoff,46.3,,10.4,0,0,1241.4,8491
+grade-pass-2,4f1ac2c,pme_top,signoff,-16.7,,-0.1,0,0,2583.3,14992
+grade-pass-1,ec83428,flat,flat timing,-100.6,-10813.4,-28.8,,,,
+grade-pass-2,4f1ac2c,flat,flat timing,-13.8,-514.4,1.4,,,,
