@@ -721,3 +721,58 @@ partitions' views are copied from what ``make views`` and ``make eco``
 wrote, and the constraints, the checks and the top's own views are written
 afresh. The synthesis, layout and simulation tools that run each step are
 listed in ``tools/README.rst``.
+
+12. Speed grade at 1.3 GHz
+==========================
+
+The speed grade runs the engine at 769 ps for controllers whose user clock
+is 1.3 GHz. Its function, ports, register map, modes and scan ports are
+those of release 1.3 with both late changes in its RTL, and it is built
+with ``GRADE=1300`` into ``build/1300/`` (specification, section 19). It is
+not signed off yet, and its hand-off views are not built. The items below
+change for integration.
+
+12.1 Outlines and pins
+----------------------
+
+Every outline of the grade differs from release 1.3's, so the top's die,
+every pin position and the north edge that the solver abuts all move. The
+outlines were sized at the grade's RTL freeze from the measured cell area,
+by the relation of the specification's section 14.2, and are given below.
+
+=============  ======================  ======================
+Level          Release 1.3 die, um     Grade die, um
+=============  ======================  ======================
+``pme_top``    508.080 x 254.040       512.400 x 256.200
+``pme_slice``  222.210 x 115.020       224.208 x 116.100
+``pme_front``  27.660 x 242.040        27.984 x 244.200
+=============  ======================  ======================
+
+The pins keep their edges, layers, order and sizes. Their positions are
+given by ``flow/1300/pme_top/pin_map.csv`` and the partitions' maps beside
+it. The top's north edge, where the solver abuts, is 4.320 um longer and
+lies 2.160 um higher than in release 1.3, and the solver link pins move
+with it.
+
+12.2 Ports
+----------
+
+The external port delays are those of release 1.3 in picoseconds (450 ps at
+the west inputs, 420 ps at the west outputs, 300 ps at the north edge and
+330 ps at the south edge), so the engine's own share of each port path is
+64 ps shorter. The particle inputs are registered at the top's west pins in
+one register without a second entry. ``particle_ready`` is a register of the
+front end and is high for single cycles only, because the front end learns
+of a transfer one cycle later. A particle taken at the port is always
+processed, so an IDLE write in the cycle of a transfer leaves that particle
+to be counted. The register port is unchanged in cycles.
+
+12.3 Latency and rates
+----------------------
+
+The gather latency is 24 cycles at the kept 2 lanes (21 in release 1.3):
+one cycle at the particle pins, one for the broadcast bank beside each
+slice and one for the slice's particle stage. The rates are unchanged
+(deposit one particle per 4 cycles, gather one per 6 cycles at 2 lanes,
+density one beat per cycle, potential one beat per 2 cycles), as the
+workload run measures them.

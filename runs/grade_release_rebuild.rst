@@ -15,14 +15,14 @@ top (8 threads), ``make eco`` and ``make metal-eco``. The sign-off command
 and the project's checks were not run in these rebuilds, since the release
 run of ``aaa448e`` holds them for the same databases.
 
-==========  =================================================  ==========
-Commit      Grade content at the commit                        Time
-==========  =================================================  ==========
-``dcc3905`` grade constraints, layout settings and scripts,    841 s
-            no grade RTL
-``1cdc2fb`` grade RTL, bench, configurations, both full        605 s
-            passes' changes and the review's layout fixes
-==========  =================================================  ==========
+===========  =================================================  ==========
+Commit       Grade content at the commit                        Time
+===========  =================================================  ==========
+``dcc3905``  grade constraints, layout settings and scripts,    841 s
+             no grade RTL
+``1cdc2fb``  grade RTL, bench, configurations, both full        605 s
+             passes' changes and the review's layout fixes
+===========  =================================================  ==========
 
 The final DEFs of the slice, the front end, the top, the ECO slice and the
 metal top are byte for byte those of the release 1.3 run, in both rebuilds.
