@@ -1441,10 +1441,12 @@ takes the four partial forces in one cycle. The x select and the central
 channel register (``channel_*``) are kept, and one register bank per slice
 follows, to be placed beside that slice's pins. Each bank takes the slice's
 own x fields and a copy of the mass and the y and z fields. The channel
-register has one valid copy per slice, which enables that slice's clock gate
-and can be placed on the way to it. The banks' valids are reset, and their
-data registers are gated like the channel register. Both stages count as
-activity for the drain and the quiet window (19.5).
+register has one valid copy per slice, which becomes that bank's valid. The
+banks' valids are reset, and their data registers load in every cycle,
+because a clock gate beside the slice would need its enable from the
+central channel within the very cycle that the stage takes off the
+broadcast. A slice reads the fields only with ``bc_valid``. Both stages
+count as activity for the drain and the quiet window (19.5).
 
 ``ctl_gather`` is a level for the whole GATHER phase and needs no stage. It
 reaches the slices' ports 6 cycles before the first broadcast of a phase at
@@ -1631,3 +1633,22 @@ Before the freeze, every path that the first full pass fails by more than
 10 ps at sign-off or in flat timing is therefore cut in the RTL or has a
 layout fix shown at placement. After the freeze, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
+
+The trial netlist of the grade's own RTL met the clock at placement at
+every level (slice +26.6 ps, front end +42.7 ps, top +12.9 ps). The first
+full pass failed by more than 10 ps on two groups of paths. The broadcast
+into slices 1 and 3 (-105.1 ps at the top's sign-off, -100.6 ps flat) was
+cut in the RTL by the held-back stage. The top's input hold at FF (-26.1 ps
+at sign-off, -28.8 ps flat) has a layout fix, the port registers moved
+nearer the mean after the tree with setup and hold repaired again, which
+the second pass shows (-0.1 ps at sign-off, +1.4 ps flat). The grade's RTL
+is therefore frozen at commit ``4f1ac2c``, and the outlines of 19.9 follow
+from it.
+
+The second pass leaves the top's input setup short at SS (-16.7 ps at
+sign-off on ``force_ready``, -13.8 ps flat, and -11.7 ps flat on
+``particle_data``). These paths hold no logic that the RTL could cut, since
+``particle_data`` runs from the pin straight into its register, and the
+shortfall comes from the derate on both insertion delays of an input path
+and from the hold padding of the same inputs at FF. They are left to the
+closure of the grade's layout.
