@@ -547,9 +547,12 @@ section 19 of the specification now carries.
        cycles. The reading proposed moving the acceptance decision and the
        credit counter into the top instead, which duplicates the front
        end's phase and interval logic.
-     - the workload run with the latency of every gather particle held to
-       25 cycles, and the backpressure run checking the acceptance interval
-       at the port and ``particle_ready`` at 0 once every credit is in use
+     - the workload run (latency 24 cycles, rates unchanged) and the
+       assertions of the pin register and the particle unit, which every
+       bench run evaluates (a particle taken at the port is held in the next
+       cycle and taken by the front end, ``particle_ready`` is never high in
+       two cycles in a row); each assertion was seen to fail on a broken
+       copy. The locked testbench does not time each particle's latency.
    * - SG-7
      - An IDLE write can strand particles in the skid buffer. In DEPOSIT,
        with both entries full, IDLE is taken at edge E and acknowledged in
@@ -567,10 +570,10 @@ section 19 of the specification now carries.
      - The fix of SG-6 leaves at most the one particle of the pin register,
        whose credit was checked when the ready was raised, and the front end
        takes it whatever the phase, so the drain ends.
-     - a directed case in the regport and backpressure runs that writes
-       IDLE with the pin stage full, in DEPOSIT and in GATHER with
-       ``force_ready`` held at 0 until STATUS shows IDLE, and checks
-       PARTICLES, the density or the results, and the end of the phase
+     - the regport run, which offers a particle while IDLE is written, and
+       the assertions of SG-6. The directed case of the reading (IDLE with
+       the pin register full and ``force_ready`` held at 0) is not in the
+       locked testbench and was not run.
    * - SG-8
      - The slice's reset split of 300 / 469 ps leaves the slice failing by
        13.2 ps on ``rst_n`` into its clock gate enables, while the whole
