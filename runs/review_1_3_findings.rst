@@ -350,3 +350,28 @@ judged again on its own placement.
   group only.
 * No change was found that brings the top's scan wire back to 1.2's length,
   and none that meets its limit.
+
+7. In the grade
+---------------
+
+The grade's second full pass (``runs/grade_pass_2.rst``, ``4f1ac2c``) used
+these fixes, with the partitions' reserve at 5% of M2 to M5 and the top's
+at 5% of M4 (``runs/grade_trial_2.rst``). Its figures against the findings
+are given below.
+
+========================================  =====================================
+Finding                                   Grade, second pass
+========================================  =====================================
+Partitions' final overflow                front end and top 0; slice 1 track in
+                                          the final report, 8 after the repairs,
+                                          checked in ``make signoff`` at every
+                                          level
+Top's setup at placement, tree, global    +23.2, -22.7, -33.1 ps against -16.7
+route against sign-off                    ps at sign-off, so the tree and the
+                                          global route lie within 2% of the
+                                          period and placement within 5.2%
+Top's routed hold repair against          +1.4 ps in the repair's reading,
+sign-off                                  -0.1 ps at sign-off; setup margin
+                                          15 ps
+Top's scan wire                           13.705 mm against 9.170 mm
+========================================  =====================================
