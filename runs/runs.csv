@@ -187,3 +187,7 @@ grade-pass-2,4f1ac2c,pme_front,signoff,46.3,,10.4,0,0,1241.4,8491
 grade-pass-2,4f1ac2c,pme_top,signoff,-16.7,,-0.1,0,0,2583.3,14992
 grade-pass-1,ec83428,flat,flat timing,-100.6,-10813.4,-28.8,,,,
 grade-pass-2,4f1ac2c,flat,flat timing,-13.8,-514.4,1.4,,,,
+grade-pass-3,1614bcb,pme_slice,signoff,-0.8,,5.0,4,0,4869.9,32016
+grade-pass-3,1614bcb,pme_front,signoff,48.2,,12.1,0,0,1248.0,8553
+grade-pass-3,1614bcb,pme_top,signoff,-23.3,,-1.9,1,0,2578.7,15109
+grade-pass-3,1614bcb,flat,flat timing,-14.3,,3.9,,,,
