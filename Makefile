@@ -212,6 +212,46 @@ spare-images:
 	  --lef build/pme_front/pme_front.lef build/pme_top/final.def doc/images/pme_top_spares.png
 
 # ----------------------------------------------------------------------------
+# Release 1.3 at another period
+# ----------------------------------------------------------------------------
+# The routed levels of a release build (STUDY_BUILD, with its sign-off run's
+# parasitics) timed at STUDY_PERIOD ps with release 1.3's constraints, the
+# period alone changed. The grade's specification, section 19.2, lists the
+# groups that fail at 769 ps.
+STUDY_BUILD  ?= build
+STUDY_PERIOD ?= 769
+STUDY_DIR    := build/period_study
+STUDY_SLICE  := DEF=$(STUDY_BUILD)/eco/final.def SPEF=$(STUDY_BUILD)/signoff/pme_slice_eco/parasitics/SS.spef \
+                SDC=pme_slice LEFS= LIBS=
+STUDY_FRONT  := DEF=$(STUDY_BUILD)/pme_front/final.def SPEF=$(STUDY_BUILD)/signoff/pme_front/parasitics/SS.spef \
+                SDC=pme_front LEFS= LIBS=
+STUDY_TOP    := DEF=$(STUDY_BUILD)/pme_top/final.def SPEF=$(STUDY_BUILD)/signoff/pme_top/parasitics/SS.spef \
+                SDC=pme_top LEFS="$(STUDY_BUILD)/pme_slice/pme_slice.lef $(STUDY_BUILD)/pme_front/pme_front.lef" \
+                LIBS="$(STUDY_BUILD)/pme_slice/pme_slice_slow.lib $(STUDY_BUILD)/pme_front/pme_front_slow.lib"
+
+# $(1) name, $(2) inputs
+define period_study
+	$(2); sed 's/^\( *set clock_period \)833$$/\1$(STUDY_PERIOD)/' constraints/$$SDC.sdc > $(STUDY_DIR)/$(1).sdc; \
+	grep -q '^ *set clock_period $(STUDY_PERIOD)$$' $(STUDY_DIR)/$(1).sdc || { echo "FAIL $(1): no period in constraints/$$SDC.sdc"; exit 1; }; \
+	PLATFORM_DIR=$(PLATFORM_DIR) STUDY_DEF=$$DEF STUDY_SPEF=$$SPEF STUDY_LEFS="$$LEFS" STUDY_LIBS="$$LIBS" \
+	  STUDY_SDC=$(abspath $(STUDY_DIR)/$(1).sdc) STUDY_MARGIN=0 STUDY_OUT=$(abspath $(STUDY_DIR)/$(1)_paths.txt) \
+	  $(ROUTER) -exit -no_init -threads 4 scripts/period_study.tcl > $(STUDY_DIR)/$(1).log 2>&1 < /dev/null \
+	  || { tail -20 $(STUDY_DIR)/$(1).log; exit 1; }; \
+	grep -E '^study_' $(STUDY_DIR)/$(1).log; \
+	python3 scripts/path_groups.py --below 0 --rows 20 $(STUDY_DIR)/$(1)_paths.txt
+endef
+
+.PHONY: period-study
+period-study:
+	mkdir -p $(STUDY_DIR)
+	@echo "== pme_slice_eco at $(STUDY_PERIOD) ps"
+	$(call period_study,pme_slice_eco,$(STUDY_SLICE))
+	@echo "== pme_front at $(STUDY_PERIOD) ps"
+	$(call period_study,pme_front,$(STUDY_FRONT))
+	@echo "== pme_top at $(STUDY_PERIOD) ps"
+	$(call period_study,pme_top,$(STUDY_TOP))
+
+# ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
 # Function of the RTL (lock, design, bench, coverage and mutants), the slice through

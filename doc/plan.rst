@@ -1215,7 +1215,10 @@ density beat and 2 cycles per potential beat.
 --------------------------
 
 Release 1.3's routed databases were timed again at 769 ps with the sign-off
-parasitics, corner, variation and uncertainty. The port delays are absolute,
+parasitics, corner, variation and uncertainty. ``make period-study
+STUDY_BUILD=DIR`` repeats this on a release build with its sign-off run,
+with release 1.3's constraints and the period alone changed, and reads the
+groups below within 0.5 ps. The port delays are absolute,
 so every setup slack falls by the 64 ps of the period change. The slice's
 baseline is the ECO slice, because the grade carries the saturating
 accumulation. The worst slacks are given below.
