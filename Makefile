@@ -38,6 +38,7 @@ help:
 	@echo "make scan-shift    patterns through every scan chain of every level"
 	@echo "make sram-clock-check  every SRAM clocked through its own gate"
 	@echo "make spare-plan    spare cluster tables against every level's floorplan"
+	@echo "make period-study  a release build's routed levels timed at STUDY_PERIOD ps (769)"
 	@echo "make spare-check   spare clusters of every routed level and the ECO slice"
 	@echo "make spare-images  pictures of every level with its spare clusters"
 	@echo "make scan-wire     scan chain wire of every routed level"
@@ -217,9 +218,10 @@ spare-images:
 # The routed levels of a release build (STUDY_BUILD, with its sign-off run's
 # parasitics) timed at STUDY_PERIOD ps with release 1.3's constraints, the
 # period alone changed. The grade's specification, section 19.2, lists the
-# groups that fail at 769 ps.
+# groups that fail at 769 ps, and STUDY_MARGIN (ps) lists nearer ones too.
 STUDY_BUILD  ?= build
 STUDY_PERIOD ?= 769
+STUDY_MARGIN ?= 0
 STUDY_DIR    := build/period_study
 STUDY_SLICE  := DEF=$(STUDY_BUILD)/eco/final.def SPEF=$(STUDY_BUILD)/signoff/pme_slice_eco/parasitics/SS.spef \
                 SDC=pme_slice LEFS= LIBS=
@@ -234,11 +236,11 @@ define period_study
 	$(2); sed 's/^\( *set clock_period \)833$$/\1$(STUDY_PERIOD)/' constraints/$$SDC.sdc > $(STUDY_DIR)/$(1).sdc; \
 	grep -q '^ *set clock_period $(STUDY_PERIOD)$$' $(STUDY_DIR)/$(1).sdc || { echo "FAIL $(1): no period in constraints/$$SDC.sdc"; exit 1; }; \
 	PLATFORM_DIR=$(PLATFORM_DIR) STUDY_DEF=$$DEF STUDY_SPEF=$$SPEF STUDY_LEFS="$$LEFS" STUDY_LIBS="$$LIBS" \
-	  STUDY_SDC=$(abspath $(STUDY_DIR)/$(1).sdc) STUDY_MARGIN=0 STUDY_OUT=$(abspath $(STUDY_DIR)/$(1)_paths.txt) \
+	  STUDY_SDC=$(abspath $(STUDY_DIR)/$(1).sdc) STUDY_MARGIN=$(STUDY_MARGIN) STUDY_OUT=$(abspath $(STUDY_DIR)/$(1)_paths.txt) \
 	  $(ROUTER) -exit -no_init -threads 4 scripts/period_study.tcl > $(STUDY_DIR)/$(1).log 2>&1 < /dev/null \
 	  || { tail -20 $(STUDY_DIR)/$(1).log; exit 1; }; \
 	grep -E '^study_' $(STUDY_DIR)/$(1).log; \
-	python3 scripts/path_groups.py --below 0 --rows 20 $(STUDY_DIR)/$(1)_paths.txt
+	python3 scripts/path_groups.py --below $(STUDY_MARGIN) --rows 20 $(STUDY_DIR)/$(1)_paths.txt
 endef
 
 .PHONY: period-study
