@@ -29,5 +29,6 @@ metal top are byte for byte those of the release 1.3 run, in both rebuilds.
 The GDS files have the same size and records, and differ only in the date
 fields of their library and structure headers (record types BGNLIB and
 BGNSTR: 250, 205, 306, 252 and 307 records of the five files). The commits
-after ``1cdc2fb`` change only the grade's files, ``scripts/outlines.py`` and
-a log excerpt in ``tools/logs/``, none of which release 1.3's build reads.
+after ``1cdc2fb`` change only the grade's files, the documents and records,
+``scripts/outlines.py``, the study of ``make period-study`` and a log excerpt
+in ``tools/logs/``, none of which release 1.3's build reads.
