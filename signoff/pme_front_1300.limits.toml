@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at the grade's RTL freeze: die 27.984 x 244.200 um, sized at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6833.3
+max = 6834.1

@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at the grade's RTL freeze: die 224.208 x 116.100 um, sized at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 26030.0
+max = 26031.1

@@ -118,3 +118,9 @@ max = 1.0
 [[goal]]
 figure = "bench_potential_cycles_per_beat"
 max = 2.0
+
+# Outline frozen at the grade's RTL freeze: die 512.400 x 256.200 um, 2:1, channels of 6 to 12 um.
+[[goal]]
+figure = "die_area_um2"
+min = 131276.3
+max = 131277.5
