@@ -137,6 +137,7 @@ signoff:
 	$(MAKE) --no-print-directory place-pme_front route-pme_front NUM_CORES=$(CORES_pme_front)
 	$(MAKE) --no-print-directory views NUM_CORES=$(CORES_pme_slice)
 	$(MAKE) --no-print-directory place-pme_top final-pme_top NUM_CORES=$(CORES_pme_top)
+	$(MAKE) --no-print-directory grade-sources
 	failed=0; \
 	for config in $(GRADE_SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || failed=1; \
