@@ -48,9 +48,15 @@ module pme_top_control
 
   logic [2:0]  phase;
   logic [2:0]  phase_next;
+  logic [2:0]  phase_kept;
+  logic [2:0]  phase_written;
   logic        stopping;
   logic        stopping_next;
+  logic        stopping_kept;
+  logic        stopping_written;
   logic        start;
+  logic        start_written;
+  logic        error_written;
   logic        started;
   logic        error;
   logic        error_next;
@@ -84,6 +90,8 @@ module pme_top_control
 
   logic [31:0] read_value;
   logic        read_enable;
+  logic [31:0] read_word;
+  logic        read_taken;
 
   // --------------------------------------------------------------------------
   // Request decode
@@ -159,38 +167,46 @@ module pme_top_control
   // --------------------------------------------------------------------------
   // The front end sees the new mode one cycle after the command is taken, so
   // that it refuses a particle offered right after the acknowledge.
+  //
+  // The address decode arrives late from the port, so the next state is
+  // formed twice from registers and write data alone, once as kept and once
+  // as written by a CONTROL write, and write_control only selects.
   always_comb begin
-    phase_next    = phase;
-    stopping_next = stopping;
-    error_next    = error;
-    start         = 1'b0;
+    phase_kept    = phase;
+    stopping_kept = stopping;
 
     if (phase_end) begin
-      phase_next    = PHASE_IDLE;
-      stopping_next = 1'b0;
+      phase_kept    = PHASE_IDLE;
+      stopping_kept = 1'b0;
     end else if ((phase == PHASE_CLEAR) && clear_issued_q) begin
-      stopping_next = 1'b1;
+      stopping_kept = 1'b1;
     end else if ((phase == PHASE_POTENTIAL_IN) && grad_done_q) begin
-      stopping_next = 1'b1;
-    end
-
-    if (write_control) begin
-      if (command == PHASE_IDLE) begin
-        if (particle_phase && !phase_end) begin
-          stopping_next = 1'b1;
-        end
-      end else if ((phase == PHASE_IDLE) && (command <= PHASE_GATHER)) begin
-        phase_next = command;
-        start      = 1'b1;
-      end else begin
-        error_next = 1'b1;
-      end
-    end
-
-    if (write_status && reg_wdata[4]) begin
-      error_next = 1'b0;
+      stopping_kept = 1'b1;
     end
   end
+
+  always_comb begin
+    phase_written    = phase_kept;
+    stopping_written = stopping_kept;
+    start_written    = 1'b0;
+    error_written    = error;
+
+    if (command == PHASE_IDLE) begin
+      if (particle_phase && !phase_end) begin
+        stopping_written = 1'b1;
+      end
+    end else if ((phase == PHASE_IDLE) && (command <= PHASE_GATHER)) begin
+      phase_written = command;
+      start_written = 1'b1;
+    end else begin
+      error_written = 1'b1;
+    end
+  end
+
+  assign phase_next    = write_control ? phase_written : phase_kept;
+  assign stopping_next = write_control ? stopping_written : stopping_kept;
+  assign start         = write_control & start_written;
+  assign error_next    = write_control ? error_written : (error & ~(write_status & reg_wdata[4]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,6 +245,18 @@ module pme_top_control
     end
   end
 
+  function automatic logic [1:0] mode_of(input logic [2:0] phase_value, input logic stopping_value);
+    if (stopping_value) begin
+      return MODE_NONE;
+    end
+    case (phase_value)
+      PHASE_DEPOSIT:      return MODE_DEPOSIT;
+      PHASE_GATHER:       return MODE_GATHER;
+      PHASE_POTENTIAL_IN: return MODE_POTENTIAL;
+      default:            return MODE_NONE;
+    endcase
+  endfunction
+
   // --------------------------------------------------------------------------
   // Control outputs
   // --------------------------------------------------------------------------
@@ -252,16 +280,8 @@ module pme_top_control
         ctl_shift <= shift;
       end
 
-      if (stopping_next) begin
-        ctl_mode <= MODE_NONE;
-      end else begin
-        case (phase_next)
-          PHASE_DEPOSIT:      ctl_mode <= MODE_DEPOSIT;
-          PHASE_GATHER:       ctl_mode <= MODE_GATHER;
-          PHASE_POTENTIAL_IN: ctl_mode <= MODE_POTENTIAL;
-          default:            ctl_mode <= MODE_NONE;
-        endcase
-      end
+      ctl_mode <= write_control ? mode_of(phase_written, stopping_written)
+                                : mode_of(phase_kept, stopping_kept);
     end
   end
 
@@ -274,7 +294,7 @@ module pme_top_control
     if (!rst_n) begin
       counter_clear <= 1'b0;
     end else begin
-      counter_clear <= start & ((command == PHASE_DEPOSIT) | (command == PHASE_GATHER));
+      counter_clear <= write_control & start_written & ((command == PHASE_DEPOSIT) | (command == PHASE_GATHER));
     end
   end
 
@@ -341,8 +361,15 @@ module pme_top_control
     end
   end
 
+  // The word and the read are registered apart and joined at the port. As
+  // one register, its enable and select shared their last gates, and the
+  // hold padding of the short select paths then lay on the long path of
+  // the address decode as well.
   always_ff @(posedge clk) begin
-    reg_rdata <= read_value & {32{read_enable}};
+    read_word  <= read_value;
+    read_taken <= read_enable;
   end
+
+  assign reg_rdata = read_word & {32{read_taken}};
 
 endmodule
