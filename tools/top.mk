@@ -83,6 +83,12 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # grade's repair extracts first and reads the constraints again, so that
 # the register is chosen on the routed clock; on the 1.3 top its readings
 # then lay within 1 ps of sign-off's (+15.0 / +5.8 against +15.9 / +4.8 ps).
+# The grade's repair reads the constraints again on the routed clock, so
+# its hold readings lie within 1 ps of sign-off's and the 15 ps kept for
+# release 1.2's misreading would only pad its port inputs (particle_data
+# into the pin register met hold by 15 ps and missed setup by 17.8 ps).
+TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE)),6,15)
+
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk
 	mkdir -p $(@D)
@@ -91,7 +97,7 @@ $(TOP_ROUTE_REPAIR): tools/top.mk
 	$(if $(filter 1300,$(GRADE)),echo 'set ::clock_tree_built 1' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'read_sdc $$::env(TOP_SDC)' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'set_propagated_clock [all_clocks]' >> $@)
-	echo 'repair_routed_timing -setup_margin 15 -hold_margin 15 -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
