@@ -2,6 +2,30 @@
 # cts_repair.tcl : grade top repair, port registers held to the mean
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Port inputs out of the tree's hold repairs
+# ----------------------------------------------------------------------------
+# The functional inputs have no minimum delay outside, so their hold rests
+# on the clock arrival of the register at the mean and of the capturing
+# register, which routing moves. Padded here, particle_data met hold at FF
+# by 17 ps once routed and setup at SS by 0.1 ps, with one hold buffer
+# (30 ps at SS) too many on every bit. Their hold is left to the repair
+# after routing, which reads the constraints again on the routed clock.
+set ::port_inputs [get_ports {particle_valid particle_data[*] reg_req reg_we reg_addr[*] reg_wdata[*]
+                              force_ready density_ready potential_valid potential_data[*]}]
+rename repair_timing_helper tree_repair_timing
+proc repair_timing_helper {args} {
+  if {"-hold" ni $args} {
+    tree_repair_timing {*}$args
+    return
+  }
+  # Reading the constraints again adds to the exceptions and keeps this one,
+  # which would hide the inputs' hold from the stages that follow
+  set_false_path -hold -from $::port_inputs
+  tree_repair_timing {*}$args
+  unset_path_exceptions -hold -from $::port_inputs
+}
+
 source $::env(PROJECT_ROOT)/flow/pme_top/cts_repair.tcl
 
 # ----------------------------------------------------------------------------
@@ -225,3 +249,6 @@ estimate_parasitics -placement
 report_port_registers final
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+rename repair_timing_helper {}
+rename tree_repair_timing repair_timing_helper
