@@ -1655,3 +1655,36 @@ sign-off on ``force_ready``, -13.8 ps flat, and -11.7 ps flat on
 shortfall comes from the derate on both insertion delays of an input path
 and from the hold padding of the same inputs at FF. They are left to the
 closure of the grade's layout.
+
+19.12 Cells target of the grade
+-------------------------------
+
+The target of 145,000 cells without spares was set for release 1.x's RTL.
+The grade's RTL adds cells for the causes of 19.4 to 19.7, so its target is
+145,000 plus the grade's growth over release 1.3, counted at synthesis per
+level (``FLOW-040`` of each level's synthesis log, release 1.3 at 833 ps, the
+grade at 769 ps) with the slice counted four times. The growth of each level
+and its causes are given below.
+
+=============  ===========  ===========  ========  ==========================================
+Level          Release 1.3  Grade        Growth    Causes
+=============  ===========  ===========  ========  ==========================================
+``pme_slice``  27,318       27,435       +117      particle stage ahead of the x-y weight
+                                                   product (+238 flops), formers and lanes in
+                                                   carry-save form (+79 flops per bank, +12),
+                                                   saturating bank loop, less logic in the
+                                                   products
+``pme_front``  6,637        6,973        +336      minus weight summed in one adder, ready
+                                                   decode formed for both outcomes
+``pme_top``    7,217        8,697        +1,480    broadcast banks (+616 flops), density words
+                                                   per slice (+256), particle pin register
+                                                   (+129), saturating counters, return in
+                                                   carry-save form, one-hot FIFO pointers,
+                                                   register port of 19.13
+Whole design                             +2,284    slice four times
+=============  ===========  ===========  ========  ==========================================
+
+The grade's cells target is therefore 147,284 cells without spares. Repair
+and hold buffers are not part of the growth, since they come from the
+layout, and the targets check (``scripts/check_targets.py --grade 1300``)
+holds the grade to this figure.

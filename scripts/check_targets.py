@@ -18,6 +18,14 @@ SLVT_LIMIT = 28.0
 IR_LIMIT = 2.5
 CELL_LIMIT = 145000
 HOLD_LIMIT = 7000
+
+# A grade's cells target is release 1.x's plus the growth of its RTL over
+# release 1.3, counted at synthesis per level (slice, front end, top), with
+# the slice counted four times. The specification's grade section gives each
+# growth's cause.
+GRADE_CELL_GROWTH = {
+    "1300": {"pme_slice": 27435 - 27318, "pme_front": 6973 - 6637, "pme_top": 8697 - 7217},
+}
 SLICE_COPIES = 4
 LEVELS = ("pme_slice", "pme_front", "pme_top")
 CELL_SKIP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -219,6 +227,13 @@ def check_ir(report):
                     f"limit {IR_LIMIT:.1f}%")
 
 
+def cell_limit():
+    if not GRADE:
+        return CELL_LIMIT
+    growth = GRADE_CELL_GROWTH[GRADE]
+    return CELL_LIMIT + SLICE_COPIES * growth["pme_slice"] + growth["pme_front"] + growth["pme_top"]
+
+
 def check_cells(report, eco_slice):
     # Four copies of the slice, the front end and the top, without taps,
     # fill and spare cells, whose count is given apart
@@ -235,11 +250,12 @@ def check_cells(report, eco_slice):
         configurations.append(("with the ECO slice", buffers.tally(buffers.read_def(eco_slice))[0]))
     elif eco_slice is not None:
         report.item("levels", "cells with the ECO slice", False, f"no {eco_slice}")
+    limit = cell_limit()
     for name, slice_counts in configurations:
         def total(key):
             return SLICE_COPIES * slice_counts[key] + counts["pme_front"][key] + counts["pme_top"][key]
-        report.item("levels", f"cells {name}", total("cells") <= CELL_LIMIT,
-                    f"{total('cells')} cells without spares, limit {CELL_LIMIT}, and {total('spare')} spare cells")
+        report.item("levels", f"cells {name}", total("cells") <= limit,
+                    f"{total('cells')} cells without spares, limit {limit}, and {total('spare')} spare cells")
         report.item("levels", f"hold buffers {name}", total("hold") <= HOLD_LIMIT,
                     f"{total('hold')} hold buffers, limit {HOLD_LIMIT}")
 
