@@ -88,3 +88,12 @@ names  = [
           "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
 ]
 reason = "no register has a field above bit 4, so write data bits [31:5] are not read"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "pme_grade_tb"
+files    = ["tests/pme_grade_model.sv", "tests/pme_grade_tb.sv"]
+plusargs = ["+test=idle_deposit", "+test=idle_gather"]
