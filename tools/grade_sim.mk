@@ -87,3 +87,69 @@ grade-saturate-release: grade-sources
 	fi; \
 	grep -E 'MISMATCH|^checked|^BENCH' $$log | head -n 12; \
 	echo "PASS the saturation run fails on the release RTL"
+
+# ----------------------------------------------------------------------------
+# Quiet window
+# ----------------------------------------------------------------------------
+# The checker in tests/pme_quiet_window.sv is bound to the top and reads its
+# internal signals, which sign-off's benches may not do, so it runs here in
+# Poppy. Every run of the grade bench copy and of the extra bench repeats
+# with it. On the grade RTL each run must pass. On a copy whose window is
+# GRADE_QUIET_SHORT cycles the checker must fire in some run, and a target
+# that sees no firing fails.
+GRADE_QUIET_DIR    = $(GRADE_BENCH_PATH)/quiet
+GRADE_QUIET_SHORT ?= 1
+GRADE_QUIET_RUNS  := workload faces cluster backpressure regport reset random force_scale saturate
+GRADE_EXTRA_RUNS  := idle_deposit idle_gather
+GRADE_QUIET_FILES  = tests/pme_grade_model.sv tests/pme_grade_tb.sv tests/pme_quiet_window.sv
+GRADE_QUIET_POPPY  = poppy sim --threads 1 --build-threads 4 +period_ns=$(GRADE_PERIOD_NS)
+
+.PHONY: grade-quiet-window grade-quiet-window-short
+
+# $(1) folder of the files list, $(2) RTL folder
+define grade_quiet_files
+  mkdir -p $(1); \
+  { printf '%s\n' --timescale 1ns/1ps $(2)/pme_pkg.sv; \
+    ls $(2)/*.sv | grep -v '/pme_pkg\.sv$$'; ls $(GRADE_SRC)/tb/models/*.sv; \
+    printf '%s\n' $(GRADE_SRC)/tb_without_loads/pme_tb.sv $(abspath $(GRADE_QUIET_FILES)); } > $(1)/files.f
+endef
+
+define grade_quiet_fired
+  if grep -q 'u_quiet_window_check\.' $(1); then echo "FIRED $(2)"; else echo "SILENT $(2)"; fi
+endef
+
+# $(1) folder with files.f and the logs, $(2) judge of each run
+define grade_quiet_runs
+  $(foreach r,$(GRADE_QUIET_RUNS), \
+    log=$(1)/$(r).log; \
+    $(GRADE_QUIET_POPPY) -f $(1)/files.f --top pme_tb $(SIM_ARGS_$(r)) +cases=$(abspath $(GRADE_SRC)/tests/cases) \
+      > $$log 2>&1; status=$$?; \
+    $(call $(2),$$log,$(r)); ) \
+  $(foreach r,$(GRADE_EXTRA_RUNS), \
+    log=$(1)/$(r).log; \
+    $(GRADE_QUIET_POPPY) -f $(1)/files.f --top pme_grade_tb +test=$(r) > $$log 2>&1; status=$$?; \
+    $(call $(2),$$log,$(r)); )
+endef
+
+grade-quiet-window: grade-sources
+	@failed=0; \
+	$(call grade_quiet_files,$(GRADE_QUIET_DIR)/grade,$(abspath $(GRADE_SRC)/rtl)); \
+	$(call grade_quiet_runs,$(GRADE_QUIET_DIR)/grade,sim_judge) \
+	exit $$failed
+
+grade-quiet-window-short: grade-sources
+	@rm -rf $(GRADE_QUIET_DIR)/short; mkdir -p $(GRADE_QUIET_DIR)/short; \
+	cp -r $(GRADE_SRC)/rtl $(GRADE_QUIET_DIR)/short/rtl; \
+	sed -i -E 's/(localparam int QUIET_CYCLES = )[0-9]+;/\1$(GRADE_QUIET_SHORT);/' \
+	  $(GRADE_QUIET_DIR)/short/rtl/pme_top_control.sv; \
+	if ! grep -q 'localparam int QUIET_CYCLES = $(GRADE_QUIET_SHORT);' $(GRADE_QUIET_DIR)/short/rtl/pme_top_control.sv; then \
+	  echo "FAIL the window of the copy was not set to $(GRADE_QUIET_SHORT)"; exit 1; \
+	fi; \
+	$(call grade_quiet_files,$(GRADE_QUIET_DIR)/short,$(GRADE_QUIET_DIR)/short/rtl); \
+	$(call grade_quiet_runs,$(GRADE_QUIET_DIR)/short,grade_quiet_fired) \
+	fired=$$(grep -l 'u_quiet_window_check\.' $(GRADE_QUIET_DIR)/short/*.log | wc -l); \
+	if [ $$fired -eq 0 ]; then \
+	  echo "FAIL no run fired the quiet window checker with the window at $(GRADE_QUIET_SHORT)"; exit 1; \
+	fi; \
+	grep -h -B1 'u_quiet_window_check\.' $(GRADE_QUIET_DIR)/short/*.log | head -n 4; \
+	echo "PASS the quiet window checker fired in $$fired runs with the window at $(GRADE_QUIET_SHORT)"
