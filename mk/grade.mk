@@ -92,9 +92,10 @@ grade-sources: $(GRADE_SRC)/patched.txt
 # Checks on every landing
 # ----------------------------------------------------------------------------
 # Sign-off's function groups, the counters run that sign-off cannot hold,
-# and the two runs that must fail on release 1.3. Coverage and mutants join
-# the groups once every run passes on the grade RTL. Every step runs, and
-# the target fails at the end if any failed.
+# the two runs that must fail on release 1.3, and the quiet window checker
+# on the grade RTL and on a copy with a short window. Coverage and mutants
+# join the groups once every run passes on the grade RTL. Every step runs,
+# and the target fails at the end if any failed.
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci-grade-function
@@ -107,4 +108,6 @@ ci-grade-function:
 	$(MAKE) --no-print-directory grade-counters || failed=1; \
 	$(MAKE) --no-print-directory grade-counters-release || failed=1; \
 	$(MAKE) --no-print-directory grade-saturate-release || failed=1; \
+	$(MAKE) --no-print-directory grade-quiet-window || failed=1; \
+	$(MAKE) --no-print-directory grade-quiet-window-short || failed=1; \
 	test $$failed -eq 0
