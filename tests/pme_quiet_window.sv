@@ -58,12 +58,12 @@ module pme_quiet_window_check (
     @(posedge clk) disable iff (!rst_n)
     phase_end && !last_beat |-> in_flight == '0
   ) else $error("quiet window: %b in flight (pin, front out, force write, broadcast, bc_valid, slice force write, clear, density read, density return, density word, return path, partial force, slice busy, front busy) when the phase ends",
-                in_flight);
+                $sampled(in_flight));
 
   empty_after_window : assert property (
     @(posedge clk) disable iff (!rst_n)
     after_window && !phase_start |-> in_flight == '0
-  ) else $error("quiet window: %b in flight after the phase ended", in_flight);
+  ) else $error("quiet window: %b in flight after the phase ended", $sampled(in_flight));
 
 endmodule
 
