@@ -448,7 +448,8 @@ release 1.3. Rows SG-1 to SG-5 come from that reading, and their fixes are
 part of the specification. The grade was then read again by one reviewer
 who was given only the requirements and the specification. Rows SG-6 to
 SG-9 come from that second reading. The fixes given for them are those that
-section 19 of the specification now carries.
+section 19 of the specification now carries. Row SG-10 comes from the
+grade's extra bench and its checker of the quiet window (section 6.1).
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +571,11 @@ section 19 of the specification now carries.
      - The fix of SG-6 leaves at most the one particle of the pin register,
        whose credit was checked when the ready was raised, and the front end
        takes it whatever the phase, so the drain ends.
-     - the regport run, which offers a particle while IDLE is written, and
-       the assertions of SG-6. The directed case of the reading (IDLE with
-       the pin register full and ``force_ready`` held at 0) is not in the
-       locked testbench and was not run.
+     - the regport run, which offers a particle while IDLE is written, the
+       assertions of SG-6, and the extra bench's runs ``idle_deposit`` and
+       ``idle_gather`` (section 6.1), which close DEPOSIT and GATHER with the
+       pin register full, the second with ``force_ready`` held at 0 and
+       every credit in use
    * - SG-8
      - The slice's reset split of 300 / 469 ps leaves the slice failing by
        13.2 ps on ``rst_n`` into its clock gate enables, while the whole
@@ -598,6 +600,24 @@ section 19 of the specification now carries.
        analysis reads, so release 1.3 keeps 1.5 and 2.5 mW.
      - the grade's static IR run, with the power of each SRAM checked
        against 1.63 and 2.71 mW, and release 1.3's IR run unchanged
+   * - SG-10
+     - The quiet window of 4 cycles is derived as a rise of ``busy`` 3 cycles
+       after the last activity plus one register, with no margin. With
+       windows of 3 and 2 cycles the checker of section 6.1 finds no
+       transfer in flight at the end of any phase, in every run of both
+       benches. Only a window of 1 cycle ends a phase while work remains,
+       in the front end in the regport run and in a slice in
+       ``idle_deposit``. A drain never leaves two cycles in a row with
+       nothing in flight, because every top stage up to ``bc_valid`` counts
+       and a slice's ``busy`` rises two cycles after ``bc_valid``.
+     - minor
+     - None. The window stays at 4 cycles in the frozen RTL, and the two
+       spare cycles are margin. With this window the front end's ``busy``
+       changes no drain, since the window also spans the two front end
+       stages that nothing else counts (mutant 17 in section 6.1).
+     - ``make grade-quiet-window`` (the checker silent in every run) and
+       ``make grade-quiet-window-short`` (the checker fires with a window
+       of 1 cycle)
 
 The reading also noted the minor points below, which section 19 of the
 specification takes into account.
@@ -634,3 +654,75 @@ The second reading recomputed the items below and found them sound.
   first and the frozen outlines check out. The counters' metal form is not
   among the top's failing groups at 769 ps, so their synthesized form has
   room.
+
+6.1 Extra bench and mutant survivors
+------------------------------------
+
+The grade's top has an extra bench (``pme_grade_tb``) beside the locked
+testbench, and sign-off runs it for coverage and mutants. It drives the top
+at its ports alone and checks every output against values that it computes
+from the interface document and section 2 of the specification: each
+density beat, each gathered force and tag, the three counters and STATUS.
+Its two runs close DEPOSIT and GATHER on a particle in the pin register
+(finding SG-7), with a particle offered in every cycle. In DEPOSIT the
+IDLE write is taken 0 to 4 cycles after the first or the third transfer of
+the phase. In GATHER it is taken 0 to 6 cycles after the first or the ninth
+transfer and 0 to 2 cycles after the tenth, with ``force_ready`` held at 0,
+so the tenth particle takes the last credit. Each sweep holds the pin
+register full when IDLE is taken and a particle taken in the acknowledge
+cycle. Every phase must show
+IDLE without draining within 80 cycles of the IDLE write while
+``force_ready`` stays 0, the counters must equal the transfers at the port,
+and each result must match the model once it is taken.
+
+The mutant draw of the default seed left three survivors before the extra
+bench was added, and the same three after it. None of them changes what the
+ports show, as the table gives. The bench still catches the hazard of SG-7,
+since a copy of the RTL whose front end drops the particle of the pin
+register once the phase closes fails both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Reason no test at the ports catches it
+   * - 17
+     - The front end's ``busy_q`` stuck at 0
+     - The pin register and the front end's output register count as
+       activity in the top, so the two stages between them leave at most
+       two cycles without activity, against the window of 4. POTENTIAL_IN
+       stops only after ``grad_done``, one cycle after the last force word.
+       In release 1.3 the same mutant was caught, because the front end then
+       took the port's valid with no pin register.
+   * - 94
+     - The reset input of slice 0's lane 0 accumulator clock gate stuck
+       at 0
+     - The accumulator has no reset, and every bank starts for every
+       particle, so the first cell of each particle restarts the sum from
+       zero. Its value in reset is never used.
+   * - 96
+     - ``read_bank_q == 2'(b)`` stuck at 1 for bank 0 of slice 2
+     - Bank 0 reads its density array with every read of its slice in
+       DENSITY_OUT. Its read register then loads on the same edge that
+       returns the bank's own word, and it is loaded again before every use
+       in a deposit frame. Nothing is written back.
+
+The quiet window (specification, section 19.5) has a checker of its own in
+the extra bench's folder. When a drained or self-ending phase is declared
+over, nothing may stand in the pin register, the front end's output, the
+force write, either broadcast stage, the clear and density read paths, the
+return path or the slices' partial forces, and neither partition may be
+busy, until the next command starts a phase. The checker is attached to the
+top by ``bind``, because the signals it reads lie inside the top. Sign-off's
+benches may not read inside the design, and its mutant runs take a netlist
+without these names, so the checker is not among the extra bench's files.
+``make grade-quiet-window`` runs every run of both benches with it on the
+grade RTL, where it stays silent. ``make grade-quiet-window-short`` runs them
+again on a copy of the RTL whose window is 1 cycle, and fails unless the
+checker fires. It fires in the regport run, with the front end still busy
+when a phase ends, and in ``idle_deposit``, with a slice still busy. A copy with a window of 3 cycles, and one
+with 2, leave it silent in every run (finding SG-10), so no copy with a
+window of 3 can show it fire.
+
