@@ -91,7 +91,6 @@ set outside [list -clock clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set broadcast_budget 530
 set force_budget     520
 set read_out_budget  530
 set port_budget      500
@@ -118,8 +117,12 @@ set_input_delay {*}$outside -min 0            $control_inputs
 # Particle broadcast
 # ----------------------------------------------------------------------------
 
-# The broadcast into slices 1 and 3 crosses the central channel from the
-# top's register stage, so the top keeps 530 ps of it.
+# The top drives these pins from a register bank of each slice's own, placed
+# beside the pins. On the top's routed layout at SS the fields arrive 122 to
+# 202 ps after the top's mean clock arrival, and the mass is the latest. The
+# top keeps 250 ps, which is the 202 ps measured and 48 ps for placement
+# variation, and the slice gets the other 519 ps.
+set broadcast_budget 250
 set broadcast_inputs [get_ports {bc_valid bc_mass[*] bc_xhi[*] bc_wx[*] bc_iy[*] bc_wy[*] bc_iz[*] bc_wz[*]}]
 set_input_delay {*}$outside -max $broadcast_budget $broadcast_inputs
 set_input_delay {*}$outside -min 0                 $broadcast_inputs
