@@ -24,6 +24,14 @@ export SRAM_CORRIDOR = 8.64
 # ----------------------------------------------------------------------------
 export SPARE_TABLE := $(call grade_staged,$(GRADE_LEVEL_DIR)/spares.csv)
 
+# Rows above the force SRAMs, and 3 um beyond each side, are held to 60% in
+# global placement. They carry every wire that crosses the west banks above
+# the macros, and at the open rows' density their M2 and M4 overflowed.
+export PRE_GLOBAL_PLACE_TCL := $(call grade_staged,$(GRADE_LEVEL_DIR)/force_rows_limit.tcl)
+export PRE_RESIZE_TCL       := $(call grade_staged,$(GRADE_LEVEL_DIR)/force_rows_release.tcl)
+export FORCE_ROWS_DENSITY    = 60
+export FORCE_ROWS_REACH      = 3.0
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
@@ -38,6 +46,7 @@ export PRE_GLOBAL_ROUTE_TCL := $(call grade_staged,$(GRADE_LEVEL_DIR)/route_laye
 ifneq ($(WORK_HOME),)
 $(STAGE_DIR)/2_1_floorplan.odb: $(call grade_staged,$(GRADE_LEVEL_DIR)/../../pme_slice/config.mk) \
   $(call grade_staged,$(GRADE_ROOT)/common.mk) $(call grade_staged,$(GRADE_ROOT)/outline.mk)
-$(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
+$(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE) $(PRE_GLOBAL_PLACE_TCL)
+$(STAGE_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 endif
