@@ -33,6 +33,14 @@ export FORCE_ROWS_DENSITY    = 60
 export FORCE_ROWS_REACH      = 3.0
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The slice's own post-tree step runs first, and hold is then repaired again
+# on the finished tree
+export SLICE_CLOCK_FINISH := $(POST_CTS_TCL)
+export POST_CTS_TCL       := $(call grade_staged,$(GRADE_LEVEL_DIR)/clock_finish.tcl)
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 # The grade keeps a smaller reserve on the layers that cross the SRAM
@@ -48,5 +56,6 @@ $(STAGE_DIR)/2_1_floorplan.odb: $(call grade_staged,$(GRADE_LEVEL_DIR)/../../pme
   $(call grade_staged,$(GRADE_ROOT)/common.mk) $(call grade_staged,$(GRADE_ROOT)/outline.mk)
 $(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE) $(PRE_GLOBAL_PLACE_TCL)
 $(STAGE_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
+$(STAGE_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
 $(STAGE_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 endif
