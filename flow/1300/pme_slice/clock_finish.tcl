@@ -25,7 +25,10 @@ if {[llength $hold_buffers] > 0} {
 }
 utl::info FLW 964 "[llength $hold_buffers] hold buffers of the first repair removed"
 
-set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set delay_cells [get_lib_cells -quiet {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+if {[llength $delay_cells] == 0} {
+  utl::error FLW 965 "no HB delay cell in the libraries for the hold repair"
+}
 unset_dont_use $delay_cells
 estimate_parasitics -placement
 repair_timing_helper -hold
