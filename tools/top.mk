@@ -89,15 +89,23 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # into the pin register met hold by 15 ps and missed setup by 17.8 ps).
 TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE)),6,15)
 
+# The grade's repair reads the port delays as sign-off does, each corner
+# against its own mean register (flow/1300/pme_top/port_reference.tcl).
+#
+# The grade's rounds keep any gain. Weighed against total slack, the fourth
+# round of hold padding on the particle inputs was undone and left them
+# 2.7 ps short at FF with 40 ps of setup in hand.
+TOP_ROUTE_GAINS := $(if $(filter 1300,$(GRADE)),-all_gains)
+
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
-$(TOP_ROUTE_REPAIR): tools/top.mk
+$(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE)),flow/1300/pme_top/port_reference.tcl)
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
 	$(if $(filter 1300,$(GRADE)),echo 'extract_parasitics -ext_model_file $$::env(RCX_RULES) -for_timing' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'set ::clock_tree_built 1' >> $@)
-	$(if $(filter 1300,$(GRADE)),echo 'read_sdc $$::env(TOP_SDC)' >> $@)
+	$(if $(filter 1300,$(GRADE)),echo 'source $(abspath flow/1300/pme_top/port_reference.tcl)' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'set_propagated_clock [all_clocks]' >> $@)
-	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds $(TOP_ROUTE_GAINS) -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
