@@ -47,10 +47,10 @@ output_ns = [0.0, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
-# Broadcast, which crosses the top to slices 1 and 3
+# Broadcast, from the bank beside each slice's pins
 [[timing.port]]
 name      = ["bc_*"]
-input_ns  = [0.0, 0.53]
+input_ns  = [0.0, 0.25]
 
 # Force write
 [[timing.port]]

@@ -3,16 +3,27 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Port inputs out of the tree's hold repairs
+# Data inputs out of the tree's hold repairs
 # ----------------------------------------------------------------------------
-# The functional inputs have no minimum delay outside, so their hold rests
-# on the clock arrival of the register at the mean and of the capturing
-# register, which routing moves. Padded here, particle_data met hold at FF
-# by 17 ps once routed and setup at SS by 0.1 ps, with one hold buffer
-# (30 ps at SS) too many on every bit. Their hold is left to the repair
-# after routing, which reads the constraints again on the routed clock.
-set ::port_inputs [get_ports {particle_valid particle_data[*] reg_req reg_we reg_addr[*] reg_wdata[*]
-                              force_ready density_ready potential_valid potential_data[*]}]
+# The inputs have no minimum delay outside, so their hold rests on the clock
+# arrival of the register at the mean and of the capturing register, which
+# routing moves. Padded here, particle_data met hold at FF by 17 ps once
+# routed and setup at SS by 0.1 ps, with one hold buffer (30 ps at SS) too
+# many on every bit. The data buses, each bit of which runs into a single
+# register, are left to the repair after routing, which reads the routed
+# clock. The control inputs stay here, since they also run long paths that
+# a repair after routing could not pad around (force_ready missed hold at
+# FF by 22.7 ps into the FIFO's empty flag when left to it).
+set ::port_inputs [get_ports {particle_data[*] potential_data[*]}]
+#
+# The hold repairs at the tree also take the HB delay cells, which the list
+# of cells not to use bars with every xp cell, in place of chains of BUFx2
+# and BUFx4, as the slice's do.
+set ::delay_cells [get_lib_cells -quiet {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+if {[llength $::delay_cells] == 0} {
+  utl::error FLW 966 "no HB delay cell in the libraries for the hold repair"
+}
+
 rename repair_timing_helper tree_repair_timing
 proc repair_timing_helper {args} {
   if {"-hold" ni $args} {
@@ -22,7 +33,9 @@ proc repair_timing_helper {args} {
   # Reading the constraints again adds to the exceptions and keeps this one,
   # which would hide the inputs' hold from the stages that follow
   set_false_path -hold -from $::port_inputs
+  unset_dont_use $::delay_cells
   tree_repair_timing {*}$args
+  set_dont_use $::delay_cells
   unset_path_exceptions -hold -from $::port_inputs
 }
 

@@ -57,8 +57,21 @@ if {$row_width <= 0} {
   error "regions.tcl: no row in the west channel at the force pins"
 }
 set fifo_height [expr {round([area_of $fifo_cells] / $fifo_density / $row_width)}]
-set fifo_bottom [expr {$force_middle - $fifo_height / 2}]
-set fifo_top    [expr {$fifo_bottom + $fifo_height}]
+
+# The region leaves out the mouth of the central channel, whose wires into
+# the west channel crossed the FIFO's pins there and left M2 one track over
+# at its corner, and grows by as much above and below
+set mouth_bottom [$south yMax]
+set mouth_top    [$north yMin]
+set fifo_bottom  [expr {$force_middle - ($fifo_height + $mouth_top - $mouth_bottom) / 2}]
+set fifo_top     [expr {$fifo_bottom + $fifo_height + $mouth_top - $mouth_bottom}]
+set fifo_boxes   {}
+if {$fifo_bottom < $mouth_bottom} {
+  lappend fifo_boxes [list $fifo_left $fifo_bottom $fifo_right [expr {min($fifo_top, $mouth_bottom)}]]
+}
+if {$fifo_top > $mouth_top} {
+  lappend fifo_boxes [list $fifo_left [expr {max($fifo_bottom, $mouth_top)}] $fifo_right $fifo_top]
+}
 
 # The head's cells move to the FIFO's region, which replaces the head's,
 # since a region's box cannot be changed once made
@@ -68,7 +81,7 @@ foreach instance $head_cells {
 }
 odb::dbGroup_destroy $head_group
 odb::dbRegion_destroy [$block findRegion force_head_region]
-guide $block force_fifo_region [list [list $fifo_left $fifo_bottom $fifo_right $fifo_top]] \
+guide $block force_fifo_region $fifo_boxes \
   [lsort -unique [concat $head_cells $fifo_cells]]
 puts [format "FIFO region %.1f x %.1f um for %.1f um2 of cells" \
   [expr {double($fifo_right - $fifo_left) / $dbu}] [expr {double($fifo_height) / $dbu}] \

@@ -25,8 +25,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
   }
-  set left  $east_left
-  set right $west_right
+  set left  [[$block getDieArea] xMax]
+  set right [[$block getDieArea] xMin]
   foreach iterm [$net getITerms] {
     set box   [$iterm getBBox]
     set left  [expr {min($left, [$box xMin])}]
@@ -39,4 +39,21 @@ foreach net [$block getNets] {
 puts "[llength $crossing] nets cross between the slice columns on M6 and M7"
 if {[llength $crossing]} {
   set_net_routing -layers M6-M7 [get_nets $crossing]
+}
+
+# The central channel keeps no reserve on M2 and M4, where the via stacks
+# of the M5 straps every 5.4 um already take tracks at each strap column.
+# Elsewhere the layers keep their 5%.
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set south [[$block findInst u_slice0] getBBox]
+set north [[$block findInst u_slice2] getBBox]
+foreach layer {M2 M4} {
+  set_global_routing_layer_adjustment $layer 0.0
+  foreach {bottom top} [list [$die yMin] [$south yMax] [$north yMin] [$die yMax]] {
+    set_global_routing_region_adjustment \
+      [list [expr {double([$die xMin]) / $dbu}] [expr {double($bottom) / $dbu}] \
+            [expr {double([$die xMax]) / $dbu}] [expr {double($top) / $dbu}]] \
+      -layer $layer -adjustment 0.05
+  }
 }
