@@ -105,7 +105,7 @@ $(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE)),flow/1300/pme_top
 	$(if $(filter 1300,$(GRADE)),echo 'set ::clock_tree_built 1' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'source $(abspath flow/1300/pme_top/port_reference.tcl)' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'set_propagated_clock [all_clocks]' >> $@)
-	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds $(TOP_ROUTE_GAINS) -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
+	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds$(if $(TOP_ROUTE_GAINS), $(TOP_ROUTE_GAINS)) -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
 # Placement of the top
