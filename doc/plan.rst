@@ -1296,12 +1296,14 @@ release 1.3.
      - Reason
    * - ``bc_valid``, ``bc_mass``, ``bc_xhi``, ``bc_wx``, ``bc_iy``,
        ``bc_wy``, ``bc_iz``, ``bc_wz``
-     - 530 / 239
+     - 250 / 519
      - +36.5 / +6.5
      - -37.3
-     - The broadcast into slices 1 and 3 fails. The slice gives the top
-       30 ps, and the rest must come from the top's layout or the held-back
-       stage (19.4).
+     - The broadcast into slices 1 and 3 failed, and the held-back stage
+       (19.4) now puts a bank register beside each slice. The top's share
+       is split again from the measured crossing of that bank (19.13). The
+       slack and whole path figures are those of the first split, 530 /
+       239 ps.
    * - ``fw_valid``, ``fw_bank``, ``fw_addr``, ``fw_data``
      - 520 / 249
      - +35.5 / +15.5
@@ -1506,7 +1508,10 @@ figure are given below.
        stands at the slice's port, so a slice's ``busy`` rises at most 3
        cycles after the last activity, as in 1.3. The pin register also
        counts, so the last particle of a phase reaches the front end before
-       the window starts.
+       the window starts. The grade's checker of the window (design review
+       SG-10) finds no transfer in flight at the end of any phase with
+       windows of 3 and 2 cycles, and finds one with a window of 1, so the
+       window of 4 keeps 2 cycles of margin.
 
 A shortfall of density credits lowers DENSITY_OUT below one beat per cycle
 (8/9 of a beat for a 9-cycle loop with 8 entries), and the density and
@@ -1688,3 +1693,57 @@ The grade's cells target is therefore 147,284 cells without spares. Repair
 and hold buffers are not part of the growth, since they come from the
 layout, and the targets check (``scripts/check_targets.py --grade 1300``)
 holds the grade to this figure.
+
+19.13 Closure on the frozen outlines
+------------------------------------
+
+The grade's layout is closed on the outlines of 19.9 with the RTL of the
+freeze and one change at the register port, described below. The run
+record of the closure gives each miss of the pass on the frozen outlines
+with its cause, its fix and the figures before and after.
+
+The broadcast bank of each slice is placed at that slice's pins. Left to the
+placer, the banks of slices 1 and 3 followed the x select into the west of
+the central channel, and their fields crossed some 340 um of channel in the
+bank's cycle. After global placement each bank register, and the inverters
+and buffers between it and the slice, are moved onto the channel side of
+the slice pins that they drive, and detailed placement legalizes them
+there. A register that synthesis shares between the two slices of a column
+goes to the middle of the channel between them. The top's share of the
+broadcast is then split again from the measured crossing. On the routed top
+the fields reach the slice pins 122 to 202 ps after the top's mean clock
+arrival at SS (flat timing, mass the latest). The top's share is that
+202 ps and 48 ps for placement, 250 ps, and the slice keeps the other
+519 ps of the cycle, from which its setup time and the uncertainty are
+taken.
+
+The register port's inputs have 330 ps of the cycle outside and no minimum
+delay, and the derates on the insertion delay of the register at the mean
+and of the capturing register take about 95 ps of the rest at SS. In the
+frozen RTL the path from ``reg_addr`` ran through the address compare into
+the next-state logic of the phase registers and ``ctl_mode``, 11 gates and
+about 300 ps at SS, and the hold padding of the read data's short select
+paths lay on the read enable that the compare drives. The next state of the
+control registers is now formed twice from registers and write data alone,
+once as kept and once as written by a CONTROL write, and the write decode
+selects between the two last. The read word and the read are registered
+apart and joined at ``reg_rdata``. The register port's rules of the
+interface document hold unchanged (acknowledge in the cycle after the
+request, a write taking effect at the edge that takes the request, read
+data 0 outside the acknowledge cycle), and the locked testbench's regport
+run checks them.
+
+The force FIFO, its entries, head and the logic of their next states, lies
+in one region of the west channel at the force pins, sized for the FIFO's
+cells at 65% of the channel's rows and clear of the central channel's
+mouth. Signal nets that run between the two columns of slices are routed on
+M6 and M7, and the central channel keeps no reserve on M2 and M4, whose
+tracks the via stacks of the M5 straps already take at every strap column.
+
+The functional inputs' hold rests on the clock arrival of the register at
+the mean and of the capturing register, both of which routing moves. The
+data buses (``particle_data``, ``potential_data``) are left out of the hold
+repairs at the tree and padded by the repair after routing, which reads the
+port delays as sign-off does, each corner against its own mean register.
+The hold repairs at the tree of every level may take the HB delay cells in
+place of chains of BUFx2 and BUFx4.
