@@ -32,3 +32,19 @@ BGNSTR: 250, 205, 306, 252 and 307 records of the five files). The commits
 after ``1cdc2fb`` change only the grade's files, the documents and records,
 ``scripts/outlines.py``, the study of ``make period-study`` and a log excerpt
 in ``tools/logs/``, none of which release 1.3's build reads.
+
+The grade's closure changed ``tools/top.mk``, which release 1.3's top reads,
+so that the grade's repair after routing takes its own hold margin and
+options. For release 1.3 the file writes the same repair script as before,
+byte for byte, but the text of the file is an input of the top's tree
+stage. Release 1.3 was therefore rebuilt a third time in the same way.
+
+===========  =================================================  ==========
+Commit       Grade content at the commit                        Time
+===========  =================================================  ==========
+``993db58``  the closure's layout, constraints and register     636 s
+             port change, and the grade's ``tools/top.mk``
+===========  =================================================  ==========
+
+The five final DEFs are again byte for byte those of the release 1.3 run,
+and the slice's and the top's GDS files have the release run's sizes.
