@@ -27,14 +27,14 @@ The builds are listed below.
 Commit     Change
 =========  ==========================================================
 9610e52    starting point, the frozen outlines' pass
-5528086    broadcast share of the top cut from 530 to 250 ps
-cb29c44    density limit over the rows above the force SRAMs
-724970b    hold repaired again after the tree, with HB delay cells
-ea1729d    that step stopped when no HB delay cell is found
+5c377fa    broadcast share of the top cut from 530 to 250 ps
+696643e    density limit over the rows above the force SRAMs
+61894e8    hold repaired again after the tree, with HB delay cells
+d4e7913    that step stopped when no HB delay cell is found
 =========  ==========================================================
 
-The build of ea1729d gave a DEF equal to that of 724970b, so the figures of
-724970b below hold for both.
+The build of d4e7913 gave a DEF equal to that of 61894e8, so the figures of
+61894e8 below hold for both.
 
 2. Broadcast budget
 -------------------
@@ -50,8 +50,8 @@ the 202 ps measured and 48 ps for placement variation, so the slice gets
 
 Synthesis reads the same constraints, and its count moved from 27,425 to
 27,435 cells (area 12,301.0 to 12,298.2 um2). Sign-off setup at SS went
-from -0.8 to +18.5 ps (``--only timing``, 5528086). The worst setup ends
-of that run and of 724970b start at ``fw_data`` and ``fw_bank``, whose
+from -0.8 to +18.5 ps (``--only timing``, 5c377fa). The worst setup ends
+of that run and of 61894e8 start at ``fw_data`` and ``fw_bank``, whose
 paths into ``write_data_q`` also carry hold buffers, and none starts at a
 broadcast pin.
 
@@ -92,11 +92,11 @@ a partial blockage entirely, as a trial on the placed database showed, so
 the blockage is removed again before resizing
 (``force_rows_release.tcl``). The rows above bank 1's force SRAM then
 held 39% of cells after routing, and the column at x 62 um no longer
-overflowed. Two tracks stayed in the final report of cb29c44, both in
+overflowed. Two tracks stayed in the final report of 696643e, both in
 global-route cells that straddle an SRAM edge on its pin side: the top
 corner of bank 2's force SRAM (x 128.3 um, y 93.5 um) and the bottom
 corner of bank 1's density SRAM (x 95.2 um, y 9.1 um). The final report
-of 724970b reads 0, and so does the count after the repairs.
+of 61894e8 reads 0, and so does the count after the repairs.
 
 4. Hold buffers
 ---------------
@@ -122,19 +122,19 @@ bars every xp cell, the HB delay cells among them. At FF each gives 10 to
 16 ps, so an input short by 30 ps takes a chain of three, and the chains
 overshoot. At 9610e52 the density SRAMs' write data kept a median hold
 slack of 33 ps at FF after routing, against the 8 ps margin. In a scratch
-session on the finished tree of cb29c44, with its hold buffers removed,
+session on the finished tree of 696643e, with its hold buffers removed,
 global-route estimates and the HB cells allowed, a hold repair at the same
 margin needed 633 buffers where the flow had inserted 1,155 at that stage.
 
 The SRAM clocks were also read. At 9610e52 the density SRAMs led their
 level's register mean by only -0.5 to 10.2 ps at SS, and their write data
-took 659 buffers. At 5528086 the same settings gave leads of 29.8 to 51.2
+took 659 buffers. At 5c377fa the same settings gave leads of 29.8 to 51.2
 ps, and 96 SRAM-input buffers, but bank 0's force SRAM then lay outside the
 clock tree check's window (51.2 ps at SS and 28.5 ps at FF). Two grade-only
 ways of moving the SRAM gates toward a set lead were tried and dropped.
 Levels of the branch are some 28 ps apart at SS, too coarse for the window,
 and a choice among nearby trunk nets moved two of eight gates, with no gain
-in SRAM-input buffers. At 724970b the SRAMs lead by 5.7 to 21.1 ps at SS and
+in SRAM-input buffers. At 61894e8 the SRAMs lead by 5.7 to 21.1 ps at SS and
 1.3 to 12.9 ps at FF. A build without the accumulate loop's 60 ps setup
 reserve, which section 19.6 of the specification does not carry into the
 grade, changed the total by 2 and was not kept either.
@@ -151,7 +151,7 @@ The counts per class are given below for the build of each commit and for
 release 1.3's rebuild.
 
 ==============================  ========  ========  ========  ========  ===========
-Class                           9610e52   5528086   cb29c44   724970b   Release 1.3
+Class                           9610e52   5c377fa   696643e   61894e8   Release 1.3
 ==============================  ========  ========  ========  ========  ===========
 SRAM input                      721       96        454       344       499
 Register data input             823       725       933       652       622
@@ -160,7 +160,7 @@ Other                           111       273       204       44        132
 Total                           1,698     1,129     1,623     1,074     1,280
 ==============================  ========  ========  ========  ========  ===========
 
-At 724970b the post-tree repair inserted 631 buffers, and the repair after
+At 61894e8 the post-tree repair inserted 631 buffers, and the repair after
 global routing added 443 more. The die's count at four slices falls by
 2,496 (from 6,792 to 4,296).
 
@@ -171,7 +171,7 @@ The table below compares the builds. Setup is at SS and hold at FF and SS,
 all from sign-off with extracted parasitics.
 
 ===============================  =========  =========  =========  =========
-Figure                           9610e52    5528086    cb29c44    724970b
+Figure                           9610e52    5c377fa    696643e    61894e8
 ===============================  =========  =========  =========  =========
 Sign-off run                     timing     timing     full       full
 Setup, func SS                   -0.8 ps    +18.5 ps   +9.8 ps    +11.1 ps
@@ -184,11 +184,11 @@ Cells, synthesis                 27,425     27,435     27,435     27,435
 Cells, routed                    32,016     31,344     31,999     31,480
 ===============================  =========  =========  =========  =========
 
-The full sign-off of 724970b passed every check but the two of section
-6. Its further figures are given below, with those of cb29c44.
+The full sign-off of 61894e8 passed every check but the two of section
+6. Its further figures are given below, with those of 696643e.
 
 ====================  ============  ============
-Figure                cb29c44       724970b
+Figure                696643e       61894e8
 ====================  ============  ============
 Setup, func TT        +80.1 ps      +78.5 ps
 Setup, func FF        +113.6 ps     +113.1 ps
@@ -212,15 +212,15 @@ because nothing fails under it any more, and must be removed. Neither file
 belongs to the slice's layout, so both changes are left to their owners.
 
 The overflow's fix holds on one cause and was judged on four builds. The
-remaining spots of cb29c44 lie at the SRAM pin corners, where a
+remaining spots of 696643e lie at the SRAM pin corners, where a
 global-route cell straddles the macro's edge, and no change was made for
-them. That 724970b reads 0 there comes with the changed repair, not with a
+them. That 61894e8 reads 0 there comes with the changed repair, not with a
 change at those corners, so a later build can show them again.
 
 The SRAM leads, row utilizations and hold slack medians above were read
 in scratch timing sessions on the routed database with the flow's
 extracted parasitics, whose scripts are not in the repository. The flat
-timing and the clock tree check of the top were not run on 724970b, so
+timing and the clock tree check of the top were not run on 61894e8, so
 whether its SRAM leads and port registers stay within their windows at the
 top is unchecked. The repair after global routing still pads with BUFx2
 and BUFx4, and its 443 buffers are where the slice can lose more.
