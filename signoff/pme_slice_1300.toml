@@ -39,6 +39,12 @@ vars = { PME_MODE = "shift" }
 name      = ["rst_n"]
 input_ns  = [0.0, 0.27]
 
+# Broadcast, from the bank beside each slice's pins. The top's share is
+# shorter than the default's, so the entry stands ahead of it.
+[[timing.port]]
+name      = ["bc_*"]
+input_ns  = [0.0, 0.25]
+
 # Clear, density requests, gather mode, results and busy
 [[timing.port]]
 name      = ["*"]
@@ -46,11 +52,6 @@ input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
-
-# Broadcast, from the bank beside each slice's pins
-[[timing.port]]
-name      = ["bc_*"]
-input_ns  = [0.0, 0.25]
 
 # Force write
 [[timing.port]]
