@@ -34,19 +34,25 @@ copies with windows of 3 and 2, so the window of 4 has two cycles of margin
 2. Runs
 -------
 
-Every run below used 4 threads. The mutant draw is that of the default seed,
-and both draws hold the same 54 mutants with the same verdicts.
+Runs A to E used 4 threads on the frozen RTL (the tree of ``173fb30``), B to
+E with this record's bench and checker added (the content of ``f1059bf`` to
+``f4f724e`` on that tree). Run F repeats the function checks on main after
+the closure's register port change (``8845dbd``). The mutant draw is that of
+the default seed, and the draws of A and B hold the same 54 mutants with the
+same verdicts.
 
 =====  ===================================================================  ===========
 Run    Command                                                              Tree
 =====  ===================================================================  ===========
 A      ``signoff run signoff/pme_top_1300.toml --only mutants -j 4``        ``173fb30``
-B      ``signoff run signoff/pme_top_1300.toml --only                       ``aa9eb82``
+B      ``signoff run signoff/pme_top_1300.toml --only                       with bench
        lock,design,bench,coverage,mutants -j 4``
-C      ``make grade-quiet-window``, ``make grade-quiet-window-short``       ``1721201``
-D      ``make grade-quiet-window-short GRADE_QUIET_SHORT=3`` (and ``=2``)   ``d14ce53``
-E      the extra bench on a copy whose front end drops the pin register's   ``aa9eb82``
+C      ``make grade-quiet-window``, ``make grade-quiet-window-short``       with checker
+D      ``make grade-quiet-window-short GRADE_QUIET_SHORT=3`` (and ``=2``)   with checker
+E      the extra bench on a copy whose front end drops the pin register's   with bench
        particle once the mode has closed
+F      ``make ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,    ``54b87a7``
+       coverage,mutants SIGNOFF_J=6``
 =====  ===================================================================  ===========
 
 3. Results
@@ -122,8 +128,12 @@ slices' ``busy``. The regport run fails the same way with the front end's
     PASS the quiet window checker fired in 2 runs with the window at 1
 
 The grade's function checks of CI (``make ci-grade-function
-GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_J=4`` at
-``95770e9``) passed in 11 minutes 15 seconds. Against runs A and B the extra
+GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_J=4`` on
+the tree of runs B to E) passed in 11 minutes 15 seconds. Run F, on main
+after the register port change, passed in 527 s at 6 jobs: lines 100.0% and
+branches 99.6%, 29 of 30 mutants caught over all modules and 18 of 20 in
+control logic, with the same three survivors, numbered 17, 95 and 97 in its
+draw. Against runs A and B the extra
 bench adds about 14 s to the bench group, 11 s to coverage and 60 to 85 s to
 the mutant group at 4 threads, and the two quiet window targets take about
 8 s each.
