@@ -677,7 +677,10 @@ and each result must match the model once it is taken.
 
 The mutant draw of the default seed left three survivors before the extra
 bench was added, and the same three after it. None of them changes what the
-ports show, as the table gives. The bench still catches the hazard of SG-7,
+ports show, as the table gives. The draw after the register port change of
+the closure (specification 19.13) holds the same three survivors, numbered
+17, 95 and 97. The reasons were found by reading the RTL and by the runs of
+the mutant record, and were not proved. The bench still catches the hazard of SG-7,
 since a copy of the RTL whose front end drops the particle of the pin
 register once the phase closes fails both runs.
 

@@ -191,3 +191,7 @@ grade-pass-3,1614bcb,pme_slice,signoff,-0.8,,5.0,4,0,4869.9,32016
 grade-pass-3,1614bcb,pme_front,signoff,48.2,,12.1,0,0,1248.0,8553
 grade-pass-3,1614bcb,pme_top,signoff,-23.3,,-1.9,1,0,2578.7,15109
 grade-pass-3,1614bcb,flat,flat timing,-14.3,,3.9,,,,
+grade-closure,e7609b5,pme_slice,signoff,11.1,,7.0,0,0,4807.7,31480
+grade-closure,e7609b5,pme_front,signoff,48.2,,12.1,0,0,1248.0,8553
+grade-closure,e7609b5,pme_top,signoff,6.6,,-12.5,0,0,2433.8,14039
+grade-closure,e7609b5,flat,flat timing,5.4,,-10.6,,,,
