@@ -149,12 +149,16 @@ tracks overflowed. With the region, insertion and the top's mean pass at both
 corners in the closure pass, and the FIFO entries are no longer the latest
 registers (the latest is the front end's at 562.1 ps). No ``force_ready``
 path is among the worst in flat timing, whose worst ends at SS are the pin
-register's (+5.4 ps) and then the FIFO's own write selects (+16.9 ps). The top's scan wire still
-misses. The chains are stitched by place
+register's (+5.4 ps) and then the FIFO's own write selects (+16.9 ps). In the closure pass the
+FIFO's 1,017 entry registers lie within 8.2 x 92.1 um on 36 clock leaves,
+where release 1.3's spread over 207 x 58 um on 84 leaves (read from the
+final DEF). The top's scan wire still misses. The chains are stitched by place
 after global placement, and the FIFO's compact block did not shorten the
 links that leave the top's other clock leaves, which the review of release
 1.3 found to be the cause (13.613 mm against 9.170 mm, best 11.913 mm at
-T10).
+T10). Measured from cell to cell in the final DEF, the 1,111 links between
+the FIFO's own flops take 3.181 mm, and the 4 links into the FIFO from other
+flops 0.122 mm, so the FIFO's tall column, not its entry, holds its share.
 
 6. Global-route overflow
 ------------------------
