@@ -52,5 +52,5 @@ $(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,grade_pins,$(TOP_PIN_MAP))
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,grade_spares,$(SPARE_TABLE))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,grade_cts,$(POST_CTS_TCL))
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,grade_global_route,$(PRE_GLOBAL_ROUTE_TCL) $(TOP_FLOW_DIR)/route_layers.tcl)
-$(TOP_STAGES)/5_2_route.odb: $(call top_stamp,grade_route,$(GRADE_LEVEL_DIR)/port_reference.tcl)
+$(TOP_STAGES)/5_2_route.odb: $(call top_stamp,grade_route,$(GRADE_LEVEL_DIR)/port_reference.tcl $(GRADE_LEVEL_DIR)/hold_cells.tcl)
 endif
