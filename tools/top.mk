@@ -97,10 +97,14 @@ TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE)),6,15)
 # 2.7 ps short at FF with 40 ps of setup in hand.
 TOP_ROUTE_GAINS := $(if $(filter 1300,$(GRADE)),-all_gains)
 
+# The grade's repair pads with SLVT buffers alone (flow/1300/pme_top/hold_cells.tcl),
+# whose delay grows less from FF to SS than an RVT buffer's.
+
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
-$(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE)),flow/1300/pme_top/port_reference.tcl)
+$(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE)),flow/1300/pme_top/port_reference.tcl flow/1300/pme_top/hold_cells.tcl)
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
+	$(if $(filter 1300,$(GRADE)),echo 'source $(abspath flow/1300/pme_top/hold_cells.tcl)' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'extract_parasitics -ext_model_file $$::env(RCX_RULES) -for_timing' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'set ::clock_tree_built 1' >> $@)
 	$(if $(filter 1300,$(GRADE)),echo 'source $(abspath flow/1300/pme_top/port_reference.tcl)' >> $@)
