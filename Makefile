@@ -52,6 +52,7 @@ help:
 	@echo "make metal-bench   testbench runs of the counter ECO's sources, counters included"
 	@echo "make metal-bench-gate  counters run on the metal ECO's netlist of the whole block"
 	@echo "make handoff       hand-off views of the frozen and ECO configurations"
+	@echo "make GRADE=1300 handoff  hand-off views of the grade, read back; handoff-flat its flat timing from them"
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
 	@echo "make overview      layout picture of the top with its partitions"
 	@echo "make GRADE=1300 TARGET  any synthesis, layout or floorplan target for the 1.3 GHz grade"
