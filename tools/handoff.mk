@@ -8,7 +8,8 @@ HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
-HANDOFF_PERIOD  := 833
+# The grade's views are checked at its own period
+HANDOFF_PERIOD  := $(if $(filter 1300,$(GRADE)),769,833)
 
 # The ECO slice's views, written by the eco target under the same names as
 # a partition's own, and its routed database
@@ -24,9 +25,10 @@ TOP_GDS_MERGED  = $(BUILD)/pme_top/final.gds
 handoff_files = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).lef $(1).v $(1).gds $(1)_pins.txt
 
-# $(1) log; the router's run with the log kept, and the tail shown on failure
+# $(1) log; the router's run with the log kept, and the tail shown on failure.
+# The braces end the recipe's shell, also inside a loop over corners.
 handoff_router = $(ROUTER) -exit -no_init -threads $(HANDOFF_THREADS)
-handoff_log    = > $(1) 2>&1 < /dev/null || (tail -20 $(1); exit 1)
+handoff_log    = > $(1) 2>&1 < /dev/null || { tail -20 $(1); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Constraints of both modes, checked by reading them back
@@ -36,7 +38,7 @@ handoff_log    = > $(1) 2>&1 < /dev/null || (tail -20 $(1); exit 1)
 define handoff_sdc
 	for mode in $(HANDOFF_MODES); do \
 	  PME_MODE=$$mode HANDOFF_WORK=$(abspath $(HANDOFF)/$(1)/work) HANDOFF_DB=$(abspath $(3)) \
-	  HANDOFF_SRAMS=$(4) HANDOFF_VIEWS="$(abspath $(5))" HANDOFF_SDC_IN=$(abspath constraints/$(2).sdc) \
+	  HANDOFF_SRAMS=$(4) HANDOFF_VIEWS="$(abspath $(5))" HANDOFF_SDC_IN=$(abspath constraints/$(GRADE_DIR)$(2).sdc) \
 	  HANDOFF_SDC_OUT=$(abspath $(HANDOFF)/$(1)/$(2)_$$mode.sdc) \
 	  $(handoff_router) flow/handoff/sdc.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/sdc_$$mode.log); \
 	  grep -E -H '$(UNMATCHED)' $(HANDOFF)/$(1)/work/sdc_$$mode.log; test $$? -eq 1 || exit 1; \
@@ -84,7 +86,7 @@ endef
 # $(1) configuration, $(2) level, $(3) folder of the level's views,
 # $(4) routed database
 define partition_handoff
-$(HANDOFF)/$(1)/manifest.txt: $(3)/$(2).lef $(3)/final.gds $(4) constraints/$(2).sdc \
+$(HANDOFF)/$(1)/manifest.txt: $(3)/$(2).lef $(3)/final.gds $(4) constraints/$(GRADE_DIR)$(2).sdc \
     flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl flow/handoff/check_liberty.tcl \
     flow/handoff/pins.tcl flow/handoff/libraries.tcl
 	rm -rf $(HANDOFF)/$(1)
@@ -101,9 +103,14 @@ $(HANDOFF)/$(1)/manifest.txt: $(3)/$(2).lef $(3)/final.gds $(4) constraints/$(2)
 	  $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib $(3)/$(2)_$(corner).spef))
 endef
 
+ifeq ($(GRADE),)
 $(eval $(call partition_handoff,pme_slice,pme_slice,$(BUILD)/pme_slice,$(call routed_db,pme_slice)))
 $(eval $(call partition_handoff,pme_front,pme_front,$(BUILD)/pme_front,$(call routed_db,pme_front)))
 $(eval $(call partition_handoff,pme_slice_eco,pme_slice,$(ECO_SLICE_VIEWS),$(ECO_SLICE_DB)))
+else
+$(eval $(call partition_handoff,pme_slice_$(GRADE),pme_slice,$(BUILD)/pme_slice,$(call routed_db,pme_slice)))
+$(eval $(call partition_handoff,pme_front_$(GRADE),pme_front,$(BUILD)/pme_front,$(call routed_db,pme_front)))
+endif
 
 # ----------------------------------------------------------------------------
 # Top: own LEF, Liberty and parasitics, whole netlist and merged GDS
@@ -121,7 +128,7 @@ top_partition_views = $(HANDOFF)/$(1)/pme_slice_$(2).lib $(HANDOFF)/$(3)/pme_fro
 # $(6) routed top database, the frozen top's where empty
 define top_handoff
 $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manifest.txt \
-    $(or $(6),$(TOP_DB)) $(4) constraints/pme_top.sdc flow/handoff/top_views.tcl \
+    $(or $(6),$(TOP_DB)) $(4) constraints/$(GRADE_DIR)pme_top.sdc flow/handoff/top_views.tcl \
     flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl flow/handoff/check_liberty.tcl \
     flow/handoff/pins.tcl flow/handoff/libraries.tcl flow/handoff/check_cell.py \
     flow/handoff/block_pins.tcl $(5)
@@ -166,6 +173,7 @@ define handoff_block_pins
 	echo "PASS $(HANDOFF)/$(3)/$(2).lef: outline and pins as in the top's layout"
 endef
 
+ifeq ($(GRADE),)
 $(eval $(call top_handoff,pme_top,pme_slice,pme_front,$(TOP_GDS_MERGED),))
 $(eval $(call top_handoff,pme_top_eco,pme_slice_eco,pme_front,$(ECO_TOP_GDS),$(TOP_GDS_MERGED)))
 
@@ -174,6 +182,10 @@ $(eval $(call top_handoff,pme_top_eco,pme_slice_eco,pme_front,$(ECO_TOP_GDS),$(T
 METAL_TOP_DB  ?= $(METAL_RESULTS)/6_final.odb
 METAL_TOP_GDS ?= $(METAL_DIR)/final.gds
 $(eval $(call top_handoff,pme_top_metal,pme_slice_eco,pme_front,$(METAL_TOP_GDS),,$(METAL_TOP_DB)))
+else
+# The grade has no ECO: its top carries the grade's own partitions
+$(eval $(call top_handoff,pme_top_$(GRADE),pme_slice_$(GRADE),pme_front_$(GRADE),$(TOP_GDS_MERGED),))
+endif
 
 # ----------------------------------------------------------------------------
 # Flat timing from the views handed off
@@ -198,7 +210,7 @@ handoff-flat-$(1): $(HANDOFF)/$(1)/manifest.txt
 	failed=0; \
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	  FLAT_DIR=$(abspath $(HANDOFF)/$(1)/flat) FLAT_CORNER=$$$$corner PME_MODE=$$$$mode \
-	  TOP_SDC=$(abspath constraints/pme_top.sdc) \
+	  TOP_SDC=$(abspath constraints/$(GRADE_DIR)pme_top.sdc) \
 	  $(handoff_router) scripts/flat_timing.tcl \
 	    > $(HANDOFF)/$(1)/flat/timing_$$$${mode}_$$$$corner.txt 2>&1 < /dev/null || failed=1; \
 	  echo "$(1) $$$$mode $$$$corner"; \
@@ -208,13 +220,36 @@ handoff-flat-$(1): $(HANDOFF)/$(1)/manifest.txt
 	test $$$$failed -eq 0
 endef
 
+ifeq ($(GRADE),)
 $(eval $(call flat_handoff,pme_top,pme_slice,pme_front))
 $(eval $(call flat_handoff,pme_top_eco,pme_slice_eco,pme_front))
 $(eval $(call flat_handoff,pme_top_metal,pme_slice_eco,pme_front))
+else
+$(eval $(call flat_handoff,pme_top_$(GRADE),pme_slice_$(GRADE),pme_front_$(GRADE)))
+endif
+
+# ----------------------------------------------------------------------------
+# Views read back by the tools that take them
+# ----------------------------------------------------------------------------
+# For each corner the router reads a configuration's abstract with its
+# netlist, whose ports must be the abstract's pins, and the timer reads the
+# corner's parasitics onto the linked netlist, the top's with each
+# partition's under its instance (flow/handoff/readback.tcl). The Liberty
+# views and the constraints are read back by the checks above.
+# $(1) configuration, $(2) level, $(3) partition instances and their
+# configurations' folders
+define handoff_readback
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) HANDOFF_CELL=$(2) HANDOFF_CORNER=$$corner HANDOFF_PARTS="$(3)" \
+	  $(handoff_router) flow/handoff/readback.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/readback_$$corner.log); \
+	  grep -E '^(abstract|netlist|parasitics|PASS) ' $(HANDOFF)/$(1)/work/readback_$$corner.log; \
+	done
+endef
 
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
+ifeq ($(GRADE),)
 HANDOFF_FROZEN := pme_slice pme_front pme_top
 HANDOFF_ECO    := pme_slice_eco pme_top_eco
 
@@ -244,3 +279,26 @@ handoff-flat:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-flat-$$configuration || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+else
+# ----------------------------------------------------------------------------
+# Entry points of the grade
+# ----------------------------------------------------------------------------
+HANDOFF_GRADE := pme_slice_$(GRADE) pme_front_$(GRADE) pme_top_$(GRADE)
+GRADE_PARTS   := $(foreach slice,0 1 2 3,u_slice$(slice) $(abspath $(HANDOFF)/pme_slice_$(GRADE))) \
+                 u_front $(abspath $(HANDOFF)/pme_front_$(GRADE))
+
+.PHONY: handoff handoff-views handoff-readback handoff-flat
+handoff: handoff-views
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-readback
+
+handoff-views: $(foreach configuration,$(HANDOFF_GRADE),$(HANDOFF)/$(configuration)/manifest.txt)
+
+handoff-readback:
+	$(call handoff_readback,pme_slice_$(GRADE),pme_slice,)
+	$(call handoff_readback,pme_front_$(GRADE),pme_front,)
+	$(call handoff_readback,pme_top_$(GRADE),pme_top,$(GRADE_PARTS))
+
+# Flat timing of the grade's top from its views
+handoff-flat: handoff-flat-pme_top_$(GRADE)
+endif
