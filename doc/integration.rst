@@ -725,54 +725,467 @@ listed in ``tools/README.rst``.
 12. Speed grade at 1.3 GHz
 ==========================
 
-The speed grade runs the engine at 769 ps for controllers whose user clock
-is 1.3 GHz. Its function, ports, register map, modes and scan ports are
-those of release 1.3 with both late changes in its RTL, and it is built
-with ``GRADE=1300`` into ``build/1300/`` (specification, section 19). It is
-not signed off yet, and its hand-off views are not built. The items below
-change for integration.
+The speed grade is not signed off in full, and its release is still to
+come. Its closure pass signed off ``pme_slice_1300`` and ``pme_front_1300``
+(SIGNOFF PASS) and left three items open, which stand in the project's
+pending list:
 
-12.1 Outlines and pins
-----------------------
+* the top's hold at FF on the particle pin register (``particle_valid``,
+  ``particle_data``), -12.5 ps on 129 ends at the top's sign-off,
+* flat hold on the same ends, -10.6 ps at FF in both modes,
+* the top's scan wire, 13.613 mm against a limit of 9.170 mm.
 
-Every outline of the grade differs from release 1.3's, so the top's die,
-every pin position and the north edge that the solver abuts all move. The
-outlines were sized at the grade's RTL freeze from the measured cell area,
-by the relation of the specification's section 14.2, and are given below.
+The grade runs the engine at 769 ps for controllers whose user clock is
+1.3 GHz. Its function, ports, register map, modes and scan ports are those
+of release 1.3 with both late changes in its RTL, and it is built with
+``GRADE=1300`` into ``build/1300/`` (Sussexite-PME specification, section
+19). It has one configuration, with no ECO and no metal change. Unless a
+table says otherwise, the figures below come from the closure pass
+(e7609b5), one ``make signoff GRADE=1300 SIGNOFF_RECORD=--record`` on a
+clean clone of commit ``e7609b5`` with an empty build folder, which ended
+with exit status 2 on the three open items (run record "1.3 GHz grade,
+closure on the frozen outlines"). Sign-off figures are read from each
+level's sign-off report of that pass, and flat figures from its flat
+timing and clock tree check. The clock arrivals at the partitions' clock
+pins were read by a timing query on the flat netlists and parasitics of
+the same pass, with the same reads and constraints as its flat timing.
+The grade's hand-off views and flat timing are not covered here.
 
-=============  ======================  ======================
-Level          Release 1.3 die, um     Grade die, um
-=============  ======================  ======================
-``pme_top``    508.080 x 254.040       512.400 x 256.200
-``pme_slice``  222.210 x 115.020       224.208 x 116.100
-``pme_front``  27.660 x 242.040        27.984 x 244.200
-=============  ======================  ======================
+12.1 Design
+-----------
 
-The pins keep their edges, layers, order and sizes. Their positions are
-given by ``flow/1300/pme_top/pin_map.csv`` and the partitions' maps beside
-it. The top's north edge, where the solver abuts, is 4.320 um longer and
-lies 2.160 um higher than in release 1.3, and the solver link pins move
-with it.
+Every outline of the grade differs from release 1.3's. The outlines were
+sized at the grade's RTL freeze from the measured cell area, by the
+relation of the specification's section 14.2. The die and core of each
+level are given below, from the sign-off reports of the closure pass
+(e7609b5).
 
-12.2 Ports
+=============  ======================  ======================  ======================
+Level          Release 1.3 die, um     Grade die, um           Grade core, um
+=============  ======================  ======================  ======================
+``pme_top``    508.080 x 254.040       512.400 x 256.200       512.352 x 255.960
+``pme_slice``  222.210 x 115.020       224.208 x 116.100       222.048 x 113.940
+``pme_front``  27.660 x 242.040        27.984 x 244.200        25.812 x 241.920
+=============  ======================  ======================  ======================
+
+The top is placed from the partitions' outlines by the rules of release
+1.3. Its die is twice as wide as it is high, the edge channels are 6 um
+wide and the channels between partitions 12 um. The front end stands in
+the west column, and the four slices in two rows and two columns east of
+it, with their pin edges turned towards the central channel. The places of
+the partitions in the closure pass's final layout of the top are given
+below, as the lower-left corner of each instance.
+
+============  ===========  ========================  ===========
+Instance      Master       Place, um                 Orientation
+============  ===========  ========================  ===========
+``u_front``   pme_front    6.000, 6.000              N
+``u_slice0``  pme_slice    45.984, 6.000             N
+``u_slice1``  pme_slice    282.168, 6.000            FN
+``u_slice2``  pme_slice    45.984, 134.100           FS
+``u_slice3``  pme_slice    282.168, 134.100          S
+============  ===========  ========================  ===========
+
+12.2 Pin map
+------------
+
+12.2.1 Top level
+~~~~~~~~~~~~~~~~
+
+The top's pins keep the edges, layers, shapes, names and order along each
+edge of release 1.3, and only their positions move with the die. The pin
+groups are listed below with their span along the edge, measured from the
+south-west corner of the die (512.400 x 256.200 um) to the pin centres,
+from ``flow/1300/pme_top/pin_map.csv``, which holds all 498 pins. The
+floorplan check of the closure pass (e7609b5) passed against that map.
+
+=====================  ======  =====  ====  =====================  ======  ==================
+Interface              Edge    Layer  Pins  Span along edge (um)   Pitch   Ports
+=====================  ======  =====  ====  =====================  ======  ==================
+Clock and reset        south   M5     2     5.916 to 6.012         0.096   ``clk``, ``rst_n``
+Register port          south   M5     75    6.108 to 45.996        0.048   ``reg_*``
+Scan                   south   M5     45    46.092 to 511.596      0.096   ``scan_*``
+Particles in           west    M4     130   7.644 to 88.812        0.576   ``particle_*``
+Forces out             west    M4     114   97.884 to 158.316      0.096   ``force_*``
+Solver link            north   M5     66    25.788 to 32.172       0.096   ``potential_*``
+Solver link            north   M5     66    35.820 to 45.228       0.096   ``density_*``
+=====================  ======  =====  ====  =====================  ======  ==================
+
+The pitch is the smallest spacing of the group. The register port has no
+pin between 8.124 and 35.628 um, and four neighbouring pairs of its pins
+(such as ``reg_addr[3]`` and ``reg_addr[1]``) stand 0.048 um apart, where
+release 1.3 kept at least 0.096 um. The clock pin lies at x = 6.012 um
+and the reset pin beside it at x = 5.916 um. The map is generated by
+``scripts/pin_map.py`` from the top's placed DEF of a grade build, and
+names that DEF in its header.
+
+12.2.2 Partitions
+~~~~~~~~~~~~~~~~~
+
+The partitions' pins keep the edges, layers, shapes and order of release
+1.3 as well. The edges below are those of the partition in its own
+orientation, from ``flow/1300/pme_slice/pin_map.csv`` and
+``flow/1300/pme_front/pin_map.csv``, against which the floorplan check of
+the closure pass (e7609b5) passed.
+
+============  =====================================  ======  =====  =======================
+Partition     Pins                                   Edge    Layer  Span along edge (um)
+============  =====================================  ======  =====  =======================
+pme_slice     every signal pin                       north   M5     6.396 to 222.828
+pme_slice     ``clk``                                north   M5     222.828 (east end)
+pme_slice     ``rst_n``                              north   M5     112.140 (middle)
+pme_front     ``particle_*``                         west    M4     2.700 to 83.196
+pme_front     ``potential_*``                        north   M5     19.740 to 25.980
+pme_front     every other signal pin                 east    M4     6.012 to 241.356
+pme_front     ``clk``                                east    M4     122.028 (middle)
+============  =====================================  ======  =====  =======================
+
+12.2.3 North edge
+~~~~~~~~~~~~~~~~~
+
+The solver abuts the top's north edge. In the grade that edge lies at
+y = 256.200 um, 2.160 um higher than in release 1.3, and it is 4.320 um
+longer. The solver link's pins keep their order and pitch. Their centres
+lie at y = 256.158 um, and they move east by 0.240 to 0.384 um, as given
+below.
+
+=====================  =====================  =====================
+Pins                   Release 1.3 span, um   Grade span, um
+=====================  =====================  =====================
+``potential_*``        25.548 to 31.884       25.788 to 32.172
+``density_*``          35.532 to 44.844       35.820 to 45.228
+=====================  =====================  =====================
+
+12.3 Port budgets
+-----------------
+
+12.3.1 Top level
+~~~~~~~~~~~~~~~~
+
+The external port delays are those of release 1.3 in picoseconds, so the
+engine's own share of each port path is 64 ps shorter. The minimum of
+every budget, the driving cell and the load are those of section 3.1. The
+budgets are given below by interface, from
+``constraints/1300/pme_top.sdc``, which ``signoff/pme_top_1300.toml``
+reads for both modes.
+
+=====================  ===========  ============  ==================================
+Interface              ``func``     ``shift``     Ports
+=====================  ===========  ============  ==================================
+Particles in           450 ps       4,000 ps      ``particle_valid``, ``_data``,
+                                                  ``_ready``
+Forces out             420 ps       4,000 ps      ``force_valid``, ``_data``,
+                                                  ``_tag``, ``_ready``
+Solver link            300 ps       4,000 ps      ``density_*``, ``potential_*``
+Register port          330 ps       4,000 ps      ``reg_*``
+Scan                   307.6 ps     4,000 ps      ``scan_en``, ``scan_in``, ``scan_out``
+Reset                  400 ps max   400 ps max    ``rst_n``
+=====================  ===========  ============  ==================================
+
+The scan ports and every port in ``shift`` get 40% of the period. The
+worst slack of each interface at the top's sign-off in ``func`` is given
+below, setup at SS and hold at FF, from the sign-off timing of the closure
+pass (e7609b5). The partitions are timed there by their Liberty views.
+
+========================  ==========  ==========  ==========================================
+Interface                 Setup, SS   Hold, FF    Worst end (setup / hold)
+========================  ==========  ==========  ==========================================
+Particles in              +6.9 ps     -12.5 ps    pin register ``held_data[113]`` /
+                                                  ``taken_q``, 129 ends under 0
+``particle_ready``        +139.8 ps   +62.5 ps    the output port
+Forces out                +74.5 ps    +60.7 ps    ``force_tag[2]`` / ``force_data[1]``
+``force_ready``           +12.1 ps    +2.2 ps     the force FIFO's count
+Solver link, inputs       +50.9 ps    +3.7 ps     ``density_ready`` / ``potential_data[50]``
+Solver link, outputs      +219.8 ps   +48.7 ps    ``density_valid`` / ``density_data[11]``
+Register port, inputs     +15.7 ps    +5.4 ps     ``u_control.read_word``, from
+                                                  ``reg_addr[0]``
+Register port, outputs    +162.4 ps   +58.8 ps    ``reg_rdata[2]`` / ``reg_rdata[16]``
+Scan, inputs              +41.3 ps    +7.4 ps     ``scan_in[16]`` / ``scan_in[20]``
+Scan, outputs             +72.8 ps    +92.4 ps    ``scan_out[20]`` / ``scan_out[1]``
+========================  ==========  ==========  ==========================================
+
+12.3.2 Partitions
+~~~~~~~~~~~~~~~~~
+
+A partition's budget is set per interface from the top's share of each
+path at 769 ps (specification, section 19.3). The budget is the top's
+share, and the partition keeps the rest of the 769 ps cycle, from which its
+setup time and the clock uncertainty are taken. The budgets hold in both
+modes and are given below, from ``constraints/1300/pme_slice.sdc``,
+``constraints/1300/pme_front.sdc`` and the partitions' sign-off
+configurations (``signoff/pme_slice_1300.toml``,
+``signoff/pme_front_1300.toml``).
+
+============  ===================================  ==========  ===========  ===========
+Partition     Ports                                Budget      Inside       Release 1.3
+============  ===================================  ==========  ===========  ===========
+pme_slice     ``bc_*``                             250 ps      519 ps       500 ps
+pme_slice     ``fw_*``                             520 ps      249 ps       500 ps
+pme_slice     ``dr_rvalid``, ``dr_rdata``          530 ps      239 ps       500 ps
+pme_slice     every other input and output         500 ps      269 ps       500 ps
+pme_slice     ``rst_n``                            270 ps      499 ps       300 ps
+pme_front     ``particle_valid``, ``_data``        450 ps      319 ps       600 ps
+pme_front     ``particle_ready``                   600 ps      169 ps       600 ps
+pme_front     ``ctl_mode``, ``ctl_start``,         480 ps      289 ps       500 ps
+              ``ctl_shift``
+pme_front     every other input and output         500 ps      269 ps       500 ps
+pme_front     ``rst_n``                            300 ps      469 ps       300 ps
+============  ===================================  ==========  ===========  ===========
+
+The slice's broadcast budget (250 / 519 ps) comes from the measured
+crossing of the register bank that the top places beside each slice's
+pins. On the routed top the fields reach the slice pins 122 to 202 ps
+after the top's mean clock arrival at SS, and the top keeps those 202 ps
+and 48 ps for placement (specification, section 19.3). The front end's
+particle inputs are driven from the top's pin register, so the top keeps an
+ordinary share of them. ``particle_ready`` drives the top's west pin and
+the pin register's clock gate, so the top keeps the 600 ps of release 1.3
+for its wire and the 450 ps outside.
+
+12.3.3 Register port
+~~~~~~~~~~~~~~~~~~~~
+
+The register port keeps 330 ps outside in both directions and no minimum
+delay. Its cycle behaviour is that of release 1.3 and of the
+Sussexite-PME interface document, section 4. ``reg_ack`` rises in the cycle after the request, a
+write takes effect at the edge that takes the request, and ``reg_rdata``
+is 0 outside the acknowledge cycle. After the grade's RTL freeze, the
+control registers' next state was formed twice from registers and write
+data alone, with the CONTROL write decode as the last select, and the read
+word and the read were registered apart and joined at ``reg_rdata``
+(commit ``8845dbd``, specification, section 19.13). The change took the
+address compare out of the next-state logic, where ``reg_addr[5]`` to
+``ctl_mode`` had missed setup by 23.3 ps at SS. ``reg_rdata`` is now the
+AND of the read word register and the read flag register, one gate after
+the registers, in place of a register at the port.
+
+The register port's worst slack in ``func`` at the top's sign-off of the
+closure pass (e7609b5) is given below.
+
+=============  ==============  =========  ==============================================
+Direction      Check           Slack      Path
+=============  ==============  =========  ==============================================
+Inputs         setup, SS       +15.7 ps   ``reg_addr[0]`` to ``u_control.read_word[4]``
+Inputs         hold, FF        +5.4 ps    ``reg_addr[0]`` to ``u_control.read_word[2]``
+Outputs        setup, SS       +162.4 ps  ``u_control.read_taken`` to ``reg_rdata[2]``
+Outputs        hold, FF        +58.8 ps   ``u_control.read_word[16]`` to ``reg_rdata[16]``
+=============  ==============  =========  ==============================================
+
+12.4 Clock
 ----------
 
-The external port delays are those of release 1.3 in picoseconds (450 ps at
-the west inputs, 420 ps at the west outputs, 300 ps at the north edge and
-330 ps at the south edge), so the engine's own share of each port path is
-64 ps shorter. The particle inputs are registered at the top's west pins in
-one register without a second entry. ``particle_ready`` is a register of the
-front end and is high for single cycles only, because the front end learns
-of a transfer one cycle later. A particle taken at the port is always
-processed, so an IDLE write in the cycle of a transfer leaves that particle
-to be counted. The register port is unchanged in cycles.
+12.4.1 Distribution
+~~~~~~~~~~~~~~~~~~~
 
-12.3 Latency and rates
+The clock enters at the south-west corner, at x = 6.012 um. The top's trunk
+follows the rules of section 4.1, north through the west channel to the
+central channel and east to the point where the corners of the four slices
+meet, with its coordinates taken from the grade's partition places. The
+front end's branch, the partitions' own trees and the SRAM clock gates are
+built as in release 1.3. The pin register of the particle inputs takes its
+clock through its own clock gate, enabled by ``particle_ready``.
+
+The arrival at each partition's clock pin is given below, late and early,
+with the clock slew at the pin, from the timing query on the flat netlists
+and parasitics of the closure pass (e7609b5), with the constraints'
+``BUFx4_ASAP7_75t_L`` driving ``clk``. The four slices lie within 0.4 ps of
+each other, and the latest is shown. The query has no TT corner, and the
+arrivals were not measured there.
+
+================  ======  ===========  ===========  ==========  ======
+Clock pin         Corner  Early        Late         Slew        Budget
+================  ======  ===========  ===========  ==========  ======
+``u_slice*/clk``  SS      177.9 ps     222.3 ps     38.2 ps     230 ps
+``u_slice*/clk``  FF      132.9 ps     167.3 ps     29.1 ps
+``u_front/clk``   SS      316.7 ps     383.4 ps     12.1 ps     230 ps
+``u_front/clk``   FF      225.3 ps     274.6 ps     7.3 ps
+================  ======  ===========  ===========  ==========  ======
+
+The budget is the trunk's share of the 600 ps insertion, as in section
+4.1. The front end's tree is shorter than the slice's, so its branch
+carries the difference, and the front end's pin is later than the trunk's
+share, as in release 1.3.
+
+12.4.2 Insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers of each level and the flat figures
+across the three levels are given below, in the form of section 4.2.
+Figures marked "alone" come from each level's sign-off report, figures
+marked "views" from the clock files that ``make views`` wrote beside each
+partition's views at a clock slew of 40 ps at the pin, and flat figures
+from the clock tree check, all of the closure pass (e7609b5). Flat timing
+has no TT corner.
+
+===============================================  ============  ================  ================  ================
+Item                                             Budget        SS                TT                FF
+===============================================  ============  ================  ================  ================
+Slice, pin to mean register, alone               320 ps        314.9 ps          248.1 ps          213.4 ps
+Slice, pin to mean register, views               320 ps        293.8 ps          235.2 ps          204.4 ps
+Front end, pin to mean register, alone           320 ps        174.3 ps          133.6 ps          112.2 ps
+Front end, pin to mean register, views           320 ps        152.6 ps          120.6 ps          103.6 ps
+Top's own registers, port to mean, alone                       505.5 ps          410.0 ps          361.9 ps
+Slices' registers, mean, latest slice, flat                    536.6 ps                            383.9 ps
+Front end's registers, mean, flat                              541.2 ps                            380.9 ps
+Top's registers, mean, flat                                    537.7 ps                            381.1 ps
+Insertion across levels, flat                    600 ps        562.1 ps                            401.1 ps
+Skew across levels, flat                         100 ps        47.2 ps                             39.2 ps
+Slice's registers, spread, flat                  50 ps         36.8 ps                             27.9 ps
+Front end's registers, spread, flat              50 ps         29.7 ps                             28.9 ps
+Slice's SRAM lead, flat                          -25 to 40 ps  5.7 to 21.1 ps                      -1.9 to 14.8 ps
+Front end's SRAM lead, flat                      -25 to 40 ps  -5.7 to 6.3 ps                      -6.3 to 6.1 ps
+Clock slew, worst pin, flat                      60 ps         58.2 ps                             48.4 ps
+Top's port registers from its mean, flat         30 ps         -11.0 ps                            +8.0 ps
+Top's mid-point mean from the die's, flat        10 ps         +0.9 ps                             -1.9 ps
+===============================================  ============  ================  ================  ================
+
+At FF the SRAM lead's budget is -25 to 28 ps. Every flat item meets its
+budget at both corners. Sign-off of each partition gives a skew of 33.4 ps
+inside the slice and 32.9 ps inside the front end, against 50 ps. At both
+corners the latest sink is a register of the front end's gradient unit
+(``u_front/u_gradient.shift_q[2]``). The earliest is an SRAM clock pin of
+slice 1 at SS (``u_slice1/g_bank[1].u_bank.u_density.u_macro/clk``) and a
+register of the top's return (``u_return.partial_tag[4]``) at FF. The worst
+clock slew lies at a register of the top's force write unit
+(``u_force_write.slice_fw_data[59]``) at both corners. The front end's
+register mean lies 4.8 ps after the slices' at SS and 2.7 ps before them at
+FF, a swing of 7.5 ps.
+
+The port registers of the top must lie within 30 ps of the mean of the
+top's registers. The closure pass has 412 of them, and they lie within the
+window at both corners, as given below by unit.
+
+======================  =========  ===================  ===================
+Unit                    Registers  From the mean, SS    From the mean, FF
+======================  =========  ===================  ===================
+Particle pin register   129        -4.3 to +6.4 ps      -0.9 to +3.6 ps
+Force FIFO              137        -11.0 to +7.2 ps     -7.5 to +8.0 ps
+Density FIFO            84         -9.6 to +2.4 ps      -6.4 to -0.3 ps
+Register port control   62         -7.5 to +7.9 ps      -1.4 to +5.8 ps
+======================  =========  ===================  ===================
+
+The last row of the first table compares the mean of the mid-points of
+early and late arrival over the top's registers (493.9 ps at SS, 349.8 ps
+at FF) with that over every sink of the die (492.9 ps and 351.6 ps). The
+top's spare flops have no clock and are left out of every figure.
+
+12.5 Reset
+----------
+
+The reset is that of release 1.3 (section 5). The synchronizer, the
+register stage of the top, its copies beside each partition's ``rst_n``
+pin, the requirements on ``rst_n`` and its 400 ps bound at the top are
+unchanged. The particle pin register's taken flag is reset with the top's
+other registers, and its data register has no reset. The slice's reset
+budget is 270 ps in place of 300 ps (section 12.3.2).
+
+12.6 Power and supply drop
+--------------------------
+
+The static drop limit of 2.5% is shared as 1.5% in the top and 1.0% in each
+partition, as in release 1.3. The top takes its supply over 47 M9 pin
+shapes of each net, the slice over 52 M5 pin shapes of each net and the
+front end over six M5 pin shapes of each net. The SRAMs of the grade's IR
+analysis are estimated at 1.63 mW per ``fakeram_256x64`` and 2.71 mW per
+``fakeram_256x128`` (specification, section 19.8). Power is that of the
+testbench's workload run at TT with ``clk`` at 0.77 ns, and the drop is
+static with ideal supplies at the pins. The power and drop of each level
+are given below, from the closure pass (e7609b5).
+
+=========================  ==========  ==========  =====  ================  ============================
+Level                      Power       SRAMs       Limit  Drop VDD / VSS    Run
+=========================  ==========  ==========  =====  ================  ============================
+``pme_slice_1300``, each   24.72 mW    20.26 mW    1.0%   0.24% / 0.27%     slice sign-off
+``pme_front_1300``         12.50 mW    9.98 mW     1.0%   0.34% / 0.38%     front end sign-off
+``pme_top_1300``, own      4.25 mW                 1.5%   0.82% / 0.93%     top sign-off
+Whole block                115.62 mW               2.5%   1.16% / 1.32%     top sign-off, targets check
+=========================  ==========  ==========  =====  ================  ============================
+
+The top's sign-off counts each partition at the power of its own sign-off,
+so the top's own power is its total less the partitions' (111.37 mW). The
+whole block's drop is the top's drop added to the worse partition's, the
+front end's on both nets. The top's worst drop on both nets lies over the
+front end, at ``u_front``.
+
+12.7 Layers and spare cells
+---------------------------
+
+The routing, clock, pin and supply layers of every level are those of
+section 7. Inside those layers the grade's global routes keep smaller
+reserves (5% on M2 to M5 in the partitions, and 5% in place of 15% on M4
+in the top), and the
+top's signal nets that run between the two columns of slices are routed on
+M6 and M7, above the slices.
+
+Every level carries spare clusters of the base sets of section 8.1,
+planned again on the grade's floorplans (``flow/1300/LEVEL/spares.csv``).
+No spare is used, since the grade has no metal configuration, and every
+spare is tied and fixed as in section 8.2. The clusters of the closure
+pass's final layouts (e7609b5) are given below, from the spare check's
+command run on those layouts, against a reach of 50 um.
+
+=============  ==========  ===========  ========  ========
+Level          Clusters    Spare cells  Reach     Used
+=============  ==========  ===========  ========  ========
+``pme_slice``  16          432          31.3 um   none
+``pme_front``  7           126          47.1 um   none
+``pme_top``    26 + 6      354          46.6 um   none
+=============  ==========  ===========  ========  ========
+
+The whole design holds 4 x 432 + 126 + 354 = 2,208 spare cells, as in
+release 1.3.
+
+12.8 Latency and rates
 ----------------------
 
-The gather latency is 24 cycles at the kept 2 lanes (21 in release 1.3):
-one cycle at the particle pins, one for the broadcast bank beside each
-slice and one for the slice's particle stage. The rates are unchanged
-(deposit one particle per 4 cycles, gather one per 6 cycles at 2 lanes,
-density one beat per cycle, potential one beat per 2 cycles), as the
-workload run measures them.
+The gather path takes three more register stages than in release 1.3: one
+at the particle pins, one for the broadcast bank beside each slice and one
+for the slice's particle stage (specification, section 19.4). The rates are
+unchanged. The figures below come from the workload run of the top's
+sign-off, against the goals of the grade's limits, in the closure pass
+(e7609b5) for the grade, and from the recorded sign-off figures of
+release 1.3 in ``runs/signoff.csv`` for 1.3.
+
+=====================================  ==========  ===========  ===========
+Figure                                 Goal        Release 1.3  Grade
+=====================================  ==========  ===========  ===========
+Gather latency                         25 cycles   21 cycles    24 cycles
+Deposit, cycles per particle           4.0         4.0          4.0
+Gather, cycles per particle, 2 lanes               6.0          6.0
+Gather lane cycles per particle        12          12           12
+Density, cycles per beat               1.0         1.0          1.0
+Potential, cycles per beat             2.0         2.0          2.0
+=====================================  ==========  ===========  ===========
+
+12.9 Changes at the ports
+-------------------------
+
+The ports, their directions and widths, the register map and the modes are
+those of release 1.3. The changes that bear on integration, found by
+comparing the grade's RTL and constraints with release 1.3's, are listed
+below.
+
+=============================  ==========================================  ==========================================
+Item                           Release 1.3                                 Grade
+=============================  ==========================================  ==========================================
+Period in ``func``             833 ps                                      769 ps, with the same port delays in ps
+Particle inputs                into the front end's input flops, loaded    into one register at the top's west pins
+                               in cycles with ``particle_ready`` high      without a second entry, loaded in cycles
+                                                                           with ``particle_ready`` high, and taken by
+                                                                           the front end in the next cycle
+``particle_ready``             register of the front end, high for         unchanged at the port, with the transfer
+                               single cycles, with the transfer read       read one cycle later from the top's pin
+                               one cycle later from the front end's        register
+                               registered valid
+Gather latency                 21 cycles                                   24 cycles
+``reg_rdata``                  a register                                  AND of the read word and read flag
+                                                                           registers, cycles unchanged
+``force_ready``,               read by the output FIFOs' pop logic         read by shallower logic, the pop
+``density_ready``                                                          registered inside, handshake unchanged
+Event counters                 wrap, saturate in the metal configuration   saturate in the RTL
+Density accumulation           saturates in the ECO configuration          saturates in the RTL
+Pin positions                  ``flow/pme_top/pin_map.csv``                ``flow/1300/pme_top/pin_map.csv``, the
+                                                                           same edges, layers, shapes and order
+Die                            508.080 x 254.040 um                        512.400 x 256.200 um
+Configurations                 frozen, ECO and metal                       one
+=============================  ==========================================  ==========================================
