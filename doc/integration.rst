@@ -982,8 +982,10 @@ follows the rules of section 4.1, north through the west channel to the
 central channel and east to the point where the corners of the four slices
 meet, with its coordinates taken from the grade's partition places. The
 front end's branch, the partitions' own trees and the SRAM clock gates are
-built as in release 1.3. The pin register of the particle inputs takes its
-clock through its own clock gate, enabled by ``particle_ready``.
+built as in release 1.3. After the tree is built, the top's port registers
+are brought nearer the mean of the top's registers and timing is repaired
+again. The pin register of the particle inputs takes its clock through its
+own clock gate, enabled by ``particle_ready``.
 
 The arrival at each partition's clock pin is given below, late and early,
 with the clock slew at the pin, from the timing query on the flat netlists
