@@ -54,7 +54,7 @@ help:
 	@echo "make handoff       hand-off views of the frozen and ECO configurations"
 	@echo "make GRADE=1300 handoff  hand-off views of the grade, read back; handoff-flat its flat timing from them"
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
-	@echo "make overview      layout picture of the top with its partitions"
+	@echo "make overview      layout picture of the top with its partitions (GRADE=1300 for the grade's)"
 	@echo "make GRADE=1300 TARGET  any synthesis, layout or floorplan target for the 1.3 GHz grade"
 	@echo "make GRADE=1300 signoff  the 1.3 GHz grade's levels from a clean build through sign-off"
 
@@ -71,7 +71,8 @@ buffer-counts:
 	python3 scripts/buffer_counts.py
 
 overview:
-	python3 scripts/overview_image.py doc/images/pme_top_overview.png
+	python3 scripts/overview_image.py $(IMAGE_DIR)/pme_top_overview.png --top $(BUILD)/pme_top/final.def \
+	  --slice $(BUILD)/pme_slice/final.def --front $(BUILD)/pme_front/final.def
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -450,6 +450,10 @@ who was given only the requirements and the specification. Rows SG-6 to
 SG-9 come from that second reading. The fixes given for them are those that
 section 19 of the specification now carries. Row SG-10 comes from the
 grade's extra bench and its checker of the quiet window (section 6.1).
+Rows SG-11 to SG-17 are findings of the grade's layout closure and of its
+release run, each read from the failing paths, the layout or the reports
+of a run (run records "1.3 GHz grade, closure on the frozen outlines" and
+"Release 2.0").
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +622,81 @@ grade's extra bench and its checker of the quiet window (section 6.1).
      - ``make grade-quiet-window`` (the checker silent in every run) and
        ``make grade-quiet-window-short`` (the checker fires with a window
        of 1 cycle)
+   * - SG-11
+     - The placer pulled the broadcast banks of slices 1 and 3 to the x
+       select in the west of the central channel (``xhi_q`` of slice 1 at
+       x = 147 um, its pin at x = 484 um), so the field reached the slice
+       pins up to 579 ps after the top's mean clock at SS, and the slice
+       share of the broadcast could not be met.
+     - serious
+     - Each bank's registers and their gates are moved onto the channel
+       side of their slice's pins after global placement. The broadcast
+       budget is split again from the measured crossing, 250 ps for the top
+       and 519 ps for the slice (specification, section 19.3).
+     - the slice's sign-off timing of the ``bc_*`` inputs and flat timing
+       across the boundary in the release run
+   * - SG-12
+     - The register port's next-state path ran 11 gates from ``reg_addr``
+       through the compare into the next-state logic (-23.3 ps at the
+       frozen outlines), and its control block already sat at the register
+       pins, so no placement could shorten it.
+     - serious
+     - RTL change after the freeze (``8845dbd``): the next state is formed
+       from the kept value and the write data with the decode as the last
+       select, and the read word and the read are registered apart.
+     - the locked bench's regport run, the grade bench, four-state, reset
+       starts and sign-off equivalence, and the top's sign-off timing of
+       ``reg_*``
+   * - SG-13
+     - The force FIFO's 1,017 entry registers were spread over 207 x 58 um
+       on 84 clock leaves, which set the latest register of the top and
+       put the top's mean 11.5 ps after the die's at SS.
+     - minor
+     - The whole FIFO is placed in one region of the west channel at the
+       force pins, sized from its cells and clear of the central channel's
+       mouth.
+     - the clock tree check (insertion, top's mean against the die's) of
+       the release run
+   * - SG-14
+     - The particle inputs have 450 ps outside and no minimum delay, so
+       their hold at FF rests on buffers paid for by setup at SS. The
+       repair after routing padded with RVT buffers, whose delay grows 1.86
+       to 1.90 times from FF to SS, and left the pin register 12.5 ps short
+       of hold at FF with no setup left at SS (closure pass). Three
+       attempts on the clock and the repair's reading had failed.
+     - serious
+     - The grade top's repair after routing pads with SLVT buffers alone,
+       whose delay grows 1.60 to 1.67 times. On the closure's layout the pin
+       register then met hold at FF by 5.0 ps flat with setup +8.8 ps at SS.
+     - the top's sign-off timing and flat timing of ``particle_*`` in the
+       release run
+   * - SG-15
+     - Every hold repair padded with chains of BUFx2 and BUFx4, because the
+       list of cells not to use bars every xp cell, and the chains
+       overshot (a median 33 ps of slack at the density SRAMs' write data
+       against a margin of 8 ps). Hold buffers stood at 8,789 against
+       7,000.
+     - serious
+     - The hold repairs at the tree take the HB delay cells, and the top's
+       margins are 8 ps at the tree and 6 ps after routing.
+     - the targets check's hold buffer count in the release run
+   * - SG-16
+     - The slice's global route kept 4 tracks of overflow on M2 and M4 in
+       the rows above the force SRAMs, and the top 1 track at an M5 strap
+       column of the central channel.
+     - minor
+     - The rows above the slice's force SRAMs are held to 60% in global
+       placement. The top routes the nets between the slice columns on M6
+       and M7 and keeps no reserve on M2 and M4 in the central channel.
+     - ``make grt-overflow-check`` in the release run
+   * - SG-17
+     - The top's scan wire is 13.6 mm against 9.17 mm. The links that leave
+       a clock leaf carry most of it, and neither three chain orders, a
+       trial of lock-up latches nor the force FIFO in one region brought
+       it within the limit.
+     - minor
+     - None. It stands in the pending list with its best figure and cause.
+     - ``make scan-wire`` in the release run
 
 The reading also noted the minor points below, which section 19 of the
 specification takes into account.
