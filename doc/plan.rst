@@ -1747,3 +1747,13 @@ repairs at the tree and padded by the repair after routing, which reads the
 port delays as sign-off does, each corner against its own mean register.
 The hold repairs at the tree of every level may take the HB delay cells in
 place of chains of BUFx2 and BUFx4.
+
+The particle inputs have 450 ps of the cycle outside and no minimum delay,
+so their hold at FF is met by buffers whose delay setup at SS must pay for.
+The window between the two is narrow: in the closure pass the pin register
+kept 5 to 25 ps of setup at SS and missed hold at FF by up to 12.5 ps. The
+repair after routing of the grade's top therefore pads with SLVT buffers
+alone, whose delay is 1.60 to 1.67 times larger at SS than at FF, against
+1.86 to 1.90 for the RVT buffers that it took before (Liberty tables at
+10 ps input slew and 10 fF). The SLVT cells count towards the limit of 28%
+of every level, and the top stays well under it.

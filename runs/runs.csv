@@ -195,3 +195,13 @@ grade-closure,e7609b5,pme_slice,signoff,11.1,,7.0,0,0,4807.7,31480
 grade-closure,e7609b5,pme_front,signoff,48.2,,12.1,0,0,1248.0,8553
 grade-closure,e7609b5,pme_top,signoff,6.6,,-12.5,0,0,2433.8,14039
 grade-closure,e7609b5,flat,flat timing,5.4,,-10.6,,,,
+grade-hold-slvt,6b9bbc7,flat,flat timing,8.8,0,5.0,,,,
+release-2.0,7fe99a2,pme_slice,signoff,21.1,0,4.9,,0,4632.8,31110
+release-2.0,7fe99a2,pme_front,signoff,41.9,0,6.1,,0,1218.2,8295
+release-2.0,7fe99a2,pme_top,signoff,26.0,0,3.3,0,0,2073.9,12417
+release-2.0,7fe99a2,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
+release-2.0,7fe99a2,pme_top,metal signoff,26.0,0,3.3,0,0,2073.9,12417
+release-2.0,7fe99a2,pme_slice_1300,signoff,11.1,0,7.0,0,0,4807.7,31480
+release-2.0,7fe99a2,pme_front_1300,signoff,48.2,0,12.1,0,0,1248.0,8553
+release-2.0,7fe99a2,pme_top_1300,signoff,7.5,0,2.0,0,0,2467.3,14336
+release-2.0,7fe99a2,flat_1300,flat timing,8.8,0,5.0,,,,

@@ -115,20 +115,20 @@ pme_top_1300,bench_gather_cycles_per_particle,6
 pme_top_1300,bench_gather_latency_cycles,24
 pme_top_1300,bench_potential_cycles_per_beat,2
 pme_top_1300,bench_weighting_lanes,2
-pme_top_1300,cell_area_um2,2433.84
+pme_top_1300,cell_area_um2,2467.29
 pme_top_1300,core_area_um2,131142
 pme_top_1300,die_area_um2,131277
 pme_top_1300,excepted_endpoints,12
 pme_top_1300,exceptions,4
 pme_top_1300,gather_lane_cycles,12
-pme_top_1300,hold_slack_ns,-0.012507
+pme_top_1300,hold_slack_ns,0.001967
 pme_top_1300,max_delays_ns,0.4
 pme_top_1300,period_ns,0.769
-pme_top_1300,power_mw,115.62
-pme_top_1300,setup_slack_ns,0.006556
+pme_top_1300,power_mw,115.663
+pme_top_1300,setup_slack_ns,0.007499
 pme_top_1300,synth_cells,8692
 pme_top_1300,timed_endpoints,20038
-pme_top_1300,wire_length_um,406872
+pme_top_1300,wire_length_um,407339
 pme_top_eco,bench_density_cycles_per_beat,1
 pme_top_eco,bench_deposit_cycles_per_particle,4
 pme_top_eco,bench_gather_cycles_per_particle,6
