@@ -1757,3 +1757,36 @@ alone, whose delay is 1.60 to 1.67 times larger at SS than at FF, against
 1.86 to 1.90 for the RVT buffers that it took before (Liberty tables at
 10 ps input slew and 10 fF). The SLVT cells count towards the limit of 28%
 of every level, and the top stays well under it.
+
+19.14 Release 2.0
+-----------------
+
+Release 2.0 is the grade at commit ``7fe99a2``, signed off beside release
+1.3 by one release run from a clean clone (run record "Release 2.0"). The
+figures of that run are given below, setup at SS and hold at FF in
+``func``, with the grade's limits.
+
+=================================  ==================  ==================
+Figure                             Limit               Release 2.0
+=================================  ==================  ==================
+``pme_slice_1300`` sign-off        SIGNOFF PASS        PASS, +11.1 / +7.0 ps
+``pme_front_1300`` sign-off        SIGNOFF PASS        PASS, +48.2 / +12.1 ps
+``pme_top_1300`` sign-off          SIGNOFF PASS        PASS, +7.5 / +2.0 ps
+Flat timing, func                  0 ps or more        +8.8 / +5.0 ps
+Flat timing, shift                 0 ps or more        +247.9 / +5.0 ps
+Insertion, SS / FF                 600 ps              562.0 / 401.0 ps
+Skew, SS / FF                      100 ps              47.1 / 39.3 ps
+Clock slew, SS / FF                60 ps               58.2 / 48.4 ps
+Port registers from the mean       30 ps               10.8 ps
+Top's mean from the die's, SS      10 ps               +0.7 ps
+IR of the levels, VDD / VSS        2.5%                1.16% / 1.32%
+Cells without spares               147,284             146,601
+Hold buffers                       7,000               5,856
+Global-route overflow              0 tracks            0 at every level
+Gather latency                     25 cycles           24 cycles
+Top's scan wire                    9.170 mm            13.613 mm
+=================================  ==================  ==================
+
+Every figure meets its limit except the top's scan wire, which stays in the
+pending list, so the grade is not signed off in full. Release 1.3 was
+rebuilt by the same run to its own final DEFs and figures.
