@@ -228,3 +228,7 @@ spares, and the targets check holds it to 147,284.
   mean at SS, so it was not kept).
 - The top's scan wire, 13.613 mm against 9.170 mm.
 - The three mutant survivors of ``runs/grade_mutants.rst``.
+
+The first two items were closed after this pass by padding the top's hold
+after routing with SLVT buffers alone (run record "Release 2.0", section
+3). The top's scan wire and the mutant survivors stay open.
