@@ -725,31 +725,32 @@ listed in ``tools/README.rst``.
 12. Speed grade at 1.3 GHz
 ==========================
 
-The speed grade is not signed off in full, and its release is still to
-come. Its closure pass signed off ``pme_slice_1300`` and ``pme_front_1300``
-(SIGNOFF PASS) and left three items open, which stand in the project's
-pending list:
-
-* the top's hold at FF on the particle pin register (``particle_valid``,
-  ``particle_data``), -12.5 ps on 129 ends at the top's sign-off,
-* flat hold on the same ends, -10.6 ps at FF in both modes,
-* the top's scan wire, 13.613 mm against a limit of 9.170 mm.
+Release 2.0 is commit ``7fe99a2``. In its release run the sign-off command
+signed off all three grade configurations (``pme_slice_1300``,
+``pme_front_1300`` and ``pme_top_1300``, SIGNOFF PASS), and flat timing
+across the levels passed in both modes at SS and FF. One item stays open in
+the project's pending list, the top's scan wire, which is 13.613 mm against
+a limit of 9.170 mm, so the grade is not signed off in full.
 
 The grade runs the engine at 769 ps for controllers whose user clock is
 1.3 GHz. Its function, ports, register map, modes and scan ports are those
 of release 1.3 with both late changes in its RTL, and it is built with
 ``GRADE=1300`` into ``build/1300/`` (Sussexite-PME specification, section
 19). It has one configuration, with no ECO and no metal change. Unless a
-table says otherwise, the figures below come from the closure pass
-(e7609b5), one ``make signoff GRADE=1300 SIGNOFF_RECORD=--record`` on a
-clean clone of commit ``e7609b5`` with an empty build folder, which ended
-with exit status 2 on the three open items (run record "1.3 GHz grade,
-closure on the frozen outlines"). Sign-off figures are read from each
-level's sign-off report of that pass, and flat figures from its flat
-timing and clock tree check. The clock arrivals at the partitions' clock
-pins were read by a timing query on the flat netlists and parasitics of
-the same pass, with the same reads and constraints as its flat timing.
-The grade's hand-off views and flat timing are not covered here.
+table says otherwise, the figures below come from the release 2.0 run
+(7fe99a2). On a clean clone of commit ``7fe99a2`` with an empty build
+folder it ran ``make signoff SIGNOFF_RECORD=--record`` and then ``make
+signoff GRADE=1300 SIGNOFF_RECORD=--record``, which ended with exit status
+2 on the top's scan wire alone, and then ``make handoff GRADE=1300`` and
+``make handoff-flat GRADE=1300``, which passed (run record "Release 2.0").
+Sign-off figures are read from each level's sign-off report of that run,
+flat figures from its flat timing and clock tree check, and the hand-off
+figures from the output of its hand-off targets. The clock arrivals at the
+partitions' clock pins were read by a timing query on the flat netlists and
+parasitics of the same run, with the same reads and constraints as its flat
+timing. The final layouts of the slice and the front end are byte for byte
+those of the grade's closure pass (e7609b5). The top's differs in the hold
+buffers of its repair after routing.
 
 12.1 Design
 -----------
@@ -757,8 +758,8 @@ The grade's hand-off views and flat timing are not covered here.
 Every outline of the grade differs from release 1.3's. The outlines were
 sized at the grade's RTL freeze from the measured cell area, by the
 relation of the specification's section 14.2. The die and core of each
-level are given below, from the sign-off reports of the closure pass
-(e7609b5).
+level are given below, from the sign-off reports of the release 2.0 run
+(7fe99a2).
 
 =============  ======================  ======================  ======================
 Level          Release 1.3 die, um     Grade die, um           Grade core, um
@@ -773,8 +774,8 @@ The top is placed from the partitions' outlines by the rules of release
 wide and the channels between partitions 12 um. The front end stands in
 the west column, and the four slices in two rows and two columns east of
 it, with their pin edges turned towards the central channel. The places of
-the partitions in the closure pass's final layout of the top are given
-below, as the lower-left corner of each instance.
+the partitions in the final layout of the top of the release 2.0 run (7fe99a2)
+are given below, as the lower-left corner of each instance.
 
 ============  ===========  ========================  ===========
 Instance      Master       Place, um                 Orientation
@@ -797,7 +798,7 @@ edge of release 1.3, and only their positions move with the die. The pin
 groups are listed below with their span along the edge, measured from the
 south-west corner of the die (512.400 x 256.200 um) to the pin centres,
 from ``flow/1300/pme_top/pin_map.csv``, which holds all 498 pins. The
-floorplan check of the closure pass (e7609b5) passed against that map.
+floorplan check of the release 2.0 run (7fe99a2) passed against that map.
 
 =====================  ======  =====  ====  =====================  ======  ==================
 Interface              Edge    Layer  Pins  Span along edge (um)   Pitch   Ports
@@ -826,7 +827,7 @@ The partitions' pins keep the edges, layers, shapes and order of release
 1.3 as well. The edges below are those of the partition in its own
 orientation, from ``flow/1300/pme_slice/pin_map.csv`` and
 ``flow/1300/pme_front/pin_map.csv``, against which the floorplan check of
-the closure pass (e7609b5) passed.
+the release 2.0 run (7fe99a2) passed.
 
 ============  =====================================  ======  =====  =======================
 Partition     Pins                                   Edge    Layer  Span along edge (um)
@@ -884,25 +885,30 @@ Reset                  400 ps max   400 ps max    ``rst_n``
 
 The scan ports and every port in ``shift`` get 40% of the period. The
 worst slack of each interface at the top's sign-off in ``func`` is given
-below, setup at SS and hold at FF, from the sign-off timing of the closure
-pass (e7609b5). The partitions are timed there by their Liberty views.
+below, setup at SS and hold at FF, from the sign-off timing of the release
+2.0 run (7fe99a2). The partitions are timed there by their Liberty views.
 
 ========================  ==========  ==========  ==========================================
 Interface                 Setup, SS   Hold, FF    Worst end (setup / hold)
 ========================  ==========  ==========  ==========================================
-Particles in              +6.9 ps     -12.5 ps    pin register ``held_data[113]`` /
-                                                  ``taken_q``, 129 ends under 0
-``particle_ready``        +139.8 ps   +62.5 ps    the output port
-Forces out                +74.5 ps    +60.7 ps    ``force_tag[2]`` / ``force_data[1]``
-``force_ready``           +12.1 ps    +2.2 ps     the force FIFO's count
-Solver link, inputs       +50.9 ps    +3.7 ps     ``density_ready`` / ``potential_data[50]``
-Solver link, outputs      +219.8 ps   +48.7 ps    ``density_valid`` / ``density_data[11]``
-Register port, inputs     +15.7 ps    +5.4 ps     ``u_control.read_word``, from
-                                                  ``reg_addr[0]``
-Register port, outputs    +162.4 ps   +58.8 ps    ``reg_rdata[2]`` / ``reg_rdata[16]``
-Scan, inputs              +41.3 ps    +7.4 ps     ``scan_in[16]`` / ``scan_in[20]``
-Scan, outputs             +72.8 ps    +92.4 ps    ``scan_out[20]`` / ``scan_out[1]``
+Particles in              +7.5 ps     +2.0 ps     pin register ``held_data[61]`` /
+                                                  ``held_data[91]``
+``particle_ready``        +142.8 ps   +64.2 ps    the output port
+Forces out                +81.3 ps    +62.4 ps    ``force_tag[15]`` / ``force_data[1]``
+``force_ready``           +15.1 ps    +2.2 ps     the force FIFO's ``write_select[2]`` /
+                                                  ``count[2]``
+Solver link, inputs       +47.9 ps    +2.0 ps     ``density_ready`` / ``potential_data[35]``
+Solver link, outputs      +223.0 ps   +50.3 ps    ``density_valid`` / ``density_data[11]``
+Register port, inputs     +21.5 ps    +4.4 ps     ``u_control.read_word``, from
+                                                  ``reg_addr[2]`` / ``reg_addr[0]``
+Register port, outputs    +165.4 ps   +60.4 ps    ``reg_rdata[2]`` / ``reg_rdata[16]``
+Scan, inputs              +38.3 ps    +4.2 ps     ``scan_in[16]`` / ``scan_in[20]``
+Scan, outputs             +75.4 ps    +94.1 ps    ``scan_out[20]`` / ``scan_out[1]``
 ========================  ==========  ==========  ==========================================
+
+The top's worst setup at SS is the pin register's, on ``particle_data[61]``.
+Its worst hold at FF is on ``potential_data[35]`` into the front end
+(+1.97 ps), just ahead of the pin register's ``held_data[91]`` (+2.03 ps).
 
 12.3.2 Partitions
 ~~~~~~~~~~~~~~~~~
@@ -960,15 +966,15 @@ AND of the read word register and the read flag register, one gate after
 the registers, in place of a register at the port.
 
 The register port's worst slack in ``func`` at the top's sign-off of the
-closure pass (e7609b5) is given below.
+release 2.0 run (7fe99a2) is given below.
 
 =============  ==============  =========  ==============================================
 Direction      Check           Slack      Path
 =============  ==============  =========  ==============================================
-Inputs         setup, SS       +15.7 ps   ``reg_addr[0]`` to ``u_control.read_word[4]``
-Inputs         hold, FF        +5.4 ps    ``reg_addr[0]`` to ``u_control.read_word[2]``
-Outputs        setup, SS       +162.4 ps  ``u_control.read_taken`` to ``reg_rdata[2]``
-Outputs        hold, FF        +58.8 ps   ``u_control.read_word[16]`` to ``reg_rdata[16]``
+Inputs         setup, SS       +21.5 ps   ``reg_addr[2]`` to ``u_control.read_word[1]``
+Inputs         hold, FF        +4.4 ps    ``reg_addr[0]`` to ``u_control.read_word[16]``
+Outputs        setup, SS       +165.4 ps  ``u_control.read_taken`` to ``reg_rdata[2]``
+Outputs        hold, FF        +60.4 ps   ``u_control.read_word[16]`` to ``reg_rdata[16]``
 =============  ==============  =========  ==============================================
 
 12.4 Clock
@@ -989,18 +995,18 @@ own clock gate, enabled by ``particle_ready``.
 
 The arrival at each partition's clock pin is given below, late and early,
 with the clock slew at the pin, from the timing query on the flat netlists
-and parasitics of the closure pass (e7609b5), with the constraints'
-``BUFx4_ASAP7_75t_L`` driving ``clk``. The four slices lie within 0.4 ps of
+and parasitics of the release 2.0 run (7fe99a2), with the constraints'
+``BUFx4_ASAP7_75t_L`` driving ``clk``. The four slices lie within 0.5 ps of
 each other, and the latest is shown. The query has no TT corner, and the
 arrivals were not measured there.
 
 ================  ======  ===========  ===========  ==========  ======
 Clock pin         Corner  Early        Late         Slew        Budget
 ================  ======  ===========  ===========  ==========  ======
-``u_slice*/clk``  SS      177.9 ps     222.3 ps     38.2 ps     230 ps
-``u_slice*/clk``  FF      132.9 ps     167.3 ps     29.1 ps
-``u_front/clk``   SS      316.7 ps     383.4 ps     12.1 ps     230 ps
-``u_front/clk``   FF      225.3 ps     274.6 ps     7.3 ps
+``u_slice*/clk``  SS      177.9 ps     222.3 ps     38.3 ps     230 ps
+``u_slice*/clk``  FF      132.9 ps     167.3 ps     29.2 ps
+``u_front/clk``   SS      316.6 ps     383.3 ps     12.1 ps     230 ps
+``u_front/clk``   FF      225.3 ps     274.5 ps     7.3 ps
 ================  ======  ===========  ===========  ==========  ======
 
 The budget is the trunk's share of the 600 ps insertion, as in section
@@ -1016,7 +1022,7 @@ across the three levels are given below, in the form of section 4.2.
 Figures marked "alone" come from each level's sign-off report, figures
 marked "views" from the clock files that ``make views`` wrote beside each
 partition's views at a clock slew of 40 ps at the pin, and flat figures
-from the clock tree check, all of the closure pass (e7609b5). Flat timing
+from the clock tree check, all of the release 2.0 run (7fe99a2). Flat timing
 has no TT corner.
 
 ===============================================  ============  ================  ================  ================
@@ -1026,19 +1032,19 @@ Slice, pin to mean register, alone               320 ps        314.9 ps         
 Slice, pin to mean register, views               320 ps        293.8 ps          235.2 ps          204.4 ps
 Front end, pin to mean register, alone           320 ps        174.3 ps          133.6 ps          112.2 ps
 Front end, pin to mean register, views           320 ps        152.6 ps          120.6 ps          103.6 ps
-Top's own registers, port to mean, alone                       505.5 ps          410.0 ps          361.9 ps
+Top's own registers, port to mean, alone                       505.3 ps          409.8 ps          361.8 ps
 Slices' registers, mean, latest slice, flat                    536.6 ps                            383.9 ps
-Front end's registers, mean, flat                              541.2 ps                            380.9 ps
-Top's registers, mean, flat                                    537.7 ps                            381.1 ps
-Insertion across levels, flat                    600 ps        562.1 ps                            401.1 ps
-Skew across levels, flat                         100 ps        47.2 ps                             39.2 ps
+Front end's registers, mean, flat                              541.1 ps                            380.9 ps
+Top's registers, mean, flat                                    537.5 ps                            381.0 ps
+Insertion across levels, flat                    600 ps        562.0 ps                            401.0 ps
+Skew across levels, flat                         100 ps        47.1 ps                             39.3 ps
 Slice's registers, spread, flat                  50 ps         36.8 ps                             27.9 ps
 Front end's registers, spread, flat              50 ps         29.7 ps                             28.9 ps
-Slice's SRAM lead, flat                          -25 to 40 ps  5.7 to 21.1 ps                      -1.9 to 14.8 ps
+Slice's SRAM lead, flat                          -25 to 40 ps  5.7 to 21.2 ps                      -1.9 to 14.8 ps
 Front end's SRAM lead, flat                      -25 to 40 ps  -5.7 to 6.3 ps                      -6.3 to 6.1 ps
 Clock slew, worst pin, flat                      60 ps         58.2 ps                             48.4 ps
-Top's port registers from its mean, flat         30 ps         -11.0 ps                            +8.0 ps
-Top's mid-point mean from the die's, flat        10 ps         +0.9 ps                             -1.9 ps
+Top's port registers from its mean, flat         30 ps         -10.8 ps                            +8.1 ps
+Top's mid-point mean from the die's, flat        10 ps         +0.7 ps                             -2.0 ps
 ===============================================  ============  ================  ================  ================
 
 At FF the SRAM lead's budget is -25 to 28 ps. Every flat item meets its
@@ -1050,24 +1056,24 @@ slice 1 at SS (``u_slice1/g_bank[1].u_bank.u_density.u_macro/clk``) and a
 register of the top's return (``u_return.partial_tag[4]``) at FF. The worst
 clock slew lies at a register of the top's force write unit
 (``u_force_write.slice_fw_data[59]``) at both corners. The front end's
-register mean lies 4.8 ps after the slices' at SS and 2.7 ps before them at
+register mean lies 4.7 ps after the slices' at SS and 2.7 ps before them at
 FF, a swing of 7.5 ps.
 
 The port registers of the top must lie within 30 ps of the mean of the
-top's registers. The closure pass has 412 of them, and they lie within the
-window at both corners, as given below by unit.
+top's registers. The release 2.0 run has 412 of them, and they lie within
+the window at both corners, as given below by unit.
 
 ======================  =========  ===================  ===================
 Unit                    Registers  From the mean, SS    From the mean, FF
 ======================  =========  ===================  ===================
-Particle pin register   129        -4.3 to +6.4 ps      -0.9 to +3.6 ps
-Force FIFO              137        -11.0 to +7.2 ps     -7.5 to +8.0 ps
-Density FIFO            84         -9.6 to +2.4 ps      -6.4 to -0.3 ps
-Register port control   62         -7.5 to +7.9 ps      -1.4 to +5.8 ps
+Particle pin register   129        -4.0 to +6.6 ps      -0.7 to +3.7 ps
+Force FIFO              137        -10.8 to +7.3 ps     -7.4 to +8.1 ps
+Density FIFO            84         -9.4 to +2.6 ps      -6.3 to -0.2 ps
+Register port control   62         -7.3 to +8.1 ps      -1.2 to +5.9 ps
 ======================  =========  ===================  ===================
 
 The last row of the first table compares the mean of the mid-points of
-early and late arrival over the top's registers (493.9 ps at SS, 349.8 ps
+early and late arrival over the top's registers (493.6 ps at SS, 349.6 ps
 at FF) with that over every sink of the die (492.9 ps and 351.6 ps). The
 top's spare flops have no clock and are left out of every figure.
 
@@ -1092,15 +1098,15 @@ analysis are estimated at 1.63 mW per ``fakeram_256x64`` and 2.71 mW per
 ``fakeram_256x128`` (specification, section 19.8). Power is that of the
 testbench's workload run at TT with ``clk`` at 0.77 ns, and the drop is
 static with ideal supplies at the pins. The power and drop of each level
-are given below, from the closure pass (e7609b5).
+are given below, from the release 2.0 run (7fe99a2).
 
 =========================  ==========  ==========  =====  ================  ============================
 Level                      Power       SRAMs       Limit  Drop VDD / VSS    Run
 =========================  ==========  ==========  =====  ================  ============================
 ``pme_slice_1300``, each   24.72 mW    20.26 mW    1.0%   0.24% / 0.27%     slice sign-off
 ``pme_front_1300``         12.50 mW    9.98 mW     1.0%   0.34% / 0.38%     front end sign-off
-``pme_top_1300``, own      4.25 mW                 1.5%   0.82% / 0.93%     top sign-off
-Whole block                115.62 mW               2.5%   1.16% / 1.32%     top sign-off, targets check
+``pme_top_1300``, own      4.29 mW                 1.5%   0.82% / 0.93%     top sign-off
+Whole block                115.66 mW               2.5%   1.16% / 1.32%     top sign-off, targets check
 =========================  ==========  ==========  =====  ================  ============================
 
 The top's sign-off counts each partition at the power of its own sign-off,
@@ -1122,9 +1128,9 @@ M6 and M7, above the slices.
 Every level carries spare clusters of the base sets of section 8.1,
 planned again on the grade's floorplans (``flow/1300/LEVEL/spares.csv``).
 No spare is used, since the grade has no metal configuration, and every
-spare is tied and fixed as in section 8.2. The clusters of the closure
-pass's final layouts (e7609b5) are given below, from the spare check's
-command run on those layouts, against a reach of 50 um.
+spare is tied and fixed as in section 8.2. The clusters of the final
+layouts of the release 2.0 run (7fe99a2) are given below, from the spare
+check's command run on those layouts, against a reach of 50 um.
 
 =============  ==========  ===========  ========  ========
 Level          Clusters    Spare cells  Reach     Used
@@ -1144,8 +1150,8 @@ The gather path takes three more register stages than in release 1.3: one
 at the particle pins, one for the broadcast bank beside each slice and one
 for the slice's particle stage (specification, section 19.4). The rates are
 unchanged. The figures below come from the workload run of the top's
-sign-off, against the goals of the grade's limits, in the closure pass
-(e7609b5) for the grade, and from the recorded sign-off figures of
+sign-off, against the goals of the grade's limits, in the release 2.0 run
+(7fe99a2) for the grade, and from the recorded sign-off figures of
 release 1.3 in ``runs/signoff.csv`` for 1.3.
 
 =====================================  ==========  ===========  ===========
@@ -1191,3 +1197,160 @@ Pin positions                  ``flow/pme_top/pin_map.csv``                ``flo
 Die                            508.080 x 254.040 um                        512.400 x 256.200 um
 Configurations                 frozen, ECO and metal                       one
 =============================  ==========================================  ==========================================
+
+12.10 Hand-off views
+--------------------
+
+``make handoff GRADE=1300`` writes the grade's views to
+``build/1300/handoff/NAME/`` for three configurations, with the files and
+checks of sections 9.1 and 9.2 at the grade's period of 769 ps and from the
+grade's constraints. The views are built, never committed. The configurations
+are listed below.
+
+==================  ===========  ===========================================  ======================
+Configuration       Cell         Built from                                   Partitions linked
+==================  ===========  ===========================================  ======================
+``pme_slice_1300``  pme_slice    the grade slice's routed database and views  none
+``pme_front_1300``  pme_front    the grade front end's routed database and    none
+                                 views
+``pme_top_1300``    pme_top      the grade top's routed database and merged   ``pme_slice_1300``,
+                                 GDS                                          ``pme_front_1300``
+==================  ===========  ===========================================  ======================
+
+Each Liberty view is written by a session of its own with one corner
+loaded, as in release 1.3. After the views are written, each is read back
+by the tool that takes it, as listed below. Every read-back fails the
+target when it fails.
+
+=================  ==================================  ===================================================
+View               Read back by                        Passes when
+=================  ==================================  ===================================================
+LEF                the router, with the kit's LEF      for a partition, the outline and pin shapes equal
+                                                       the master in the top's layout, and for every
+                                                       configuration, every port of the netlist is a pin
+                                                       of the abstract with its direction, and every pin
+                                                       a port
+Netlist            the router, linked against the      links with every cell found, the top's with the
+                   kit's cells and SRAMs               partitions' modules
+Liberty            the timer, in a wrapper             a path from an input into a register check and one
+                                                       from the clock to an output, at each corner
+SPEF               the timer, on the linked netlist    at each corner, every driver with a load is
+                                                       annotated, the top's nets by its own file and each
+                                                       partition's under its instance
+SDC                the timer, on the routed database   the written constraints give the source's worst
+                                                       setup and hold slack at SS to 0.01 ps
+GDS                the merge check                     each partition's cell in the top's GDS has the
+                                                       shapes of the partition's own GDS
+=================  ==================================  ===================================================
+
+The read-back of the abstract, the netlist and the parasitics is
+``flow/handoff/readback.tcl``. It failed on a copy of the slice's abstract
+with one pin renamed and on a copy of its typical parasitics with one
+loaded net's section removed. Drivers without a load (outputs of spare
+cells, unused SRAM read bits and carry outputs) have no parasitics and are
+counted apart.
+
+In the release 2.0 run (7fe99a2), ``make handoff GRADE=1300`` built the
+views of all three configurations and every read-back passed. The worst
+slack at SS of the source constraints in each mode is given below, as the
+read-back of the written constraints found it.
+
+==================  ======  =============  =============
+Configuration       Mode    Setup          Hold
+==================  ======  =============  =============
+``pme_slice_1300``  func    +10.20 ps      +25.65 ps
+``pme_slice_1300``  shift   +9241.21 ps    +25.65 ps
+``pme_front_1300``  func    +31.02 ps      +31.64 ps
+``pme_front_1300``  shift   +9262.02 ps    +31.64 ps
+``pme_top_1300``    func    +8.38 ps       +17.19 ps
+``pme_top_1300``    shift   +247.94 ps     +17.19 ps
+==================  ======  =============  =============
+
+The written constraints gave the same figures, except the slice's setup
+in ``func`` (+10.21 ps). These figures come from the hand-off session's
+timing of the routed database and are not the sign-off slacks of section
+12.3.1.
+
+12.11 Flat timing
+-----------------
+
+Flat timing of the grade links the netlists of the three levels and reads
+each level's parasitics, with the top's constraints and the clock
+propagated, as in section 10. ``make flat-timing`` does so from the routed
+databases, and ``make handoff-flat GRADE=1300`` from the netlists and
+parasitics of the grade's hand-off views. In the release 2.0 run (7fe99a2)
+both gave the worst slack below in every mode and corner. No mode or corner
+has a negative slack.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup       Hold
+======  ======  ==========  ==========
+func    SS      +8.8 ps     +17.2 ps
+func    FF      +119.0 ps   +5.0 ps
+shift   SS      +247.9 ps   +17.2 ps
+shift   FF      +321.4 ps   +5.0 ps
+======  ======  ==========  ==========
+
+The worst paths are the same in both runs and are given below.
+
+=====  ===========  ======================================  ========================================
+Check  Where        From                                    To
+=====  ===========  ======================================  ========================================
+Setup  func, SS     ``particle_data[106]``                  ``u_particle_pins.held_data[106]``
+       and FF
+Setup  shift, SS    ``rst_n``                               ``u_reset_sync.stage[2]``, recovery
+       and FF
+Hold   SS, both     ``u_force_fifo.write_select[2]``        ``u_force_fifo.write_select[7]``
+       modes
+Hold   FF, both     ``force_ready``                         ``u_force_fifo.write_select[4]``
+       modes
+=====  ===========  ======================================  ========================================
+
+The worst setup in ``shift`` is the bound of 400 ps on ``rst_n`` into the
+synchronizer. At FF the particle pin register's worst hold end is
+``held_data[91]``, at +5.1 ps. Flat timing gives the pin register 1.3 ps
+more setup at SS and 3.1 ps more hold at FF than the top's sign-off
+(section 12.3.1). Flat timing has no TT corner.
+
+12.12 Liberty views
+-------------------
+
+The worst path of each kind that the Liberty check of ``make handoff
+GRADE=1300`` found in the release 2.0 run (7fe99a2) is given below, in the
+form of section 9.3. The setup at the pin and the clock-to-output include
+the clock tree inside the view's cell. The top's setup is negative because
+its registers are clocked well after its clock pin, 505.3 ps on average at
+SS (section 12.4.2).
+
+================  ======  ==============  ===================  ===================================
+View              Corner  Setup at pin    Clock to output      Worst input / output
+================  ======  ==============  ===================  ===================================
+pme_slice         SS      104.0 ps        444.7 ps             ``rst_n`` / ``scan_out[2]``
+pme_slice         TT      53.0 ps         343.7 ps             ``rst_n`` / ``scan_out[3]``
+pme_slice         FF      24.6 ps         295.5 ps             ``rst_n`` / ``scan_out[3]``
+pme_front         SS      172.9 ps        289.9 ps             ``rst_n`` / ``fw_data[61]``
+pme_front         TT      116.6 ps        220.4 ps             ``rst_n`` / ``fw_data[61]``
+pme_front         FF      86.1 ps         183.5 ps             ``rst_n`` / ``fw_data[61]``
+pme_top           SS      -136.6 ps       801.3 ps             ``reg_addr[2]`` / ``scan_out[20]``
+pme_top           TT      -135.0 ps       615.1 ps             ``density_ready`` / ``scan_out[20]``
+pme_top           FF      -134.3 ps       516.2 ps             ``density_ready`` / ``scan_out[20]``
+================  ======  ==============  ===================  ===================================
+
+The pins of each view without a timing arc are listed below, alike at all
+three corners. The slice's view checks 319 of its 320 inputs and times all
+167 outputs, the front end's 184 of 209 and 353 of 356, and the top's 234
+of 262 and all 235.
+
+============  ================================================================  =====================
+View          Inputs without a check                                            Outputs without an arc
+============  ================================================================  =====================
+pme_slice     ``scan_en``                                                       none
+pme_front     ``scan_en``, ``particle_data`` bits [7:0], [39:32] and [71:64]    ``pt_wx[47]``,
+                                                                                ``pt_wy[47]``,
+                                                                                ``pt_wz[47]``
+pme_top       ``scan_en``, ``reg_wdata[31:5]``                                  none
+============  ================================================================  =====================
+
+Unlike release 1.3's top, the grade top's view has a check on every bit of
+``particle_data``, since the top's pin register takes all 128 bits (section
+12.9). The front end's view keeps the unchecked bits of release 1.3.
