@@ -106,8 +106,10 @@ again, the repair's log read:
    Round 2 kept: setup slack 7.380, total 0.000, hold slack 1.656, pins at or over limits 1700.
    Round 3 kept: setup slack 9.319, total 0.000, hold slack 1.682, pins at or over limits 1699.
 
-and flat timing passed at +8.8 ps setup at SS and +5.0 ps hold at FF, on
-``held_data[91]`` behind five SLVT buffers:
+and flat timing passed at +8.8 ps setup at SS and +5.0 ps hold at FF. The
+worst hold is now on ``force_ready`` into the force FIFO, and the pin
+register's worst, ``held_data[91]``, keeps +5.1 ps behind five SLVT
+buffers:
 
 ::
 
