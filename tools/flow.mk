@@ -25,9 +25,15 @@ export PLATFORM_DIR SIGNOFF_SDC_DIR SYNTHESIS EQUIVALENCE
 # Speed grade
 # ----------------------------------------------------------------------------
 # GRADE=1300 builds the 1.3 GHz grade into build/1300/, from its own RTL,
-# constraints and layout settings. Left empty, every target builds release 1.3.
+# constraints and layout settings. GRADE=fullrate builds the full-rate
+# derivative into build/fullrate/, four weighting lanes at 833 ps over the
+# grade's RTL and layout steps. Left empty, every target builds release 1.3.
 GRADE     ?=
 GRADE_DIR := $(if $(GRADE),$(GRADE)/)
+
+# The grade whose layout steps a build takes
+GRADE_BASE_fullrate := 1300
+GRADE_LINE          := $(or $(GRADE_BASE_$(GRADE)),$(GRADE))
 
 # ----------------------------------------------------------------------------
 # Sources and constraints by level
@@ -59,7 +65,7 @@ GRADE_SOURCES_pme_slice ?= $(call grade_over,$(SOURCES_pme_slice)) $(call grade_
 GRADE_SOURCES_pme_front ?= $(call grade_over,$(SOURCES_pme_front)) $(call grade_new_for,pme_front)
 GRADE_SOURCES_pme_top   ?= $(call grade_over,$(SOURCES_pme_top)) $(call grade_new_for,pme_top)
 
-sources_of = $(if $(GRADE),$(GRADE_SOURCES_$(1)),$(SOURCES_$(1)))
+sources_of = $(if $(GRADE),$(or $(LAYER_SOURCES_$(GRADE)_$(1)),$(GRADE_SOURCES_$(1))),$(SOURCES_$(1)))
 
 # Trial constraints stand in until a level has its own. SDC_<level> on the
 # command line names other constraints for the layout of that level.

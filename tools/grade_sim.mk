@@ -4,7 +4,7 @@
 
 GRADE_BENCH_DIR   ?= $(GRADE_BUILD)/bench
 GRADE_BENCH_PATH   = $(abspath $(GRADE_BENCH_DIR))
-GRADE_PERIOD_NS   := 0.769
+GRADE_PERIOD_NS   := $(if $(filter fullrate,$(GRADE)),0.833,0.769)
 GRADE_RUNS        := workload faces cluster backpressure regport reset random force_scale saturate counters
 GRADE_RELEASE_RTL ?= $(CURDIR)/rtl
 

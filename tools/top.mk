@@ -87,7 +87,7 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # its hold readings lie within 1 ps of sign-off's and the 15 ps kept for
 # release 1.2's misreading would only pad its port inputs (particle_data
 # into the pin register met hold by 15 ps and missed setup by 17.8 ps).
-TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE)),6,15)
+TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE_LINE)),6,15)
 
 # The grade's repair reads the port delays as sign-off does, each corner
 # against its own mean register (flow/1300/pme_top/port_reference.tcl).
@@ -95,20 +95,20 @@ TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE)),6,15)
 # The grade's rounds keep any gain. Weighed against total slack, the fourth
 # round of hold padding on the particle inputs was undone and left them
 # 2.7 ps short at FF with 40 ps of setup in hand.
-TOP_ROUTE_GAINS := $(if $(filter 1300,$(GRADE)),-all_gains)
+TOP_ROUTE_GAINS := $(if $(filter 1300,$(GRADE_LINE)),-all_gains)
 
 # The grade's repair pads with SLVT buffers alone (flow/1300/pme_top/hold_cells.tcl),
 # whose delay grows less from FF to SS than an RVT buffer's.
 
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
-$(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE)),flow/1300/pme_top/port_reference.tcl flow/1300/pme_top/hold_cells.tcl)
+$(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE_LINE)),flow/1300/pme_top/port_reference.tcl flow/1300/pme_top/hold_cells.tcl)
 	mkdir -p $(@D)
 	echo 'set_dont_use $$::env(DONT_USE_CELLS)' > $@
-	$(if $(filter 1300,$(GRADE)),echo 'source $(abspath flow/1300/pme_top/hold_cells.tcl)' >> $@)
-	$(if $(filter 1300,$(GRADE)),echo 'extract_parasitics -ext_model_file $$::env(RCX_RULES) -for_timing' >> $@)
-	$(if $(filter 1300,$(GRADE)),echo 'set ::clock_tree_built 1' >> $@)
-	$(if $(filter 1300,$(GRADE)),echo 'source $(abspath flow/1300/pme_top/port_reference.tcl)' >> $@)
-	$(if $(filter 1300,$(GRADE)),echo 'set_propagated_clock [all_clocks]' >> $@)
+	$(if $(filter 1300,$(GRADE_LINE)),echo 'source $(abspath flow/1300/pme_top/hold_cells.tcl)' >> $@)
+	$(if $(filter 1300,$(GRADE_LINE)),echo 'extract_parasitics -ext_model_file $$::env(RCX_RULES) -for_timing' >> $@)
+	$(if $(filter 1300,$(GRADE_LINE)),echo 'set ::clock_tree_built 1' >> $@)
+	$(if $(filter 1300,$(GRADE_LINE)),echo 'source $(abspath flow/1300/pme_top/port_reference.tcl)' >> $@)
+	$(if $(filter 1300,$(GRADE_LINE)),echo 'set_propagated_clock [all_clocks]' >> $@)
 	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds$(if $(TOP_ROUTE_GAINS), $(TOP_ROUTE_GAINS)) -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
 
 # ----------------------------------------------------------------------------
@@ -222,7 +222,7 @@ final-pme_top: finish-pme_top
 # against +1.6 ps once routed and before the repair; the rules read
 # -36.6 ps. At placement the rules read -97.3 ps against +15.2 ps with the
 # platform's values, so placement keeps them.
-TOP_ESTIMATE_HOOK := $(if $(filter 1300,$(GRADE)),$(abspath tools/estimate_rules.tcl))
+TOP_ESTIMATE_HOOK := $(if $(filter 1300,$(GRADE_LINE)),$(abspath tools/estimate_rules.tcl))
 
 # $(1) stage, $(2) parasitics, $(3) report name; slow setup and fast hold
 define top_report
