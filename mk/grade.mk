@@ -3,8 +3,15 @@
 # ============================================================================
 
 GRADE_RTL_DIR := rtl/1300
-GRADE_BUILD   := build/1300
+GRADE_BUILD   := build/$(if $(filter fullrate,$(GRADE)),fullrate,1300)
 GRADE_SRC     := $(GRADE_BUILD)/src
+
+# The full-rate derivative is a layer over the grade: a file of rtl/fullrate/
+# takes the place of the grade's or the release's file of its name
+FULLRATE_RTL_DIR := rtl/fullrate
+FULLRATE_FILES    = $(sort $(wildcard $(FULLRATE_RTL_DIR)/*.sv))
+LAYER_RTL_DIR    := $(if $(filter fullrate,$(GRADE)),$(FULLRATE_RTL_DIR))
+LAYER_FILES       = $(if $(LAYER_RTL_DIR),$(FULLRATE_FILES))
 
 # ----------------------------------------------------------------------------
 # Source lists by level
@@ -23,6 +30,20 @@ GRADE_SOURCES_pme_front := $(foreach file,$(SOURCES_pme_front),$(call grade_file
 GRADE_SOURCES_pme_top   := $(foreach file,$(SOURCES_pme_top),$(call grade_file,$(file))) \
                            $(filter $(GRADE_RTL_DIR)/pme_top%,$(GRADE_ADDED))
 
+# The derivative's lists are the grade's with each file replaced by its copy
+# in rtl/fullrate/, and a new module there joins the level of its prefix
+fullrate_file  = $(firstword $(wildcard $(FULLRATE_RTL_DIR)/$(notdir $(1))) $(1))
+FULLRATE_ADDED = $(filter-out $(addprefix $(FULLRATE_RTL_DIR)/,$(notdir $(GRADE_CHANGED) $(wildcard rtl/*.sv))),$(FULLRATE_FILES))
+
+LAYER_SOURCES_fullrate_pme_slice = $(foreach file,$(GRADE_SOURCES_pme_slice),$(call fullrate_file,$(file))) \
+                                   $(filter $(FULLRATE_RTL_DIR)/pme_slice%,$(FULLRATE_ADDED))
+LAYER_SOURCES_fullrate_pme_front = $(foreach file,$(GRADE_SOURCES_pme_front),$(call fullrate_file,$(file))) \
+                                   $(filter $(FULLRATE_RTL_DIR)/pme_front%,$(FULLRATE_ADDED))
+LAYER_SOURCES_fullrate_pme_top   = $(foreach file,$(GRADE_SOURCES_pme_top),$(call fullrate_file,$(file))) \
+                                   $(filter $(FULLRATE_RTL_DIR)/pme_top%,$(FULLRATE_ADDED))
+FULLRATE_UNPLACED = $(filter-out $(FULLRATE_RTL_DIR)/pme_slice% $(FULLRATE_RTL_DIR)/pme_front% \
+                      $(FULLRATE_RTL_DIR)/pme_top%,$(FULLRATE_ADDED))
+
 # A new module under any other name belongs to no level and must be placed
 # in one before the lists can be trusted, so the list check fails on it.
 GRADE_UNPLACED = $(filter-out $(GRADE_RTL_DIR)/pme_slice% $(GRADE_RTL_DIR)/pme_front% $(GRADE_RTL_DIR)/pme_top%,$(GRADE_ADDED))
@@ -37,7 +58,17 @@ GRADE_DESIGNS  = python3 scripts/grade_designs.py \
                    $(foreach level,$(GRADE_LEVELS),--sources $(level)="$(strip $(GRADE_SOURCES_$(level)))") \
                    $(addprefix --unplaced ,$(GRADE_UNPLACED))
 
-.PHONY: grade-designs grade-designs-check grade-sources
+.PHONY: grade-designs grade-designs-check grade-sources fullrate-designs fullrate-designs-check
+
+FULLRATE_DESIGNS = python3 scripts/grade_designs.py --grade fullrate \
+                     $(foreach level,$(GRADE_LEVELS),--sources $(level)="$(strip $(LAYER_SOURCES_fullrate_$(level)))") \
+                     $(addprefix --unplaced ,$(FULLRATE_UNPLACED))
+
+fullrate-designs:
+	$(FULLRATE_DESIGNS)
+
+fullrate-designs-check:
+	$(FULLRATE_DESIGNS) --check
 
 grade-designs:
 	$(GRADE_DESIGNS)
@@ -62,7 +93,7 @@ GRADE_PATCHES := eco/pme_tb.patch eco/counters/pme_tb.patch eco/pme_model.patch 
 
 $(GRADE_BUILD)/src.inputs: FORCE
 	mkdir -p $(@D)
-	find rtl tb model -type f | LC_ALL=C sort | xargs sha1sum > $@.new
+	find rtl tb model -type f $(if $(LAYER_RTL_DIR),,-not -path 'rtl/fullrate/*') | LC_ALL=C sort | xargs sha1sum > $@.new
 	sha1sum $(GRADE_PATCHES) >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -71,6 +102,7 @@ $(GRADE_SRC)/patched.txt: $(GRADE_BUILD)/src.inputs
 	mkdir -p $(GRADE_SRC).new/rtl $(GRADE_SRC).new/tests/cases
 	cp rtl/*.sv $(GRADE_SRC).new/rtl/
 	if [ -n "$(GRADE_CHANGED)" ]; then cp $(GRADE_CHANGED) $(GRADE_SRC).new/rtl/; fi
+	if [ -n "$(LAYER_FILES)" ]; then cp $(LAYER_FILES) $(GRADE_SRC).new/rtl/; fi
 	cp -r tb model $(GRADE_SRC).new/
 	for patch_file in $(GRADE_PATCHES); do \
 	  echo "applying $$patch_file"; \

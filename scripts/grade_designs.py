@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# grade_designs.py : design files of the 1.3 GHz grade
+# grade_designs.py : design files of the grade and the derivative
 # ============================================================================
 
 import argparse
@@ -13,10 +13,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 LEVELS = ("pme_slice", "pme_front", "pme_top")
 TOP = "pme_top"
-PERIOD_NS = 0.769
-SOURCE_COPY = "build/1300/src"
-CASES = f"{SOURCE_COPY}/tests/cases"
-SIGNOFF_BENCH = f"{SOURCE_COPY}/tb_without_loads/pme_tb.sv"
+
+# Period and layers of each grade; the full-rate derivative lies over the
+# 1.3 GHz grade's RTL
+GRADES = {
+    "1300":     {"period_ns": 0.769, "layers": ("rtl/1300",)},
+    "fullrate": {"period_ns": 0.833, "layers": ("rtl/fullrate", "rtl/1300")},
+}
 
 # The counters run loads the counters from inside the design, which the
 # sign-off bench may not do, so it stays out of this list.
@@ -47,32 +50,39 @@ def grade_order(release_files, sources):
     return ordered
 
 
-def grade_design(level, release, design_files, top_files):
+def grade_design(grade, level, release, design_files, top_files):
+    source_copy = f"build/{grade}/src"
+    cases = f"{source_copy}/tests/cases"
     design = json.loads(json.dumps(release))
     design["files"] = design_files
 
     for clock in design["clocks"]:
-        clock["period_ns"] = PERIOD_NS
-        clock["target_ns"] = PERIOD_NS
+        clock["period_ns"] = GRADES[grade]["period_ns"]
+        clock["target_ns"] = GRADES[grade]["period_ns"]
 
     # Partitions are tested in the whole top, so their bench holds the rest
     bench = design["bench"]
     rest = [name for name in top_files if name not in design_files]
     if bench["files"][-1] != "tb/pme_tb.sv":
         raise ValueError(f"the release bench of {level} does not end with tb/pme_tb.sv")
-    bench["files"] = rest + [SIGNOFF_BENCH]
-    bench["data"] = [CASES]
+    bench["files"] = rest + [f"{source_copy}/tb_without_loads/pme_tb.sv"]
+    bench["data"] = [cases]
     runs = bench["plusargs"] + [run for run in GRADE_RUNS if run not in bench["plusargs"]]
-    bench["plusargs"] = [f"{run} +cases={CASES}" for run in runs]
+    bench["plusargs"] = [f"{run} +cases={cases}" for run in runs]
 
-    design["model"] = f"{SOURCE_COPY}/{release['model']}"
-    design["flow"]["config"] = f"flow/1300/{level}/config.mk"
-    design["flow"]["sdc"] = [f"constraints/1300/{level}.sdc"]
+    design["model"] = f"{source_copy}/{release['model']}"
+    design["flow"]["config"] = f"flow/{grade}/{level}/config.mk"
+    design["flow"]["sdc"] = [f"constraints/{grade}/{level}.sdc"]
     return design
 
 
+def args_layers(grade):
+    return GRADES[grade]["layers"]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="design files of the 1.3 GHz grade")
+    parser = argparse.ArgumentParser(description="design files of a grade")
+    parser.add_argument("--grade", choices=sorted(GRADES), default="1300", help="grade whose files are written")
     parser.add_argument("--sources", action="append", default=[], metavar="LEVEL=FILES",
                         help="a level's grade RTL list, as the make include gives it")
     parser.add_argument("--unplaced", action="append", default=[], metavar="FILE",
@@ -94,13 +104,21 @@ def main():
         print("FAIL no source list for " + " ".join(missing))
         return 1
 
-    # A grade copy that equals its release file is one module kept twice
-    twins = sorted({name for files in sources.values() for name in files
-                    if Path(name).parent != Path("rtl") and (ROOT / "rtl" / Path(name).name).exists()
-                    and (ROOT / name).read_bytes() == (ROOT / "rtl" / Path(name).name).read_bytes()})
-    if twins:
-        for name in twins:
-            print(f"FAIL {name} equals rtl/{Path(name).name}: keep one copy")
+    # A grade copy that equals the file of a layer below it is one module kept twice
+    below = {}
+    for name in sorted({name for files in sources.values() for name in files}):
+        folder = str(Path(name).parent)
+        if folder == "rtl":
+            continue
+        layers = list(args_layers(args.grade))
+        lower = layers[layers.index(folder) + 1:] if folder in layers else []
+        for other in lower + ["rtl"]:
+            twin = ROOT / other / Path(name).name
+            if twin.exists() and twin.read_bytes() == (ROOT / name).read_bytes():
+                below[name] = f"{other}/{Path(name).name}"
+    if below:
+        for name, twin in below.items():
+            print(f"FAIL {name} equals {twin}: keep one copy")
         return 1
 
     releases = {level: json.loads((ROOT / "designs" / f"{level}.json").read_text()) for level in LEVELS}
@@ -110,14 +128,14 @@ def main():
         designs = {}
         for level in LEVELS:
             files = top_files if level == TOP else grade_order(releases[level]["files"], sources[level])
-            designs[level] = grade_design(level, releases[level], files, top_files)
+            designs[level] = grade_design(args.grade, level, releases[level], files, top_files)
     except ValueError as error:
         print(f"FAIL {error}")
         return 1
 
     failed = 0
     for level, design in designs.items():
-        path = ROOT / "designs" / f"{level}_1300.json"
+        path = ROOT / "designs" / f"{level}_{args.grade}.json"
         text = json.dumps(design, indent=2) + "\n"
         old = path.read_text() if path.exists() else ""
         if not args.check:

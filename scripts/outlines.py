@@ -91,6 +91,18 @@ def read_usage(path):
     return {"cells": cells, "cell_area": cell_area, "macro_area": macro_area, "flops": flops}
 
 
+def grown(placed, base, new):
+    """A placed level grown by a new netlist's synthesized cell area, at the
+    base build's ratio of placed to synthesized cell area."""
+    ratio = placed["cell_area"] / base["cell_area"]
+    grown = dict(placed)
+    grown["cell_area"] = placed["cell_area"] + (new["cell_area"] - base["cell_area"]) * ratio
+    grown["cells"] = placed["cells"] + new["cells"] - base["cells"]
+    grown["macro_area"] = new["macro_area"]
+    grown["ratio"] = ratio
+    return grown
+
+
 def placed_area(usage):
     return usage["cell_area"] + usage["flops"] * SCAN_DELTA + usage["macro_area"]
 
@@ -161,6 +173,10 @@ def write_make(arguments, usages, outlines, lines):
     rule = "# " + "=" * 76
     options = f" --spread {arguments.spread}" if arguments.spread else ""
     options += f" --source '{arguments.source}'" if arguments.source else ""
+    if arguments.grow:
+        options += " --grow " + " ".join(os.path.relpath(os.path.abspath(path), root)
+                                         if os.path.abspath(path).startswith(root + os.sep) else path
+                                         for path in arguments.grow)
     header = [
         rule,
         f"# {os.path.basename(output)} : partition outlines from measured cell areas",
@@ -170,9 +186,14 @@ def write_make(arguments, usages, outlines, lines):
     ]
     if arguments.source:
         header.append(f"# The reports are the placed reports of {arguments.source}, not committed.")
+    if arguments.grow:
+        header.append("# Each placed area is grown by the new netlist's synthesized cell area over the "
+                      "placed build's,")
+        header.append("# at that build's ratio of placed to synthesized cell area.")
     for level, path in (("slice", inputs[0]), ("front", inputs[1])):
         usage = usages[level]
-        header.append(f"# {level}: {usage['cells']} cells, {usage['cell_area']:.1f} um2 of cells and "
+        estimated = f" (estimated, ratio {usage['ratio']:.3f})" if "ratio" in usage else ""
+        header.append(f"# {level}: {usage['cells']} cells, {usage['cell_area']:.1f} um2 of cells{estimated} and "
                       f"{usage['macro_area']:.1f} um2 of macros in {os.path.basename(path)}")
     with open(output, "w") as handle:
         handle.write("\n".join(header + [""] + lines) + "\n")
@@ -187,12 +208,22 @@ def main():
     parser.add_argument("-o", "--output", help="write the make variables to this file, with a header")
     parser.add_argument("--spread", type=int, default=0, help="slice widths tried either side of the exact one, in sites")
     parser.add_argument("--source", help="build that the reports come from, as the header names it")
+    parser.add_argument("--grow", nargs=4, metavar=("SLICE_BASE", "SLICE_NEW", "FRONT_BASE", "FRONT_NEW"),
+                        help="synth_cells.txt of the placed build and of a new netlist per level: the placed "
+                             "areas grow by the new synthesized growth at the placed build's ratio")
     arguments = parser.parse_args()
 
     usages = {
         "slice": read_usage(arguments.slice_usage),
         "front": read_usage(arguments.front_usage),
     }
+    if arguments.grow:
+        for level, (base, new) in (("slice", arguments.grow[0:2]), ("front", arguments.grow[2:4])):
+            base_usage, new_usage = read_usage(base), read_usage(new)
+            usages[level] = grown(usages[level], base_usage, new_usage)
+            print(f"{level}: placed {usages[level]['cell_area']:.1f} um2 estimated, synthesized "
+                  f"{base_usage['cell_area']:.1f} -> {new_usage['cell_area']:.1f} um2 at a ratio of "
+                  f"{usages[level]['ratio']:.3f}", file=sys.stderr)
     areas = (placed_area(usages["slice"]), placed_area(usages["front"]))
     exact = solve(*areas)
     outlines = snapped(exact, *areas, arguments.spread)
