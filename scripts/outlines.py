@@ -150,6 +150,11 @@ def snapped(cores, slice_area, front_area, spread=0):
     width, height = cores["slice"]
     best = None
     for slice_width in range(math.floor(width / SITE_WIDTH) - spread, math.ceil(width / SITE_WIDTH) + spread + 1):
+        # The four SRAM pin channels share what the macros leave of the core
+        # width, and an odd count of sites puts them off the database grid,
+        # where the macro placer finds two macros overlapping by 1 nm
+        if slice_width % 2:
+            continue
         for slice_height in (math.floor(height / HEIGHT_STEP), math.ceil(height / HEIGHT_STEP)):
             slice_core = (slice_width * SITE_WIDTH, slice_height * HEIGHT_STEP)
             slice_die = (slice_core[0] + margin, slice_core[1] + margin)

@@ -202,6 +202,17 @@ def settle(centres, kinds, points, cells, spans, row_height, start, reach=6.0, s
         while best is None and search < 200.0:
             best = least_logic(centres[index], ROOM[kinds[index]], points, cells, spans, row_height, search, own)
             search *= 2
+        # Where no room keeps every own point in reach, as in a corner whose
+        # two channels both run far, the room that leaves the own points
+        # nearest to it or to another centre is taken, and the check of the
+        # whole table decides
+        if best is None and own is not None and len(own):
+            others = np.delete(settled, index, axis=0)
+            to_others = nearest(own, others)[1]
+            near = points[np.hypot(*(points - centres[index]).T) <= 2 * PLAN_REACH_UM]
+            rooms = [(np.minimum(np.hypot(own[:, 0] - x, own[:, 1] - y), to_others).max(), (x, y)) for x, y in near
+                     if has_room(spans, row_height, x, y, ROOM[kinds[index]])]
+            best = min(rooms)[1] if rooms else None
         if best is None:
             sys.exit(f"no room for a cluster near ({centres[index][0]:.1f}, {centres[index][1]:.1f})")
         settled[index] = best

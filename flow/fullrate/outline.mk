@@ -9,7 +9,7 @@
 # slice: 40335 cells, 6391.3 um2 of cells (estimated, ratio 1.168) and 8426.9 um2 of macros in pme_slice_placed_report.txt
 # front: 7942 cells, 1202.4 um2 of cells (estimated, ratio 1.220) and 2106.7 um2 of macros in pme_front_placed_report.txt
 
-SLICE_CORE_AREA = 1.08 1.08 237.006 121.500
-SLICE_DIE_AREA  = 0 0 238.086 122.580
-FRONT_CORE_AREA = 1.08 1.08 25.056 255.960
-FRONT_DIE_AREA  = 0 0 26.148 257.160
+SLICE_CORE_AREA = 1.08 1.08 236.952 121.500
+SLICE_DIE_AREA  = 0 0 238.032 122.580
+FRONT_CORE_AREA = 1.08 1.08 25.164 255.960
+FRONT_DIE_AREA  = 0 0 26.256 257.160
