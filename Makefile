@@ -25,6 +25,7 @@ include tools/eco.mk
 include tools/metal.mk
 include tools/handoff.mk
 include tools/bank_trial.mk
+include tools/releases.mk
 
 .PHONY: help
 help:
@@ -53,6 +54,7 @@ help:
 	@echo "make metal-bench-gate  counters run on the metal ECO's netlist of the whole block"
 	@echo "make handoff       hand-off views of the frozen and ECO configurations"
 	@echo "make GRADE=1300 handoff  hand-off views of the grade, read back; handoff-flat its flat timing from them"
+	@echo "make release-netlists RELEASED_BUILD=DIR  releases 1.3 and 2.0 synthesized again and proved equal to the released netlists"
 	@echo "make buffer-counts hold, clock and repair buffers of every level"
 	@echo "make overview      layout picture of the top with its partitions (GRADE=1300 for the grade's)"
 	@echo "make GRADE=1300 TARGET  any synthesis, layout or floorplan target for the 1.3 GHz grade"
