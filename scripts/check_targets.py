@@ -25,7 +25,12 @@ HOLD_LIMIT = 7000
 # growth's cause.
 GRADE_CELL_GROWTH = {
     "1300": {"pme_slice": 27435 - 27318, "pme_front": 6973 - 6637, "pme_top": 8697 - 7217},
+    "fullrate": {"pme_slice": 37789 - 27318, "pme_front": 6846 - 6637, "pme_top": 8755 - 7217},
 }
+
+# The full-rate derivative's hold buffers may grow in proportion to its
+# cells target, 188,631 against 145,000; the grade keeps release 1.x's limit
+GRADE_HOLD_SCALED = ("fullrate",)
 SLICE_COPIES = 4
 LEVELS = ("pme_slice", "pme_front", "pme_top")
 CELL_SKIP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -234,6 +239,12 @@ def cell_limit():
     return CELL_LIMIT + SLICE_COPIES * growth["pme_slice"] + growth["pme_front"] + growth["pme_top"]
 
 
+def hold_limit():
+    if GRADE in GRADE_HOLD_SCALED:
+        return round(HOLD_LIMIT * cell_limit() / CELL_LIMIT)
+    return HOLD_LIMIT
+
+
 def check_cells(report, eco_slice):
     # Four copies of the slice, the front end and the top, without taps,
     # fill and spare cells, whose count is given apart
@@ -256,8 +267,8 @@ def check_cells(report, eco_slice):
             return SLICE_COPIES * slice_counts[key] + counts["pme_front"][key] + counts["pme_top"][key]
         report.item("levels", f"cells {name}", total("cells") <= limit,
                     f"{total('cells')} cells without spares, limit {limit}, and {total('spare')} spare cells")
-        report.item("levels", f"hold buffers {name}", total("hold") <= HOLD_LIMIT,
-                    f"{total('hold')} hold buffers, limit {HOLD_LIMIT}")
+        report.item("levels", f"hold buffers {name}", total("hold") <= hold_limit(),
+                    f"{total('hold')} hold buffers, limit {hold_limit()}")
 
 
 def main():
