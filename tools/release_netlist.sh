@@ -2,9 +2,10 @@
 # ============================================================================
 # release_netlist.sh : a rebuilt netlist against its released one
 # ============================================================================
-# usage: release_netlist.sh LEVEL RELEASED REBUILT WORK THREADS WALL_S
+# usage: release_netlist.sh LEVEL RELEASED REBUILT WORK THREADS WALL_S [LIB..]
 # The two netlists are compared byte for byte, and eqcheck then proves them
-# equal register by register, with the partitions of the top as boxes.
+# equal register by register. The top's partitions are boxes, read from the
+# timing views given as LIB.
 
 set -e
 level=$1
@@ -13,6 +14,7 @@ rebuilt=$(realpath "$3")
 work=$4
 threads=$5
 wall=$6
+shift 6
 
 if cmp -s "$released" "$rebuilt"; then
   echo "$level: byte-equal to $released"
@@ -29,6 +31,9 @@ for vt in LVT RVT SLVT; do
   done
 done
 lib_flags="$lib_flags --lib $lib_dir/fakeram_256x64.lib --lib $lib_dir/fakeram_256x128.lib"
+for view in "$@"; do
+  lib_flags="$lib_flags --lib $(realpath "$view")"
+done
 
 # eqcheck refuses inputs in its own folder and paths through links
 rm -rf "$work"

@@ -20,7 +20,12 @@ release-netlists:
 	failed=0; \
 	for netlist in $$(grep -v '^#' $(RELEASED_DIGESTS) | awk '{print $$2}'); do \
 	  level=$$(basename $$(dirname $$netlist)); \
+	  views=""; \
+	  if [ $$level = pme_top ]; then \
+	    views=$$(for part in pme_slice pme_front; do \
+	      echo $(RELEASED_BUILD)/$$(dirname $$(dirname $$netlist))/$$part/$${part}_slow.lib; done); \
+	  fi; \
 	  tools/release_netlist.sh $$level $(RELEASED_BUILD)/$$netlist build/$$netlist \
-	    $(RELEASES_DIR)/$$(dirname $$netlist) $(EQUIV_THREADS) $(EQUIV_WALL_S) || failed=1; \
+	    $(RELEASES_DIR)/$$(dirname $$netlist) $(EQUIV_THREADS) $(EQUIV_WALL_S) $$views || failed=1; \
 	done; \
 	test $$failed -eq 0
