@@ -321,3 +321,22 @@ ci-grade-place:
 	  --out $(CI_OUT)/early_pme_slice_1300 || failed=1; \
 	$(MAKE) --no-print-directory ci-equiv GRADE=1300 || failed=1; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Checks of the full-rate derivative
+# ----------------------------------------------------------------------------
+# The derivative's slice from a clean folder through global placement, its
+# early sign-off and floorplan check on the placed DEF, and the proof of the
+# placed netlist against the derivative's RTL.
+FULLRATE_CI_WORK := build/fullrate/ci/pme_slice
+
+.PHONY: ci-fullrate-place
+ci-fullrate-place:
+	$(MAKE) --no-print-directory ci-place GRADE=fullrate
+	failed=0; \
+	$(SIGNOFF) run signoff/pme_slice_fullrate.toml --early $(FULLRATE_CI_WORK)/placed.def \
+	  --out $(CI_OUT)/early_pme_slice_fullrate || failed=1; \
+	python3 scripts/check_floorplan.py pme_slice --grade fullrate --def pme_slice=$(FULLRATE_CI_WORK)/placed.def \
+	  || failed=1; \
+	$(MAKE) --no-print-directory ci-equiv GRADE=fullrate || failed=1; \
+	test $$failed -eq 0
