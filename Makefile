@@ -31,6 +31,7 @@ include tools/releases.mk
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make ci-grade-place  the 1.3 GHz grade's slice through placement, early sign-off and proof"
+	@echo "make doc-check     every committed .rst file read by docutils"
 	@echo "make bench         every testbench run of the RTL"
 	@echo "make model         model check of the bank pipeline (GRADE=1300 for the grade's)"
 	@echo "make bank-trial    one bank of the grade at 769 ps through placement (bank-trial-grt on to global route)"
@@ -271,6 +272,7 @@ STALE_SPARE_TABLE := tests/spares/pme_front_1_2.csv
 
 .PHONY: ci ci-function ci-early ci-floorplan
 ci:
+	$(MAKE) --no-print-directory doc-check
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-place NUM_CORES=8 SYNTH_THREADS=8
 	$(MAKE) --no-print-directory ci-equiv EQUIV_THREADS=8
@@ -279,6 +281,11 @@ ci:
 	$(MAKE) --no-print-directory ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-grade-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
 	$(MAKE) --no-print-directory ci-grade-early SYNTH_THREADS=8
+
+# Every committed reStructuredText file read by docutils, titles included
+.PHONY: doc-check
+doc-check:
+	python3 scripts/rst_check.py
 
 ci-function:
 	$(SIGNOFF) run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CI_OUT)/function

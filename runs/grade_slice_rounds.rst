@@ -150,18 +150,18 @@ The slice was also synthesized and placed with the new lanes and release
 1.3's ``pme_slice``, so without the particle stage. The figures are compared
 with the kept round below.
 
-==========================  ==========  ==========
-Figure                      R6          Lanes only
-==========================  ==========  ==========
-Cells after synthesis       28,406      28,199
-Registers                   4,627       4,388
-Cells after placement       30,726      30,792
-Cell area placed (um2)      4,779.0     4,694.3
-SLVT placed                 8.4%        13.6%
-Worst slack placed (ps)     +18.4       +24.7
-Worst ``held_wxy`` (ps)     +23 or more +24.8
-Gather latency (cycles)     22          21
-==========================  ==========  ==========
+==========================  ============  ==========
+Figure                      R6            Lanes only
+==========================  ============  ==========
+Cells after synthesis       28,406        28,199
+Registers                   4,627         4,388
+Cells after placement       30,726        30,792
+Cell area placed (um2)      4,779.0       4,694.3
+SLVT placed                 8.4%          13.6%
+Worst slack placed (ps)     +18.4         +24.7
+Worst ``held_wxy`` (ps)     +23 or more   +24.8
+Gather latency (cycles)     22            21
+==========================  ============  ==========
 
 Without the stage the worst placed endpoints were the bank's
 ``partial_high_q`` (+24.7 ps) and ``held_wxy`` (+24.8 ps), and the lanes

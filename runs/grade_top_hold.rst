@@ -1,3 +1,4 @@
+..
    ============================================================================
    grade_top_hold.rst : input hold of the grade top at FF
    ============================================================================

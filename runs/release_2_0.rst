@@ -74,6 +74,7 @@ end, the top, the ECO slice and the metal top are byte for byte equal to
 those of release 1.3's own release run at ``aaa448e``, and every figure
 that it recorded for the six configurations is equal to that run's, so
 release 1.3 stands at its own figures (``runs/release_1_3.rst``).
+
 3. Particle pin register hold
 -----------------------------
 
