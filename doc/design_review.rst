@@ -10,7 +10,9 @@ hunting a single class of fault (ordinary operation, limits and mode changes,
 budgets). A fault was reported only when it could be shown with a failing case.
 A second reading of the plan, after the first fixes, found DR-15 and DR-16.
 The late change was given a reading of its own, listed in section 3, and the
-plan of the speed grade one listed in section 6.
+plan of the speed grade one listed in section 6. The specification of the
+full-rate derivative was read in the same way, and section 7 lists the
+result.
 
 2. Findings
 ===========
@@ -808,3 +810,153 @@ when a phase ends, and in ``idle_deposit``, with a slice still busy. A copy with
 with 2, leave it silent in every run (finding SG-10), so no copy with a
 window of 3 can show it fire.
 
+
+7. Full-rate derivative
+=======================
+
+The specification of the full-rate derivative (section 20) was read against
+the requirements, the derivative's locked limits, the RTL of the grade with
+the derivative's package, and release 2.0's measured clock, scan and area
+figures. The reading worked the lane map, the gather latency and every loop
+count through the RTL cycle by cycle at one particle per 3 cycles, and
+recomputed the clock and outline figures from the trial outlines. Rows FR-1
+to FR-5 come from that reading. Section 20 was then read again from the
+requirements and the specification alone, hunting faults in operation, at
+limits and mode changes, and against the budgets. Rows FR-6 and FR-7 come
+from that second reading. The fixes given are those that section 20 now
+carries, except where a row is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - FR-1
+     - ``WEIGHTING_LANES`` is a constant of the one package that every build
+       reads. Set to 4 there, it rebuilds releases 1.3 and 2.0 at four
+       lanes, and their slice (about 6,391 um2 of placed cells and
+       8,427 um2 of macros) places at about 58.6% in release 2.0's frozen
+       core against 52%, while their released netlists change.
+     - serious
+     - The derivative is a layer with its own package, chosen by
+       ``GRADE=fullrate``. A change only four lanes need goes into the
+       layer or behind a generate block on ``WEIGHTING_LANES == 4``, and
+       after every change to a shared file the synthesized netlists of 1.3
+       and 2.0 are shown equal to the released ones (section 20.11).
+     - the equivalence of release 1.3's and 2.0's synthesized netlists with
+       the released ones after each shared change, and release 3.0's run
+       rebuilding both releases to byte-equal final DEFs
+   * - FR-2
+     - Release 2.0 measures 562.0 ps of insertion at SS, past the 550 ps of
+       the shares and 38 ps under the limit. The derivative's trunk grows
+       about 18 um, the slice's far corner about 20 um from its clock pin,
+       and the slice carries 955 more registers, which may need one more
+       leaf level. Left alone the insertion comes to about 585 to 610 ps.
+     - serious
+     - The insertion is split as 240 ps in the trunk, 310 ps in a partition
+       and 50 ps held back. A clock tree trial on the trial floorplans must
+       meet 560 ps at SS before the freeze. A slice that misses has its
+       clock pin and root moved toward the middle of its pin edge or its
+       leaves rebalanced, and the trunk is routed again (section 20.8).
+     - the clock tree trial on the trial floorplans, and the clock tree
+       check of the first full pass
+   * - FR-3
+     - The top's logic is the grade's, whose scan wire misses the rule
+       (13.613 mm against 9.170 mm), and the derivative's channels are
+       longer.
+     - serious
+     - The force FIFO, each slice's broadcast bank and the control logic
+       form separate segments, each ordered by clock leaf and joined once.
+       The scan wire and the scan-input hold buffers are measured at the
+       clock tree trial, and a miss stands in the pending list
+       (section 20.9).
+     - the scan wire check and the hold buffers by class at the trial and
+       at the first full pass
+   * - FR-4
+     - A slice ceiling of 80,000 cells, with sign-off's allowance of 1.5
+       times the ceiling at synthesis, would pass a slice of 120,000 cells,
+       more than five times the requirements' estimate.
+     - minor
+     - The derivative keeps 46,000 cells for the slice, twice the
+       requirements' estimate, which was made for four lanes, and 36,000
+       and 22,000 for the front end and the top (section 20.1).
+     - the cells ceiling in the locked limits, judged by sign-off's size
+       check at synthesis
+   * - FR-5
+     - The growth was first stated from synthesized area, which leaves out
+       scan flops, taps and port buffers. Outlines sized from it would
+       place above 52%, as the two-lane slice placed at 53.7% from its
+       synthesized size in release 1.x.
+     - minor
+     - The trial outlines come from release 2.0's placed area, grown by
+       the synthesized growth at 2.0's ratio of placed to synthesized area
+       (1,671 um2 more per slice at 1.168), and the frozen outlines from the
+       placed area of the frozen RTL (section 20.10).
+     - the trial outlines, and the utilization of the trial's placement in
+       the targets check
+   * - FR-6
+     - The slice's share of 310 ps is below release 2.0's own slice, which
+       takes 314.9 ps from its pin to the mean of its registers at SS, and
+       the derivative adds 11 to 37 ps to it. Moving a slice's clock pin
+       toward the middle of its pin edge, the remedy of FR-2, moves every
+       slice pin away from the corner point where the trunk ends, so it
+       takes about as much wire out of the slice's tree as it adds to the
+       trunk's branch. A slice brought within 310 ps that way puts the trunk
+       past 240 ps, and the split cannot be met as stated.
+     - serious
+     - The trial reports the trunk's arrival at each partition clock pin and
+       each partition's delay from its pin to its register mean. The shares
+       are stated again from those figures before the freeze, and the
+       binding figure is the insertion of 560 ps at SS (section 20.8).
+     - the clock tree trial with its per-level shares, and the clock tree
+       check of the first full pass
+   * - FR-7
+     - Section 20.7 holds the whole block within 175 mW, but the
+       derivative's top configuration carries no goal on the workload's
+       power, as release 1.x's top does. A block above 175 mW would pass
+       sign-off.
+     - minor
+     - Open. The goal of at most 175 mW on the workload's power is to be
+       added to the derivative top's sign-off configuration before the
+       first full pass.
+     - sign-off power of the derivative's top in the first full pass
+
+The second reading recomputed the items below and found them sound.
+
+* The latency of 1 + 3 + 2 + 11 + 4 cycles is 21, as the workload run
+  measures, four under the limit. The slice's 11 cycles follow the RTL with
+  every bank started in the same cycle.
+* The credit loop is 24 cycles and needs 8 of the 10 credits at 3 cycles.
+  The tag FIFO holds at most 5 tags at full rate and never more than the
+  credits. No register of the density credit loop or of the drain's
+  activity depends on the lane count, so 8 density credits and a window of
+  4 cycles are unchanged.
+* The force macros are read in two cycles of three with no write and no
+  forwarding in gather, and the bank's operand, particle and capture
+  registers each turn over in exactly 3 cycles. Gather lane cycles are 12,
+  at the limit of 12.
+* Each top and partition share of section 20.6 adds up to 833 ps, and the
+  external shares grow by 64 ps over the grade's.
+* The trial outlines meet the relation of section 14.2
+  (26.148 + 2 x 238.086 + 36 = 538.32 = 2 x (2 x 122.580 + 24)) at 52.2%
+  and 54.1%. The trunk grows 18.5 um and the slice's far corner 20.4 um
+  with them.
+* The added lanes carry 2 x 479 registers and the odd-bank delay loses 3,
+  955 in all, which the first synthesis confirms (4,943 to 5,898).
+
+The reading also noted the points below, which are not faults.
+
+* The slice sum now adds four lane sums in one cycle. In release 1.3 the
+  lane sums into the output register kept about 59 ps at 833 ps with two,
+  so the trial's slack on ``part_force`` is worth reading.
+* The slice's scan wire is estimated at about 12.1 mm against 12.829 mm.
+* The quiet window's margin of two cycles was measured by the grade's
+  checker at two lanes, and the checker has not yet been run on the
+  derivative.
+* The targets check has no growth entry for the derivative and holds every
+  build to 7,000 hold buffers, so it must take the rule of section 20.12
+  before the first full pass.

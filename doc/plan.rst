@@ -11,7 +11,8 @@ triangular-shaped-cloud (TSC) weights, streams the density to the solver, turns
 the potential that comes back into per-cell forces, and interpolates those forces
 back to particles. The engine runs on one clock (``clk``, 1.2 GHz, 833 ps) and is
 built in ASAP7. A speed grade at 1.3 GHz (769 ps) is built beside it and is
-given in section 19.
+given in section 19, and a full-rate derivative with four weighting lanes
+in section 20.
 
 The engine is a top level (``pme_top``) holding four bank slices (``pme_slice``,
 instances ``u_slice0`` to ``u_slice3``) and one front end (``pme_front``, instance
@@ -1790,3 +1791,446 @@ Top's scan wire                    9.170 mm            13.613 mm
 Every figure meets its limit except the top's scan wire, which stays in the
 pending list, so the grade is not signed off in full. Release 1.3 was
 rebuilt by the same run to its own final DEFs and figures.
+
+20. Full-rate derivative
+========================
+
+20.1 Derivative
+---------------
+
+The full-rate derivative builds the engine with ``WEIGHTING_LANES`` = 4, so
+that GATHER takes one particle per 3 cycles, the rate that the requirements
+ask for. It runs ``clk`` at 1.2 GHz (833 ps) in ``func`` and at 10 ns in
+``shift``, and it is released as 3.0. Its RTL is a layer over the grade's.
+A file of ``rtl/fullrate/`` takes the place of the file of the same name in
+``rtl/1300/`` or ``rtl/``, and the layer holds only its package, which
+differs from the release package in ``WEIGHTING_LANES`` alone. The function,
+the ports, the register map and the phase rules are those of release 2.0,
+with both late changes in the RTL. Releases 1.3 and 2.0 are left as they
+are (20.11).
+
+The names of the derivative are given below beside those of the grade.
+
+=======================  ==========================================  ==========================================
+Item                     Grade (release 2.0)                         Derivative
+=======================  ==========================================  ==========================================
+Make variable            ``GRADE=1300``                              ``GRADE=fullrate``
+RTL                      ``rtl/1300/`` over ``rtl/``                 ``rtl/fullrate/`` over the grade's RTL
+Constraints              ``constraints/1300/pme_*.sdc``              ``constraints/fullrate/pme_*.sdc``
+Layout inputs            ``flow/1300/<level>/``                      ``flow/fullrate/<level>/``, the grade's
+                                                                     settings with the derivative's outline,
+                                                                     pin map and spare tables
+Build folders            ``build/1300/<level>/``                     ``build/fullrate/<level>/``
+Sign-off configurations  ``pme_slice_1300``, ``pme_front_1300``,     ``pme_slice_fullrate``,
+                         ``pme_top_1300``                            ``pme_front_fullrate``, ``pme_top_fullrate``
+Design descriptions      ``designs/pme_*_1300.json``                 ``designs/pme_*_fullrate.json``
+Limits                   ``signoff/pme_*_1300.limits.toml``          ``signoff/pme_*_fullrate.limits.toml``
+=======================  ==========================================  ==========================================
+
+The rules of section 19.1 carry over, with the period, the rates and the
+figures below in place of the grade's. The outline joins the limits at RTL
+freeze.
+
+===================================  ==============================================  =======
+Item                                 Derivative                                      Section
+===================================  ==============================================  =======
+Period, ``func``                     833 ps
+Weighting lanes                      at least 4, read by the testbench               20.2
+Gather rate                          at most 3 cycles per particle                   3
+Gather lane cycles                   at most 12 per particle (rate times lanes)      6
+Gather latency                       at most 25 cycles                               20.3
+Deposit, density and potential       4 cycles per particle, 1 and 2 cycles per beat  3
+Cells, slice / front end / top       46,000 / 36,000 / 22,000 at most                20.12
+SRAM power for IR analysis           1.5 mW per ``fakeram_256x64``, 2.5 mW per       20.7
+                                     ``fakeram_256x128``
+Clock insertion                      600 ps, trial at most 560 ps at SS              20.8
+Hold buffers                         grown with the cells target                     20.12
+===================================  ==============================================  =======
+
+The cells figures are ceilings, twice the requirements' estimate of each
+level, which was made for four lanes. Sign-off's size check allows a level
+1.5 times its ceiling at synthesis, so a slice of more than 69,000 cells
+fails.
+
+20.2 Lane map
+-------------
+
+At four lanes lane l serves bank l, the rows with y mod 4 = l, and every
+bank start of a particle falls in the same cycle (the ``g_start_four`` branch
+of the slice). The lanes and what each does for a particle are listed below.
+
+=====  ======  ===============  =====================================  ==============================
+Lane   Bank    Rows             Gather                                 Deposit
+=====  ======  ===============  =====================================  ==============================
+0      0       y mod 4 = 0      3 cells of the bank's column, one per  3 cells, the three z weights
+                                lane cycle, 3 lane cycles              in one lane cycle
+1      1       y mod 4 = 1      as lane 0                              as lane 0
+2      2       y mod 4 = 2      as lane 0                              as lane 0
+3      3       y mod 4 = 3      as lane 0                              as lane 0
+=====  ======  ===============  =====================================  ==============================
+
+In gather every bank runs its three cells for every particle, and the bank
+without a row adds zero, since its x-y weight is zero. A particle thus takes
+3 lane cycles on each of the four lanes of a slice, 12 in all, and at most
+27 of the 48 cell terms of the four slices carry weight. In deposit only the banks with
+a row start a frame, and each takes one lane cycle. The two lane counts are
+compared below for one particle.
+
+==========================================  =========  =========
+Per particle                                2 lanes    4 lanes
+==========================================  =========  =========
+Banks per lane                              2          1
+Gather cells per lane                       6          3
+Gather cycles per particle                  6          3
+Gather lane cycles per slice                12         12
+Deposit lane cycles per active bank         1          1
+Start of the odd bank after the even one    3 cycles   none
+==========================================  =========  =========
+
+Each added lane carries 479 registers (operand and radix-4 weight digits,
+carry-save partial products, the accumulator and its control), and the
+odd-bank delay of three registers goes, so the slice holds 955 registers
+more than the grade's. The first synthesis counts 5,898 registers against
+the grade's 4,943 (19% more). The slice sum adds four lane sums in place of
+two, in the cycle before ``part_force``.
+
+20.3 Gather latency
+-------------------
+
+The latency is counted as in section 8, from the cycle of the transfer at the
+port to the first cycle of ``force_valid``. Only the slice changes from the
+grade, because the odd banks no longer wait three cycles for their lane. The
+segments are given below, with the workload run's measurement.
+
+==============================================  =====  ==========
+Segment                                         Grade  Derivative
+==============================================  =====  ==========
+Top's particle input register                   1      1
+Front end (input, index and squares, weights)   3      3
+Top broadcast (channel register, slice bank)    2      2
+Slice                                           14     11
+Top return (return, carry-save, final adder)    4      4
+Total                                           24     21
+Workload run                                    24     21
+==============================================  =====  ==========
+
+The slice segment runs from ``bc_valid`` at the slice's port to
+``part_valid``. Its stages are listed below, with the particle at the port
+in cycle 0.
+
+========  ==============================================================  ======
+Cycles    Stage                                                           Length
+========  ==============================================================  ======
+0 to 1    port registers                                                  1
+1 to 2    particle stage, x-y weights in carry-save form                  1
+2 to 3    held particle, x-y weight add, bank start register              1
+3 to 5    force reads of zlo and zup, first cell weight in the former     2
+5 to 8    lane cycles, three cells (six at two lanes)                     3
+8 to 10   lane operand and partial registers, accumulate, ``done``        2
+10 to 11  slice sum into ``part_force`` and ``part_valid``                1
+========  ==============================================================  ======
+
+The locked testbench's workload run on the derivative's RTL measures
+21 cycles of latency, 3 cycles per gather particle with 4 lanes, 4 cycles
+per deposit particle, and 1 and 2 cycles per density and potential beat.
+The latency leaves four cycles to the limit of 25. Because every bank starts
+in the same cycle, the four lanes finish together and ``lane_done`` of lane 0
+marks the slice's result, as it does at two lanes.
+
+20.4 Counts derived from loop lengths
+-------------------------------------
+
+Each count that follows a loop length is derived again from the stages of
+20.3 at one particle per 3 cycles. The counts, their rules and margins are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Count
+     - Rule
+     - Grade
+     - Derivative
+   * - Force credits (``FORCE_FIFO_DEPTH``, output FIFO entries)
+     - Entries times the gather interval cover the credit loop.
+     - The loop is 27 cycles and needs 5 credits at 6 cycles.
+     - The result is offered 21 cycles after acceptance, the pop passes the
+       FIFO's ``popped`` register and the front end's credit register, and
+       ``particle_ready`` rises on the returned credit in cycle 24. The loop
+       of 24 cycles needs 8 credits at 3 cycles, so 10 entries leave 2
+       entries (6 cycles) of margin and ``force_ready`` held high never
+       slows gather.
+   * - Tag FIFO depth
+     - At least the force credits, since the front end holds no more
+       gather particles than it has credits.
+     - 10, equal to the credits.
+     - 10, equal to the credits. A tag is pushed 4 cycles after acceptance
+       and popped 18 cycles after it, so at full rate with ``force_ready``
+       high at most 5 tags wait, and under backpressure at most 10.
+   * - Density FIFO credits (``DENSITY_FIFO_DEPTH``)
+     - Entries cover the loop through the sequencer, a slice read and the
+       density return at one beat per cycle.
+     - 8 entries for an 8-cycle loop, no margin.
+     - Unchanged, 8 for 8 cycles. No register of that loop depends on the
+       lane count.
+   * - Quiet window (``QUIET_CYCLES``)
+     - At least the latest rise of a partition's ``busy`` after a command at
+       its port, plus the registers on its way to the control.
+     - 4 cycles, with 2 cycles of margin by the grade's checker.
+     - Unchanged, 4 cycles. A slice's ``busy`` still rises two cycles after
+       ``bc_valid``, and from there the lanes' and banks' activity keeps it
+       high without a gap until ``part_valid``.
+
+The front end spaces gather particles by ``GATHER_INTERVAL``, which the
+package derives from the lane count (3 at four lanes). Its gap counter
+shrinks to one bit, because the longest interval after a transfer is now the
+deposit's.
+
+20.5 Bank schedule in gather
+----------------------------
+
+In gather a bank reads its two force words in the first two cycles of a
+particle, G0 and G1, and the next particle's reads start three cycles later.
+No force write can compete, since the slices take force words only in
+POTENTIAL_IN, and the density macros are idle, since a deposit frame starts
+only outside gather. The schedule of two particles A and B at the full rate
+is shown below. A cell weight is registered at the end of its cycle and
+used by the lane in the next.
+
+=====  ==============  ======================  ==========
+Cycle  Force array     Cell weight registered  Lane
+=====  ==============  ======================  ==========
+G0     read A.zlo
+G1     read A.zup      A cell 0
+G2     free            A cell 1                A cell 0
+G3     read B.zlo      A cell 2                A cell 1
+G4     read B.zup      B cell 0                A cell 2
+G5     free            B cell 1                B cell 0
+=====  ==============  ======================  ==========
+
+The schedule does not depend on where the particles lie. Clustered particles
+read the same words again, and since nothing is written in gather, no read
+needs forwarding. The single-port schedule therefore holds for any input at
+one particle per 3 cycles, with the force macro clocked in two cycles of
+three.
+
+Three cycles is also the shortest spacing that the bank's registers allow.
+B's particle registers and weight operand load at the end of G2, the cycle of
+A's last weight product, and the force word of A's upper cells is replaced at
+the end of G4, the cycle of A's last lane cell. A lane's sum holds each
+result for exactly one cycle, in which the slice sum takes it. A closer
+spacing would overwrite A's operands, so the front end's interval must never
+fall below 3.
+
+In deposit the rate stays at one particle per 4 cycles, set by the frame of
+section 5.1 and not by the lanes. Every bank with a row starts its frame in
+the same cycle.
+
+20.6 Port budgets
+-----------------
+
+The derivative keeps the grade's top share of each interface in picoseconds,
+and each partition keeps the rest of the 833 ps cycle, from which its setup
+time and the clock uncertainty are taken. Each partition thus gains the
+64 ps of the period on every interface. The slice's budgets are given below.
+
+=========================================================  ===========  ==============  ==============
+Slice ports                                                Top's share  Slice at 833    Slice at 769
+=========================================================  ===========  ==============  ==============
+``bc_*`` (broadcast from the slice's own bank)             250 ps       583 ps          519 ps
+``fw_*`` (force write)                                     520 ps       313 ps          249 ps
+``clr_*``, ``dr_valid``, ``dr_bank``, ``dr_addr``,         500 ps       333 ps          269 ps
+``ctl_gather``
+``dr_rvalid``, ``dr_rdata``                                530 ps       303 ps          239 ps
+``part_valid``, ``part_force``, ``busy``                   500 ps       333 ps          269 ps
+``rst_n``                                                  270 ps       563 ps          499 ps
+``scan_en``, ``scan_in``, ``scan_out``                     500 ps       333 ps          269 ps
+=========================================================  ===========  ==============  ==============
+
+The front end's budgets are given below in the same way.
+
+=========================================================  ===========  ==============  ==============
+Front end ports                                            Top's share  Front at 833    Front at 769
+=========================================================  ===========  ==============  ==============
+``particle_valid``, ``particle_data``                      450 ps       383 ps          319 ps
+``particle_ready``                                         600 ps       233 ps          169 ps
+``ctl_mode``, ``ctl_start``, ``ctl_shift``                 480 ps       353 ps          289 ps
+``potential_*``, ``force_credit``, ``pt_*``, ``fw_*``,     500 ps       333 ps          269 ps
+``ev_*``, ``grad_done``, ``busy``, scan ports
+``rst_n``                                                  300 ps       533 ps          469 ps
+=========================================================  ===========  ==============  ==============
+
+The external port delays stay those of the interface document (450 ps at the
+west inputs and ``particle_ready``, 420 ps on the forces out, 300 ps at the
+north edge, 330 ps at the south edge and 40% of the period on the scan
+ports). The top keeps the rest of each external path, 383, 413, 533 and
+503 ps, 64 ps more than in the grade, where the particle pin register and
+the force FIFO had the least setup to spare. In ``shift`` every port keeps
+40% of the 10 ns period.
+
+20.7 SRAM power and block power
+-------------------------------
+
+The IR analysis counts 1.5 mW per ``fakeram_256x64`` and 2.5 mW per
+``fakeram_256x128``, as in release 1.x, since the derivative runs at 833 ps.
+The figures stand in the derivative's limits and remain estimates, because
+the macro models are abstract.
+
+Gather moves twice as many particles per cycle. Every lane works in every
+gather cycle at either lane count, so the slice's lane activity doubles with
+the two added lanes. Each force macro is clocked in two cycles of three
+instead of two of six, and the formers, the broadcast, the return, the tag
+FIFO and the output FIFO switch once per 3 cycles. Deposit activity is that
+of release 2.0, apart from the added registers, whose clocks are gated while
+their lane is idle. Power is reported per level from the workload run
+against release 1.3 (22.51 mW per slice, 11.49 mW for the front end and
+104.42 mW for the whole block), and the whole block must stay within the
+175 mW goal that release 1.1 set on the workload's power.
+
+20.8 Clock insertion
+--------------------
+
+Release 2.0 measures 562.0 ps of insertion at SS, 12 ps past the 550 ps of
+the trunk's and a partition's shares and 38 ps under the limit of 600 ps.
+Its trunk reaches the slices' clock pins at 222.3 ps, and the slice takes
+314.9 ps from its pin to the mean of its registers in its own sign-off. The
+derivative adds to each part of that path as listed below, with estimates at
+SS.
+
+=================================  ==============================================  ===========
+Part                               Change from release 2.0                         Delay
+=================================  ==============================================  ===========
+Trunk                              about 18 um longer, the slices' corner point    about 10 ps
+                                   moving to x = 288.2 um, y = 134.6 um
+Slice's far corner from its pin    from about 337 to about 357 um                  11 to 17 ps
+Slice's registers                  955 more (19%), possibly one more leaf level    0 to 20 ps
+=================================  ==============================================  ===========
+
+Left alone the insertion would come to about 585 to 610 ps, so the
+derivative must win back part of its growth. The insertion is split as
+240 ps in the top's trunk, 310 ps in a partition and 50 ps held back. With the clock pins at the slices' corners the trunk is
+expected at about 232 ps and the slice at 326 to 352 ps, so the slice cannot
+keep 310 ps as it stands.
+
+A clock tree trial on the trial floorplans (20.10) must meet 560 ps at SS
+before the RTL is frozen. The trial reports the trunk's arrival at each
+partition clock pin and each partition's delay from its pin to the mean of
+its registers. Where a slice misses, its clock pin and root are moved toward
+the middle of its pin edge or its leaves are rebalanced, and the trunk is
+routed again. A pin moved along its edge takes wire out of the slice's tree
+and adds about as much to the trunk's branch, since every slice's pin then
+lies farther from the corner point. Such a move gains only the difference in
+delay between the trunk's wire and the slice's, so the shares of the trunk
+and of each partition are stated again from the trial's figures, and the
+binding figure is the insertion of 560 ps. The other clock budgets of
+section 12 are unchanged.
+
+20.9 Top scan chains
+--------------------
+
+The top's own logic is the grade's, whose scan wire misses the rule of 1.2
+times release 1.0's length (13.613 mm against 9.170 mm), and the
+derivative's channels are about 5% longer. The top's chains are built in
+segments: the force FIFO, each slice's broadcast bank and the control logic
+each form one segment, ordered by clock leaf, and the segments are joined
+once each. The scan wire and the scan-input hold buffers are measured at the
+clock tree trial, and a miss stands in the pending list with its figure and
+cause.
+
+The slice's scan wire limit is 12.829 mm. Release 2.0's slice used
+10.450 mm, and a chain's wire grows about with the square root of its flops
+times its area, which gives about 12.1 mm for the derivative's slice. The
+margin is thin, so the slice's figure is also read at the trial.
+
+20.10 Outlines
+--------------
+
+The outlines follow the relation of section 14.2,
+W(front) + 2 W(slice) + 36 = 2 (2 H(slice) + 24), at 52% for the slice and
+54% for the front end, with a 2:1 top and channels of at most 12 um. The
+trial outlines come from an estimate of placed area, and the frozen outlines
+come at RTL freeze from the placed area measured on the frozen RTL.
+
+The estimate starts from release 2.0's placed cell area (4,720.1 um2 in the
+slice). The synthesized cell area of the slice grows from 4,042.5 to
+5,473.8 um2, macros excluded and the scan flop's extra area counted per flop.
+That growth of 1,431.3 um2 is scaled by release 2.0's ratio of placed to
+synthesized area (1.168 in the slice), which gives 1,671 um2 more and
+6,391.3 um2 of placed cells. The front end shrinks slightly at synthesis and
+is estimated at 1,202.4 um2 (ratio 1.220). The trial outlines are given
+below. Each core lies 1.08 um inside its die.
+
+=============  ======================  ===========  ===========  ===========
+Level          Die                     Cells, est.  Macros       Utilization
+=============  ======================  ===========  ===========  ===========
+``pme_slice``  238.086 x 122.580 um    6,391.3 um2  8,426.9 um2  52.2%
+``pme_front``  26.148 x 257.160 um     1,202.4 um2  2,106.7 um2  54.1%
+``pme_top``    538.32 x 269.16 um                                partitions
+=============  ======================  ===========  ===========  ===========
+
+The top's die is 144,894 um2, 10.4% above release 2.0's. The pin map, the
+spare tables and the top's trunk follow the outline, so they are planned
+again for the derivative by the rules of sections 14 and 17, and the
+integration notes give its die, pins and north edge once the outlines are
+frozen.
+
+20.11 Layer and the released builds
+-----------------------------------
+
+``WEIGHTING_LANES`` is a constant of the one package that every build reads.
+Set there, it would build releases 1.3 and 2.0 at four lanes, and their
+slices would place at about 58.6% in release 2.0's frozen core. The
+derivative therefore has its own package in its own layer, chosen by the
+make variable, and the release package keeps two lanes.
+
+A change that only four lanes need goes into the layer, or into a shared file
+behind a generate block on ``WEIGHTING_LANES == 4``. After every change to a
+shared file, the synthesized netlists of releases 1.3 and 2.0 are shown
+equal to the released netlists by the equivalence tool. Release 3.0's run
+rebuilds both releases, and their final DEFs must be equal byte for byte to
+those of their release runs.
+
+20.12 Cells and hold-buffer targets
+-----------------------------------
+
+The cells target of 145,000 without spares grows by the derivative's growth
+over release 1.3, counted at synthesis per level with the slice four times,
+as in section 19.12. Repair and hold buffers are not part of the growth,
+since they come from the layout. The growth is counted on the frozen RTL,
+so the target is stated at RTL freeze (20.14). The first synthesis gives the
+counts below.
+
+=============  ===========  ===========  ==========  =========  ==========================================
+Level          Release 1.3  Release 2.0  Derivative  Over 1.3   Causes over release 2.0
+=============  ===========  ===========  ==========  =========  ==========================================
+``pme_slice``  27,318       27,435       37,789      +10,471    two lanes more (+958 registers), no odd
+                                                                bank start delay (-3), four lane sums
+                                                                into the slice sum
+``pme_front``  6,637        6,973        6,846       +209       gap counter one bit narrower, synthesis
+                                                                at 833 ps
+``pme_top``    7,217        8,697        8,755       +1,538     the grade's RTL, synthesis at 833 ps
+Whole design                                         +43,631    slice four times
+=============  ===========  ===========  ==========  =========  ==========================================
+
+The hold-buffer limit of 7,000 was set beside the cells target of 145,000,
+and it grows in the same proportion, to 7,000 times the derivative's cells
+target over 145,000, rounded down. The targets check must hold the
+derivative to both figures.
+
+20.13 Trial and first full pass
+-------------------------------
+
+The trial builds the derivative's RTL on the trial outlines of 20.10, with
+the clock tree trial of 20.8 and the scan measurement of 20.9, and the first
+full pass then runs every level to sign-off and flat timing. The figures come
+from the run record of the trial.
+
+20.14 RTL freeze
+----------------
+
+The RTL is frozen by the rule of section 19.11 at 833 ps, with placed timing
+within 5% of the period (41.7 ps) at every level, and only once the clock
+tree trial meets 560 ps at SS. The frozen outlines, the cells target and the
+hold-buffer target follow from the frozen RTL. The figures come from the run
+record of the trial.
