@@ -17,6 +17,33 @@ export TOP_PIN_MAP = $(FULLRATE_LEVEL_DIR)/pin_map.csv
 export SPARE_TABLE = $(FULLRATE_LEVEL_DIR)/spares.csv
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk's inverters stand further apart than the grade's. FULLRATE_CLOCK_
+# MIDDLE = 1 builds the trial with the slices' clock pins at the middle of
+# their pin edges, reached by a leg of two stages each way from the centre;
+# it took as much from the slice as it added to the trunk, so it is not used.
+ifeq ($(FULLRATE_CLOCK_MIDDLE),1)
+export PRE_CTS_TCL = $(FULLRATE_LEVEL_DIR)/clock_trunk_legs.tcl
+else
+export PRE_CTS_TCL = $(FULLRATE_LEVEL_DIR)/clock_trunk.tcl
+endif
+
+# The grade's post-tree step runs first, and slews are mended last
+export FULLRATE_CTS_REPAIR := $(POST_CTS_TCL)
+export POST_CTS_TCL        = $(FULLRATE_LEVEL_DIR)/cts_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# TOP_SCAN_SEGMENTS = 1 builds the chains in segments by unit after the tree,
+# each ordered by clock leaf and joined once. At the tree it gave 12.446 mm
+# of scan wire against 12.336 mm for the grade's order, so it is not used.
+ifeq ($(TOP_SCAN_SEGMENTS),1)
+export SCAN_REORDER_TCL = $(FULLRATE_LEVEL_DIR)/scan_segments.tcl
+endif
+
+# ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 ifneq ($(WORK_HOME),)
@@ -24,4 +51,6 @@ $(TOP_STAGES)/2_1_floorplan.odb: $(call top_stamp,fullrate_settings,$(FULLRATE_L
 $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,fullrate_regions,$(TOP_PIN_MAP))
 $(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,fullrate_pins,$(TOP_PIN_MAP))
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,fullrate_spares,$(SPARE_TABLE))
+$(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,fullrate_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(FULLRATE_CTS_REPAIR) \
+  $(SCAN_REORDER_TCL))
 endif
