@@ -97,3 +97,13 @@ reason = "no register has a field above bit 4, so write data bits [31:5] are not
 top      = "pme_grade_tb"
 files    = ["tests/pme_grade_model.sv", "tests/pme_grade_tb.sv"]
 plusargs = ["+test=idle_deposit", "+test=idle_gather"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The project's target on the workload's power, as release 1.1 set it for
+# the whole block
+
+[[goal]]
+figure = "power_mw"
+max    = 175.0
