@@ -143,3 +143,18 @@ ci-grade-function:
 	$(MAKE) --no-print-directory grade-quiet-window || failed=1; \
 	$(MAKE) --no-print-directory grade-quiet-window-short || failed=1; \
 	test $$failed -eq 0
+
+# The full-rate derivative's design file check, its bench copy, sign-off's
+# function groups with coverage and mutants, and the quiet window checker on
+# its RTL and on a copy with a short window. Every step runs, and the target
+# fails at the end if any failed.
+.PHONY: ci-fullrate-function
+ci-fullrate-function:
+	failed=0; \
+	$(MAKE) --no-print-directory fullrate-designs-check || failed=1; \
+	$(MAKE) --no-print-directory GRADE=fullrate grade-sources || failed=1; \
+	$(SIGNOFF) run signoff/pme_top_fullrate.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
+	  --out $(CI_OUT)/fullrate_function || failed=1; \
+	$(MAKE) --no-print-directory GRADE=fullrate grade-quiet-window || failed=1; \
+	$(MAKE) --no-print-directory GRADE=fullrate grade-quiet-window-short || failed=1; \
+	test $$failed -eq 0
