@@ -153,3 +153,36 @@ grade-quiet-window-short: grade-sources
 	fi; \
 	grep -h -B1 'u_quiet_window_check\.' $(GRADE_QUIET_DIR)/short/*.log | head -n 4; \
 	echo "PASS the quiet window checker fired in $$fired runs with the window at $(GRADE_QUIET_SHORT)"
+
+# ----------------------------------------------------------------------------
+# Mutant survivors of the full-rate top
+# ----------------------------------------------------------------------------
+# Each survivor of sign-off's draw is written into a copy of the derivative's
+# RTL and proved against the unchanged RTL at the top's ports after reset
+# (tools/mutant_proof.sh). The control mutant is one that the bench kills,
+# and its target passes only when the port proof finds the difference.
+MUTANT_PROOF_DIR     ?= build/fullrate/mutant_proof
+MUTANT_PROOF_THREADS ?= 4
+MUTANT_PROOF_WALL_S  ?= 900
+MUTANT_PROOFS        := front_busy lane_gate_reset bank_read_select
+
+.PHONY: fullrate-mutant-proofs fullrate-mutant-proof-control
+
+fullrate-mutant-proofs:
+	@failed=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) tools/mutant_proof.sh $$mutant $(MUTANT_PROOF_DIR) \
+	    $(MUTANT_PROOF_THREADS) $(MUTANT_PROOF_WALL_S) || failed=1; \
+	done; \
+	exit $$failed
+
+fullrate-mutant-proof-control:
+	@log=$(MUTANT_PROOF_DIR)/slice_start.log; mkdir -p $(MUTANT_PROOF_DIR); \
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/mutant_proof.sh slice_start $(MUTANT_PROOF_DIR) \
+	  $(MUTANT_PROOF_THREADS) $(MUTANT_PROOF_WALL_S) > $$log 2>&1; \
+	cat $$log; \
+	if grep -q '^eqcheck slice_start ports: exit 1 ' $$log; then \
+	  echo "PASS the port proof finds the control mutant"; \
+	else \
+	  echo "FAIL the port proof did not find the control mutant (see $$log)"; exit 1; \
+	fi
