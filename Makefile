@@ -31,6 +31,10 @@ include tools/releases.mk
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make ci-grade-place  the 1.3 GHz grade's slice through placement, early sign-off and proof"
+	@echo "make ci-release    release 1.3's slice through placement, its proof, early sign-off and floorplan checks"
+	@echo "make ci-fullrate-function  the full-rate derivative's function checks, coverage and mutants included"
+	@echo "make ci-fullrate-place  the full-rate derivative's slice through placement, early sign-off and proof"
+	@echo "make GRADE=fullrate TARGET  any target of the grade for the full-rate derivative, signoff included"
 	@echo "make doc-check     every committed .rst file read by docutils"
 	@echo "make bench         every testbench run of the RTL"
 	@echo "make model         model check of the bank pipeline (GRADE=1300 for the grade's)"
@@ -126,6 +130,7 @@ signoff:
 	$(MAKE) --no-print-directory metal-bench-frozen || failed=1; \
 	$(MAKE) --no-print-directory metal-bench-gate || failed=1; \
 	$(MAKE) --no-print-directory metal-bench-release || failed=1; \
+	$(MAKE) --no-print-directory ci-release || failed=1; \
 	test $$failed -eq 0
 
 else
@@ -262,9 +267,10 @@ period-study:
 # ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
-# Function of the RTL (lock, design, bench, coverage and mutants), the slice through
-# global placement with its equivalence proof, the early sign-off of every
-# level, and the floorplan and scan check.
+# Function of release 1.3's RTL, the grade's and the derivative's, and the
+# grade's and the derivative's slices through global placement with their
+# proofs and early sign-off. Release 1.3's layout checks run in make
+# signoff (ci-release).
 
 # The plan check is seen to fail on release 1.2's front end table, which was
 # planned before the rows above the row buffer stack were added.
@@ -274,13 +280,24 @@ STALE_SPARE_TABLE := tests/spares/pme_front_1_2.csv
 ci:
 	$(MAKE) --no-print-directory doc-check
 	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory ci-grade-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
+	$(MAKE) --no-print-directory ci-grade-early SYNTH_THREADS=8
+	$(MAKE) --no-print-directory ci-fullrate-function
+	$(MAKE) --no-print-directory ci-fullrate-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
+
+# Release 1.3's slice through placement with its proof, its early sign-off
+# of every level, and its floorplan and spare plan checks. They left the
+# checks on every landing when the derivative's joined them, to keep that
+# run near 20 minutes, and make signoff runs them. Release 1.3's sources
+# are shared, and make release-netlists holds its synthesized netlists to
+# the released ones.
+.PHONY: ci-release
+ci-release:
 	$(MAKE) --no-print-directory ci-place NUM_CORES=8 SYNTH_THREADS=8
 	$(MAKE) --no-print-directory ci-equiv EQUIV_THREADS=8
 	$(MAKE) --no-print-directory ci-early SYNTH_THREADS=8
 	$(MAKE) --no-print-directory ci-floorplan
-	$(MAKE) --no-print-directory ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory ci-grade-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
-	$(MAKE) --no-print-directory ci-grade-early SYNTH_THREADS=8
 
 # Every committed reStructuredText file read by docutils, titles included
 .PHONY: doc-check

@@ -19,14 +19,17 @@ export SPARE_TABLE = $(FULLRATE_LEVEL_DIR)/spares.csv
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The trunk's inverters stand further apart than the grade's. FULLRATE_CLOCK_
-# MIDDLE = 1 builds the trial with the slices' clock pins at the middle of
-# their pin edges, reached by a leg of two stages each way from the centre;
-# it took as much from the slice as it added to the trunk, so it is not used.
+# The trunk is the grade's. Two trials are kept. FULLRATE_TRUNK_WIDE = 1
+# spaces the trunk's inverters 120 um apart, which the tree step read 11.6 ps
+# sooner at the slice pins but flat timing read 7.5 ps later at the latest
+# register once routed. FULLRATE_CLOCK_MIDDLE = 1 puts the slices' clock pins
+# at the middle of their pin edges, reached by a leg of two stages each way
+# from the centre, which took as much from the slice as it added to the
+# trunk.
 ifeq ($(FULLRATE_CLOCK_MIDDLE),1)
 export PRE_CTS_TCL = $(FULLRATE_LEVEL_DIR)/clock_trunk_legs.tcl
-else
-export PRE_CTS_TCL = $(FULLRATE_LEVEL_DIR)/clock_trunk.tcl
+else ifeq ($(FULLRATE_TRUNK_WIDE),1)
+export PRE_CTS_TCL = $(FULLRATE_LEVEL_DIR)/clock_trunk_wide.tcl
 endif
 
 # The grade's post-tree step runs first, and slews are mended last

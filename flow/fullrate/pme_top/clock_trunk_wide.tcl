@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl : derivative's trunk, inverters 120 um apart
+# clock_trunk_wide.tcl : trunk trial with inverters 120 um apart
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -87,10 +87,10 @@ proc point_along {waypoints distance} {
 # leg to the junction and the centre holds an even number of stages, so
 # that both keep the clock's polarity.
 #
-# A stage's delay is mostly the inverter's own, since the wide trunk wire
-# between two stages adds little, so the derivative spaces them about
-# 120 um apart. On its larger die the trunk then reached the slice pins with
-# 11 inverters in place of 15, 11.6 ps sooner at SS.
+# A stage's delay is mostly the inverter's own by the tree step's estimate,
+# so this trial spaces them about 120 um apart. The tree step then read the
+# slice pins 11.6 ps sooner at SS with 11 inverters in place of 15, but flat
+# timing read the routed design's latest register 7.5 ps later.
 set trunk_cell   INVx13_ASAP7_75t_SL
 set first_cell   INVx8_ASAP7_75t_SL
 set trunk_pitch  120.0
