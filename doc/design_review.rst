@@ -847,9 +847,11 @@ carries, except where a row is marked open.
        layer or behind a generate block on ``WEIGHTING_LANES == 4``, and
        after every change to a shared file the synthesized netlists of 1.3
        and 2.0 are shown equal to the released ones (section 20.11).
-     - the equivalence of release 1.3's and 2.0's synthesized netlists with
-       the released ones after each shared change, and release 3.0's run
-       rebuilding both releases to byte-equal final DEFs
+     - ``make release-netlists``: release 1.3's and 2.0's netlists
+       synthesized again from the checkout, byte-equal to the released ones
+       and proved equal register by register (run record "Full-rate
+       derivative, trial and first full pass", section 9); release 3.0's run
+       rebuilding both releases to byte-equal final DEFs is still to come
    * - FR-2
      - Release 2.0 measures 562.0 ps of insertion at SS, past the 550 ps of
        the shares and 38 ps under the limit. The derivative's trunk grows
@@ -863,7 +865,10 @@ carries, except where a row is marked open.
        clock pin and root moved toward the middle of its pin edge or its
        leaves rebalanced, and the trunk is routed again (section 20.8).
      - the clock tree trial on the trial floorplans, and the clock tree
-       check of the first full pass
+       check of the first full pass. The trial read 577.6 ps, and neither
+       the moved pin nor the other trials met 560 ps, so the row stays
+       open in the pending list and the freeze is not declared (run record,
+       sections 5 and 10)
    * - FR-3
      - The top's logic is the grade's, whose scan wire misses the rule
        (13.613 mm against 9.170 mm), and the derivative's channels are
@@ -875,7 +880,9 @@ carries, except where a row is marked open.
        clock tree trial, and a miss stands in the pending list
        (section 20.9).
      - the scan wire check and the hold buffers by class at the trial and
-       at the first full pass
+       at the first full pass. The segments took 12.446 mm at the tree
+       against 12.336 mm for the grade's order, so they stay a trial and
+       the miss stands in the pending list (``runs/fullrate_top_scan.rst``)
    * - FR-4
      - A slice ceiling of 80,000 cells, with sign-off's allowance of 1.5
        times the ceiling at synthesis, would pass a slice of 120,000 cells,
@@ -920,10 +927,11 @@ carries, except where a row is marked open.
        power, as release 1.x's top does. A block above 175 mW would pass
        sign-off.
      - minor
-     - Open. The goal of at most 175 mW on the workload's power is to be
-       added to the derivative top's sign-off configuration before the
-       first full pass.
-     - sign-off power of the derivative's top in the first full pass
+     - The goal of at most 175 mW on the workload's power stands in the
+       derivative top's sign-off configuration (``f2ee625``). Release
+       2.0's top configuration lacks it as well, and is left as released.
+     - sign-off's goals check of the derivative's top in the first full
+       pass
 
 The second reading recomputed the items below and found them sound.
 
@@ -944,7 +952,9 @@ The second reading recomputed the items below and found them sound.
 * The trial outlines meet the relation of section 14.2
   (26.148 + 2 x 238.086 + 36 = 538.32 = 2 x (2 x 122.580 + 24)) at 52.2%
   and 54.1%. The trunk grows 18.5 um and the slice's far corner 20.4 um
-  with them.
+  with them. The outlines were then taken to an even count of sites across
+  the slice (20.10), 26.256 + 2 x 238.032 + 36 = 538.32 at 52.2% and 53.9%,
+  the same top die.
 * The added lanes carry 2 x 479 registers and the odd-bank delay loses 3,
   955 in all, which the first synthesis confirms (4,943 to 5,898).
 
@@ -955,8 +965,9 @@ The reading also noted the points below, which are not faults.
   so the trial's slack on ``part_force`` is worth reading.
 * The slice's scan wire is estimated at about 12.1 mm against 12.829 mm.
 * The quiet window's margin of two cycles was measured by the grade's
-  checker at two lanes, and the checker has not yet been run on the
-  derivative.
-* The targets check has no growth entry for the derivative and holds every
-  build to 7,000 hold buffers, so it must take the rule of section 20.12
-  before the first full pass.
+  checker at two lanes. The checker has since run on the derivative, silent
+  on its RTL and firing on a copy with a window of 1
+  (``runs/fullrate_mutants.rst``).
+* The targets check had no growth entry for the derivative and held every
+  build to 7,000 hold buffers. It now holds the derivative to 188,631
+  cells and 9,106 hold buffers (``ad59364``).

@@ -2164,10 +2164,15 @@ below. Each core lies 1.08 um inside its die.
 =============  ======================  ===========  ===========  ===========
 Level          Die                     Cells, est.  Macros       Utilization
 =============  ======================  ===========  ===========  ===========
-``pme_slice``  238.086 x 122.580 um    6,391.3 um2  8,426.9 um2  52.2%
-``pme_front``  26.148 x 257.160 um     1,202.4 um2  2,106.7 um2  54.1%
+``pme_slice``  238.032 x 122.580 um    6,391.3 um2  8,426.9 um2  52.2%
+``pme_front``  26.256 x 257.160 um     1,202.4 um2  2,106.7 um2  53.9%
 ``pme_top``    538.32 x 269.16 um                                partitions
 =============  ======================  ===========  ===========  ===========
+
+The slice's width is an even count of 0.054 um sites, since the four SRAM
+pin channels share what the macros leave of the core width, and an odd
+count puts them off the 1 nm grid, where the macro placer finds two SRAMs
+overlapping.
 
 The top's die is 144,894 um2, 10.4% above release 2.0's. The pin map, the
 spare tables and the top's trunk follow the outline, so they are planned
