@@ -73,8 +73,10 @@ def read_lef(path, masters):
 
 def lef_files(level, extra):
     files = sorted((PLATFORM_DIR / "lef").glob("*.lef")) + [Path(path) for path in extra]
+    # The top's partition views come from release 1.3's build unless given
+    given = {Path(path).name for path in extra}
     if level == "pme_top":
-        files += [ROOT / "build" / name / f"{name}.lef" for name in PARTITIONS]
+        files += [ROOT / "build" / name / f"{name}.lef" for name in PARTITIONS if f"{name}.lef" not in given]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise ParseError(f"missing LEF {' '.join(missing)}")
