@@ -971,3 +971,124 @@ The reading also noted the points below, which are not faults.
 * The targets check had no growth entry for the derivative and held every
   build to 7,000 hold buffers. It now holds the derivative to 188,631
   cells and 9,106 hold buffers (``ad59364``).
+
+A third reading was made by a reviewer given only the requirements and
+section 20, who recomputed every figure that the two allow and worked the
+stage and schedule tables at one particle per 3 cycles, with clustered
+input, with ``force_ready`` held low and across phase changes. Its findings
+are rows FR-8 to FR-17 below, each with the project's answer. The reviewer
+could not check the rules that section 20 takes from other sections, the
+macro dimensions, or whether a timing exception of the grade relies on the
+six-cycle gather interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - FR-8
+     - Section 20.6 gives each partition the 64 ps gained and keeps the
+       top's share. For a net that crossed the top unregistered from one
+       partition to another, such as ``fw_*`` from the front end to the
+       slices, the top's wire would shrink from 251 to 187 ps while the top
+       grows.
+     - serious
+     - No such net exists. The derivative's top registers every signal
+       between partitions (``u_force_write`` takes the front end's force
+       writes and drives the slices' ``fw_*``), and only the clock and
+       ``scan_en`` pass from one partition to another unregistered. A trace
+       of the synthesized top netlist through every cell but registers
+       found no other path from a front-end pin to a slice pin or back.
+       Section 20.6 now says so.
+     - flat timing across the hierarchy, which times every whole path
+       (first full pass: +21.5 ps setup at SS and +4.6 ps hold at FF)
+   * - FR-9
+     - The only remedy with a rate for the clock, a pin moved along the
+       slice's edge, gains -1 to 35 ps by section 20.8's own figures, short
+       of the 25 to 50 ps needed, and the freeze waits on 560 ps with no
+       exit for a trial between 560 and 600 ps.
+     - serious
+     - Open. The trial read 577.6 ps, and the moved pin gained 3 ps at the
+       tree step, as the finding expects (run record "Full-rate derivative,
+       trial and first full pass", section 5). The freeze stays undeclared
+       until the trial meets 560 ps or the rule is changed, and the miss
+       stands in the pending list (``fullrate_clock_trial``).
+     - the clock tree trial and the clock tree check of each pass
+   * - FR-10
+     - Section 20.1 says the layer holds only its package and that the
+       derivative has both late changes in its RTL. Built from release 1.3's
+       frozen RTL, the accumulate would wrap on overflow.
+     - serious
+     - Not a fault. The layer lies over the grade's modules, which carry
+       both late changes in their RTL, as release 2.0 does, and release
+       1.3's frozen RTL and patches stay as they were. Section 20.1 now
+       says where each change comes from. Release 3.0, like release 2.0,
+       takes the changes in RTL rather than as an ECO.
+     - the locked bench's saturate run on the derivative's RTL in sign-off
+       and in CI, and the counters run of ``make signoff GRADE=fullrate``
+   * - FR-11
+     - A partition's share is measured to the mean of its registers while
+       the limit applies to every clock pin, so the spread from mean to
+       latest lies in no share.
+     - minor
+     - Section 20.8 now measures each share to the latest register, and the
+       trial record gives the earliest, mean and latest register of every
+       level.
+     - the clock tree check's figures per level
+   * - FR-12
+     - Sections 20.4 and 20.12 give the front end's gap counter as one bit,
+       and one bit cannot count the three blocked cycles of the deposit
+       interval.
+     - minor
+     - The counter holds the cycles beyond three between two particles:
+       1 in deposit and 0 in gather, so one bit is enough (the grade's
+       counter held 3 in gather and took two bits). Section 20.4 now says
+       so.
+     - the workload run's 4.0 and 3.0 cycles per particle, and the cluster
+       and backpressure runs
+   * - FR-13
+     - The limits set the weighting lanes to at least 4, and the
+       requirements accept 2 to 4.
+     - minor
+     - The limit is locked. No build passes it above 4, since each lane
+       serves 4 / ``WEIGHTING_LANES`` banks and the testbench reads the lane
+       count from the gather interval.
+     - the bench's weighting-lane figure in sign-off
+   * - FR-14
+     - The hold-buffer target grows with the cells target (30%) while the
+       slice's registers grow 19%.
+     - minor
+     - The limit of 7,000 was set against release 1.x, over which the
+       derivative's registers grow 31.7% (22,387 to 29,476 synthesized), so
+       a rule by registers gives 9,217, above the 9,106 taken. The rule
+       stays as section 20.12 gives it.
+     - the targets check (first full pass: 6,302 hold buffers)
+   * - FR-15
+     - Section 20.7 gives no estimate of the block's power against 175 mW,
+       and doubling every slice's power from release 1.3 gives 194.5 mW.
+     - minor
+     - Measured rather than estimated. The first full pass drew 109.09 mW
+       for the whole block, and the drops of the levels add to 1.70% on VDD and 1.52% on VSS against 2.5%.
+     - the power goal of the derivative's top, and the IR check of the
+       levels added
+   * - FR-16
+     - The front end's and the top's outlines are not whole numbers of
+       sites and rows, so the 53.9% is stated for a core that is not built.
+     - minor
+     - Not a fault. Each core lies on the grid (the front end's is 446 sites
+       by 944 rows, ``flow/fullrate/outline.mk``), and only the die takes
+       the relation's value. The floorplan check measured 53.85% at
+       placement on the core as built.
+     - the floorplan check of each pass
+   * - FR-17
+     - The top's scan wire will come to about 14.3 mm, and the section
+       gives no estimate for the segmented chains.
+     - minor
+     - The segments were measured at the trial (12.446 mm against 12.336 mm
+       for the grade's order) and the miss stands in the pending list
+       (``fullrate_scan_wire``).
+     - the scan wire check of each pass and ``runs/fullrate_top_scan.rst``

@@ -1805,9 +1805,11 @@ ask for. It runs ``clk`` at 1.2 GHz (833 ps) in ``func`` and at 10 ns in
 A file of ``rtl/fullrate/`` takes the place of the file of the same name in
 ``rtl/1300/`` or ``rtl/``, and the layer holds only its package, which
 differs from the release package in ``WEIGHTING_LANES`` alone. The function,
-the ports, the register map and the phase rules are those of release 2.0,
-with both late changes in the RTL. Releases 1.3 and 2.0 are left as they
-are (20.11).
+the ports, the register map and the phase rules are those of release 2.0.
+Both late changes come with the grade's modules, whose bank saturates the
+density accumulate and whose top's event counters saturate, as in release
+2.0, so the derivative takes neither as an ECO. Releases 1.3 and 2.0 are
+left as they are (20.11).
 
 The names of the derivative are given below beside those of the grade.
 
@@ -1984,8 +1986,8 @@ given below.
 
 The front end spaces gather particles by ``GATHER_INTERVAL``, which the
 package derives from the lane count (3 at four lanes). Its gap counter
-shrinks to one bit, because the longest interval after a transfer is now the
-deposit's.
+holds the cycles beyond three between two transfers, 1 in deposit and 0 in
+gather, so it shrinks from the grade's two bits to one.
 
 20.5 Bank schedule in gather
 ----------------------------
@@ -2069,6 +2071,12 @@ ports). The top keeps the rest of each external path, 383, 413, 533 and
 the force FIFO had the least setup to spare. In ``shift`` every port keeps
 40% of the 10 ns period.
 
+The shares add up to the period because the top registers every signal
+between two partitions. Only ``clk`` and ``scan_en`` pass from one
+partition to another without a register of the top, so no path crosses the
+top from one partition's budget into another's, and flat timing across the
+hierarchy times every whole path.
+
 20.7 SRAM power and block power
 -------------------------------
 
@@ -2115,8 +2123,9 @@ keep 310 ps as it stands.
 
 A clock tree trial on the trial floorplans (20.10) must meet 560 ps at SS
 before the RTL is frozen. The trial reports the trunk's arrival at each
-partition clock pin and each partition's delay from its pin to the mean of
-its registers. Where a slice misses, its clock pin and root are moved toward
+partition clock pin and each partition's delay from its pin to its latest
+register, since the limit holds at every clock pin, with the earliest and
+the mean beside them. Where a slice misses, its clock pin and root are moved toward
 the middle of its pin edge or its leaves are rebalanced, and the trunk is
 routed again. A pin moved along its edge takes wire out of the slice's tree
 and adds about as much to the trunk's branch, since every slice's pin then
@@ -2137,6 +2146,14 @@ each form one segment, ordered by clock leaf, and the segments are joined
 once each. The scan wire and the scan-input hold buffers are measured at the
 clock tree trial, and a miss stands in the pending list with its figure and
 cause.
+
+The trial measured the segments at 12.446 mm of scan wire at the tree,
+against 12.336 mm for the grade's order on the same placement, with 39
+scan-input hold buffers against 32. The segments of the force, density
+and tag FIFOs take most of the wire, because their flops belong to 20 to 47
+clock leaves side by side in the west channel and beside the front end. The
+flow therefore keeps the grade's order, and the segments stay a trial
+(``TOP_SCAN_SEGMENTS=1``).
 
 The slice's scan wire limit is 12.829 mm. Release 2.0's slice used
 10.450 mm, and a chain's wire grows about with the square root of its flops
