@@ -2243,10 +2243,25 @@ derivative to both figures.
 20.13 Trial and first full pass
 -------------------------------
 
-The trial builds the derivative's RTL on the trial outlines of 20.10, with
-the clock tree trial of 20.8 and the scan measurement of 20.9, and the first
-full pass then runs every level to sign-off and flat timing. The figures come
-from the run record of the trial.
+The trial built the derivative's RTL on the trial outlines of 20.10, and
+three full passes followed (run record "Full-rate derivative, trial and
+first full pass"). Every level met the period at placement in the first
+round (slice +25.8, front end +43.6, top +60.9 ps at SS), so no RTL was
+cut. The third pass, at ``8c2feb4``, is the first full pass: every
+configuration gave SIGNOFF PASS, flat timing passed in both modes
+(+21.5 ps setup at SS, +4.6 ps hold at FF in ``func``), and the project's
+own checks passed except the cells target (190,614 against 188,631), the
+top's scan wire (12.336 against 9.170 mm) and one track of global-route
+overflow in the front end.
+
+The clock tree trial, on the first pass's tree, read 577.6 ps of insertion
+at SS against the 560 ps asked for, with the latest register in the front
+end and every level's latest within 3 ps of it. The trunk reached the slice
+pins at about 248.8 ps and the slice's latest register lay 328.0 ps behind
+its pin, 8.8 ps and 18.0 ps over the shares of 240 and 310 ps. Moving the
+slice's clock pin to the middle of its edge took 60 ps from the slice and
+added 57 ps to the trunk, and no other trial met 560 ps either. The first
+full pass read 595.9 ps, at a gated branch of the top's own tree.
 
 20.14 RTL freeze
 ----------------
@@ -2254,5 +2269,37 @@ from the run record of the trial.
 The RTL is frozen by the rule of section 19.11 at 833 ps, with placed timing
 within 5% of the period (41.7 ps) at every level, and only once the clock
 tree trial meets 560 ps at SS. The frozen outlines, the cells target and the
-hold-buffer target follow from the frozen RTL. The figures come from the run
-record of the trial.
+hold-buffer target follow from the frozen RTL.
+
+No path of the first full pass fails, and the RTL has not changed since the
+first synthesis, so the cells target of 188,631 and the hold-buffer target
+of 9,106 stand as 20.12 gives them. The clock tree trial missed 560 ps, so
+the freeze is not declared and the outlines stay those of 20.10. Sized from
+the placed area of this RTL (slice 6,253.0 um2, front end 1,199.1 um2), the
+relation gives a slice of 236.952 x 122.040 um, a front end of
+26.256 x 256.080 um and a top of 536.160 x 268.080 um, which the freeze
+would take.
+
+20.15 Thin margins of the top
+-----------------------------
+
+Release 2.0's top held hold at FF by 2.0 ps on ``potential_data`` into the
+front end and its clock slew to 58.2 ps at the force write registers. The
+derivative's top reuses both structures, and in the first full pass the
+margins lie as below.
+
+=========================  ================================  ==========================================
+Margin                     Derivative, first full pass       Cause
+=========================  ================================  ==========================================
+Hold at FF, port inputs    +1.4 ps, ``reg_addr[2]`` into     A port input with no minimum delay
+                           ``u_control.read_word[14]``;      outside, captured by a register clocked
+                           +3.0 ps, ``particle_data`` into   after the top's mean; the repair after
+                           the pin register                  routing pads it to its own reading of
+                                                             6 ps, which sign-off reads 4 to 5 ps lower
+Hold at FF,                +3.3 ps or more, not among the    not read beyond the five worst ends, which
+``potential_data``         top's five worst ends             are all the port inputs above
+Clock slew                 56.5 ps against 60 ps, in the     the top's return registers hang on one
+                           slice (``former_q``) and at the   BUFx12f leaf below a gate that drives
+                           top's ``u_return``; the force     64 flops (47 fF); the slice's worst
+                           write registers 37.9 ps           leaf was not read
+=========================  ================================  ==========================================

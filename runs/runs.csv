@@ -205,3 +205,17 @@ release-2.0,7fe99a2,pme_slice_1300,signoff,11.1,0,7.0,0,0,4807.7,31480
 release-2.0,7fe99a2,pme_front_1300,signoff,48.2,0,12.1,0,0,1248.0,8553
 release-2.0,7fe99a2,pme_top_1300,signoff,7.5,0,2.0,0,0,2467.3,14336
 release-2.0,7fe99a2,flat_1300,flat timing,8.8,0,5.0,,,,
+fullrate-synth-1,860c34f,pme_slice_fullrate,synthesis,,,,,,13729.4,37789
+fullrate-synth-1,860c34f,pme_front_fullrate,synthesis,,,,,,3049.5,6846
+fullrate-synth-1,860c34f,pme_top_fullrate,synthesis,,,,,,1629.0,8755
+fullrate-place-1,28df046,pme_slice_fullrate,placement,25.8,0,,,,6253.0,40758
+fullrate-place-1,28df046,pme_front_fullrate,placement,43.6,0,,,,1199.1,7920
+fullrate-place-1,28df046,pme_top_fullrate,placement,60.9,0,,,,2543.1,21124
+fullrate-pass-1,50f221e,pme_top_fullrate,signoff,16.3,0,3.3,0,0,,14897
+fullrate-pass-1,50f221e,flat_fullrate,flat timing,17.7,0,4.6,,,,
+fullrate-pass-2,52cdb7a,pme_top_fullrate,signoff,5.3,0,5.1,1,0,,15207
+fullrate-pass-2,52cdb7a,flat_fullrate,flat timing,19.3,0,4.6,,,,
+fullrate-pass-3,8c2feb4,pme_slice_fullrate,signoff,19.0,0,3.8,0,0,,42357
+fullrate-pass-3,8c2feb4,pme_front_fullrate,signoff,50.0,0,7.5,1,0,,8625
+fullrate-pass-3,8c2feb4,pme_top_fullrate,signoff,14.5,0,1.4,0,0,,14769
+fullrate-pass-3,8c2feb4,flat_fullrate,flat timing,21.5,0,4.6,,,,
