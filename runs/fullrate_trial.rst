@@ -31,9 +31,9 @@ pass                                37 min 12 s, exit 2
 Pass 2's top sign-off also read the power goal that ``f2ee625`` added to
 its configuration while the partitions were in sign-off. Pass 3 is the
 first full pass of the issue's sense: its figures stand in
-``runs/signoff.csv`` and in the README. Passes 2 and 3 rebuilt the slice
-after a change of its settings' text, and each time the slice came out as
-in pass 1; the front end's layout is pass 1's in all three.
+``runs/signoff.csv`` and in the README. Pass 2 rebuilt the slice after a
+change of its settings' text, and it came out with pass 1's figures. Pass 3
+rebuilt the top alone. The front end's layout is pass 1's in all three.
 
 2. First synthesis and targets
 ------------------------------
