@@ -189,7 +189,10 @@ def write_make(arguments, usages, outlines, lines):
         "# Generated file, do not edit. Written by",
         f"#   python3 scripts/outlines.py {inputs[0]} {inputs[1]}{options} -o {shown}",
     ]
-    if arguments.source:
+    committed = all(not os.path.isabs(path) for path in inputs)
+    if arguments.source and committed:
+        header.append(f"# The reports are excerpts of the placed reports of {arguments.source}, committed.")
+    elif arguments.source:
         header.append(f"# The reports are the placed reports of {arguments.source}, not committed.")
     if arguments.grow:
         header.append("# Each placed area is grown by the new netlist's synthesized cell area over the "

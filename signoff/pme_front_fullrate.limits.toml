@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at the derivative's RTL freeze: die 26.256 x 256.080 um, sized at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 6723.1
+max = 6724.2

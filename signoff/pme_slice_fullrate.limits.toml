@@ -25,3 +25,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at the derivative's RTL freeze: die 236.952 x 122.040 um, sized at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 28917.1
+max = 28918.2

@@ -128,3 +128,9 @@ max = 1.0
 [[goal]]
 figure = "bench_potential_cycles_per_beat"
 max = 2.0
+
+# Outline frozen at the derivative's RTL freeze: die 536.160 x 268.080 um, 2:1, channels of 6 to 12 um.
+[[goal]]
+figure = "die_area_um2"
+min = 143733.2
+max = 143734.3
