@@ -105,6 +105,7 @@ foreach register [concat \
 set sinks [open $flat/clock_${mode}_$corner.tsv w]
 puts $sinks "pin\tlevel\tport\tsram\tarrival_ps\tearly_ps\tslew_ps"
 set counted 0
+set tabled_sinks {}
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set sram_pins {}
 foreach memory [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
@@ -129,13 +130,137 @@ foreach pin [lsort -unique $clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   puts $sinks [format "%s\t%s\t%d\t%d\t%.2f\t%.2f\t%.2f" $name $level $on_port \
     [dict exists $sram_pins $name] $arrival $early $slew]
+  dict set tabled_sinks $name 1
   incr counted
 }
 close $sinks
 puts [format "%-24s %10d" clock_sinks $counted]
 
+# ----------------------------------------------------------------------------
+# Every pin of the clock network
+# ----------------------------------------------------------------------------
+# The network is traced from the clk port through the cells that the clock
+# passes, not found by net name, so that a buffer the tree builder did not
+# name is still measured. Each driver's loads are taken from its wire arcs,
+# because the net of a pin lists the partition's port and not the leaf pins
+# behind it. A clock gate is passed from CLK to GCLK only. A clock that
+# reaches a data pin is written as such and not followed further.
+set tree_table $flat/clock_pins_${mode}_$corner.tsv
+file delete $tree_table
+
+set sink_pins {}
+foreach pin $clock_pins {
+  dict set sink_pins [get_full_name $pin] 1
+}
+
+proc level_of {name} {
+  foreach {instance partition} $::instances {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return pme_top
+}
+
+proc slew_of {pin} {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall] ||
+      $rise in {INF -INF} || $fall in {INF -INF}} {
+    return none
+  }
+  return [format %.2f [expr {max($rise, $fall)}]]
+}
+
+set tree_rows {}
+set traced_sinks {}
+set followed {}
+set reached {}
+set pending [list [get_ports clk]]
+while {[llength $pending] > 0} {
+  set driver [lindex $pending end]
+  set pending [lreplace $pending end end]
+  foreach wire [get_timing_edges -from $driver] {
+    set pin [get_property $wire to_pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $reached $name]} {
+      continue
+    }
+    dict set reached $name 1
+    set cell [$pin instance]
+    set cell_type [get_property $cell ref_name]
+
+    if {[dict exists $sink_pins $name] || [get_property $pin is_register_clock]} {
+      lappend tree_rows [list $name $cell_type sink [slew_of $pin]]
+      dict set traced_sinks $name 1
+      continue
+    }
+    if {[get_property $cell is_clock_gate]} {
+      set kind [expr {[get_property $pin is_clock] ? "gate_in" : "data_in"}]
+    } elseif {[get_property $cell is_sequential] || [get_property $cell is_macro] ||
+              [get_property $cell is_memory]} {
+      set kind data_in
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set kind buffer_in
+    } else {
+      set kind logic_in
+    }
+    lappend tree_rows [list $name $cell_type $kind [slew_of $pin]]
+    if {$kind eq "data_in"} {
+      continue
+    }
+
+    foreach edge [get_timing_edges -from $pin] {
+      set output [get_property $edge to_pin]
+      set output_name [get_full_name $output]
+      if {[get_property $output direction] ne "output" || [dict exists $followed $output_name]} {
+        continue
+      }
+      dict set followed $output_name 1
+      lappend tree_rows [list $output_name $cell_type output [slew_of $output]]
+      lappend pending $output
+    }
+  }
+}
+
+set tree [open $tree_table w]
+puts $tree "pin\tlevel\tcell\tkind\tslew_max_ps"
+set kinds {}
+foreach row $tree_rows {
+  lassign $row name cell_type kind slew
+  puts $tree [join [list $name [level_of $name] $cell_type $kind $slew] \t]
+  dict incr kinds $kind
+}
+close $tree
+puts [format "%-24s %10d" clock_network_pins [llength $tree_rows]]
+dict for {kind count} $kinds {
+  puts [format "  %-22s %10d" $kind $count]
+}
+
+# A sink of the sink table that the trace missed means part of the tree
+# went unmeasured
+set failures {}
+set unreached {}
+foreach name [dict keys $tabled_sinks] {
+  if {![dict exists $traced_sinks $name]} {
+    lappend unreached $name
+  }
+}
+if {[llength $tree_rows] == 0} {
+  lappend failures "no pins traced from the clk port"
+}
+if {[llength $unreached] > 0} {
+  lappend failures "[llength $unreached] clocked sinks not reached from the clk port, first [lrange $unreached 0 3]"
+}
+
 if {$setup_wns < 0 || $hold_wns < 0} {
-  puts "FAIL flat timing $mode $corner: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps"
+  lappend failures "setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps"
+}
+if {[llength $failures] > 0} {
+  puts "FAIL flat timing $mode $corner: [join $failures {; }]"
   exit 1
 }
 puts "PASS flat timing $mode $corner"
