@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_tree_check.py : insertion, skew, slew and mean arrival across levels
+# clock_tree_check.py : clock arrival, skew and slew across levels
 # ============================================================================
 
 import argparse
@@ -15,6 +15,8 @@ SLEW_LIMIT = 60.0
 PORT_WINDOW = 30.0
 MEAN_AGREEMENT = 10.0
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+PIN_KINDS = ("buffer_in", "gate_in", "logic_in", "data_in", "output", "sink")
 
 # SRAM clock pin ahead of its level's register mean, least and most
 SRAM_LEAD = {"slow": (-25.0, 40.0), "fast": (-25.0, 28.0)}
@@ -33,16 +35,11 @@ def verdict(passed):
     return "PASS" if passed else "FAIL"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Judge the clock arrivals of a flat timing run.")
-    parser.add_argument("flat_dir", help="folder of clock_MODE_CORNER.tsv from flat timing")
-    parser.add_argument("--mode", default="func")
-    arguments = parser.parse_args()
-
+def check_sinks(flat_dir, mode):
     failures = 0
     level_means = {}
     for corner in CORNERS:
-        path = Path(arguments.flat_dir) / f"clock_{arguments.mode}_{corner}.tsv"
+        path = Path(flat_dir) / f"clock_{mode}_{corner}.tsv"
         if not path.exists():
             print(f"FAIL {corner:<5} no {path}: flat timing has not run")
             failures += 1
@@ -169,6 +166,95 @@ def main():
         print("front end's register mean after the slices': " +
               ", ".join(f"{corner} {offset:+.1f} ps" for corner, offset in offsets.items()) +
               f", swing {offsets['slow'] - offsets['fast']:+.1f} ps")
+    return failures
+
+
+def read_network(path):
+    with open(path) as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    pins = []
+    for row in rows:
+        if row["kind"] not in PIN_KINDS or not row["pin"] or not row["level"]:
+            raise ValueError(f"unknown row {row}")
+        slew = None if row["slew_max_ps"] == "none" else float(row["slew_max_ps"])
+        pins.append({"pin": row["pin"], "level": row["level"], "cell": row["cell"],
+                     "kind": row["kind"], "slew": slew})
+    return pins
+
+
+def check_network(flat_dir, mode, corner):
+    path = Path(flat_dir) / f"clock_pins_{mode}_{corner}.tsv"
+    sink_path = Path(flat_dir) / f"clock_{mode}_{corner}.tsv"
+    if not path.exists():
+        print(f"FAIL {corner:<5} no {path}: flat timing has not traced the clock network")
+        return 1
+    try:
+        pins = read_network(path)
+        sinks = read_sinks(sink_path)
+    except (OSError, KeyError, ValueError) as error:
+        print(f"FAIL {corner:<5} clock network of {path} cannot be read: {error}")
+        return 1
+    if not pins:
+        print(f"FAIL {corner:<5} no clock network pins in {path}")
+        return 1
+
+    failures = 0
+
+    # The trace must hold every sink of the sink table
+    traced = {pin["pin"] for pin in pins if pin["kind"] == "sink"}
+    missed = [sink["pin"] for sink in sinks if sink["pin"] not in traced]
+    if missed:
+        print(f"FAIL {corner:<5} {len(missed)} sinks of {sink_path.name} not in the traced network, "
+              + ", ".join(missed[:4]))
+        failures += 1
+
+    # Worst pin of each level and kind
+    print(f"{corner} corner, {len(pins)} clock network pins")
+    print(f"  {'level':<10} {'kind':<10} {'pins':>6} {'over':>5} {'worst ps':>9}  worst pin")
+    timed = [pin for pin in pins if pin["slew"] is not None]
+    for level in sorted({pin["level"] for pin in pins}):
+        for kind in PIN_KINDS:
+            group = [pin for pin in timed if pin["level"] == level and pin["kind"] == kind]
+            if not group:
+                continue
+            worst = max(group, key=lambda pin: pin["slew"])
+            over = sum(pin["slew"] > SLEW_LIMIT for pin in group)
+            print(f"  {level:<10} {kind:<10} {len(group):>6} {over:>5} {worst['slew']:>9.1f}  "
+                  f"{worst['pin']} ({worst['cell']})")
+
+    untimed = [pin for pin in pins if pin["slew"] is None]
+    if untimed:
+        print(f"FAIL {corner:<5} {len(untimed)} clock network pins have no slew, "
+              + ", ".join(pin["pin"] for pin in untimed[:4]))
+        failures += 1
+    if not timed:
+        return failures + 1
+
+    over = sorted((pin for pin in timed if pin["slew"] > SLEW_LIMIT), key=lambda pin: -pin["slew"])
+    worst = max(timed, key=lambda pin: pin["slew"])
+    passed = not over
+    failures += not passed
+    text = (f"{verdict(passed)} {corner:<5} clock network slew {worst['slew']:.1f} ps at worst "
+            f"({worst['pin']}), {len(timed)} pins, limit {SLEW_LIMIT:.0f}")
+    if over:
+        text += f"; {len(over)} pins over, " + ", ".join(f"{pin['pin']} {pin['slew']:.1f}" for pin in over[:5])
+    print(text)
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the clock arrivals and slews of a flat timing run.")
+    parser.add_argument("flat_dir", help="folder of clock_MODE_CORNER.tsv and clock_pins_MODE_CORNER.tsv")
+    parser.add_argument("--mode", action="append", choices=MODES,
+                        help="mode to judge, once for each; every mode by default")
+    arguments = parser.parse_args()
+
+    failures = 0
+    for mode in arguments.mode or MODES:
+        print(f"{mode} mode")
+        failures += check_sinks(arguments.flat_dir, mode)
+        for corner in CORNERS:
+            failures += check_network(arguments.flat_dir, mode, corner)
 
     print(f"{failures} failed" if failures else "all passed")
     return 1 if failures else 0
