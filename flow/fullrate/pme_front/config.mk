@@ -13,6 +13,9 @@ include $(FULLRATE_LEVEL_DIR)/../common.mk
 export CORE_AREA = $(FRONT_CORE_AREA)
 export DIE_AREA  = $(FRONT_DIE_AREA)
 
+# The south pin groups end below the stack's foot
+export FOOTPRINT_TCL := $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/pins.tcl)
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -23,6 +26,7 @@ export SPARE_TABLE := $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/spares.csv)
 # ----------------------------------------------------------------------------
 ifneq ($(WORK_HOME),)
 $(STAGE_DIR)/2_1_floorplan.odb: $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/../../1300/pme_front/config.mk) \
-  $(call fullrate_staged,$(FULLRATE_ROOT)/common.mk) $(call fullrate_staged,$(FULLRATE_ROOT)/outline.mk)
+  $(call fullrate_staged,$(FULLRATE_ROOT)/common.mk) $(call fullrate_staged,$(FULLRATE_ROOT)/outline.mk) \
+  $(FOOTPRINT_TCL)
 $(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
 endif
