@@ -87,7 +87,12 @@ TOP_HOLD_OPTIONS := -hold_missed_only
 # its hold readings lie within 1 ps of sign-off's and the 15 ps kept for
 # release 1.2's misreading would only pad its port inputs (particle_data
 # into the pin register met hold by 15 ps and missed setup by 17.8 ps).
-TOP_ROUTE_HOLD_MARGIN := $(if $(filter 1300,$(GRADE_LINE)),6,15)
+#
+# The derivative's first full pass read the register port's hold at FF
+# 4.6 ps below the repair's reading of 6 ps (+1.4 ps into
+# u_control.read_word), so its repair pads to 10 ps, with the 15 ps setup
+# margin still held.
+TOP_ROUTE_HOLD_MARGIN := $(if $(filter fullrate,$(GRADE)),10,$(if $(filter 1300,$(GRADE_LINE)),6,15))
 
 # The grade's repair reads the port delays as sign-off does, each corner
 # against its own mean register (flow/1300/pme_top/port_reference.tcl).
