@@ -241,6 +241,22 @@ proc front_offset {} {
   return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
 
+# A level may hold the last buffer of a branch, which drives the branch's
+# loads, to a slew at those loads in CLOCK_PAD_SLEW (ps), and sizes that
+# miss it are passed over
+proc pad_too_slow {cell} {
+  if {![env_var_exists_and_non_empty CLOCK_PAD_SLEW]} {
+    return 0
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(CLOCK_PAD_SLEW)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each branch grows by one delay buffer at a time, next to its loads, until
 # its offset is no longer negative. The last buffer is taken out again where
 # the branch lies closer without it, and is otherwise sized to the cell that
@@ -277,13 +293,22 @@ proc pad_branch {name load_pins measure} {
   if {[llength $added]} {
     set last [get_cells [get_full_name [lindex $added end]]]
     set best [list [expr {abs($offset)}] [get_property $last ref_name]]
+    if {[pad_too_slow $last]} {
+      set best [list Inf ""]
+    }
     foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} {
       replace_cell $last ${size}_ASAP7_75t_SL
       estimate_parasitics -placement
+      if {[pad_too_slow $last]} {
+        continue
+      }
       set gap [expr {abs([{*}$measure])}]
       if {$gap < [lindex $best 0]} {
         set best [list $gap ${size}_ASAP7_75t_SL]
       }
+    }
+    if {[lindex $best 1] eq ""} {
+      set best [list 0 BUFx8_ASAP7_75t_SL]
     }
     replace_cell $last [lindex $best 1]
     estimate_parasitics -placement

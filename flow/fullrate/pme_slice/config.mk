@@ -25,6 +25,19 @@ endif
 export SPARE_TABLE := $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/spares.csv)
 
 # ----------------------------------------------------------------------------
+# Clock network slews
+# ----------------------------------------------------------------------------
+# The specification holds every pin of the clock network to 60 ps. In the
+# first full pass the slice's tree buffers and clock gates read up to
+# 65.2 ps at their inputs once routed while its registers read 56.5 ps, so
+# after the grade's post-tree step the driver of every slice clock net whose
+# loads see more than 50 ps on the estimates is made larger.
+export FULLRATE_CLOCK_FINISH := $(POST_CTS_TCL)
+export POST_CTS_TCL          := $(call fullrate_staged,$(FULLRATE_ROOT)/clock_finish.tcl)
+export FULLRATE_CLOCK_SLEW   := $(call fullrate_staged,$(FULLRATE_ROOT)/clock_slew.tcl)
+export CLOCK_NET_SLEW         = 50
+
+# ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 ifneq ($(WORK_HOME),)
@@ -32,4 +45,5 @@ $(STAGE_DIR)/2_1_floorplan.odb: $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/../
   $(call fullrate_staged,$(FULLRATE_ROOT)/common.mk) $(call fullrate_staged,$(FULLRATE_ROOT)/outline.mk) \
   $(FOOTPRINT_TCL)
 $(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
+$(STAGE_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FULLRATE_CLOCK_SLEW) $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/config.mk)
 endif
