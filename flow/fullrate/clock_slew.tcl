@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_slew.tcl : derivative top's clock network slews held to a limit
+# clock_slew.tcl : derivative's clock network slews held to a limit
 # ============================================================================
 
 # The tree builder aims its slew at the registers' clock pins alone. In the
@@ -7,8 +7,10 @@
 # their inputs once routed, on nets that the builder left long or loaded,
 # while every register met 60 ps. Every net of the top's clock network is
 # read here on the estimates, and the driver of each net whose loads see
-# more than clock_slew_limit is made larger, one size at a time, before the
-# far loads of a net still over get a buffer of their own.
+# more than clock_slew_limit is made larger, one size at a time. A buffer
+# at the far loads of a net still over was tried after the balancing steps
+# and took the top's latest register to 620 ps, so nets that stay over are
+# only named.
 set clock_slew_limit $::env(CLOCK_NET_SLEW)
 set clock_sizes {
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
@@ -132,61 +134,6 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "Clock network: $resized drivers made larger"
 
-# ----------------------------------------------------------------------------
-# Far loads
-# ----------------------------------------------------------------------------
-# A net still over the limit, such as a tag FIFO entry's gate whose
-# registers lie over some 100 um of the west channel, gets a buffer at the
-# centre of its loads beyond half of its farthest reach, which drives them.
-set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set split 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  foreach entry [slow_clock_nets $clock_slew_limit] {
-    set net    [lindex $entry 0]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [$driver isDoNotTouch] || [$net isDoNotTouch]} {
-      continue
-    }
-    set origin [$driver getBBox]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} {
-        continue
-      }
-      set box [[$iterm getInst] getBBox]
-      set distance [expr {abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter])}]
-      lappend loads [list [$iterm getName] $distance [$box xCenter] [$box yCenter]]
-    }
-    if {[llength $loads] < 2} {
-      continue
-    }
-    set reach [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
-    set far [lmap load $loads {
-      if {[lindex $load 1] <= $reach / 2} { continue }
-      set load
-    }]
-    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
-      continue
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]) / $dbu}]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [lmap load $far {lindex $load 0}] \
-      -location [list $x $y] -buffer_name clock_split -net_name clock_split_net
-    incr changed
-  }
-  if {$changed == 0} {
-    break
-  }
-  incr split $changed
-  estimate_parasitics -placement
-}
-puts "Clock network: $split nets split at their far loads"
 foreach entry [slow_clock_nets $clock_slew_limit] {
   puts [format "Clock net still over: %s %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
 }
