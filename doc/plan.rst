@@ -659,7 +659,7 @@ Held back                                    50 ps
 Skew across both levels                      100 ps max
 Skew inside a partition, registers           50 ps max
 SRAM clock pin ahead of its registers' mean  -25 to 40 ps at SS, -25 to 28 ps at FF
-Slew at a register or SRAM clock pin         60 ps max, at SS and FF
+Slew at every pin of the clock network       60 ps max, at SS and FF
 Port-path register to its level's mean       within 30 ps, at every corner
 ===========================================  ============================
 
@@ -676,8 +676,14 @@ therefore stay within 100 ps, which allows 60 ps, and 20 ps of that is kept for
 the top's wider spread and for routing. At FF the trees keep about 70% of their
 SS delay, and the lead, which is tree delay, is held to 0.7 x 40 = 28 ps. An
 SRAM pin may trail the mean by as much as a register may, half the window. The
-slew bound is the tree's own target. Sign-off checks clock slew at the typical
-corner on registers only, so the SRAM pins are held to it here.
+slew bound covers every pin of the clock network from the ``clk`` port to the
+sinks: the inputs and outputs of the tree's buffers and inverters, the clock
+inputs and outputs of the clock gates, and the register and SRAM clock pins,
+in both modes. Sign-off checks clock slew at the typical corner on registers
+only, so the project's flat timing traces the network from the port and reads
+every such pin at SS and FF (``scripts/flat_timing.tcl``). Until the
+derivative's closure the check read the sinks alone, and releases 1.3 and 2.0
+were signed off on that reading.
 
 The trees of release 1.2 are compared with the budgets below, at the slow
 corner (SS), from its release run (``runs/release_1_2.rst``). The partitions'
