@@ -256,12 +256,36 @@ Pin                                                                     Level   
 ``u_force_fifo.g_entry[0].u_entry_gate.u_icg/GCLK``                     pme_top   ICGx5_ASAP7_75t_SL    output     60.3     (32.9)
 ======================================================================  ========  ====================  =========  =======  =======
 
-8. Not checked
+8. Releases 1.3 and 2.0
+-----------------------
+
+The same flat timing and check were run on copies of the flat folders of
+release 2.0's release build (commit ``7fe99a2``), which holds the netlists
+and parasitics of both release 1.3 and the grade, with the constraints of
+each release, at 2 threads. Neither release's layout was built again. Both
+fail the check at tree buffer and clock gate inputs, and both were signed
+off on the sink table alone. The worst pin of each level and the pins over
+60 ps at SS are given below.
+
+=======  =========  =====================================================  ======  ======  =========
+Release  Level      Worst pin                                              SS, ps  FF, ps  Over, SS
+=======  =========  =====================================================  ======  ======  =========
+1.3      top        ``clkbuf_leaf_0__04184_/A``                            97.9    87.4    71
+1.3      slice      ``g_bank[0].u_bank.u_density.u_clock_gate.u_icg/CLK``  103.9   97.4    7 a slice
+1.3      front end  ``clkbuf_2_0__f__01611_/A``                            53.0    50.9    0
+2.0      top        ``clkbuf_2_2__f__05179_/A``                            130.7   122.2   86
+2.0      slice      ``g_bank[3].u_bank.u_density.u_clock_gate.u_icg/CLK``  87.9    86.2    7 a slice
+2.0      front end  ``g_buffer[2].u_row_buffer.u_clock_gate.u_icg/CLK``    74.2    67.3    2
+=======  =========  =====================================================  ======  ======  =========
+
+In all, 99 pins of release 1.3 and 116 of release 2.0 are over the limit at
+SS, and 62 and 49 at FF. Their worst pins are of the kinds that the
+derivative shows: the inputs of the upper buffers of the top's gated
+sub-trees, which reach registers near every slice from one clock gate, and
+the SRAM clock gates of the slices. The releases' own ``make signoff`` now
+fails this check, and both stand in the pending list.
+
+9. Not checked
 --------------
 
-The check was run only on the derivative's first full pass. Release 1.3's
-and the 1.3 GHz grade's flat data were not timed again, so their traced
-tables do not exist yet, and their clock tree check will fail until flat
-timing runs again. Whether their networks hold 60 ps at every pin is not
-known. Slew was read at SS and FF only, and the typical corner was not
-read. No layout was changed.
+Slew was read at SS and FF only, and the typical corner was not read.
