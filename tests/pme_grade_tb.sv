@@ -219,6 +219,11 @@ module pme_grade_tb;
   // --------------------------------------------------------------------------
   // Inputs change at the falling edge, so every value read here is the one
   // that the rising edge takes.
+  // Edges counted as `cycle`, each the edge that ends the cycle in which the
+  // port showed the value
+  int last_ready_edge = 0;
+  int last_take_edge = 0;
+
   always @(posedge clk) begin
     stencil_t     particle;
     logic [111:0] wanted;
@@ -228,6 +233,11 @@ module pme_grade_tb;
       fail("watchdog: cycle limit reached");
       finish_run();
     end
+
+    if (particle_ready === 1'b1)
+      last_ready_edge = cycle;
+    if (reg_req && reg_ack !== 1'b1)
+      last_take_edge = cycle;
 
     if (rst_n) begin
       // particles, allowed up to the acknowledge cycle of an IDLE write
@@ -531,6 +541,46 @@ module pme_grade_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Length of a drain with no particle taken
+  // --------------------------------------------------------------------------
+  // With no particle offered, the last work of a drain is the front end's
+  // ready pulse, which can still fall in the cycle after the IDLE write. The
+  // control sees it two edges later, through the front end's busy register
+  // and its own, and sees ctl_mode up to the write's edge. The phase ends
+  // after QUIET_CYCLES cycles without activity, and a STATUS read shows it
+  // from the edge after that. One read is taken per drain, `offset` cycles
+  // after the IDLE write, so the sweep brackets the end on both sides.
+  localparam int QUIET_CYCLES = 4;
+
+  task automatic test_drain_timing();
+    logic [2:0]  phase;
+    logic [31:0] status;
+    logic [31:0] wanted;
+    int          write_edge;
+    int          read_edge;
+    int          last_activity;
+    string       what;
+    for (int round = 0; round < 40; round++) begin
+      phase = (round % 2 == 0) ? CMD_DEPOSIT : CMD_GATHER;
+      what = $sformatf("%s drained, STATUS read %0d cycles after the IDLE write",
+                       phase == CMD_DEPOSIT ? "DEPOSIT" : "GATHER", round / 4);
+      open_intake(phase);
+      idle_cycles(3 + (round / 2) % 2);
+      write_idle();
+      write_edge = last_take_edge;
+      idle_cycles(round / 4);
+      reg_read(ADDR_STATUS, status);
+      read_edge = last_take_edge;
+      last_activity = (last_ready_edge + 2 > write_edge) ? last_ready_edge + 2 : write_edge;
+      wanted = (read_edge >= last_activity + QUIET_CYCLES + 2) ? 32'h0 : (STATUS_DRAINING | 32'(phase));
+      expect_equal($sformatf("%s (write at edge %0d, ready at %0d, read at %0d)", what, write_edge,
+                             last_ready_edge, read_edge), status, wanted);
+      wait_idle(what, DRAIN_LIMIT);
+      check_counters(what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -547,6 +597,7 @@ module pme_grade_tb;
     case (test_name)
       "idle_deposit": test_idle_deposit();
       "idle_gather":  test_idle_gather();
+      "drain_timing": test_drain_timing();
       default:        fail({"unknown test ", test_name});
     endcase
 
