@@ -186,3 +186,105 @@ fullrate-mutant-proof-control:
 	else \
 	  echo "FAIL the port proof did not find the control mutant (see $$log)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Tests of the full-rate top's mutant survivors
+# ----------------------------------------------------------------------------
+# Each pair is a run of the extra bench and a mutant of sign-off's draws. The
+# run must pass on the derivative's RTL and fail with a mismatch on a copy
+# that tests/mutant_copy.py writes with the mutant in it.
+SURVIVOR_DIR    = $(GRADE_BENCH_PATH)/survivors
+SURVIVOR_PAIRS := drain_timing:front_busy
+SURVIVOR_POPPY  = poppy sim --threads 1 --build-threads 4 +period_ns=$(GRADE_PERIOD_NS)
+
+.PHONY: fullrate-survivor-tests
+
+# $(1) folder of the files list, $(2) RTL folder
+define survivor_files
+  mkdir -p $(1); \
+  { printf '%s\n' --timescale 1ns/1ps $(2)/pme_pkg.sv; \
+    ls $(2)/*.sv | grep -v '/pme_pkg\.sv$$'; ls $(GRADE_SRC)/tb/models/*.sv; \
+    printf '%s\n' $(abspath tests/pme_grade_model.sv tests/pme_grade_tb.sv); } > $(1)/files.f
+endef
+
+fullrate-survivor-tests: grade-sources
+	@failed=0; \
+	for pair in $(SURVIVOR_PAIRS); do \
+	  run=$${pair%%:*}; mutant=$${pair#*:}; \
+	  folder=$(SURVIVOR_DIR)/$$mutant; rm -rf $$folder; \
+	  $(call survivor_files,$$folder/design,$(abspath $(GRADE_SRC)/rtl)); \
+	  log=$$folder/design/$$run.log; \
+	  $(SURVIVOR_POPPY) -f $$folder/design/files.f --top pme_grade_tb +test=$$run > $$log 2>&1; status=$$?; \
+	  $(call sim_judge,$$log,$$run on the RTL); \
+	  if ! python3 tests/mutant_copy.py $$mutant $(GRADE_SRC)/rtl $$folder/mutant/rtl; then \
+	    echo "FAIL no copy with $$mutant"; failed=1; continue; \
+	  fi; \
+	  $(call survivor_files,$$folder/mutant,$$folder/mutant/rtl); \
+	  log=$$folder/mutant/$$run.log; \
+	  $(SURVIVOR_POPPY) -f $$folder/mutant/files.f --top pme_grade_tb +test=$$run > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^MISMATCH' $$log && \
+	     [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" = "BENCH FAIL" ]; then \
+	    grep -m 2 '^MISMATCH' $$log; \
+	    echo "PASS $$run fails on the copy with $$mutant"; \
+	  else \
+	    echo "FAIL $$run does not fail with a mismatch on the copy with $$mutant (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Every run of both benches on the RTL and on the copy with each mutant, from
+# an unknown start, with every output of the top printed when it changes. A
+# mutant passes when no run shows a difference, and the control mutant when
+# some run does. This is a search for a sequence and not a proof.
+TRACE_RUNS    := workload faces cluster backpressure regport reset random force_scale saturate
+TRACE_EXTRA   := idle_deposit idle_gather drain_timing
+TRACED        := bank_read_select lane_gate_reset lane_gate_reset_inverted bank_gather_reset \
+                 outside_centre_x outside_centre_y outside_centre_z
+TRACE_CONTROL := front_busy
+TRACE_DIR      = $(GRADE_BENCH_PATH)/traces
+TRACE_JOBS    ?= 4
+TRACE_POPPY    = poppy sim --threads 1 --build-threads 1 +period_ns=$(GRADE_PERIOD_NS)
+
+.PHONY: fullrate-survivor-traces
+
+# $(1) folder of the files list and logs, $(2) RTL folder
+define trace_runs
+  $(call survivor_files,$(1),$(2)); \
+  printf '%s\n' $(abspath $(GRADE_SRC)/tb_without_loads/pme_tb.sv tests/pme_port_trace.sv) >> $(1)/files.f; \
+  { $(foreach run,$(TRACE_RUNS),echo "pme_tb +test=$(run) $(filter-out +test=%,$(SIM_ARGS_$(run)))";) \
+    $(foreach run,$(TRACE_EXTRA),echo "pme_grade_tb +test=$(run)";) } | \
+  trace_folder=$(1) xargs -P $(TRACE_JOBS) -d '\n' -n 1 sh -c 'set -- $$0; top=$$1; shift; \
+    $(TRACE_POPPY) -f $$trace_folder/files.f --top $$top "$$@" +cases=$(abspath $(GRADE_SRC)/tests/cases) \
+    > $$trace_folder/$${1#+test=}.log 2>&1; true'
+endef
+
+fullrate-survivor-traces: grade-sources
+	@failed=0; \
+	$(call trace_runs,$(TRACE_DIR)/design,$(abspath $(GRADE_SRC)/rtl)); \
+	for run in $(TRACE_RUNS) $(TRACE_EXTRA); do \
+	  log=$(TRACE_DIR)/design/$$run.log; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "FAIL $$run on the RTL (see $$log)"; failed=1; \
+	  fi; \
+	  grep '^PORTS' $$log > $(TRACE_DIR)/design/$$run.ports || true; \
+	done; \
+	for mutant in $(TRACED) $(TRACE_CONTROL); do \
+	  python3 tests/mutant_copy.py $$mutant $(GRADE_SRC)/rtl $(TRACE_DIR)/$$mutant/rtl > /dev/null || { failed=1; continue; }; \
+	  $(call trace_runs,$(TRACE_DIR)/$$mutant,$(TRACE_DIR)/$$mutant/rtl); \
+	  differ=""; missing=""; \
+	  for run in $(TRACE_RUNS) $(TRACE_EXTRA); do \
+	    grep '^PORTS' $(TRACE_DIR)/$$mutant/$$run.log > $(TRACE_DIR)/$$mutant/$$run.ports || true; \
+	    if [ ! -s $(TRACE_DIR)/design/$$run.ports ] || [ ! -s $(TRACE_DIR)/$$mutant/$$run.ports ]; then \
+	      missing="$$missing $$run"; continue; \
+	    fi; \
+	    cmp -s $(TRACE_DIR)/design/$$run.ports $(TRACE_DIR)/$$mutant/$$run.ports || differ="$$differ $$run"; \
+	  done; \
+	  if [ -n "$$missing" ]; then \
+	    echo "FAIL $$mutant: no trace in$$missing"; failed=1; \
+	  elif [ "$$mutant" = "$(TRACE_CONTROL)" ]; then \
+	    if [ -n "$$differ" ]; then echo "PASS control $$mutant differs in$$differ"; \
+	    else echo "FAIL control $$mutant shows no difference"; failed=1; fi; \
+	  elif [ -n "$$differ" ]; then echo "FAIL $$mutant differs in$$differ"; failed=1; \
+	  else echo "PASS $$mutant shows no difference in any run"; fi; \
+	done; \
+	exit $$failed
