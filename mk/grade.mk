@@ -145,9 +145,10 @@ ci-grade-function:
 	test $$failed -eq 0
 
 # The full-rate derivative's design file check, its bench copy, sign-off's
-# function groups with coverage and mutants, and the quiet window checker on
-# its RTL and on a copy with a short window. Every step runs, and the target
-# fails at the end if any failed.
+# function groups with coverage and mutants, the quiet window checker on its
+# RTL and on a copy with a short window, and the tests of the mutant
+# survivors on its RTL and on copies with each mutant. Every step runs, and
+# the target fails at the end if any failed.
 .PHONY: ci-fullrate-function
 ci-fullrate-function:
 	failed=0; \
@@ -157,4 +158,5 @@ ci-fullrate-function:
 	  --out $(CI_OUT)/fullrate_function || failed=1; \
 	$(MAKE) --no-print-directory GRADE=fullrate grade-quiet-window || failed=1; \
 	$(MAKE) --no-print-directory GRADE=fullrate grade-quiet-window-short || failed=1; \
+	$(MAKE) --no-print-directory GRADE=fullrate fullrate-survivor-tests || failed=1; \
 	test $$failed -eq 0
