@@ -96,7 +96,7 @@ reason = "no register has a field above bit 4, so write data bits [31:5] are not
 [[extra_bench]]
 top      = "pme_grade_tb"
 files    = ["tests/pme_grade_model.sv", "tests/pme_grade_tb.sv"]
-plusargs = ["+test=idle_deposit", "+test=idle_gather"]
+plusargs = ["+test=idle_deposit", "+test=idle_gather", "+test=drain_timing"]
 
 # ----------------------------------------------------------------------------
 # Power
