@@ -113,29 +113,31 @@ mutants above fail those checks.
 The survivors of draw A are the grade's three, under new numbers. They are
 listed below with what became of each.
 
-=====  ==========================================================  =========================
+=====  ==========================================================  =============================
 No.    Change                                                      Fate
-=====  ==========================================================  =========================
-17     The front end's ``busy_q`` stuck at 0                        open, see section 5
+=====  ==========================================================  =============================
+17     The front end's ``busy_q`` stuck at 0                        caught by ``test=drain_timing``
        (``rtl/pme_front.sv`` line 125)
-95     ``read_bank_q == 2'(b)`` stuck at 1 for bank 0 of slice 2   open, see section 5
+95     ``read_bank_q == 2'(b)`` stuck at 1 for bank 0 of slice 2   open
        (``rtl/1300/pme_slice.sv`` line 365)
-98     The clock gate reset of slice 0's lane 0 held at 0          open, see section 5
+98     The clock gate reset of slice 0's lane 0 held at 0          open
        (``rtl/1300/pme_slice_lane.sv`` line 33)
-=====  ==========================================================  =========================
+=====  ==========================================================  =============================
 
-No test was written for them. By the reasons that the design review
-gives for the grade (section 6.1), each changes only state that is reloaded
-before use or activity that other activity covers, and the derivative runs
-the same RTL for all three. No sequence at the ports is expected to show
-them, so a proof was attempted instead.
+In this round no test was written for them, and a proof was attempted
+instead (section 5). The run record "Mutant survivors of the full-rate
+derivative" follows them up. Its section 3 gives the extra bench's
+``drain_timing`` run, which catches mutant 17 through the length of a drain
+with no particle taken, and its section 4 gives the reasons why no test at
+the ports tells 95 and 98 from the design.
 
 Draw B (seed 2) has three survivors of its own, which were not worked on
 in this round: mutant 6, a constant bit inverted in the front end's centre
 weight of an outside particle (``rtl/1300/pme_front_particle.sv`` line 278),
 mutant 92, the clock gate reset of slice 1's lane 1 inverted, and mutant
 97, the lost reset of ``gather_q`` in bank 0 of slice 3. Draw B passes both
-bars (29 of 30 and 18 of 20).
+bars (29 of 30 and 18 of 20). Section 4 of the same run record gives the
+reasons for these three, which stay open.
 
 5. Proofs at the ports
 ----------------------
