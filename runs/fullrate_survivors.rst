@@ -330,7 +330,9 @@ draws, with 95 and 98, and 92 and 97, left.
 - Survivors 95, 98, 92, 97 and 6 stay open with the reasons of section 4.
   No port proof of them was attempted in this round. The proofs of 95 and
   98 in the record "Function of the full-rate derivative", section 5, were
-  undecided.
+  undecided. That proof of 98 held the reset of all three clock gates of
+  the lane at 0, where sign-off's mutant holds the accumulator's alone, as
+  ``lane_gate_reset`` of ``tests/mutant_copy.py`` does.
 - The extra bench judges its outputs from the first edge, before the bench
   pulses reset. From a random start ``idle_gather`` then fails at cycle 1
   with a density beat outside DENSITY_OUT (seen on the RTL in the random
