@@ -273,6 +273,26 @@ proc pad_branch {name load_pins measure} {
     estimate_parasitics -placement
     set offset [{*}$measure]
   }
+  # Under a slew limit the last buffer is sized first, so that a slow BUFx2
+  # that overshoots is not taken out where a larger cell would fit
+  if {[env_var_exists_and_non_empty CLOCK_PAD_SLEW] && [llength $added]} {
+    set last [get_cells [get_full_name [lindex $added end]]]
+    set best [list Inf BUFx8_ASAP7_75t_SL]
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} {
+      replace_cell $last ${size}_ASAP7_75t_SL
+      estimate_parasitics -placement
+      if {[pad_too_slow $last]} {
+        continue
+      }
+      set gap [expr {abs([{*}$measure])}]
+      if {$gap < [lindex $best 0]} {
+        set best [list $gap ${size}_ASAP7_75t_SL]
+      }
+    }
+    replace_cell $last [lindex $best 1]
+    estimate_parasitics -placement
+    set offset [{*}$measure]
+  }
   if {$previous ne "" && $offset > -$previous} {
     set block  [ord::get_db_block]
     set buffer [$block findInst [get_full_name [lindex $added end]]]

@@ -37,12 +37,13 @@ export FULLRATE_CTS_REPAIR := $(POST_CTS_TCL)
 export POST_CTS_TCL        = $(FULLRATE_LEVEL_DIR)/cts_repair.tcl
 
 # The specification holds every pin of the clock network to 60 ps. The
-# branch pads and then every driver of the top's clock network are held to
-# 45 ps on the estimates, since routing added up to 37 ps of slew to the
-# top's long tree nets in the first full pass.
-export CLOCK_PAD_SLEW      = 45
-export CLOCK_NET_SLEW      = 45
-export FULLRATE_CLOCK_SLEW = $(FULLRATE_LEVEL_DIR)/../clock_slew.tcl
+# branch pads are held to 45 ps at their loads on the estimates, since
+# routing added up to 37 ps of slew to the top's long tree nets in the
+# first full pass. The partitions' step that makes slow clock drivers
+# larger is not taken here: on the top it made 105 drivers larger, the
+# largest of them side by side at the west column, and sign-off read 2.55%
+# of static drop there against the top's 1.5%.
+export CLOCK_PAD_SLEW = 45
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -71,6 +72,6 @@ $(TOP_STAGES)/3_1_place_gp_skip_io.odb: $(call top_stamp,fullrate_regions,$(TOP_
 $(TOP_STAGES)/3_2_place_iop.odb: $(call top_stamp,fullrate_pins,$(TOP_PIN_MAP))
 $(TOP_STAGES)/3_3_place_gp.odb: $(call top_stamp,fullrate_spares,$(SPARE_TABLE))
 $(TOP_STAGES)/4_1_cts.odb: $(call top_stamp,fullrate_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(FULLRATE_CTS_REPAIR) \
-  $(SCAN_REORDER_TCL) $(FULLRATE_CLOCK_SLEW) $(FULLRATE_LEVEL_DIR)/config.mk)
+  $(SCAN_REORDER_TCL) $(FULLRATE_LEVEL_DIR)/config.mk)
 $(TOP_STAGES)/5_1_grt.odb: $(call top_stamp,fullrate_global_route,$(PRE_GLOBAL_ROUTE_TCL) $(FULLRATE_ROUTE_LAYERS))
 endif

@@ -5,12 +5,6 @@
 source $::env(FULLRATE_CTS_REPAIR)
 
 # ----------------------------------------------------------------------------
-# Clock network slews
-# ----------------------------------------------------------------------------
-estimate_parasitics -placement
-source $::env(FULLRATE_CLOCK_SLEW)
-
-# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 # The grade's second round of repair, after its port registers move, leaves
