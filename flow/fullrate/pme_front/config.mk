@@ -21,17 +21,10 @@ export FOOTPRINT_TCL := $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/pins.tcl)
 # ----------------------------------------------------------------------------
 export SPARE_TABLE := $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/spares.csv)
 
-# ----------------------------------------------------------------------------
-# Clock network slews
-# ----------------------------------------------------------------------------
-# As in the slice, the driver of every clock net whose loads see more than
-# 50 ps on the estimates is made larger after the post-tree step. With the
-# pins below the row buffer stack, the row buffers' clock gates read up to
-# 98 ps at their inputs once routed.
-export FULLRATE_CLOCK_FINISH := $(POST_CTS_TCL)
-export POST_CTS_TCL          := $(call fullrate_staged,$(FULLRATE_ROOT)/clock_finish.tcl)
-export FULLRATE_CLOCK_SLEW   := $(call fullrate_staged,$(FULLRATE_ROOT)/clock_slew.tcl)
-export CLOCK_NET_SLEW         = 50
+# The front end keeps the grade's post-tree step. Making its four slowest
+# clock drivers larger, as the slice does, left the row buffers' clock gates
+# at 90 ps once routed and two tracks of overflow after the global route's
+# repairs beside the row buffer stack.
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -41,5 +34,4 @@ $(STAGE_DIR)/2_1_floorplan.odb: $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/../
   $(call fullrate_staged,$(FULLRATE_ROOT)/common.mk) $(call fullrate_staged,$(FULLRATE_ROOT)/outline.mk) \
   $(FOOTPRINT_TCL)
 $(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
-$(STAGE_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FULLRATE_CLOCK_SLEW) $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/config.mk)
 endif
