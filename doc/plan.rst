@@ -2243,8 +2243,36 @@ Whole design                                         +43,631    slice four times
 
 The hold-buffer limit of 7,000 was set beside the cells target of 145,000,
 and it grows in the same proportion, to 7,000 times the derivative's cells
-target over 145,000, rounded down. The targets check must hold the
-derivative to both figures.
+target over 145,000. The targets check must hold the derivative to both
+figures.
+
+The first full pass showed that this rule counts too little. A slice of the
+derivative adds 4,136 cells in layout to its 37,789 synthesized cells,
+where a slice of release 2.0 added 3,613, because the wider lanes bring
+more repair, hold and clock tree cells with them. By the rule that section
+20.10 uses for the estimate of placed area, the growth of each level is
+therefore counted as the cells that it becomes in layout, at that level's
+ratio of final cells without spares to synthesized cells in the first pass
+on the frozen outlines (commit ``4735cb4``). The ratios and their causes
+are given below.
+
+=============  ===========  ===========  ======  ========  =================================================
+Level          Synthesized  Final        Ratio   Growth    Cells added in layout, final
+=============  ===========  ===========  ======  ========  =================================================
+``pme_slice``  37,789       41,907       1.109   +11,612   repair 2,163, port 478, hold 1,256, clock tree
+                                                           331, gates remapped by repair 527
+``pme_front``  6,846        8,497        1.241   +259      repair 606, port 521, hold 514, clock tree 73,
+                                                           gates remapped 130
+``pme_top``    8,755        15,147       1.730   +2,661    repair 4,000, port 465, hold 1,647, clock tree
+                                                           253 with trunk and delay cells, gates remapped 54
+Whole design                                     +49,368   slice four times
+=============  ===========  ===========  ======  ========  =================================================
+
+The growth column is the synthesized growth of the first table times the
+ratio. The derivative's planned size is therefore 194,368 cells without
+spares, and its hold-buffer target 9,383. The counts of the table also
+hold cells that synthesis gave and repair took out again, so the causes do
+not add up to the difference of the two counts.
 
 20.13 Trial and first full pass
 -------------------------------

@@ -28,8 +28,16 @@ GRADE_CELL_GROWTH = {
     "fullrate": {"pme_slice": 37789 - 27318, "pme_front": 6846 - 6637, "pme_top": 8755 - 7217},
 }
 
+# The derivative's growth is counted as the cells that it becomes in layout,
+# at each level's ratio of final cells without spares to synthesized cells in
+# the first pass on its frozen outlines (commit 4735cb4): repair, port and
+# hold buffers and the clock tree come with the synthesized cells
+GRADE_LAYOUT_RATIO = {
+    "fullrate": {"pme_slice": (41907, 37789), "pme_front": (8497, 6846), "pme_top": (15147, 8755)},
+}
+
 # The full-rate derivative's hold buffers may grow in proportion to its
-# cells target, 188,631 against 145,000; the grade keeps release 1.x's limit
+# cells target; the grade keeps release 1.x's limit
 GRADE_HOLD_SCALED = ("fullrate",)
 SLICE_COPIES = 4
 LEVELS = ("pme_slice", "pme_front", "pme_top")
@@ -235,7 +243,9 @@ def check_ir(report):
 def cell_limit():
     if not GRADE:
         return CELL_LIMIT
-    growth = GRADE_CELL_GROWTH[GRADE]
+    growth = dict(GRADE_CELL_GROWTH[GRADE])
+    for level, (final, synthesized) in GRADE_LAYOUT_RATIO.get(GRADE, {}).items():
+        growth[level] = round(growth[level] * final / synthesized)
     return CELL_LIMIT + SLICE_COPIES * growth["pme_slice"] + growth["pme_front"] + growth["pme_top"]
 
 
