@@ -25,15 +25,6 @@ endif
 export SPARE_TABLE := $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/spares.csv)
 
 # ----------------------------------------------------------------------------
-# Rows above the force SRAMs
-# ----------------------------------------------------------------------------
-# On the frozen outline the global route left one or two tracks of overflow
-# beside the rows above bank 2's force SRAM, which the grade holds to 60% in
-# global placement. At 55% it ends with none, and setup at global route
-# stays at +16.1 ps.
-export FORCE_ROWS_DENSITY = 55
-
-# ----------------------------------------------------------------------------
 # Clock network slews
 # ----------------------------------------------------------------------------
 # The specification holds every pin of the clock network to 60 ps. In the
@@ -53,6 +44,6 @@ ifneq ($(WORK_HOME),)
 $(STAGE_DIR)/2_1_floorplan.odb: $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/../../1300/pme_slice/config.mk) \
   $(call fullrate_staged,$(FULLRATE_ROOT)/common.mk) $(call fullrate_staged,$(FULLRATE_ROOT)/outline.mk) \
   $(FOOTPRINT_TCL)
-$(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE) $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/config.mk)
+$(STAGE_DIR)/3_3_place_gp.odb: $(SPARE_TABLE)
 $(STAGE_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FULLRATE_CLOCK_SLEW) $(call fullrate_staged,$(FULLRATE_LEVEL_DIR)/config.mk)
 endif
