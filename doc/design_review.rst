@@ -1092,3 +1092,76 @@ six-cycle gather interval.
        for the grade's order) and the miss stands in the pending list
        (``fullrate_scan_wire``).
      - the scan wire check of each pass and ``runs/fullrate_top_scan.rst``
+
+Closure on the frozen outlines
+------------------------------
+
+Closing the derivative on its frozen outlines brought the findings below.
+Each row gives the fix or the reason for none and the run that covers it
+(run record "Full-rate derivative, closure on the frozen outlines").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - FR-18
+     - The clock slew check read register and SRAM clock pins alone, while
+       the requirements ask for every pin of the clock tree. A BUFx2 pad of
+       the top's tree drove its loads at 112 ps while the check read 56.5 ps.
+     - serious
+     - Flat timing traces the clock network from the port and the check
+       holds every buffer, gate and sink pin to 60 ps in both modes. It
+       fails on the first full pass (83 pins over at SS), on closure pass 2
+       and on releases 1.3 and 2.0 (99 and 116 pins).
+     - ``make clock-tree-check``; the pending rows ``fullrate_clock_slew``,
+       ``clock_slew`` and ``grade_clock_slew``
+   * - FR-19
+     - The clock tree trial's gate of 560 ps had no way out once five
+       attempts missed it (FR-9).
+     - serious
+     - The RTL is frozen as it stands and closure holds insertion to 580 ps
+       (specification 20.14).
+     - the clock tree check of the closure pass
+   * - FR-20
+     - The top's latest registers moved 25 ps between two passes of the
+       same tree, and the slice's gated branches grew 16 ps in routing.
+     - serious
+     - The top's long tree nets are held to M6 and M7, where two had been
+       pushed down to M4 and M5. The slice's trunk rule is priced at double
+       width and drawn at the default width; drawn as priced it cost the
+       slice's input ports their setup, so it stays, with its cause given.
+     - the run record "Late clock registers of the full-rate derivative"
+   * - FR-21
+     - A branch pad that overshot was taken out before it was sized, and
+       the top's registers stayed 24 ps before the slices' in closure pass 1,
+       which failed flat setup by 8.1 ps and the mean check.
+     - serious
+     - The pad is sized first under the derivative's slew limit.
+     - the clock tree check and flat timing of closure pass 2
+   * - FR-22
+     - Making the top's clock drivers larger put 105 large cells at the
+       west column and 2.55% of static drop there.
+     - serious
+     - The top no longer makes its clock drivers larger, and the slices do.
+     - sign-off's IR check of the top
+   * - FR-23
+     - The cells target counted synthesized growth alone.
+     - minor
+     - Each level's growth is counted at its ratio of final to synthesized
+       cells (specification 20.12).
+     - the targets check
+   * - FR-24
+     - Six mutants survived two draws.
+     - minor
+     - The front end's ``busy_q`` stuck at 0 is caught by the extra bench's
+       ``drain_timing`` run. The other five change only state that is
+       reloaded before use or outputs while ``force_valid`` is low, and stay
+       open without a proof (run record "Mutant survivors of the full-rate
+       derivative").
+     - ``make GRADE=fullrate fullrate-survivor-tests`` in CI; sign-off's
+       mutant group

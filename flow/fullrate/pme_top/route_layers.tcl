@@ -7,13 +7,15 @@ source $::env(FULLRATE_ROUTE_LAYERS)
 # ----------------------------------------------------------------------------
 # Upper nets of the top's own tree
 # ----------------------------------------------------------------------------
-# The tree below the top's tap crosses the die on nets of 100 to 280 um.
-# In the first full pass the router took parts of two of them down to M4
-# and M5 beside the central channel's repair buffers, and the latest
-# registers of the top came 25 ps later than on the same tree routed on M6
-# and M7 alone. A clock net that drives only buffers and clock gates, and
-# spans more than 40 um, is held to M6 and M7 as the trunk is.
-set long_span 40.0
+# The tree below the top's tap crosses the die on nets of 100 to 300 um.
+# In the first full pass the router took parts of two of them (222 and
+# 237 um between pins) down to M4 and M5 beside the central channel's
+# repair buffers, and the latest registers of the top came 25 ps later than
+# on the same tree routed on M6 and M7 alone. A clock net that drives only
+# buffers and clock gates, and spans more than 150 um, is held to M6 and M7
+# as the trunk is. Held from 40 um, 49 nets joined the buses on M6 at the
+# centre crossing, and the detailed route ended there with 1,025 violations.
+set long_span 150.0
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set upper {}
 foreach net [[ord::get_db_block] getNets] {
