@@ -258,20 +258,26 @@ proc pad_too_slow {cell} {
 }
 
 # Each branch grows by one delay buffer at a time, next to its loads, until
-# its offset is no longer negative. The last buffer is taken out again where
-# the branch lies closer without it, and is otherwise sized to the cell that
-# brings the branch closest, since one buffer came to as much as 20 ps.
+# its offset is no longer negative, or for the top's own branch no longer
+# below CLOCK_TOP_AIM where a level sets it. The last buffer is taken out
+# again where the branch lies closer without it, and is otherwise sized to
+# the cell that brings the branch closest, since one buffer came to as much
+# as 20 ps.
 proc pad_branch {name load_pins measure} {
   upvar delay_cell delay_cell
+  set aim 0.0
+  if {$name eq "clock_top" && [env_var_exists_and_non_empty CLOCK_TOP_AIM]} {
+    set aim $::env(CLOCK_TOP_AIM)
+  }
   set added    {}
   set previous ""
-  set offset   [{*}$measure]
+  set offset   [expr {[{*}$measure] - $aim}]
   while {$offset < 0} {
     set previous $offset
     lappend added [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
                      -buffer_name ${name}_delay -net_name ${name}_delay_net]
     estimate_parasitics -placement
-    set offset [{*}$measure]
+    set offset [expr {[{*}$measure] - $aim}]
   }
   # Under a slew limit the last buffer is sized first, so that a slow BUFx2
   # that overshoots is not taken out where a larger cell would fit
@@ -284,14 +290,14 @@ proc pad_branch {name load_pins measure} {
       if {[pad_too_slow $last]} {
         continue
       }
-      set gap [expr {abs([{*}$measure])}]
+      set gap [expr {abs([{*}$measure] - $aim)}]
       if {$gap < [lindex $best 0]} {
         set best [list $gap ${size}_ASAP7_75t_SL]
       }
     }
     replace_cell $last [lindex $best 1]
     estimate_parasitics -placement
-    set offset [{*}$measure]
+    set offset [expr {[{*}$measure] - $aim}]
   }
   if {$previous ne "" && $offset > -$previous} {
     set block  [ord::get_db_block]
@@ -308,7 +314,7 @@ proc pad_branch {name load_pins measure} {
     odb::dbNet_destroy $output
     set added [lrange $added 0 end-1]
     estimate_parasitics -placement
-    set offset [{*}$measure]
+    set offset [expr {[{*}$measure] - $aim}]
   }
   if {[llength $added]} {
     set last [get_cells [get_full_name [lindex $added end]]]
@@ -322,7 +328,7 @@ proc pad_branch {name load_pins measure} {
       if {[pad_too_slow $last]} {
         continue
       }
-      set gap [expr {abs([{*}$measure])}]
+      set gap [expr {abs([{*}$measure] - $aim)}]
       if {$gap < [lindex $best 0]} {
         set best [list $gap ${size}_ASAP7_75t_SL]
       }
@@ -332,10 +338,10 @@ proc pad_branch {name load_pins measure} {
     }
     replace_cell $last [lindex $best 1]
     estimate_parasitics -placement
-    set offset [{*}$measure]
+    set offset [expr {[{*}$measure] - $aim}]
   }
   puts [format "Branch %s: %d delay buffers, %+.1f ps from the slices' registers" \
-    $name [llength $added] $offset]
+    $name [llength $added] [expr {$offset + $aim}]]
   return $added
 }
 

@@ -45,6 +45,12 @@ export POST_CTS_TCL        = $(FULLRATE_LEVEL_DIR)/cts_repair.tcl
 # of static drop there against the top's 1.5%.
 export CLOCK_PAD_SLEW = 45
 
+# Once routed, the top's registers came 0 to 8 ps later against the slices'
+# than the tree step had set them (mean +4 ps over five passes), and one
+# pass ended 10.8 ps late against the limit of 10. The top's own branch
+# aims 4 ps before the slices' registers.
+export CLOCK_TOP_AIM = -4
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
