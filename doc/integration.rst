@@ -1354,3 +1354,637 @@ pme_top       ``scan_en``, ``reg_wdata[31:5]``                                  
 Unlike release 1.3's top, the grade top's view has a check on every bit of
 ``particle_data``, since the top's pin register takes all 128 bits (section
 12.9). The front end's view keeps the unchecked bits of release 1.3.
+
+13. Full-rate derivative
+========================
+
+The full-rate derivative builds the engine with four weighting lanes, so
+that gather takes one particle every 3 cycles, and runs ``clk`` at 833 ps
+in ``func`` and 10 ns in ``shift``. It is to be released as 3.0. Its RTL is
+the grade's with its own package, which differs from the release package
+in ``WEIGHTING_LANES`` alone, and it is built with ``GRADE=fullrate`` into
+``build/fullrate/`` (Sussexite-PME specification, section 20). Its ports,
+register map, modes and scan ports are those of release 2.0, and both late
+changes are in its RTL. It has one configuration, with no ECO and no metal
+change.
+
+Unless a table says otherwise, the figures below come from the
+derivative's closure pass at commit ``cd7ea47`` (run record "Full-rate
+derivative, closure on the frozen outlines"). Its sign-off of all three
+configurations (``pme_slice_fullrate``, ``pme_front_fullrate`` and
+``pme_top_fullrate``) gave SIGNOFF PASS, and none of the three reports is a
+release sign-off. Sign-off figures are read from each level's sign-off
+report of that pass. Flat figures come from the flat timing that the pass
+wrote, and the clock figures from ``python3 scripts/clock_tree_check.py``
+run on the pass's flat folder. The arrivals at the partitions' clock pins
+were read by a timing query on the flat netlists and parasitics of the
+same pass, with the reads and constraints of its flat timing. The targets
+figures come from ``python3 scripts/check_targets.py --grade fullrate`` and
+the spare figures from ``python3 scripts/check_spares.py`` on the pass's
+final DEFs. The closure pass is not a release run, and the derivative's
+hand-off views were not built (section 13.10). The top's scan wire, 13.502
+mm of link wire against the project's limit of 9.170 mm by
+``scripts/scan_wire.py`` on the top's final DEF, stays an open item that
+does not bear on integration.
+
+13.1 Design
+-----------
+
+Every outline of the derivative differs from those of releases 1.3 and
+2.0. The outlines were sized at the derivative's RTL freeze from the placed
+cell area of its first full pass, by the relation of the specification's
+section 20.10 (``flow/fullrate/outline.mk``). The die and core of each
+level are given below, from the sign-off reports of the closure pass at
+``cd7ea47``.
+
+=============  ====================  ====================  ====================  ====================
+Level          Release 1.3 die, um   Grade die, um         Derivative die, um    Derivative core, um
+=============  ====================  ====================  ====================  ====================
+``pme_top``    508.080 x 254.040     512.400 x 256.200     536.160 x 268.080     536.112 x 267.840
+``pme_slice``  222.210 x 115.020     224.208 x 116.100     236.952 x 122.040     234.792 x 119.880
+``pme_front``  27.660 x 242.040      27.984 x 244.200      26.256 x 256.080      24.084 x 253.800
+=============  ====================  ====================  ====================  ====================
+
+The top is placed from the partitions' outlines by the rules of release
+1.3. Its die is twice as wide as it is high, and the targets check of the
+closure pass found its 15 channels 6.000 to 12.000 um wide. The front end
+stands in the west column, and the four slices in two rows and two columns
+east of it, with their pin edges turned towards the central channel. The
+places of the partitions in the top's final layout of the closure pass are
+given below, as the lower-left corner of each instance.
+
+============  ===========  ========================  ===========
+Instance      Master       Place, um                 Orientation
+============  ===========  ========================  ===========
+``u_front``   pme_front    6.000, 6.000              N
+``u_slice0``  pme_slice    44.256, 6.000             N
+``u_slice1``  pme_slice    293.184, 6.000            FN
+``u_slice2``  pme_slice    44.256, 140.040           FS
+``u_slice3``  pme_slice    293.184, 140.040          S
+============  ===========  ========================  ===========
+
+The targets check counts 190,761 cells without spares against the
+derivative's target of 194,368, and 2,208 spare cells, in the final
+layouts of the closure pass.
+
+13.2 Pin map
+------------
+
+13.2.1 Top level
+~~~~~~~~~~~~~~~~
+
+The top's pins keep the edges, layers, shapes and names of releases 1.3
+and 2.0, and their positions move with the die. The pin groups are listed
+below with their span along the edge, measured from the south-west corner
+of the die (536.160 x 268.080 um) to the pin centres, from
+``flow/fullrate/pme_top/pin_map.csv``, which holds all 498 pins. The map is
+generated by ``scripts/pin_map.py`` from the top's placed DEF of a
+derivative build and names that DEF in its header. Every pin of the top's
+final DEF of the closure pass lies at its mapped place and layer, and the
+same holds for both partitions' final DEFs and maps.
+
+=====================  ======  =====  ====  =====================  ======  ==================
+Interface              Edge    Layer  Pins  Span along edge (um)   Pitch   Ports
+=====================  ======  =====  ====  =====================  ======  ==================
+Clock and reset        south   M5     2     6.204 to 6.300         0.096   ``clk``, ``rst_n``
+Register port          south   M5     75    6.396 to 48.108        0.048   ``reg_*``
+Scan                   south   M5     45    48.252 to 535.308      0.048   ``scan_*``
+Particles in           west    M4     130   7.980 to 92.940        0.576   ``particle_*``
+Forces out             west    M4     114   102.444 to 165.660     0.096   ``force_*``
+Solver link            north   M5     66    26.988 to 33.660       0.096   ``potential_*``
+Solver link            north   M5     66    37.500 to 47.340       0.096   ``density_*``
+=====================  ======  =====  ====  =====================  ======  ==================
+
+The pitch is the smallest spacing of the group. The register port has no
+pin between 8.508 and 37.260 um. Six neighbouring pairs of register port
+pins (such as ``reg_addr[3]`` and ``reg_addr[1]``) and four pairs of scan
+pins (such as ``scan_in[8]`` and ``scan_in[0]``) stand 0.048 um apart. The
+clock pin lies at x = 6.300 um and the reset pin beside it at x = 6.204 um.
+
+The order along each edge is that of releases 1.3 and 2.0 with one
+exception. On the south edge ``scan_out[18]`` (x = 48.684 um) now lies west
+of ``scan_out[17]`` (x = 48.732 um), where both releases place it east of
+it.
+
+13.2.2 Partitions
+~~~~~~~~~~~~~~~~~
+
+The partitions' pins keep the edges, layers, shapes, names and order of
+releases 1.3 and 2.0. The edges below are those of the partition in its own
+orientation, from ``flow/fullrate/pme_slice/pin_map.csv`` and
+``flow/fullrate/pme_front/pin_map.csv``.
+
+============  =====================================  ======  =====  =======================
+Partition     Pins                                   Edge    Layer  Span along edge (um)
+============  =====================================  ======  =====  =======================
+pme_slice     every signal pin                       north   M5     3.660 to 235.596
+pme_slice     ``clk``                                north   M5     235.596 (east end)
+pme_slice     ``rst_n``                              north   M5     118.476 (middle)
+pme_front     ``particle_*``                         west    M4     2.412 to 95.292
+pme_front     ``potential_*``                        north   M5     18.876 to 25.116
+pme_front     every other signal pin                 east    M4     3.948 to 253.836
+pme_front     ``clk``                                east    M4     127.980 (middle)
+============  =====================================  ======  =====  =======================
+
+The front end's particle, event and test pins were moved below the foot
+of its row buffer stack (y = 95.95 um), so that its global route ends
+without overflow (run record "Full-rate front end, global-route overflow",
+section 1).
+
+13.2.3 North edge
+~~~~~~~~~~~~~~~~~
+
+The solver abuts the top's north edge. In the derivative that edge lies at
+y = 268.080 um, 11.880 um higher than in the grade and 14.040 um higher than
+in release 1.3, and it is 23.760 um longer than the grade's and 28.080 um
+longer than release 1.3's. The solver link's pins keep their order. Their
+centres lie at y = 268.038 um, and their spans are given below.
+
+===============  =====================  =====================  =====================
+Pins             Release 1.3 span, um   Grade span, um         Derivative span, um
+===============  =====================  =====================  =====================
+``potential_*``  25.548 to 31.884       25.788 to 32.172       26.988 to 33.660
+``density_*``    35.532 to 44.844       35.820 to 45.228       37.500 to 47.340
+===============  =====================  =====================  =====================
+
+Against the grade the ``potential_*`` pins move east by 1.200 to 1.488 um
+and the ``density_*`` pins by 1.680 to 2.112 um, and against release 1.3 by
+1.440 to 1.776 um and 1.968 to 2.496 um. The spacing is not kept pin for
+pin. Six gaps between ``potential_*`` pins and seven between ``density_*``
+pins are 0.144 um wide, against one of each in the grade, so the solver's
+pins must be placed from the derivative's map.
+
+13.3 Port budgets
+-----------------
+
+13.3.1 Top level
+~~~~~~~~~~~~~~~~
+
+The external port delays are those of releases 1.3 and 2.0 in picoseconds,
+and at 833 ps the engine keeps the share of each port path that release 1.3
+kept. The minimum of every budget, the driving cell and the load are those
+of section 3.1. The budgets are given below by interface, from
+``constraints/fullrate/pme_top.sdc``, which ``signoff/pme_top_fullrate.toml``
+reads for both modes.
+
+=====================  ===========  ============  ==================================
+Interface              ``func``     ``shift``     Ports
+=====================  ===========  ============  ==================================
+Particles in           450 ps       4,000 ps      ``particle_valid``, ``_data``,
+                                                  ``_ready``
+Forces out             420 ps       4,000 ps      ``force_valid``, ``_data``,
+                                                  ``_tag``, ``_ready``
+Solver link            300 ps       4,000 ps      ``density_*``, ``potential_*``
+Register port          330 ps       4,000 ps      ``reg_*``
+Scan                   333.2 ps     4,000 ps      ``scan_en``, ``scan_in``, ``scan_out``
+Reset                  400 ps max   400 ps max    ``rst_n``
+=====================  ===========  ============  ==================================
+
+The scan ports and every port in ``shift`` get 40% of the period. The
+worst slack of each interface at the top's sign-off in ``func`` is given
+below, setup at SS and hold at FF, from the sign-off timing of the closure
+pass at ``cd7ea47``. The partitions are timed there by their Liberty views.
+The timing lists the worst path into each end point, so an interface's
+figure is the worst of the end points whose worst path starts at one of its
+ports, and a port path that is not the worst into its end point is not
+seen.
+
+========================  ==========  ==========  ==========================================
+Interface                 Setup, SS   Hold, FF    Worst end (setup / hold)
+========================  ==========  ==========  ==========================================
+Particles in              +24.5 ps    +5.7 ps     pin register ``taken_q``, from
+                                                  ``particle_valid`` (both)
+``particle_ready``        +165.4 ps   +77.5 ps    the output port
+Forces out                +112.1 ps   +55.3 ps    ``force_tag[15]`` / ``force_tag[11]``
+``force_ready``           +18.0 ps    +9.8 ps     the force FIFO's ``count[0]`` /
+                                                  ``out_valid``
+Solver link, inputs       +79.0 ps    +7.3 ps     ``density_ready``, into the density
+                                                  FIFO's head clock gate / ``out_valid``
+Solver link, outputs      +235.0 ps   +58.4 ps    ``potential_ready`` / ``density_data[30]``
+Register port, inputs     +21.1 ps    +9.9 ps     ``u_control.read_word[3]``, from
+                                                  ``reg_addr[2]`` / ``u_control.phase[1]``,
+                                                  from ``reg_wdata[1]``
+Register port, outputs    +214.9 ps   +65.7 ps    ``reg_rdata[2]`` / ``reg_ack``
+Scan, inputs              +126.9 ps   +9.1 ps     ``scan_in[15]`` / ``scan_in[16]``
+Scan, outputs             +105.1 ps   +97.2 ps    ``scan_out[18]`` / ``scan_out[20]``
+========================  ==========  ==========  ==========================================
+
+The top's worst setup at SS is ``force_ready`` into the force FIFO's
+``count[0]`` (+18.0 ps), and its worst hold at FF is ``particle_valid``
+into the pin register's taken flag (+5.7 ps). The top's repair after
+routing pads hold to 10 ps, since sign-off read the register port's hold
+4.6 ps below the repair's own 6 ps in the first full pass (run record
+"Full-rate derivative, closure on the frozen outlines", section 6).
+
+13.3.2 Partitions
+~~~~~~~~~~~~~~~~~
+
+Each partition keeps the grade's budget of every interface, which is the
+top's share of the path in picoseconds, and takes the rest of the 833 ps
+cycle, from which its setup time and the clock uncertainty are taken
+(specification, section 20.6). Each partition thus gains the 64 ps of the
+period on every interface against the grade. The budgets hold in both
+modes and are given below, from ``constraints/fullrate/pme_slice.sdc`` and
+``constraints/fullrate/pme_front.sdc``.
+
+============  ===================================  ==========  ===========  ===========  ===========
+Partition     Ports                                Budget      Inside       Grade,       Release 1.3
+                                                                            inside       budget
+============  ===================================  ==========  ===========  ===========  ===========
+pme_slice     ``bc_*``                             250 ps      583 ps       519 ps       500 ps
+pme_slice     ``fw_*``                             520 ps      313 ps       249 ps       500 ps
+pme_slice     ``dr_rvalid``, ``dr_rdata``          530 ps      303 ps       239 ps       500 ps
+pme_slice     every other input and output         500 ps      333 ps       269 ps       500 ps
+pme_slice     ``rst_n``                            270 ps      563 ps       499 ps       300 ps
+pme_front     ``particle_valid``, ``_data``        450 ps      383 ps       319 ps       600 ps
+pme_front     ``particle_ready``                   600 ps      233 ps       169 ps       600 ps
+pme_front     ``ctl_mode``, ``ctl_start``,         480 ps      353 ps       289 ps       500 ps
+              ``ctl_shift``
+pme_front     every other input and output         500 ps      333 ps       269 ps       500 ps
+pme_front     ``rst_n``                            300 ps      533 ps       469 ps       300 ps
+============  ===================================  ==========  ===========  ===========  ===========
+
+At their own sign-off in ``func`` the slice keeps +32.0 ps of setup at SS
+and +4.7 ps of hold at FF, and the front end +48.2 ps and +10.5 ps. The
+slice's worst setup path lies inside lane 0, and both partitions' worst
+hold paths end at the scan input of a flop.
+
+13.3.3 Register port
+~~~~~~~~~~~~~~~~~~~~
+
+The register port keeps 330 ps outside in both directions and no minimum
+delay, and its logic is the grade's (section 12.3.3). ``reg_rdata`` is the
+AND of the read word register and the read flag register, one gate after
+the registers, and its cycle behaviour is that of release 1.3 and of the
+Sussexite-PME interface document, section 4. The register port's worst
+slack in ``func`` at the top's sign-off of the closure pass is given below.
+
+=============  ==============  =========  ==============================================
+Direction      Check           Slack      Path
+=============  ==============  =========  ==============================================
+Inputs         setup, SS       +21.1 ps   ``reg_addr[2]`` to ``u_control.read_word[3]``
+Inputs         hold, FF        +9.9 ps    ``reg_wdata[1]`` to ``u_control.phase[1]``
+Outputs        setup, SS       +214.9 ps  ``u_control.read_taken`` to ``reg_rdata[2]``
+Outputs        hold, FF        +65.7 ps   ``u_control.reg_ack`` to ``reg_ack``
+=============  ==============  =========  ==============================================
+
+13.4 Clock
+----------
+
+13.4.1 Distribution
+~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the south-west corner, at x = 6.300 um. The top's trunk
+follows the rules of section 4.1 with its coordinates taken from the
+derivative's partition places, and the front end's branch, the partitions'
+own trees, the SRAM clock gates and the particle pin register's clock gate
+are built as in the grade. The derivative's tree differs in four settings.
+The top's own branch aims 4 ps before the slices' registers at the tree
+step, because routing moved the top's registers 0 to 8 ps later against
+them in five passes. The top's branch pads are held to a slew of 45 ps at
+their loads. The clock nets of the top's own tree that span more than
+150 um are held to M6 and M7 (six nets in the closure pass). The
+partitions make the drivers of their slow clock nets larger after the tree,
+and the top does not, since at the top that step put 2.55% of static drop
+on the west column in closure pass 1.
+
+The arrival at each partition's clock pin is given below, late and early,
+with the clock slew at the pin, from the timing query on the flat netlists
+and parasitics of the closure pass, with the constraints'
+``BUFx4_ASAP7_75t_L`` driving ``clk``. The four slices lie within 1.3 ps
+of each other, and the latest (``u_slice2``) is shown. The query has no TT
+corner, and the arrivals were not measured there.
+
+================  ======  ===========  ===========  ==========  ======
+Clock pin         Corner  Early        Late         Slew        Budget
+================  ======  ===========  ===========  ==========  ======
+``u_slice*/clk``  SS      189.2 ps     238.4 ps     34.6 ps     240 ps
+``u_slice*/clk``  FF      140.7 ps     178.5 ps     26.4 ps
+``u_front/clk``   SS      298.5 ps     368.5 ps     17.2 ps     240 ps
+``u_front/clk``   FF      218.3 ps     272.0 ps     10.1 ps
+================  ======  ===========  ===========  ==========  ======
+
+The budget is the trunk's share of the 600 ps insertion in the
+derivative, which gives 240 ps to the trunk and 310 ps to each partition
+(specification, section 20.8). The front end's tree is shorter than the
+slice's, so its branch carries the difference, and the front end's pin is
+later than the trunk's share, as in releases 1.3 and 2.0.
+
+13.4.2 Insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers of each level and the flat figures
+across the three levels are given below, in the form of section 4.2.
+Figures marked "alone" come from each level's sign-off report, figures
+marked "views" from the clock files that ``make views`` wrote beside each
+partition's views at a clock slew of 40 ps at the pin, and flat figures
+from the clock tree check, all of the closure pass at ``cd7ea47``. Flat
+timing has no TT corner. The row of the worst network pin counts every
+pin of the clock network, the inputs and outputs of its buffers and clock
+gates as well as its sinks.
+
+===============================================  ============  ================  ================  ================
+Item                                             Budget        SS                TT                FF
+===============================================  ============  ================  ================  ================
+Slice, pin to mean register, alone               310 ps        298.3 ps          234.0 ps          200.6 ps
+Slice, pin to mean register, views               310 ps        277.8 ps          221.6 ps          192.1 ps
+Front end, pin to mean register, alone           310 ps        186.9 ps          143.1 ps          120.3 ps
+Front end, pin to mean register, views           310 ps        164.5 ps          129.6 ps          111.2 ps
+Top's own registers, port to mean, alone                       496.8 ps          406.6 ps          362.3 ps
+Slices' registers, mean, latest slice, flat                    534.9 ps                            381.7 ps
+Front end's registers, mean, flat                              541.0 ps                            387.4 ps
+Top's registers, mean, flat                                    524.7 ps                            379.2 ps
+Insertion across levels, flat                    600 ps        561.9 ps                            408.7 ps
+Skew across levels, flat                         100 ps        63.4 ps                             54.7 ps
+Slice's registers, spread, flat                  50 ps         46.6 ps                             34.9 ps
+Front end's registers, spread, flat              50 ps         36.3 ps                             34.6 ps
+Slice's SRAM lead, flat                          -25 to 40 ps  6.4 to 34.4 ps                      1.5 to 26.2 ps
+Front end's SRAM lead, flat                      -25 to 40 ps  -4.5 to 19.9 ps                     -15.0 to 8.1 ps
+Clock slew, worst sink, flat                     60 ps         56.9 ps                             54.5 ps
+Clock slew, worst pin of the network, flat       60 ps         126.8 ps                            117.0 ps
+Top's port registers from its mean, flat         30 ps         -19.8 ps                            -13.4 ps
+Top's mid-point mean from the die's, flat        10 ps         -7.5 ps                             -1.4 ps
+===============================================  ============  ================  ================  ================
+
+At FF the SRAM lead's budget is -25 to 28 ps. The insertion of 561.9 ps
+at SS meets the closure goal of 580 ps as well as the limit (specification,
+section 20.14). Every flat item meets its budget at both corners except the
+slew at the pins of the clock network, which fails the clock tree check at
+both corners, so the check ended with exit status 1. Sign-off of each
+partition gives a skew of 38.8 ps inside the slice and 34.7 ps inside the
+front end, against 50 ps.
+
+At SS the latest sink is a register of slice 2's bank 0
+(``u_slice2/g_bank[0].u_bank.force_q[67]``) and the earliest a register
+of the top's return (``u_return.partial_tag[14]``). At FF the latest sink
+is a register of the front end (``u_front/start_q``) and the earliest an
+SRAM clock pin of slice 1
+(``u_slice1/g_bank[1].u_bank.u_density.u_macro/clk``). The worst sink slew
+lies at a register of the top's tag FIFO
+(``u_return.u_tag_fifo.g_entry[8].entry[4]``) at both corners. The front
+end's register mean lies 6.9 ps after the slices' at SS and 6.5 ps after
+them at FF, a swing of 0.4 ps.
+
+The pins of the clock network over 60 ps are counted below by level and
+kind. At SS the worst is a buffer input below the force write unit's data
+gate (``clkbuf_leaf_6__05153_/A``, 126.8 ps), and at FF a buffer input
+below the return's sum gate (``clkbuf_2_1__f__05169_/A``, 117.0 ps). Such a
+gated sub-tree reaches registers beside every slice from one clock gate, on
+nets of 100 to 150 um (run record "Full-rate derivative, closure on the
+frozen outlines", section 4).
+
+=========  ======================================  ========  ========  ========
+Level      Pins over 60 ps                         SS        FF        Worst, SS
+=========  ======================================  ========  ========  ========
+top        tree buffer inputs                      58        29        126.8 ps
+top        tree buffer outputs                     7         0         77.3 ps
+front end  tree buffer inputs                      2         1         72.0 ps
+front end  row buffer clock gate inputs            3         3         95.9 ps
+slice      force clock gate input, each slice      1         0         60.1 ps
+All                                                74        33
+=========  ======================================  ========  ========  ========
+
+Every level's sign-off passed on the slew at its sinks alone. Releases 1.3
+and 2.0 fail the same check, with 99 and 116 pins over 60 ps at SS (run
+record "Slew at every pin of the derivative's clock tree", section 8).
+
+The port registers of the top must lie within 30 ps of the mean of the
+top's registers. The closure pass has 412 of them, and they lie within the
+window at both corners, as given below by unit.
+
+======================  =========  ===================  ===================
+Unit                    Registers  From the mean, SS    From the mean, FF
+======================  =========  ===================  ===================
+Particle pin register   129        -7.4 to +1.9 ps      -6.5 to +1.4 ps
+Force FIFO              137        -13.1 to +7.0 ps     -13.4 to +7.4 ps
+Density FIFO            84         +3.6 to +11.6 ps     -2.6 to +8.0 ps
+Register port control   62         -19.8 to +7.6 ps     -9.4 to +2.2 ps
+======================  =========  ===================  ===================
+
+The last row of the first table compares the mean of the mid-points of
+early and late arrival over the top's registers (480.5 ps at SS, 347.1 ps
+at FF) with that over every sink of the die (488.0 ps and 348.5 ps). The
+top's spare flops have no clock and are left out of every figure.
+
+13.5 Reset
+----------
+
+The reset is that of release 1.3 (section 5) with the grade's particle pin
+register (section 12.5). The synchronizer, the register stage of the top,
+its copies beside each partition's ``rst_n`` pin, the requirements on
+``rst_n`` and its 400 ps bound at the top are unchanged. The slice's reset
+budget is the grade's 270 ps, so the slice keeps 563 ps (section 13.3.2).
+At the top's sign-off of the closure pass the bound leaves 287.9 ps at SS,
+from ``rst_n`` to the synchronizer's last stage.
+
+13.6 Power and supply drop
+--------------------------
+
+The static drop limit of 2.5% is shared as 1.5% in the top and 1.0% in each
+partition, as in release 1.3. The top takes its supply over 49 M9 pin
+shapes of VDD and 50 of VSS, the slice over 55 M5 pin shapes of each net
+and the front end over six M5 pin shapes of each net. The SRAMs of the
+derivative's IR analysis are estimated at 1.5 mW per ``fakeram_256x64``
+and 2.5 mW per ``fakeram_256x128`` (specification, section 20.7). Power is
+that of the testbench's workload run at TT with ``clk`` at 0.834 ns, and
+the drop is static with ideal supplies at the pins. The power and drop of
+each level are given below, from the closure pass at ``cd7ea47``.
+
+=============================  ==========  ==========  =====  ================  ============================
+Level                          Power       SRAMs       Limit  Drop VDD / VSS    Run
+=============================  ==========  ==========  =====  ================  ============================
+``pme_slice_fullrate``, each   23.15 mW    18.82 mW    1.0%   0.25% / 0.23%     slice sign-off
+``pme_front_fullrate``         11.80 mW    9.39 mW     1.0%   0.17% / 0.21%     front end sign-off
+``pme_top_fullrate``, own      4.44 mW                 1.5%   1.09% / 1.00%     top sign-off
+Whole block                    108.86 mW               2.5%   1.34% / 1.23%     top sign-off, targets check
+=============================  ==========  ==========  =====  ================  ============================
+
+The top's sign-off counts each partition at the power of its own sign-off,
+so the top's own power is its total less the partitions' (104.42 mW). The
+whole block's drop is the top's drop added to the worse partition's, the
+slice's on both nets. The whole block keeps within the 175 mW goal on the
+workload's power, against 104.42 mW in release 1.3 and 115.66 mW in the
+grade. The top's worst drop on both nets lies at a clock buffer of its tree
+(``clkbuf_leaf_16_clock_tap``, at x = 41.904 um, y = 80.73 um), in the
+channel between the front end and slice 0.
+
+13.7 Layers and spare cells
+---------------------------
+
+The routing, clock, pin and supply layers of every level are those of
+section 7, and every level takes the grade's layer settings (section 12.7).
+In addition the top's own clock nets that span more than 150 um are routed
+on M6 and M7 (section 13.4.1). At sign-off of the closure pass no signal
+net of a partition lies above M5 and none of the top above M7.
+
+Every level carries spare clusters of the base sets of section 8.1,
+planned again on the derivative's frozen floorplans
+(``flow/fullrate/LEVEL/spares.csv``). No spare is used, since the
+derivative has no metal configuration, and every spare is tied and fixed as
+in section 8.2. The clusters of the final layouts of the closure pass are
+given below, from the spare check run on those layouts, against a reach of
+50 um.
+
+=============  ==========  ===========  ========  ========
+Level          Clusters    Spare cells  Reach     Used
+=============  ==========  ===========  ========  ========
+``pme_slice``  16          432          34.1 um   none
+``pme_front``  7           126          47.2 um   none
+``pme_top``    26 + 6      354          47.4 um   none
+=============  ==========  ===========  ========  ========
+
+The whole design holds 4 x 432 + 126 + 354 = 2,208 spare cells, as in
+releases 1.3 and 2.0.
+
+13.8 Latency and rates
+----------------------
+
+The derivative has the grade's three added register stages on the gather
+path, and its slice takes three cycles fewer than the grade's, because
+every bank starts in the same cycle at four lanes (specification, section
+20.3). Gather takes one particle every 3 cycles, twice the rate of releases
+1.3 and 2.0, and the other rates are unchanged. The figures below come
+from the workload run of the top's sign-off, against the goals of the
+derivative's limits, in the closure pass at ``cd7ea47``. Those of release
+1.3 and the grade are those of section 12.8.
+
+=====================================  ==========  ===========  ===========  ==========
+Figure                                 Goal        Release 1.3  Grade        Derivative
+=====================================  ==========  ===========  ===========  ==========
+Gather latency                         25 cycles   21 cycles    24 cycles    21 cycles
+Weighting lanes                        4 or more   2            2            4
+Gather, cycles per particle            3.0         6.0          6.0          3.0
+Gather lane cycles per particle        12          12           12           12
+Deposit, cycles per particle           4.0         4.0          4.0          4.0
+Density, cycles per beat               1.0         1.0          1.0          1.0
+Potential, cycles per beat             2.0         2.0          2.0          2.0
+=====================================  ==========  ===========  ===========  ==========
+
+The force FIFO holds 10 entries, which cover the derivative's credit loop
+of 24 cycles at 3 cycles a particle with 2 entries to spare, so
+``force_ready`` held high never slows gather (specification, section 20.4).
+
+13.9 Changes at the ports
+-------------------------
+
+The ports, their directions and widths, the register map and the modes are
+those of releases 1.3 and 2.0. The changes that bear on integration, found
+by comparing the derivative's RTL, constraints and pin map with those of
+both releases, are listed below.
+
+=============================  ============================  ============================  ============================
+Item                           Release 1.3                   Grade (release 2.0)           Derivative
+=============================  ============================  ============================  ============================
+Period in ``func``             833 ps                        769 ps                        833 ps
+Port delays                    those of section 3.1          the same in ps                the same in ps
+Gather rate                    one particle per 6 cycles     one particle per 6 cycles     one particle per 3 cycles
+Gather latency                 21 cycles                     24 cycles                     21 cycles
+Particle inputs                into the front end's input    into the top's pin register   as in the grade
+                               flops
+``particle_ready``             register of the front end     unchanged at the port, with   as in the grade
+                                                             the transfer read from the
+                                                             pin register
+``reg_rdata``                  a register                    AND of the read word and      as in the grade
+                                                             read flag registers
+``force_ready``,               read by the output FIFOs'     read by shallower logic,      as in the grade
+``density_ready``              pop logic                     handshake unchanged
+Event counters                 wrap, saturate in the metal   saturate in the RTL           as in the grade
+                               configuration
+Density accumulation           saturates in the ECO          saturates in the RTL          as in the grade
+                               configuration
+Pin map                        ``flow/pme_top/``             ``flow/1300/pme_top/``        ``flow/fullrate/pme_top/``
+                               ``pin_map.csv``               ``pin_map.csv``               ``pin_map.csv``
+Order along the south edge     ``scan_out[17]`` west of      as in release 1.3             ``scan_out[18]`` west of
+                               ``scan_out[18]``                                            ``scan_out[17]``
+Die                            508.080 x 254.040 um          512.400 x 256.200 um          536.160 x 268.080 um
+Configurations                 frozen, ECO and metal         one                           one
+Whole-block power, workload    104.42 mW                     115.66 mW                     108.86 mW
+=============================  ============================  ============================  ============================
+
+To take the derivative in place of release 1.3, an integrator must make
+the changes below.
+
+- Place the block from the derivative's abstract and pin map. The die
+  grows by 28.080 x 14.040 um, every pin moves, the north edge lies
+  14.040 um higher and the solver link's pins lie 1.440 to 2.496 um
+  further east (section 13.2.3).
+- Route ``scan_out[17]`` and ``scan_out[18]`` to their exchanged places.
+- Keep ``clk`` at 833 ps and the port delays of section 3.1.
+- Offer a gather particle every 3 cycles and hold ``force_ready`` high to
+  reach the full gather rate. The handshakes are those of release 1.3.
+- Drop the ECO and metal configurations, since both late changes are in
+  the derivative's RTL.
+- Generate scan patterns from the derivative's netlists, and take its
+  timing, parasitics and layout from its own hand-off views.
+
+To take the derivative in place of the grade, an integrator must make the
+changes below.
+
+- Run ``clk`` at 833 ps (1.2 GHz) in place of 769 ps. The derivative is
+  not timed at 769 ps.
+- Count on 21 cycles of gather latency in place of 24, and a gather rate
+  of one particle every 3 cycles in place of 6.
+- Place the block from the derivative's abstract and pin map. The die
+  grows by 23.760 x 11.880 um, the north edge lies 11.880 um higher and the
+  solver link's pins lie 1.200 to 2.112 um further east.
+- Route ``scan_out[17]`` and ``scan_out[18]`` to their exchanged places.
+- Generate scan patterns from the derivative's netlists, and take its
+  timing, parasitics and layout from its own hand-off views.
+
+13.10 Hand-off views
+--------------------
+
+The derivative's views are built by ``make handoff GRADE=fullrate``, which
+writes them to ``build/fullrate/handoff/NAME/`` for three configurations
+(``pme_slice_fullrate``, ``pme_front_fullrate`` and ``pme_top_fullrate``),
+with the files, checks and read-backs of sections 9.1, 9.2 and 12.10 at
+833 ps and from the derivative's constraints. The views are built, never
+committed.
+
+The derivative's views were not built. ``make handoff GRADE=fullrate`` and
+``make handoff-flat GRADE=fullrate`` were not run on the closure pass's
+build, so no view, read-back, Liberty check or flat timing from views is
+reported for the derivative, and the Liberty views of section 12.12 have no
+counterpart here. The closure pass's build holds the partitions' abstracts,
+Liberty views and parasitics that ``make views`` wrote and the top was
+built with, and each level's final DEF and GDS. These carry none of the
+hand-off checks.
+
+13.11 Flat timing
+-----------------
+
+Flat timing of the derivative links the netlists of the three levels and
+reads each level's parasitics, with the top's constraints and the clock
+propagated, as in section 10. The worst slack that the flat timing of the
+closure pass at ``cd7ea47`` found in each mode and corner is given below.
+No mode or corner has a negative slack. Flat timing has no TT corner.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup       Hold
+======  ======  ==========  ==========
+func    SS      +6.9 ps     +31.0 ps
+func    FF      +168.4 ps   +7.5 ps
+shift   SS      +287.2 ps   +31.0 ps
+shift   FF      +345.4 ps   +7.5 ps
+======  ======  ==========  ==========
+
+The worst paths are given below.
+
+=====  ===========  ========================================  ========================================
+Check  Where        From                                      To
+=====  ===========  ========================================  ========================================
+Setup  func, SS     ``force_ready``                           ``u_force_fifo.count[0]``
+       and FF
+Setup  shift, SS    ``rst_n``                                 ``u_reset_sync.stage[2]``, recovery
+       and FF
+Hold   SS, both     ``u_broadcast.g_slice[1].wz_q[10]``       ``u_broadcast.g_slice[1].wz_q[13]``,
+       modes                                                  scan input
+Hold   FF, both     ``particle_valid``                        ``u_particle_pins.taken_q``
+       modes
+=====  ===========  ========================================  ========================================
+
+The worst setup in ``shift`` is the bound of 400 ps on ``rst_n`` into the
+synchronizer. Flat timing gives the worst setup path at SS 11.1 ps less
+than the top's sign-off (+18.0 ps, section 13.3.1), which times the
+partitions by their Liberty views, and the worst hold path at FF 1.8 ps
+more (+5.7 ps at sign-off).
