@@ -2141,6 +2141,19 @@ and of each partition are stated again from the trial's figures, and the
 binding figure is the insertion of 560 ps. The other clock budgets of
 section 12 are unchanged.
 
+The trial missed 560 ps, and the freeze of 20.14 replaced that gate by
+closure to 580 ps at SS, 20 ps under the limit, since the same tree had
+moved 18.3 ps between two passes. Two causes were found (run record "Late
+clock registers of the full-rate derivative"). At the top, two nets of the
+top's own tree of 222 and 237 um were pushed from M6 down to M4 and M5 by
+repair buffers in the central channel, which made the return registers
+25 ps later, so the top's clock nets over 150 um are held to M6 and M7 at
+global routing. In the slice, the trunk rule is priced at double width at
+the tree step and drawn at the default width, which makes the branches
+with most trunk wire up to 23 ps later once routed. A rule priced as drawn
+cost the slice's input ports their setup and was not taken. The closure
+pass reads 561.9 ps of insertion at SS.
+
 20.9 Top scan chains
 --------------------
 
@@ -2297,6 +2310,9 @@ slice's clock pin to the middle of its edge took 60 ps from the slice and
 added 57 ps to the trunk, and no other trial met 560 ps either. The first
 full pass read 595.9 ps, at a gated branch of the top's own tree.
 
+The closure on the frozen outlines is recorded in the run record
+"Full-rate derivative, closure on the frozen outlines".
+
 20.14 RTL freeze
 ----------------
 
@@ -2338,21 +2354,31 @@ of the three configurations hold these dies as goals on their area.
 
 Release 2.0's top held hold at FF by 2.0 ps on ``potential_data`` into the
 front end and its clock slew to 58.2 ps at the force write registers. The
-derivative's top reuses both structures, and in the first full pass the
-margins lie as below.
+derivative's top reuses both structures. The constraints give every port
+a minimum delay of 0 ps, counted from the mean clock arrival of the top's
+registers, at every interface (particles, forces, solver link, register
+port and scan). The requirements give maximum delays alone, and the
+controller's and the solver's registers sit on the same clock root with an
+unknown skew to the top's mean, so no clock-to-output or wire delay outside
+is credited. The thin margins of the first full pass and of the closure
+pass are given below with their causes.
 
-=========================  ================================  ==========================================
-Margin                     Derivative, first full pass       Cause
-=========================  ================================  ==========================================
-Hold at FF, port inputs    +1.4 ps, ``reg_addr[2]`` into     A port input with no minimum delay
-                           ``u_control.read_word[14]``;      outside, captured by a register clocked
-                           +3.0 ps, ``particle_data`` into   after the top's mean; the repair after
-                           the pin register                  routing pads it to its own reading of
-                                                             6 ps, which sign-off reads 4 to 5 ps lower
-Hold at FF,                +3.3 ps or more, not among the    not read beyond the five worst ends, which
-``potential_data``         top's five worst ends             are all the port inputs above
-Clock slew                 56.5 ps against 60 ps, in the     the top's return registers hang on one
-                           slice (``former_q``) and at the   BUFx12f leaf below a gate that drives
-                           top's ``u_return``; the force     64 flops (47 fF); the slice's worst
-                           write registers 37.9 ps           leaf was not read
-=========================  ================================  ==========================================
+=========================  =====================  =====================  ==========================================
+Margin                     First full pass        Closure pass           Cause and fix
+=========================  =====================  =====================  ==========================================
+Top hold at FF, port       +1.4 ps, ``reg_addr``  +5.7 ps                Port inputs at 0 ps minimum delay,
+inputs                     into ``read_word``                            captured after the top's mean. The repair
+                                                                         after routing padded to its own 6 ps,
+                                                                         which sign-off read 4.6 ps lower, and now
+                                                                         pads to 10 ps with 15 ps of setup kept.
+Slice hold at FF           +3.8 ps, a scan link   +4.7 ps                The slice's repair pads to 4 ps, which
+                                                                         sign-off reads within 1 ps. Not changed:
+                                                                         a larger margin adds hold buffers in
+                                                                         every slice, and flat timing keeps the
+                                                                         slice's paths at +7.5 ps.
+Clock slew                 56.5 ps at sinks; 129  56.9 ps at sinks;      Read at every pin of the clock network
+                           ps at tree buffers,    126.8 ps at tree       since the closure (section 12). The
+                           not read then          buffers, 74 pins over  first buffers of the top's gated
+                                                                         sub-trees drive nets of 100 to 300 um
+                                                                         across the die; the pending list holds it.
+=========================  =====================  =====================  ==========================================

@@ -10,10 +10,16 @@ Full-rate derivative, closure on the frozen outlines
 ---------
 
 The derivative's RTL is frozen as it stands (specification, section 20.14)
-and its outlines are those of the measured placed area. Two closure passes
-were run on them, each ``make signoff GRADE=fullrate
-SIGNOFF_RECORD=--record`` from an empty build folder. The second, at
-``@PASS2_COMMIT@``, is the closure pass. @PASS2_RESULT@
+and its outlines are those of the measured placed area. Four passes of
+``make signoff GRADE=fullrate SIGNOFF_RECORD=--record`` were started on them
+from an empty build folder. The fourth, at ``cd7ea47``, is the closure
+pass: ``pme_slice_fullrate``, ``pme_front_fullrate`` and
+``pme_top_fullrate`` gave SIGNOFF PASS, flat timing passed in both modes,
+and the insertion is 561.9 ps at SS, within the 580 ps that closure holds.
+Three checks of the project's own miss and stand in the pending list: the
+slew at the clock network's inner pins (126.8 ps at SS, 74 pins over
+60 ps), the top's scan wire (13.502 mm against 9.170 mm) and one track of
+the slice's global-route overflow.
 
 2. Runs
 -------
@@ -31,7 +37,9 @@ Baseline               ``3b42ed3``  the first full pass's flow on the frozen out
 Trials                 clones       clock slew, top tree and overflow trials (sections 4 to 6)
 Closure pass 1         ``4735cb4``  ``make signoff GRADE=fullrate SIGNOFF_RECORD=--record``,
                                     47 min 52 s, exit 2
-Closure pass 2         @PASS2_C@    the same, @PASS2_TIME@, exit @PASS2_EXIT@
+Closure pass 2         ``e197db8``  the same, stopped after 11 min 14 s by the top's detailed route
+Closure pass 3         ``b7099ae``  the same, stopped by hand at the top's tree (see below)
+Closure pass 4         ``cd7ea47``  the same, 53 min 20 s, exit 2; the closure pass
 =====================  ===========  ===================================================================
 
 Closure pass 1 signed off the slice and the front end, and failed the top
@@ -42,8 +50,15 @@ the top's registers were clocked 25.1 ps before the die's mean. Both came
 from the same step: the branch pad that should have brought the top's
 registers level with the slices' was a BUFx2 that overshot, and it was
 taken out before it could be sized, so the top stayed 24.3 ps early at the
-tree step. Closure pass 2 sizes a pad before it is taken out, and the top
-no longer makes its clock drivers larger (section 4).
+tree step. Closure pass 2 sized a pad before it was taken out, and the top
+no longer made its clock drivers larger (section 4). Its top then ended its
+detailed route with 1,025 violations on M6 at the centre crossing, where
+49 clock nets held to M6 and M7 joined the buses that the grade routes
+there, so pass 3 held only the clock nets over 150 um (6 nets). A trial of
+pass 3's top on pass 2's partitions, which are pass 3's, clocked the top's
+registers 10.8 ps after the die's mean against the limit of 10 ps, so pass
+3 was stopped, and pass 4 aims the top's branch 4 ps before the slices'
+registers at the tree step.
 
 3. Freeze and outlines
 ----------------------
@@ -112,11 +127,18 @@ their setup, and the insertion met 580 ps without it.
 
 A pad that overshot was taken out before it was sized, which left the
 top's registers 24.3 ps before the slices' in closure pass 1. Under the
-derivative's slew limit the pad is now sized first, and closure pass 2's
-tree step gave @PASS2_PAD@.
+derivative's slew limit the pad is now sized first. Once routed, the top's
+registers came 0 to 8 ps later against the slices' than the tree step had
+set them in five passes and trials, so the top's own branch aims 4 ps
+before them. Closure pass 4's tree step left the top 4.1 ps before the
+slices with no pad, and flat timing read the top's mean 7.5 ps before the
+die's at SS and 1.4 ps at FF.
 
 The specification's slew limit covers every pin of the clock network
-(section 12). Closure pass 2 reads @PASS2_SLEW@. The remaining pins are the
+(section 12). Closure pass 4 reads 126.8 ps at SS and 117.0 ps at FF, with
+74 and 33 pins over 60 ps, and its registers' pins 56.9 and 54.5 ps. The
+slices read 59.8 ps at their tree buffers and 60.1 ps at one SRAM clock gate
+input. The remaining pins are the
 inputs of the first buffers of the top's gated sub-trees, ``u_return``'s
 sum and partial gates and the force write gate among them, whose registers
 lie beside every slice, so that one clock gate's tree crosses the die on
@@ -156,7 +178,8 @@ either side                                larger clock drivers)
 =========================================  ======================  =======================================
 
 The top's one track in closure pass 1 lay at its south pin edge beside
-the register port pins. @PASS2_OVERFLOW@
+the register port pins. In closure pass 4 the top and the front end end
+with none.
 
 6. Cells, hold buffers and margins
 ----------------------------------
@@ -164,26 +187,91 @@ the register port pins. @PASS2_OVERFLOW@
 The cells target is corrected in section 20.12 of the specification from
 closure pass 1's counts, each level's synthesized growth counted at its
 ratio of final to synthesized cells: 194,368 cells without spares and
-9,383 hold buffers. @PASS2_CELLS@
+9,383 hold buffers. Closure pass 4 counts 190,761 cells without spares and
+6,877 hold buffers, so both targets are met.
 
 The top's repair after routing now pads hold to 10 ps, since sign-off read
 the register port's hold 4.6 ps below the repair's 6 ps in the first full
-pass. @PASS2_HOLD@ The constraints give every port a minimum delay of 0 ps
+pass. Closure pass 4's top holds by +5.7 ps at FF, and sets up by
++18.0 ps at SS. The constraints give every port a minimum delay of 0 ps
 from the mean clock arrival of the top's registers. The requirements give
 maximum delays alone, and the controller's and the solver's registers sit
 on the same clock root with an unknown skew to the top's mean, so no
 clock-to-output or wire delay outside is credited. The slice's repair pads
-hold to 4 ps, which sign-off reads within 1 ps, on a scan link.
+hold to 4 ps, which sign-off reads within 1 ps, on a scan link (+4.7 ps in
+closure pass 4).
 
 7. Closure pass
 ---------------
 
-@PASS2_TABLES@
+The closure pass's verdicts, with setup at SS and hold at FF in ps, are
+given below.
+
+======================  =======  ===============  ===============  ================
+Configuration           Verdict  func setup/hold  func TT          shift setup/hold
+======================  =======  ===============  ===============  ================
+``pme_slice_fullrate``  PASS     +32.0 / +4.7     +121.4 / +11.1   +9199.0 / +4.7
+``pme_front_fullrate``  PASS     +48.2 / +10.5    +150.8 / +18.9   +9215.2 / +10.5
+``pme_top_fullrate``    PASS     +18.0 / +5.7     +118.6 / +17.1   +5518.1 / +5.7
+======================  =======  ===============  ===============  ================
+
+The project's own checks of the sequence gave the figures below.
+
+=====================================  ==========================================  ======
+Figure                                 Closure pass                                Result
+=====================================  ==========================================  ======
+Flat timing, func SS setup / FF hold   +6.9 / +7.5 ps                              pass
+Flat timing, shift                     +287.2 / +7.5 ps                            pass
+Insertion, SS / FF                     561.9 / 408.7 ps, limit 600, closure 580    pass
+Skew, SS / FF                          63.4 / 54.7 ps, limit 100                   pass
+Clock slew at registers, SS / FF       56.9 / 54.5 ps, limit 60                    pass
+Clock slew at every pin, SS / FF       126.8 / 117.0 ps, 74 / 33 pins over         miss
+Port registers from the mean, SS       -19.8 ps, window 30                         pass
+Top mean from the die's, SS / FF       -7.5 / -1.4 ps, limit 10                    pass
+SRAM clock pins ahead of the mean      -4.5 to 34.4 ps (SS), -15.0 to 26.2 (FF)    pass
+Register spread, slice / front end     46.6 / 36.3 ps (SS), limit 50               pass
+IR of the levels added, VDD / VSS      1.34 / 1.23%, limit 2.5%                    pass
+Top's own IR, VDD / VSS                1.09 / 1.00%, limit 1.5%                    pass
+Power (workload)                       slice 23.15, front end 11.80, block         pass
+                                       108.86 mW, limit 175
+Utilization at placement               slice 52.11%, front end 54.27%              pass
+Utilization, final                     slice 52.94%, front end 55.34%              -
+Cells without spares                   190,761, target 194,368                     pass
+Hold buffers                           6,877, target 9,383                         pass
+Scan wire, slice / front / top         12.201 / 3.108 / 13.502 mm                  top miss
+Global-route overflow                  slice 1 track, front end 0, top 0           miss
+SLVT share                             4.9 / 5.9 / 15.6%, limit 28%                pass
+=====================================  ==========================================  ======
+
+The hold buffers by class (``scripts/hold_classes.py``) are given below.
+
+=============  ==========  ==========  ==========  ===============  ======  =====
+Level          SRAM input  Scan input  Data input  Partition input  Other   Total
+=============  ==========  ==========  ==========  ===============  ======  =====
+``pme_slice``  379         35          752         0                90      1,256
+``pme_front``  54          30          299         0                108     491
+``pme_top``    0           68          992         138              164     1,362
+=============  ==========  ==========  ==========  ===============  ======  =====
+
+Every spare cluster was in place, complete and unused at every level, with
+the farthest row point 34.1, 47.2 and 47.4 um from a cluster (limit 50 um).
+The floorplan check, the SRAM clock gates, scan shift through every chain
+(22 at the top), the four-state run, the reset starts and the bench and
+counters runs passed. The pictures in ``doc/images/fullrate/`` were drawn by
+this pass.
 
 8. Releases 1.3 and 2.0
 -----------------------
 
-@RELEQ@
+``make release-netlists RELEASED_BUILD=<release 2.0 build>`` was run on a
+clean clone of ``e197db8``, whose shared files are those of the closure
+pass. All six netlists of releases 1.3 and 2.0, synthesized again, are
+byte-equal to the released ones, and the equivalence tool proved each
+equal register by register (exit 0 six times). Between ``e197db8`` and
+``cd7ea47`` the only shared file that changed is
+``flow/pme_top/cts_repair.tcl``, whose new steps run only where a level sets
+``CLOCK_PAD_SLEW`` or ``CLOCK_TOP_AIM``, which releases 1.3 and 2.0 do not.
+Their layouts were not rebuilt.
 
 9. Not checked
 --------------

@@ -219,3 +219,15 @@ fullrate-pass-3,8c2feb4,pme_slice_fullrate,signoff,19.0,0,3.8,0,0,,42357
 fullrate-pass-3,8c2feb4,pme_front_fullrate,signoff,50.0,0,7.5,1,0,,8625
 fullrate-pass-3,8c2feb4,pme_top_fullrate,signoff,14.5,0,1.4,0,0,,14769
 fullrate-pass-3,8c2feb4,flat_fullrate,flat timing,21.5,0,4.6,,,,
+fullrate-freeze-place,3b42ed3,pme_slice_fullrate,placement,23.3,0,,,,,40528
+fullrate-freeze-place,3b42ed3,pme_front_fullrate,placement,58.2,0,,,,,7951
+fullrate-freeze-place,3b42ed3,pme_top_fullrate,placement,64.1,0,37.8,,,,21449
+fullrate-closure-1,4735cb4,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,,42339
+fullrate-closure-1,4735cb4,pme_front_fullrate,signoff,49.0,0,10.5,2,0,,8623
+fullrate-closure-1,4735cb4,pme_top_fullrate,signoff failed (ir electrical),9.3,0,2.9,1,0,,15501
+fullrate-closure-1,4735cb4,flat_fullrate,flat timing,-8.1,-31.0,4.1,,,,
+fullrate-closure-2,e197db8,pme_top_fullrate,detailed route failed,,,,0,1025,,
+fullrate-closure-4,cd7ea47,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,,42339
+fullrate-closure-4,cd7ea47,pme_front_fullrate,signoff,48.2,0,10.5,0,0,,8569
+fullrate-closure-4,cd7ea47,pme_top_fullrate,signoff,18.0,0,5.7,0,0,,15044
+fullrate-closure-4,cd7ea47,flat_fullrate,flat timing,6.9,0,7.5,,,,

@@ -41,18 +41,18 @@ pme_front_fullrate,bench_gather_cycles_per_particle,3
 pme_front_fullrate,bench_gather_latency_cycles,21
 pme_front_fullrate,bench_potential_cycles_per_beat,2
 pme_front_fullrate,bench_weighting_lanes,4
-pme_front_fullrate,cell_area_um2,1256.46
-pme_front_fullrate,core_area_um2,6138.53
-pme_front_fullrate,die_area_um2,6751.99
+pme_front_fullrate,cell_area_um2,1249.93
+pme_front_fullrate,core_area_um2,6112.52
+pme_front_fullrate,die_area_um2,6723.64
 pme_front_fullrate,excepted_endpoints,0
 pme_front_fullrate,exceptions,2
-pme_front_fullrate,hold_slack_ns,0.007455
+pme_front_fullrate,hold_slack_ns,0.010521
 pme_front_fullrate,period_ns,0.833
-pme_front_fullrate,power_mw,11.7936
-pme_front_fullrate,setup_slack_ns,0.049981
+pme_front_fullrate,power_mw,11.804
+pme_front_fullrate,setup_slack_ns,0.048194
 pme_front_fullrate,synth_cells,6843
 pme_front_fullrate,timed_endpoints,6819
-pme_front_fullrate,wire_length_um,97108.5
+pme_front_fullrate,wire_length_um,94173
 pme_slice,bench_density_cycles_per_beat,1
 pme_slice,bench_deposit_cycles_per_particle,4
 pme_slice,bench_gather_cycles_per_particle,6
@@ -113,18 +113,18 @@ pme_slice_fullrate,bench_gather_cycles_per_particle,3
 pme_slice_fullrate,bench_gather_latency_cycles,21
 pme_slice_fullrate,bench_potential_cycles_per_beat,2
 pme_slice_fullrate,bench_weighting_lanes,4
-pme_slice_fullrate,cell_area_um2,6365.79
-pme_slice_fullrate,core_area_um2,28403.7
-pme_slice_fullrate,die_area_um2,29178
+pme_slice_fullrate,cell_area_um2,6366.27
+pme_slice_fullrate,core_area_um2,28146.9
+pme_slice_fullrate,die_area_um2,28917.6
 pme_slice_fullrate,excepted_endpoints,0
 pme_slice_fullrate,exceptions,2
-pme_slice_fullrate,hold_slack_ns,0.003775
+pme_slice_fullrate,hold_slack_ns,0.004728
 pme_slice_fullrate,period_ns,0.833
-pme_slice_fullrate,power_mw,23.2272
-pme_slice_fullrate,setup_slack_ns,0.018961
+pme_slice_fullrate,power_mw,23.1541
+pme_slice_fullrate,setup_slack_ns,0.032044
 pme_slice_fullrate,synth_cells,37781
 pme_slice_fullrate,timed_endpoints,25734
-pme_slice_fullrate,wire_length_um,363964
+pme_slice_fullrate,wire_length_um,353903
 pme_top,bench_density_cycles_per_beat,1
 pme_top,bench_deposit_cycles_per_particle,4
 pme_top,bench_gather_cycles_per_particle,6
@@ -191,20 +191,20 @@ pme_top_fullrate,bench_gather_cycles_per_particle,3
 pme_top_fullrate,bench_gather_latency_cycles,21
 pme_top_fullrate,bench_potential_cycles_per_beat,2
 pme_top_fullrate,bench_weighting_lanes,4
-pme_top_fullrate,cell_area_um2,2518.83
-pme_top_fullrate,core_area_um2,144752
-pme_top_fullrate,die_area_um2,144894
+pme_top_fullrate,cell_area_um2,2613.42
+pme_top_fullrate,core_area_um2,143592
+pme_top_fullrate,die_area_um2,143734
 pme_top_fullrate,excepted_endpoints,12
 pme_top_fullrate,exceptions,4
 pme_top_fullrate,gather_lane_cycles,12
-pme_top_fullrate,hold_slack_ns,0.001449
+pme_top_fullrate,hold_slack_ns,0.005721
 pme_top_fullrate,max_delays_ns,0.4
 pme_top_fullrate,period_ns,0.833
-pme_top_fullrate,power_mw,109.087
-pme_top_fullrate,setup_slack_ns,0.014506
+pme_top_fullrate,power_mw,108.856
+pme_top_fullrate,setup_slack_ns,0.017995
 pme_top_fullrate,synth_cells,8750
 pme_top_fullrate,timed_endpoints,20038
-pme_top_fullrate,wire_length_um,427832
+pme_top_fullrate,wire_length_um,424977
 pme_top_metal,bench_density_cycles_per_beat,1
 pme_top_metal,bench_deposit_cycles_per_particle,4
 pme_top_metal,bench_gather_cycles_per_particle,6
