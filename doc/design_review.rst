@@ -1116,8 +1116,8 @@ Each row gives the fix or the reason for none and the run that covers it
      - serious
      - Flat timing traces the clock network from the port and the check
        holds every buffer, gate and sink pin to 60 ps in both modes. It
-       fails on the first full pass (83 pins over at SS), on closure pass 2
-       and on releases 1.3 and 2.0 (99 and 116 pins).
+       fails on the first full pass (83 pins over at SS), on the closure pass
+       (74) and on releases 1.3 and 2.0 (99 and 116 pins).
      - ``make clock-tree-check``; the pending rows ``fullrate_clock_slew``,
        ``clock_slew`` and ``grade_clock_slew``
    * - FR-19
@@ -1141,8 +1141,10 @@ Each row gives the fix or the reason for none and the run that covers it
        the top's registers stayed 24 ps before the slices' in closure pass 1,
        which failed flat setup by 8.1 ps and the mean check.
      - serious
-     - The pad is sized first under the derivative's slew limit.
-     - the clock tree check and flat timing of closure pass 2
+     - The pad is sized first under the derivative's slew limit, and the
+       top's own branch aims 4 ps before the slices' registers, since
+       routing moved the top's registers 0 to 8 ps later in five passes.
+     - the clock tree check and flat timing of the closure pass (``cd7ea47``)
    * - FR-22
      - Making the top's clock drivers larger put 105 large cells at the
        west column and 2.55% of static drop there.

@@ -1382,7 +1382,7 @@ same pass, with the reads and constraints of its flat timing. The targets
 figures come from ``python3 scripts/check_targets.py --grade fullrate`` and
 the spare figures from ``python3 scripts/check_spares.py`` on the pass's
 final DEFs. The closure pass is not a release run, and the derivative's
-hand-off views were not built (section 13.10). The top's scan wire, 13.502
+hand-off views were built and read back on its build (section 13.10). The top's scan wire, 13.502
 mm of link wire against the project's limit of 9.170 mm by
 ``scripts/scan_wire.py`` on the top's final DEF, stays an open item that
 does not bear on integration.
@@ -1941,14 +1941,26 @@ with the files, checks and read-backs of sections 9.1, 9.2 and 12.10 at
 833 ps and from the derivative's constraints. The views are built, never
 committed.
 
-The derivative's views were not built. ``make handoff GRADE=fullrate`` and
-``make handoff-flat GRADE=fullrate`` were not run on the closure pass's
-build, so no view, read-back, Liberty check or flat timing from views is
-reported for the derivative, and the Liberty views of section 12.12 have no
-counterpart here. The closure pass's build holds the partitions' abstracts,
-Liberty views and parasitics that ``make views`` wrote and the top was
-built with, and each level's final DEF and GDS. These carry none of the
-hand-off checks.
+``make handoff GRADE=fullrate`` and ``make handoff-flat GRADE=fullrate``
+were run on the closure pass's build at ``9d29dc5``, whose flow files are
+those of ``cd7ea47``, and both ended with exit status 0 (1 min 20 s and
+34 s at 2 threads). Every view was read back, as listed below.
+
+============================================  ==========================================================
+Check                                         Result
+============================================  ==========================================================
+SDC of each mode, by the timer                same setup and hold slack as the source constraints, every
+                                              configuration, ``func`` and ``shift``
+Liberty at SS, TT and FF, by the timer        each view timed alone in a wrapper, every configuration
+Partition LEF against the top's layout        outline and pins as in the top's layout, slice and front end
+Top GDS                                       the slice and front end cells equal their own GDS
+LEF and netlist by the router, SPEF by the    every port an abstract pin with its direction, every
+timer                                         driver with a load annotated, every level and corner
+Flat timing from the views                    func +6.9 / +7.5 ps, shift +287.2 / +7.5 ps (setup at SS,
+                                              hold at FF), as the closure pass's own
+============================================  ==========================================================
+
+These views come from the closure pass, not from a release run.
 
 13.11 Flat timing
 -----------------

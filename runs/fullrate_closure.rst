@@ -276,6 +276,9 @@ Their layouts were not rebuilt.
 9. Not checked
 --------------
 
-The closure pass was run once, at its thread counts. The hand-off views of
-the derivative were not built. The slice's trunk rule at the default width
-was not carried to sign-off. DRC ran on the windows that sign-off draws.
+The closure pass was run once, at its thread counts. The hand-off views
+were built on its build afterwards (``make handoff GRADE=fullrate`` and
+``make handoff-flat GRADE=fullrate``, both exit 0, integration notes section
+13.10), not in a release run. The slice's trunk rule at the default width
+was not carried to sign-off. Releases 1.3 and 2.0 were not built again.
+DRC ran on the windows that sign-off draws.
