@@ -30,7 +30,7 @@ include tools/releases.mk
 .PHONY: help
 help:
 	@echo "make ci            checks run on every landing"
-	@echo "make ci-grade-place  the 1.3 GHz grade's slice through placement, early sign-off and proof"
+	@echo "make ci-grade-place  the 1.3 GHz grade's slice through placement, early sign-off and proof (in its make signoff)"
 	@echo "make ci-release    release 1.3's slice through placement, its proof, early sign-off and floorplan checks"
 	@echo "make ci-fullrate-function  the full-rate derivative's function checks, coverage and mutants included"
 	@echo "make ci-fullrate-place  the full-rate derivative's slice through placement, early sign-off and proof"
@@ -166,6 +166,10 @@ signoff:
 	$(MAKE) --no-print-directory grade-counters || failed=1; \
 	$(MAKE) --no-print-directory grade-counters-release || failed=1; \
 	$(MAKE) --no-print-directory grade-saturate-release || failed=1; \
+	if [ "$(GRADE)" = 1300 ]; then \
+	  $(MAKE) --no-print-directory ci-grade-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8 || failed=1; \
+	  $(MAKE) --no-print-directory ci-grade-early SYNTH_THREADS=8 || failed=1; \
+	fi; \
 	test $$failed -eq 0
 endif
 
@@ -268,9 +272,9 @@ period-study:
 # Checks on every landing
 # ----------------------------------------------------------------------------
 # Function of release 1.3's RTL, the grade's and the derivative's, and the
-# grade's and the derivative's slices through global placement with their
-# proofs and early sign-off. Release 1.3's layout checks run in make
-# signoff (ci-release).
+# derivative's slice through global placement with its proof and the early
+# sign-off of its every level. The layout checks of releases 1.3 and 2.0 run
+# in their make signoff (ci-release, ci-grade-place and ci-grade-early).
 
 # The plan check is seen to fail on release 1.2's front end table, which was
 # planned before the rows above the row buffer stack were added.
@@ -281,10 +285,9 @@ ci:
 	$(MAKE) --no-print-directory doc-check
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory ci-grade-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
-	$(MAKE) --no-print-directory ci-grade-early SYNTH_THREADS=8
 	$(MAKE) --no-print-directory ci-fullrate-function
 	$(MAKE) --no-print-directory ci-fullrate-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
+	$(MAKE) --no-print-directory ci-fullrate-early SYNTH_THREADS=8
 
 # Release 1.3's slice through placement with its proof, its early sign-off
 # of every level, and its floorplan and spare plan checks. They left the
@@ -325,7 +328,9 @@ ci-floorplan:
 # ----------------------------------------------------------------------------
 # The grade's slice from a clean folder through global placement with its
 # checks, its early sign-off on the placed DEF, and the proof of the placed
-# netlist against the grade's RTL.
+# netlist against the grade's RTL. They left the checks on every landing
+# when the derivative's survivor tests joined them, to keep that run near
+# 20 minutes, and the grade's make signoff runs them.
 GRADE_CI_WORK := build/1300/ci/pme_slice
 
 # The grade's front end and top from their synthesized netlists, and its
@@ -363,4 +368,15 @@ ci-fullrate-place:
 	python3 scripts/check_floorplan.py pme_slice --grade fullrate --def pme_slice=$(FULLRATE_CI_WORK)/placed.def \
 	  || failed=1; \
 	$(MAKE) --no-print-directory ci-equiv GRADE=fullrate || failed=1; \
+	test $$failed -eq 0
+
+# The derivative's front end and top from their synthesized netlists
+.PHONY: ci-fullrate-early
+ci-fullrate-early:
+	$(MAKE) --no-print-directory GRADE=fullrate synth-pme_front synth-pme_top
+	failed=0; \
+	$(SIGNOFF) run signoff/pme_front_fullrate.toml --early build/fullrate/pme_front/synth.v \
+	  --out $(CI_OUT)/early_pme_front_fullrate || failed=1; \
+	$(SIGNOFF) run signoff/pme_top_fullrate.toml --early build/fullrate/pme_top/synth.v \
+	  --out $(CI_OUT)/early_pme_top_fullrate || failed=1; \
 	test $$failed -eq 0
