@@ -96,8 +96,9 @@ set port_budget     500
 # Reset and control
 # ----------------------------------------------------------------------------
 
-# rst_n comes from a copy of the top's reset register placed beside this
-# pin, so the top needs far less than 500 ps of it. The reset also reaches
+# rst_n comes from the top's one reset register, which drives every level
+# so that all enter reset on the same edge, and the top's share covers its
+# wire across the channels to this pin. The reset also reaches
 # the clock gates' enables, which the tree clocks well ahead of the
 # registers, and that path needs the larger inside share.
 set reset_budget 300
