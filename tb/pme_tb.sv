@@ -251,7 +251,7 @@ module pme_tb;
     int index;
 
     cycle++;
-    quiet = reset_seen && ((!rst_n && fall_edges >= 2) || (rst_n && rise_edges < 4));
+    quiet = reset_seen && ((!rst_n && fall_edges >= 1) || (rst_n && rise_edges < 4));
     settled = reset_seen && rst_n && rise_edges >= 6;
 
     if (cycle > MAX_CYCLES) begin

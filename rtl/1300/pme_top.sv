@@ -49,8 +49,6 @@ module pme_top
   // ==========================================================================
   logic       rst_n_sync;
   logic       rst_n_core;
-  logic       rst_n_front;
-  logic [3:0] rst_n_slice;
 
   pme_reset_sync u_reset_sync (
     .clk         (clk),
@@ -58,13 +56,30 @@ module pme_top
     .rst_n_sync  (rst_n_sync)
   );
 
-  // One register stage for every level, so that the top and the partitions
-  // leave reset on the same edge. The copies are kept apart for placement.
+  // One register takes the reset decision for every level. rst_n_sync
+  // falls at once with rst_n and reaches no other register's data input,
+  // so the top, the front end and the slices enter reset on the same edge
+  // wherever in the cycle rst_n falls, and leave it on the same edge.
   always_ff @(posedge clk) begin
-    rst_n_core  <= rst_n_sync;
-    rst_n_front <= rst_n_sync;
-    rst_n_slice <= {4{rst_n_sync}};
+    rst_n_core <= rst_n_sync;
   end
+
+  // The handshake and register outputs are forced to 0 by the internal
+  // reset itself, from the edge that asserts it, since their registers
+  // clear through their synchronous reset only one edge later.
+  logic        front_particle_ready;
+  logic        front_potential_ready;
+  logic        fifo_force_valid;
+  logic        fifo_density_valid;
+  logic        control_reg_ack;
+  logic [31:0] control_reg_rdata;
+
+  assign particle_ready  = front_particle_ready  & rst_n_core;
+  assign potential_ready = front_potential_ready & rst_n_core;
+  assign force_valid     = fifo_force_valid      & rst_n_core;
+  assign density_valid   = fifo_density_valid    & rst_n_core;
+  assign reg_ack         = control_reg_ack       & rst_n_core;
+  assign reg_rdata       = control_reg_rdata     & {32{rst_n_core}};
 
   // ==========================================================================
   // Partition wiring
@@ -160,8 +175,8 @@ module pme_top
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
-    .reg_ack          (reg_ack),
-    .reg_rdata        (reg_rdata),
+    .reg_ack          (control_reg_ack),
+    .reg_rdata        (control_reg_rdata),
     .ctl_mode         (ctl_mode),
     .ctl_start        (ctl_start),
     .ctl_shift        (ctl_shift),
@@ -201,7 +216,7 @@ module pme_top
   // ==========================================================================
   pme_front u_front (
     .clk             (clk),
-    .rst_n           (rst_n_front),
+    .rst_n           (rst_n_core),
     .scan_en         (scan_en),
     .scan_in         (scan_in[19:16]),
     .scan_out        (scan_out[19:16]),
@@ -210,10 +225,10 @@ module pme_top
     .ctl_shift       (ctl_shift),
     .force_credit    (force_credit),
     .particle_valid  (held_valid),
-    .particle_ready  (particle_ready),
+    .particle_ready  (front_particle_ready),
     .particle_data   (held_data),
     .potential_valid (potential_valid),
-    .potential_ready (potential_ready),
+    .potential_ready (front_potential_ready),
     .potential_data  (potential_data),
     .pt_valid        (pt_valid),
     .pt_mass         (pt_mass),
@@ -302,7 +317,7 @@ module pme_top
   // ==========================================================================
   pme_slice u_slice0 (
     .clk        (clk),
-    .rst_n      (rst_n_slice[0]),
+    .rst_n      (rst_n_core),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0]),
@@ -333,7 +348,7 @@ module pme_top
 
   pme_slice u_slice1 (
     .clk        (clk),
-    .rst_n      (rst_n_slice[1]),
+    .rst_n      (rst_n_core),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
@@ -364,7 +379,7 @@ module pme_top
 
   pme_slice u_slice2 (
     .clk        (clk),
-    .rst_n      (rst_n_slice[2]),
+    .rst_n      (rst_n_core),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
@@ -395,7 +410,7 @@ module pme_top
 
   pme_slice u_slice3 (
     .clk        (clk),
-    .rst_n      (rst_n_slice[3]),
+    .rst_n      (rst_n_core),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
@@ -451,7 +466,7 @@ module pme_top
     .scan_en   (scan_en),
     .push      (density_word_valid),
     .push_data (density_word),
-    .out_valid (density_valid),
+    .out_valid (fifo_density_valid),
     .out_data  (density_data),
     .out_ready (density_ready),
     .popped    (density_credit)
@@ -490,7 +505,7 @@ module pme_top
     .scan_en   (scan_en),
     .push      (sum_valid),
     .push_data ({sum_tag, sum_force}),
-    .out_valid (force_valid),
+    .out_valid (fifo_force_valid),
     .out_data  ({force_tag, force_data}),
     .out_ready (force_ready),
     .popped    (force_credit)
