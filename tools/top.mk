@@ -341,3 +341,35 @@ spare-plan-pme_top: $(BUILD)/pme_top/synth.v spare-plan-pme_slice spare-plan-pme
 .PHONY: check-floorplan
 check-floorplan:
 	PARTITION_VIEWS=$(TOP_VIEWS) python3 scripts/check_floorplan.py $(if $(GRADE),--grade $(GRADE))
+
+# ----------------------------------------------------------------------------
+# Reset entry
+# ----------------------------------------------------------------------------
+# The fall of rst_n, through the synchronizer's clears, must reach the data
+# input of one register only, within the bound that the interface gives
+# rst_n. The synthesized top is read by structure alone, the routed top with
+# its parasitics and the partitions' slow views. The bad netlist in tests/
+# holds two such registers, and the check must fail on it.
+RESET_ENTRY_LIMIT_PS := 400
+RESET_ENTRY_BAD      := tests/reset_entry/two_registers.v
+
+# $(1) netlist, $(2) views, $(3) parasitics, $(4) report
+define reset_entry
+	PLATFORM_DIR=$(PLATFORM_DIR) RESET_ENTRY_LIMIT_PS=$(RESET_ENTRY_LIMIT_PS) RESET_ENTRY_NETLIST=$(abspath $(1)) \
+	  RESET_ENTRY_VIEWS="$(2)" RESET_ENTRY_SPEF=$(3) \
+	  $(ROUTER) -exit -no_init -threads 2 scripts/reset_entry.tcl > $(4) 2>&1 < /dev/null; status=$$?; \
+	  grep -E '^(reaches|PASS|FAIL) ' $(4) || tail -5 $(4); exit $$status
+endef
+
+.PHONY: reset-entry-synth reset-entry-check reset-entry-bad
+reset-entry-synth: $(BUILD)/pme_top/synth.v
+	$(call reset_entry,$<,,,$(BUILD)/pme_top/reset_entry_synth.txt)
+
+reset-entry-check:
+	test -f $(BUILD)/pme_top/final.v && test -f $(TOP_RESULTS)/6_final.spef
+	$(call reset_entry,$(BUILD)/pme_top/final.v,$(foreach level,$(HARDENED),$(abspath $(BUILD)/$(level)/$(level)_slow.lib)),$(TOP_RESULTS)/6_final.spef,$(BUILD)/pme_top/reset_entry_final.txt)
+
+reset-entry-bad:
+	mkdir -p $(BUILD)/reset_entry
+	-$(call reset_entry,$(RESET_ENTRY_BAD),,,$(BUILD)/reset_entry/bad.txt)
+	grep -q '^FAIL reset entry: the fall of rst_n reaches 2 registers' $(BUILD)/reset_entry/bad.txt
