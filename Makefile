@@ -51,6 +51,7 @@ help:
 	@echo "make top-overflow-check  no overflow left by the top's global route"
 	@echo "make grt-overflow-check  no overflow left by the global route of any level"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
+	@echo "make reset-entry-check  the routed top: the fall of rst_n reaches one register (reset-entry-synth: synthesized)"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
 	@echo "make metal-eco     saturating counters in metal on the routed top, from its spare cells"
@@ -113,6 +114,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-extract NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory reset-entry-check || failed=1; \
 	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory eco-flat NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory metal-flat || failed=1; \
@@ -153,6 +155,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-extract NUM_CORES=$(CORES_pme_top) || failed=1; \
+	$(MAKE) --no-print-directory reset-entry-check || failed=1; \
 	$(MAKE) --no-print-directory targets-check NUM_CORES=$(CORES_pme_top) || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory sram-clock-check || failed=1; \
@@ -288,6 +291,10 @@ ci:
 	$(MAKE) --no-print-directory ci-fullrate-function
 	$(MAKE) --no-print-directory ci-fullrate-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
 	$(MAKE) --no-print-directory ci-fullrate-early SYNTH_THREADS=8
+	$(MAKE) --no-print-directory reset-entry-bad
+	$(MAKE) --no-print-directory reset-entry-synth SYNTH_THREADS=8
+	$(MAKE) --no-print-directory GRADE=1300 reset-entry-synth SYNTH_THREADS=8
+	$(MAKE) --no-print-directory GRADE=fullrate reset-entry-synth SYNTH_THREADS=8
 
 # Release 1.3's slice through placement with its proof, its early sign-off
 # of every level, and its floorplan and spare plan checks. They left the
