@@ -152,9 +152,9 @@ below. Every fix is part of the specification.
      - minor
      - Each term is the force times the cell weight shifted right by 8, so the
        sum carries 8 fraction bits in the units of the force component,
-       truncated, and stays below 2^28. A uniform force of 1000 returns
-       256,000 less the truncation of the weight products and terms, within
-       the bound of the specification, section 2.6.
+       truncated, and its magnitude is at most 2^28. A uniform force of 1000
+       returns 256,000 less the truncation of the weight products and terms,
+       within the bound of the specification, section 2.6.
      - "+test=force_scale" (uniform force of 1000 on interior particles, each
        component equal to the reference model and within the bound)
 

@@ -203,7 +203,7 @@ cell::
 The product of the 21-bit force and the 16-bit weight has 37 bits, and the term
 keeps 29 bits signed. The force of the particle is the sum of the 27 terms in 32
 bits signed. Because the 27 cell weights add up to at most 1.0, the magnitude of
-the sum stays below 2^28, and the sum cannot overflow.
+the sum is at most 2^28, and the sum cannot overflow.
 
 The gathered force therefore carries 8 fraction bits in the units of the force
 component, and is truncated. For a particle whose stencil lies in a uniform
