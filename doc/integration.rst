@@ -955,7 +955,7 @@ The register port keeps 330 ps outside in both directions and no minimum
 delay. Its cycle behaviour is that of release 1.3 and of the
 Sussexite-PME interface document, section 4. ``reg_ack`` rises in the cycle after the request, a
 write takes effect at the edge that takes the request, and ``reg_rdata``
-is 0 outside the acknowledge cycle. After the grade's RTL freeze, the
+is 0 outside a read's acknowledge cycle. After the grade's RTL freeze, the
 control registers' next state was formed twice from registers and write
 data alone, with the CONTROL write decode as the last select, and the read
 word and the read were registered apart and joined at ``reg_rdata``

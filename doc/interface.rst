@@ -15,9 +15,9 @@ a ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF.
 The ports are listed below. In the ``shift`` mode (10 ns period, ``scan_en`` =
 1) every port has a budget of 40% of the period.
 
-===================  ===  =====  ==========  ======  ==============================================
+===================  ===  =====  ==========  ======  ================================================
 Port                 Dir  Width  Edge        Budget  Meaning
-===================  ===  =====  ==========  ======  ==============================================
+===================  ===  =====  ==========  ======  ================================================
 ``clk``              in   1      south-west  none    core clock, 833 ps (``func``), 10 ns (``shift``)
 ``rst_n``            in   1      south-west  none    reset, active low, asynchronous
 ``particle_valid``   in   1      west        450 ps  particle record offered
@@ -38,11 +38,11 @@ Port                 Dir  Width  Edge        Budget  Meaning
 ``reg_addr``         in   8      south       330 ps  register word address
 ``reg_wdata``        in   32     south       330 ps  write data
 ``reg_ack``          out  1      south       330 ps  acknowledge, one cycle
-``reg_rdata``        out  32     south       330 ps  read data in the acknowledge cycle, else 0
+``reg_rdata``        out  32     south       330 ps  read data in a read's acknowledge cycle, else 0
 ``scan_en``          in   1      south       40%     scan shift enable, 0 in ``func``
 ``scan_in``          in   22     south       40%     scan chain inputs
 ``scan_out``         out  22     south       40%     scan chain outputs
-===================  ===  =====  ==========  ======  ==============================================
+===================  ===  =====  ==========  ======  ================================================
 
 The bits of ``scan_in`` and ``scan_out`` map to the chains of the levels as shown
 below. Before scan insertion every
@@ -62,9 +62,10 @@ Bits                   Chains of
 The particle, force, density and potential streams use a valid and ready
 handshake. A transfer takes place at a rising edge at which valid and ready are
 both 1. While valid is 1 and ready is 0, the source holds valid at 1 and keeps
-its data unchanged. Only a reset may withdraw a valid. The engine's ready
-outputs come from registers and never depend on the valid input in the same
-cycle. A receiver may hold ready at 0 for any number of cycles.
+its data unchanged. Only a reset may withdraw a valid. A receiver may hold
+ready at 0 for any number of cycles. Every valid, ready and data output,
+``reg_ack`` and ``reg_rdata`` comes from registers, and none depends on a valid,
+ready, request or data input in the same cycle.
 
 The register port uses a request and acknowledge handshake, described in
 section 4.
@@ -83,6 +84,8 @@ The engine takes particles only in DEPOSIT and GATHER, and not while the phase
 drains. In DEPOSIT it takes at most one particle every 4 cycles. In GATHER it
 takes at most one every ``GATHER_INTERVAL`` cycles (3 at 4 lanes, 6 at 2 lanes),
 and only while it holds a credit for a free entry of the output FIFO.
+``particle_ready`` is high for single cycles. A particle offered while the
+interval, the phase and, in GATHER, a credit allow one waits at most one cycle.
 
 3.2 Forces out
 --------------
@@ -166,8 +169,9 @@ The port obeys the following rules.
 4. A write takes effect at the edge that takes the request, which is the edge
    that raises ``reg_ack``.
 5. A read returns the state in the cycle in which the request was taken, before
-   the updates of that edge. ``reg_rdata`` is valid in the acknowledge cycle and
-   0 in every other cycle.
+   the updates of that edge. ``reg_rdata`` is valid in the acknowledge cycle of
+   a read and 0 in every other cycle, the acknowledge cycle of a write
+   included.
 6. If ``reg_req`` is still 1 in the cycle after the acknowledge, a new request
    is taken. A master that holds ``reg_req`` at 1 gets one transfer every two
    cycles.

@@ -1737,8 +1737,8 @@ selects between the two last. The read word and the read are registered
 apart and joined at ``reg_rdata``. The register port's rules of the
 interface document hold unchanged (acknowledge in the cycle after the
 request, a write taking effect at the edge that takes the request, read
-data 0 outside the acknowledge cycle), and the locked testbench's regport
-run checks them.
+data 0 outside a read's acknowledge cycle), and the locked testbench's
+regport run checks them.
 
 The force FIFO, its entries, head and the logic of their next states, lies
 in one region of the west channel at the force pins, sized for the FIFO's
