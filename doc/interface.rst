@@ -289,14 +289,18 @@ addresses of all 16 density arrays. DENSITY_OUT ends when its last beat has been
 transferred. POTENTIAL_IN ends after the last plane has been differenced and
 every force word has been written. A drained DEPOSIT ends when every density
 update of its particles has been written, and a drained GATHER ends when every
-result is in the output FIFO. At the end STATUS shows IDLE with draining 0.
+result is in the output FIFO. At the end STATUS shows IDLE with draining 0. The
+cycle in which each phase ends is given in the specification, section 3.
 
-The arrays are not reset. After every reset, CLEAR must run before the first
-DEPOSIT, and POTENTIAL_IN must run before the first GATHER. Otherwise the density
-or the forces are undefined. A DEPOSIT adds to the density already present, and
-DENSITY_OUT and GATHER leave the arrays unchanged. A typical sequence is CLEAR,
-DEPOSIT, IDLE, DENSITY_OUT, POTENTIAL_IN, GATHER and IDLE, each command written
-once STATUS shows IDLE.
+The arrays are not reset. A reset keeps both arrays, except that the density is
+undefined after a reset that falls while a CLEAR or DEPOSIT is commanded or runs
+(its drain included), and the forces after one that falls while a POTENTIAL_IN
+is commanded or runs, until the next CLEAR or POTENTIAL_IN. After power-up CLEAR
+must run before the first DEPOSIT or DENSITY_OUT, and POTENTIAL_IN before the
+first GATHER. A DEPOSIT adds to the density already present, and DENSITY_OUT and
+GATHER leave the arrays unchanged. A typical sequence is CLEAR, DEPOSIT, IDLE,
+DENSITY_OUT, POTENTIAL_IN, GATHER and IDLE, each command written once STATUS
+shows IDLE.
 
 7. Ordering and conflicts
 =========================
@@ -361,9 +365,8 @@ or resource.
        alike.
    * - Reset in the middle of a transfer
      - Every stream stops, and nothing in flight completes. The FIFO contents
-       and every register are lost. The arrays keep what was written, but the
-       rules of section 6 apply again, so the density must be cleared before a
-       deposit.
+       and every register are lost. What the arrays hold afterwards is given
+       in section 6.
 
 8. Reset
 ========

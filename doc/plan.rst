@@ -238,11 +238,14 @@ sustained run with every ready held high. The particle rates hold for clustered
 particles as well, because no particle ever stalls in the banks. The phase rules
 and the commands are given in the interface document.
 
-CLEAR ends about 267 cycles after its command, once the 256 writes have left the
-slices. POTENTIAL_IN ends about 526 cycles after its last beat, because plane 15
-is differenced once more at one word per 2 cycles (512 cycles) before the last
-force words are written. A stopping or self-ending phase ends after four
-consecutive cycles in which no pipeline of any level holds work.
+CLEAR ends in the 267th cycle after the one in which its command is taken, and
+POTENTIAL_IN in the 527th cycle after the one in which its last beat is
+transferred. Both figures are the same in every configuration. POTENTIAL_IN
+runs that long because plane 15 is differenced once more at one word per 2
+cycles (512 cycles) before the last force words are written. CLEAR,
+POTENTIAL_IN and a drained DEPOSIT or GATHER end after four consecutive cycles
+in which no pipeline of any level holds work. DENSITY_OUT ends at the edge that
+transfers its last beat.
 
 4. Memory layouts
 =================
@@ -506,9 +509,8 @@ leaves reset on the same edge.
 During reset every register clock gate is held open by its level's reset, so
 gated registers also see clock edges. The SRAMs' gates follow their access
 enables alone (10.1). All control and valid state is cleared.
-Datapath registers and the SRAMs are not reset. The arrays keep what was written
-before the reset, but a deposit or gradient pass that was cut short leaves them
-partly updated.
+Datapath registers and the SRAMs are not reset. What the arrays hold after a
+reset is given in the interface document, section 6.
 
 The minimum reset is ``rst_n`` low for 16 rising edges of a running clock. The
 internal reset is asserted at the first of them, and every control register
