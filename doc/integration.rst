@@ -332,9 +332,9 @@ trunk's slew at that pin.
 ``rst_n`` is active low and asynchronous at the pin. It passes through the
 three-stage synchronizer ``pme_reset_sync``, placed beside the pin, which
 asserts at once and releases on the third rising edge, and then through one
-register stage of the top. Copies of that register, one beside each
-partition's ``rst_n`` pin, drive the partitions, so that every level enters and
-leaves reset on the same edge.
+register of the top, ``rst_n_core``. That register alone samples the
+synchronizer, and it drives the reset of the top and every partition's
+``rst_n`` pin, so that every level enters and leaves reset on the same edge.
 
 The requirements on ``rst_n`` are listed below.
 
@@ -342,11 +342,14 @@ The requirements on ``rst_n`` are listed below.
 Item                                   Requirement
 =====================================  ===============================================
 Minimum low time                       16 rising edges of a running clock
-Internal reset asserted                at the first rising edge with ``rst_n`` low
+Internal reset asserted                at the first rising edge at least 400 ps
+                                       after ``rst_n`` falls, or the edge before it
 Internal reset released                at the fourth or fifth rising edge after
                                        ``rst_n`` rises
 In scan shift                          held high throughout
 Pin to synchronizer                    400 ps at most, no hold check
+Pin to ``rst_n_core``, setup included  400 ps at most, through the synchronizer's
+                                       clears (``make reset-entry-check``)
 =====================================  ===============================================
 
 The minimum length and the behaviour at the ports are specified in the

@@ -375,10 +375,14 @@ The engine has one clock domain and one reset, so a reset of that domain resets
 the whole engine. ``rst_n`` must stay low for at least the minimum length given
 in the specification, section 9.
 
-The internal reset is asserted at the first rising edge at which ``rst_n`` is
-low. In every cycle in which the internal reset is asserted,
-``particle_ready``, ``potential_ready``, ``force_valid``, ``density_valid`` and
-``reg_ack`` are 0, ``reg_rdata`` is 0, and no port takes a transfer.
+The internal reset is asserted at the first rising edge of ``clk`` that comes at
+least 400 ps after ``rst_n`` falls at its pin. A fall less than 400 ps before an
+edge is taken at that edge or at the next one. Either way one register decides,
+so every level and every port enters reset at the same edge. This is the only
+timing that the fall of ``rst_n`` must meet. In every cycle in which the
+internal reset is asserted, ``particle_ready``, ``potential_ready``,
+``force_valid``, ``density_valid`` and ``reg_ack`` are 0, ``reg_rdata`` is 0,
+and no port takes a transfer.
 
 The internal reset is released at the fourth or fifth rising edge after
 ``rst_n`` rises, since the first synchronizer stage may miss the first edge. From

@@ -501,10 +501,15 @@ pipeline. The speed grade adds at most four stages within the same limit of
 The engine has one clock domain and one reset, ``rst_n``, so a reset of that
 domain is the reset of the whole engine. ``rst_n`` is active low and
 asynchronous at the top. It passes through ``pme_reset_sync``, which asserts at
-once and releases after three rising edges, and then through one register stage
-in the top. The output of that stage is the synchronous reset of ``u_front``,
-of the four slices and of the top's own logic alike, so every level enters and
-leaves reset on the same edge.
+once and releases after three rising edges, and then through one register in
+the top, ``rst_n_core``. That register is the only one whose data input the
+synchronizer's asynchronous fall reaches, and its output is the synchronous
+reset of ``u_front``, of the four slices and of the top's own logic alike. Every
+level therefore enters and leaves reset on the same edge, wherever in the cycle
+``rst_n`` falls. The path from the pin through the synchronizer's clears to that
+register's data input, setup included, is held to 400 ps, so a fall at least
+400 ps before a rising edge is taken at that edge (interface document,
+section 8).
 
 During reset every register clock gate is held open by its level's reset, so
 gated registers also see clock edges. The SRAMs' gates follow their access
@@ -513,13 +518,13 @@ Datapath registers and the SRAMs are not reset. What the arrays hold after a
 reset is given in the interface document, section 6.
 
 The minimum reset is ``rst_n`` low for 16 rising edges of a running clock. The
-internal reset is asserted at the first of them, and every control register
-is cleared at the second, so 16 edges leave a wide margin. No pipeline has to
+internal reset is asserted at the first or second of them, and every control
+register is cleared at the edge after it, so 16 edges leave a wide margin. No pipeline has to
 drain during reset, because every valid bit is cleared at once.
 
 The handshake outputs of the top (``particle_ready``, ``potential_ready``,
-``force_valid``, ``density_valid`` and ``reg_ack``) are forced to 0 by the
-internal reset itself. Cleared through their registers alone, they would fall
+``force_valid``, ``density_valid`` and ``reg_ack``) and ``reg_rdata`` are forced
+to 0 by the internal reset itself, an AND with ``rst_n_core`` at the top. Cleared through their registers alone, they would fall
 one edge after the internal reset is asserted, and a transfer could still
 complete at that edge. The behaviour at the ports during and after reset is
 given in the interface document.
