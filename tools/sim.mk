@@ -94,6 +94,37 @@ fourstate: $(SIM_DIR)/poppy/files.f
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Handshake outputs at the entry into reset
+# ----------------------------------------------------------------------------
+# Release 1.3's RTL, or with GRADE set the layered copy of the grade or the
+# derivative. A run passes on a clean exit whose last verdict line is its
+# own pass line.
+RESET_ENTRY_RUNS    := particle density force potential
+RESET_ENTRY_THREADS ?= 2
+RESET_ENTRY_DIR      = $(if $(GRADE),$(GRADE_BUILD)/bench/reset_entry,$(SIM_DIR)/reset_entry)
+RESET_ENTRY_RTL      = $(if $(GRADE),$(GRADE_SRC)/rtl,$(SIM_RTL_DIR))
+RESET_ENTRY_PERIOD   = $(if $(GRADE),$(GRADE_PERIOD_NS),$(SIM_PERIOD_NS))
+RESET_ENTRY_POPPY    = poppy sim --threads 1 --build-threads $(RESET_ENTRY_THREADS) --top pme_reset_entry_tb
+
+.PHONY: reset-entry
+reset-entry: $(if $(GRADE),grade-sources)
+	@failed=0; mkdir -p $(RESET_ENTRY_DIR); \
+	{ printf '%s\n' --timescale 1ns/1ps $(RESET_ENTRY_RTL)/pme_pkg.sv; \
+	  ls $(RESET_ENTRY_RTL)/*.sv | grep -v '/pme_pkg\.sv$$'; ls tb/models/*.sv; \
+	  echo tests/pme_reset_entry_tb.sv; } > $(RESET_ENTRY_DIR)/files.f; \
+	$(foreach r,$(RESET_ENTRY_RUNS), \
+	  log=$(RESET_ENTRY_DIR)/$(r).log; \
+	  $(RESET_ENTRY_POPPY) -f $(RESET_ENTRY_DIR)/files.f +run=$(r) +period_ns=$(RESET_ENTRY_PERIOD) > $$log 2>&1; \
+	  status=$$?; last=$$(grep -E '^RESET ENTRY (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "RESET ENTRY PASS $(r)" ]; then \
+	    echo "PASS reset entry $(r)"; \
+	  else \
+	    grep -m 4 '^RESET ENTRY ERROR' $$log; \
+	    echo "FAIL reset entry $(r), exit $$status (see $$log)"; failed=1; \
+	  fi; ) \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Four weighting lanes, the count not kept
 # ----------------------------------------------------------------------------
 bench-lanes4:
