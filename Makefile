@@ -51,6 +51,7 @@ help:
 	@echo "make top-overflow-check  no overflow left by the top's global route"
 	@echo "make grt-overflow-check  no overflow left by the global route of any level"
 	@echo "make fourstate     four-state run, no unknown control output after reset"
+	@echo "make reset-entry   handshake outputs at the entry into reset (GRADE=1300 or fullrate for theirs)"
 	@echo "make reset-entry-check  the routed top: the fall of rst_n reaches one register (reset-entry-synth: synthesized)"
 	@echo "make eco           saturation ECO of the routed slice, its proof and the top's GDS"
 	@echo "make eco-bench     testbench runs of the patched sources, saturation included"
@@ -126,6 +127,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory fourstate || failed=1; \
 	$(MAKE) --no-print-directory reset-start || failed=1; \
+	$(MAKE) --no-print-directory reset-entry || failed=1; \
 	$(MAKE) --no-print-directory eco-bench || failed=1; \
 	$(MAKE) --no-print-directory eco-bench-frozen || failed=1; \
 	$(MAKE) --no-print-directory metal-bench || failed=1; \
@@ -165,6 +167,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory grade-fourstate || failed=1; \
 	$(MAKE) --no-print-directory grade-reset-start || failed=1; \
+	$(MAKE) --no-print-directory reset-entry || failed=1; \
 	$(MAKE) --no-print-directory grade-bench || failed=1; \
 	$(MAKE) --no-print-directory grade-counters || failed=1; \
 	$(MAKE) --no-print-directory grade-counters-release || failed=1; \
@@ -274,7 +277,8 @@ period-study:
 # ----------------------------------------------------------------------------
 # Checks on every landing
 # ----------------------------------------------------------------------------
-# Function of release 1.3's RTL, the grade's and the derivative's, and the
+# Function of release 1.3's RTL, the grade's and the derivative's, the
+# handshake outputs of all three at the entry into reset, and the
 # derivative's slice through global placement with its proof and the early
 # sign-off of its every level. The layout checks of releases 1.3 and 2.0 run
 # in their make signoff (ci-release, ci-grade-place and ci-grade-early).
@@ -289,6 +293,9 @@ ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-grade-function GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-fullrate-function
+	$(MAKE) --no-print-directory reset-entry
+	$(MAKE) --no-print-directory GRADE=1300 reset-entry
+	$(MAKE) --no-print-directory GRADE=fullrate reset-entry
 	$(MAKE) --no-print-directory ci-fullrate-place NUM_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=8
 	$(MAKE) --no-print-directory ci-fullrate-early SYNTH_THREADS=8
 	$(MAKE) --no-print-directory reset-entry-bad
