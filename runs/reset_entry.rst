@@ -1,0 +1,127 @@
+..
+   ============================================================================
+   reset_entry.rst : handshake outputs at the entry into reset
+   ============================================================================
+
+Handshake outputs at the entry into reset
+=========================================
+
+1. Result
+---------
+
+In every cycle of the internal reset the top must hold ``particle_ready``,
+``potential_ready``, ``force_valid``, ``density_valid``, ``reg_ack`` and
+``reg_rdata`` at 0 (interface section 8, specification section 9). The
+internal reset is asserted at edge 1, the first rising edge at which
+``rst_n`` is low, and cycle 1 is the cycle after it. The locked testbench
+checks this in its reset run but only ever finds ``reg_ack`` set in cycle 1.
+The testbench ``tests/pme_reset_entry_tb.sv`` sets up each of the other four
+outputs so that it would be 1 in cycle 1 if the reset did not force it.
+
+Each of its four runs fails on the RTL of ``1b53ac9``, before the fix, and
+passes on that of ``88f427e``, after it, in release 1.3, release 2.0
+(``GRADE=1300``) and the full-rate derivative (``GRADE=fullrate``). Every
+failure is the run's own output at 1 in cycle 1 and in no later cycle, with
+the other outputs and ``reg_rdata`` at 0.
+
+2. Runs
+-------
+
+Inputs are driven at the falling edge, and ``rst_n`` falls at a falling edge
+and stays low for 16 rising edges. Each run asserts its state in the 8
+cycles up to edge 1, and then checks all five handshake outputs and
+``reg_rdata`` in each of the 19 cycles from cycle 1 to the fourth rising
+edge after ``rst_n`` rises. A run that checks another number of cycles
+fails. The runs are listed below.
+
+==========  ========================================  ====================================
+Run         Set-up                                    State asserted up to edge 1
+==========  ========================================  ====================================
+particle    DEPOSIT, no particle offered              ``particle_ready`` 10101010, so 0 in
+                                                      the cycle in which ``rst_n`` falls
+                                                      and 1 in the cycle before
+density     DENSITY_OUT, ``density_ready`` held 0     ``density_valid`` 1 and
+                                                      ``density_ready`` 0 for 4 cycles
+force       GATHER of 3 particles with                ``force_valid`` 1 and
+            ``force_ready`` held 0, then IDLE and     ``force_ready`` 0 for 4 cycles
+            the drain, so the results wait in the
+            output FIFO
+potential   POTENTIAL_IN, no beat offered             ``potential_ready`` 10101010, as
+                                                      for the particle run
+==========  ========================================  ====================================
+
+The simulator ran every run through ``make reset-entry``, ``make GRADE=1300
+reset-entry`` and ``make GRADE=fullrate reset-entry``, at 833, 769 and
+833 ps. The runs before the fix used a copy of ``1b53ac9`` written with
+``git archive`` into a folder under ``/tmp``, with the testbench and the
+make include of this change copied in. Each configuration took under
+2 seconds for its four runs, with 2 build threads.
+
+3. Results
+----------
+
+The verdict of each run on each configuration is given below.
+
+==========  ==========  ==========  ==========  ==========  =================  =================
+Run         1.3 before  1.3 after   2.0 before  2.0 after   Derivative before  Derivative after
+==========  ==========  ==========  ==========  ==========  =================  =================
+particle    FAIL        PASS        FAIL        PASS        FAIL               PASS
+density     FAIL        PASS        FAIL        PASS        FAIL               PASS
+force       FAIL        PASS        FAIL        PASS        FAIL               PASS
+potential   FAIL        PASS        FAIL        PASS        FAIL               PASS
+==========  ==========  ==========  ==========  ==========  =================  =================
+
+Each make call before the fix exited with 2 and each call after it with 0.
+The lines below are from release 1.3 before the fix, with times in ps.
+Those of the other two configurations differ only in the edge and the time.
+
+::
+
+    rst_n low at edge 37, particle_ready in the 8 cycles up to it: 10101010
+    RESET ENTRY ERROR edge 38 (31275): reset cycle 1: particle_ready 1 potential_ready 0 force_valid 0 density_valid 0 reg_ack 0 reg_rdata 00000000
+    RESET ENTRY ERROR edge 40 (32943): reset cycle 1: particle_ready 0 potential_ready 0 force_valid 0 density_valid 1 reg_ack 0 reg_rdata 00000000
+    RESET ENTRY ERROR edge 78 (64635): reset cycle 1: particle_ready 0 potential_ready 0 force_valid 1 density_valid 0 reg_ack 0 reg_rdata 00000000
+    RESET ENTRY ERROR edge 38 (31275): reset cycle 1: particle_ready 0 potential_ready 1 force_valid 0 density_valid 0 reg_ack 0 reg_rdata 00000000
+
+After the fix each log ends as below (the force run of release 1.3).
+
+::
+
+    rst_n low at edge 77, force_valid with force_ready in the 8 cycles up to it: 11111111 00000000
+    reset cycles checked 19, errors 0
+    RESET ENTRY PASS force
+
+4. Checks on bad set-ups
+------------------------
+
+The state check was seen to fail on copies of the testbench in which the
+set-up was wrong. With ``rst_n`` falling in a ready cycle, the particle and
+potential runs saw 01010101 and failed. With ``density_ready`` left at 1
+the density run saw ``density_valid`` 1 against a ready of 1 and failed, and
+with ``force_ready`` left at 1 the force run found no result waiting and
+failed at its wait limit. An unknown run name and a missing testbench file
+each made the target fail.
+
+5. Not checked
+--------------
+
+No run sets up ``reg_ack`` or ``reg_rdata`` to be nonzero in cycle 1, so
+this testbench sees them only at rest. ``reg_ack`` in cycle 1
+is covered by the locked testbench's reset run, and ``reg_rdata`` by no run.
+Each run drops ``rst_n`` at a falling edge only, and no run was made on a
+netlist. The testbench compiles in Verilator (lint only), but its runs were
+made in the simulator alone. ``make ci`` and ``make signoff`` were not run
+with the new steps, and ``make doc-check`` was.
+
+6. Commits
+----------
+
+The change is made in the commits below.
+
+===========  ==============================================================
+Commit       Change
+===========  ==============================================================
+``dec23f1``  testbench ``tests/pme_reset_entry_tb.sv`` with its four runs
+``494cfc9``  ``reset-entry`` target for all three configurations
+``ba229d2``  target added to ``make ci`` and to both ``make signoff`` recipes
+===========  ==============================================================
