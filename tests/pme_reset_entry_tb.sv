@@ -17,9 +17,15 @@ module pme_reset_entry_tb;
   localparam int MAX_CYCLES     = 20000;
   localparam int GATHER_COUNT   = 3;
   localparam int REPORT_LIMIT   = 30;
+  localparam int ACK_EDGE_FIRST = RELEASE_EDGES + 2;
+  localparam int ACK_EDGE_LAST  = RELEASE_EDGES + 3;
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
   localparam logic [7:0] ADDR_STATUS  = 8'h01;
+  localparam logic [7:0] ADDR_SHIFT   = 8'h02;
+
+  localparam logic [31:0] SHIFT_WRITTEN = 32'd21;
+  localparam logic [31:0] SHIFT_RESET   = 32'd0;
 
   localparam logic [2:0] CMD_IDLE         = 3'd0;
   localparam logic [2:0] CMD_DEPOSIT      = 3'd2;
@@ -133,7 +139,7 @@ module pme_reset_entry_tb;
   // Inputs change at the falling edge, so every value read at a rising edge
   // is the one of the cycle that the edge ends. Edge 1 is the first rising
   // edge with rst_n low once the bench has armed the monitor.
-  typedef enum int {WATCH_PARTICLE, WATCH_DENSITY, WATCH_FORCE, WATCH_POTENTIAL} watch_t;
+  typedef enum int {WATCH_PARTICLE, WATCH_DENSITY, WATCH_FORCE, WATCH_POTENTIAL, WATCH_REGISTER} watch_t;
 
   watch_t              watched = WATCH_PARTICLE;
   bit                  armed = 1'b0;
@@ -144,11 +150,17 @@ module pme_reset_entry_tb;
   logic [HISTORY-1:0]  watched_history = '0;
   logic [HISTORY-1:0]  ready_history = '0;
 
+  bit                  shift_acknowledged = 1'b0;
+  bit                  shift_read_back = 1'b0;
+  int                  ack_edge = 0;
+  logic [31:0]         ack_data = 'x;
+
   function automatic string watched_label();
     case (watched)
       WATCH_PARTICLE:  return "particle_ready";
       WATCH_DENSITY:   return "density_valid with density_ready";
       WATCH_FORCE:     return "force_valid with force_ready";
+      WATCH_REGISTER:  return "reg_req with reg_ack";
       default:         return "potential_ready";
     endcase
   endfunction
@@ -158,16 +170,33 @@ module pme_reset_entry_tb;
       WATCH_PARTICLE:  return particle_ready;
       WATCH_DENSITY:   return density_valid;
       WATCH_FORCE:     return force_valid;
+      WATCH_REGISTER:  return reg_req;
       default:         return potential_ready;
     endcase
+  endfunction
+
+  function automatic logic stall_input();
+    case (watched)
+      WATCH_DENSITY:   return density_ready;
+      WATCH_REGISTER:  return reg_ack;
+      default:         return force_ready;
+    endcase
+  endfunction
+
+  function automatic bit paired_run();
+    return watched == WATCH_DENSITY || watched == WATCH_FORCE || watched == WATCH_REGISTER;
   endfunction
 
   // A ready output must alternate, with 0 in the cycle that rst_n falls in
   // and 1 in the cycle before, so that it would be 1 in cycle 1. A valid
   // output must have been held against a ready of 0 for HELD_CYCLES cycles.
+  // A register read of SHIFT must be offered in the cycle that rst_n falls
+  // in, after an idle port, so that it would be taken at edge 1.
   function automatic bit precondition(input logic [HISTORY-1:0] seen, input logic [HISTORY-1:0] stall);
     if (watched == WATCH_PARTICLE || watched == WATCH_POTENTIAL)
       return seen === {(HISTORY / 2){2'b10}};
+    if (watched == WATCH_REGISTER)
+      return seen === HISTORY'(1) && stall === '0 && reg_we === 1'b0 && reg_addr === ADDR_SHIFT;
     return seen[HELD_CYCLES-1:0] === '1 && stall[HELD_CYCLES-1:0] === '0;
   endfunction
 
@@ -182,7 +211,7 @@ module pme_reset_entry_tb;
     end
 
     seen = {watched_history[HISTORY-2:0], watched_output()};
-    stall = {ready_history[HISTORY-2:0], watched == WATCH_DENSITY ? density_ready : force_ready};
+    stall = {ready_history[HISTORY-2:0], stall_input()};
     watched_history <= seen;
     ready_history <= stall;
 
@@ -192,7 +221,7 @@ module pme_reset_entry_tb;
       high_edges = 0;
       precondition_met = precondition(seen, stall);
       $display("rst_n low at edge %0d, %s in the %0d cycles up to it: %b%s", edge_count, watched_label(), HISTORY, seen,
-               watched == WATCH_DENSITY || watched == WATCH_FORCE ? $sformatf(" %b", stall) : "");
+               paired_run() ? $sformatf(" %b", stall) : "");
       if (!precondition_met)
         fail($sformatf("precondition not met by %s", watched_label()));
     end else if (entered && high_edges < RELEASE_EDGES) begin
@@ -269,6 +298,20 @@ module pme_reset_entry_tb;
     reg_write(ADDR_CONTROL, 32'(CMD_POTENTIAL_IN));
   endtask
 
+  // SHIFT written and read back, then the port left idle
+  task automatic load_shift();
+    logic [31:0] read_back;
+    watched = WATCH_REGISTER;
+    reg_write(ADDR_SHIFT, SHIFT_WRITTEN);
+    shift_acknowledged = 1'b1;
+    reg_access(1'b0, ADDR_SHIFT, '0, read_back);
+    $display("SHIFT written with %0d and read back as %0d", SHIFT_WRITTEN, read_back);
+    if (read_back !== SHIFT_WRITTEN)
+      fail($sformatf("SHIFT read back as %h before the reset, expected %h", read_back, SHIFT_WRITTEN));
+    else
+      shift_read_back = 1'b1;
+  endtask
+
   // A few particles gathered with force_ready held 0, then the phase ended,
   // so that their results wait in the output FIFO
   task automatic fill_force_fifo();
@@ -328,6 +371,63 @@ module pme_reset_entry_tb;
     repeat (RELEASE_EDGES + 2) @(negedge clk);
   endtask
 
+  // The read of SHIFT is offered at the falling edge at which rst_n falls
+  // and is held, as a master holds a request that was not acknowledged. It
+  // must be taken only after the release, at the fourth or fifth rising edge
+  // after rst_n rises, so its acknowledge is read at edge ACK_EDGE_FIRST or
+  // ACK_EDGE_LAST after the rise.
+  task automatic read_across_reset();
+    int after_rise;
+    int acknowledges;
+    repeat (HISTORY) @(negedge clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_SHIFT;
+    reg_wdata = '0;
+    armed = 1'b1;
+    pulse_reset();
+
+    after_rise = 0;
+    acknowledges = 0;
+    while (acknowledges == 0) begin
+      @(posedge clk);
+      after_rise++;
+      if (reg_ack === 1'b1) begin
+        acknowledges++;
+        ack_edge = after_rise;
+        ack_data = reg_rdata;
+      end else if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+        fail($sformatf("edge %0d after the rise, no acknowledge yet: reg_ack %b reg_rdata %h",
+                       after_rise, reg_ack, reg_rdata));
+      end
+      if (after_rise > WAIT_LIMIT) begin
+        fail("read of SHIFT never acknowledged after the release");
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    reg_req = 1'b0;
+
+    repeat (HISTORY) begin
+      @(posedge clk);
+      if (reg_ack === 1'b1)
+        acknowledges++;
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+        fail($sformatf("after the acknowledge: reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
+    end
+    @(negedge clk);
+
+    $display("read of SHIFT acknowledged %0d times, at rising edge %0d after rst_n rose, reg_rdata %h",
+             acknowledges, ack_edge, ack_data);
+    if (acknowledges != 1)
+      fail($sformatf("read of SHIFT acknowledged %0d times after the release, expected once", acknowledges));
+    if (ack_edge < ACK_EDGE_FIRST || ack_edge > ACK_EDGE_LAST)
+      fail($sformatf("acknowledge read at rising edge %0d after rst_n rose, expected %0d or %0d",
+                     ack_edge, ACK_EDGE_FIRST, ACK_EDGE_LAST));
+    if (ack_data !== SHIFT_RESET)
+      fail($sformatf("read of SHIFT after the reset returned %h, expected %h", ack_data, SHIFT_RESET));
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -347,17 +447,23 @@ module pme_reset_entry_tb;
       "density":   start_density_out();
       "force":     fill_force_fifo();
       "potential": start_potential_in();
+      "register":  load_shift();
       default: begin
         fail({"unknown run ", run_name});
         finish_run();
       end
     endcase
-    enter_reset();
+    if (watched == WATCH_REGISTER)
+      read_across_reset();
+    else
+      enter_reset();
 
     if (!entered)
       fail("the monitor never saw the reset");
     if (!precondition_met)
       fail("the run was not in the state that the check needs");
+    if (watched == WATCH_REGISTER && !(shift_acknowledged && shift_read_back))
+      fail("SHIFT was not written and read back before the reset");
     if (quiet_checked != QUIET_CYCLES)
       fail($sformatf("%0d reset cycles checked, expected %0d", quiet_checked, QUIET_CYCLES));
     $display("reset cycles checked %0d, errors %0d", quiet_checked, errors);
