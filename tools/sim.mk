@@ -99,7 +99,7 @@ fourstate: $(SIM_DIR)/poppy/files.f
 # Release 1.3's RTL, or with GRADE set the layered copy of the grade or the
 # derivative. A run passes on a clean exit whose last verdict line is its
 # own pass line.
-RESET_ENTRY_RUNS    := particle density force potential
+RESET_ENTRY_RUNS    := particle density force potential register
 RESET_ENTRY_THREADS ?= 2
 RESET_ENTRY_DIR      = $(if $(GRADE),$(GRADE_BUILD)/bench/reset_entry,$(SIM_DIR)/reset_entry)
 RESET_ENTRY_RTL      = $(if $(GRADE),$(GRADE_SRC)/rtl,$(SIM_RTL_DIR))
