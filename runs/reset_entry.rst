@@ -177,9 +177,9 @@ The change is made in the commits below.
 ===========  ==============================================================
 Commit       Change
 ===========  ==============================================================
-``dec23f1``  testbench ``tests/pme_reset_entry_tb.sv`` with its four runs
-``494cfc9``  ``reset-entry`` target for all three configurations
-``ba229d2``  target added to ``make ci`` and to both ``make signoff`` recipes
-``3b0da86``  register run in the testbench
-``2d89a3e``  register run added to the ``reset-entry`` target
+``48783b5``  testbench ``tests/pme_reset_entry_tb.sv`` with its four runs
+``813c8cf``  ``reset-entry`` target for all three configurations
+``2099cd5``  target added to ``make ci`` and to both ``make signoff`` recipes
+``0cd3ae4``  register run in the testbench
+``406f84b``  register run added to the ``reset-entry`` target
 ===========  ==============================================================
