@@ -1167,3 +1167,53 @@ Each row gives the fix or the reason for none and the run that covers it
        derivative").
      - ``make GRADE=fullrate fullrate-survivor-tests`` in CI; sign-off's
        mutant group
+
+8. Reset entry
+==============
+
+The reset entry of every configuration was read against interface section 8
+and specification section 9, cycle by cycle from the fall of ``rst_n``, and
+the hand-off constraints against the way sign-off times each corner. The
+rows below come from that reading. Each fix is in releases 1.3 and 2.0 and
+in the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - RE-1
+     - ``reg_ack``, ``reg_rdata``, ``particle_ready``, ``potential_ready``,
+       ``force_valid`` and ``density_valid`` kept their old values in the
+       first cycle of the internal reset, because their registers clear one
+       edge after it is asserted. A request or transfer taken at that edge
+       was lost.
+     - serious
+     - Each is ANDed at the top with the reset register ``rst_n_core``.
+     - the locked testbench's reset run; ``make reset-entry`` (five runs)
+       for each configuration, in CI and in ``make signoff``
+   * - RE-2
+     - Six copies of the reset register each sampled the synchronizer's
+       asynchronous fall, so levels could enter reset on different edges,
+       and a copy could go metastable.
+     - serious
+     - One register, ``rst_n_core``, takes the decision for every level.
+       The path from ``rst_n`` to it is held to 400 ps, which the interface
+       states. A fall inside that register's setup and hold window can
+       still delay its settling into the next cycle. No MTBF was computed
+       for it.
+     - ``make reset-entry-check`` on the routed top in ``make signoff``;
+       ``reset-entry-synth`` and the bad netlist in CI
+   * - RE-3
+     - The hand-off constraints were written at the slow corner only, so
+       their minimum port delays referred to the slow corner's mean
+       register, and an FF hold analysis with them need not reproduce
+       sign-off.
+     - moderate
+     - The constraints are written for each corner in a session of its own,
+       read back at that corner, and timed flat by ``make handoff-flat``.
+     - ``make handoff`` and ``make handoff-flat``
