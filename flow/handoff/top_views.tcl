@@ -13,7 +13,8 @@ set out    $::env(HANDOFF_DIR)
 # ----------------------------------------------------------------------------
 # Routed top with its partitions' views of the corner
 # ----------------------------------------------------------------------------
-read_corner_libraries $corner 0 $::env(HANDOFF_VIEWS)
+# The SRAMs are read for the derate lines of the written constraints
+read_corner_libraries $corner 1 $::env(HANDOFF_VIEWS)
 read_db $::env(HANDOFF_DB)
 extract_routed $out/${name}_${corner}.spef
 
