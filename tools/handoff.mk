@@ -23,7 +23,8 @@ TOP_DB          = $(call routed_db,pme_top)
 TOP_GDS_MERGED  = $(BUILD)/pme_top/final.gds
 
 handoff_files = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-                $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1).lef $(1).v $(1).gds $(1)_pins.txt
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
+                $(1).lef $(1).v $(1).gds $(1)_pins.txt
 
 # $(1) log; the router's run with the log kept, and the tail shown on failure.
 # The braces end the recipe's shell, also inside a loop over corners.
@@ -31,24 +32,27 @@ handoff_router = $(ROUTER) -exit -no_init -threads $(HANDOFF_THREADS)
 handoff_log    = > $(1) 2>&1 < /dev/null || { tail -20 $(1); exit 1; }
 
 # ----------------------------------------------------------------------------
-# Constraints of both modes, checked by reading them back
+# Constraints of both modes at every corner, checked by reading them back
 # ----------------------------------------------------------------------------
+# Each file is written by a session with its corner alone loaded, since
+# sign-off refers the port delays of each corner to that corner's own mean
+# register.
 # $(1) configuration, $(2) level, $(3) routed database, $(4) SRAM views 0/1,
-# $(5) views linked at the slow corner
+# $(5) views linked, where $$corner stands for the corner
 define handoff_sdc
-	for mode in $(HANDOFF_MODES); do \
-	  PME_MODE=$$mode HANDOFF_WORK=$(abspath $(HANDOFF)/$(1)/work) HANDOFF_DB=$(abspath $(3)) \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  PME_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_WORK=$(abspath $(HANDOFF)/$(1)/work) HANDOFF_DB=$(abspath $(3)) \
 	  HANDOFF_SRAMS=$(4) HANDOFF_VIEWS="$(abspath $(5))" HANDOFF_SDC_IN=$(abspath constraints/$(GRADE_DIR)$(2).sdc) \
-	  HANDOFF_SDC_OUT=$(abspath $(HANDOFF)/$(1)/$(2)_$$mode.sdc) \
-	  $(handoff_router) flow/handoff/sdc.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/sdc_$$mode.log); \
-	  grep -E -H '$(UNMATCHED)' $(HANDOFF)/$(1)/work/sdc_$$mode.log; test $$? -eq 1 || exit 1; \
-	  PME_MODE=$$mode HANDOFF_WORK=$(abspath $(HANDOFF)/$(1)/work) HANDOFF_DB=$(abspath $(3)) \
+	  HANDOFF_SDC_OUT=$(abspath $(HANDOFF)/$(1)/$(2)_$${mode}_$$corner.sdc) \
+	  $(handoff_router) flow/handoff/sdc.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/sdc_$${mode}_$$corner.log); \
+	  grep -E -H '$(UNMATCHED)' $(HANDOFF)/$(1)/work/sdc_$${mode}_$$corner.log; test $$? -eq 1 || exit 1; \
+	  PME_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_WORK=$(abspath $(HANDOFF)/$(1)/work) HANDOFF_DB=$(abspath $(3)) \
 	  HANDOFF_SRAMS=$(4) HANDOFF_VIEWS="$(abspath $(5))" \
-	  HANDOFF_SDC_OUT=$(abspath $(HANDOFF)/$(1)/$(2)_$$mode.sdc) \
-	  $(handoff_router) flow/handoff/sdc_check.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/sdc_check_$$mode.log); \
-	  grep -E -H '$(UNMATCHED)' $(HANDOFF)/$(1)/work/sdc_check_$$mode.log; test $$? -eq 1 || exit 1; \
-	  grep -E '^(func|shift) |^PASS' $(HANDOFF)/$(1)/work/sdc_check_$$mode.log; \
-	done
+	  HANDOFF_SDC_OUT=$(abspath $(HANDOFF)/$(1)/$(2)_$${mode}_$$corner.sdc) \
+	  $(handoff_router) flow/handoff/sdc_check.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/sdc_check_$${mode}_$$corner.log); \
+	  grep -E -H '$(UNMATCHED)' $(HANDOFF)/$(1)/work/sdc_check_$${mode}_$$corner.log; test $$? -eq 1 || exit 1; \
+	  grep -E '^(func|shift) |^PASS' $(HANDOFF)/$(1)/work/sdc_check_$${mode}_$$corner.log; \
+	done; done
 endef
 
 # ----------------------------------------------------------------------------
@@ -122,7 +126,9 @@ top_partition_views = $(HANDOFF)/$(1)/pme_slice_$(2).lib $(HANDOFF)/$(3)/pme_fro
 # driving cells, with the configuration's partition views linked. The top
 # layout is the same in every configuration. The partitions in the merged
 # GDS must match those that the configuration hands off, and the ECO top
-# must match the frozen one outside the slices.
+# must match the frozen one outside the slices. The SRAMs' Liberty is read
+# for the top's constraints although the top holds no SRAM, because without
+# it the written files lose the SRAMs' derate that flat timing applies.
 # $(1) configuration, $(2) slice configuration, $(3) front end configuration,
 # $(4) merged GDS, $(5) reference merge that must match outside the slices,
 # $(6) routed top database, the frozen top's where empty
@@ -136,14 +142,14 @@ $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF)/$(2)/manifest.txt $(HANDOFF)/$(3)/manif
 	mkdir -p $(HANDOFF)/$(1)/work
 	$$(call handoff_block_pins,$(1),pme_slice,$(2),$(or $(6),$(TOP_DB)))
 	$$(call handoff_block_pins,$(1),pme_front,$(3),$(or $(6),$(TOP_DB)))
-	$$(call handoff_sdc,$(1),pme_top,$(or $(6),$(TOP_DB)),0,$(call top_partition_views,$(2),slow,$(3)))
-	grep -v '^set_driving_cell' $(HANDOFF)/$(1)/pme_top_func.sdc > $(HANDOFF)/$(1)/work/timing_view.sdc
-	! grep -q set_driving_cell $(HANDOFF)/$(1)/work/timing_view.sdc
+	$$(call handoff_sdc,$(1),pme_top,$(or $(6),$(TOP_DB)),1,$(call top_partition_views,$(2),$$$$corner,$(3)))
 	for corner in $(HANDOFF_CORNERS); do \
+	  grep -v '^set_driving_cell' $(HANDOFF)/$(1)/pme_top_func_$$$$corner.sdc > $(HANDOFF)/$(1)/work/timing_view_$$$$corner.sdc && \
+	  ! grep -q set_driving_cell $(HANDOFF)/$(1)/work/timing_view_$$$$corner.sdc || exit 1; \
 	  HANDOFF_NAME=pme_top HANDOFF_CORNER=$$$$corner HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) \
 	  HANDOFF_DB=$(abspath $(or $(6),$(TOP_DB))) \
 	  HANDOFF_VIEWS="$(abspath $(call top_partition_views,$(2),$$$$corner,$(3)))" \
-	  HANDOFF_TIMING_SDC=$(abspath $(HANDOFF)/$(1)/work/timing_view.sdc) \
+	  HANDOFF_TIMING_SDC=$(abspath $(HANDOFF)/$(1)/work/timing_view_$$$$corner.sdc) \
 	  $(handoff_router) flow/handoff/top_views.tcl $(call handoff_log,$(HANDOFF)/$(1)/work/views_$$$$corner.log); \
 	  grep -E -H '$(UNMATCHED)' $(HANDOFF)/$(1)/work/views_$$$$corner.log; test $$$$? -eq 1 || exit 1; \
 	done
@@ -210,7 +216,7 @@ handoff-flat-$(1): $(HANDOFF)/$(1)/manifest.txt
 	failed=0; \
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	  FLAT_DIR=$(abspath $(HANDOFF)/$(1)/flat) FLAT_CORNER=$$$$corner PME_MODE=$$$$mode \
-	  TOP_SDC=$(abspath constraints/$(GRADE_DIR)pme_top.sdc) \
+	  TOP_SDC=$(abspath $(HANDOFF)/$(1))/pme_top_$$$${mode}_$$$$corner.sdc \
 	  $(handoff_router) scripts/flat_timing.tcl \
 	    > $(HANDOFF)/$(1)/flat/timing_$$$${mode}_$$$$corner.txt 2>&1 < /dev/null || failed=1; \
 	  echo "$(1) $$$$mode $$$$corner"; \
