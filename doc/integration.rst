@@ -533,7 +533,8 @@ File                            Contents
 ``CELL_slow.lib``               timing model at SS, and likewise ``_typical`` (TT) and ``_fast`` (FF)
 ``CELL.v``                      netlist, for the top with the partitions' modules ahead of its own
 ``CELL_slow.spef``              extracted parasitics of the cell's own nets, one file a corner
-``CELL_func.sdc``               flat constraints of ``func``, and ``CELL_shift.sdc`` of ``shift``
+``CELL_func_slow.sdc``          flat constraints of ``func`` at SS, and likewise ``_typical`` (TT)
+                                and ``_fast`` (FF), with ``CELL_shift_CORNER.sdc`` for ``shift``
 ``CELL_pins.txt``               pin map by edge
 ``CELL_CORNER_clock.txt``       clock arrival, at each partition's clock pin for the top, and
                                 at the mean register for a partition where ``make views`` writes it
@@ -546,10 +547,16 @@ clock-to-output. It is written from the functional constraints without their
 driving cells, since the model would add the driving cell's delay into every
 arc. The top's views link the partitions' Liberty views of the same corner,
 and its parasitics are extracted from its final layout in each session. The
-constraints are read with the mode set, after the clock tree, so that every
-port delay refers to the register nearest the mean clock arrival, and are
-written out flat. Flat timing across the levels reads the top's netlist and
-parasitics with each partition's parasitics under its instance name.
+constraints of each mode are read after the clock tree in a session of each
+corner with that corner alone loaded, and are written out flat, one file a
+mode and corner. Every port delay of a file refers to the register nearest
+the mean clock arrival at its own corner, which is the register that
+sign-off takes at that corner. The register can differ between corners, so
+a file is valid only at its own corner. The top's session also reads the
+SRAMs' Liberty, although the top holds no SRAM, so that its files keep the
+SRAMs' derate for flat timing. Flat timing across the levels reads the top's
+netlist and parasitics with each partition's parasitics under its instance
+name, and the top's written constraints of the mode and corner.
 
 9.2 Checks
 ----------
@@ -560,9 +567,10 @@ check was seen to fail on the bad input given.
 ===========================  ==========================================  ============================================
 Check                        Passes when                                 Seen to fail on
 ===========================  ==========================================  ============================================
-Constraints read back        the written SDC gives the same worst setup  a copy with the setup uncertainty raised
-                             and hold slack at SS as the source          from 25 to 35 ps
-                             constraints, to 0.01 ps
+Constraints read back        each written SDC gives the same worst       a copy with the setup uncertainty raised
+                             setup and hold slack at its own corner as   from 25 to 35 ps, and the SS file of each
+                             the source constraints read at that         grade level and mode read at FF
+                             corner, to 0.01 ps
 Constraints name objects     no constraint names an object that the      a copy of the front end's constraints with
                              layout does not hold                        a port that does not exist
 Liberty timed alone          the view, wired into a wrapper, has a path  a view with its setup and hold groups
@@ -646,10 +654,10 @@ extracted parasitics, with the top's constraints and the clock propagated.
 ``make flat-timing`` does so from the routed databases, ``make eco-flat``
 from the same databases with the ECO slice in all four instances, and
 ``make metal-flat`` from the metal top's database with the ECO slice and the
-front end. ``make handoff-flat`` does so from the netlists and parasitics of
-each top configuration's hand-off views. The worst slack of the release run
-by mode and corner is given below. No mode or corner of any configuration
-has a negative slack.
+front end. ``make handoff-flat`` does so from the netlists, parasitics and
+written constraints of each top configuration's hand-off views. The worst
+slack of the release run by mode and corner is given below. No mode or
+corner of any configuration has a negative slack.
 
 ==============  ======  ======  ==========  ==========  ======================
 Configuration   Mode    Corner  Setup       Hold        Run
@@ -683,7 +691,13 @@ own extraction (``build/metal/routed_CORNER.txt``), the counters' paths
 through the spare cells keep +18.8 ps of setup at SS and +63.5 ps of hold at
 FF. ``make handoff-flat``, which links the netlists and parasitics of the
 hand-off views instead of the routed databases, gave the same worst slack in
-every mode and corner for all three configurations on the release build.
+every mode and corner for all three configurations on the release build,
+where it still read the source constraints. It now reads the written ones,
+whose port delays refer to the top's own register nearest the mean arrival,
+as in the top's sign-off. The source constraints read in a flat session
+take the mean over the partitions' registers as well and can pick a
+register inside a partition, so the port paths of the two targets can
+differ (run record "Hand-off constraints at every corner").
 
 11. Rebuilding the views
 ========================
@@ -1240,8 +1254,9 @@ Liberty            the timer, in a wrapper             a path from an input into
 SPEF               the timer, on the linked netlist    at each corner, every driver with a load is
                                                        annotated, the top's nets by its own file and each
                                                        partition's under its instance
-SDC                the timer, on the routed database   the written constraints give the source's worst
-                                                       setup and hold slack at SS to 0.01 ps
+SDC                the timer, on the routed database   the file of each mode and corner gives the source's
+                                                       worst setup and hold slack at that corner to
+                                                       0.01 ps
 GDS                the merge check                     each partition's cell in the top's GDS has the
                                                        shapes of the partition's own GDS
 =================  ==================================  ===================================================
@@ -1280,10 +1295,11 @@ timing of the routed database and are not the sign-off slacks of section
 Flat timing of the grade links the netlists of the three levels and reads
 each level's parasitics, with the top's constraints and the clock
 propagated, as in section 10. ``make flat-timing`` does so from the routed
-databases, and ``make handoff-flat GRADE=1300`` from the netlists and
-parasitics of the grade's hand-off views. In the release 2.0 run (7fe99a2)
-both gave the worst slack below in every mode and corner. No mode or corner
-has a negative slack.
+databases, and ``make handoff-flat GRADE=1300`` from the netlists,
+parasitics and written constraints of the grade's hand-off views. In the
+release 2.0 run (7fe99a2), when ``make handoff-flat`` still read the source
+constraints, both gave the worst slack below in every mode and corner. No
+mode or corner has a negative slack.
 
 ======  ======  ==========  ==========
 Mode    Corner  Setup       Hold
