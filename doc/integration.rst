@@ -568,9 +568,9 @@ check was seen to fail on the bad input given.
 Check                        Passes when                                 Seen to fail on
 ===========================  ==========================================  ============================================
 Constraints read back        each written SDC gives the same worst       a copy with the setup uncertainty raised
-                             setup and hold slack at its own corner as   from 25 to 35 ps, and the SS file of each
-                             the source constraints read at that         grade level and mode read at FF
-                             corner, to 0.01 ps
+                             setup and hold slack at its own corner as   from 25 to 35 ps, and the SS file of every
+                             the source constraints read at that         level and mode read at FF, in release 1.3
+                             corner, to 0.01 ps                          and the grade
 Constraints name objects     no constraint names an object that the      a copy of the front end's constraints with
                              layout does not hold                        a port that does not exist
 Liberty timed alone          the view, wired into a wrapper, has a path  a view with its setup and hold groups

@@ -121,8 +121,8 @@ those of the written files byte for byte in both modes at SS and FF.
 4. Runs
 -------
 
-Every run was on the grade's build of ``88f427e``, laid out with the
-commands below at 4 threads or fewer.
+The grade's runs were on its build of ``88f427e``, laid out with the
+commands below.
 
 .. code-block:: text
 
@@ -141,14 +141,69 @@ on the setup miss at SS. The failing read-back ran
 ``flow/handoff/sdc_check.tcl`` with ``HANDOFF_CORNER=fast`` and
 ``HANDOFF_SDC_OUT`` set to each level's SS file. ``make GRADE=1300
 handoff`` (1 min 59 s) and ``make GRADE=1300 handoff-flat`` (25 s) passed
-after the change. The read-back also failed on a missing written file and on
-a source slack line cut short.
+after the change, and again with the same figures on an emptied hand-off
+folder after the last commit. The read-back also failed on a missing written
+file and on a source slack line cut short.
 
-5. Not checked
+5. Release 1.3
+--------------
+
+Release 1.3 was laid out from the same commit with the commands below. The
+top was routed at 4 threads where its release run used 8.
+
+.. code-block:: text
+
+   make spare-plan-pme_slice NUM_CORES=4
+   make spare-plan-pme_front NUM_CORES=3
+   make spare-plan-pme_top NUM_CORES=4
+   make place-pme_slice route-pme_slice NUM_CORES=4
+   make place-pme_front route-pme_front NUM_CORES=3
+   make views NUM_CORES=4
+   make place-pme_top final-pme_top NUM_CORES=4
+   make eco EQUIV_THREADS=4 NUM_CORES=4
+   make metal-eco METAL_CORES=4 EQUIV_THREADS=4 NUM_CORES=4
+
+``make handoff-frozen`` and the manifests of ``pme_slice_eco`` and
+``pme_top_eco`` passed every check (2 min 59 s), every written file giving
+the source's slack at its own corner. The SS file
+read at FF failed the read-back at every level in both modes, as below for
+``func``, with worst slack in ps.
+
+==========  ============  =============  ===========  ============
+Level       Setup source  Setup SS file  Hold source  Hold SS file
+==========  ============  =============  ===========  ============
+pme_slice   169.66        172.67         5.87         5.26
+pme_front   122.38        123.52         6.84         6.84
+pme_top     166.35        165.90         12.28        12.72
+==========  ============  =============  ===========  ============
+
+``make handoff-flat-pme_top handoff-flat-pme_top_eco`` passed. The table
+below compares it with the flat timing script run on the same views with the
+source constraints, as the target did before. Hold was the same in both
+(+28.9 ps at SS, and +6.7 ps for the frozen top and +5.1 ps for the ECO top
+at FF), and so was every setup figure of ``shift``.
+
+=============  ======  ======  ==============  ===============
+Configuration  Mode    Corner  Setup source    Setup written
+=============  ======  ======  ==============  ===============
+frozen         func    SS      +14.7 ps        +14.3 ps
+frozen         func    FF      +168.0 ps       +166.4 ps
+ECO            func    SS      +7.3 ps         +7.3 ps
+ECO            func    FF      +167.7 ps       +166.4 ps
+=============  ======  ======  ==============  ===============
+
+With the written file the frozen top's worst setup path at SS is
+``particle_data[10]`` into ``u_front/u_particle.position_q[0][2]``, where
+the source constraints read flat put it inside lane 0 of a slice.
+
+6. Not checked
 --------------
 
 Sign-off was not run, so the hand-off figures are compared with the
 hand-off session's own timing of the routed databases and not with sign-off
 reports. ``make flat-timing`` from the routed databases was not run. Its
 source constraints pick the reference register as the flat session before
-the change did. The full-rate derivative's hand-off was not run.
+the change did. The metal top was not built, because ``make metal-eco`` on
+a top routed at 4 threads took other spares than its committed list and
+stopped, so ``pme_top_metal`` was not handed off. The full-rate
+derivative's hand-off was not run.
