@@ -197,8 +197,11 @@ endif
 # Flat timing from the views handed off
 # ----------------------------------------------------------------------------
 # The levels' netlists and parasitics of a top configuration are linked as
-# flat-timing links those of the routed levels. Every mode and corner runs,
-# and the target fails after the last one if any of them missed.
+# flat-timing links those of the routed levels. The top's written
+# constraints of each mode and corner are read, not the source ones, whose
+# mean register in a flat session is taken over the partitions' registers as
+# well and differs from the top's sign-off. Every mode and corner runs, and
+# the target fails after the last one if any of them missed.
 # $(1) top configuration, $(2) slice configuration, $(3) front end configuration
 define flat_handoff
 .PHONY: handoff-flat-$(1)
