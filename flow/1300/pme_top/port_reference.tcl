@@ -34,6 +34,17 @@ puts "Port delays refer to [get_full_name [dict get $::nearest slow]] for setup 
 unset_input_delay -clock clk [all_inputs]
 unset_output_delay -clock clk [all_outputs]
 
+# Flat timing refers the output budgets to the register nearest the mean of
+# the whole engine, a slice's register, whose clock path leaves the top's
+# tree at the slice's pin. A top register's launch then shares less of the
+# clock path with it than with the top's own mean register, and the grade's
+# particle_ready read 16 ps less slack flat than here (-2.2 ps from the
+# reset register through its AND). The grade's repair therefore holds the
+# outputs to ::output_margin ps more than their budget.
+if {![info exists ::output_margin]} {
+  set ::output_margin 0
+}
+
 proc corner_reference {command arguments} {
   set at [lsearch -exact $arguments -reference_pin]
   if {$at >= 0} {
@@ -42,6 +53,11 @@ proc corner_reference {command arguments} {
     } elseif {"-min" in $arguments} {
       lset arguments [expr {$at + 1}] [dict get $::nearest fast]
     }
+  }
+  set max_at [lsearch -exact $arguments -max]
+  if {$command eq "sdc_set_output_delay" && $max_at >= 0 && $::output_margin > 0} {
+    set value [lindex $arguments [expr {$max_at + 1}]]
+    lset arguments [expr {$max_at + 1}] [expr {$value + $::output_margin}]
   }
   $command {*}$arguments
 }
