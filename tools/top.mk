@@ -105,6 +105,12 @@ TOP_ROUTE_GAINS := $(if $(filter 1300,$(GRADE_LINE)),-all_gains)
 # The grade's repair pads with SLVT buffers alone (flow/1300/pme_top/hold_cells.tcl),
 # whose delay grows less from FF to SS than an RVT buffer's.
 
+# The grade's outputs are held 20 ps beyond their budget in that repair,
+# since flat timing reads them from a slice's register
+# (flow/1300/pme_top/port_reference.tcl). The derivative's 833 ps left its
+# outputs 15 ps in hand flat without it.
+TOP_OUTPUT_MARGIN := $(if $(filter 1300,$(GRADE)),20,0)
+
 TOP_ROUTE_REPAIR := $(abspath $(BUILD)/pme_top/route_repair.tcl)
 $(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE_LINE)),flow/1300/pme_top/port_reference.tcl flow/1300/pme_top/hold_cells.tcl)
 	mkdir -p $(@D)
@@ -112,6 +118,7 @@ $(TOP_ROUTE_REPAIR): tools/top.mk $(if $(filter 1300,$(GRADE_LINE)),flow/1300/pm
 	$(if $(filter 1300,$(GRADE_LINE)),echo 'source $(abspath flow/1300/pme_top/hold_cells.tcl)' >> $@)
 	$(if $(filter 1300,$(GRADE_LINE)),echo 'extract_parasitics -ext_model_file $$::env(RCX_RULES) -for_timing' >> $@)
 	$(if $(filter 1300,$(GRADE_LINE)),echo 'set ::clock_tree_built 1' >> $@)
+	$(if $(filter 1300,$(GRADE_LINE)),echo 'set ::output_margin $(TOP_OUTPUT_MARGIN)' >> $@)
 	$(if $(filter 1300,$(GRADE_LINE)),echo 'source $(abspath flow/1300/pme_top/port_reference.tcl)' >> $@)
 	$(if $(filter 1300,$(GRADE_LINE)),echo 'set_propagated_clock [all_clocks]' >> $@)
 	echo 'repair_routed_timing -setup_margin 15 -hold_margin $(TOP_ROUTE_HOLD_MARGIN) -more_rounds$(if $(TOP_ROUTE_GAINS), $(TOP_ROUTE_GAINS)) -skip_design -hold_args [list $(TOP_HOLD_OPTIONS)] -extract_args [list -ext_model_file $$::env(RCX_RULES)]' >> $@
