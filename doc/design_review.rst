@@ -692,13 +692,15 @@ of a run (run records "1.3 GHz grade, closure on the frozen outlines" and
        and M7 and keeps no reserve on M2 and M4 in the central channel.
      - ``make grt-overflow-check`` in the release run
    * - SG-17
-     - The top's scan wire is 13.6 mm against 9.17 mm. The links that leave
-       a clock leaf carry most of it, and neither three chain orders, a
-       trial of lock-up latches nor the force FIFO in one region brought
-       it within the limit.
+     - The top's scan wire was 13.6 mm against 9.17 mm in the release run.
+       The links that leave a clock leaf carry most of it, and neither
+       three chain orders, a trial of lock-up latches nor the force FIFO in
+       one region brought it within the limit. The top laid out again for
+       the single reset register reads 13.0 mm (``make signoff GRADE=1300``
+       at ``37832ac``, ``runs/reset_entry_layout.rst``).
      - minor
      - None. It stands in the pending list with its best figure and cause.
-     - ``make scan-wire`` in the release run
+     - ``make scan-wire`` in the release run and in the run at ``37832ac``
 
 The reading also noted the minor points below, which section 19 of the
 specification takes into account.
@@ -711,9 +713,9 @@ specification takes into account.
 * The partitions' global routes of 1.3 end with overflow at the same
   utilization, so the cause is read before the grade's floorplans are
   fixed.
-* Hold buffers stand at 6,480 against the limit of 7,000, and the slice
-  trials of 1.2 ran above 1,280 per slice, so the grade has little room for
-  more.
+* Hold buffers stood at 6,480 against the limit of 7,000 when the plan was
+  read, and the slice trials of 1.2 ran above 1,280 per slice, so the grade
+  had little room for more.
 
 The second reading recomputed the items below and found them sound.
 

@@ -690,7 +690,10 @@ in both modes. Sign-off checks clock slew at the typical corner on registers
 only, so the project's flat timing traces the network from the port and reads
 every such pin at SS and FF (``scripts/flat_timing.tcl``). Until the
 derivative's closure the check read the sinks alone, and releases 1.3 and 2.0
-were signed off on that reading.
+were signed off on that reading. Their tops, laid out again for the single
+reset register of section 9, read 116.9 ps (release 1.3) and 110.6 ps
+(release 2.0) at the worst pin at SS, and the limit stays open in the pending
+list (``runs/reset_entry_layout.rst``).
 
 The trees of release 1.2 are compared with the budgets below, at the slow
 corner (SS), from its release run (``runs/release_1_2.rst``). The partitions'
@@ -992,14 +995,16 @@ port   ``pme_top``    1 base set, 5 NOR4xp75, 2 NAND4xp75,       17     3
 Every point of a level's rows must lie within 50 um of a cluster centre. The
 rows are the standard-cell area, without the macros, the partitions and their
 halos, and with the top's channels. The counts per level are given below, with
-the share of the level's cells without spares in release 1.3.
+the share of the level's cells without spares in release 1.3. The top's cells
+are those of its layout with the single reset register of section 9, signed
+off by ``make signoff`` at commit ``7af6b69`` (``runs/reset_entry_layout.rst``).
 
 =============  ========  ===========  ==============  =====
 Level          Clusters  Spare cells  Cells in 1.3    Share
 =============  ========  ===========  ==============  =====
 ``pme_slice``  16        432          30,678          1.4%
 ``pme_front``  7         126          8,169           1.5%
-``pme_top``    26 + 6    354          12,063          2.9%
+``pme_top``    26 + 6    354          12,263          2.9%
 =============  ========  ===========  ==============  =====
 
 The top's count is set by the reach, since its standard-cell area is a network
@@ -1228,13 +1233,13 @@ density beat and 2 cycles per potential beat.
 19.2 Release 1.3 at 769 ps
 --------------------------
 
-Release 1.3's routed databases were timed again at 769 ps with the sign-off
-parasitics, corner, variation and uncertainty. ``make period-study
-STUDY_BUILD=DIR`` repeats this on a release build with its sign-off run,
-with release 1.3's constraints and the period alone changed, and reads the
-groups below within 0.5 ps. The port delays are absolute,
-so every setup slack falls by the 64 ps of the period change. The slice's
-baseline is the ECO slice, because the grade carries the saturating
+The routed databases of release 1.3's release run (commit ``aaa448e``) were
+timed again at 769 ps with the sign-off parasitics, corner, variation and
+uncertainty. ``make period-study STUDY_BUILD=DIR`` repeats this on a release
+build with its sign-off run, with release 1.3's constraints and the period
+alone changed, and reads the groups below within 0.5 ps. The port delays are
+absolute, so every setup slack falls by the 64 ps of the period change. The
+slice's baseline is the ECO slice, because the grade carries the saturating
 accumulation. The worst slacks are given below.
 
 =====================================  ==========  ==========
@@ -1278,6 +1283,12 @@ Level          Group                                               Worst    Endp
 ``pme_top``    ``density_ready`` into the density FIFO count       -27.7    1          19.3
 ``pme_top``    force write into slices 1 and 3                     -25.9    8          19.3
 =============  ==================================================  =======  =========  ========
+
+The top was later laid out again for the single reset register of section 9.
+The new top signs off at +10.4 ps of setup at 833 ps, as do its ECO and metal
+forms, and flat timing of the ECO and metal databases still reads +7.3 ps
+(``runs/reset_entry_layout.rst``). The new top was not timed at 769 ps, so the
+top's figures and groups in this section are those of the release run's top.
 
 19.3 Port budgets
 -----------------
@@ -1776,34 +1787,45 @@ of every level, and the top stays well under it.
 -----------------
 
 Release 2.0 is the grade at commit ``7fe99a2``, signed off beside release
-1.3 by one release run from a clean clone (run record "Release 2.0"). The
-figures of that run are given below, setup at SS and hold at FF in
-``func``, with the grade's limits.
+1.3 by one release run from a clean clone (run record "Release 2.0"). Its
+top was then laid out again for the single reset register of section 9 and
+signed off by ``make signoff GRADE=1300 SIGNOFF_RECORD=--record`` at commit
+``37832ac`` (``runs/reset_entry_layout.rst``), and the partitions came out
+as in the release run. The figures of both runs are given below, setup at SS
+and hold at FF in ``func``, with the grade's limits. Those of the later run
+are the current ones.
 
-=================================  ==================  ==================
-Figure                             Limit               Release 2.0
-=================================  ==================  ==================
-``pme_slice_1300`` sign-off        SIGNOFF PASS        PASS, +11.1 / +7.0 ps
-``pme_front_1300`` sign-off        SIGNOFF PASS        PASS, +48.2 / +12.1 ps
-``pme_top_1300`` sign-off          SIGNOFF PASS        PASS, +7.5 / +2.0 ps
-Flat timing, func                  0 ps or more        +8.8 / +5.0 ps
-Flat timing, shift                 0 ps or more        +247.9 / +5.0 ps
-Insertion, SS / FF                 600 ps              562.0 / 401.0 ps
-Skew, SS / FF                      100 ps              47.1 / 39.3 ps
-Clock slew, SS / FF                60 ps               58.2 / 48.4 ps
-Port registers from the mean       30 ps               10.8 ps
-Top's mean from the die's, SS      10 ps               +0.7 ps
-IR of the levels, VDD / VSS        2.5%                1.16% / 1.32%
-Cells without spares               147,284             146,601
-Hold buffers                       7,000               5,856
-Global-route overflow              0 tracks            0 at every level
-Gather latency                     25 cycles           24 cycles
-Top's scan wire                    9.170 mm            13.613 mm
-=================================  ==================  ==================
+================================  ============  ======================  ======================
+Figure                            Limit         Release run             Current, ``37832ac``
+================================  ============  ======================  ======================
+``pme_slice_1300`` sign-off       SIGNOFF PASS  PASS, +11.1 / +7.0 ps   PASS, +11.1 / +7.0 ps
+``pme_front_1300`` sign-off       SIGNOFF PASS  PASS, +48.2 / +12.1 ps  PASS, +48.2 / +12.1 ps
+``pme_top_1300`` sign-off         SIGNOFF PASS  PASS, +7.5 / +2.0 ps    PASS, +5.2 / +2.1 ps
+Flat timing, func                 0 ps or more  +8.8 / +5.0 ps          +15.1 / +6.0 ps
+Flat timing, shift                0 ps or more  +247.9 / +5.0 ps        +311.6 / +6.0 ps
+Insertion, SS / FF                600 ps        562.0 / 401.0 ps        560.1 / 399.6 ps
+Skew, SS / FF                     100 ps        47.1 / 39.3 ps          49.0 / 41.3 ps
+Clock slew at sinks, SS / FF      60 ps         58.2 / 48.4 ps          58.2 / 53.1 ps
+Clock slew at every pin, SS / FF  60 ps         130.7 / 122.2 ps        110.6 / 101.5 ps
+Pins over 60 ps, SS               0             116                     92
+Port registers from the mean      30 ps         10.8 ps                 13.4 ps
+Top's mean from the die's, SS     10 ps         +0.7 ps                 +1.7 ps
+IR of the levels, VDD / VSS       2.5%          1.16% / 1.32%           1.17% / 1.32%
+Cells without spares              147,284       146,601                 146,283
+Hold buffers                      7,000         5,856                   5,661
+Global-route overflow             0 tracks      0 at every level        0 at every level
+Gather latency                    25 cycles     24 cycles               24 cycles
+Top's scan wire                   9.170 mm      13.613 mm               13.027 mm
+================================  ============  ======================  ======================
 
-Every figure meets its limit except the top's scan wire, which stays in the
-pending list, so the grade is not signed off in full. Release 1.3 was
-rebuilt by the same run to its own final DEFs and figures.
+The release run read the clock slew at the sinks alone, the register and
+SRAM clock pins, and its figures at every pin were read later on the
+release build's flat data (``runs/fullrate_clock_slew.rst``). Every current
+figure meets its limit except the top's scan wire and the clock slew at
+every pin, which stay in the pending list, so the grade is not signed off in
+full. The worst setup path of the current top runs from ``rst_n_core`` to
+slice 1's ``rst_n`` pin, within the 270 ps that the slice leaves the top.
+The release run also rebuilt release 1.3 to its own final DEFs and figures.
 
 20. Full-rate derivative
 ========================
