@@ -1194,8 +1194,9 @@ The speed grade runs ``clk`` at 1.3 GHz (769 ps) in the ``func`` mode and at
 its own copies of the modules and layout inputs that change, and it carries
 both late changes in its RTL (sections 16 and 18). The function, the ports,
 the register map and the phase rules are those of release 1.3 with both late
-changes. Release 1.3 is left as it is, and a rebuild of it must give the same
-databases as before.
+changes. Release 1.3 is left as it is apart from changes asked for in all
+configurations alike, such as the reset entry change of its top (section 9),
+and a rebuild of it must give the same databases as its last run.
 
 The rules that carry over from release 1.x unchanged are listed below.
 
