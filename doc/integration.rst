@@ -782,32 +782,36 @@ listed in ``tools/README.rst``.
 12. Speed grade at 1.3 GHz
 ==========================
 
-Release 2.0 is commit ``7fe99a2``. In its release run the sign-off command
-signed off all three grade configurations (``pme_slice_1300``,
-``pme_front_1300`` and ``pme_top_1300``, SIGNOFF PASS), and flat timing
-across the levels passed in both modes at SS and FF. One item stays open in
-the project's pending list, the top's scan wire, which is 13.613 mm against
-a limit of 9.170 mm, so the grade is not signed off in full.
+Release 2.0 is commit ``7fe99a2``. Its top was laid out again with the
+single reset register of section 5, and the run of ``make signoff
+GRADE=1300 SIGNOFF_RECORD=--record`` at commit ``37832ac`` signed off all
+three grade configurations (``pme_slice_1300``, ``pme_front_1300`` and
+``pme_top_1300``, SIGNOFF PASS). Flat timing across the levels passed in
+both modes at SS and FF. The run took 45 min 0 s and ended with exit status
+2 on two items of the project's pending list: the clock slew at the pins of
+the clock network, 110.6 ps at SS with 92 pins over 60 ps (section 12.4.2),
+and the top's scan wire, 13.027 mm against a limit of 9.170 mm. The grade
+is therefore not signed off in full.
 
 The grade runs the engine at 769 ps for controllers whose user clock is
 1.3 GHz. Its function, ports, register map, modes and scan ports are those
 of release 1.3 with both late changes in its RTL, and it is built with
 ``GRADE=1300`` into ``build/1300/`` (Sussexite-PME specification, section
 19). It has one configuration, with no ECO and no metal change. Unless a
-table says otherwise, the figures below come from the release 2.0 run
-(7fe99a2). On a clean clone of commit ``7fe99a2`` with an empty build
-folder it ran ``make signoff SIGNOFF_RECORD=--record`` and then ``make
-signoff GRADE=1300 SIGNOFF_RECORD=--record``, which ended with exit status
-2 on the top's scan wire alone, and then ``make handoff GRADE=1300`` and
-``make handoff-flat GRADE=1300``, which passed (run record "Release 2.0").
-Sign-off figures are read from each level's sign-off report of that run,
-flat figures from its flat timing and clock tree check, and the hand-off
-figures from the output of its hand-off targets. The clock arrivals at the
-partitions' clock pins were read by a timing query on the flat netlists and
-parasitics of the same run, with the same reads and constraints as its flat
-timing. The final layouts of the slice and the front end are byte for byte
-those of the grade's closure pass (e7609b5). The top's differs in the hold
-buffers of its repair after routing.
+table says otherwise, the figures below come from the run of ``make
+signoff GRADE=1300`` at ``37832ac``. Sign-off figures are read from each
+level's sign-off report of that run, and flat figures from its flat timing
+and clock tree check. ``make handoff GRADE=1300`` and ``make handoff-flat
+GRADE=1300`` were run on the same build after it, both with exit status 0,
+and the hand-off figures come from their output. The slice and the front
+end are unchanged, and their sign-off figures equal those of the release
+run at ``7fe99a2`` (run record "Release 2.0").
+
+The targets check of the run counts 146,283 cells without spares against a
+limit of 147,284, and 5,661 hold buffers in the whole design against a
+limit of 7,000. Of these, the top holds 974, each slice 1,074 and the
+front end 391, as ``scripts/hold_classes.py`` counts them in the final
+DEF of each level.
 
 12.1 Design
 -----------
@@ -815,8 +819,8 @@ buffers of its repair after routing.
 Every outline of the grade differs from release 1.3's. The outlines were
 sized at the grade's RTL freeze from the measured cell area, by the
 relation of the specification's section 14.2. The die and core of each
-level are given below, from the sign-off reports of the release 2.0 run
-(7fe99a2).
+level are given below, from the sign-off reports of the run at
+``37832ac``.
 
 =============  ======================  ======================  ======================
 Level          Release 1.3 die, um     Grade die, um           Grade core, um
@@ -831,8 +835,8 @@ The top is placed from the partitions' outlines by the rules of release
 wide and the channels between partitions 12 um. The front end stands in
 the west column, and the four slices in two rows and two columns east of
 it, with their pin edges turned towards the central channel. The places of
-the partitions in the final layout of the top of the release 2.0 run (7fe99a2)
-are given below, as the lower-left corner of each instance.
+the partitions in the final layout of the top of the run at ``37832ac`` are
+given below, as the lower-left corner of each instance.
 
 ============  ===========  ========================  ===========
 Instance      Master       Place, um                 Orientation
@@ -855,7 +859,7 @@ edge of release 1.3, and only their positions move with the die. The pin
 groups are listed below with their span along the edge, measured from the
 south-west corner of the die (512.400 x 256.200 um) to the pin centres,
 from ``flow/1300/pme_top/pin_map.csv``, which holds all 498 pins. The
-floorplan check of the release 2.0 run (7fe99a2) passed against that map.
+floorplan check of the run at ``37832ac`` passed against that map.
 
 =====================  ======  =====  ====  =====================  ======  ==================
 Interface              Edge    Layer  Pins  Span along edge (um)   Pitch   Ports
@@ -884,7 +888,7 @@ The partitions' pins keep the edges, layers, shapes and order of release
 1.3 as well. The edges below are those of the partition in its own
 orientation, from ``flow/1300/pme_slice/pin_map.csv`` and
 ``flow/1300/pme_front/pin_map.csv``, against which the floorplan check of
-the release 2.0 run (7fe99a2) passed.
+the run at ``37832ac`` passed.
 
 ============  =====================================  ======  =====  =======================
 Partition     Pins                                   Edge    Layer  Span along edge (um)
@@ -942,30 +946,42 @@ Reset                  400 ps max   400 ps max    ``rst_n``
 
 The scan ports and every port in ``shift`` get 40% of the period. The
 worst slack of each interface at the top's sign-off in ``func`` is given
-below, setup at SS and hold at FF, from the sign-off timing of the release
-2.0 run (7fe99a2). The partitions are timed there by their Liberty views.
+below, setup at SS and hold at FF, from the sign-off timing of the run at
+``37832ac``. The partitions are timed there by their Liberty views. Each
+figure is the worst endpoint slack whose path starts at an input of the
+interface or ends at one of its outputs.
 
 ========================  ==========  ==========  ==========================================
 Interface                 Setup, SS   Hold, FF    Worst end (setup / hold)
 ========================  ==========  ==========  ==========================================
-Particles in              +7.5 ps     +2.0 ps     pin register ``held_data[61]`` /
-                                                  ``held_data[91]``
-``particle_ready``        +142.8 ps   +64.2 ps    the output port
-Forces out                +81.3 ps    +62.4 ps    ``force_tag[15]`` / ``force_data[1]``
-``force_ready``           +15.1 ps    +2.2 ps     the force FIFO's ``write_select[2]`` /
-                                                  ``count[2]``
-Solver link, inputs       +47.9 ps    +2.0 ps     ``density_ready`` / ``potential_data[35]``
-Solver link, outputs      +223.0 ps   +50.3 ps    ``density_valid`` / ``density_data[11]``
-Register port, inputs     +21.5 ps    +4.4 ps     ``u_control.read_word``, from
-                                                  ``reg_addr[2]`` / ``reg_addr[0]``
-Register port, outputs    +165.4 ps   +60.4 ps    ``reg_rdata[2]`` / ``reg_rdata[16]``
-Scan, inputs              +38.3 ps    +4.2 ps     ``scan_in[16]`` / ``scan_in[20]``
-Scan, outputs             +75.4 ps    +94.1 ps    ``scan_out[20]`` / ``scan_out[1]``
+Particles in              +10.2 ps    +4.2 ps     pin register ``held_data[93]`` /
+                                                  ``held_data[14]``
+``particle_ready``        +64.7 ps    +76.6 ps    the output port, from ``rst_n_core`` /
+                                                  from ``u_front``
+Forces out                +67.9 ps    +57.3 ps    ``force_valid`` / ``force_data[61]``
+``force_ready``           +13.1 ps    +2.2 ps     the enable of the force FIFO's head clock
+                                                  gate / ``count[2]``
+Solver link, inputs       +14.1 ps    +3.8 ps     ``u_control.ctl_mode[0]``, from
+                                                  ``density_ready`` / ``potential_data[16]``
+                                                  into the front end
+Solver link, outputs      +169.2 ps   +53.5 ps    ``density_valid`` / ``density_data[63]``
+Register port, inputs     +15.9 ps    +7.6 ps     ``u_control.error``, from ``reg_addr[7]`` /
+                                                  ``u_control.read_word[16]``, from
+                                                  ``reg_addr[0]``
+Register port, outputs    +86.0 ps    +49.9 ps    ``reg_rdata[13]`` / ``reg_rdata[9]``
+Scan, inputs              +70.7 ps    +7.1 ps     ``scan_in[5]`` / ``scan_in[20]``
+Scan, outputs             +133.7 ps   +95.8 ps    ``scan_out[19]`` / ``scan_out[9]``
 ========================  ==========  ==========  ==========================================
 
-The top's worst setup at SS is the pin register's, on ``particle_data[61]``.
-Its worst hold at FF is on ``potential_data[35]`` into the front end
-(+1.97 ps), just ahead of the pin register's ``held_data[91]`` (+2.03 ps).
+The top's worst setup at SS is the path from the reset register
+``rst_n_core`` to slice 1's ``rst_n`` pin (+5.2 ps), within the 270 ps that
+the slice leaves the top (section 12.3.2). Its worst hold at FF is slice
+0's ``part_force[1]`` into ``u_return.return_force[0][1]`` (+2.1 ps), just
+ahead of ``force_ready`` into the force FIFO's ``count[2]`` (+2.2 ps). The
+handshake outputs and ``reg_rdata`` leave the top through the AND with
+``rst_n_core`` (section 5), and the worst output setup of
+``particle_ready``, ``force_valid`` and ``reg_rdata`` starts at that
+register.
 
 12.3.2 Partitions
 ~~~~~~~~~~~~~~~~~
@@ -1020,18 +1036,19 @@ word and the read were registered apart and joined at ``reg_rdata``
 address compare out of the next-state logic, where ``reg_addr[5]`` to
 ``ctl_mode`` had missed setup by 23.3 ps at SS. ``reg_rdata`` is now the
 AND of the read word register and the read flag register, one gate after
-the registers, in place of a register at the port.
+the registers, in place of a register at the port. The reset register
+``rst_n_core`` forces it to 0 through a further AND (section 5).
 
 The register port's worst slack in ``func`` at the top's sign-off of the
-release 2.0 run (7fe99a2) is given below.
+run at ``37832ac`` is given below.
 
 =============  ==============  =========  ==============================================
 Direction      Check           Slack      Path
 =============  ==============  =========  ==============================================
-Inputs         setup, SS       +21.5 ps   ``reg_addr[2]`` to ``u_control.read_word[1]``
-Inputs         hold, FF        +4.4 ps    ``reg_addr[0]`` to ``u_control.read_word[16]``
-Outputs        setup, SS       +165.4 ps  ``u_control.read_taken`` to ``reg_rdata[2]``
-Outputs        hold, FF        +60.4 ps   ``u_control.read_word[16]`` to ``reg_rdata[16]``
+Inputs         setup, SS       +15.9 ps   ``reg_addr[7]`` to ``u_control.error``
+Inputs         hold, FF        +7.6 ps    ``reg_addr[0]`` to ``u_control.read_word[16]``
+Outputs        setup, SS       +86.0 ps   ``rst_n_core`` to ``reg_rdata[13]``
+Outputs        hold, FF        +49.9 ps   ``u_control.read_word[9]`` to ``reg_rdata[9]``
 =============  ==============  =========  ==============================================
 
 12.4 Clock
@@ -1050,26 +1067,34 @@ are brought nearer the mean of the top's registers and timing is repaired
 again. The pin register of the particle inputs takes its clock through its
 own clock gate, enabled by ``particle_ready``.
 
-The arrival at each partition's clock pin is given below, late and early,
-with the clock slew at the pin, from the timing query on the flat netlists
-and parasitics of the release 2.0 run (7fe99a2), with the constraints'
-``BUFx4_ASAP7_75t_L`` driving ``clk``. The four slices lie within 0.5 ps of
-each other, and the latest is shown. The query has no TT corner, and the
-arrivals were not measured there.
+The arrival at each partition's clock pin is given below in the two
+readings of section 4.1. The views' reading is taken from the top's final
+layout with extracted parasitics and the partitions' Liberty views, as
+``make handoff GRADE=1300`` wrote it to ``pme_top_CORNER_clock.txt`` on the
+build of the run at ``37832ac``, and it has no driving cell on ``clk``. The
+global-route reading is the top's own report after global routing in that
+run (``build/1300/pme_top/grt_CORNER.txt``), with the constraints'
+``BUFx4_ASAP7_75t_L`` driving ``clk``, and it has no TT corner. The four
+slices lie within 0.3 ps of each other, and the latest is shown.
 
-================  ======  ===========  ===========  ==========  ======
-Clock pin         Corner  Early        Late         Slew        Budget
-================  ======  ===========  ===========  ==========  ======
-``u_slice*/clk``  SS      177.9 ps     222.3 ps     38.3 ps     230 ps
-``u_slice*/clk``  FF      132.9 ps     167.3 ps     29.2 ps
-``u_front/clk``   SS      316.6 ps     383.3 ps     12.1 ps     230 ps
-``u_front/clk``   FF      225.3 ps     274.5 ps     7.3 ps
-================  ======  ===========  ===========  ==========  ======
+================  ======  ===========  ===========  ============  ======
+Clock pin         Corner  Early,       Late,        Late,         Budget
+                          views        views        global route
+================  ======  ===========  ===========  ============  ======
+``u_slice*/clk``  SS      145.6 ps     184.3 ps     180.6 ps      230 ps
+``u_slice*/clk``  TT      125.4 ps     159.4 ps
+``u_slice*/clk``  FF      116.6 ps     148.6 ps     127.0 ps
+``u_front/clk``   SS      286.3 ps     347.8 ps     323.4 ps      230 ps
+``u_front/clk``   TT      236.0 ps     287.9 ps
+``u_front/clk``   FF      211.2 ps     258.5 ps     219.2 ps
+================  ======  ===========  ===========  ============  ======
 
 The budget is the trunk's share of the 600 ps insertion, as in section
 4.1. The front end's tree is shorter than the slice's, so its branch
 carries the difference, and the front end's pin is later than the trunk's
-share, as in release 1.3.
+share, as in release 1.3. The run wrote no reading of the pin arrivals that
+has both the final layout and the driving cell, and none of the clock slew
+at the partitions' clock pins.
 
 12.4.2 Insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1079,8 +1104,8 @@ across the three levels are given below, in the form of section 4.2.
 Figures marked "alone" come from each level's sign-off report, figures
 marked "views" from the clock files that ``make views`` wrote beside each
 partition's views at a clock slew of 40 ps at the pin, and flat figures
-from the clock tree check, all of the release 2.0 run (7fe99a2). Flat timing
-has no TT corner.
+from the clock tree check of the run at ``37832ac``. Flat timing has no TT
+corner.
 
 ===============================================  ============  ================  ================  ================
 Item                                             Budget        SS                TT                FF
@@ -1089,58 +1114,76 @@ Slice, pin to mean register, alone               320 ps        314.9 ps         
 Slice, pin to mean register, views               320 ps        293.8 ps          235.2 ps          204.4 ps
 Front end, pin to mean register, alone           320 ps        174.3 ps          133.6 ps          112.2 ps
 Front end, pin to mean register, views           320 ps        152.6 ps          120.6 ps          103.6 ps
-Top's own registers, port to mean, alone                       505.3 ps          409.8 ps          361.8 ps
-Slices' registers, mean, latest slice, flat                    536.6 ps                            383.9 ps
-Front end's registers, mean, flat                              541.1 ps                            380.9 ps
-Top's registers, mean, flat                                    537.5 ps                            381.0 ps
-Insertion across levels, flat                    600 ps        562.0 ps                            401.0 ps
-Skew across levels, flat                         100 ps        47.1 ps                             39.3 ps
+Top's own registers, port to mean, alone                       505.1 ps          408.3 ps          358.9 ps
+Slices' registers, mean, latest slice, flat                    532.6 ps                            380.6 ps
+Front end's registers, mean, flat                              539.1 ps                            379.5 ps
+Top's registers, mean, flat                                    534.3 ps                            374.7 ps
+Insertion across levels, flat                    600 ps        560.1 ps                            399.6 ps
+Skew across levels, flat                         100 ps        49.0 ps                             41.3 ps
 Slice's registers, spread, flat                  50 ps         36.8 ps                             27.9 ps
 Front end's registers, spread, flat              50 ps         29.7 ps                             28.9 ps
-Slice's SRAM lead, flat                          -25 to 40 ps  5.7 to 21.2 ps                      -1.9 to 14.8 ps
+Slice's SRAM lead, flat                          -25 to 40 ps  5.7 to 21.1 ps                      -1.9 to 14.8 ps
 Front end's SRAM lead, flat                      -25 to 40 ps  -5.7 to 6.3 ps                      -6.3 to 6.1 ps
-Clock slew, worst pin, flat                      60 ps         58.2 ps                             48.4 ps
-Top's port registers from its mean, flat         30 ps         -10.8 ps                            +8.1 ps
-Top's mid-point mean from the die's, flat        10 ps         +0.7 ps                             -2.0 ps
+Clock slew, worst sink, flat                     60 ps         58.2 ps                             53.1 ps
+Clock slew, worst network pin, flat              60 ps         110.6 ps                            101.5 ps
+Top's port registers from its mean, flat         30 ps         -10.8 ps                            -13.4 ps
+Top's mid-point mean from the die's, flat        10 ps         +1.7 ps                             -3.9 ps
 ===============================================  ============  ================  ================  ================
 
 At FF the SRAM lead's budget is -25 to 28 ps. Every flat item meets its
-budget at both corners. Sign-off of each partition gives a skew of 33.4 ps
-inside the slice and 32.9 ps inside the front end, against 50 ps. At both
-corners the latest sink is a register of the front end's gradient unit
+budget at both corners except the slew at the pins of the clock network
+(28,797 pins), which stays a pending item of the run. At SS 92 pins are
+over 60 ps: 55 inputs of the top's own tree buffers, seven outputs of the
+top's tree, two inputs of the front end's row buffer clock gates, and in
+each slice three tree buffer inputs and four clock gate inputs. The worst
+is 110.6 ps at the input of the top's buffer ``clkbuf_2_2__f__05176_``. At
+FF 31 pins are over, and the worst is 101.5 ps at the same pin. Every
+register and SRAM clock pin is within the limit.
+
+Sign-off of each partition gives a skew of 33.4 ps inside the slice and
+32.9 ps inside the front end, against 50 ps. At both corners the latest
+sink is a register of the front end's gradient unit
 (``u_front/u_gradient.shift_q[2]``). The earliest is an SRAM clock pin of
-slice 1 at SS (``u_slice1/g_bank[1].u_bank.u_density.u_macro/clk``) and a
-register of the top's return (``u_return.partial_tag[4]``) at FF. The worst
-clock slew lies at a register of the top's force write unit
-(``u_force_write.slice_fw_data[59]``) at both corners. The front end's
-register mean lies 4.7 ps after the slices' at SS and 2.7 ps before them at
-FF, a swing of 7.5 ps.
+slice 2 at SS (``u_slice2/g_bank[1].u_bank.u_density.u_macro/clk``) and a
+register of the top's force FIFO (``u_force_fifo.g_entry[7].entry[100]``)
+at FF. The worst clock slew at a sink lies at a register of the top's force
+FIFO (``u_force_fifo.g_entry[4].entry[77]``) at both corners. The front
+end's register mean lies 6.7 ps after the slices' at SS and 0.9 ps before
+them at FF, a swing of 7.6 ps.
 
 The port registers of the top must lie within 30 ps of the mean of the
-top's registers. The release 2.0 run has 412 of them, and they lie within
-the window at both corners, as given below by unit.
+top's registers. The run at ``37832ac`` has 413 of them, the reset register
+``rst_n_core`` among them, and they lie within the window at both corners,
+as given below by unit.
 
 ======================  =========  ===================  ===================
 Unit                    Registers  From the mean, SS    From the mean, FF
 ======================  =========  ===================  ===================
-Particle pin register   129        -4.0 to +6.6 ps      -0.7 to +3.7 ps
-Force FIFO              137        -10.8 to +7.3 ps     -7.4 to +8.1 ps
-Density FIFO            84         -9.4 to +2.6 ps      -6.3 to -0.2 ps
-Register port control   62         -7.3 to +8.1 ps      -1.2 to +5.9 ps
+Particle pin register   129        -3.1 to +8.4 ps      -4.2 to +4.1 ps
+Force FIFO              137        -10.8 to +0.5 ps     -13.4 to 0.0 ps
+Density FIFO            84         -8.5 to -0.5 ps      -9.9 to +5.0 ps
+Register port control   62         -6.4 to +1.9 ps      -7.9 to -2.3 ps
+Reset register          1          -7.4 ps              -9.7 ps
 ======================  =========  ===================  ===================
 
-The last row of the first table compares the mean of the mid-points of
-early and late arrival over the top's registers (493.6 ps at SS, 349.6 ps
-at FF) with that over every sink of the die (492.9 ps and 351.6 ps). The
-top's spare flops have no clock and are left out of every figure.
+The worst port register is the force FIFO's ``u_force_fifo.out_data[0]`` at
+both corners. The last row of the first table compares the mean of the
+mid-points of early and late arrival over the top's registers (491.2 ps at
+SS, 344.3 ps at FF) with that over every sink of the die (489.5 ps and
+348.2 ps). The top's spare flops have no clock and are left out of every
+figure.
 
 12.5 Reset
 ----------
 
-The reset is that of release 1.3 (section 5). The synchronizer, the
-register stage of the top, its copies beside each partition's ``rst_n``
-pin, the requirements on ``rst_n`` and its 400 ps bound at the top are
-unchanged. The particle pin register's taken flag is reset with the top's
+The reset is that of release 1.3 (section 5). The synchronizer beside the
+pin is sampled by one register of the top, ``rst_n_core``, which drives
+the reset of the top and the ``rst_n`` pin of every partition, and the
+handshake outputs and ``reg_rdata`` are ANDed with it. The requirements on
+``rst_n`` and its 400 ps bound at the top are unchanged. On the routed top
+of the run at ``37832ac`` the reset entry check found one register behind
+the synchronizer, reached 344.7 ps after ``rst_n`` with its setup, within
+the 400 ps. The particle pin register's taken flag is reset with the top's
 other registers, and its data register has no reset. The slice's reset
 budget is 270 ps in place of 300 ps (section 12.3.2).
 
@@ -1155,22 +1198,24 @@ analysis are estimated at 1.63 mW per ``fakeram_256x64`` and 2.71 mW per
 ``fakeram_256x128`` (specification, section 19.8). Power is that of the
 testbench's workload run at TT with ``clk`` at 0.77 ns, and the drop is
 static with ideal supplies at the pins. The power and drop of each level
-are given below, from the release 2.0 run (7fe99a2).
+are given below, from the run at ``37832ac``.
 
 =========================  ==========  ==========  =====  ================  ============================
 Level                      Power       SRAMs       Limit  Drop VDD / VSS    Run
 =========================  ==========  ==========  =====  ================  ============================
 ``pme_slice_1300``, each   24.72 mW    20.26 mW    1.0%   0.24% / 0.27%     slice sign-off
 ``pme_front_1300``         12.50 mW    9.98 mW     1.0%   0.34% / 0.38%     front end sign-off
-``pme_top_1300``, own      4.29 mW                 1.5%   0.82% / 0.93%     top sign-off
-Whole block                115.66 mW               2.5%   1.16% / 1.32%     top sign-off, targets check
+``pme_top_1300``, own      4.28 mW                 1.5%   0.83% / 0.93%     top sign-off
+Whole block                115.65 mW               2.5%   1.17% / 1.32%     top sign-off, targets check
 =========================  ==========  ==========  =====  ================  ============================
 
 The top's sign-off counts each partition at the power of its own sign-off,
 so the top's own power is its total less the partitions' (111.37 mW). The
 whole block's drop is the top's drop added to the worse partition's, the
-front end's on both nets. The top's worst drop on both nets lies over the
-front end, at ``u_front``.
+front end's on both nets. The top's worst drop on VSS lies over the front
+end, at ``u_front``, and on VDD at a buffer of the top's clock tree in the
+west edge channel beside it (``clkbuf_3_0__f_clock_tap``, at x = 4.32 um
+and y = 134.19 um).
 
 12.7 Layers and spare cells
 ---------------------------
@@ -1186,15 +1231,15 @@ Every level carries spare clusters of the base sets of section 8.1,
 planned again on the grade's floorplans (``flow/1300/LEVEL/spares.csv``).
 No spare is used, since the grade has no metal configuration, and every
 spare is tied and fixed as in section 8.2. The clusters of the final
-layouts of the release 2.0 run (7fe99a2) are given below, from the spare
-check's command run on those layouts, against a reach of 50 um.
+layouts of the run at ``37832ac`` are given below, from the spare check of
+that run, against a reach of 50 um.
 
 =============  ==========  ===========  ========  ========
 Level          Clusters    Spare cells  Reach     Used
 =============  ==========  ===========  ========  ========
 ``pme_slice``  16          432          31.3 um   none
 ``pme_front``  7           126          47.1 um   none
-``pme_top``    26 + 6      354          46.6 um   none
+``pme_top``    26 + 6      354          46.5 um   none
 =============  ==========  ===========  ========  ========
 
 The whole design holds 4 x 432 + 126 + 354 = 2,208 spare cells, as in
@@ -1207,8 +1252,8 @@ The gather path takes three more register stages than in release 1.3: one
 at the particle pins, one for the broadcast bank beside each slice and one
 for the slice's particle stage (specification, section 19.4). The rates are
 unchanged. The figures below come from the workload run of the top's
-sign-off, against the goals of the grade's limits, in the release 2.0 run
-(7fe99a2) for the grade, and from the recorded sign-off figures of
+sign-off, against the goals of the grade's limits, in the run at
+``37832ac`` for the grade, and from the recorded sign-off figures of
 release 1.3 in ``runs/signoff.csv`` for 1.3.
 
 =====================================  ==========  ===========  ===========
@@ -1308,24 +1353,26 @@ loaded net's section removed. Drivers without a load (outputs of spare
 cells, unused SRAM read bits and carry outputs) have no parasitics and are
 counted apart.
 
-In the release 2.0 run (7fe99a2), ``make handoff GRADE=1300`` built the
-views of all three configurations and every read-back passed. The worst
-slack at SS of the source constraints in each mode is given below, as the
-read-back of the written constraints found it.
+On the build of the run at ``37832ac``, ``make handoff GRADE=1300`` built
+the views of all three configurations and every read-back passed. The
+constraints are written for each mode and corner (section 9.1), and each
+file was read back at its own corner. The worst slack of the source
+constraints at each corner is given below, setup and hold in ps, as the
+read-back found it.
 
-==================  ======  =============  =============
-Configuration       Mode    Setup          Hold
-==================  ======  =============  =============
-``pme_slice_1300``  func    +10.20 ps      +25.65 ps
-``pme_slice_1300``  shift   +9241.21 ps    +25.65 ps
-``pme_front_1300``  func    +31.02 ps      +31.64 ps
-``pme_front_1300``  shift   +9262.02 ps    +31.64 ps
-``pme_top_1300``    func    +8.38 ps       +17.19 ps
-``pme_top_1300``    shift   +247.94 ps     +17.19 ps
-==================  ======  =============  =============
+==================  ======  ===================  ===================  ===================
+Configuration       Mode    SS                   TT                   FF
+==================  ======  ===================  ===================  ===================
+``pme_slice_1300``  func    +10.20 / +25.65      +79.20 / +14.07      +109.04 / +7.08
+``pme_slice_1300``  shift   +9241.21 / +25.65    +9310.20 / +14.07    +9340.04 / +7.08
+``pme_front_1300``  func    +31.02 / +31.64      +65.20 / +19.09      +83.10 / +12.34
+``pme_front_1300``  shift   +9262.02 / +31.64    +9296.21 / +19.09    +9314.10 / +12.34
+``pme_top_1300``    func    +11.54 / +25.30      +87.91 / +11.68      +123.78 / +3.12
+``pme_top_1300``    shift   +311.59 / +25.30     +344.94 / +11.68     +361.09 / +3.12
+==================  ======  ===================  ===================  ===================
 
 The written constraints gave the same figures, except the slice's setup
-in ``func`` (+10.21 ps). These figures come from the hand-off session's
+in ``func`` at SS (+10.21 ps). These figures come from the hand-off session's
 timing of the routed database and are not the sign-off slacks of section
 12.3.1.
 
@@ -1335,51 +1382,69 @@ timing of the routed database and are not the sign-off slacks of section
 Flat timing of the grade links the netlists of the three levels and reads
 each level's parasitics, with the top's constraints and the clock
 propagated, as in section 10. ``make flat-timing`` does so from the routed
-databases, and ``make handoff-flat GRADE=1300`` from the netlists,
-parasitics and written constraints of the grade's hand-off views. In the
-release 2.0 run (7fe99a2), when ``make handoff-flat`` still read the source
-constraints, both gave the worst slack below in every mode and corner. No
-mode or corner has a negative slack.
+databases with the top's source constraints, and ``make handoff-flat
+GRADE=1300`` from the netlists, parasitics and written constraints of the
+grade's hand-off views. The worst slack by mode and corner is given below,
+from the flat timing of the run at ``37832ac`` and from ``make
+handoff-flat`` on the same build after it. No mode or corner has a negative
+slack. Flat timing has no TT corner.
 
-======  ======  ==========  ==========
-Mode    Corner  Setup       Hold
-======  ======  ==========  ==========
-func    SS      +8.8 ps     +17.2 ps
-func    FF      +119.0 ps   +5.0 ps
-shift   SS      +247.9 ps   +17.2 ps
-shift   FF      +321.4 ps   +5.0 ps
-======  ======  ==========  ==========
+======  ======  ==========  ==========  ========================
+Mode    Corner  Setup       Hold        Run
+======  ======  ==========  ==========  ========================
+func    SS      +15.1 ps    +25.4 ps    ``make flat-timing``
+func    FF      +118.9 ps   +6.0 ps     ``make flat-timing``
+shift   SS      +311.6 ps   +25.4 ps    ``make flat-timing``
+shift   FF      +361.1 ps   +6.0 ps     ``make flat-timing``
+func    SS      +11.6 ps    +25.3 ps    ``make handoff-flat``
+func    FF      +123.8 ps   +3.1 ps     ``make handoff-flat``
+shift   SS      +311.6 ps   +25.3 ps    ``make handoff-flat``
+shift   FF      +361.1 ps   +3.1 ps     ``make handoff-flat``
+======  ======  ==========  ==========  ========================
 
 The worst paths are the same in both runs and are given below.
 
 =====  ===========  ======================================  ========================================
 Check  Where        From                                    To
 =====  ===========  ======================================  ========================================
-Setup  func, SS     ``particle_data[106]``                  ``u_particle_pins.held_data[106]``
-       and FF
+Setup  func, SS     ``particle_data[93]``                   ``u_particle_pins.held_data[93]``
+Setup  func, FF     ``particle_data[109]``                  ``u_particle_pins.held_data[109]``
 Setup  shift, SS    ``rst_n``                               ``u_reset_sync.stage[2]``, recovery
        and FF
-Hold   SS, both     ``u_force_fifo.write_select[2]``        ``u_force_fifo.write_select[7]``
-       modes
-Hold   FF, both     ``force_ready``                         ``u_force_fifo.write_select[4]``
-       modes
+Hold   SS and FF,   ``force_ready``                         ``u_force_fifo.count[2]``
+       both modes
 =====  ===========  ======================================  ========================================
 
 The worst setup in ``shift`` is the bound of 400 ps on ``rst_n`` into the
-synchronizer. At FF the particle pin register's worst hold end is
-``held_data[91]``, at +5.1 ps. Flat timing gives the pin register 1.3 ps
-more setup at SS and 3.1 ps more hold at FF than the top's sign-off
-(section 12.3.1). Flat timing has no TT corner.
+synchronizer. ``make flat-timing`` gives the pin register's worst setup
+path at SS 4.9 ps more than the top's sign-off (+10.2 ps on the same path,
+section 12.3.1), and the hold from ``force_ready`` into ``count[2]`` at FF
+3.8 ps more (+2.2 ps at sign-off). ``make handoff-flat`` reads 3.5 ps less
+setup at SS and 2.9 ps less hold at FF than ``make flat-timing``, because
+the written constraints refer the port delays to the top's own register
+nearest the mean arrival, while the source constraints read in a flat
+session take the mean over the partitions' registers as well (run record
+"Hand-off constraints at every corner").
+
+The source constraints in a flat session refer the output budgets to a
+register of a slice, whose clock path leaves the top's tree at the slice's
+pin, so a register of the top that launches an output shares less of the
+clock path with it than in the top's own timing. The grade top's repair
+after routing therefore holds every output 20 ps beyond its budget
+(``flow/1300/pme_top/port_reference.tcl``). Release 1.3 and the derivative
+keep no such margin.
 
 12.12 Liberty views
 -------------------
 
 The worst path of each kind that the Liberty check of ``make handoff
-GRADE=1300`` found in the release 2.0 run (7fe99a2) is given below, in the
-form of section 9.3. The setup at the pin and the clock-to-output include
-the clock tree inside the view's cell. The top's setup is negative because
-its registers are clocked well after its clock pin, 505.3 ps on average at
-SS (section 12.4.2).
+GRADE=1300`` found on the build of the run at ``37832ac`` is given below,
+in the form of section 9.3. The setup at the pin and the clock-to-output
+include the clock tree inside the view's cell. The top's setup is negative
+because its registers are clocked well after its clock pin, 505.1 ps on
+average at SS (section 12.4.2). The top's worst output at every corner is
+a bit of ``reg_rdata``, which leaves the top through the AND with
+``rst_n_core`` (section 12.5).
 
 ================  ======  ==============  ===================  ===================================
 View              Corner  Setup at pin    Clock to output      Worst input / output
@@ -1390,9 +1455,9 @@ pme_slice         FF      24.6 ps         295.5 ps             ``rst_n`` / ``sca
 pme_front         SS      172.9 ps        289.9 ps             ``rst_n`` / ``fw_data[61]``
 pme_front         TT      116.6 ps        220.4 ps             ``rst_n`` / ``fw_data[61]``
 pme_front         FF      86.1 ps         183.5 ps             ``rst_n`` / ``fw_data[61]``
-pme_top           SS      -136.6 ps       801.3 ps             ``reg_addr[2]`` / ``scan_out[20]``
-pme_top           TT      -135.0 ps       615.1 ps             ``density_ready`` / ``scan_out[20]``
-pme_top           FF      -134.3 ps       516.2 ps             ``density_ready`` / ``scan_out[20]``
+pme_top           SS      -118.5 ps       765.3 ps             ``density_ready`` / ``reg_rdata[13]``
+pme_top           TT      -119.3 ps       601.3 ps             ``density_ready`` / ``reg_rdata[13]``
+pme_top           FF      -120.7 ps       514.0 ps             ``density_ready`` / ``reg_rdata[11]``
 ================  ======  ==============  ===================  ===================================
 
 The pins of each view without a timing arc are listed below, alike at all
