@@ -131,97 +131,97 @@ pme_top,bench_gather_cycles_per_particle,6
 pme_top,bench_gather_latency_cycles,21
 pme_top,bench_potential_cycles_per_beat,2
 pme_top,bench_weighting_lanes,2
-pme_top,cell_area_um2,2073.9
+pme_top,cell_area_um2,2104.67
 pme_top,core_area_um2,128939
 pme_top,die_area_um2,129073
 pme_top,excepted_endpoints,12
 pme_top,exceptions,4
 pme_top,gather_lane_cycles,12
-pme_top,hold_slack_ns,0.003318
+pme_top,hold_slack_ns,0.00805
 pme_top,max_delays_ns,0.4
 pme_top,period_ns,0.833
-pme_top,power_mw,104.415
-pme_top,setup_slack_ns,0.025967
-pme_top,synth_cells,7212
-pme_top,timed_endpoints,16160
-pme_top,wire_length_um,378811
+pme_top,power_mw,104.276
+pme_top,setup_slack_ns,0.010381
+pme_top,synth_cells,7232
+pme_top,timed_endpoints,16140
+pme_top,wire_length_um,371923
 pme_top_1300,bench_density_cycles_per_beat,1
 pme_top_1300,bench_deposit_cycles_per_particle,4
 pme_top_1300,bench_gather_cycles_per_particle,6
 pme_top_1300,bench_gather_latency_cycles,24
 pme_top_1300,bench_potential_cycles_per_beat,2
 pme_top_1300,bench_weighting_lanes,2
-pme_top_1300,cell_area_um2,2467.29
+pme_top_1300,cell_area_um2,2452.33
 pme_top_1300,core_area_um2,131142
 pme_top_1300,die_area_um2,131277
 pme_top_1300,excepted_endpoints,12
 pme_top_1300,exceptions,4
 pme_top_1300,gather_lane_cycles,12
-pme_top_1300,hold_slack_ns,0.001967
+pme_top_1300,hold_slack_ns,0.002084
 pme_top_1300,max_delays_ns,0.4
 pme_top_1300,period_ns,0.769
-pme_top_1300,power_mw,115.663
-pme_top_1300,setup_slack_ns,0.007499
-pme_top_1300,synth_cells,8692
-pme_top_1300,timed_endpoints,20038
-pme_top_1300,wire_length_um,407339
+pme_top_1300,power_mw,115.655
+pme_top_1300,setup_slack_ns,0.005208
+pme_top_1300,synth_cells,8675
+pme_top_1300,timed_endpoints,20018
+pme_top_1300,wire_length_um,409350
 pme_top_eco,bench_density_cycles_per_beat,1
 pme_top_eco,bench_deposit_cycles_per_particle,4
 pme_top_eco,bench_gather_cycles_per_particle,6
 pme_top_eco,bench_gather_latency_cycles,21
 pme_top_eco,bench_potential_cycles_per_beat,2
 pme_top_eco,bench_weighting_lanes,2
-pme_top_eco,cell_area_um2,2073.9
+pme_top_eco,cell_area_um2,2104.67
 pme_top_eco,core_area_um2,128939
 pme_top_eco,die_area_um2,129073
 pme_top_eco,excepted_endpoints,12
 pme_top_eco,exceptions,4
 pme_top_eco,gather_lane_cycles,12
-pme_top_eco,hold_slack_ns,0.003318
+pme_top_eco,hold_slack_ns,0.009741
 pme_top_eco,max_delays_ns,0.4
 pme_top_eco,period_ns,0.833
-pme_top_eco,power_mw,104.581
-pme_top_eco,setup_slack_ns,0.025967
-pme_top_eco,synth_cells,7212
-pme_top_eco,timed_endpoints,16160
-pme_top_eco,wire_length_um,378811
+pme_top_eco,power_mw,104.442
+pme_top_eco,setup_slack_ns,0.010381
+pme_top_eco,synth_cells,7232
+pme_top_eco,timed_endpoints,16140
+pme_top_eco,wire_length_um,371923
 pme_top_fullrate,bench_density_cycles_per_beat,1
 pme_top_fullrate,bench_deposit_cycles_per_particle,4
 pme_top_fullrate,bench_gather_cycles_per_particle,3
 pme_top_fullrate,bench_gather_latency_cycles,21
 pme_top_fullrate,bench_potential_cycles_per_beat,2
 pme_top_fullrate,bench_weighting_lanes,4
-pme_top_fullrate,cell_area_um2,2613.42
+pme_top_fullrate,cell_area_um2,2513.97
 pme_top_fullrate,core_area_um2,143592
 pme_top_fullrate,die_area_um2,143734
 pme_top_fullrate,excepted_endpoints,12
 pme_top_fullrate,exceptions,4
 pme_top_fullrate,gather_lane_cycles,12
-pme_top_fullrate,hold_slack_ns,0.005721
+pme_top_fullrate,hold_slack_ns,0.005709
 pme_top_fullrate,max_delays_ns,0.4
 pme_top_fullrate,period_ns,0.833
-pme_top_fullrate,power_mw,108.856
-pme_top_fullrate,setup_slack_ns,0.017995
-pme_top_fullrate,synth_cells,8750
-pme_top_fullrate,timed_endpoints,20038
-pme_top_fullrate,wire_length_um,424977
+pme_top_fullrate,power_mw,108.666
+pme_top_fullrate,setup_slack_ns,0.010622
+pme_top_fullrate,synth_cells,8665
+pme_top_fullrate,timed_endpoints,20018
+pme_top_fullrate,wire_length_um,426245
 pme_top_metal,bench_density_cycles_per_beat,1
 pme_top_metal,bench_deposit_cycles_per_particle,4
 pme_top_metal,bench_gather_cycles_per_particle,6
 pme_top_metal,bench_gather_latency_cycles,21
 pme_top_metal,bench_potential_cycles_per_beat,2
 pme_top_metal,bench_weighting_lanes,2
-pme_top_metal,cell_area_um2,2073.9
+pme_top_metal,cell_area_um2,2104.67
 pme_top_metal,core_area_um2,128939
 pme_top_metal,die_area_um2,129073
 pme_top_metal,excepted_endpoints,12
 pme_top_metal,exceptions,4
 pme_top_metal,gather_lane_cycles,12
-pme_top_metal,hold_slack_ns,0.003317
+pme_top_metal,hold_slack_ns,0.009741
 pme_top_metal,max_delays_ns,0.4
 pme_top_metal,period_ns,0.833
-pme_top_metal,power_mw,104.58
-pme_top_metal,setup_slack_ns,0.025967
-pme_top_metal,synth_cells,7231
-pme_top_metal,timed_endpoints,16160
-pme_top_metal,wire_length_um,380678
+pme_top_metal,power_mw,104.441
+pme_top_metal,setup_slack_ns,0.010368
+pme_top_metal,synth_cells,7359
+pme_top_metal,timed_endpoints,16140
+pme_top_metal,wire_length_um,373427
