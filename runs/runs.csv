@@ -231,3 +231,18 @@ fullrate-closure-4,cd7ea47,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,,42339
 fullrate-closure-4,cd7ea47,pme_front_fullrate,signoff,48.2,0,10.5,0,0,,8569
 fullrate-closure-4,cd7ea47,pme_top_fullrate,signoff,18.0,0,5.7,0,0,,15044
 fullrate-closure-4,cd7ea47,flat_fullrate,flat timing,6.9,0,7.5,,,,
+reset-1.3,7af6b69,pme_slice,signoff,21.1,0,4.9,,0,4632.8,31110
+reset-1.3,7af6b69,pme_front,signoff,41.9,0,6.1,,0,1218.2,8295
+reset-1.3,7af6b69,pme_top,signoff,10.4,0,8.1,1,0,2104.7,12617
+reset-1.3,7af6b69,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
+reset-1.3,7af6b69,pme_top,metal signoff,10.4,0,9.7,1,0,2104.7,12617
+reset-1.3,7af6b69,flat,flat timing,14.7,0,6.7,,,,
+reset-grade-trial,b09a0fa,flat_1300,flat timing,15.1,0,6.0,,,,
+reset-2.0,37832ac,pme_slice_1300,signoff,11.1,0,7.0,0,0,4807.7,31480
+reset-2.0,37832ac,pme_front_1300,signoff,48.2,0,12.1,0,0,1248.0,8553
+reset-2.0,37832ac,pme_top_1300,signoff,5.2,0,2.1,0,0,2452.3,14018
+reset-2.0,37832ac,flat_1300,flat timing,15.1,0,6.0,,,,
+reset-fullrate,37832ac,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,6366.3,42339
+reset-fullrate,37832ac,pme_front_fullrate,signoff,48.2,0,10.5,0,0,1249.9,8569
+reset-fullrate,37832ac,pme_top_fullrate,signoff,10.6,0,5.7,0,0,2514.0,14607
+reset-fullrate,37832ac,flat_fullrate,flat timing,15.2,0,7.8,,,,
