@@ -61,7 +61,10 @@ Run                                                  Commit       Time          
 ===================================================  ===========  ============  ====  ==================================
 
 The grade's trial top of section 5 was laid out in a clone at ``b09a0fa``
-before it was committed, and timed flat there.
+before it was committed, and timed flat there. ``runs/signoff_reset/`` holds
+a short excerpt of each configuration's sign-off output with the items of
+its slack check, written by ``scripts/signoff_excerpt.py`` from the three
+runs' logs and reports.
 
 3. Figures
 ----------
