@@ -855,11 +855,12 @@ carries, except where a row is marked open.
        derivative, trial and first full pass", section 9); release 3.0's run
        rebuilding both releases to byte-equal final DEFs is still to come
    * - FR-2
-     - Release 2.0 measures 562.0 ps of insertion at SS, past the 550 ps of
-       the shares and 38 ps under the limit. The derivative's trunk grows
-       about 18 um, the slice's far corner about 20 um from its clock pin,
-       and the slice carries 955 more registers, which may need one more
-       leaf level. Left alone the insertion comes to about 585 to 610 ps.
+     - Release 2.0's release run measured 562.0 ps of insertion at SS, past
+       the 550 ps of the shares and 38 ps under the limit (560.1 ps since
+       its top was laid out again for the single reset register). The
+       derivative's trunk grows about 18 um, the slice's far corner about
+       20 um from its clock pin, and the slice carries 955 more registers,
+       which may need one more leaf level. Left alone the insertion comes to about 585 to 610 ps.
      - serious
      - The insertion is split as 240 ps in the trunk, 310 ps in a partition
        and 50 ps held back. A clock tree trial on the trial floorplans must
@@ -868,13 +869,13 @@ carries, except where a row is marked open.
        leaves rebalanced, and the trunk is routed again (section 20.8).
      - the clock tree trial on the trial floorplans, and the clock tree
        check of the first full pass. The trial read 577.6 ps, and neither
-       the moved pin nor the other trials met 560 ps, so the row stays
-       open in the pending list and the freeze is not declared (run record,
-       sections 5 and 10)
+       the moved pin nor the other trials met 560 ps, so the row stayed
+       open and the freeze waited (run record, sections 5 and 10) until
+       FR-19 replaced the gate
    * - FR-3
-     - The top's logic is the grade's, whose scan wire misses the rule
-       (13.613 mm against 9.170 mm), and the derivative's channels are
-       longer.
+     - The top's logic is the grade's, whose scan wire missed the rule in
+       release 2.0's release run (13.613 mm against 9.170 mm), and the
+       derivative's channels are longer.
      - serious
      - The force FIFO, each slice's broadcast bank and the control logic
        form separate segments, each ordered by clock leaf and joined once.
@@ -884,7 +885,9 @@ carries, except where a row is marked open.
      - the scan wire check and the hold buffers by class at the trial and
        at the first full pass. The segments took 12.446 mm at the tree
        against 12.336 mm for the grade's order, so they stay a trial and
-       the miss stands in the pending list (``runs/fullrate_top_scan.rst``)
+       the miss stands in the pending list (``runs/fullrate_top_scan.rst``).
+       The top laid out again for the single reset register reads
+       13.636 mm (``make signoff GRADE=fullrate`` at ``37832ac``)
    * - FR-4
      - A slice ceiling of 80,000 cells, with sign-off's allowance of 1.5
        times the ceiling at synthesis, would pass a slice of 120,000 cells,
@@ -1007,18 +1010,19 @@ six-cycle gather interval.
        found no other path from a front-end pin to a slice pin or back.
        Section 20.6 now says so.
      - flat timing across the hierarchy, which times every whole path
-       (first full pass: +21.5 ps setup at SS and +4.6 ps hold at FF)
+       (first full pass: +21.5 ps setup at SS and +4.6 ps hold at FF;
+       current layout at ``37832ac``: +15.2 and +7.8 ps)
    * - FR-9
      - The only remedy with a rate for the clock, a pin moved along the
        slice's edge, gains -1 to 35 ps by section 20.8's own figures, short
        of the 25 to 50 ps needed, and the freeze waits on 560 ps with no
        exit for a trial between 560 and 600 ps.
      - serious
-     - Open. The trial read 577.6 ps, and the moved pin gained 3 ps at the
-       tree step, as the finding expects (run record "Full-rate derivative,
-       trial and first full pass", section 5). The freeze stays undeclared
-       until the trial meets 560 ps or the rule is changed, and the miss
-       stands in the pending list (``fullrate_clock_trial``).
+     - Left open at the time. The trial read 577.6 ps, and the moved pin
+       gained 3 ps at the tree step, as the finding expects (run record
+       "Full-rate derivative, trial and first full pass", section 5). The
+       freeze waited, with the miss in the pending list
+       (``fullrate_clock_trial``), until the rule was changed (FR-19).
      - the clock tree trial and the clock tree check of each pass
    * - FR-10
      - Section 20.1 says the layer holds only its package and that the
@@ -1068,13 +1072,16 @@ six-cycle gather interval.
        derivative's registers grow 31.7% (22,387 to 29,476 synthesized), so
        a rule by registers gives 9,217, above the 9,106 taken. The rule
        stays as section 20.12 gives it.
-     - the targets check (first full pass: 6,302 hold buffers)
+     - the targets check (first full pass: 6,302 hold buffers; current
+       layout at ``37832ac``: 6,514 against 9,383)
    * - FR-15
      - Section 20.7 gives no estimate of the block's power against 175 mW,
        and doubling every slice's power from release 1.3 gives 194.5 mW.
      - minor
      - Measured rather than estimated. The first full pass drew 109.09 mW
-       for the whole block, and the drops of the levels add to 1.70% on VDD and 1.52% on VSS against 2.5%.
+       for the whole block, and the drops of the levels added to 1.70% on
+       VDD and 1.52% on VSS against 2.5%. The current layout at
+       ``37832ac`` draws 108.67 mW, and its drops add to 1.35% and 1.38%.
      - the power goal of the derivative's top, and the IR check of the
        levels added
    * - FR-16
@@ -1092,7 +1099,8 @@ six-cycle gather interval.
      - minor
      - The segments were measured at the trial (12.446 mm against 12.336 mm
        for the grade's order) and the miss stands in the pending list
-       (``fullrate_scan_wire``).
+       (``fullrate_scan_wire``). The current layout at ``37832ac`` reads
+       13.636 mm with the grade's order.
      - the scan wire check of each pass and ``runs/fullrate_top_scan.rst``
 
 Closure on the frozen outlines
@@ -1118,8 +1126,11 @@ Each row gives the fix or the reason for none and the run that covers it
      - serious
      - Flat timing traces the clock network from the port and the check
        holds every buffer, gate and sink pin to 60 ps in both modes. It
-       fails on the first full pass (83 pins over at SS), on the closure pass
-       (74) and on releases 1.3 and 2.0 (99 and 116 pins).
+       failed on the first full pass (83 pins over at SS), on the closure
+       pass (74) and on the release builds of 1.3 and 2.0 (99 and 116 pins).
+       With the tops laid out again for the single reset register it fails
+       with 86 pins over in the derivative (128.0 ps), 86 in release 1.3
+       (90 in its ECO and metal forms) and 92 in release 2.0.
      - ``make clock-tree-check``; the pending rows ``fullrate_clock_slew``,
        ``clock_slew`` and ``grade_clock_slew``
    * - FR-19
@@ -1128,7 +1139,8 @@ Each row gives the fix or the reason for none and the run that covers it
      - serious
      - The RTL is frozen as it stands and closure holds insertion to 580 ps
        (specification 20.14).
-     - the clock tree check of the closure pass
+     - the clock tree check of the closure pass (561.9 ps) and of the
+       current layout at ``37832ac`` (556.8 ps)
    * - FR-20
      - The top's latest registers moved 25 ps between two passes of the
        same tree, and the slice's gated branches grew 16 ps in routing.

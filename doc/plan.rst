@@ -2129,18 +2129,21 @@ FIFO and the output FIFO switch once per 3 cycles. Deposit activity is that
 of release 2.0, apart from the added registers, whose clocks are gated while
 their lane is idle. Power is reported per level from the workload run
 against release 1.3 (22.51 mW per slice, 11.49 mW for the front end and
-104.42 mW for the whole block), and the whole block must stay within the
-175 mW goal that release 1.1 set on the workload's power.
+104.28 mW for the whole block), and the whole block must stay within the
+175 mW goal that release 1.1 set on the workload's power. The derivative's
+current layout draws 23.15 mW per slice, 11.80 mW for the front end and
+108.67 mW for the whole block (20.16).
 
 20.8 Clock insertion
 --------------------
 
-Release 2.0 measures 562.0 ps of insertion at SS, 12 ps past the 550 ps of
-the trunk's and a partition's shares and 38 ps under the limit of 600 ps.
-Its trunk reaches the slices' clock pins at 222.3 ps, and the slice takes
-314.9 ps from its pin to the mean of its registers in its own sign-off. The
-derivative adds to each part of that path as listed below, with estimates at
-SS.
+Release 2.0's release run measured 562.0 ps of insertion at SS, 12 ps past
+the 550 ps of the trunk's and a partition's shares and 38 ps under the limit
+of 600 ps. Its trunk reached the slices' clock pins at 222.3 ps, and the
+slice takes 314.9 ps from its pin to the mean of its registers in its own
+sign-off. Release 2.0's top, laid out again for the single reset register of
+section 9, reads 560.1 ps. The derivative adds to each part of the release
+run's path as listed below, with estimates at SS.
 
 =================================  ==============================================  ===========
 Part                               Change from release 2.0                         Delay
@@ -2182,19 +2185,21 @@ global routing. In the slice, the trunk rule is priced at double width at
 the tree step and drawn at the default width, which makes the branches
 with most trunk wire up to 23 ps later once routed. A rule priced as drawn
 cost the slice's input ports their setup and was not taken. The closure
-pass reads 561.9 ps of insertion at SS.
+pass read 561.9 ps of insertion at SS, and the top laid out again for the
+single reset register reads 556.8 ps (20.16).
 
 20.9 Top scan chains
 --------------------
 
-The top's own logic is the grade's, whose scan wire misses the rule of 1.2
-times release 1.0's length (13.613 mm against 9.170 mm), and the
-derivative's channels are about 5% longer. The top's chains are built in
-segments: the force FIFO, each slice's broadcast bank and the control logic
-each form one segment, ordered by clock leaf, and the segments are joined
-once each. The scan wire and the scan-input hold buffers are measured at the
-clock tree trial, and a miss stands in the pending list with its figure and
-cause.
+The top's own logic is the grade's, whose scan wire missed the rule of 1.2
+times release 1.0's length in release 2.0's release run (13.613 mm against
+9.170 mm) and still misses it at 13.027 mm since that top was laid out again
+for the single reset register. The derivative's channels are about 5%
+longer. The top's chains are built in segments: the force FIFO, each
+slice's broadcast bank and the control logic each form one segment, ordered
+by clock leaf, and the segments are joined once each. The scan wire and the
+scan-input hold buffers are measured at the clock tree trial, and a miss
+stands in the pending list with its figure and cause.
 
 The trial measured the segments at 12.446 mm of scan wire at the tree,
 against 12.336 mm for the grade's order on the same placement, with 39
@@ -2202,7 +2207,9 @@ scan-input hold buffers against 32. The segments of the force, density
 and tag FIFOs take most of the wire, because their flops belong to 20 to 47
 clock leaves side by side in the west channel and beside the front end. The
 flow therefore keeps the grade's order, and the segments stay a trial
-(``TOP_SCAN_SEGMENTS=1``).
+(``TOP_SCAN_SEGMENTS=1``). With that order the derivative's top read
+13.502 mm in the closure pass and reads 13.636 mm laid out again for the
+single reset register, and the miss stands in the pending list.
 
 The slice's scan wire limit is 12.829 mm. Release 2.0's slice used
 10.450 mm, and a chain's wire grows about with the square root of its flops
@@ -2317,6 +2324,10 @@ spares, and its hold-buffer target 9,383. The counts of the table also
 hold cells that synthesis gave and repair took out again, so the causes do
 not add up to the difference of the two counts.
 
+The current layout (20.16) holds 190,324 cells without spares and 6,514
+hold buffers, of which 1,256 are in each slice, 491 in the front end and
+999 in the top.
+
 20.13 Trial and first full pass
 -------------------------------
 
@@ -2341,7 +2352,8 @@ added 57 ps to the trunk, and no other trial met 560 ps either. The first
 full pass read 595.9 ps, at a gated branch of the top's own tree.
 
 The closure on the frozen outlines is recorded in the run record
-"Full-rate derivative, closure on the frozen outlines".
+"Full-rate derivative, closure on the frozen outlines", and the top's later
+layout for the single reset register in 20.16.
 
 20.14 RTL freeze
 ----------------
@@ -2382,33 +2394,80 @@ of the three configurations hold these dies as goals on their area.
 20.15 Thin margins of the top
 -----------------------------
 
-Release 2.0's top held hold at FF by 2.0 ps on ``potential_data`` into the
-front end and its clock slew to 58.2 ps at the force write registers. The
-derivative's top reuses both structures. The constraints give every port
+In its release run, release 2.0's top held hold at FF by 2.0 ps on
+``potential_data`` into the front end and its clock slew to 58.2 ps at the
+force write registers. Laid out again for the single reset register, that
+top holds 2.1 ps, from slice 0 into the return registers. The derivative's
+top reuses both structures. The constraints give every port
 a minimum delay of 0 ps, counted from the mean clock arrival of the top's
 registers, at every interface (particles, forces, solver link, register
 port and scan). The requirements give maximum delays alone, and the
 controller's and the solver's registers sit on the same clock root with an
 unknown skew to the top's mean, so no clock-to-output or wire delay outside
-is credited. The thin margins of the first full pass and of the closure
-pass are given below with their causes.
+is credited. The thin margins of the first full pass, of the closure pass
+and of the current layout (20.16) are given below with their causes.
 
-=========================  =====================  =====================  ==========================================
-Margin                     First full pass        Closure pass           Cause and fix
-=========================  =====================  =====================  ==========================================
-Top hold at FF, port       +1.4 ps, ``reg_addr``  +5.7 ps                Port inputs at 0 ps minimum delay,
-inputs                     into ``read_word``                            captured after the top's mean. The repair
-                                                                         after routing padded to its own 6 ps,
-                                                                         which sign-off read 4.6 ps lower, and now
-                                                                         pads to 10 ps with 15 ps of setup kept.
-Slice hold at FF           +3.8 ps, a scan link   +4.7 ps                The slice's repair pads to 4 ps, which
-                                                                         sign-off reads within 1 ps. Not changed:
-                                                                         a larger margin adds hold buffers in
-                                                                         every slice, and flat timing keeps the
-                                                                         slice's paths at +7.5 ps.
-Clock slew                 56.5 ps at sinks; 129  56.9 ps at sinks;      Read at every pin of the clock network
-                           ps at tree buffers,    126.8 ps at tree       since the closure (section 12). The
-                           not read then          buffers, 74 pins over  first buffers of the top's gated
-                                                                         sub-trees drive nets of 100 to 300 um
-                                                                         across the die; the pending list holds it.
-=========================  =====================  =====================  ==========================================
+=========================  =====================  =====================  =====================  ==========================================
+Margin                     First full pass        Closure pass           Current layout         Cause and fix
+=========================  =====================  =====================  =====================  ==========================================
+Top hold at FF, port       +1.4 ps, ``reg_addr``  +5.7 ps                +5.9 ps, ``scan_in``   Port inputs at 0 ps minimum delay,
+inputs                     into ``read_word``                            into the broadcast     captured after the top's mean. The repair
+                                                                                                after routing padded to its own 6 ps,
+                                                                                                which sign-off read 4.6 ps lower, and now
+                                                                                                pads to 10 ps with 15 ps of setup kept.
+Slice hold at FF           +3.8 ps, a scan link   +4.7 ps                +4.7 ps                The slice's repair pads to 4 ps, which
+                                                                                                sign-off reads within 1 ps. Not changed:
+                                                                                                a larger margin adds hold buffers in
+                                                                                                every slice, and flat timing keeps the
+                                                                                                slice's paths at +7.8 ps.
+Clock slew                 56.5 ps at sinks; 129  56.9 ps at sinks;      55.2 ps at sinks;      Read at every pin of the clock network
+                           ps at tree buffers,    126.8 ps at tree       128.0 ps at the        since the closure (section 12). The
+                           not read then          buffers, 74 pins over  return sum's clock     first buffers of the top's gated
+                                                                         gate, 86 pins over     sub-trees drive nets of 100 to 300 um
+                                                                                                across the die; the pending list holds it.
+=========================  =====================  =====================  =====================  ==========================================
+
+20.16 Current layout
+--------------------
+
+After the closure pass the derivative's top was laid out again for the reset
+entry change of section 9, which takes the reset decision in the one
+register ``rst_n_core`` and ANDs the top's handshake and register outputs
+with it. ``make signoff GRADE=fullrate SIGNOFF_RECORD=--record`` at commit
+``37832ac`` gave SIGNOFF PASS in all three configurations (run record "Reset
+entry change, layout and sign-off of every configuration"). The slices and
+the front end came out as in the closure pass, the slice at +32.0 / +4.7 ps
+and the front end at +48.2 / +10.5 ps. The top's worst setup path now runs
+from ``rst_n_core`` to slice 1's ``rst_n`` pin. The figures of both runs are given below, setup at
+SS and hold at FF in ``func``, with the derivative's limits. Those of the
+later run are the current ones.
+
+========================================  ==============  =====================  =====================
+Figure                                    Limit           Closure pass           Current
+========================================  ==============  =====================  =====================
+``pme_top_fullrate`` sign-off             SIGNOFF PASS    +18.0 / +5.7 ps        +10.6 / +5.7 ps
+Flat timing, func                         0 ps or more    +6.9 / +7.5 ps         +15.2 / +7.8 ps
+Flat timing, shift                        0 ps or more    +287.2 / +7.5 ps       +313.2 / +7.8 ps
+Insertion, SS / FF                        600 ps, SS 580  561.9 / 408.7 ps       556.8 / 401.4 ps
+Skew, SS / FF                             100 ps          63.4 / 54.7 ps         63.1 / 49.1 ps
+Clock slew at sinks, SS / FF              60 ps           56.9 / 54.5 ps         55.2 / 40.4 ps
+Clock slew at every pin, SS / FF          60 ps           126.8 / 117.0 ps       128.0 / 117.5 ps
+Pins over 60 ps, SS / FF                  0               74 / 33                86 / 38
+Port registers from the mean, SS          30 ps           -19.8 ps               -14.2 ps
+Top's mean from the die's, SS / FF        10 ps           -7.5 / -1.4 ps         -3.0 / -0.2 ps
+Reset entry, ``rst_n`` to ``rst_n_core``  400 ps          -                      370.5 ps
+IR of the levels, VDD / VSS               2.5%            1.34% / 1.23%          1.35% / 1.38%
+Power, whole block                        175 mW          108.86 mW              108.67 mW
+Cells without spares                      194,368         190,761                190,324
+Hold buffers                              9,383           6,877                  6,514
+SLVT share, slice / front end / top       28%             4.9 / 5.9 / 15.6%      4.9 / 5.9 / 15.5%
+Spare reach, slice / front end / top      50 um           34.1 / 47.2 / 47.4 um  34.1 / 47.2 / 47.4 um
+Global-route overflow                     0 tracks        1 in the slice         1 in the slice
+Top's scan wire                           9.170 mm        13.502 mm              13.636 mm
+========================================  ==============  =====================  =====================
+
+Every current figure meets its limit except the clock slew at every pin of
+the clock network, the top's scan wire and the slice's track of global-route
+overflow, which stay in the pending list. The worst pins of the clock
+network are the clock input of the return sum's clock gate (128.0 ps at SS)
+and the inputs of two buffers of the top's tree (115.9 and 109.3 ps).
