@@ -974,8 +974,9 @@ The reading also noted the points below, which are not faults.
   on its RTL and firing on a copy with a window of 1
   (``runs/fullrate_mutants.rst``).
 * The targets check had no growth entry for the derivative and held every
-  build to 7,000 hold buffers. It now holds the derivative to 188,631
-  cells and 9,106 hold buffers (``ad59364``).
+  build to 7,000 hold buffers. It then held the derivative to 188,631
+  cells and 9,106 hold buffers (``ad59364``), since raised to 194,368 and
+  9,383 (FR-23).
 
 A third reading was made by a reviewer given only the requirements and
 section 20, who recomputed every figure that the two allow and worked the

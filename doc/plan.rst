@@ -1844,8 +1844,8 @@ differs from the release package in ``WEIGHTING_LANES`` alone. The function,
 the ports, the register map and the phase rules are those of release 2.0.
 Both late changes come with the grade's modules, whose bank saturates the
 density accumulate and whose top's event counters saturate, as in release
-2.0, so the derivative takes neither as an ECO. Releases 1.3 and 2.0 are
-left as they are (20.11).
+2.0, so the derivative takes neither as an ECO. The derivative changes
+nothing in releases 1.3 and 2.0 (20.11).
 
 The names of the derivative are given below beside those of the grade.
 
@@ -2267,7 +2267,8 @@ behind a generate block on ``WEIGHTING_LANES == 4``. After every change to a
 shared file, the synthesized netlists of releases 1.3 and 2.0 are shown
 equal to the released netlists by the equivalence tool. Release 3.0's run
 rebuilds both releases, and their final DEFs must be equal byte for byte to
-those of their release runs.
+those of their last runs, which since the reset entry change of all three
+configurations are the runs of that change.
 
 20.12 Cells and hold-buffer targets
 -----------------------------------
