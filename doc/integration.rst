@@ -1492,24 +1492,32 @@ register map, modes and scan ports are those of release 2.0, and both late
 changes are in its RTL. It has one configuration, with no ECO and no metal
 change.
 
-Unless a table says otherwise, the figures below come from the
-derivative's closure pass at commit ``cd7ea47`` (run record "Full-rate
-derivative, closure on the frozen outlines"). Its sign-off of all three
-configurations (``pme_slice_fullrate``, ``pme_front_fullrate`` and
-``pme_top_fullrate``) gave SIGNOFF PASS, and none of the three reports is a
-release sign-off. Sign-off figures are read from each level's sign-off
-report of that pass. Flat figures come from the flat timing that the pass
-wrote, and the clock figures from ``python3 scripts/clock_tree_check.py``
-run on the pass's flat folder. The arrivals at the partitions' clock pins
-were read by a timing query on the flat netlists and parasitics of the
-same pass, with the reads and constraints of its flat timing. The targets
-figures come from ``python3 scripts/check_targets.py --grade fullrate`` and
-the spare figures from ``python3 scripts/check_spares.py`` on the pass's
-final DEFs. The closure pass is not a release run, and the derivative's
-hand-off views were built and read back on its build (section 13.10). The top's scan wire, 13.502
-mm of link wire against the project's limit of 9.170 mm by
-``scripts/scan_wire.py`` on the top's final DEF, stays an open item that
-does not bear on integration.
+The derivative's top was laid out again with the single reset register
+of section 5. Unless a table says otherwise, the figures below come from
+the run of ``make signoff GRADE=fullrate SIGNOFF_RECORD=--record`` at
+commit ``37832ac``, which signed off all three configurations
+(``pme_slice_fullrate``, ``pme_front_fullrate`` and ``pme_top_fullrate``,
+SIGNOFF PASS). None of the three reports is a release sign-off. The run
+took 45 min 46 s and ended with exit status 2 on three items of the
+project's pending list: the clock slew at the pins of the clock network,
+128.0 ps at SS with 86 pins over 60 ps (section 13.4.2), the top's scan
+wire, 13.636 mm of link wire against the project's limit of 9.170 mm by
+``scripts/scan_wire.py`` on the top's final DEF, and one track of
+global-route overflow in the slice's final report, none after the repairs
+that follow it. The scan wire and the overflow do not bear on
+integration.
+
+The slice and the front end were not laid out again, and their sign-off
+figures equal those of the derivative's closure pass at commit ``cd7ea47``
+(run record "Full-rate derivative, closure on the frozen outlines").
+Sign-off figures are read from each level's sign-off report of the run at
+``37832ac``, and flat figures from its flat timing and clock tree check.
+The targets figures come from ``python3 scripts/check_targets.py --grade
+fullrate`` and the spare figures from ``python3 scripts/check_spares.py``
+on the run's final DEFs, both run by ``make signoff``. ``make handoff
+GRADE=fullrate`` and ``make handoff-flat GRADE=fullrate`` were run on the
+same build after it, both with exit status 0, and the hand-off figures come
+from their output (section 13.10).
 
 13.1 Design
 -----------
@@ -1518,8 +1526,8 @@ Every outline of the derivative differs from those of releases 1.3 and
 2.0. The outlines were sized at the derivative's RTL freeze from the placed
 cell area of its first full pass, by the relation of the specification's
 section 20.10 (``flow/fullrate/outline.mk``). The die and core of each
-level are given below, from the sign-off reports of the closure pass at
-``cd7ea47``.
+level are given below, from the sign-off reports of the run at
+``37832ac``.
 
 =============  ====================  ====================  ====================  ====================
 Level          Release 1.3 die, um   Grade die, um         Derivative die, um    Derivative core, um
@@ -1531,10 +1539,10 @@ Level          Release 1.3 die, um   Grade die, um         Derivative die, um   
 
 The top is placed from the partitions' outlines by the rules of release
 1.3. Its die is twice as wide as it is high, and the targets check of the
-closure pass found its 15 channels 6.000 to 12.000 um wide. The front end
-stands in the west column, and the four slices in two rows and two columns
-east of it, with their pin edges turned towards the central channel. The
-places of the partitions in the top's final layout of the closure pass are
+run found its 15 channels 6.000 to 12.000 um wide. The front end stands in
+the west column, and the four slices in two rows and two columns east of
+it, with their pin edges turned towards the central channel. The places of
+the partitions in the top's final layout of the run at ``37832ac`` are
 given below, as the lower-left corner of each instance.
 
 ============  ===========  ========================  ===========
@@ -1547,9 +1555,11 @@ Instance      Master       Place, um                 Orientation
 ``u_slice3``  pme_slice    293.184, 140.040          S
 ============  ===========  ========================  ===========
 
-The targets check counts 190,761 cells without spares against the
-derivative's target of 194,368, and 2,208 spare cells, in the final
-layouts of the closure pass.
+The targets check of the run counts 190,324 cells without spares against
+the derivative's target of 194,368, 2,208 spare cells, and 6,514 hold
+buffers in the whole design against a limit of 9,383. Of these, the top
+holds 999, each slice 1,256 and the front end 491, as
+``scripts/hold_classes.py`` counts them in the final DEF of each level.
 
 13.2 Pin map
 ------------
@@ -1563,9 +1573,9 @@ below with their span along the edge, measured from the south-west corner
 of the die (536.160 x 268.080 um) to the pin centres, from
 ``flow/fullrate/pme_top/pin_map.csv``, which holds all 498 pins. The map is
 generated by ``scripts/pin_map.py`` from the top's placed DEF of a
-derivative build and names that DEF in its header. Every pin of the top's
-final DEF of the closure pass lies at its mapped place and layer, and the
-same holds for both partitions' final DEFs and maps.
+derivative build and names that DEF in its header. The floorplan check of
+the run at ``37832ac`` passed against that map, and against both
+partitions' maps.
 
 =====================  ======  =====  ====  =====================  ======  ==================
 Interface              Edge    Layer  Pins  Span along edge (um)   Pitch   Ports
@@ -1666,8 +1676,8 @@ Reset                  400 ps max   400 ps max    ``rst_n``
 
 The scan ports and every port in ``shift`` get 40% of the period. The
 worst slack of each interface at the top's sign-off in ``func`` is given
-below, setup at SS and hold at FF, from the sign-off timing of the closure
-pass at ``cd7ea47``. The partitions are timed there by their Liberty views.
+below, setup at SS and hold at FF, from the sign-off timing of the run at
+``37832ac``. The partitions are timed there by their Liberty views.
 The timing lists the worst path into each end point, so an interface's
 figure is the worst of the end points whose worst path starts at one of its
 ports, and a port path that is not the worst into its end point is not
@@ -1676,26 +1686,35 @@ seen.
 ========================  ==========  ==========  ==========================================
 Interface                 Setup, SS   Hold, FF    Worst end (setup / hold)
 ========================  ==========  ==========  ==========================================
-Particles in              +24.5 ps    +5.7 ps     pin register ``taken_q``, from
-                                                  ``particle_valid`` (both)
-``particle_ready``        +165.4 ps   +77.5 ps    the output port
-Forces out                +112.1 ps   +55.3 ps    ``force_tag[15]`` / ``force_tag[11]``
-``force_ready``           +18.0 ps    +9.8 ps     the force FIFO's ``count[0]`` /
-                                                  ``out_valid``
-Solver link, inputs       +79.0 ps    +7.3 ps     ``density_ready``, into the density
-                                                  FIFO's head clock gate / ``out_valid``
-Solver link, outputs      +235.0 ps   +58.4 ps    ``potential_ready`` / ``density_data[30]``
-Register port, inputs     +21.1 ps    +9.9 ps     ``u_control.read_word[3]``, from
-                                                  ``reg_addr[2]`` / ``u_control.phase[1]``,
-                                                  from ``reg_wdata[1]``
-Register port, outputs    +214.9 ps   +65.7 ps    ``reg_rdata[2]`` / ``reg_ack``
-Scan, inputs              +126.9 ps   +9.1 ps     ``scan_in[15]`` / ``scan_in[16]``
-Scan, outputs             +105.1 ps   +97.2 ps    ``scan_out[18]`` / ``scan_out[20]``
+Particles in              +54.6 ps    +9.9 ps     pin register ``taken_q``, from
+                                                  ``particle_valid`` / ``held_data[77]``
+``particle_ready``        +70.4 ps    +90.8 ps    the output port, from ``rst_n_core`` /
+                                                  from ``u_front``
+Forces out                +95.0 ps    +56.4 ps    ``force_valid`` / ``force_data[0]``
+``force_ready``           +19.1 ps    +12.3 ps    the force FIFO's ``count[2]`` /
+                                                  ``count[3]``
+Solver link, inputs       +44.1 ps    +9.8 ps     ``u_control.ctl_mode[0]``, from
+                                                  ``density_ready`` / ``potential_data[21]``
+                                                  into the front end
+Solver link, outputs      +120.0 ps   +47.6 ps    ``potential_ready`` / ``density_data[62]``
+Register port, inputs     +28.4 ps    +8.9 ps     ``u_control.read_word[3]``, from
+                                                  ``reg_addr[0]`` / ``u_control.read_word[25]``,
+                                                  from ``reg_addr[2]``
+Register port, outputs    +103.0 ps   +62.7 ps    ``reg_rdata[12]`` / ``reg_rdata[21]``
+Scan, inputs              +103.2 ps   +5.9 ps     ``scan_in[16]`` / ``scan_in[20]``
+Scan, outputs             +128.5 ps   +113.9 ps   ``scan_out[18]`` / ``scan_out[16]``
 ========================  ==========  ==========  ==========================================
 
-The top's worst setup at SS is ``force_ready`` into the force FIFO's
-``count[0]`` (+18.0 ps), and its worst hold at FF is ``particle_valid``
-into the pin register's taken flag (+5.7 ps). The top's repair after
+The top's worst setup at SS is the path from the reset register
+``rst_n_core`` to slice 1's ``rst_n`` pin (+10.6 ps), within the 270 ps
+that the slice leaves the top (section 13.3.2). Its worst hold at FF is
+``u_return.return_force[3][61]`` into ``u_return.partial_sum[61]``
+(+5.7 ps), just ahead of ``scan_in[20]`` into the broadcast unit's
+``g_slice[1].iy_q[0]`` (+5.9 ps). The handshake outputs and ``reg_rdata``
+leave the top through the AND with ``rst_n_core`` (section 13.5), and the
+worst output setup of ``particle_ready``, ``force_valid``,
+``potential_ready`` and ``reg_rdata`` starts at that register. The top's
+repair after
 routing pads hold to 10 ps, since sign-off read the register port's hold
 4.6 ps below the repair's own 6 ps in the first full pass (run record
 "Full-rate derivative, closure on the frozen outlines", section 6).
@@ -1740,16 +1759,18 @@ The register port keeps 330 ps outside in both directions and no minimum
 delay, and its logic is the grade's (section 12.3.3). ``reg_rdata`` is the
 AND of the read word register and the read flag register, one gate after
 the registers, and its cycle behaviour is that of release 1.3 and of the
-Sussexite-PME interface document, section 4. The register port's worst
-slack in ``func`` at the top's sign-off of the closure pass is given below.
+Sussexite-PME interface document, section 4. The reset register
+``rst_n_core`` forces it to 0 through a further AND (section 13.5). The
+register port's worst slack in ``func`` at the top's sign-off of the run
+at ``37832ac`` is given below.
 
 =============  ==============  =========  ==============================================
 Direction      Check           Slack      Path
 =============  ==============  =========  ==============================================
-Inputs         setup, SS       +21.1 ps   ``reg_addr[2]`` to ``u_control.read_word[3]``
-Inputs         hold, FF        +9.9 ps    ``reg_wdata[1]`` to ``u_control.phase[1]``
-Outputs        setup, SS       +214.9 ps  ``u_control.read_taken`` to ``reg_rdata[2]``
-Outputs        hold, FF        +65.7 ps   ``u_control.reg_ack`` to ``reg_ack``
+Inputs         setup, SS       +28.4 ps   ``reg_addr[0]`` to ``u_control.read_word[3]``
+Inputs         hold, FF        +8.9 ps    ``reg_addr[2]`` to ``u_control.read_word[25]``
+Outputs        setup, SS       +103.0 ps  ``rst_n_core`` to ``reg_rdata[12]``
+Outputs        hold, FF        +62.7 ps   ``u_control.read_word[21]`` to ``reg_rdata[21]``
 =============  ==============  =========  ==============================================
 
 13.4 Clock
@@ -1767,32 +1788,41 @@ The top's own branch aims 4 ps before the slices' registers at the tree
 step, because routing moved the top's registers 0 to 8 ps later against
 them in five passes. The top's branch pads are held to a slew of 45 ps at
 their loads. The clock nets of the top's own tree that span more than
-150 um are held to M6 and M7 (six nets in the closure pass). The
+150 um are held to M6 and M7 (eight nets in the top's layout). The
 partitions make the drivers of their slow clock nets larger after the tree,
 and the top does not, since at the top that step put 2.55% of static drop
 on the west column in closure pass 1.
 
-The arrival at each partition's clock pin is given below, late and early,
-with the clock slew at the pin, from the timing query on the flat netlists
-and parasitics of the closure pass, with the constraints'
-``BUFx4_ASAP7_75t_L`` driving ``clk``. The four slices lie within 1.3 ps
-of each other, and the latest (``u_slice2``) is shown. The query has no TT
-corner, and the arrivals were not measured there.
+The arrival at each partition's clock pin is given below in the two
+readings of section 4.1. The views' reading is taken from the top's final
+layout with extracted parasitics and the partitions' Liberty views, as
+``make handoff GRADE=fullrate`` wrote it to ``pme_top_CORNER_clock.txt`` on
+the build of the run at ``37832ac``, and it has no driving cell on
+``clk``. The global-route reading is the top's own report after global
+routing (``build/fullrate/pme_top/grt_CORNER.txt``), with the constraints'
+``BUFx4_ASAP7_75t_L`` driving ``clk``, and it has no TT corner. The four
+slices lie within 1.4 ps of each other in the views' reading and 0.1 ps in
+the global route's, and the latest (``u_slice1``) is shown.
 
-================  ======  ===========  ===========  ==========  ======
-Clock pin         Corner  Early        Late         Slew        Budget
-================  ======  ===========  ===========  ==========  ======
-``u_slice*/clk``  SS      189.2 ps     238.4 ps     34.6 ps     240 ps
-``u_slice*/clk``  FF      140.7 ps     178.5 ps     26.4 ps
-``u_front/clk``   SS      298.5 ps     368.5 ps     17.2 ps     240 ps
-``u_front/clk``   FF      218.3 ps     272.0 ps     10.1 ps
-================  ======  ===========  ===========  ==========  ======
+================  ======  ===========  ===========  ============  ======
+Clock pin         Corner  Early,       Late,        Late,         Budget
+                          views        views        global route
+================  ======  ===========  ===========  ============  ======
+``u_slice*/clk``  SS      155.5 ps     199.1 ps     198.2 ps      240 ps
+``u_slice*/clk``  TT      134.4 ps     172.3 ps
+``u_slice*/clk``  FF      125.6 ps     161.5 ps     140.0 ps
+``u_front/clk``   SS      259.9 ps     324.0 ps     305.6 ps      240 ps
+``u_front/clk``   TT      218.3 ps     272.9 ps
+``u_front/clk``   FF      199.1 ps     250.1 ps     214.3 ps
+================  ======  ===========  ===========  ============  ======
 
 The budget is the trunk's share of the 600 ps insertion in the
 derivative, which gives 240 ps to the trunk and 310 ps to each partition
 (specification, section 20.8). The front end's tree is shorter than the
 slice's, so its branch carries the difference, and the front end's pin is
-later than the trunk's share, as in releases 1.3 and 2.0.
+later than the trunk's share, as in releases 1.3 and 2.0. The run wrote
+no reading of the pin arrivals that has both the final layout and the
+driving cell, and none of the clock slew at the partitions' clock pins.
 
 13.4.2 Insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1802,10 +1832,10 @@ across the three levels are given below, in the form of section 4.2.
 Figures marked "alone" come from each level's sign-off report, figures
 marked "views" from the clock files that ``make views`` wrote beside each
 partition's views at a clock slew of 40 ps at the pin, and flat figures
-from the clock tree check, all of the closure pass at ``cd7ea47``. Flat
-timing has no TT corner. The row of the worst network pin counts every
-pin of the clock network, the inputs and outputs of its buffers and clock
-gates as well as its sinks.
+from the clock tree check of the run at ``37832ac``. The partitions' rows
+equal those of the closure pass. Flat timing has no TT corner. The row of
+the worst network pin counts every pin of the clock network, the inputs
+and outputs of its buffers and clock gates as well as its sinks.
 
 ===============================================  ============  ================  ================  ================
 Item                                             Budget        SS                TT                FF
@@ -1814,92 +1844,103 @@ Slice, pin to mean register, alone               310 ps        298.3 ps         
 Slice, pin to mean register, views               310 ps        277.8 ps          221.6 ps          192.1 ps
 Front end, pin to mean register, alone           310 ps        186.9 ps          143.1 ps          120.3 ps
 Front end, pin to mean register, views           310 ps        164.5 ps          129.6 ps          111.2 ps
-Top's own registers, port to mean, alone                       496.8 ps          406.6 ps          362.3 ps
-Slices' registers, mean, latest slice, flat                    534.9 ps                            381.7 ps
-Front end's registers, mean, flat                              541.0 ps                            387.4 ps
-Top's registers, mean, flat                                    524.7 ps                            379.2 ps
-Insertion across levels, flat                    600 ps        561.9 ps                            408.7 ps
-Skew across levels, flat                         100 ps        63.4 ps                             54.7 ps
+Top's own registers, port to mean, alone                       492.4 ps          402.1 ps          357.9 ps
+Slices' registers, mean, latest slice, flat                    529.8 ps                            380.3 ps
+Front end's registers, mean, flat                              529.8 ps                            380.0 ps
+Top's registers, mean, flat                                    524.4 ps                            378.9 ps
+Insertion across levels, flat                    600 ps        556.8 ps                            401.4 ps
+Skew across levels, flat                         100 ps        63.1 ps                             49.1 ps
 Slice's registers, spread, flat                  50 ps         46.6 ps                             34.9 ps
 Front end's registers, spread, flat              50 ps         36.3 ps                             34.6 ps
 Slice's SRAM lead, flat                          -25 to 40 ps  6.4 to 34.4 ps                      1.5 to 26.2 ps
-Front end's SRAM lead, flat                      -25 to 40 ps  -4.5 to 19.9 ps                     -15.0 to 8.1 ps
-Clock slew, worst sink, flat                     60 ps         56.9 ps                             54.5 ps
-Clock slew, worst pin of the network, flat       60 ps         126.8 ps                            117.0 ps
-Top's port registers from its mean, flat         30 ps         -19.8 ps                            -13.4 ps
-Top's mid-point mean from the die's, flat        10 ps         -7.5 ps                             -1.4 ps
+Front end's SRAM lead, flat                      -25 to 40 ps  -4.5 to 19.9 ps                     -15.1 to 8.1 ps
+Clock slew, worst sink, flat                     60 ps         55.2 ps                             40.4 ps
+Clock slew, worst pin of the network, flat       60 ps         128.0 ps                            117.5 ps
+Top's port registers from its mean, flat         30 ps         -14.2 ps                            -12.0 ps
+Top's mid-point mean from the die's, flat        10 ps         -3.0 ps                             -0.2 ps
 ===============================================  ============  ================  ================  ================
 
-At FF the SRAM lead's budget is -25 to 28 ps. The insertion of 561.9 ps
+At FF the SRAM lead's budget is -25 to 28 ps. The insertion of 556.8 ps
 at SS meets the closure goal of 580 ps as well as the limit (specification,
 section 20.14). Every flat item meets its budget at both corners except the
-slew at the pins of the clock network, which fails the clock tree check at
-both corners, so the check ended with exit status 1. Sign-off of each
-partition gives a skew of 38.8 ps inside the slice and 34.7 ps inside the
-front end, against 50 ps.
+slew at the pins of the clock network (33,102 pins), which fails the clock
+tree check at both corners and stays a pending item of the run. Sign-off of
+each partition gives a skew of 38.8 ps inside the slice and 34.7 ps inside
+the front end, against 50 ps.
 
-At SS the latest sink is a register of slice 2's bank 0
-(``u_slice2/g_bank[0].u_bank.force_q[67]``) and the earliest a register
-of the top's return (``u_return.partial_tag[14]``). At FF the latest sink
-is a register of the front end (``u_front/start_q``) and the earliest an
-SRAM clock pin of slice 1
-(``u_slice1/g_bank[1].u_bank.u_density.u_macro/clk``). The worst sink slew
-lies at a register of the top's tag FIFO
-(``u_return.u_tag_fifo.g_entry[8].entry[4]``) at both corners. The front
-end's register mean lies 6.9 ps after the slices' at SS and 6.5 ps after
-them at FF, a swing of 0.4 ps.
+At SS the latest sink is a register of slice 1's bank 0
+(``u_slice1/g_bank[0].u_bank.force_q[67]``) and the earliest an SRAM clock
+pin of slice 2 (``u_slice2/g_bank[1].u_bank.u_density.u_macro/clk``). At
+FF the latest sink is a register of the front end (``u_front/start_q``)
+and the earliest an SRAM clock pin of slice 0
+(``u_slice0/g_bank[1].u_bank.u_density.u_macro/clk``). The worst sink slew
+lies at a register of the top's return (``u_return.return_force[0][31]``)
+at SS and of the top's density FIFO
+(``u_density_fifo.g_entry[0].entry[12]``) at FF. The front end's register
+mean lies 0.9 ps after the slices' at SS and 0.8 ps after them at FF, a
+swing of 0.1 ps.
 
 The pins of the clock network over 60 ps are counted below by level and
-kind. At SS the worst is a buffer input below the force write unit's data
-gate (``clkbuf_leaf_6__05153_/A``, 126.8 ps), and at FF a buffer input
-below the return's sum gate (``clkbuf_2_1__f__05169_/A``, 117.0 ps). Such a
-gated sub-tree reaches registers beside every slice from one clock gate, on
-nets of 100 to 150 um (run record "Full-rate derivative, closure on the
-frozen outlines", section 4).
+kind. At both corners the worst is the clock input of the return's sum
+gate (``u_return.u_sum_gate.u_icg/CLK``, 128.0 ps at SS and 117.5 ps at
+FF). The top's clock gates over the limit are that gate, seven entry
+gates of the density FIFO, five entry gates of the force FIFO and, at SS
+alone, the force FIFO's head gate. The top's outputs over the limit at SS
+are those of the force FIFO's clock gates.
 
 =========  ======================================  ========  ========  ========
 Level      Pins over 60 ps                         SS        FF        Worst, SS
 =========  ======================================  ========  ========  ========
-top        tree buffer inputs                      58        29        126.8 ps
-top        tree buffer outputs                     7         0         77.3 ps
+top        tree buffer inputs                      53        21        115.9 ps
+top        clock gate inputs                       14        13        128.0 ps
+top        clock gate outputs                      10        0         64.2 ps
 front end  tree buffer inputs                      2         1         72.0 ps
 front end  row buffer clock gate inputs            3         3         95.9 ps
 slice      force clock gate input, each slice      1         0         60.1 ps
-All                                                74        33
+All                                                86        38
 =========  ======================================  ========  ========  ========
 
 Every level's sign-off passed on the slew at its sinks alone. Releases 1.3
-and 2.0 fail the same check, with 99 and 116 pins over 60 ps at SS (run
-record "Slew at every pin of the derivative's clock tree", section 8).
+and 2.0 fail the same check, with 86 and 92 pins over 60 ps at SS
+(sections 4.2 and 12.4.2).
 
 The port registers of the top must lie within 30 ps of the mean of the
-top's registers. The closure pass has 412 of them, and they lie within the
-window at both corners, as given below by unit.
+top's registers. The run at ``37832ac`` has 413 of them, the reset register
+``rst_n_core`` among them, and they lie within the window at both corners,
+as given below by unit.
 
 ======================  =========  ===================  ===================
 Unit                    Registers  From the mean, SS    From the mean, FF
 ======================  =========  ===================  ===================
-Particle pin register   129        -7.4 to +1.9 ps      -6.5 to +1.4 ps
-Force FIFO              137        -13.1 to +7.0 ps     -13.4 to +7.4 ps
-Density FIFO            84         +3.6 to +11.6 ps     -2.6 to +8.0 ps
-Register port control   62         -19.8 to +7.6 ps     -9.4 to +2.2 ps
+Particle pin register   129        -14.2 to -5.1 ps     -11.6 to -3.5 ps
+Force FIFO              137        -11.3 to +5.3 ps     -12.0 to +2.9 ps
+Density FIFO            84         -14.1 to +14.2 ps    -10.4 to +9.9 ps
+Register port control   62         -3.8 to +3.7 ps      -5.4 to +2.3 ps
+Reset register          1          +10.7 ps             +6.4 ps
 ======================  =========  ===================  ===================
 
-The last row of the first table compares the mean of the mid-points of
-early and late arrival over the top's registers (480.5 ps at SS, 347.1 ps
-at FF) with that over every sink of the die (488.0 ps and 348.5 ps). The
+The worst port register is the pin register's ``held_data[77]`` at SS and
+the force FIFO's ``out_data[106]`` at FF. The last row of the first table
+compares the mean of the mid-points of early and late arrival over the
+top's registers (480.1 ps at SS, 346.5 ps at FF) with that over every sink
+of the die (483.1 ps and 346.6 ps). The
 top's spare flops have no clock and are left out of every figure.
 
 13.5 Reset
 ----------
 
 The reset is that of release 1.3 (section 5) with the grade's particle pin
-register (section 12.5). The synchronizer, the register stage of the top,
-its copies beside each partition's ``rst_n`` pin, the requirements on
-``rst_n`` and its 400 ps bound at the top are unchanged. The slice's reset
-budget is the grade's 270 ps, so the slice keeps 563 ps (section 13.3.2).
-At the top's sign-off of the closure pass the bound leaves 287.9 ps at SS,
-from ``rst_n`` to the synchronizer's last stage.
+register (section 12.5). The synchronizer beside the pin is sampled by one
+register of the top, ``rst_n_core``, which drives the reset of the top and
+the ``rst_n`` pin of every partition, and the handshake outputs and
+``reg_rdata`` are ANDed with it. The requirements on ``rst_n`` and its
+400 ps bound at the top are unchanged. On the routed top of the run at
+``37832ac`` the reset entry check found one register behind the
+synchronizer, reached 370.5 ps after ``rst_n`` with its setup, within the
+400 ps. The slice's reset budget is the grade's 270 ps, so the slice keeps
+563 ps (section 13.3.2). At the top's sign-off the path from
+``rst_n_core`` to slice 1's ``rst_n`` pin keeps +10.6 ps at SS, and the
+bound on ``rst_n`` leaves 316.1 ps, to the synchronizer's first stage.
 
 13.6 Power and supply drop
 --------------------------
@@ -1912,25 +1953,25 @@ derivative's IR analysis are estimated at 1.5 mW per ``fakeram_256x64``
 and 2.5 mW per ``fakeram_256x128`` (specification, section 20.7). Power is
 that of the testbench's workload run at TT with ``clk`` at 0.834 ns, and
 the drop is static with ideal supplies at the pins. The power and drop of
-each level are given below, from the closure pass at ``cd7ea47``.
+each level are given below, from the run at ``37832ac``.
 
 =============================  ==========  ==========  =====  ================  ============================
 Level                          Power       SRAMs       Limit  Drop VDD / VSS    Run
 =============================  ==========  ==========  =====  ================  ============================
 ``pme_slice_fullrate``, each   23.15 mW    18.82 mW    1.0%   0.25% / 0.23%     slice sign-off
 ``pme_front_fullrate``         11.80 mW    9.39 mW     1.0%   0.17% / 0.21%     front end sign-off
-``pme_top_fullrate``, own      4.44 mW                 1.5%   1.09% / 1.00%     top sign-off
-Whole block                    108.86 mW               2.5%   1.34% / 1.23%     top sign-off, targets check
+``pme_top_fullrate``, own      4.25 mW                 1.5%   1.10% / 1.15%     top sign-off
+Whole block                    108.67 mW               2.5%   1.35% / 1.38%     top sign-off, targets check
 =============================  ==========  ==========  =====  ================  ============================
 
 The top's sign-off counts each partition at the power of its own sign-off,
 so the top's own power is its total less the partitions' (104.42 mW). The
 whole block's drop is the top's drop added to the worse partition's, the
 slice's on both nets. The whole block keeps within the 175 mW goal on the
-workload's power, against 104.42 mW in release 1.3 and 115.66 mW in the
+workload's power, against 104.28 mW in release 1.3 and 115.65 mW in the
 grade. The top's worst drop on both nets lies at a clock buffer of its tree
-(``clkbuf_leaf_16_clock_tap``, at x = 41.904 um, y = 80.73 um), in the
-channel between the front end and slice 0.
+(``clkbuf_leaf_18_clock_tap``, at x = 41.526 um, y = 67.23 um on VDD and
+67.5 um on VSS), in the channel between the front end and slice 0.
 
 13.7 Layers and spare cells
 ---------------------------
@@ -1938,16 +1979,16 @@ channel between the front end and slice 0.
 The routing, clock, pin and supply layers of every level are those of
 section 7, and every level takes the grade's layer settings (section 12.7).
 In addition the top's own clock nets that span more than 150 um are routed
-on M6 and M7 (section 13.4.1). At sign-off of the closure pass no signal
-net of a partition lies above M5 and none of the top above M7.
+on M6 and M7 (section 13.4.1). At sign-off of the run at ``37832ac`` no
+signal net of a partition lies above M5 and none of the top above M7.
 
 Every level carries spare clusters of the base sets of section 8.1,
 planned again on the derivative's frozen floorplans
 (``flow/fullrate/LEVEL/spares.csv``). No spare is used, since the
 derivative has no metal configuration, and every spare is tied and fixed as
-in section 8.2. The clusters of the final layouts of the closure pass are
-given below, from the spare check run on those layouts, against a reach of
-50 um.
+in section 8.2. The clusters of the final layouts of the run at
+``37832ac`` are given below, from the spare check of that run, against a
+reach of 50 um.
 
 =============  ==========  ===========  ========  ========
 Level          Clusters    Spare cells  Reach     Used
@@ -1969,8 +2010,8 @@ every bank starts in the same cycle at four lanes (specification, section
 20.3). Gather takes one particle every 3 cycles, twice the rate of releases
 1.3 and 2.0, and the other rates are unchanged. The figures below come
 from the workload run of the top's sign-off, against the goals of the
-derivative's limits, in the closure pass at ``cd7ea47``. Those of release
-1.3 and the grade are those of section 12.8.
+derivative's limits, in the run at ``37832ac``. Those of release 1.3 and
+the grade are those of section 12.8.
 
 =====================================  ==========  ===========  ===========  ==========
 Figure                                 Goal        Release 1.3  Grade        Derivative
@@ -2022,7 +2063,7 @@ Order along the south edge     ``scan_out[17]`` west of      as in release 1.3  
                                ``scan_out[18]``                                            ``scan_out[17]``
 Die                            508.080 x 254.040 um          512.400 x 256.200 um          536.160 x 268.080 um
 Configurations                 frozen, ECO and metal         one                           one
-Whole-block power, workload    104.42 mW                     115.66 mW                     108.86 mW
+Whole-block power, workload    104.28 mW                     115.65 mW                     108.67 mW
 =============================  ============================  ============================  ============================
 
 To take the derivative in place of release 1.3, an integrator must make
@@ -2065,62 +2106,97 @@ with the files, checks and read-backs of sections 9.1, 9.2 and 12.10 at
 833 ps and from the derivative's constraints. The views are built, never
 committed.
 
-``make handoff GRADE=fullrate`` and ``make handoff-flat GRADE=fullrate``
-were run on the closure pass's build at ``9d29dc5``, whose flow files are
-those of ``cd7ea47``, and both ended with exit status 0 (1 min 20 s and
-34 s at 2 threads). Every view was read back, as listed below.
+On the build of the run at ``37832ac``, ``make handoff GRADE=fullrate``
+built the views of all three configurations in 1 min 59 s and ``make
+handoff-flat GRADE=fullrate`` timed them flat in 27 s, both at 2 threads
+and with exit status 0. The constraints are written for each mode and
+corner (section 9.1), and each file was read back at its own corner. Every
+view was read back, as listed below.
 
 ============================================  ==========================================================
 Check                                         Result
 ============================================  ==========================================================
-SDC of each mode, by the timer                same setup and hold slack as the source constraints, every
-                                              configuration, ``func`` and ``shift``
+SDC of each mode and corner, by the timer     same setup and hold slack as the source constraints, every
+                                              configuration, mode and corner
 Liberty at SS, TT and FF, by the timer        each view timed alone in a wrapper, every configuration
 Partition LEF against the top's layout        outline and pins as in the top's layout, slice and front end
 Top GDS                                       the slice and front end cells equal their own GDS
 LEF and netlist by the router, SPEF by the    every port an abstract pin with its direction, every
 timer                                         driver with a load annotated, every level and corner
-Flat timing from the views                    func +6.9 / +7.5 ps, shift +287.2 / +7.5 ps (setup at SS,
-                                              hold at FF), as the closure pass's own
+Flat timing from the views                    no negative slack in either mode at SS or FF (section 13.11)
 ============================================  ==========================================================
 
-These views come from the closure pass, not from a release run.
+The worst slack of the source constraints at each corner is given below,
+setup and hold in ps, as the read-back found it. The written constraints
+gave the same figures. These figures come from the hand-off session's
+timing of the routed database and are not the sign-off slacks of section
+13.3.
+
+======================  ======  ===================  ===================  ===================
+Configuration           Mode    SS                   TT                   FF
+======================  ======  ===================  ===================  ===================
+``pme_slice_fullrate``  func    +22.65 / +21.41      +121.57 / +14.47     +157.66 / +5.44
+``pme_slice_fullrate``  shift   +9189.65 / +21.41    +9288.57 / +14.47    +9324.66 / +5.44
+``pme_front_fullrate``  func    +45.29 / +34.78      +106.40 / +19.61     +127.10 / +11.00
+``pme_front_fullrate``  shift   +9212.29 / +34.78    +9273.40 / +19.61    +9294.11 / +11.00
+``pme_top_fullrate``    func    +14.83 / +27.65      +108.49 / +17.87     +158.08 / +10.09
+``pme_top_fullrate``    shift   +313.22 / +27.65     +343.92 / +17.87     +358.77 / +10.09
+======================  ======  ===================  ===================  ===================
+
+These views come from a sign-off run of the derivative, not from a release
+run.
 
 13.11 Flat timing
 -----------------
 
 Flat timing of the derivative links the netlists of the three levels and
 reads each level's parasitics, with the top's constraints and the clock
-propagated, as in section 10. The worst slack that the flat timing of the
-closure pass at ``cd7ea47`` found in each mode and corner is given below.
-No mode or corner has a negative slack. Flat timing has no TT corner.
+propagated, as in section 10. ``make flat-timing`` does so from the routed
+databases with the top's source constraints, and ``make handoff-flat
+GRADE=fullrate`` from the netlists, parasitics and written constraints of
+the derivative's hand-off views. The worst slack by mode and corner is
+given below, from the flat timing of the run at ``37832ac`` and from
+``make handoff-flat`` on the same build after it. No mode or corner has a
+negative slack. Flat timing has no TT corner.
 
-======  ======  ==========  ==========
-Mode    Corner  Setup       Hold
-======  ======  ==========  ==========
-func    SS      +6.9 ps     +31.0 ps
-func    FF      +168.4 ps   +7.5 ps
-shift   SS      +287.2 ps   +31.0 ps
-shift   FF      +345.4 ps   +7.5 ps
-======  ======  ==========  ==========
+======  ======  ==========  ==========  ========================
+Mode    Corner  Setup       Hold        Run
+======  ======  ==========  ==========  ========================
+func    SS      +15.2 ps    +27.6 ps    ``make flat-timing``
+func    FF      +157.0 ps   +7.8 ps     ``make flat-timing``
+shift   SS      +313.2 ps   +27.6 ps    ``make flat-timing``
+shift   FF      +358.8 ps   +7.8 ps     ``make flat-timing``
+func    SS      +15.8 ps    +27.6 ps    ``make handoff-flat``
+func    FF      +158.1 ps   +7.8 ps     ``make handoff-flat``
+shift   SS      +313.2 ps   +27.6 ps    ``make handoff-flat``
+shift   FF      +358.8 ps   +7.8 ps     ``make handoff-flat``
+======  ======  ==========  ==========  ========================
 
-The worst paths are given below.
+The worst paths of ``make flat-timing`` are given below. ``make
+handoff-flat`` finds the same paths, except the worst setup in ``func`` at
+SS, which it reads on ``u_slice3/dr_rdata[12]`` into the density
+multiplexer's ``g_slice[3].word[12]`` (+15.8 ps in both runs).
 
 =====  ===========  ========================================  ========================================
 Check  Where        From                                      To
 =====  ===========  ========================================  ========================================
-Setup  func, SS     ``force_ready``                           ``u_force_fifo.count[0]``
+Setup  func, SS     ``force_ready``                           ``u_force_fifo.count[2]``
+Setup  func, FF     ``force_ready``                           enable of ``u_force_fifo``'s head clock
+                                                              gate
+Setup  shift, SS    ``rst_n``                                 ``u_reset_sync.stage[0]``, recovery
        and FF
-Setup  shift, SS    ``rst_n``                                 ``u_reset_sync.stage[2]``, recovery
-       and FF
-Hold   SS, both     ``u_broadcast.g_slice[1].wz_q[10]``       ``u_broadcast.g_slice[1].wz_q[13]``,
-       modes                                                  scan input
-Hold   FF, both     ``particle_valid``                        ``u_particle_pins.taken_q``
-       modes
+Hold   SS, both     ``u_force_fifo.g_entry[4].entry[13]``     ``u_broadcast.channel_wz[18]``, scan
+       modes                                                  input
+Hold   FF, both     ``u_slice0/g_bank[3].u_bank.``            ``u_slice0/g_bank[3].u_bank.``
+       modes        ``contribution_q[27]``, and the same in   ``contribution_q[30]``, scan input
+                    every slice
 =====  ===========  ========================================  ========================================
 
 The worst setup in ``shift`` is the bound of 400 ps on ``rst_n`` into the
-synchronizer. Flat timing gives the worst setup path at SS 11.1 ps less
-than the top's sign-off (+18.0 ps, section 13.3.1), which times the
-partitions by their Liberty views, and the worst hold path at FF 1.8 ps
-more (+5.7 ps at sign-off).
+synchronizer. The top's worst sign-off path, from ``rst_n_core`` to slice
+1's ``rst_n`` pin, ends inside the slice when the levels are timed flat.
+Flat timing gives ``force_ready`` into ``count[2]`` 3.9 ps less setup at
+SS than the top's sign-off (+19.1 ps, section 13.3.1), which times the
+partitions by their Liberty views, and ``u_return.return_force[3][61]``
+into ``partial_sum[61]`` 4.7 ps more hold at FF (+10.4 ps against +5.7 ps
+at sign-off).
