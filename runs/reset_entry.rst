@@ -11,9 +11,10 @@ Handshake outputs at the entry into reset
 
 In every cycle of the internal reset the top must hold ``particle_ready``,
 ``potential_ready``, ``force_valid``, ``density_valid``, ``reg_ack`` and
-``reg_rdata`` at 0 (interface section 8, specification section 9). The
-internal reset is asserted at edge 1, the first rising edge at which
-``rst_n`` is low, and cycle 1 is the cycle after it. The locked testbench
+``reg_rdata`` at 0 (interface section 8, specification section 9). In
+these runs ``rst_n`` falls half a period before edge 1, the first rising
+edge at which it is low, and the RTL asserts the internal reset there.
+Cycle 1 is the cycle after it. The locked testbench
 checks this in its reset run but only ever finds ``reg_ack`` set in cycle 1.
 The testbench ``tests/pme_reset_entry_tb.sv`` sets up each of the other four
 outputs so that it would be 1 in cycle 1 if the reset did not force it. Its
