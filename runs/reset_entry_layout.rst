@@ -61,7 +61,12 @@ Run                                                  Commit       Time          
 ===================================================  ===========  ============  ====  ==================================
 
 The grade's trial top of section 5 was laid out in a clone at ``b09a0fa``
-before it was committed, and timed flat there. ``runs/signoff_reset/`` holds
+before it was committed, and timed flat there. The runs were made in a clone
+of the repository in the build machine's cache, where sign-off's lock check
+finds no locked limits to compare and reports N/A. ``signoff run
+signoff/NAME.toml --only lock`` from the project's own checkout at
+``c92d3dc``, whose limits files are those of the runs, then passed for all
+twelve configurations. ``runs/signoff_reset/`` holds
 a short excerpt of each configuration's sign-off output with the items of
 its slack check, written by ``scripts/signoff_excerpt.py`` from the three
 runs' logs and reports.

@@ -39,7 +39,9 @@ def main():
         written.add(name)
         block = []
         for line in lines[start:]:
-            if line.startswith("        note:"):
+            # A run outside the checkout compares no lock, and its line
+            # names the lock's folder
+            if line.startswith("        note:") or line.startswith("N/A   lock"):
                 continue
             for path in (args.build.rstrip("/"), str(Path(args.build).resolve())):
                 line = line.replace(path + "/", "build/")
@@ -56,7 +58,8 @@ def main():
             sys.exit(f"FAIL {name}: no slack item {', '.join(missing)} in its report")
 
         text = [f"Excerpt of the sign-off output for {name}: {args.title},",
-                "notes left out, build path shortened (written by scripts/signoff_excerpt.py).", ""]
+                "notes and an unjudged lock line left out, build path shortened",
+                "(written by scripts/signoff_excerpt.py).", ""]
         text += block
         text += ["", "Items of the slack check (report.json):"]
         text += [f"{items[key]['status']:<5} {key:<18} {items[key]['text']}" for key in SLACK_ITEMS if key in items]
