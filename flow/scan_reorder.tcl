@@ -112,6 +112,15 @@ proc scan_wire {from path to} {
 # inverter's output. Head and tail are therefore taken only where the
 # repeaters kept invert an even number of times, so that a direct link keeps
 # the polarity.
+#
+# Scan wire is counted from the scan_in port to the first flop and from the
+# last flop to the scan_out port. Repair buffers left along those links by
+# an earlier order tie the new order's ends to the old first and last flops,
+# hundreds of microns from the ports. A level with SCAN_PORT_ENDS = 1 starts
+# and ends each chain at its ports where the repeaters at either end do not
+# invert, and drops those repeaters; the slew repair that follows the
+# reorder buffers the new end links as they need.
+set port_ends [expr {[info exists ::env(SCAN_PORT_ENDS)] && $::env(SCAN_PORT_ENDS)}]
 set chains {}
 set partition_chains 0
 foreach bterm [$block getBTerms] {
@@ -138,6 +147,9 @@ foreach bterm [$block getBTerms] {
     if {$flips % 2 == 0} {
       set head $net
     }
+  }
+  if {$port_ends && $flips == 0} {
+    set head [$bterm getNet]
   }
   set driver [scan_driver $head]
   set head_point [expr {$driver eq "NULL" ? [scan_port_center $bterm] : [scan_center [$driver getInst]]}]
@@ -198,6 +210,11 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
+  if {$port_ends && $flips == 0} {
+    set kept       {}
+    set tail       $port
+    set tail_point [scan_port_center $port]
+  }
   set dropped [lmap inst $path {expr {$inst in $kept ? [continue] : $inst}}]
   lappend links [list $from $dropped $tail_point]
 
@@ -214,6 +231,9 @@ if {[dict size $chains] == 0} {
 # Each leaf net is followed up through buffers, inverters and gates to the
 # port. Two leaves are as far apart as the nets from each to the first net
 # they share, and a leaf belongs to the first clock gate above it, if any.
+# A level with SCAN_BRANCH_LEVELS = 1 counts only the nets that branch: a
+# repeater or delay buffer that drives nothing else adds no level.
+set ::scan_branch_levels [expr {[info exists ::env(SCAN_BRANCH_LEVELS)] && $::env(SCAN_BRANCH_LEVELS)}]
 set leaves {}
 foreach index [dict keys $chains] {
   foreach inst [dict get $chains $index flops] {
@@ -224,8 +244,9 @@ foreach index [dict keys $chains] {
     set above {}
     set gate  ""
     set net   $leaf
+    set depth 0
     for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
-      dict set above $net $level
+      dict set above $net $depth
       set driver [scan_driver $net]
       if {$driver eq "NULL"} {
         break
@@ -241,6 +262,9 @@ foreach index [dict keys $chains] {
         set net [[$source findITerm A] getNet]
       } else {
         break
+      }
+      if {!$::scan_branch_levels || ($net ne "NULL" && [llength [scan_loads $net]] > 1)} {
+        incr depth
       }
     }
     dict set leaves $leaf [list $above $gate]
@@ -360,6 +384,66 @@ proc shorten_path {leaves points head tail} {
   return $points
 }
 
+# Moves of stretches of flops, either way round, to the place within 250
+# positions, the reach of the reversals, where the chain's cost falls most.
+# Reversals alone leave a flop that the greedy order passed by where it was
+# picked up late. A level turns them on with SCAN_SEGMENT_MOVES, the longest
+# stretch moved; 0 leaves them out.
+proc move_segments {leaves points head tail longest} {
+  set window 250
+  for {set round 0} {$round < 8} {incr round} {
+    set improved 0
+    for {set length 1} {$length <= $longest} {incr length} {
+      for {set i 0} {$i + $length <= [llength $points]} {incr i} {
+        set count [llength $points]
+        set j [expr {$i + $length - 1}]
+        set previous [expr {$i == 0 ? $head : [lrange [lindex $points [expr {$i - 1}]] 1 3]}]
+        set next     [expr {$j + 1 == $count ? $tail : [lrange [lindex $points [expr {$j + 1}]] 1 3]}]
+        set first [lrange [lindex $points $i] 1 3]
+        set last  [lrange [lindex $points $j] 1 3]
+        set saving [expr {[link_cost $leaves $previous $first] + [link_cost $leaves $last $next]
+                          - [link_cost $leaves $previous $next]}]
+        set rest [lreplace $points $i $j]
+        set best_gain 0
+        set best {}
+        set low  [expr {max(-1, $i - 1 - $window)}]
+        set high [expr {min([llength $rest] - 1, $i - 1 + $window)}]
+        for {set k $low} {$k <= $high} {incr k} {
+          if {$k == $i - 1} {
+            continue
+          }
+          set before [expr {$k < 0 ? $head : [lrange [lindex $rest $k] 1 3]}]
+          set after  [expr {$k + 1 == [llength $rest] ? $tail : [lrange [lindex $rest [expr {$k + 1}]] 1 3]}]
+          set joined [link_cost $leaves $before $after]
+          set ahead    [expr {[link_cost $leaves $before $first] + [link_cost $leaves $last $after] - $joined}]
+          set reversed [expr {[link_cost $leaves $before $last] + [link_cost $leaves $first $after] - $joined}]
+          if {$saving - $ahead > $best_gain} {
+            set best_gain [expr {$saving - $ahead}]
+            set best [list $k 0]
+          }
+          if {$saving - $reversed > $best_gain} {
+            set best_gain [expr {$saving - $reversed}]
+            set best [list $k 1]
+          }
+        }
+        if {$best ne {}} {
+          lassign $best k flip
+          set segment [lrange $points $i $j]
+          if {$flip} {
+            set segment [lreverse $segment]
+          }
+          set points [linsert $rest [expr {$k + 1}] {*}$segment]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $points
+}
+
 proc path_order {flops leaves head tail dbu} {
   set bin_size [expr {20 * $dbu}]
   array set bins {}
@@ -379,6 +463,16 @@ proc path_order {flops leaves head tail dbu} {
     set point [lrange $entry 1 3]
   }
   set points [shorten_path $leaves $points [concat $head {""}] [concat $tail {""}]]
+  set longest [expr {[info exists ::env(SCAN_SEGMENT_MOVES)] ? $::env(SCAN_SEGMENT_MOVES) : 0}]
+  if {$longest > 0} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set moved [move_segments $leaves $points [concat $head {""}] [concat $tail {""}] $longest]
+      if {$moved eq $points} {
+        break
+      }
+      set points [shorten_path $leaves $moved [concat $head {""}] [concat $tail {""}]]
+    }
+  }
   return [lmap entry $points {lindex $entry 0}]
 }
 

@@ -345,13 +345,43 @@ proc pad_branch {name load_pins measure} {
   return $added
 }
 
+# Release 1.3's tree is built with its cells at most 60 um apart, and its
+# registers then lie after the slices', which no delay on the top's own
+# branch can take back. Where TOP_SLICE_PAD is 1 and the top's registers
+# lie after the slices', the four slice clock pins get delay buffers on the
+# trunk's last net, until the slices' registers are level with the top's.
+# The front end's branch is then brought level with the slices as before.
+proc measure_slices {} {
+  foreach corner $::branch_corners {
+    set arrivals [lmap slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+      expr {[clock_mid $slice/clk $corner] + [view_clock pme_slice $corner]}
+    }]
+    dict set ::slice_level $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+}
+
+proc slice_offset {} {
+  measure_slices
+  return [expr {-[top_offset]}]
+}
+
+set slice_cells {}
+if {[env_var_exists_and_non_empty TOP_SLICE_PAD] && $::env(TOP_SLICE_PAD) && [top_offset] > 0} {
+  set slice_pins [lmap slice {u_slice0 u_slice1 u_slice2 u_slice3} {get_full_name [get_pins $slice/clk]}]
+  set slice_net  [get_nets -of_objects [get_pins u_slice0/clk]]
+  unset_dont_touch $slice_net
+  set slice_cells [pad_branch clock_slices $slice_pins slice_offset]
+  set_dont_touch $slice_net
+  measure_slices
+}
+
 set tap_loads [lmap pin [get_pins -of_objects [get_nets clock_tap] -filter "direction == input"] {
   get_full_name $pin
 }]
 unset_dont_touch [get_nets clock_front_net]
 set branch_cells [concat [pad_branch clock_top $tap_loads top_offset] \
                     [pad_branch clock_front u_front/clk front_offset]]
-set branch_names [lmap cell $branch_cells {get_full_name $cell}]
+set branch_names [lmap cell [concat $slice_cells $branch_cells] {get_full_name $cell}]
 if {[llength $branch_names]} {
   set_dont_touch [get_cells $branch_names]
   set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $branch_names]]]
