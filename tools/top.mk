@@ -38,7 +38,9 @@ TOP_VIEWS ?= $(if $(filter-out $(wildcard $(FINAL_VIEW_FILES)),$(FINAL_VIEW_FILE
 TOP_GDS     = $(foreach level,$(HARDENED),$(wildcard $(abspath $(BUILD)/$(level)/final.gds)))
 TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
               TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
-              TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)"
+              TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" TOP_SLICE_PAD=$(TOP_SLICE_PAD) \
+              SCAN_PORT_ENDS=$(TOP_SCAN_ORDER) SCAN_BRANCH_LEVELS=$(TOP_SCAN_ORDER) \
+              SCAN_SEGMENT_MOVES=$(TOP_SCAN_MOVES)
 
 # The top's tree is built without regard to the data paths. Built for
 # timing, it clocked the density FIFO 33 ps before the mean of the top's
@@ -46,8 +48,36 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
 # the tree was 29 ps worse. It takes the slices' three largest buffers, so
 # that the top's tree loses about as much of its delay as theirs from the
 # slow to the fast corner. Braces keep the list whole on make's command line.
+#
+# Release 1.3 and the derivative hold the tree's cells at most 60 um apart
+# (-distance_between_buffers). Without the bound the builder drove the
+# registers of one clock gate, which lie beside every slice, from one
+# BUFx12f over nets of 200 to 350 um on M6 and M7, and their far loads saw
+# up to 117 ps (release 1.3) and 128 ps (derivative) at SS against the
+# specification's 60 ps. Larger drivers on those nets moved the worst by
+# under 4 ps, since the wire's own resistance sets the slew there.
+TOP_CLOCK_REACH := $(if $(filter 1300,$(GRADE)),,-distance_between_buffers 60)
 TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-                   -root_buf BUFx24_ASAP7_75t_SL
+                   -root_buf BUFx24_ASAP7_75t_SL $(TOP_CLOCK_REACH)
+
+# Release 1.3's tree so built reaches the top's registers some 28 ps after
+# the slices' at SS, which no delay on the top's own branch takes back, so
+# the slices' clock pins get a delay on the trunk's last net
+# (flow/pme_top/cts_repair.tcl). The derivative's slices lie later, and its
+# top's branch still takes a delay.
+TOP_SLICE_PAD := $(if $(GRADE),0,1)
+
+# The scan reorder of release 1.3's and the derivative's tops starts and
+# ends each chain at its ports, counts only branching levels of the tree
+# between two leaves, and moves short stretches of flops after the
+# reversals (flow/scan_reorder.tcl). The derivative's deeper tree otherwise
+# took its scan wire from 13.636 to 14.057 mm. Release 1.3 moves stretches
+# of up to three flops, the derivative up to eight: with three, the
+# derivative's top read 13.513 mm; with eight, release 1.3's top ended its
+# tree step 61 ps short of setup on the force FIFO's read paths, which the
+# slew repair that closes the step had buffered.
+TOP_SCAN_ORDER := $(if $(filter 1300,$(GRADE)),0,1)
+TOP_SCAN_MOVES := $(if $(filter 1300,$(GRADE)),0,$(if $(GRADE),8,3))
 
 # laypnr's hold repair also pads ends that already meet the hold margin,
 # unless told not to. After routing in release 1.0 it met 116 ends below its
