@@ -38,10 +38,14 @@ def main():
             continue
         written.add(name)
         block = []
+        dropped_lock = False
         for line in lines[start:]:
             # A run outside the checkout compares no lock, and its line
             # names the lock's folder
-            if line.startswith("        note:") or line.startswith("N/A   lock"):
+            if line.startswith("N/A   lock"):
+                dropped_lock = True
+                continue
+            if line.startswith("        note:"):
                 continue
             for path in (args.build.rstrip("/"), str(Path(args.build).resolve())):
                 line = line.replace(path + "/", "build/")
@@ -58,7 +62,7 @@ def main():
             sys.exit(f"FAIL {name}: no slack item {', '.join(missing)} in its report")
 
         text = [f"Excerpt of the sign-off output for {name}: {args.title},",
-                "notes and an unjudged lock line left out, build path shortened",
+                "notes" + (" and an unjudged lock line" if dropped_lock else "") + " left out, build path shortened",
                 "(written by scripts/signoff_excerpt.py).", ""]
         text += block
         text += ["", "Items of the slack check (report.json):"]
