@@ -36,29 +36,31 @@ ports, pin map and port budgets.
 
 Every figure below names the run that produced it. Unless a section says
 otherwise, the figures are those of release 1.3 and come from the run of
-``make signoff SIGNOFF_RECORD=--record`` at commit ``7af6b69``, on the top
-laid out again with the single reset register of section 5. That run made
-the counter ECO in metal again on the new top, signed off all six
-configurations and ran flat timing and the clock tree check of all three
-top configurations. Every configuration gave SIGNOFF PASS. The run ended
-with exit status 2 after 76 min 13 s on three pending items: the clock slew
-at the pins of the clock network (section 4.2), the top's scan wire of
-11.147 mm against the project's own limit of 9.170 mm, and one track of
-global-route overflow at the top, after which the detailed route ended with
-no violation. The scan wire does not bear on integration. The slice, the
-front end and the ECO slice were not laid out again, and their sign-off
-figures equal those of the earlier release run (commit ``aaa448e``, run
-record "Release 1.3"). The build of the run at ``7af6b69`` is called the
-release build below.
+``make signoff SIGNOFF_RECORD=--record`` at commit ``bed1b9b``. In that run
+the top was laid out again with the clock tree of section 4.1 and the scan
+order given below (run record "Tops' clock slew, scan wire and overflow
+brought back"). The slice, the front end and the ECO slice were laid out
+from unchanged inputs, and their sign-off figures equal those of the run at
+``7af6b69``. The run made the counter ECO in metal on the new top, signed
+off all six configurations and ran flat timing and the clock tree check of
+all three top configurations. Every configuration gave SIGNOFF PASS, and the
+top's global route ended with no overflow. The run ended with exit status 2
+after 76 min 48 s on two pending items: the clock slew at the pins of the
+clock network (section 4.2) and the top's scan wire of 10.809 mm against the
+project's own limit of 9.170 mm. The scan wire does not bear on integration.
+The build of the run at ``bed1b9b`` is called the release build below.
 
 Release 1.3 keeps the ports, pins and port budgets of release 1.2. It plans
 the front end's spare clusters again, seven in place of six (section 8.1),
 and repairs the top's routed hold at a setup margin of 15 ps, so that the
 top's hold at the front end's particle inputs is met. One register of the
-top decides the reset of every level, and the top was laid out again for
-it. The top's scan chains follow the same order rule as in 1.2 on the new
-placement, so scan patterns must be generated from the netlists of the
-release build.
+top decides the reset of every level. The top's clock tree is built with
+its cells closer together, and the slices' clock pins are delayed to keep
+their registers level with the top's (section 4.1). The top's two scan
+chains start and end at their scan ports. Their order weighs a link between
+two clock leaves by the branching levels of the tree between them alone,
+and moves stretches of up to three flops after its reversals, so scan
+patterns must be generated from the netlists of the release build.
 
 Release 1.2 kept the ports and pins of release 1.0. It added clusters of
 spare cells to the base layers of every level (section 8), rebuilds the
@@ -71,12 +73,11 @@ from each configuration's report (``build/signoff/NAME/report.json``). Flat
 figures come from ``make flat-timing`` and the clock tree check on the
 routed databases of all three levels, from ``make eco-flat`` for the ECO
 configuration and from ``make metal-flat`` for the metal configuration.
-The frozen top's flat data was written again after the run from the same
-routed databases, by ``make flat-extract flat-timing clock-tree-check``,
-and gave the run's figures to the last digit. The worst paths of the frozen
-configuration in section 10 are read from it. Figures of the views come
-from ``make handoff`` and ``make handoff-flat``, run on the release build
-after the run ended, both with exit status 0.
+The worst paths in section 10 are read from the timing reports that these
+targets wrote in the run (``build/pme_top/flat/``, ``build/eco/flat/`` and
+``build/metal/flat/``). Figures of the views come from ``make handoff``
+(239 s) and ``make handoff-flat`` (60 s), run on the release build after
+the run ended, both with exit status 0.
 
 2. Pin map
 ==========
@@ -225,19 +226,40 @@ enables of its clock gates, which are clocked well ahead of its registers.
 
 The clock enters at the south-west corner. The top's trunk runs north
 through the west channel to the central channel and east along it to the
-point where the corners of the four slices meet, where it branches to the
-four slice clock pins and to the top's own tree. The front end's branch
-leaves the trunk one stage before that point and returns west along the
-central channel on trunk stages to the front end's clock pin on the middle
-of its east edge, where two delay buffers make up the rest. The return leg's
-wires keep more of their delay from SS to FF than delay buffers do, so the
-front end's registers follow the slices' across the corners. Each partition
-builds its own tree below its clock pin, the front end with the slice's
-buffers, clock gates and trunk rule. Every SRAM clock pin is driven by the
-SRAM's own clock gate, placed beside the macro and fed from the register
-tree two levels above its nearest leaf, so that the SRAMs are clocked a
-little ahead of their registers (the specification, sections 10.1 and 12).
-There is no separate macro tree.
+point where the corners of the four slices meet. There its last net drives
+the top's own tree and one delay buffer (``clock_slices_delay*``), which
+drives the four slice clock pins. The front end's branch leaves the trunk
+one stage before that point and returns west along the central channel on
+trunk stages to the front end's clock pin on the middle of its east edge,
+where four delay buffers make up the rest. The return leg's wires keep more
+of their delay from SS to FF than delay buffers do, so the front end's
+registers follow the slices' across the corners. Each partition builds its
+own tree below its clock pin, the front end with the slice's buffers, clock
+gates and trunk rule. Every SRAM clock pin is driven by the SRAM's own clock
+gate, placed beside the macro and fed from the register tree two levels
+above its nearest leaf, so that the SRAMs are clocked a little ahead of
+their registers (the specification, sections 10.1 and 12). There is no
+separate macro tree.
+
+The top's own tree is built with a bound of 60 um between its cells
+(``-distance_between_buffers 60``), because the registers below one clock
+gate of the top lie in the channels beside every slice, and on a long net to
+the far ones the wire's own resistance sets the slew. In the run at
+``bed1b9b`` the tree builder could not hold the bound everywhere and
+reported cells up to 95 um apart. A tree so built reaches the top's
+registers later than the slices' trees reach theirs, which no delay on the
+top's own branch can take back. The branches are therefore set at the tree
+step, on placement estimates, by ``flow/pme_top/cts_repair.tcl``. Where the
+top's registers lie after the slices' (``TOP_SLICE_PAD`` is 1 for release
+1.3), delay buffers are added one at a time on the trunk's last net beside
+the slice clock pins, until the slices' registers are no longer early. The
+last buffer is taken out again where the slices lie closer without it, and
+is otherwise sized, from BUFx2 to BUFx8, to the cell that brings them
+closest. The top's own branch and the front end's branch are then padded to
+the slices' registers in the same way. Each branch is set by the mean of its
+offsets at SS and FF. In the run at ``bed1b9b`` the slices took one buffer
+(a BUFx6f), the top's own branch none and the front end's branch four (three
+BUFx2 and a BUFx4).
 
 The budgets of insertion and skew are given in the specification, section
 12. The arrival at each partition's clock pin is given below in two
@@ -246,22 +268,23 @@ extracted parasitics and the partitions' Liberty views, as ``make handoff``
 wrote it to ``pme_top_CORNER_clock.txt`` on the release build. Like the
 top's Liberty view, it has no driving cell on ``clk``. The global-route
 reading is the top's own report after global routing in the run at
-``7af6b69`` (``build/pme_top/grt_CORNER.txt``), with the
+``bed1b9b`` (``build/pme_top/grt_CORNER.txt``), with the
 ``BUFx4_ASAP7_75t_L`` of the constraints driving ``clk``, and it has no TT
-corner. The four slices lie within 0.3 ps of each other, and the latest is
-shown. The ECO top's views give the same arrivals as the frozen top's, and
-the metal top's views lie within 0.1 ps of them.
+corner. The four slices lie within 0.6 ps of each other in both readings,
+and the latest (``u_slice0``) is shown. The ECO top's views give the same
+arrivals as the frozen top's, and the metal top's views lie within 0.3 ps
+of them.
 
 ================  ======  ===========  ===========  ============  ======
 Clock pin         Corner  Early,       Late,        Late,         Budget
                           views        views        global route
 ================  ======  ===========  ===========  ============  ======
-``u_slice*/clk``  SS      132.2 ps     169.3 ps     197.8 ps      230 ps
-``u_slice*/clk``  TT      114.6 ps     147.2 ps
-``u_slice*/clk``  FF      107.5 ps     138.3 ps     137.3 ps
-``u_front/clk``   SS      241.9 ps     296.8 ps     328.7 ps      230 ps
-``u_front/clk``   TT      202.8 ps     249.9 ps
-``u_front/clk``   FF      184.4 ps     228.2 ps     226.8 ps
+``u_slice*/clk``  SS      153.7 ps     194.3 ps     225.0 ps      230 ps
+``u_slice*/clk``  TT      131.3 ps     166.4 ps
+``u_slice*/clk``  FF      121.5 ps     154.3 ps     156.6 ps
+``u_front/clk``   SS      262.3 ps     320.5 ps     354.9 ps      230 ps
+``u_front/clk``   TT      219.6 ps     269.7 ps
+``u_front/clk``   FF      199.2 ps     245.7 ps     245.4 ps
 ================  ======  ===========  ===========  ============  ======
 
 The budget is the trunk's share of the 600 ps insertion, and each partition
@@ -282,7 +305,7 @@ at the pin. The flat figures come from flat timing and the clock tree check
 of the frozen database. They are late arrivals, and a level's mean and
 spread count its registers alone, while insertion, skew and the sinks' slew
 count every flop and SRAM clock pin of the die. The network's slew counts
-every pin of the clock network (24,919 pins), the inputs of tree buffers
+every pin of the clock network (25,139 pins), the inputs of tree buffers
 and clock gates included. The SRAM lead is the time by which an
 SRAM clock pin is clocked ahead of the mean of its own partition's
 registers. Flat timing has no TT corner.
@@ -296,20 +319,20 @@ ECO slice, pin to mean register, alone           320 ps        272.6 ps         
 ECO slice, pin to mean register, views           320 ps        253.3 ps          201.5 ps          174.1 ps
 Front end, pin to mean register, alone           320 ps        164.2 ps          126.7 ps          107.1 ps
 Front end, pin to mean register, views           320 ps        140.1 ps          112.2 ps          97.5 ps
-Top's own registers, port to mean, alone                       448.9 ps          366.2 ps          324.8 ps
-Slices' registers, mean, latest slice, flat                    471.5 ps                            336.4 ps
-Front end's registers, mean, flat                              479.0 ps                            344.8 ps
-Top's registers, mean, flat                                    474.3 ps                            339.0 ps
-Insertion across levels, flat                    600 ps        498.2 ps                            364.9 ps
-Skew across levels, flat                         100 ps        55.8 ps                             49.4 ps
+Top's own registers, port to mean, alone                       457.5 ps          371.0 ps          327.4 ps
+Slices' registers, mean, latest slice, flat                    497.4 ps                            352.1 ps
+Front end's registers, mean, flat                              502.5 ps                            362.3 ps
+Top's registers, mean, flat                                    486.9 ps                            345.3 ps
+Insertion across levels, flat                    600 ps        523.7 ps                            382.4 ps
+Skew across levels, flat                         100 ps        78.2 ps                             62.2 ps
 Slice's registers, spread, flat                  50 ps         39.7 ps                             30.2 ps
 Front end's registers, spread, flat              50 ps         26.7 ps                             26.7 ps
 Slice's SRAM lead, flat                          -25 to 40 ps  -7.3 to 28.8 ps                     -11.9 to 20.5 ps
 Front end's SRAM lead, flat                      -25 to 40 ps  4.8 to 14.8 ps                      0.6 to 10.9 ps
 Clock slew, worst sink, flat                     60 ps         51.7 ps                             40.3 ps
-Clock slew, worst network pin, flat              60 ps         116.9 ps                            111.7 ps
-Top's port registers from its mean, flat         30 ps         -16.7 ps                            -11.5 ps
-Top's mid-point mean from the die's, flat        10 ps         +3.0 ps                             +2.6 ps
+Clock slew, worst network pin, flat              60 ps         103.9 ps                            97.4 ps
+Top's port registers from its mean, flat         30 ps         +16.7 ps                            +7.1 ps
+Top's mid-point mean from the die's, flat        10 ps         -7.0 ps                             -5.1 ps
 ===============================================  ============  ================  ================  ================
 
 At FF the SRAM lead's budget is -25 to 28 ps, since the trees keep about 70%
@@ -317,38 +340,43 @@ of their SS delay there. Sign-off of each configuration gives a skew of
 34.4 ps inside the slice, 35.4 ps inside the ECO slice and 29.1 ps inside
 the front end, against 50 ps. Every flat item meets its budget at both
 corners except the slew at the pins of the clock network, which stays a
-pending item of the run. At SS 86 pins are over 60 ps: 57 inputs of the
-top's own tree buffers, the input of the top's return clock gate
-(``u_return.u_return_gate``), and in each slice two tree buffer inputs and
-five clock gate inputs. The worst is 116.9 ps at the input of the top's
-leaf buffer ``clkbuf_leaf_7__04202_``. At FF 41 pins are over, and the
-worst is 111.7 ps at the same pin. Every register and SRAM clock pin is
-within the limit.
+pending item of the run. At SS 30 pins are over 60 ps: the inputs of the
+last two inverters of the front end's return leg (``clock_trunk_9`` and
+``clock_trunk_10``), and in each slice two tree buffer inputs and five clock
+gate inputs. The worst is 103.9 ps at the clock input of each slice's bank 0
+density SRAM gate (``u_slice*/g_bank[0].u_bank.u_density.u_clock_gate``),
+and the top's own worst is 82.9 ps at ``clock_trunk_9/A``. At FF 14 pins are
+over, the same two trunk inputs and three clock gate inputs in each slice,
+and the worst is 97.4 ps at the same SRAM gate. Every register and SRAM
+clock pin is within the limit.
 
 With its SRAM clock pins the slice's sinks spread over 55.1 ps at SS, since
-those pins are clocked ahead of its registers by design. At both corners
-the latest sink is a register of the front end's gradient unit
-(``u_front/u_gradient.plus_x_q[32]``) and the earliest an SRAM clock pin
-of slice 1 (``u_slice1/g_bank[2].u_bank.u_density.u_macro/clk``). The
-worst slew at a sink lies at a register of slice 0
+those pins are clocked ahead of its registers by design. The latest sink is
+a register of slice 0 (``u_slice0/g_bank[1].u_bank.low_even_q``) at SS and a
+register of the front end's gradient unit
+(``u_front/u_gradient.plus_x_q[32]``) at FF. At both corners the earliest
+sink is a register of the top's force write unit
+(``u_force_write.slice_fw_data[93]`` at SS, ``[84]`` at FF). The worst slew
+at a sink lies at a register of slice 0
 (``u_slice0/g_bank[1].u_bank.former_q[0]``) at SS and at a register of the
 front end's gradient unit (``u_front/u_gradient.plus_y_q[57]``) at FF. The
-front end's register mean lies 7.6 ps after the slices' at SS and 8.6 ps
-after them at FF. The worst port register of the top is the force FIFO's
-``u_force_fifo.count[1]``, 16.7 ps early at SS and 11.5 ps early at FF.
+front end's register mean lies 5.5 ps after the slices' at SS and 10.5 ps
+after them at FF. The worst port register of the top is the density FIFO's
+``u_density_fifo.out_data[27]``, 16.7 ps late at SS and 7.1 ps late at FF.
 
 The last row compares the mean of the mid-points of early and late arrival
-over the top's registers (435.1 ps at SS) with that over every sink of the
-die (432.1 ps), since the port budgets count from the former alone and from
+over the top's registers (447.2 ps at SS) with that over every sink of the
+die (454.2 ps), since the port budgets count from the former alone and from
 the latter in flat timing. Flat timing of the ECO database
-(``make eco-flat``) gives an insertion of 499.4 ps and a skew of 55.9 ps at
-SS, and 364.9 ps and 48.8 ps at FF, and that of the metal database
-(``make metal-flat``) gives the same four figures. Both meet every budget
-of the table except the slew at the network's pins, with 90 pins over
-60 ps at SS and 45 at FF and the same worst pin. The top's spare flops have
-no clock and are left out of every figure (section 8). Note that a
-partition measured alone has a buffer driving its clock pin, so its own
-figures leave out the effect of the trunk's slew at that pin.
+(``make eco-flat``) gives an insertion of 525.2 ps and a skew of 79.7 ps at
+SS, and 382.4 ps and 62.2 ps at FF. That of the metal database
+(``make metal-flat``) gives 525.5 ps and 79.7 ps at SS, and 382.6 ps and
+62.2 ps at FF. Both meet every budget of the table except the slew at the
+network's pins, with 34 pins over 60 ps at SS and 18 at FF. Their worst is
+104.6 ps at SS and 97.9 ps at FF, at the ECO slice's same SRAM gate. The
+top's spare flops have no clock and are left out of every figure (section
+8). Note that a partition measured alone has a buffer driving its clock pin,
+so its own figures leave out the effect of the trunk's slew at that pin.
 
 5. Reset
 ========
@@ -398,13 +426,13 @@ Level                      Power       SRAMs       Limit  Drop VDD / VSS    Run
 =========================  ==========  ==========  =====  ================  ==========================
 ``pme_slice``, each        22.51 mW    18.75 mW    1.0%   0.37% / 0.31%     slice sign-off
 ``pme_front``              11.49 mW    9.21 mW     1.0%   0.30% / 0.37%     front end sign-off
-``pme_top``, own           2.75 mW                 1.5%   0.76% / 0.87%     top sign-off
-Whole block                104.28 mW               2.5%   1.12% / 1.23%     top sign-off, targets check
+``pme_top``, own           2.86 mW                 1.5%   0.76% / 0.87%     top sign-off
+Whole block                104.38 mW               2.5%   1.12% / 1.23%     top sign-off, targets check
 ``pme_slice_eco``, each    22.55 mW    18.75 mW    1.0%   0.37% / 0.31%     ECO slice sign-off
-``pme_top_eco``, own       2.75 mW                 1.5%   0.76% / 0.87%     ECO top sign-off
-Whole block, ECO           104.44 mW               2.5%   not measured      ECO top sign-off
-``pme_top_metal``, own     2.75 mW                 1.5%   0.76% / 0.87%     metal top sign-off
-Whole block, metal         104.44 mW               2.5%   not measured      metal top sign-off
+``pme_top_eco``, own       2.86 mW                 1.5%   0.76% / 0.87%     ECO top sign-off
+Whole block, ECO           104.55 mW               2.5%   not measured      ECO top sign-off
+``pme_top_metal``, own     2.86 mW                 1.5%   0.76% / 0.87%     metal top sign-off
+Whole block, metal         104.55 mW               2.5%   not measured      metal top sign-off
 =========================  ==========  ==========  =====  ================  ==========================
 
 The top's sign-off counts each partition at the power of its own sign-off,
@@ -453,7 +481,7 @@ clusters spread over its channels and six port clusters among the register
 port's control logic at the south end of the west channel. A port cluster
 also holds five NOR4xp75, two NAND4xp75 and one OAI21xp5 in SLVT, a second
 AO22x1 and two more ties. The clusters of the release layouts are given
-below, from the spare check of the run at ``7af6b69``. The reach is the
+below, from the spare check of the run at ``bed1b9b``. The reach is the
 distance from the farthest point of the level's rows to the nearest
 complete cluster, against a limit of 50 um.
 
@@ -494,16 +522,14 @@ leaf of the tree in metal.
 
 In ``pme_top_metal`` the counter change takes 39 spares of the top's port
 clusters, 24 NOR4xp75, 6 NAND4xp75, 3 OAI21xp5, 3 AO22x1 and 3 INVx2, and
-connects them in metal. No cell is added, removed or moved. The change was
-made again on the top laid out with the single reset register, whose
-placement moved the nearest spares, so the 39 spares taken differ from those
-of the earlier layout. The change takes the nearest spare of each kind
-first, and then exchanges spares of a kind, with each other and with free
-ones, while the longest wire from a counter flop through the new gates to
-the increment logic gets shorter. On the new top that wire is 56.1 um,
-against 84.2 um for the nearest choice. The spares taken are listed in
-``eco/counters/spares_used.csv``, and their count by cluster is given below,
-from the spare check of the metal top.
+connects them in metal. No cell is added, removed or moved. The change takes
+the nearest spare of each kind first, and then exchanges spares of a kind,
+with each other and with free ones, while the longest wire from a counter
+flop through the new gates to the increment logic gets shorter. On the top
+of the release build that wire is 56.1 um, against 84.2 um for the nearest
+choice. The spares taken are listed in ``eco/counters/spares_used.csv``, and
+the change made in the run at ``bed1b9b`` took the same 39. Their count by
+cluster is given below, from the spare check of the metal top.
 
 =======  ====  =============================================  ==========
 Cluster  Used  Taken                                          Cells left
@@ -634,10 +660,8 @@ The worst path of each kind that the Liberty check found is given below. The
 setup at the pin is the time the view needs before the clock edge at its
 clock pin, and the clock-to-output runs from that pin. Both include the
 clock tree inside the view's cell. The top's setup is negative because the
-registers behind its inputs are clocked about 450 ps after its clock pin at
-SS. The top's worst output at FF is ``potential_ready``, which leaves the
-top through the AND with ``rst_n_core`` (section 5). The figures come from
-``make handoff`` on the release build.
+registers behind its inputs are clocked about 460 ps after its clock pin at
+SS. The figures come from ``make handoff`` on the release build.
 
 ================  ======  ==============  ===================  ===================================
 View              Corner  Setup at pin    Clock to output      Worst input / output
@@ -648,18 +672,18 @@ pme_slice         FF      63.4 ps         261.9 ps             ``rst_n`` / ``sca
 pme_front         SS      205.9 ps        320.9 ps             ``rst_n`` / ``fw_data[107]``
 pme_front         TT      142.4 ps        244.2 ps             ``rst_n`` / ``fw_data[107]``
 pme_front         FF      106.2 ps        202.7 ps             ``rst_n`` / ``fw_data[108]``
-pme_top           SS      -12.0 ps        735.0 ps             ``reg_addr[7]`` / ``scan_out[16]``
-pme_top           TT      -50.1 ps        572.6 ps             ``density_ready`` / ``scan_out[16]``
-pme_top           FF      -67.0 ps        487.9 ps             ``density_ready`` / ``potential_ready``
+pme_top           SS      -4.7 ps         765.5 ps             ``density_ready`` / ``scan_out[18]``
+pme_top           TT      -52.3 ps        601.6 ps             ``density_ready`` / ``scan_out[18]``
+pme_top           FF      -73.0 ps        515.0 ps             ``density_ready`` / ``scan_out[18]``
 pme_slice_eco     SS      172.8 ps        436.5 ps             ``rst_n`` / ``scan_out[1]``
 pme_slice_eco     TT      105.0 ps        324.7 ps             ``rst_n`` / ``scan_out[1]``
 pme_slice_eco     FF      64.6 ps         264.6 ps             ``rst_n`` / ``scan_out[3]``
-pme_top_eco       SS      -12.0 ps        735.0 ps             ``reg_addr[7]`` / ``scan_out[16]``
-pme_top_eco       TT      -50.1 ps        572.6 ps             ``density_ready`` / ``scan_out[16]``
-pme_top_eco       FF      -67.0 ps        487.9 ps             ``density_ready`` / ``potential_ready``
-pme_top_metal     SS      -9.9 ps         735.0 ps             ``reg_addr[7]`` / ``scan_out[16]``
-pme_top_metal     TT      -49.2 ps        572.6 ps             ``reg_addr[7]`` / ``scan_out[16]``
-pme_top_metal     FF      -67.0 ps        487.9 ps             ``density_ready`` / ``potential_ready``
+pme_top_eco       SS      -4.7 ps         765.5 ps             ``density_ready`` / ``scan_out[18]``
+pme_top_eco       TT      -52.3 ps        601.6 ps             ``density_ready`` / ``scan_out[18]``
+pme_top_eco       FF      -73.0 ps        515.0 ps             ``density_ready`` / ``scan_out[18]``
+pme_top_metal     SS      -4.9 ps         765.7 ps             ``density_ready`` / ``scan_out[18]``
+pme_top_metal     TT      -52.5 ps        601.8 ps             ``density_ready`` / ``scan_out[18]``
+pme_top_metal     FF      -73.1 ps        515.2 ps             ``density_ready`` / ``scan_out[18]``
 ================  ======  ==============  ===================  ===================================
 
 Some pins of each view have no timing arc, as listed below. They are the
@@ -689,52 +713,56 @@ from the same databases with the ECO slice in all four instances, and
 ``make metal-flat`` from the metal top's database with the ECO slice and the
 front end. ``make handoff-flat`` does so from the netlists, parasitics and
 written constraints of each top configuration's hand-off views. The worst
-slack of the run at ``7af6b69`` by mode and corner is given below. No mode
+slack of the run at ``bed1b9b`` by mode and corner is given below. No mode
 or corner of any configuration has a negative slack.
 
 ==============  ======  ======  ==========  ==========  ======================
 Configuration   Mode    Corner  Setup       Hold        Run
 ==============  ======  ======  ==========  ==========  ======================
-frozen          func    SS      +14.7 ps    +28.9 ps    ``make flat-timing``
-frozen          func    FF      +168.0 ps   +6.7 ps     ``make flat-timing``
-frozen          shift   SS      +317.0 ps   +28.9 ps    ``make flat-timing``
-frozen          shift   FF      +357.7 ps   +6.7 ps     ``make flat-timing``
-ECO             func    SS      +7.3 ps     +28.9 ps    ``make eco-flat``
-ECO             func    FF      +167.7 ps   +5.1 ps     ``make eco-flat``
-ECO             shift   SS      +317.0 ps   +28.9 ps    ``make eco-flat``
-ECO             shift   FF      +357.7 ps   +5.1 ps     ``make eco-flat``
-metal           func    SS      +7.3 ps     +28.9 ps    ``make metal-flat``
-metal           func    FF      +167.4 ps   +5.1 ps     ``make metal-flat``
-metal           shift   SS      +317.0 ps   +28.9 ps    ``make metal-flat``
-metal           shift   FF      +357.7 ps   +5.1 ps     ``make metal-flat``
+frozen          func    SS      +3.9 ps     +28.9 ps    ``make flat-timing``
+frozen          func    FF      +158.7 ps   +6.7 ps     ``make flat-timing``
+frozen          shift   SS      +318.7 ps   +28.9 ps    ``make flat-timing``
+frozen          shift   FF      +358.1 ps   +6.7 ps     ``make flat-timing``
+ECO             func    SS      +3.3 ps     +28.9 ps    ``make eco-flat``
+ECO             func    FF      +157.7 ps   +5.1 ps     ``make eco-flat``
+ECO             shift   SS      +318.7 ps   +28.9 ps    ``make eco-flat``
+ECO             shift   FF      +358.1 ps   +5.1 ps     ``make eco-flat``
+metal           func    SS      +2.2 ps     +28.9 ps    ``make metal-flat``
+metal           func    FF      +157.7 ps   +5.1 ps     ``make metal-flat``
+metal           shift   SS      +318.6 ps   +28.9 ps    ``make metal-flat``
+metal           shift   FF      +358.1 ps   +5.1 ps     ``make metal-flat``
 ==============  ======  ======  ==========  ==========  ======================
 
-The worst setup path at SS of the frozen configuration lies inside lane 0 of
-a slice, from ``g_lane[0].u_lane.operand_b[0][2]`` into
-``g_lane[0].u_lane.partial_low_q[0][8]``, alike in ``u_slice0``,
-``u_slice2`` and ``u_slice3``. In the ECO and metal configurations it lies
-inside bank 3 of the ECO slice, from ``g_bank[3].u_bank.partial_high_q[0]``
-into ``g_bank[3].u_bank.former_q[25]``. The worst hold path at FF of every
-configuration is a scan link inside a slice, from ``part_force[61]`` into
-the scan input of ``write_data_q[109]``. The worst hold at SS of every
-configuration is a scan link inside the front end's gradient unit, from
-``u_gradient.beat_q[57]`` into the scan input of ``u_gradient.beat_q[60]``.
-The worst setup at FF in ``func`` runs from ``force_ready`` into the force
-FIFO's ``u_force_fifo.count[3]``, and the worst setup in ``shift`` is the
-reset pin's bound to the synchronizer. On the metal top's own extraction
-(``build/metal/routed_CORNER.txt``), the counters' paths through the spare
-cells keep +18.4 ps of setup at SS and +43.1 ps of hold at FF.
+The worst setup path at SS of all three configurations runs from the
+``particle_data[114]`` port into the front end's
+``u_particle.payload_q[18]``, through three hold buffers of the top and one
+of the front end. The worst hold path at FF of every configuration is a
+scan link inside a slice, from ``part_force[61]`` into the scan input of
+``write_data_q[109]`` (``u_slice1`` in the frozen configuration,
+``u_slice0`` in the ECO and metal configurations). The worst hold at SS of
+every configuration is a scan link inside the front end's gradient unit,
+from ``u_gradient.beat_q[57]`` into the scan input of
+``u_gradient.beat_q[60]``. The worst setup at FF in ``func`` runs from
+``force_ready`` into the force FIFO's ``u_force_fifo.count[3]``, and the
+worst setup in ``shift`` is the reset pin's bound to the synchronizer. On
+the metal top's own extraction (``build/metal/routed_CORNER.txt``), the
+counters' paths through the spare cells keep +14.9 ps of setup at SS and
++54.1 ps of hold at FF.
 
 ``make handoff-flat``, which links the netlists, parasitics and written
 constraints of the hand-off views instead of the routed databases, was run
 on the release build after the run. It gave the slack of the table in every
 mode and corner of all three configurations, except setup in ``func``. At
-SS the frozen configuration's worst setup is +14.3 ps, from
-``particle_data[10]`` into the front end's ``u_particle.position_q[0][2]``,
-and at FF the worst setup of all three configurations is +166.4 ps, from
-``force_ready`` into ``u_force_fifo.count[3]``. The written constraints'
-port delays refer to the top's own register nearest the mean arrival, as in
-the top's sign-off. The source constraints read in a flat session take the
+SS the frozen configuration's worst setup is +12.6 ps, on the same path
+from ``particle_data[114]`` into ``u_front/u_particle.payload_q[18]``. That
+of the ECO and metal configurations is +7.3 ps, inside bank 3 of the ECO
+slice, from ``g_bank[3].u_bank.partial_high_q[0]`` into
+``g_bank[3].u_bank.former_q[25]`` of ``u_slice1``. At FF the worst setup of
+all three configurations runs from ``force_ready`` into
+``u_force_fifo.count[3]``, +164.7 ps in the frozen and ECO configurations
+and +165.0 ps in the metal configuration. The written constraints' port
+delays refer to the top's own register nearest the mean arrival, as in the
+top's sign-off. The source constraints read in a flat session take the
 mean over the partitions' registers as well and can pick a register inside
 a partition, so the port paths of the two targets can differ (run record
 "Hand-off constraints at every corner").
