@@ -49,8 +49,11 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
 # that the top's tree loses about as much of its delay as theirs from the
 # slow to the fast corner. Braces keep the list whole on make's command line.
 #
-# Release 1.3 and the derivative hold the tree's cells at most 60 um apart
-# (-distance_between_buffers). Without the bound the builder drove the
+# Release 1.3 and the derivative bound the way between two cells of the
+# tree to 60 um (-distance_between_buffers). The builder keeps it where the
+# rows allow, and reports cells up to 95 um apart in release 1.3 and 153 um
+# in the derivative, where channels lie far apart. Without the bound the
+# builder drove the
 # registers of one clock gate, which lie beside every slice, from one
 # BUFx12f over nets of 200 to 350 um on M6 and M7, and their far loads saw
 # up to 117 ps (release 1.3) and 128 ps (derivative) at SS against the
