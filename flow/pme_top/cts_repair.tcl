@@ -345,8 +345,8 @@ proc pad_branch {name load_pins measure} {
   return $added
 }
 
-# Release 1.3's tree is built with its cells at most 60 um apart, and its
-# registers then lie after the slices', which no delay on the top's own
+# Release 1.3's tree is built with a bound of 60 um between its cells, and
+# its registers then lie after the slices', which no delay on the top's own
 # branch can take back. Where TOP_SLICE_PAD is 1 and the top's registers
 # lie after the slices', the four slice clock pins get delay buffers on the
 # trunk's last net, until the slices' registers are level with the top's.
