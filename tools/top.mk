@@ -49,38 +49,42 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
 # that the top's tree loses about as much of its delay as theirs from the
 # slow to the fast corner. Braces keep the list whole on make's command line.
 #
-# Release 1.3 and the derivative bound the way between two cells of the
-# tree to 60 um (-distance_between_buffers). The builder keeps it where the
-# rows allow, and reports cells up to 95 um apart in release 1.3 and 153 um
-# in the derivative, where channels lie far apart. Without the bound the
-# builder drove the
+# Release 1.3 bounds the way between two cells of the tree to 60 um
+# (-distance_between_buffers). The builder keeps it where the rows allow,
+# and reports cells up to 95 um apart. Without the bound it drove the
 # registers of one clock gate, which lie beside every slice, from one
-# BUFx12f over nets of 200 to 350 um on M6 and M7, and their far loads saw
-# up to 117 ps (release 1.3) and 128 ps (derivative) at SS against the
-# specification's 60 ps. Larger drivers on those nets moved the worst by
-# under 4 ps, since the wire's own resistance sets the slew there.
-TOP_CLOCK_REACH := $(if $(filter 1300,$(GRADE)),,-distance_between_buffers 60)
+# BUFx12f over a net of 278 um on M6 and M7, whose far loads saw 117 ps at
+# SS against the specification's 60 ps. Larger drivers on that net moved it
+# by under 4 ps, since the wire's own resistance sets the slew there.
+#
+# The derivative keeps its tree without the bound. With it, its worst pin
+# read 98.4 ps in place of 128.0 ps, but the tree put some twenty BUFx12f
+# leaf buffers of the force FIFO's entry gates side by side in one row of
+# the west channel, and sign-off read 1.63% of static drop on VSS there
+# against the top's 1.5%. A bound of 100 um left 1,072 violations after
+# detailed routing at the centre crossing, and 150 um read 118.1 ps with a
+# scan wire of 13.638 mm.
+TOP_CLOCK_REACH := $(if $(GRADE),,-distance_between_buffers 60)
 TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                    -root_buf BUFx24_ASAP7_75t_SL $(TOP_CLOCK_REACH)
 
 # Release 1.3's tree so built reaches the top's registers some 28 ps after
 # the slices' at SS, which no delay on the top's own branch takes back, so
 # the slices' clock pins get a delay on the trunk's last net
-# (flow/pme_top/cts_repair.tcl). The derivative's slices lie later, and its
-# top's branch still takes a delay.
+# (flow/pme_top/cts_repair.tcl).
 TOP_SLICE_PAD := $(if $(GRADE),0,1)
 
-# The scan reorder of release 1.3's and the derivative's tops starts and
-# ends each chain at its ports, counts only branching levels of the tree
-# between two leaves, and moves short stretches of flops after the
-# reversals (flow/scan_reorder.tcl). The derivative's deeper tree otherwise
-# took its scan wire from 13.636 to 14.057 mm. Release 1.3 moves stretches
-# of up to three flops, the derivative up to eight: with three, the
-# derivative's top read 13.513 mm; with eight, release 1.3's top ended its
-# tree step 61 ps short of setup on the force FIFO's read paths, which the
-# slew repair that closes the step had buffered.
-TOP_SCAN_ORDER := $(if $(filter 1300,$(GRADE)),0,1)
-TOP_SCAN_MOVES := $(if $(filter 1300,$(GRADE)),0,$(if $(GRADE),8,3))
+# Release 1.3's scan reorder starts and ends each chain at its ports, counts
+# only branching levels of the tree between two leaves, and moves stretches
+# of up to three flops after the reversals (flow/scan_reorder.tcl). With
+# stretches of up to eight, its top ended the tree step 61 ps short of setup
+# on the force FIFO's read paths, which the slew repair that closes the step
+# had buffered. The derivative keeps its order: with the bound of 60 um and
+# stretches of up to eight its scan wire read 13.501 mm, but the reset entry
+# check read 494.1 ps from rst_n against 400 ps, through a chain of seven
+# slew buffers ahead of the synchronizer.
+TOP_SCAN_ORDER := $(if $(GRADE),0,1)
+TOP_SCAN_MOVES := $(if $(GRADE),0,3)
 
 # laypnr's hold repair also pads ends that already meet the hold margin,
 # unless told not to. After routing in release 1.0 it met 116 ends below its
