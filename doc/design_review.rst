@@ -1130,8 +1130,11 @@ Each row gives the fix or the reason for none and the run that covers it
        failed on the first full pass (83 pins over at SS), on the closure
        pass (74) and on the release builds of 1.3 and 2.0 (99 and 116 pins).
        With the tops laid out again for the single reset register it fails
-       with 86 pins over in the derivative (128.0 ps), 86 in release 1.3
-       (90 in its ECO and metal forms) and 92 in release 2.0.
+       with 86 pins over in the derivative (128.0 ps) and 92 in release 2.0.
+       Release 1.3, laid out again with a bound of 60 um between the top's
+       tree cells, fails with 30 pins over (103.9 ps, at the slices' SRAM
+       clock gates) and 34 in its ECO and metal forms (104.6 ps)
+       (``runs/top_clock_scan.rst``).
      - ``make clock-tree-check``; the pending rows ``fullrate_clock_slew``,
        ``clock_slew`` and ``grade_clock_slew``
    * - FR-19

@@ -637,7 +637,11 @@ The clock enters at the south-west corner. The top's trunk runs north through
 the west channel to the central channel and east along it to the point where the
 corners of the four slices meet. With the first outlines this point lies at
 x = 272 um, 26 um east of the die centre. There it branches to the four slice
-clock pins and to the top's own tree. The front end's branch leaves the trunk
+clock pins and to the top's own tree. In release 1.3 that tree is built with
+a bound of 60 um between two of its cells where the rows allow, and it reaches
+the top's registers after the slices', so the four slice clock pins hang on
+one delay buffer on the trunk's last net, sized to bring the slices'
+registers level with the top's. The front end's branch leaves the trunk
 one stage before that point and returns west along the central channel on
 trunk stages to the front end's clock pin on its east edge, where a few delay
 buffers make up the rest. The front end's tree is built of the same buffers,
@@ -690,10 +694,12 @@ in both modes. Sign-off checks clock slew at the typical corner on registers
 only, so the project's flat timing traces the network from the port and reads
 every such pin at SS and FF (``scripts/flat_timing.tcl``). Until the
 derivative's closure the check read the sinks alone, and releases 1.3 and 2.0
-were signed off on that reading. Their tops, laid out again for the single
-reset register of section 9, read 116.9 ps (release 1.3) and 110.6 ps
-(release 2.0) at the worst pin at SS, and the limit stays open in the pending
-list (``runs/reset_entry_layout.rst``).
+were signed off on that reading. At the worst pin at SS release 1.3 reads
+103.9 ps, at each slice's density SRAM clock gate, with its top's tree built
+with that bound (``make signoff`` at ``bed1b9b``,
+``runs/top_clock_scan.rst``), and release 2.0 reads 110.6 ps, at the first
+buffers of its top's gated sub-trees (``runs/reset_entry_layout.rst``). The
+limit stays open in the pending list for both.
 
 The trees of release 1.2 are compared with the budgets below, at the slow
 corner (SS), from its release run (``runs/release_1_2.rst``). The partitions'
@@ -996,15 +1002,16 @@ Every point of a level's rows must lie within 50 um of a cluster centre. The
 rows are the standard-cell area, without the macros, the partitions and their
 halos, and with the top's channels. The counts per level are given below, with
 the share of the level's cells without spares in release 1.3. The top's cells
-are those of its layout with the single reset register of section 9, signed
-off by ``make signoff`` at commit ``7af6b69`` (``runs/reset_entry_layout.rst``).
+are those of its layout with the single reset register of section 9 and the
+tree of section 12, signed off by ``make signoff`` at commit ``bed1b9b``
+(``runs/top_clock_scan.rst``).
 
 =============  ========  ===========  ==============  =====
 Level          Clusters  Spare cells  Cells in 1.3    Share
 =============  ========  ===========  ==============  =====
 ``pme_slice``  16        432          30,678          1.4%
 ``pme_front``  7         126          8,169           1.5%
-``pme_top``    26 + 6    354          12,263          2.9%
+``pme_top``    26 + 6    354          12,353          2.9%
 =============  ========  ===========  ==============  =====
 
 The top's count is set by the reach, since its standard-cell area is a network

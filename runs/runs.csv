@@ -246,3 +246,13 @@ reset-fullrate,37832ac,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,6366.3,42339
 reset-fullrate,37832ac,pme_front_fullrate,signoff,48.2,0,10.5,0,0,1249.9,8569
 reset-fullrate,37832ac,pme_top_fullrate,signoff,10.6,0,5.7,0,0,2514.0,14607
 reset-fullrate,37832ac,flat_fullrate,flat timing,15.2,0,7.8,,,,
+clock-1.3,bed1b9b,pme_slice,signoff,21.1,0,4.9,,0,4632.8,31110
+clock-1.3,bed1b9b,pme_front,signoff,41.9,0,6.1,,0,1218.2,8295
+clock-1.3,bed1b9b,pme_top,signoff,11.3,0,6.8,0,0,2107.5,12707
+clock-1.3,bed1b9b,pme_slice,eco signoff,15.5,0,4.3,,0,4657.2,31403
+clock-1.3,bed1b9b,pme_top,metal signoff,11.2,0,6.7,0,0,2107.5,12707
+clock-1.3,bed1b9b,flat,flat timing,3.9,0,6.7,,,,
+clock-fullrate-trial,bed1b9b,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,6366.3,42339
+clock-fullrate-trial,bed1b9b,pme_front_fullrate,signoff,48.2,0,10.5,0,0,1249.9,8569
+clock-fullrate-trial,bed1b9b,pme_top_fullrate,signoff failed (ir),13.6,0,6.9,0,0,2612.0,14676
+clock-fullrate-trial,bed1b9b,flat_fullrate,flat timing,15.4,0,7.8,,,,

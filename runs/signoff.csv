@@ -131,20 +131,20 @@ pme_top,bench_gather_cycles_per_particle,6
 pme_top,bench_gather_latency_cycles,21
 pme_top,bench_potential_cycles_per_beat,2
 pme_top,bench_weighting_lanes,2
-pme_top,cell_area_um2,2104.67
+pme_top,cell_area_um2,2107.54
 pme_top,core_area_um2,128939
 pme_top,die_area_um2,129073
 pme_top,excepted_endpoints,12
 pme_top,exceptions,4
 pme_top,gather_lane_cycles,12
-pme_top,hold_slack_ns,0.00805
+pme_top,hold_slack_ns,0.006765
 pme_top,max_delays_ns,0.4
 pme_top,period_ns,0.833
-pme_top,power_mw,104.276
-pme_top,setup_slack_ns,0.010381
+pme_top,power_mw,104.381
+pme_top,setup_slack_ns,0.011309
 pme_top,synth_cells,7232
 pme_top,timed_endpoints,16140
-pme_top,wire_length_um,371923
+pme_top,wire_length_um,371501
 pme_top_1300,bench_density_cycles_per_beat,1
 pme_top_1300,bench_deposit_cycles_per_particle,4
 pme_top_1300,bench_gather_cycles_per_particle,6
@@ -171,20 +171,20 @@ pme_top_eco,bench_gather_cycles_per_particle,6
 pme_top_eco,bench_gather_latency_cycles,21
 pme_top_eco,bench_potential_cycles_per_beat,2
 pme_top_eco,bench_weighting_lanes,2
-pme_top_eco,cell_area_um2,2104.67
+pme_top_eco,cell_area_um2,2107.54
 pme_top_eco,core_area_um2,128939
 pme_top_eco,die_area_um2,129073
 pme_top_eco,excepted_endpoints,12
 pme_top_eco,exceptions,4
 pme_top_eco,gather_lane_cycles,12
-pme_top_eco,hold_slack_ns,0.009741
+pme_top_eco,hold_slack_ns,0.006765
 pme_top_eco,max_delays_ns,0.4
 pme_top_eco,period_ns,0.833
-pme_top_eco,power_mw,104.442
-pme_top_eco,setup_slack_ns,0.010381
+pme_top_eco,power_mw,104.546
+pme_top_eco,setup_slack_ns,0.011309
 pme_top_eco,synth_cells,7232
 pme_top_eco,timed_endpoints,16140
-pme_top_eco,wire_length_um,371923
+pme_top_eco,wire_length_um,371501
 pme_top_fullrate,bench_density_cycles_per_beat,1
 pme_top_fullrate,bench_deposit_cycles_per_particle,4
 pme_top_fullrate,bench_gather_cycles_per_particle,3
@@ -211,17 +211,17 @@ pme_top_metal,bench_gather_cycles_per_particle,6
 pme_top_metal,bench_gather_latency_cycles,21
 pme_top_metal,bench_potential_cycles_per_beat,2
 pme_top_metal,bench_weighting_lanes,2
-pme_top_metal,cell_area_um2,2104.67
+pme_top_metal,cell_area_um2,2107.54
 pme_top_metal,core_area_um2,128939
 pme_top_metal,die_area_um2,129073
 pme_top_metal,excepted_endpoints,12
 pme_top_metal,exceptions,4
 pme_top_metal,gather_lane_cycles,12
-pme_top_metal,hold_slack_ns,0.009741
+pme_top_metal,hold_slack_ns,0.006703
 pme_top_metal,max_delays_ns,0.4
 pme_top_metal,period_ns,0.833
-pme_top_metal,power_mw,104.441
-pme_top_metal,setup_slack_ns,0.010368
+pme_top_metal,power_mw,104.547
+pme_top_metal,setup_slack_ns,0.011223
 pme_top_metal,synth_cells,7359
 pme_top_metal,timed_endpoints,16140
-pme_top_metal,wire_length_um,373427
+pme_top_metal,wire_length_um,373032
