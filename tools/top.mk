@@ -40,7 +40,8 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
               TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" TOP_ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) \
               TOP_HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" TOP_SLICE_PAD=$(TOP_SLICE_PAD) \
               SCAN_PORT_ENDS=$(TOP_SCAN_ORDER) SCAN_BRANCH_LEVELS=$(TOP_SCAN_ORDER) \
-              SCAN_SEGMENT_MOVES=$(TOP_SCAN_MOVES)
+              SCAN_SEGMENT_MOVES=$(TOP_SCAN_MOVES) \
+              $(if $(TOP_SCAN_GATE_COST),SCAN_GATE_COST=$(TOP_SCAN_GATE_COST))
 
 # The top's tree is built without regard to the data paths. Built for
 # timing, it clocked the density FIFO 33 ps before the mean of the top's
@@ -49,22 +50,19 @@ TOP_FLOW    = PARTITION_VIEWS=$(TOP_VIEWS) ADDITIONAL_GDS="$(TOP_GDS)" \
 # that the top's tree loses about as much of its delay as theirs from the
 # slow to the fast corner. Braces keep the list whole on make's command line.
 #
-# Release 1.3 bounds the way between two cells of the tree to 60 um
-# (-distance_between_buffers). The builder keeps it where the rows allow,
-# and reports cells up to 95 um apart. Without the bound it drove the
-# registers of one clock gate, which lie beside every slice, from one
-# BUFx12f over a net of 278 um on M6 and M7, whose far loads saw 117 ps at
-# SS against the specification's 60 ps. Larger drivers on that net moved it
-# by under 4 ps, since the wire's own resistance sets the slew there.
-#
-# The derivative keeps its tree without the bound. With it, its worst pin
-# read 98.4 ps in place of 128.0 ps, but the tree put some twenty BUFx12f
-# leaf buffers of the force FIFO's entry gates side by side in one row of
-# the west channel, and sign-off read 1.63% of static drop on VSS there
-# against the top's 1.5%. A bound of 100 um left 1,072 violations after
-# detailed routing at the centre crossing, and 150 um read 118.1 ps with a
-# scan wire of 13.638 mm.
-TOP_CLOCK_REACH := $(if $(GRADE),,-distance_between_buffers 60)
+# Release 1.3 and the derivative bound the way between two cells of the
+# tree to 60 um (-distance_between_buffers). The builder keeps it where the
+# rows allow, and reports cells up to 95 um apart in release 1.3 and 153 um
+# in the derivative, where channels lie far apart. Without the bound it
+# drove the registers of one clock gate, which lie beside every slice, from
+# one BUFx12f over nets of 200 to 350 um on M6 and M7, whose far loads saw
+# up to 117 ps (release 1.3) and 128 ps (derivative) at SS against the
+# specification's 60 ps. Larger drivers on those nets moved the worst by
+# under 4 ps, since the wire's own resistance sets the slew there. The
+# derivative's step puts the tree's large drivers beside the straps of
+# their rows (flow/fullrate/pme_top/cts_repair.tcl), since the bounded tree
+# set three of them beyond the one pair of straps of a west channel row.
+TOP_CLOCK_REACH := $(if $(filter 1300,$(GRADE)),,-distance_between_buffers 60)
 TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                    -root_buf BUFx24_ASAP7_75t_SL $(TOP_CLOCK_REACH)
 
@@ -74,17 +72,25 @@ TOP_CTS_OPTIONS := -no_timing -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_
 # (flow/pme_top/cts_repair.tcl).
 TOP_SLICE_PAD := $(if $(GRADE),0,1)
 
-# Release 1.3's scan reorder starts and ends each chain at its ports, counts
-# only branching levels of the tree between two leaves, and moves stretches
-# of up to three flops after the reversals (flow/scan_reorder.tcl). With
-# stretches of up to eight, its top ended the tree step 61 ps short of setup
-# on the force FIFO's read paths, which the slew repair that closes the step
-# had buffered. The derivative keeps its order: with the bound of 60 um and
-# stretches of up to eight its scan wire read 13.501 mm, but the reset entry
-# check read 494.1 ps from rst_n against 400 ps, through a chain of seven
-# slew buffers ahead of the synchronizer.
-TOP_SCAN_ORDER := $(if $(GRADE),0,1)
-TOP_SCAN_MOVES := $(if $(GRADE),0,3)
+# The scan reorder of release 1.3's and the derivative's tops starts and
+# ends each chain at its ports, counts only branching levels of the tree
+# between two leaves, and moves short stretches of flops after the
+# reversals (flow/scan_reorder.tcl). The derivative's deeper tree otherwise
+# took its scan wire from 13.636 to 14.057 mm. Release 1.3 moves stretches
+# of up to three flops, the derivative up to eight: with three, the
+# derivative's top read 13.513 mm; with eight, release 1.3's top ended its
+# tree step 61 ps short of setup on the force FIFO's read paths, which the
+# slew repair that closes the step had buffered.
+#
+# A link across clock gates costs the derivative's order 50 um for each
+# level of the tree between them, not 100. With 100 and the tree's large
+# drivers moved beside the straps its scan wire read 13.570 mm: the order
+# was that of the trial at 13.501 mm, but the legalizations after it put
+# some 700 flops up to 15 um elsewhere. With 50 it read 13.123 mm, and its
+# two chains change clock gate 16 and 41 times, against 15 and 39 with 100.
+TOP_SCAN_ORDER     := $(if $(filter 1300,$(GRADE)),0,1)
+TOP_SCAN_MOVES     := $(if $(filter 1300,$(GRADE)),0,$(if $(GRADE),8,3))
+TOP_SCAN_GATE_COST := $(if $(filter fullrate,$(GRADE)),50)
 
 # laypnr's hold repair also pads ends that already meet the hold margin,
 # unless told not to. After routing in release 1.0 it met 116 ends below its
