@@ -256,3 +256,7 @@ clock-fullrate-trial,bed1b9b,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,6366.3,42
 clock-fullrate-trial,bed1b9b,pme_front_fullrate,signoff,48.2,0,10.5,0,0,1249.9,8569
 clock-fullrate-trial,bed1b9b,pme_top_fullrate,signoff failed (ir),13.6,0,6.9,0,0,2612.0,14676
 clock-fullrate-trial,bed1b9b,flat_fullrate,flat timing,15.4,0,7.8,,,,
+clock-fullrate,af9ef24,pme_slice_fullrate,signoff,32.0,0,4.7,1,0,6366.3,42339
+clock-fullrate,af9ef24,pme_front_fullrate,signoff,48.2,0,10.5,0,0,1249.9,8569
+clock-fullrate,af9ef24,pme_top_fullrate,signoff,18.3,0,4.9,0,0,2542.9,15071
+clock-fullrate,af9ef24,flat_fullrate,flat timing,15.1,0,7.8,,,,

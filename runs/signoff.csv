@@ -191,20 +191,20 @@ pme_top_fullrate,bench_gather_cycles_per_particle,3
 pme_top_fullrate,bench_gather_latency_cycles,21
 pme_top_fullrate,bench_potential_cycles_per_beat,2
 pme_top_fullrate,bench_weighting_lanes,4
-pme_top_fullrate,cell_area_um2,2513.97
+pme_top_fullrate,cell_area_um2,2542.93
 pme_top_fullrate,core_area_um2,143592
 pme_top_fullrate,die_area_um2,143734
 pme_top_fullrate,excepted_endpoints,12
 pme_top_fullrate,exceptions,4
 pme_top_fullrate,gather_lane_cycles,12
-pme_top_fullrate,hold_slack_ns,0.005709
+pme_top_fullrate,hold_slack_ns,0.004928
 pme_top_fullrate,max_delays_ns,0.4
 pme_top_fullrate,period_ns,0.833
-pme_top_fullrate,power_mw,108.666
-pme_top_fullrate,setup_slack_ns,0.010622
+pme_top_fullrate,power_mw,108.713
+pme_top_fullrate,setup_slack_ns,0.018333
 pme_top_fullrate,synth_cells,8665
 pme_top_fullrate,timed_endpoints,20018
-pme_top_fullrate,wire_length_um,426245
+pme_top_fullrate,wire_length_um,422234
 pme_top_metal,bench_density_cycles_per_beat,1
 pme_top_metal,bench_deposit_cycles_per_particle,4
 pme_top_metal,bench_gather_cycles_per_particle,6

@@ -232,10 +232,11 @@ carry the digests of ``runs/released_netlists.sha1``.
 5. Open and unchecked
 ---------------------
 
-* The derivative's clock slew at every pin (128.0 ps) and top scan wire
-  (13.636 mm) stay at their figures after the reset change, above the
-  figures of its closure pass. Neither the static drop of a tree with the
-  bound nor the reset entry delay of the new scan order was mended.
+* In these runs the derivative's clock slew at every pin (128.0 ps) and
+  top scan wire (13.636 mm) stayed at their figures after the reset
+  change. Its top was laid out again later with both faults mended where
+  they arose, and read 104.9 ps and 13.123 mm (run record "Derivative top's
+  clock slew and scan wire").
 * Release 1.3's flat setup is 3.9 ps, and 2.2 ps in its metal form, down
   from 14.7 and 7.3 ps.
 * The top's registers lie 7.0 ps before the die's at SS against 10 ps, and
