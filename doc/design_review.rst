@@ -886,8 +886,8 @@ carries, except where a row is marked open.
        at the first full pass. The segments took 12.446 mm at the tree
        against 12.336 mm for the grade's order, so they stay a trial and
        the miss stands in the pending list (``runs/fullrate_top_scan.rst``).
-       The top laid out again for the single reset register reads
-       13.636 mm (``make signoff GRADE=fullrate`` at ``37832ac``)
+       The current layout, with its chains ordered from their ports, reads
+       13.123 mm (``make signoff GRADE=fullrate`` at ``af9ef24``)
    * - FR-4
      - A slice ceiling of 80,000 cells, with sign-off's allowance of 1.5
        times the ceiling at synthesis, would pass a slice of 120,000 cells,
@@ -1012,7 +1012,7 @@ six-cycle gather interval.
        Section 20.6 now says so.
      - flat timing across the hierarchy, which times every whole path
        (first full pass: +21.5 ps setup at SS and +4.6 ps hold at FF;
-       current layout at ``37832ac``: +15.2 and +7.8 ps)
+       current layout at ``af9ef24``: +15.1 and +7.8 ps)
    * - FR-9
      - The only remedy with a rate for the clock, a pin moved along the
        slice's edge, gains -1 to 35 ps by section 20.8's own figures, short
@@ -1074,7 +1074,7 @@ six-cycle gather interval.
        a rule by registers gives 9,217, above the 9,106 taken. The rule
        stays as section 20.12 gives it.
      - the targets check (first full pass: 6,302 hold buffers; current
-       layout at ``37832ac``: 6,514 against 9,383)
+       layout at ``af9ef24``: 6,856 against 9,383)
    * - FR-15
      - Section 20.7 gives no estimate of the block's power against 175 mW,
        and doubling every slice's power from release 1.3 gives 194.5 mW.
@@ -1082,7 +1082,7 @@ six-cycle gather interval.
      - Measured rather than estimated. The first full pass drew 109.09 mW
        for the whole block, and the drops of the levels added to 1.70% on
        VDD and 1.52% on VSS against 2.5%. The current layout at
-       ``37832ac`` draws 108.67 mW, and its drops add to 1.35% and 1.38%.
+       ``af9ef24`` draws 108.71 mW, and its drops add to 1.02% and 1.11%.
      - the power goal of the derivative's top, and the IR check of the
        levels added
    * - FR-16
@@ -1100,8 +1100,8 @@ six-cycle gather interval.
      - minor
      - The segments were measured at the trial (12.446 mm against 12.336 mm
        for the grade's order) and the miss stands in the pending list
-       (``fullrate_scan_wire``). The current layout at ``37832ac`` reads
-       13.636 mm with the grade's order.
+       (``fullrate_scan_wire``). The current layout at ``af9ef24`` reads
+       13.123 mm with its chains ordered from their ports.
      - the scan wire check of each pass and ``runs/fullrate_top_scan.rst``
 
 Closure on the frozen outlines
@@ -1129,12 +1129,15 @@ Each row gives the fix or the reason for none and the run that covers it
        holds every buffer, gate and sink pin to 60 ps in both modes. It
        failed on the first full pass (83 pins over at SS), on the closure
        pass (74) and on the release builds of 1.3 and 2.0 (99 and 116 pins).
-       With the tops laid out again for the single reset register it fails
-       with 86 pins over in the derivative (128.0 ps) and 92 in release 2.0.
-       Release 1.3, laid out again with a bound of 60 um between the top's
-       tree cells, fails with 30 pins over (103.9 ps, at the slices' SRAM
-       clock gates) and 34 in its ECO and metal forms (104.6 ps)
-       (``runs/top_clock_scan.rst``).
+       With its top laid out again for the single reset register, release
+       2.0 fails with 92 pins over. Release 1.3, laid out again with a bound
+       of 60 um between the top's tree cells, fails with 30 pins over
+       (103.9 ps, at the slices' SRAM clock gates) and 34 in its ECO and
+       metal forms (104.6 ps) (``runs/top_clock_scan.rst``). The
+       derivative, laid out again with the same bound and its large tree
+       drivers beside the straps, fails with 48 pins over (104.9 ps, at the
+       first buffers of the top's gated sub-trees) (run record "Derivative
+       top's clock slew and scan wire").
      - ``make clock-tree-check``; the pending rows ``fullrate_clock_slew``,
        ``clock_slew`` and ``grade_clock_slew``
    * - FR-19
@@ -1144,7 +1147,7 @@ Each row gives the fix or the reason for none and the run that covers it
      - The RTL is frozen as it stands and closure holds insertion to 580 ps
        (specification 20.14).
      - the clock tree check of the closure pass (561.9 ps) and of the
-       current layout at ``37832ac`` (556.8 ps)
+       current layout at ``af9ef24`` (557.4 ps)
    * - FR-20
      - The top's latest registers moved 25 ps between two passes of the
        same tree, and the slice's gated branches grew 16 ps in routing.

@@ -2139,7 +2139,7 @@ against release 1.3 (22.51 mW per slice, 11.49 mW for the front end and
 104.28 mW for the whole block), and the whole block must stay within the
 175 mW goal that release 1.1 set on the workload's power. The derivative's
 current layout draws 23.15 mW per slice, 11.80 mW for the front end and
-108.67 mW for the whole block (20.16).
+108.71 mW for the whole block (20.16).
 
 20.8 Clock insertion
 --------------------
@@ -2192,8 +2192,8 @@ global routing. In the slice, the trunk rule is priced at double width at
 the tree step and drawn at the default width, which makes the branches
 with most trunk wire up to 23 ps later once routed. A rule priced as drawn
 cost the slice's input ports their setup and was not taken. The closure
-pass read 561.9 ps of insertion at SS, and the top laid out again for the
-single reset register reads 556.8 ps (20.16).
+pass read 561.9 ps of insertion at SS, and the current layout reads
+557.4 ps (20.16).
 
 20.9 Top scan chains
 --------------------
@@ -2213,10 +2213,12 @@ against 12.336 mm for the grade's order on the same placement, with 39
 scan-input hold buffers against 32. The segments of the force, density
 and tag FIFOs take most of the wire, because their flops belong to 20 to 47
 clock leaves side by side in the west channel and beside the front end. The
-flow therefore keeps the grade's order, and the segments stay a trial
-(``TOP_SCAN_SEGMENTS=1``). With that order the derivative's top read
-13.502 mm in the closure pass and reads 13.636 mm laid out again for the
-single reset register, and the miss stands in the pending list.
+segments therefore stay a trial (``TOP_SCAN_SEGMENTS=1``), and the
+grade's order read 13.502 mm in the closure pass. The current layout
+orders the top's chains from their ports as release 1.3's top does, with
+stretches of up to eight flops moved and a link across clock gates costed
+at 50 um a level of the tree, and reads 13.123 mm (20.16). The miss stands
+in the pending list.
 
 The slice's scan wire limit is 12.829 mm. Release 2.0's slice used
 10.450 mm, and a chain's wire grows about with the square root of its flops
@@ -2332,9 +2334,9 @@ spares, and its hold-buffer target 9,383. The counts of the table also
 hold cells that synthesis gave and repair took out again, so the causes do
 not add up to the difference of the two counts.
 
-The current layout (20.16) holds 190,324 cells without spares and 6,514
+The current layout (20.16) holds 190,788 cells without spares and 6,856
 hold buffers, of which 1,256 are in each slice, 491 in the front end and
-999 in the top.
+1,341 in the top.
 
 20.13 Trial and first full pass
 -------------------------------
@@ -2361,7 +2363,7 @@ full pass read 595.9 ps, at a gated branch of the top's own tree.
 
 The closure on the frozen outlines is recorded in the run record
 "Full-rate derivative, closure on the frozen outlines", and the top's later
-layout for the single reset register in 20.16.
+layouts in 20.16.
 
 20.14 RTL freeze
 ----------------
@@ -2418,8 +2420,9 @@ and of the current layout (20.16) are given below with their causes.
 =========================  =====================  =====================  =====================  ==========================================
 Margin                     First full pass        Closure pass           Current layout         Cause and fix
 =========================  =====================  =====================  =====================  ==========================================
-Top hold at FF, port       +1.4 ps, ``reg_addr``  +5.7 ps                +5.9 ps, ``scan_in``   Port inputs at 0 ps minimum delay,
-inputs                     into ``read_word``                            into the broadcast     captured after the top's mean. The repair
+Top hold at FF, port       +1.4 ps, ``reg_addr``  +5.7 ps                +6.8 ps,               Port inputs at 0 ps minimum delay,
+inputs                     into ``read_word``                            ``potential_data``     captured after the top's mean. The repair
+                                                                         into the front end
                                                                                                 after routing padded to its own 6 ps,
                                                                                                 which sign-off read 4.6 ps lower, and now
                                                                                                 pads to 10 ps with 15 ps of setup kept.
@@ -2428,11 +2431,14 @@ Slice hold at FF           +3.8 ps, a scan link   +4.7 ps                +4.7 ps
                                                                                                 a larger margin adds hold buffers in
                                                                                                 every slice, and flat timing keeps the
                                                                                                 slice's paths at +7.8 ps.
-Clock slew                 56.5 ps at sinks; 129  56.9 ps at sinks;      55.2 ps at sinks;      Read at every pin of the clock network
-                           ps at tree buffers,    126.8 ps at tree       128.0 ps at the        since the closure (section 12). The
-                           not read then          buffers, 74 pins over  return sum's clock     first buffers of the top's gated
-                                                                         gate, 86 pins over     sub-trees drive nets of 100 to 300 um
-                                                                                                across the die; the pending list holds it.
+Clock slew                 56.5 ps at sinks; 129  56.9 ps at sinks;      54.9 ps at sinks;      Read at every pin of the clock network
+                           ps at tree buffers,    126.8 ps at tree       104.9 ps at a first    since the closure (section 12). The worst
+                           not read then          buffers, 74 pins over  buffer of a gated      pins are the first buffers of the top's
+                                                                         sub-tree, 48 pins      gated sub-trees, the sequencer's count
+                                                                         over                   gate and the front end's row buffer gates,
+                                                                                                on a tree built with a 60 um bound and
+                                                                                                with its large drivers beside the straps.
+                                                                                                The pending list holds it.
 =========================  =====================  =====================  =====================  ==========================================
 
 20.16 Current layout
@@ -2441,41 +2447,48 @@ Clock slew                 56.5 ps at sinks; 129  56.9 ps at sinks;      55.2 ps
 After the closure pass the derivative's top was laid out again for the reset
 entry change of section 9, which takes the reset decision in the one
 register ``rst_n_core`` and ANDs the top's handshake and register outputs
-with it. ``make signoff GRADE=fullrate SIGNOFF_RECORD=--record`` at commit
-``37832ac`` gave SIGNOFF PASS in all three configurations (run record "Reset
-entry change, layout and sign-off of every configuration"). The slices and
-the front end came out as in the closure pass, the slice at +32.0 / +4.7 ps
-and the front end at +48.2 / +10.5 ps. The top's worst setup path now runs
-from ``rst_n_core`` to slice 1's ``rst_n`` pin. The figures of both runs are given below, setup at
-SS and hold at FF in ``func``, with the derivative's limits. Those of the
-later run are the current ones.
+with it. The current layout adds release 1.3's bound of 60 um between the
+cells of the top's clock tree and the scan order of 20.9. Each large driver
+of the tree that stands beyond the M5 straps of its row is moved beside
+them, and the nets from ``rst_n`` to the reset synchronizer are kept from
+repair. ``make signoff GRADE=fullrate SIGNOFF_RECORD=--record`` at commit
+``af9ef24``, in a clone with an empty build folder, gave SIGNOFF PASS in
+all three configurations (run record "Derivative top's clock slew and scan
+wire"). The slices and the front end came out as in the closure pass, the
+slice at +32.0 / +4.7 ps and the front end at +48.2 / +10.5 ps. The top's
+worst setup path now runs from the force write register
+``u_force_write.slice_fw_data[53]`` to slice 1's ``fw_data[53]`` pin. The
+figures of the closure pass and of the current layout are given below,
+setup at SS and hold at FF in ``func``, with the derivative's limits.
 
 ========================================  ==============  =====================  =====================
 Figure                                    Limit           Closure pass           Current
 ========================================  ==============  =====================  =====================
-``pme_top_fullrate`` sign-off             SIGNOFF PASS    +18.0 / +5.7 ps        +10.6 / +5.7 ps
-Flat timing, func                         0 ps or more    +6.9 / +7.5 ps         +15.2 / +7.8 ps
-Flat timing, shift                        0 ps or more    +287.2 / +7.5 ps       +313.2 / +7.8 ps
-Insertion, SS / FF                        600 ps, SS 580  561.9 / 408.7 ps       556.8 / 401.4 ps
-Skew, SS / FF                             100 ps          63.4 / 54.7 ps         63.1 / 49.1 ps
-Clock slew at sinks, SS / FF              60 ps           56.9 / 54.5 ps         55.2 / 40.4 ps
-Clock slew at every pin, SS / FF          60 ps           126.8 / 117.0 ps       128.0 / 117.5 ps
-Pins over 60 ps, SS / FF                  0               74 / 33                86 / 38
-Port registers from the mean, SS          30 ps           -19.8 ps               -14.2 ps
-Top's mean from the die's, SS / FF        10 ps           -7.5 / -1.4 ps         -3.0 / -0.2 ps
-Reset entry, ``rst_n`` to ``rst_n_core``  400 ps          -                      370.5 ps
-IR of the levels, VDD / VSS               2.5%            1.34% / 1.23%          1.35% / 1.38%
-Power, whole block                        175 mW          108.86 mW              108.67 mW
-Cells without spares                      194,368         190,761                190,324
-Hold buffers                              9,383           6,877                  6,514
-SLVT share, slice / front end / top       28%             4.9 / 5.9 / 15.6%      4.9 / 5.9 / 15.5%
+``pme_top_fullrate`` sign-off             SIGNOFF PASS    +18.0 / +5.7 ps        +18.3 / +4.9 ps
+Flat timing, func                         0 ps or more    +6.9 / +7.5 ps         +15.1 / +7.8 ps
+Flat timing, shift                        0 ps or more    +287.2 / +7.5 ps       +303.9 / +7.8 ps
+Insertion, SS / FF                        600 ps, SS 580  561.9 / 408.7 ps       557.4 / 402.7 ps
+Skew, SS / FF                             100 ps          63.4 / 54.7 ps         62.2 / 49.1 ps
+Clock slew at sinks, SS / FF              60 ps           56.9 / 54.5 ps         54.9 / 41.5 ps
+Clock slew at every pin, SS / FF          60 ps           126.8 / 117.0 ps       104.9 / 98.3 ps
+Pins over 60 ps, SS / FF                  0               74 / 33                48 / 36
+Port registers from the mean, SS          30 ps           -19.8 ps               -23.2 ps
+Top's mean from the die's, SS / FF        10 ps           -7.5 / -1.4 ps         -1.4 / -3.4 ps
+Reset entry, ``rst_n`` to ``rst_n_core``  400 ps          -                      370.8 ps
+IR of the levels, VDD / VSS               2.5%            1.34% / 1.23%          1.02% / 1.11%
+Power, whole block                        175 mW          108.86 mW              108.71 mW
+Cells without spares                      194,368         190,761                190,788
+Hold buffers                              9,383           6,877                  6,856
+SLVT share, slice / front end / top       28%             4.9 / 5.9 / 15.6%      4.9 / 5.9 / 17.3%
 Spare reach, slice / front end / top      50 um           34.1 / 47.2 / 47.4 um  34.1 / 47.2 / 47.4 um
 Global-route overflow                     0 tracks        1 in the slice         1 in the slice
-Top's scan wire                           9.170 mm        13.502 mm              13.636 mm
+Top's scan wire                           9.170 mm        13.502 mm              13.123 mm
 ========================================  ==============  =====================  =====================
 
 Every current figure meets its limit except the clock slew at every pin of
 the clock network, the top's scan wire and the slice's track of global-route
 overflow, which stay in the pending list. The worst pins of the clock
-network are the clock input of the return sum's clock gate (128.0 ps at SS)
-and the inputs of two buffers of the top's tree (115.9 and 109.3 ps).
+network at SS are the inputs of the first buffers of the top's gated
+sub-trees (104.9 ps below the return's partial gate), the clock input of
+the sequencer's count gate (101.9 ps) and that of the front end's row
+buffer 0 gate (95.9 ps).
