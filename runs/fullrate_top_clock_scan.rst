@@ -176,5 +176,13 @@ configuration's sign-off, written by ``scripts/signoff_excerpt.py``, and
   legalization puts them.
 * The trial with a cost of 30 um a level across gates was stopped before
   its result, and no other cost was tried.
-* Releases 1.3 and 2.0 were not laid out again. Their settings resolve as
-  before, and the derivative's own step file holds the new steps.
+* Releases 1.3 and 2.0 were not signed off again. Their layout settings
+  resolve to the same values as before, and the derivative's own step file
+  holds the new steps. Release 1.3's top, laid out again from the scripts
+  of ``d6dadb6`` on the build of its run at ``bed1b9b``, ran its tree step
+  again and came out with a final DEF byte-equal to that run's. Release
+  2.0, laid out from an empty build folder at ``16d41cc`` with the thread
+  counts of its sign-off, read its figures of the run at ``37832ac``:
+  13.027 mm of scan wire, 110.6 ps at its worst clock pin with 92 pins
+  over, 560.1 ps of insertion and +15.1 ps of flat setup at SS. It was
+  not signed off again.
